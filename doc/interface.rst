@@ -1,0 +1,372 @@
+Sukkur-SSA interface
+====================
+
+Sukkur-SSA connects eight SAS host lanes to one emulator (DUT) port. This
+document gives what you see at the ports of the two hardened levels, the word
+and packet formats, the registers, and the outcome wherever two requests can
+meet on one bank, tag, lane or register. Every number that a testbench needs is
+given here once.
+
+Levels and clocks
+-----------------
+
+======================  =========================  ==========================================
+Level                   Module                     Instances
+======================  =========================  ==========================================
+Lane partition          ``ssa_lane``               ``u_lane0`` to ``u_lane7`` in the top
+Top                     ``ssa_top``                one
+======================  =========================  ==========================================
+
+==============  =========  ==================================================
+Clock           Period     Domain
+==============  =========  ==================================================
+``core_clk``    833 ps     core logic at both levels
+``rx_clk``      3333 ps    one per lane, PHY input registers and elastic buffer write side
+``tx_clk``      3333 ps    shared, the lane's link layer and framer
+``dut_clk``     5000 ps    DUT side of the two DUT FIFOs
+``scan_clk``    10000 ps   every scanned register in shift mode
+==============  =========  ==================================================
+
+The functional clocks are asynchronous to each other. The lane clocks run at
+300 MHz with the usual SAS tolerance, so the elastic buffer inserts and deletes
+idle words.
+
+Top ports
+---------
+
+==================================  =====  =========  ==============================================
+Port                                Dir    Clock      Function
+==================================  =====  =========  ==============================================
+``core_clk``, ``core_rst_n``        in               core clock and its reset (active low)
+``tx_clk``, ``tx_rst_n``            in               transmit clock, shared by all lanes
+``rx_clk_<k>``, ``rx_rst_n_<k>``    in               receive clock of lane k (k = 0 to 7)
+``dut_clk``, ``dut_rst_n``          in               DUT port clock
+``phy<k>_rx_data[63:0]``            in     rx_clk_k   received word, data
+``phy<k>_rx_ctrl[7:0]``             in     rx_clk_k   received word, control
+``phy<k>_tx_data[63:0]``            out    tx_clk     transmitted word, data
+``phy<k>_tx_ctrl[7:0]``             out    tx_clk     transmitted word, control
+``dut_in_data[127:0]``              in     dut_clk    ingress beat
+``dut_in_valid``                    in     dut_clk    ingress beat valid
+``dut_in_ready``                    out    dut_clk    ingress beat accepted
+``dut_out_data[127:0]``             out    dut_clk    egress beat
+``dut_out_valid``                   out    dut_clk    egress beat valid
+``dut_out_ready``                   in     dut_clk    egress beat accepted
+``scan_clk``                        in               scan shift clock
+``scan_en``, ``test_mode``          in               scan controls, both 0 in functional mode
+``scan_in[39:0]``                   in     scan_clk   chain inputs (lane k on bits 4k to 4k+3)
+``scan_out[39:0]``                  out    scan_clk   chain outputs
+==================================  =====  =========  ==============================================
+
+A beat moves on a DUT stream at a rising ``dut_clk`` edge where valid and ready
+are both 1. The sender holds data and valid until the beat moves.
+
+Lane ports
+----------
+
+PHY pins are on the north edge, the others on the south edge. Every south-edge
+port except the clocks, resets and scan pins is in the ``core_clk`` domain.
+
+===========================  =====  ===========================================================
+Port                         Dir    Function
+===========================  =====  ===========================================================
+``rx_clk``, ``rx_rst_n``     in     receive clock and reset
+``tx_clk``, ``tx_rst_n``     in     transmit clock and reset
+``phy_rx_data[63:0]``        in     received word, data (rx_clk)
+``phy_rx_ctrl[7:0]``         in     received word, control (rx_clk)
+``phy_tx_data[63:0]``        out    transmitted word, data (tx_clk)
+``phy_tx_ctrl[7:0]``         out    transmitted word, control (tx_clk)
+``core_clk``, ``core_rst_n`` in     core clock and reset
+``rxq_data[71:0]``           out    receive word FIFO head (see Word FIFO words)
+``rxq_valid``                out    the head is valid
+``rxq_ready``                in     pop the head
+``txq_data[71:0]``           in     transmit word FIFO input
+``txq_valid``                in     push
+``txq_ready``                out    the FIFO has room
+``rx_credit_count[5:0]``     in     receive credits granted, counted modulo 64
+``tx_complete_count[5:0]``   in     transmit frames complete in staging, modulo 64
+``tx_pending_count[4:0]``    in     frames queued for the connected initiator
+``close_ack``                in     toggles once for each ``CLOSED`` event taken
+``cfg_enable``               in     lane enabled
+``cfg_credit_timeout[15:0]`` in     credit timeout in units of 16 tx_clk cycles
+``sts_crc_errors[7:0]``      out    frames received with a bad CRC, modulo 256
+``scan_clk``                 in     scan shift clock
+``scan_en``, ``test_mode``   in     scan controls
+``scan_in[3:0]``             in     chain inputs
+``scan_out[3:0]``            out    chain outputs
+===========================  =====  ===========================================================
+
+A word moves on ``rxq`` or ``txq`` at a rising ``core_clk`` edge where valid
+and ready are both 1. ``rxq_valid`` may fall only after a pop or a reset, and
+``txq_ready`` never falls without a push or a reset.
+
+``rx_credit_count`` and ``tx_complete_count`` only count up, by at most one a
+core cycle. ``tx_pending_count`` moves by at most one a core cycle, up or down.
+The lane carries each of the three into ``tx_clk`` as a cyclic Gray code, so a
+sample taken during a change is the old or the new value.
+
+PHY words and primitives
+------------------------
+
+A PHY word is 64 data bits and 8 control bits. ``ctrl`` = 8'h00 marks a data
+word. ``ctrl`` = 8'h01 marks a primitive, whose code is in ``data[7:0]``. A word
+with any other control value is a coding error: the lane counts it as a bad
+word and ends any frame in progress as bad.
+
+======  ===============  ===============================================================
+Code    Primitive        Fields
+======  ===============  ===============================================================
+8'h00   ``IDLE``
+8'h01   ``ALIGN``
+8'h02   ``SOF``
+8'h03   ``EOF``
+8'h04   ``RRDY``         one frame credit
+8'h05   ``ACK``          the oldest unanswered frame was received
+8'h06   ``NAK``          the oldest unanswered frame was bad
+8'h08   ``OPEN``         ``data[15:8]`` initiator
+8'h09   ``OPEN_ACCEPT``
+8'h0A   ``OPEN_REJECT``
+8'h0B   ``DONE``
+8'h0C   ``CLOSE``
+======  ===============  ===============================================================
+
+Other codes are ignored and counted as bad words. The lane sends ``ALIGN``
+once every 256 words and ``IDLE`` when it has nothing else to send. The
+elastic buffer deletes or inserts ``IDLE`` and ``ALIGN`` words outside frames
+to absorb the clock tolerance, so you must not rely on their count.
+
+Frames on the link
+------------------
+
+A frame on the link is ``SOF``, then 3 to 131 data words (3 header words and 0
+to 128 payload words), then a CRC word, then ``EOF``. The CRC word holds the
+CRC-32 (IEEE 802.3 polynomial, initial value 32'hFFFFFFFF, final inversion,
+each 64-bit word taken least significant byte first, bits of each byte least
+significant first) of the frame's data words in ``data[31:0]``, and zero in
+``data[63:32]``. Inside a frame only ``ALIGN`` and ``IDLE`` may appear; they are
+skipped. Any other primitive, or more than 131 data words, ends the frame as
+bad.
+
+The first header word H0 holds:
+
+==========  ============  =========================================================
+Bits        Field         Meaning
+==========  ============  =========================================================
+[7:0]       ``type``      8'h01 to 8'hBF frame types; 8'hC0 and above are port packets
+[15:8]      ``tag``       command tag, 0 to 255
+[23:16]     ``initiator`` initiator number (written by the adapter on egress)
+[26:24]     ``lane``      lane number (written by the adapter on egress)
+[39:32]     ``length``    payload words, 0 to 128
+others                    carried unchanged
+==========  ============  =========================================================
+
+H1 and H2 are carried unchanged.
+
+Link protocol
+-------------
+
+Each lane holds at most one connection, to one initiator.
+
+Normal operation:
+
+1. The host opens a connection with ``OPEN(I)``. The lane answers
+   ``OPEN_ACCEPT`` when it is idle, enabled and its last close has been
+   acknowledged by ``close_ack``, and ``OPEN_REJECT`` otherwise.
+2. While connected, the lane sends one ``RRDY`` for each receive credit
+   granted by the top. The host sends a frame only against an unused
+   ``RRDY``. The lane answers every received frame with ``ACK`` (good CRC,
+   length and type) or ``NAK``, in order.
+3. The host sends frames to the lane against ``RRDY`` the same way. The lane
+   keeps at most one frame unanswered, and waits for its ``ACK`` or ``NAK``
+   before it starts the next.
+4. Either side ends with ``DONE``. The lane sends ``DONE`` when it has sent
+   ``DONE`` or received it, and ``tx_pending_count`` is 0 or the credit
+   timeout has expired. After both ``DONE`` the lane sends ``CLOSE`` and the
+   connection ends when ``CLOSE`` has been both sent and received.
+
+To send a frame while idle, the lane opens a connection itself with
+``OPEN(I)`` for the frame's initiator, and sends the frame after
+``OPEN_ACCEPT``.
+
+Special cases:
+
+- Collision. If the host's ``OPEN`` arrives while the lane's own ``OPEN`` is
+  unanswered, the host wins: the lane takes its own request as refused and
+  answers the host's ``OPEN`` as in step 1.
+- Reject. On ``OPEN_REJECT`` the lane refuses the frame (``REJECTED`` event).
+- Credit timeout. If the lane has a frame to send, or a ``DONE`` to hold, and
+  no ``RRDY`` has arrived for ``cfg_credit_timeout`` x 16 tx_clk cycles, the
+  lane sends ``DONE`` and closes. The timeout also ends a connection on which
+  nothing moves at all.
+- Every close voids the receive credit of that connection. The lane sends no
+  ``RRDY`` for any grant that it counted before the close was acknowledged.
+
+Word FIFO words
+---------------
+
+The 72-bit word FIFOs carry ``{ctrl[7:0], data[63:0]}``. ``ctrl[7:6]`` gives
+the kind.
+
+Receive FIFO (lane to top):
+
+===========  ==========  =======================================================
+``ctrl``     Kind        Meaning
+===========  ==========  =======================================================
+2'b00, 6'd0  data        a frame word (header or payload), not the last
+2'b01, 6'bx  last        the last data word; ``ctrl[0]`` = 1 for a good frame
+2'b10, code  event       an event from the link layer, with fields in ``data``
+===========  ==========  =======================================================
+
+The CRC word is checked and not delivered. A frame's words arrive without gaps
+of other kinds. Events in the receive FIFO:
+
+=====  ================  ===============================================================
+Code   Event             Fields in ``data``
+=====  ================  ===============================================================
+1      ``OPENED``        [7:0] initiator, [15:8] connection number
+2      ``CLOSED``        none; the connection has ended and its credit is void
+3      ``ACKED``         [3:0] slot of the frame answered
+4      ``NAKED``         [3:0] slot of the frame answered
+5      ``REFUSED``       [3:0] slot of the frame discarded: another initiator holds the lane
+6      ``REJECTED``      [3:0] slot of the frame discarded: ``OPEN_REJECT`` or a lost collision
+7      ``LINK_RESET``    the lane's tx or rx side was reset; all its frames are void
+=====  ================  ===============================================================
+
+The connection number counts connections on the lane, modulo 256, from 0 after
+a reset.
+
+Transmit FIFO (top to lane):
+
+===========  ==========  =======================================================
+``ctrl``     Kind        Meaning
+===========  ==========  =======================================================
+2'b00, 6'd0  data        a frame word, not the last
+2'b01, 6'd0  last        the last frame word
+2'b10, 6'd1  request     a frame follows: ``data[7:0]`` initiator, ``data[11:8]`` slot
+2'b10, 6'd2  restart     end of discard after a refusal
+===========  ==========  =======================================================
+
+Each frame in the transmit FIFO is a request word followed by its 3 to 131
+words. The lane takes a request only when its count of requests taken is below
+``tx_complete_count``, so a frame is started only when it is whole in staging.
+When the lane is connected to the request's initiator it sends the frame. When
+it is idle it opens a connection first. When another initiator holds the lane,
+or the open fails, it discards the frame, returns ``REFUSED`` or ``REJECTED``
+with the slot, and then discards every word up to the next restart word. The
+lane computes the CRC-32 as it sends.
+
+The top keeps a frame's blocks, descriptor and the tag's pending count until
+``ACKED``. After ``NAKED``, ``REFUSED`` or ``REJECTED`` it sends a restart word
+and then the frames again, oldest unanswered first, so one tag's frames leave in
+order. After ``REJECTED`` it waits ``RETRY_DELAY`` before it resends.
+
+After ``CLOSED`` the top returns every receive credit of the lane that no frame
+has used, then toggles ``close_ack`` no sooner than 12 core cycles after its last
+change of ``rx_credit_count``. The lane takes the credit count as a new base at
+that toggle.
+
+``LINK_RESET`` also ends the connection. The top then sets its three counts to
+0, returns the lane's unused receive credit, moves its next slot back to the
+oldest unanswered frame, and toggles ``close_ack`` 12 core cycles later; it
+grants, pushes and counts nothing in between. From the reset handshake until
+that toggle the lane takes all three counts as 0. A core reset clears the
+counts and ``close_ack`` on both sides, and the lane takes it as a close that is
+already acknowledged.
+
+DUT port
+--------
+
+Ingress (``dut_in``) carries frames for the hosts and configuration packets.
+Egress (``dut_out``) carries frames from the hosts and status replies. Word
+``w`` of a packet sits in beat ``w/2``, in bits [63:0] for even ``w`` and
+[127:64] for odd ``w``.
+
+A frame packet is the frame's header and payload words (3 + ``length`` words,
+without CRC), in ceil((3 + ``length``)/2) beats. The unused half of a last
+beat is ignored on ingress and zero on egress. On ingress the adapter takes the
+tag from H0 and ignores ``initiator`` and ``lane``. On egress it writes the
+connection's initiator and the lane number into H0.
+
+A configuration write is one beat with word 0 = {``value[31:0]``, 16'h0,
+``address[7:0]``, 8'hC0}. A status request is one beat with word 0 =
+{32'h0, 16'h0, ``address[7:0]``, 8'hC1}. The reply on egress is one beat:
+word 0 = {``value[31:0]``, 16'h0, ``address[7:0]``, 8'hC1}, word 1 = the eight
+lanes' transmit occupancy in blocks, lane k in bits [8k+7:8k]. Other types of
+8'hC0 and above are dropped and counted. A frame for a tag that no host frame
+has set up is dropped and counted.
+
+Frames and replies leave on egress in the order in which the top takes them:
+round robin over lanes with complete receive frames, and a status reply as soon
+as the frame in progress has ended.
+
+Registers
+---------
+
+========  ==================  ======  ============  =================================================
+Address   Name                Access  Reset         Function
+========  ==================  ======  ============  =================================================
+8'h00     ``ID``              RO      32'h53534108  design identity, eight lanes
+8'h01     ``LANE_ENABLE``     RW      8'hFF         [7:0] lane enables
+8'h02     ``CREDIT_TIMEOUT``  RW      18750         [15:0] units of 16 tx_clk cycles (1 ms)
+8'h03     ``RX_CAP``          RW      20            [6:0] receive blocks a lane may hold, 5 to 64
+8'h04     ``TX_CAP``          RW      20            [6:0] transmit blocks a lane may hold, 5 to 64
+8'h05     ``RETRY_DELAY``     RW      16            [7:0] units of 16 core cycles
+8'h06     ``DROPPED``         RO      0             [15:0] ingress frames and packets dropped
+8'h08+k   ``LANE_STATUS_k``   RO      0             [0] connected, [15:8] initiator, [23:16] CRC errors, [30:24] transmit occupancy
+========  ==================  ======  ============  =================================================
+
+A write to a read-only or unused address is ignored, and a read of an unused
+address returns 0. A value of ``RX_CAP`` or ``TX_CAP`` outside 5 to 64 is taken
+as the nearer bound.
+
+Where requests meet
+-------------------
+
+- One bank. Lane writes win over every other request, and lane writes among
+  themselves go round robin, as do all other requests. A block is read only
+  after its words are committed, so a read and a write of one word never meet.
+- One tag. A lookup of a tag in the cycle after a lookup of the same tag sees
+  the first one's pending count and lane by bypass. A receive update of a tag
+  waits for any lookup in the same cycle, and is ignored while the tag has
+  frames pending, because its frames must stay on their lane.
+- One lane. The host's ``OPEN`` wins over the lane's own (see Link protocol).
+  Two frames for one lane leave in the order of their ingress.
+- One register. Configuration writes and status requests take effect in the
+  order of their packets on ``dut_in``.
+- Order is free only between frames of different tags on different lanes, and
+  between egress frames of different lanes.
+
+Header latency
+--------------
+
+Take edge 0 as the ``core_clk`` edge at which the ingress registers the beat
+that completes a frame's header. When the chosen lane has no frame queued and
+no bank is busy, the frame's request word and its three header words are in
+that lane's transmit FIFO by edge 8, with the connection open or closed.
+
+Reset of one domain alone
+-------------------------
+
+Each reset is active low and asynchronous at its pin. No port accepts or
+offers a transfer while the logic behind it is in reset, even with that
+domain's clock stopped. A one-cycle pulse acts in full. A reset of a domain
+that still runs is taken there on a clock edge, after two synchronizing stages,
+and the resetting domain holds its own logic out of reset until the running
+side has closed its ports, or for 16 of its own clock cycles if that side gives
+no answer.
+
+=================  ===================================================================================
+Reset              Outcome
+=================  ===================================================================================
+``core_rst_n``     All core state is cleared: staging contents are void, tag table entries invalid,
+                   registers at reset values. Each lane closes its connection and voids its credit.
+                   ``dut_in_ready`` and ``dut_out_valid`` are 0 until the core side is out of reset.
+``tx_rst_n``       Every lane's link layer and framer restart. The top sees ``LINK_RESET`` on every
+                   lane: all connections are lost, and unanswered transmit frames are sent again
+                   from staging. The three counts restart at 0 on both sides.
+``rx_rst_n_<k>``   Lane k's input registers and elastic buffer restart. Lane k's connection is lost
+                   (``LINK_RESET``), and its unanswered transmit frames are sent again.
+``dut_rst_n``      Both DUT FIFOs are cleared. An ingress frame in progress is dropped, and egress
+                   beats in the FIFO are lost. Egress resumes with the next whole frame.
+=================  ===================================================================================
+
+After a reset ends, the first access in the first cycle is served normally.

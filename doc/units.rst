@@ -1,0 +1,216 @@
+Unit interfaces
+===============
+
+This document gives the interfaces between the units inside the two levels, so
+that each unit can be built and tested against them. Port and word formats at
+the level boundaries are in the interface document. All signals here are in the
+``core_clk`` domain unless a clock is named, all are active high, and a
+valid/ready pair moves one item at a rising edge where both are 1.
+
+Common modules
+--------------
+
+=========================  ==============================================================================
+Module                     Function
+=========================  ==============================================================================
+``ssa_pkg``                sizes, codes and the ``WORD_FIFO_DEPTH`` parameter (6 to 26, default 24)
+``ssa_reset_sync``         asserts asynchronously, releases after two edges (DFFASRHQNx1 cells)
+``ssa_sync``               two-stage synchronizer for a level or a Gray-coded bus
+``ssa_clock_gate``         ICG wrapper, test enable tied to ``scan_en``
+``ssa_clock_mux``          selects ``scan_clk`` when ``test_mode`` is 1
+``ssa_reset_handshake``    four-phase reset request and acknowledge between two domains
+``ssa_async_fifo``         dual-clock FIFO, flop storage, cyclic Gray pointers over 2 x depth states,
+                           both sides reset through ``ssa_reset_handshake``, "far side was reset" flags
+``ssa_sram_256x64``        wrapper of ``fakeram_256x64``
+``ssa_sram_128x64``        wrapper of ``fakeram7_128x64``
+=========================  ==============================================================================
+
+The SRAM wrappers have ``clk``, ``ce``, ``we``, ``addr``, ``wdata`` and
+``rdata``. Read data is valid after the edge that follows the access and holds
+until the next access.
+
+Lane units
+----------
+
+``ssa_lane`` contains, in data flow order: ``ssa_phy_rx`` (input registers,
+rx_clk), ``ssa_elastic_buffer`` (rx_clk to tx_clk, 16 words), ``ssa_rx_decode``
+(primitive decode and frame delineation), ``ssa_crc_check`` (two pipeline
+stages), the receive ``ssa_async_fifo`` (tx_clk to core_clk),
+``ssa_link_layer``, the transmit ``ssa_async_fifo`` (core_clk to tx_clk),
+``ssa_framer`` with ``ssa_crc_gen``, and ``ssa_phy_tx`` (output registers). The
+three counts and ``close_ack`` cross in ``ssa_count_sync``.
+
+Top units
+---------
+
+``ssa_top`` contains the eight lanes, eight ``ssa_lane_agent``, ``ssa_xbar``
+with 16 ``ssa_bank`` (arbiter and SRAM), two ``ssa_block_pool`` (receive blocks
+0 to 63, transmit blocks 64 to 127), two ``ssa_desc_queue``, ``ssa_tag_table``
+with its lane picker, and ``ssa_dut_port`` (the two DUT FIFOs, ingress,
+egress, registers).
+
+Staging addresses
+~~~~~~~~~~~~~~~~~
+
+A staging word address is 12 bits: a block is 32 words, so word ``o`` of block
+``b`` is address ``{b[6:0], o[4:0]}``. The bank is ``A[3:0]`` and the row is
+``A[11:4]``. A frame of ``n`` words (header and payload) fills blocks in the
+order that the frame's block list gives, 32 words each.
+
+Crossbar client ports
+~~~~~~~~~~~~~~~~~~~~~
+
+Clients 0 to 7 are the lane agents and client 8 is the DUT port. Each client
+has a write port and a read port.
+
+=====================  =====  ===========================================================
+Signal                 Dir    Function
+=====================  =====  ===========================================================
+``wr_valid``           in     a write request
+``wr_addr[11:0]``      in     word address
+``wr_data[63:0]``      in     data
+``wr_ready``           out    the request is taken
+``rd_valid``           in     a read request
+``rd_addr[11:0]``      in     word address
+``rd_ready``           out    the request is taken
+``rsp_valid``          out    read data returns
+``rsp_data[63:0]``     out    read data
+=====================  =====  ===========================================================
+
+Each port takes at most one request every two cycles and holds it until its
+bank grants it. Read data returns in request order, at least four cycles after
+the request is taken. A write is visible to every read taken after its
+``wr_ready``. At every bank, writes from clients 0 to 7 win over all other
+requests, round robin among themselves; the other requests go round robin.
+
+Block pools
+~~~~~~~~~~~
+
+Each pool holds 64 block numbers and keeps, for each lane, the count of blocks
+that the lane holds (reserved or in use) against a cap from ``RX_CAP`` or
+``TX_CAP``.
+
+==============================  =====  ====================================================================
+Signal                          Dir    Function
+==============================  =====  ====================================================================
+``reserve_valid[l]``            in     reserve ``reserve_count[l]`` blocks (1 to 5) for lane l
+``reserve_count[l][2:0]``       in
+``reserve_ready[l]``            out    granted: the lane's count stays within its cap and blocks are free
+``take_valid[l]``               in     take one reserved block
+``take_block[l][6:0]``          out    the block number, valid with ``take_valid``
+``release_valid[l]``            in     return ``release_count[l]`` reserved blocks that were not taken
+``release_count[l][2:0]``       in
+``free_valid``, ``free_block``  in     return one taken block (one a cycle)
+``free_lane[2:0]``              in     the lane that held it
+``held[l][6:0]``                out    blocks held by lane l (the transmit occupancy)
+==============================  =====  ====================================================================
+
+In the receive pool, lane l's requester is lane agent l and the freer is the
+egress. In the transmit pool, every lane's reserve and take come from the
+ingress, and lane agent l frees a frame's blocks after ``ACKED``. The pool
+serves one reserve a cycle, round robin, and ``take_block`` is combinational
+from a ready free list.
+
+Descriptor queues
+~~~~~~~~~~~~~~~~~
+
+Each queue is one ``fakeram7_128x64`` holding eight circular queues of 16
+entries, address ``{lane, slot}``, with the pointers in flops. An entry is:
+
+=========  ==================  ===================================================
+Bits       Field               Meaning
+=========  ==================  ===================================================
+[34:0]     ``blocks``          five block numbers, 7 bits each, first in [6:0]
+[42:35]    ``words``           frame words, 3 to 131, minus 1
+[50:43]    ``tag``
+[58:51]    ``initiator``
+[61:59]    ``lane``
+[63:62]    ``status``          receive: 2'b01 good; transmit: reserved
+=========  ==================  ===================================================
+
+The receive queue is written by the lane agents (one slot each time a good frame
+ends) and read by the egress. The transmit queue is written by the ingress and
+read by the agents, which may read a slot again until its frame is
+acknowledged. Each queue port is a valid/ready request with the lane and slot;
+reads return data two cycles after they are taken, and the queue serves one
+access a cycle, writes first.
+
+Queue pointers are exported to the units that need them: for each lane, the
+receive queue's count of complete frames (egress) and the transmit queue's
+write pointer (agents). A slot is free again when its reader advances past it.
+
+Tag table
+~~~~~~~~~
+
+The tag table holds, for each of 256 tags, {``initiator[7:0]``,
+``connection[7:0]``, ``lane[2:0]``, ``first_block[6:0]``} in its SRAM, and a
+valid bit and a pending count (0 to 16) in flops.
+
+Lookup (from the ingress):
+
+==========================  =====  =============================================================
+Signal                      Dir    Function
+==========================  =====  =============================================================
+``lookup_valid``            in     look up ``lookup_tag``; always taken, one a cycle at most
+``lookup_tag[7:0]``         in
+``decision_valid``          out    two cycles after ``lookup_valid``
+``decision_drop``           out    the tag is not valid
+``decision_lane[2:0]``      out
+``decision_initiator[7:0]`` out
+``decision_open``           out    the lane is not connected to the initiator now
+==========================  =====  =============================================================
+
+The decision register holds the result of the SRAM read, the compare of the
+entry's lane and connection number with that lane's state, and the picker's
+lane, in one cycle. A tag with frames pending keeps its lane. A tag with none
+keeps its lane if that lane still holds the entry's connection, and otherwise
+goes to the lane that the picker prepared a cycle earlier: an enabled lane
+with no connection and the fewest queued frames, else the enabled lane with
+the fewest queued frames. The lookup increments the pending count and writes
+the chosen lane back.
+
+From lane agent l: ``lane_connected[l]``, ``lane_initiator[l]``,
+``lane_connection[l]`` (its state from the events), ``lane_queued[l][4:0]``,
+``update_valid[l]`` with ``update_tag[l]`` when a host frame's header arrives
+(the table records that lane's initiator and connection for the tag when its
+pending count is 0, and marks it valid), and ``done_valid[l]`` with
+``done_tag[l]`` when a transmit frame is acknowledged or abandoned (pending
+count decrements). A core reset clears every valid bit and pending count in
+one cycle.
+
+Header bus
+~~~~~~~~~~
+
+When the chosen lane's transmit queue is empty, the ingress sends the frame's
+request fields and three header words to that lane's agent on the header bus:
+``hdr_valid[l]``, ``hdr_word[63:0]``, ``hdr_index[1:0]`` (0 for the request,
+1 to 3 for H0 to H2), ``hdr_slot[3:0]``, ``hdr_initiator[7:0]``, one word a
+cycle from the edge after the decision. The agent pushes them into the
+transmit FIFO in the next cycle, ahead of anything else, and then reads the
+rest of the frame from staging. The ingress also publishes, for each lane,
+the staging word address up to which the frame at that lane's queue tail is
+committed, and the agent never reads past it.
+
+Receive path in the agent
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The agent pops the receive FIFO into a 4-word skid buffer, grants one receive
+credit each time the receive pool grants it 5 blocks, takes a block for every
+32 words of a frame, writes the words through its crossbar write port, and on
+the last word either pushes a receive descriptor (good frame) or frees the
+blocks (bad frame). It releases the unused reserved blocks of a frame at its
+end, and of every unused credit at ``CLOSED`` or ``LINK_RESET``.
+
+Transmit path in the agent
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The agent keeps three pointers into its lane's transmit queue: the oldest
+unanswered slot, the next slot to send, and the ingress's write pointer. It
+reads each frame's descriptor, pushes a request word, reads the frame's words
+through its crossbar read port into a read-ahead buffer of 8 words, and
+pushes them into the transmit FIFO. It increments ``tx_complete_count`` when a
+frame that it has pushed is whole in staging, in push order. On ``ACKED`` it
+frees the frame's blocks and reports the tag done. On ``NAKED``, ``REFUSED`` or
+``REJECTED`` it moves the next slot back to the oldest unanswered, pushes a
+restart word, and sends again. On ``LINK_RESET`` and after a core reset it
+does the same once the lane is back.
