@@ -1,0 +1,448 @@
+// DUT ingress parser
+
+module ssa_ingress
+  import ssa_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            reset,
+
+  // beats from the DUT FIFO
+  input  logic                            in_valid,
+  input  logic [127:0]                    in_data,
+  output logic                            in_ready,
+  input  logic                            in_far_reset,
+
+  // tag table
+  output logic                            lookup_valid,
+  output logic [7:0]                      lookup_tag,
+  input  logic                            decision_valid,
+  input  logic                            decision_drop,
+  input  logic [2:0]                      decision_lane,
+  input  logic [7:0]                      decision_initiator,
+
+  // transmit block pool
+  output logic [NUM_LANES-1:0]            reserve_valid,
+  output logic [NUM_LANES-1:0][2:0]       reserve_count,
+  input  logic [NUM_LANES-1:0]            reserve_ready,
+  output logic [NUM_LANES-1:0]            take_valid,
+  input  logic [NUM_LANES-1:0][6:0]       take_block,
+
+  // crossbar client 8, write port
+  output logic                            wr_valid,
+  output logic [11:0]                     wr_addr,
+  output logic [63:0]                     wr_data,
+  input  logic                            wr_ready,
+
+  // transmit descriptor queue
+  output logic                            desc_valid,
+  output logic [2:0]                      desc_lane,
+  output logic [3:0]                      desc_slot,
+  output logic [63:0]                     desc_data,
+  input  logic                            desc_ready,
+  input  logic [NUM_LANES-1:0]            queue_full,
+  input  logic [NUM_LANES-1:0][4:0]       lane_queued,
+
+  // header bus and committed words
+  output logic [NUM_LANES-1:0]            hdr_valid,
+  output logic [63:0]                     hdr_word,
+  output logic [1:0]                      hdr_index,
+  output logic [3:0]                      hdr_slot,
+  output logic [7:0]                      hdr_initiator,
+  output logic [NUM_LANES-1:0][7:0]       commit_words,
+
+  // registers
+  output logic                            cfg_write_valid,
+  output logic                            cfg_read_valid,
+  output logic [7:0]                      cfg_address,
+  output logic [31:0]                     cfg_value,
+  input  logic                            cfg_read_ready,
+  output logic                            drop_valid
+);
+
+  typedef enum logic [2:0] {
+    HEAD0,
+    HEAD1,
+    DECIDE,
+    RESERVE,
+    TAKE,
+    DATA,
+    SKIP
+  } state_t;
+
+  // Descriptors written within this many cycles may not yet show in the
+  // agent's queued count, so the header bus is not used for that lane.
+  localparam int QUEUED_DELAY = 8;
+
+  state_t                          state;
+  logic [7:0]                      first_type;
+  logic [7:0]                      first_length;
+  logic                            first_is_frame;
+  logic [7:0]                      beats_left;
+
+  logic [3:0][63:0]                head_word;
+  logic [7:0]                      frame_tag;
+  logic [7:0]                      frame_length;
+  logic [7:0]                      frame_words;
+  logic [2:0]                      frame_blocks;
+  logic [2:0]                      frame_lane;
+  logic [7:0]                      frame_initiator;
+  logic                            padding;
+  logic                            abort;
+  logic [MAX_FRAME_BLOCKS-1:0][6:0] block_list;
+  logic [2:0]                      blocks_taken;
+
+  logic [7:0]                      word_index;
+  logic                            word_load;
+  logic                            word_ready;
+  logic [63:0]                     word_data;
+  logic [6:0]                      word_block;
+  logic                            words_done;
+  logic                            desc_done;
+  logic                            frame_end;
+
+  logic [NUM_LANES-1:0][3:0]       tail_slot;
+  logic [2:0]                      recent_lane;
+  logic [3:0]                      recent_age;
+  logic                            fast_start;
+  logic                            hdr_active;
+  logic [63:0]                     request_word;
+
+  // decode the first beat
+  assign first_type = in_data[7:0];
+  assign first_length = in_data[39:32];
+  assign first_is_frame = first_type != 8'h00 && first_type <= TYPE_FRAME_LAST;
+
+  // pop beats
+  always_comb begin
+    in_ready = 1'b0;
+    case (state)
+      HEAD0: begin
+        in_ready = first_type != TYPE_STATUS_READ || (cfg_read_ready && !cfg_read_valid);
+      end
+      HEAD1: begin
+        in_ready = 1'b1;
+      end
+      DATA: begin
+        in_ready = word_load && word_index >= 8'd4 && !padding && (word_index[0] || word_index == frame_words - 8'd1);
+      end
+      SKIP: begin
+        in_ready = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  // next frame word
+  assign word_ready = word_index < 8'd4 || padding || in_valid;
+  assign word_load = state == DATA && !words_done && word_ready && (!wr_valid || wr_ready);
+
+  always_comb begin
+    if (word_index < 8'd4) begin
+      word_data = head_word[word_index[1:0]];
+    end
+    else if (padding) begin
+      word_data = '0;
+    end
+    else if (word_index[0]) begin
+      word_data = in_data[127:64];
+    end
+    else begin
+      word_data = in_data[63:0];
+    end
+  end
+
+  assign word_block = block_list[word_index[7:5]];
+  assign words_done = word_index == frame_words;
+  assign frame_end = state == DATA && words_done && (!wr_valid || wr_ready) && (desc_done || (desc_valid && desc_ready));
+
+  // abort a frame that already has a lane
+  always_comb begin
+    abort = 1'b0;
+    if (in_far_reset && !padding) begin
+      case (state)
+        DECIDE: abort = !(decision_valid && decision_drop);
+        RESERVE: abort = 1'b1;
+        TAKE: abort = 1'b1;
+        DATA: abort = !frame_end;
+        default: ;
+      endcase
+    end
+  end
+
+  // parse packets
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= HEAD0;
+      beats_left <= '0;
+      padding <= 1'b0;
+      lookup_valid <= 1'b0;
+      cfg_write_valid <= 1'b0;
+      cfg_read_valid <= 1'b0;
+      drop_valid <= 1'b0;
+      blocks_taken <= '0;
+      word_index <= '0;
+    end
+    else begin
+      lookup_valid <= 1'b0;
+      cfg_write_valid <= 1'b0;
+      cfg_read_valid <= 1'b0;
+      drop_valid <= 1'b0;
+      case (state)
+        HEAD0: begin
+          if (in_valid && in_ready) begin
+            if (first_is_frame && first_length <= 8'(MAX_PAYLOAD_WORDS)) begin
+              state <= HEAD1;
+            end
+            else if (first_is_frame) begin
+              drop_valid <= 1'b1;
+              beats_left <= 8'd1 + {1'b0, first_length[7:1]};
+              state <= SKIP;
+            end
+            else if (first_type == TYPE_CONFIG_WRITE) begin
+              cfg_write_valid <= 1'b1;
+            end
+            else if (first_type == TYPE_STATUS_READ) begin
+              cfg_read_valid <= 1'b1;
+            end
+            else begin
+              drop_valid <= 1'b1;
+            end
+          end
+        end
+        HEAD1: begin
+          if (in_far_reset) begin
+            drop_valid <= 1'b1;
+            state <= HEAD0;
+          end
+          else if (in_valid) begin
+            lookup_valid <= 1'b1;
+            state <= DECIDE;
+          end
+        end
+        DECIDE: begin
+          if (decision_valid && decision_drop) begin
+            drop_valid <= 1'b1;
+            beats_left <= {1'b0, frame_length[7:1]};
+            state <= frame_length > 8'd1 && !padding && !in_far_reset ? SKIP : HEAD0;
+            padding <= 1'b0;
+          end
+          else if (decision_valid) begin
+            state <= RESERVE;
+          end
+        end
+        RESERVE: begin
+          if (reserve_valid[frame_lane] && reserve_ready[frame_lane]) begin
+            blocks_taken <= '0;
+            state <= TAKE;
+          end
+        end
+        TAKE: begin
+          blocks_taken <= blocks_taken + 3'd1;
+          if (blocks_taken + 3'd1 == frame_blocks) begin
+            word_index <= '0;
+            state <= DATA;
+          end
+        end
+        DATA: begin
+          if (word_load) begin
+            word_index <= word_index + 8'd1;
+          end
+          if (frame_end) begin
+            padding <= 1'b0;
+            state <= HEAD0;
+          end
+        end
+        SKIP: begin
+          if (in_far_reset || (in_valid && beats_left == 8'd1)) begin
+            state <= HEAD0;
+          end
+          if (in_valid) begin
+            beats_left <= beats_left - 8'd1;
+          end
+        end
+        default: state <= HEAD0;
+      endcase
+
+      // A DUT reset behind a frame that already has a lane fills the rest
+      // with zeros, because its header may already be in the lane.
+      if (abort) begin
+        padding <= 1'b1;
+        drop_valid <= 1'b1;
+      end
+    end
+  end
+
+  // capture the header
+  always_ff @(posedge clk) begin
+    if (state == HEAD0 && in_valid && in_ready) begin
+      head_word[0] <= in_data[63:0];
+      head_word[1] <= in_data[127:64];
+      frame_tag <= in_data[15:8];
+      frame_length <= first_length;
+      frame_words <= first_length + 8'(HEADER_WORDS);
+      frame_blocks <= 3'((16'(first_length) + 16'(HEADER_WORDS) + 16'(BLOCK_WORDS - 1)) / 16'(BLOCK_WORDS));
+      cfg_address <= in_data[23:16];
+      cfg_value <= in_data[63:32];
+    end
+    if (state == HEAD1 && in_valid) begin
+      head_word[2] <= in_data[63:0];
+      head_word[3] <= in_data[127:64];
+    end
+    if (state == DECIDE && decision_valid) begin
+      frame_lane <= decision_lane;
+      frame_initiator <= decision_initiator;
+    end
+    if (state == TAKE) begin
+      block_list[blocks_taken] <= take_block[frame_lane];
+    end
+  end
+
+  assign lookup_tag = frame_tag;
+
+  // reserve and take blocks for the lane
+  always_comb begin
+    reserve_valid = '0;
+    reserve_count = '0;
+    take_valid = '0;
+    if (state == RESERVE && !queue_full[frame_lane]) begin
+      reserve_valid[frame_lane] = 1'b1;
+    end
+    reserve_count[frame_lane] = frame_blocks;
+    if (state == TAKE) begin
+      take_valid[frame_lane] = 1'b1;
+    end
+  end
+
+  // write words to staging
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wr_valid <= 1'b0;
+    end
+    else if (word_load) begin
+      wr_valid <= 1'b1;
+    end
+    else if (wr_ready) begin
+      wr_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_load) begin
+      wr_addr <= {word_block, word_index[4:0]};
+      wr_data <= word_data;
+    end
+  end
+
+  // publish the committed words of each lane's newest frame
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      commit_words <= '0;
+    end
+    else if (state == RESERVE) begin
+      commit_words[frame_lane] <= '0;
+    end
+    else if (wr_valid && wr_ready) begin
+      commit_words[frame_lane] <= commit_words[frame_lane] + 8'd1;
+    end
+  end
+
+  // write the descriptor once the blocks are known
+  assign desc_lane = frame_lane;
+  assign desc_slot = tail_slot[frame_lane];
+  assign desc_data = {2'b00, frame_lane, frame_initiator, frame_tag, frame_words - 8'd1, block_list};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      desc_valid <= 1'b0;
+      desc_done <= 1'b0;
+    end
+    else if (state == TAKE && blocks_taken + 3'd1 == frame_blocks) begin
+      desc_valid <= 1'b1;
+      desc_done <= 1'b0;
+    end
+    else if (desc_valid && desc_ready) begin
+      desc_valid <= 1'b0;
+      desc_done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail_slot <= '0;
+      recent_lane <= '0;
+      recent_age <= 4'(QUEUED_DELAY);
+    end
+    else begin
+      if (desc_valid && desc_ready) begin
+        tail_slot[frame_lane] <= tail_slot[frame_lane] + 4'd1;
+        recent_lane <= frame_lane;
+        recent_age <= '0;
+      end
+      else if (recent_age != 4'(QUEUED_DELAY)) begin
+        recent_age <= recent_age + 4'd1;
+      end
+    end
+  end
+
+  // Header bus, from the edge after the decision. The lane must have no
+  // frame queued, as seen by its agent and by the recent writes here.
+  assign fast_start = state == DECIDE && decision_valid && !decision_drop && !padding
+                      && lane_queued[decision_lane] == 5'd0
+                      && !(recent_lane == decision_lane && recent_age != 4'(QUEUED_DELAY));
+  assign request_word = {52'h0, tail_slot[decision_lane], decision_initiator};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hdr_valid <= '0;
+      hdr_active <= 1'b0;
+      hdr_index <= '0;
+    end
+    else if (fast_start) begin
+      hdr_valid <= '0;
+      hdr_valid[decision_lane] <= 1'b1;
+      hdr_active <= 1'b1;
+      hdr_index <= '0;
+    end
+    else if (hdr_active && hdr_index == 2'd3) begin
+      hdr_valid <= '0;
+      hdr_active <= 1'b0;
+    end
+    else if (hdr_active) begin
+      hdr_index <= hdr_index + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fast_start) begin
+      hdr_word <= request_word;
+      hdr_slot <= tail_slot[decision_lane];
+      hdr_initiator <= decision_initiator;
+    end
+    else if (hdr_active && hdr_index != 2'd3) begin
+      hdr_word <= head_word[hdr_index];
+    end
+  end
+
+  // Header latency. Edge 0 is the register load of the beat that completes
+  // the header, which also raises lookup_valid. The request and H0 to H2
+  // follow on the bus at edges 3 to 6.
+  property decision_at_edge_2;
+    @(posedge clk) disable iff (reset) $past(lookup_valid, 2) |-> decision_valid;
+  endproperty
+
+  property request_at_edge_3;
+    @(posedge clk) disable iff (reset) $past(fast_start) |-> hdr_active && hdr_index == 2'd0;
+  endproperty
+
+  property last_header_word_at_edge_6;
+    @(posedge clk) disable iff (reset) $past(fast_start, 4) |-> hdr_active && hdr_index == 2'd3;
+  endproperty
+
+  assert property (decision_at_edge_2)
+    else $error("ingress: tag decision missed edge 2");
+  assert property (request_at_edge_3)
+    else $error("ingress: request word not on the header bus at edge 3");
+  assert property (last_header_word_at_edge_6)
+    else $error("ingress: H2 not on the header bus at edge 6");
+
+endmodule
