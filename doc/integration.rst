@@ -1,0 +1,164 @@
+Integration notes
+=================
+
+Sukkur-SSA is delivered as one hardened block, ``ssa_top``, which contains
+eight copies of the hardened lane partition ``ssa_lane``. The chip carries two
+adapters, one for each host wide port. Each sits with its lanes towards the
+PHYs on its north edge, its DUT port towards the emulator cable receiver on its
+east edge, and its ``core_clk`` entry at its southwest corner. Ports, formats
+and registers are given in the interface specification, and the design and its
+budgets in the specification.
+
+Hand-off views
+--------------
+
+The Makefile builds all views from the routed databases of both levels. None
+of them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Contents
+   * - GDS
+     - ``ssa_top`` with the eight lanes merged in, and ``ssa_lane`` on its own
+   * - LEF
+     - abstracts of ``ssa_top`` and ``ssa_lane``, pins and routing blockages
+   * - Liberty
+     - one view per level for each corner, SS (0.63 V, 100 C) and FF
+   * - Netlist
+     - routed Verilog netlists of both levels, with the scan chains stitched
+   * - SPEF
+     - parasitics of each level at each corner
+   * - SDC
+     - one file per level and mode, ``func`` and ``shift``
+   * - Clock schedule record
+     - every offset group of ``core_clk`` with its offset, the paths it serves, and its setup and
+       hold slack at SS and FF
+   * - Hold-buffer area
+     - hold buffers as a share of cell area, per level
+
+Each Liberty view is written with one corner loaded, from an SDC without the
+driving cell on the clock ports, so that the view carries neither the slow
+corner's delays into the fast one nor a driver that the chip will provide.
+A top timed with the lane's Liberty leaves out the paths inside the lanes. The
+project's flat timing reads both levels' netlists and each lane's SPEF under
+its instance, and that is the timing to trust across the boundary.
+
+Lanes in the top
+----------------
+
+The top instantiates the lane as ``u_lane0`` to ``u_lane7`` with no parameter
+override, so one set of lane views serves all eight. The lanes sit in a row
+along the top's north edge with channels of about 2 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Lane k pins
+     - Connected in the top to
+   * - ``rx_clk``, ``rx_rst_n``
+     - ``rx_clk_<k>``, ``rx_rst_n_<k>``
+   * - ``tx_clk``, ``tx_rst_n``
+     - ``tx_clk``, ``tx_rst_n``, shared by all lanes
+   * - ``phy_rx_*``, ``phy_tx_*``
+     - ``phy<k>_rx_*``, ``phy<k>_tx_*`` on the north edge above lane k
+   * - ``core_clk``, ``core_rst_n``
+     - the top's ``core_clk`` tree and core reset
+   * - ``rxq_*``, ``txq_*``, the three counts, ``close_ack``
+     - lane agent k, directly below the lane
+   * - ``cfg_enable``
+     - bit k of ``LANE_ENABLE``
+   * - ``cfg_credit_timeout``
+     - ``CREDIT_TIMEOUT``
+   * - ``sts_crc_errors``
+     - ``LANE_STATUS_k``
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
+
+Clocks
+------
+
+Each clock enters on a separate port. Insertion counts from that port to each
+register of the clock, the lanes' trees included.
+
+==================  ===============================  ===================================  ==========
+Clock               Entry                            Insertion                            Skew
+==================  ===============================  ===================================  ==========
+``core_clk``        southwest corner                 650 ps, about 150 ps in the lanes    120 ps
+``tx_clk``          north edge centre                380 ps, about 210 ps in the lanes    60 ps
+``rx_clk_<k>``      north edge, above lane k         380 ps, about 210 ps in the lane     60 ps
+``dut_clk``         east edge                        bounded by the port budgets
+``scan_clk``        south edge                       no limit, shift mode only
+==================  ===============================  ===================================  ==========
+
+The ``core_clk`` insertion is held to 650 ps so that both adapters' trees match
+at the chip clock root. The limit applies before scheduled offsets, which add up
+to 150 ps at the groups listed in the clock schedule record. The functional
+clocks are asynchronous to each other, and the chip must not relate them.
+
+The port budgets are given in the specification, section Port budgets. The PHY
+budgets and the DUT budgets count from each clock at its port, because each
+of these clocks arrives beside its data.
+
+Scan
+----
+
+In shift mode ``test_mode`` and ``scan_en`` are both 1, and ``scan_clk`` runs
+at up to 100 MHz. In functional mode both must be 0.
+
+===================  ==================================================================
+Scan chains          Top ports
+===================  ==================================================================
+Lane k, 4 chains     ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``, k = 0 to 7
+Top, 8 chains        ``scan_in[39:32]`` and ``scan_out[39:32]``
+===================  ==================================================================
+
+The reset synchronizers are the only registers outside the chains.
+
+Resets
+------
+
+The adapter has one active-low reset per clock domain: ``core_rst_n``,
+``tx_rst_n``, ``rx_rst_n_0`` to ``rx_rst_n_7`` and ``dut_rst_n``. Each is
+asynchronous at its pin. You may assert any of them alone, for any width down
+to one cycle, with its clock running or stopped, while the other domains run.
+No port accepts or offers a transfer while the logic behind it is in reset,
+and the first access after a reset ends is served normally.
+
+What each reset alone does is given in the interface specification, section
+Reset of one domain alone. A core reset looks to each lane like a lost
+connection, a ``tx_rst_n`` or ``rx_rst_n_<k>`` looks to the top like a lost
+connection on the lanes concerned, whose frames are then sent again from
+staging, and a ``dut_rst_n`` clears the DUT FIFOs.
+
+Power
+-----
+
+The top's supply pins (``VDD`` and ``VSS``) are on M7, and its M7 straps join
+the lanes' M6 supply pins. Static IR drop is at most 2.5% per rail from the
+top's pins to any cell. The drops of the two levels add, so the limit is shared.
+
+===============  ========  ===============================================
+Level            IR drop   Covers
+===============  ========  ===============================================
+``ssa_lane``     1.0%      from the lane's M6 pins to its cells
+``ssa_top``      1.5%      from the top's M7 pins to the lanes' pins and
+                           to the top's cells and macros
+===============  ========  ===============================================
+
+The drop analysis counts 4 mW for each ``fakeram_256x64`` (16 staging banks and
+the tag table) and 2 mW for each ``fakeram7_128x64`` (the two descriptor
+queues), 72 mW of macros in all. The chip's grid must deliver the supply at
+the adapter's M7 pins, outside this budget.
+
+Not done yet
+------------
+
+No level has been synthesized, placed or routed yet, and all sizes and delays in
+these notes and in the specification are estimates. The clock trees, routing
+and sign-off are later work. Until they are done, none of the hand-off views
+exists, the clock schedule record has no entries, and the hold-buffer area has
+not been measured. Neither level is signed off.
