@@ -290,7 +290,12 @@ A configuration write is one beat with word 0 = {``value[31:0]``, 16'h0,
 ``address[7:0]``, 8'hC0}. A status request is one beat with word 0 =
 {32'h0, 16'h0, ``address[7:0]``, 8'hC1}. The reply on egress is one beat:
 word 0 = {``value[31:0]``, 16'h0, ``address[7:0]``, 8'hC1}, word 1 = the eight
-lanes' transmit occupancy in blocks, lane k in bits [8k+7:8k]. Other types of
+lanes' transmit occupancy in blocks, lane k in bits [8k+7:8k].
+
+A frame for a lane that holds ``TX_CAP`` blocks, or whose 16-slot transmit
+queue is full, waits at the ingress, and with it every later beat. You should
+therefore hold back frames for a lane whose occupancy in the last status reply
+leaves less than a maximum frame (5 blocks) below ``TX_CAP``. Other types of
 8'hC0 and above are dropped and counted. A frame for a tag that no host frame
 has set up is dropped and counted.
 
@@ -348,7 +353,8 @@ Reset of one domain alone
 
 Each reset is active low and asynchronous at its pin. No port accepts or
 offers a transfer while the logic behind it is in reset, even with that
-domain's clock stopped. A one-cycle pulse acts in full. A reset of a domain
+domain's clock stopped. A domain's own reset closes that domain's own ports at
+once, without a clock edge. A one-cycle pulse acts in full. A reset of a domain
 that still runs is taken there on a clock edge, after two synchronizing stages,
 and the resetting domain holds its own logic out of reset until the running
 side has closed its ports, or for 16 of its own clock cycles if that side gives
