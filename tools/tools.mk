@@ -1,0 +1,38 @@
+# Tools of the flow
+
+SYNTH_TOOL ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+FLOW_THREADS ?= 8
+
+# synthesis of one level
+# $(call synthesize,top,folder,constraints,sources,macro views,black boxes)
+define synthesize
+	@mkdir -p $(2)
+	@echo "synthesis: $(1) into $(2)"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" \
+	  SYNTH_MACRO_LIBS="$(5)" SYNTH_BLACK_BOXES="$(6)" \
+	  SYNTH_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1; \
+	  status=$$?; grep '^synthesis:' $(2)/synth.log; \
+	  if [ $$status -ne 0 ]; then tail -20 $(2)/synth.log; exit $$status; fi
+endef
+
+# one layout step on a flow script
+# $(call layout_step,script,folder,constraints,further environment)
+define layout_step
+	@mkdir -p $(2)/logs
+	@echo "layout: $(1) in $(2)"
+	@BUILD_DIR=$(2) FLOW_SDC=$(3) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
+	  $(LAYOUT_TOOL) -exit -no_splash -threads $(FLOW_THREADS) $(1) \
+	  > $(2)/logs/$(notdir $(basename $(1))).log 2>&1; \
+	  status=$$?; grep '^flow:' $(2)/logs/$(notdir $(basename $(1))).log; \
+	  if [ $$status -ne 0 ]; then tail -20 $(2)/logs/$(notdir $(basename $(1))).log; exit $$status; fi
+endef
+
+# tool versions
+.PHONY: tool-versions
+tool-versions:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do $$tool --version 2>&1 | head -1; done
