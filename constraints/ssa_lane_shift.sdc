@@ -1,0 +1,51 @@
+# Lane partition, scan shift
+
+source /opt/signoff/sdc.tcl
+
+# scan_clk
+# The clock muxes at the roots of core_clk, rx_clk and tx_clk select it, so
+# every scanned register shifts on it.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# shift mode
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads at the partition edge
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 2.0 [all_outputs]
+
+# scan chains
+# The top brings the chains straight out to its own scan ports, so the lane
+# keeps a third of the shift cycle on each side.
+set_input_delay {*}[at_mean_arrival scan_clk] -max 3300 [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}[at_mean_arrival scan_clk] -max 3300 [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {scan_out[*]}]
+
+# functional ports
+# In shift every register runs on scan_clk, so the functional ports are timed
+# against it too, with the scan ports' budget.
+set functional_inputs [get_ports {phy_rx_data[*] phy_rx_ctrl[*] rxq_ready txq_data[*] txq_valid
+  rx_credit_count[*] tx_complete_count[*] tx_pending_count[*] close_ack cfg_enable cfg_credit_timeout[*]}]
+set functional_outputs [get_ports {phy_tx_data[*] phy_tx_ctrl[*] rxq_data[*] rxq_valid txq_ready
+  sts_crc_errors[*]}]
+set_input_delay {*}[at_mean_arrival scan_clk] -max 3300 $functional_inputs
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $functional_inputs
+set_output_delay {*}[at_mean_arrival scan_clk] -max 3300 $functional_outputs
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $functional_outputs
+
+# resets
+# A reset asserts asynchronously at the synchronizers. The bound keeps the
+# assertion inside half a shift cycle at every one of them.
+set reset_inputs [get_ports {core_rst_n tx_rst_n rx_rst_n}]
+set_max_delay 5000 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs

@@ -1,0 +1,94 @@
+# Top, functional mode
+
+# core_clk
+# A quarter of the lane clocks' period, so that the timer finds a common
+# period for the paths between them.
+create_clock -name core_clk -period 833.25 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# tx_clk
+create_clock -name tx_clk -period 3333 [get_ports tx_clk]
+set_clock_uncertainty -setup 100 [get_clocks tx_clk]
+set_clock_uncertainty -hold 8 [get_clocks tx_clk]
+
+# rx_clk_<k>, one for each lane
+set rx_clocks {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  create_clock -name rx_clk_$lane -period 3333 [get_ports rx_clk_$lane]
+  lappend rx_clocks rx_clk_$lane
+}
+set_clock_uncertainty -setup 100 [get_clocks rx_clk_*]
+set_clock_uncertainty -hold 8 [get_clocks rx_clk_*]
+
+# dut_clk
+create_clock -name dut_clk -period 5000 [get_ports dut_clk]
+set_clock_uncertainty -setup 150 [get_clocks dut_clk]
+set_clock_uncertainty -hold 8 [get_clocks dut_clk]
+
+# All functional clocks are asynchronous. -allow_paths keeps the paths
+# between them timed, so that each crossing below has its own bound and a
+# crossing that has none shows up as a failing path.
+set_clock_groups -asynchronous -allow_paths -group core_clk -group tx_clk -group dut_clk \
+  -group rx_clk_0 -group rx_clk_1 -group rx_clk_2 -group rx_clk_3 \
+  -group rx_clk_4 -group rx_clk_5 -group rx_clk_6 -group rx_clk_7
+
+# functional mode
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SRAMs
+# The kit gives the SRAMs a typical view only, so they take 10%.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 2.0 [all_outputs]
+
+# PHY ports
+# Each lane's PHY words are timed against that lane's clock at its pin.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set phy_inputs [get_ports "phy${lane}_rx_data[*] phy${lane}_rx_ctrl[*]"]
+  set_input_delay -clock rx_clk_$lane -max 1500 $phy_inputs
+  set_input_delay -clock rx_clk_$lane -min 200 $phy_inputs
+}
+set phy_outputs [get_ports {phy*_tx_data[*] phy*_tx_ctrl[*]}]
+set_output_delay -clock tx_clk -max 1600 $phy_outputs
+set_output_delay -clock tx_clk -min 0 $phy_outputs
+
+# DUT port
+set dut_inputs [get_ports {dut_in_data[*] dut_in_valid dut_out_ready}]
+set dut_outputs [get_ports {dut_in_ready dut_out_data[*] dut_out_valid}]
+set_input_delay -clock dut_clk -max 2500 $dut_inputs
+set_input_delay -clock dut_clk -min 300 $dut_inputs
+set_output_delay -clock dut_clk -max 2500 $dut_outputs
+set_output_delay -clock dut_clk -min 0 $dut_outputs
+
+# resets
+# Each reset asserts asynchronously at the synchronizers of its domain. The
+# bound keeps the assertion inside one cycle of the fastest clock, so every
+# synchronizer of a domain takes it on the same edge.
+set reset_inputs [get_ports {core_rst_n tx_rst_n rx_rst_n_* dut_rst_n}]
+set_max_delay 833 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# dut_clk to core_clk: ingress FIFO and the reset handshake
+# The write pointer crosses as a Gray code and the storage is read only after
+# it has crossed. One core cycle keeps the bits of the code, and the words
+# behind it, within one sample.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks dut_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks dut_clk] -to [get_clocks core_clk]
+
+# core_clk to dut_clk: egress FIFO and the reset handshake
+# The write pointer changes at most once a core cycle, so its Gray bits must
+# land within one core cycle of each other.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dut_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dut_clk]
