@@ -1,0 +1,114 @@
+# Flow library
+
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+source $flow_dir/platform.tcl
+
+# read LEF and Liberty of one corner
+proc read_views {{corner SS}} {
+  global tech_lef cell_lefs macro_lefs macro_libs
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  foreach lef [block_lefs] {
+    read_lef $lef
+  }
+  foreach lib [corner_libraries $corner] {
+    read_liberty $lib
+  }
+  foreach lib $macro_libs {
+    read_liberty $lib
+  }
+  foreach lib [block_libs] {
+    read_liberty $lib
+  }
+}
+
+# hardened blocks used by this level
+proc block_lefs {} {
+  if {[info exists ::env(BLOCK_LEFS)]} {
+    return $::env(BLOCK_LEFS)
+  }
+  return {}
+}
+proc block_libs {} {
+  if {[info exists ::env(BLOCK_LIBS)]} {
+    return $::env(BLOCK_LIBS)
+  }
+  return {}
+}
+
+# read constraints and wire estimates
+proc read_constraints {} {
+  global dont_use_cells
+  read_sdc $::env(FLOW_SDC)
+  set_wire_estimates
+  set_dont_use $dont_use_cells
+}
+
+# open the database of an earlier stage
+proc open_stage {name} {
+  global build_dir
+  read_views
+  read_db $build_dir/$name.odb
+  read_constraints
+}
+
+# save a stage as database and DEF
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+  puts "flow: saved $name"
+}
+
+# area of the placeable cells and their count
+proc cell_area_summary {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr count
+  }
+  return [list $count $area]
+}
+
+# scan flop for a plain flop, or nothing
+# DFFHQN and SDFH store the same value at QN, so the swap keeps the function.
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> size vt]} {
+    return SDFHx${size}_ASAP7_75t_$vt
+  }
+  return ""
+}
+
+# timing summary of one stage
+proc report_stage_timing {name} {
+  global report_dir
+  set summary [open $report_dir/$name.timing.txt w]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set paths [find_timing_paths -path_group $clock_name -sort_by_slack -group_path_count 1]
+    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    puts $summary "$clock_name wns $slack"
+    puts "flow: $name $clock_name worst slack $slack"
+  }
+  puts $summary "tns [total_negative_slack -max]"
+  close $summary
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+    -digits 1 > $report_dir/$name.setup.txt
+  report_checks -path_delay max -group_path_count 200 -format end > $report_dir/$name.ends.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$name.electrical.txt
+}
