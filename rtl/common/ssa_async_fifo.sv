@@ -67,27 +67,31 @@ module ssa_async_fifo #(
     return (ahead >= behind) ? ahead - behind : ahead + pointer_t'(STATES) - behind;
   endfunction
 
+  function automatic pointer_t add_depth(input pointer_t count);
+    return (count < pointer_t'(DEPTH)) ? count + pointer_t'(DEPTH) : count - pointer_t'(DEPTH);
+  endfunction
+
   logic write_closed;
   logic read_closed;
 
   logic push;
   logic write_room;
   pointer_t write_count;
-  pointer_t write_count_next;
+  pointer_t write_count_ahead;
   pointer_t write_gray;
+  pointer_t write_gray_ahead;
   address_t write_address;
-  pointer_t read_gray_synced;
-  pointer_t read_count_far;
-  pointer_t full_mark;
+  pointer_t read_mark_synced;
 
   logic pop;
   logic load;
   logic head_valid;
   pointer_t read_count;
+  pointer_t read_count_next;
   pointer_t read_gray;
+  pointer_t read_mark;
   address_t read_address;
   pointer_t write_gray_synced;
-  pointer_t write_count_far;
 
   logic [WIDTH-1:0] storage [DEPTH];
   logic [DEPTH-1:0] entry_clk;
@@ -107,59 +111,59 @@ module ssa_async_fifo #(
     .far_reset_b(read_far_reset)
   );
 
-  // Write pointer
+  // Write pointer, with the next code ready ahead
   assign write_ready = write_room & ~write_closed;
   assign push = write_valid & write_ready;
-  assign write_count_next = push ? next_count(write_count) : write_count;
 
   always_ff @(posedge write_clk) begin
     if (write_closed) begin
       write_count <= '0;
+      write_count_ahead <= pointer_t'(1);
       write_gray <= '0;
+      write_gray_ahead <= to_gray(pointer_t'(1));
       write_address <= '0;
     end else if (push) begin
-      write_count <= write_count_next;
-      write_gray <= to_gray(write_count_next);
+      write_count <= write_count_ahead;
+      write_count_ahead <= next_count(write_count_ahead);
+      write_gray <= write_gray_ahead;
+      write_gray_ahead <= to_gray(next_count(write_count_ahead));
       write_address <= next_address(write_address);
     end
   end
 
-  // Read pointer seen by the write side
+  // The read side sends its count plus DEPTH, so that full is an equal
+  // compare of two codes. Its reset value reads as full until the first sample.
   ssa_sync #(
     .WIDTH(POINTER_WIDTH)
-  ) u_read_gray_sync (
+  ) u_read_mark_sync (
     .clk(write_clk),
     .reset(write_closed),
-    .data_in(read_gray),
-    .data_out(read_gray_synced)
+    .data_in(read_mark),
+    .data_out(read_mark_synced)
   );
 
   always_ff @(posedge write_clk) begin
     if (write_closed) begin
-      read_count_far <= '0;
       write_room <= 1'b0;
+    end else if (push) begin
+      write_room <= write_gray_ahead != read_mark_synced;
     end else begin
-      read_count_far <= from_gray(read_gray_synced);
-      write_room <= write_count_next != full_mark;
+      write_room <= write_gray != read_mark_synced;
     end
   end
 
-  // Full when the write count is exactly DEPTH ahead
-  assign full_mark = (read_count_far < pointer_t'(DEPTH)) ? read_count_far + pointer_t'(DEPTH)
-                                                           : read_count_far - pointer_t'(DEPTH);
-
-  assign write_level = distance(write_count, read_count_far);
+  assign write_level = distance(write_count, add_depth(from_gray(read_mark_synced)));
 
   // Storage, one clock gate per entry
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic [WIDTH-1:0] word;
+
     ssa_clock_gate u_gate (
       .clk(write_clk),
       .enable(push && write_address == address_t'(entry)),
       .scan_en(scan_en),
       .gated_clk(entry_clk[entry])
     );
-
-    logic [WIDTH-1:0] word;
 
     always_ff @(posedge entry_clk[entry]) begin
       word <= write_data;
@@ -178,30 +182,25 @@ module ssa_async_fifo #(
     .data_out(write_gray_synced)
   );
 
-  always_ff @(posedge read_clk) begin
-    if (read_closed) begin
-      write_count_far <= '0;
-    end else begin
-      write_count_far <= from_gray(write_gray_synced);
-    end
-  end
-
   // Head register in front of the read port
   assign read_valid = head_valid & ~read_closed;
   assign pop = read_valid & read_ready;
-  assign load = (write_count_far != read_count) & (~head_valid | pop);
+  assign load = (write_gray_synced != read_gray) & (~head_valid | pop);
+  assign read_count_next = next_count(read_count);
 
   always_ff @(posedge read_clk) begin
     if (read_closed) begin
       head_valid <= 1'b0;
       read_count <= '0;
       read_gray <= '0;
+      read_mark <= to_gray(pointer_t'(DEPTH));
       read_address <= '0;
     end else begin
       if (load) begin
         head_valid <= 1'b1;
-        read_count <= next_count(read_count);
-        read_gray <= to_gray(next_count(read_count));
+        read_count <= read_count_next;
+        read_gray <= to_gray(read_count_next);
+        read_mark <= to_gray(add_depth(read_count_next));
         read_address <= next_address(read_address);
       end else if (pop) begin
         head_valid <= 1'b0;
@@ -223,6 +222,6 @@ module ssa_async_fifo #(
     end
   end
 
-  assign read_level = distance(write_count_far, read_count);
+  assign read_level = distance(from_gray(write_gray_synced), read_count);
 
 endmodule
