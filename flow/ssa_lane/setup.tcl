@@ -10,14 +10,17 @@ set core_margin 1.08
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+set supply_pin_layer M6
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 
-# pins by edge
+# pins by edge, the first match counts
 set north_pins {rx_clk tx_clk rx_rst_n tx_rst_n phy_rx_data* phy_rx_ctrl* phy_tx_data* phy_tx_ctrl*}
+set south_pins {*}
 
 # taps
 set tap_distance 25
 
 # placement
 set place_density 0.72
+set utilization_ceiling 85

@@ -1,0 +1,141 @@
+# Flow targets
+
+# Each stage reads the database of the stage before it. A stage also depends
+# on a stamp of its scripts and settings, which changes only with their
+# content, so a run restarts from the first stage whose inputs changed.
+
+FLOW_COMMON := flow/common.tcl flow/platform.tcl
+
+# stamp of the content of some files
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: flow-force
+flow-force:
+
+# lane sources
+# LANE_DEPTH picks another word FIFO depth in a folder of its own, through a
+# copy of the package.
+LANE_DEPTH ?=
+LANE_DIR := build/lane$(if $(LANE_DEPTH),-depth$(LANE_DEPTH))
+LANE_SDC := constraints/ssa_lane_func.sdc
+LANE_PACKAGE := $(if $(LANE_DEPTH),$(LANE_DIR)/package/ssa_pkg.sv,rtl/common/ssa_pkg.sv)
+LANE_RTL = $(LANE_PACKAGE) $(sort $(filter-out rtl/common/ssa_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/lane/*.sv))
+
+$(LANE_DIR)/package/ssa_pkg.sv: rtl/common/ssa_pkg.sv
+	@mkdir -p $(@D)
+	sed -E 's/(parameter int WORD_FIFO_DEPTH = )[0-9]+/\1$(LANE_DEPTH)/' $< > $@
+
+# lane synthesis
+$(LANE_DIR)/synth.stamp: flow-force
+	$(call content_stamp,$(LANE_RTL) tools/synth.tcl $(LANE_SDC))
+
+$(LANE_DIR)/synth.v: $(LANE_DIR)/synth.stamp
+	$(call synthesize,ssa_lane,$(LANE_DIR),$(LANE_SDC),$(LANE_RTL),,)
+
+# lane layout stages
+$(LANE_DIR)/floorplan.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/floorplan.tcl $(LANE_SDC))
+
+$(LANE_DIR)/2_1_floorplan.odb: $(LANE_DIR)/synth.v $(LANE_DIR)/floorplan.stamp
+	$(call layout_step,flow/ssa_lane/floorplan.tcl,$(LANE_DIR),$(LANE_SDC))
+
+$(LANE_DIR)/scan.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/scan_swap.tcl)
+
+$(LANE_DIR)/2_2_scan.odb: $(LANE_DIR)/2_1_floorplan.odb $(LANE_DIR)/scan.stamp
+	$(call layout_step,flow/scan_swap.tcl,$(LANE_DIR),$(LANE_SDC))
+
+$(LANE_DIR)/pdn.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/pdn.tcl)
+
+$(LANE_DIR)/2_3_pdn.odb: $(LANE_DIR)/2_2_scan.odb $(LANE_DIR)/pdn.stamp
+	$(call layout_step,flow/ssa_lane/pdn.tcl,$(LANE_DIR),$(LANE_SDC))
+
+$(LANE_DIR)/place.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/place.tcl $(LANE_SDC))
+
+$(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_3_pdn.odb $(LANE_DIR)/place.stamp
+	$(call layout_step,flow/ssa_lane/place.tcl,$(LANE_DIR),$(LANE_SDC))
+
+# lane views for the top
+$(LANE_DIR)/abstract.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/abstract.tcl $(LANE_SDC))
+
+$(LANE_DIR)/ssa_lane.lef: $(LANE_DIR)/3_place.odb $(LANE_DIR)/abstract.stamp
+	$(call layout_step,flow/abstract.tcl,$(LANE_DIR),$(LANE_SDC),DESIGN=ssa_lane)
+
+.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-abstract lane-check
+lane-synth: $(LANE_DIR)/synth.v
+lane-floorplan: $(LANE_DIR)/2_1_floorplan.odb
+lane-scan: $(LANE_DIR)/2_2_scan.odb
+lane-pdn: $(LANE_DIR)/2_3_pdn.odb
+lane-place: $(LANE_DIR)/3_place.odb
+lane-abstract: $(LANE_DIR)/ssa_lane.lef
+lane-check: $(LANE_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(LANE_DIR)/3_place.def --settings flow/ssa_lane/setup.tcl \
+	  --scan-report $(LANE_DIR)/reports/2_2_scan.txt
+
+# top sources
+# The lanes are hardened blocks, read by their views.
+TOP_DIR := build/top
+TOP_SDC := constraints/ssa_top_func.sdc
+TOP_RTL = rtl/common/ssa_pkg.sv $(sort $(filter-out rtl/common/ssa_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)) rtl/lane/ssa_lane.sv
+TOP_MACRO_VIEWS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+TOP_BLOCKS := BLOCK_LEFS=$(abspath $(LANE_DIR)/ssa_lane.lef)
+
+# top synthesis
+$(TOP_DIR)/synth.stamp: flow-force
+	$(call content_stamp,$(TOP_RTL) tools/synth.tcl $(TOP_SDC))
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
+	$(call synthesize,ssa_top,$(TOP_DIR),$(TOP_SDC),$(TOP_RTL),$(TOP_MACRO_VIEWS),ssa_lane)
+
+# top layout stages
+$(TOP_DIR)/floorplan.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_top/setup.tcl flow/ssa_top/floorplan.tcl $(TOP_SDC))
+
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/synth.v $(LANE_DIR)/ssa_lane.lef $(TOP_DIR)/floorplan.stamp
+	$(call layout_step,flow/ssa_top/floorplan.tcl,$(TOP_DIR),$(TOP_SDC),$(TOP_BLOCKS))
+
+$(TOP_DIR)/scan.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/scan_swap.tcl)
+
+$(TOP_DIR)/2_2_scan.odb: $(TOP_DIR)/2_1_floorplan.odb $(TOP_DIR)/scan.stamp
+	$(call layout_step,flow/scan_swap.tcl,$(TOP_DIR),$(TOP_SDC),$(TOP_BLOCKS))
+
+$(TOP_DIR)/pdn.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_top/setup.tcl flow/ssa_top/pdn.tcl)
+
+$(TOP_DIR)/2_3_pdn.odb: $(TOP_DIR)/2_2_scan.odb $(TOP_DIR)/pdn.stamp
+	$(call layout_step,flow/ssa_top/pdn.tcl,$(TOP_DIR),$(TOP_SDC),$(TOP_BLOCKS))
+
+$(TOP_DIR)/place.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_top/setup.tcl flow/ssa_top/place.tcl $(TOP_SDC))
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_3_pdn.odb $(TOP_DIR)/place.stamp
+	$(call layout_step,flow/ssa_top/place.tcl,$(TOP_DIR),$(TOP_SDC),$(TOP_BLOCKS))
+
+$(TOP_DIR)/groute.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_top/setup.tcl flow/ssa_top/groute.tcl $(TOP_SDC))
+
+$(TOP_DIR)/4_groute.odb: $(TOP_DIR)/3_place.odb $(TOP_DIR)/groute.stamp
+	$(call layout_step,flow/ssa_top/groute.tcl,$(TOP_DIR),$(TOP_SDC),$(TOP_BLOCKS))
+
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-groute top-check
+top-synth: $(TOP_DIR)/synth.v
+top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
+top-scan: $(TOP_DIR)/2_2_scan.odb
+top-pdn: $(TOP_DIR)/2_3_pdn.odb
+top-place: $(TOP_DIR)/3_place.odb
+top-groute: $(TOP_DIR)/4_groute.odb
+top-check: $(TOP_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(TOP_DIR)/3_place.def --settings flow/ssa_top/setup.tcl \
+	  --scan-report $(TOP_DIR)/reports/2_2_scan.txt --lef $(LANE_DIR)/ssa_lane.lef
+
+.PHONY: flow-lane flow-top
+flow-lane: lane-place lane-check
+flow-top: top-groute top-check
