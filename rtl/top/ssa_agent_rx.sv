@@ -115,6 +115,16 @@ module ssa_agent_rx
   logic [5:0]                       queue_load;
   logic [3:0]                       quiet;
 
+  // select one block of a frame's list
+  function automatic logic [6:0] pick_block(logic [MAX_FRAME_BLOCKS-1:0][6:0] blocks, logic [2:0] index);
+    pick_block = '0;
+    for (int block = 0; block < MAX_FRAME_BLOCKS; block++) begin
+      if (index == 3'(block)) begin
+        pick_block = blocks[block];
+      end
+    end
+  endfunction
+
   // skid buffer
   assign skid_push = rxq_valid && rxq_ready;
   assign skid_count_next = skid_count + 3'(skid_push) - 3'(skid_pop);
@@ -284,7 +294,7 @@ module ssa_agent_rx
 
   // free the blocks of a bad frame
   assign rx_free_valid = end_state == END_FREE;
-  assign rx_free_block = frame_blocks[free_index];
+  assign rx_free_block = pick_block(frame_blocks, free_index);
 
   // release reserved blocks that were not taken
   assign credit_return = close_state == CLOSE_RETURN && !rx_reserve_valid && end_state == END_IDLE && frame_credit;

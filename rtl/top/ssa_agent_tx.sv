@@ -132,11 +132,13 @@ module ssa_agent_tx
   logic                             first_pending;
   logic [7:0]                       read_index;
   logic                             tail_frame;
+  logic [7:0]                       commit_words;
   logic                             whole;
   logic                             reads_done;
   logic                             read_issue;
   logic                             start_pending;
   logic                             start_ready;
+  logic                             start_ready_next;
   logic                             start_go;
   logic                             request_push;
 
@@ -153,6 +155,7 @@ module ssa_agent_tx
   logic                             out_valid;
   logic                             out_open;
   logic                             move_allowed;
+  logic                             fast_ready;
   logic                             fast_accept;
   logic                             fast_active;
   logic                             fast_short;
@@ -166,6 +169,16 @@ module ssa_agent_tx
   logic [4:0]                       match_count;
   logic [4:0]                       pending_target;
 
+  // select one block of a frame's list
+  function automatic logic [6:0] pick_block(logic [MAX_FRAME_BLOCKS-1:0][6:0] blocks, logic [2:0] index);
+    pick_block = '0;
+    for (int block = 0; block < MAX_FRAME_BLOCKS; block++) begin
+      if (index == 3'(block)) begin
+        pick_block = blocks[block];
+      end
+    end
+  endfunction
+
   // decode events
   assign ack_event = event_valid && event_code == EVENT_ACKED;
   assign link_event = event_valid && event_code == EVENT_LINK_RESET;
@@ -174,7 +187,8 @@ module ssa_agent_tx
                                         || event_code == EVENT_REJECTED || event_code == EVENT_LINK_RESET);
 
   // Rewind once the acknowledgements ahead of the event have been retired,
-  // so that the oldest pointer is final.
+  // so that the oldest pointer is final. The count drops when an
+  // acknowledged slot's descriptor arrives.
   assign flush = rewind_pending && ack_count == 5'd0 && ack_state == ACK_IDLE;
 
   always_ff @(posedge clk) begin
@@ -186,7 +200,7 @@ module ssa_agent_tx
       restart_owed <= 1'b1;
     end
     else begin
-      ack_count <= ack_count + 5'(ack_event) - 5'(retire);
+      ack_count <= ack_count + 5'(ack_event) - 5'(ack_response);
 
       if (rewind_event) begin
         rewind_pending <= 1'b1;
@@ -289,7 +303,7 @@ module ssa_agent_tx
   // free an acknowledged frame and retire its slot
   assign retire = ack_state == ACK_FREE && tx_free_ready && ack_index == ack_block_last;
   assign tx_free_valid = ack_state == ACK_FREE;
-  assign tx_free_block = ack_blocks[ack_index];
+  assign tx_free_block = pick_block(ack_blocks, ack_index);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -338,20 +352,45 @@ module ssa_agent_tx
 
   assign txd_read_pointer = oldest;
 
+  // The tail flag and the commit count are registered. Both lag towards
+  // the safe side, because a frame stops being the tail only when a later
+  // descriptor exists, and the count only grows within a frame.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail_frame <= 1'b1;
+      commit_words <= '0;
+    end
+    else begin
+      tail_frame <= next_slot + 5'd1 == txd_write_pointer;
+      commit_words <= tx_commit_words;
+    end
+  end
+
   // send frames in slot order
-  assign tail_frame = next_slot + 5'd1 == txd_write_pointer;
-  assign whole = !tail_frame || tx_commit_words == frame_last + 8'd1;
+  assign whole = !tail_frame || commit_words == frame_last + 8'd1;
   assign reads_done = read_index > frame_last;
   assign read_issue = send_state == SEND_READ && !reads_done && !rewind_pending && !fast_active
-                      && (!tail_frame || read_index < tx_commit_words)
+                      && (!tail_frame || read_index < commit_words)
                       && allocated < 4'(READ_AHEAD_WORDS) && (!xbar_rd_valid || xbar_rd_ready);
 
   // A frame starts when the read-ahead holds its first words, eight or all
   // of them, so that the lane never runs dry once it sends the frame.
-  assign start_ready = start_pending && send_state == SEND_READ && whole && !fast_active
-                       && ((head_valid && head_first && (filled == 4'(READ_AHEAD_WORDS) || (reads_done && all_filled)))
-                           || (frame_fast && reads_done && allocated == 4'd0));
-  assign start_go = start_ready && move_allowed && (frame_fast || (out_open && !restart_owed));
+  // Once true, the start condition holds until the start, so it is taken
+  // from a register. A flush clears start_pending in the same edge.
+  assign start_ready_next = start_pending && send_state == SEND_READ && whole && !fast_active
+                            && ((head_valid && head_first && (filled == 4'(READ_AHEAD_WORDS) || (reads_done && all_filled)))
+                                || (frame_fast && reads_done && allocated == 4'd0));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_ready <= 1'b0;
+    end
+    else begin
+      start_ready <= start_ready_next && !start_go && !flush;
+    end
+  end
+
+  assign start_go = start_ready && start_pending && move_allowed && (frame_fast || (out_open && !restart_owed));
   assign request_push = start_go && !frame_fast;
 
   // For a fast-path frame the read index counts the header words pushed from
@@ -454,7 +493,7 @@ module ssa_agent_tx
 
   always_ff @(posedge clk) begin
     if (read_issue) begin
-      xbar_rd_addr <= {frame_blocks[read_index[7:5]], read_index[4:0]};
+      xbar_rd_addr <= {pick_block(frame_blocks, read_index[7:5]), read_index[4:0]};
     end
   end
 
@@ -481,9 +520,19 @@ module ssa_agent_tx
   // queued, so the slot is the next one and nothing else is in the way.
   assign out_open = !out_valid || (txq_ready && !link_hold);
   assign move_allowed = !link_hold && !rewind_pending;
-  assign fast_accept = hdr_valid && hdr_index == 2'd0 && out_open && move_allowed && !restart_owed
-                       && !fast_active && !frame_fast && next_slot == oldest && next_slot[3:0] == hdr_slot
-                       && send_state != SEND_READ && allocated == 4'd0;
+  // The terms that change only through the sender's own progress are
+  // registered, and the ones that a flush or a link reset can change are not.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fast_ready <= 1'b0;
+    end
+    else begin
+      fast_ready <= next_slot == oldest && send_state != SEND_READ && allocated == 4'd0 && !frame_fast && !fast_accept;
+    end
+  end
+
+  assign fast_accept = hdr_valid && hdr_index == 2'd0 && fast_ready && out_open && move_allowed && !restart_owed
+                       && !fast_active && next_slot[3:0] == hdr_slot;
   assign header_take = fast_accept || (hdr_valid && hdr_index != 2'd0 && fast_active && out_open);
 
   always_comb begin
@@ -645,8 +694,8 @@ module ssa_agent_tx
 
   // event and pointer rules
   assert property (@(posedge clk) disable iff (reset) ack_event || (rewind_event && !link_event)
-                   |-> event_slot == 4'(oldest + ack_count))
-    else $error("agent tx: answer for slot %0d, oldest unanswered is %0d", event_slot, 4'(oldest + ack_count));
+                   |-> event_slot == 4'(oldest + ack_count + 5'(ack_state == ACK_FREE)))
+    else $error("agent tx: answer for slot %0d out of order", event_slot);
   assert property (@(posedge clk) disable iff (reset) txd_write_pointer - oldest <= 5'(QUEUE_SLOTS))
     else $error("agent tx: more than %0d frames queued", QUEUE_SLOTS);
   assert property (@(posedge clk) disable iff (reset) retire |-> oldest != next_slot)
