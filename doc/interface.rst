@@ -251,8 +251,11 @@ words. The lane takes a request only when its count of requests taken is below
 When the lane is connected to the request's initiator it sends the frame. When
 it is idle it opens a connection first. When another initiator holds the lane,
 or the open fails, it discards the frame, returns ``REFUSED`` or ``REJECTED``
-with the slot, and then discards every word up to the next restart word. The
-lane computes the CRC-32 as it sends.
+with the slot, and then discards every word up to the next restart word. It
+also discards up to the next restart word after it returns ``NAKED``, and after
+its transmit side comes out of a reset. A restart word that arrives while the
+lane is not discarding is ignored. Every request word that the lane removes,
+sent or discarded, counts as taken. The lane computes the CRC-32 as it sends.
 
 The top keeps a frame's blocks, descriptor and the tag's pending count until
 ``ACKED``. After ``NAKED``, ``REFUSED`` or ``REJECTED`` it sends a restart word
