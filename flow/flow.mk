@@ -30,7 +30,7 @@ $(LANE_DIR)/package/ssa_pkg.sv: rtl/common/ssa_pkg.sv
 	sed -E 's/(parameter int WORD_FIFO_DEPTH = )[0-9]+/\1$(LANE_DEPTH)/' $< > $@
 
 # lane synthesis
-$(LANE_DIR)/synth.stamp: flow-force
+$(LANE_DIR)/synth.stamp: flow-force $(if $(LANE_DEPTH),$(LANE_PACKAGE))
 	$(call content_stamp,$(LANE_RTL) tools/synth.tcl $(LANE_SDC))
 
 $(LANE_DIR)/synth.v: $(LANE_DIR)/synth.stamp

@@ -13,7 +13,7 @@ if {$scan_enable eq "NULL"} {
   exit 1
 }
 
-# replace each DFFHQN by its SDFH twin under the same name
+# replace each DFFHQN by its SDFH twin under the same name and group
 # SI is looped to the flop's own QN until the chains are stitched, which
 # leaves no input open and adds no load elsewhere. Flops with an
 # asynchronous reset (the reset synchronizers) have no scan twin and stay.
@@ -33,6 +33,7 @@ foreach inst [$block getInsts] {
   set location [$inst getLocation]
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -42,6 +43,9 @@ foreach inst [$block getInsts] {
   $scan_inst setOrient $orient
   $scan_inst setLocation {*}$location
   $scan_inst setPlacementStatus $status
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan_inst findITerm $pin] connect $net

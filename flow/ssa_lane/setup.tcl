@@ -7,6 +7,10 @@ set core_utilization 0.68
 set aspect_ratio 2.0
 set core_margin 1.08
 
+# word FIFO storage in a band at mid-height, beside the tx_clk logic
+set storage_pattern {u_rx_fifo.g_entry* u_tx_fifo.g_entry*}
+set storage_density 0.80
+
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
