@@ -111,4 +111,47 @@ proc report_stage_timing {name} {
     -digits 1 > $report_dir/$name.setup.txt
   report_checks -path_delay max -group_path_count 200 -format end > $report_dir/$name.ends.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$name.electrical.txt
+
+  # list the worst paths of each clock with their logic depth
+  set listing [open $report_dir/$name.paths.txt w]
+  puts $listing [format "%-10s %9s %6s  %s" group slack levels "start -> end"]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    foreach path [find_timing_paths -path_group $clock_name -sort_by_slack -group_path_count 10] {
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![$pin is_top_level_port]} {
+          lappend cells [get_full_name [$pin instance]]
+        }
+      }
+      set start [get_property $path startpoint]
+      set end [get_property $path endpoint]
+      set levels [expr {[llength [lsort -unique $cells]] - ![$start is_top_level_port] - ![$end is_top_level_port]}]
+      puts $listing [format "%-10s %9.1f %6d  %s -> %s" $clock_name [get_property $path slack] $levels \
+        [get_full_name $start] [get_full_name $end]]
+    }
+  }
+  close $listing
+}
+
+# share of cells by threshold; SLVT must stay at 25% or less
+proc report_vt_share {name} {
+  global report_dir
+  set counts [dict create R 0 L 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  set total [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
+  set share [expr {100.0 * [dict get $counts SL] / max(1, $total)}]
+  set summary [open $report_dir/$name.vt.txt w]
+  dict for {vt count} $counts {
+    puts $summary "$vt $count"
+  }
+  puts $summary [format "slvt_pct %.1f" $share]
+  close $summary
+  puts [format "flow: %s cells RVT %d, LVT %d, SLVT %d (%.1f%%)" $name \
+    [dict get $counts R] [dict get $counts L] [dict get $counts SL] $share]
 }

@@ -31,6 +31,7 @@ check_placement
 # report
 estimate_parasitics -placement
 report_stage_timing 3_place
+report_vt_share 3_place
 lassign [cell_area_summary] count placed_area
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -31,6 +31,7 @@ check_placement
 # report
 estimate_parasitics -placement
 report_stage_timing 3_place
+report_vt_share 3_place
 lassign [cell_area_summary] count placed_area
 puts [format "flow: placed %d cells, %.0f um2 without the macros" $count $placed_area]
 
