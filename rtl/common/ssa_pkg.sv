@@ -79,4 +79,23 @@ package ssa_pkg;
   parameter logic [6:0] CAP_RESET = 7'd20;
   parameter logic [7:0] RETRY_DELAY_RESET = 8'd16;
 
+  // lane link timing
+  parameter int ALIGN_INTERVAL = 256;
+  parameter int ELASTIC_DELETE_LEVEL = 13;
+  parameter int ELASTIC_INSERT_LEVEL = 4;
+  parameter int ANSWER_QUEUE_DEPTH = 16;
+
+  // CRC-32, reflected, data taken least significant bit first
+  parameter logic [31:0] CRC_POLYNOMIAL = 32'hEDB8_8320;
+  parameter logic [31:0] CRC_INITIAL = 32'hFFFF_FFFF;
+
+  function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [63:0] data);
+    logic [31:0] state;
+    state = crc;
+    for (int i = 0; i < 64; i++) begin
+      state = (state >> 1) ^ (CRC_POLYNOMIAL & {32{state[0] ^ data[i]}});
+    end
+    return state;
+  endfunction
+
 endpackage

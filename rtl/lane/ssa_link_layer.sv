@@ -1,0 +1,580 @@
+// Link layer
+
+module ssa_link_layer
+  import ssa_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic        enable,
+  input  logic [15:0] credit_timeout,
+  input  logic [5:0]  credit_count,
+  input  logic [5:0]  complete_count,
+  input  logic [4:0]  pending_count,
+  input  logic        close_ack,
+  input  logic        core_was_reset,
+  input  logic        rx_was_reset,
+
+  input  logic        primitive_valid,
+  input  logic [7:0]  primitive_code,
+  input  logic [7:0]  primitive_initiator,
+
+  input  logic        frame_word_valid,
+  input  logic [71:0] frame_word,
+  input  logic        frame_done,
+  input  logic        frame_good,
+
+  output logic        rxq_write_valid,
+  output logic [71:0] rxq_write_word,
+  input  logic        rxq_write_ready,
+
+  input  logic        txq_head_valid,
+  input  logic [71:0] txq_head_word,
+  output logic        txq_head_pop,
+
+  output logic        send_valid,
+  output logic [7:0]  send_code,
+  output logic [7:0]  send_initiator,
+  input  logic        send_taken,
+  output logic        frame_go,
+  output logic        frame_cut,
+  input  logic        frame_started,
+  input  logic        frame_sent,
+  input  logic        framer_in_frame
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    OPENING,
+    CONNECTED
+  } state_t;
+
+  state_t state;
+  logic [7:0] initiator;
+  logic [7:0] connection_number;
+
+  // received primitives
+  logic got_rrdy;
+  logic got_ack;
+  logic got_nak;
+  logic got_open;
+  logic got_accept;
+  logic got_reject;
+  logic got_done;
+  logic got_close;
+
+  // counts and their reference points
+  logic [5:0] credits_sent;
+  logic [5:0] requests_taken;
+  logic close_ack_seen;
+  logic close_ack_toggled;
+  logic close_acked;
+  logic zero_counts;
+  logic credit_due;
+  logic request_ready;
+  logic [4:0] pending_seen;
+
+  // host credit and our frame in flight
+  logic [5:0] host_credit;
+  logic in_flight;
+  logic [3:0] flight_slot;
+  logic sending;
+
+  // transmit FIFO requests
+  logic request_held;
+  logic [7:0] request_initiator;
+  logic [3:0] request_slot;
+  logic discard;
+  logic discard_void;
+  logic head_is_request;
+  logic head_is_restart;
+  logic take_head;
+  logic refuse;
+  logic reject;
+  logic collision;
+
+  // connection end
+  logic open_sent;
+  logic done_sent;
+  logic done_received;
+  logic close_sent;
+  logic close_received;
+  logic quiet_close;
+  logic timed_out;
+  logic want_done;
+  logic connection_ends;
+
+  // answers to host frames, oldest in bit 0
+  logic [ANSWER_QUEUE_DEPTH-1:0] answers;
+  logic [4:0] answer_count;
+  logic answer_push;
+  logic answer_pop;
+  logic open_answer_pending;
+  logic open_answer_accept;
+  logic accept_open;
+
+  // credit timer
+  logic [3:0] prescale;
+  logic [15:0] units;
+  logic timer_restart;
+  logic timer_expired;
+
+  // events waiting for the receive FIFO
+  logic event_link_reset;
+  logic event_refusal;
+  logic refused;
+  logic [3:0] refusal_slot;
+  logic event_opened;
+  logic [15:0] opened_fields;
+  logic event_answer;
+  logic answer_ack;
+  logic [3:0] answer_slot;
+  logic event_closed;
+  logic any_event;
+  logic event_write;
+  logic stream_open;
+  logic drop_frame;
+  logic frame_dropped;
+  logic frame_write;
+
+  // Decode received primitives
+  assign got_rrdy = primitive_valid && primitive_code == PRIM_RRDY;
+  assign got_ack = primitive_valid && primitive_code == PRIM_ACK;
+  assign got_nak = primitive_valid && primitive_code == PRIM_NAK;
+  assign got_open = primitive_valid && primitive_code == PRIM_OPEN;
+  assign got_accept = primitive_valid && primitive_code == PRIM_OPEN_ACCEPT;
+  assign got_reject = primitive_valid && primitive_code == PRIM_OPEN_REJECT;
+  assign got_done = primitive_valid && primitive_code == PRIM_DONE;
+  assign got_close = primitive_valid && primitive_code == PRIM_CLOSE;
+
+  // Counts read as 0 from a reset until close_ack toggles
+  assign close_ack_toggled = close_ack != close_ack_seen;
+  assign credit_due = !zero_counts && close_acked && credit_count != credits_sent;
+  assign request_ready = !zero_counts && complete_count != requests_taken;
+  assign pending_seen = zero_counts ? 5'd0 : pending_count;
+
+  // Transmit FIFO head, taken only outside our own frames
+  assign head_is_request = txq_head_word[71:70] == KIND_EVENT && txq_head_word[69:64] == REQUEST_FRAME;
+  assign head_is_restart = txq_head_word[71:70] == KIND_EVENT && txq_head_word[69:64] == REQUEST_RESTART;
+  always_comb begin
+    take_head = 1'b0;
+    if (txq_head_valid && !request_held && !sending && !framer_in_frame && !event_refusal) begin
+      if (head_is_restart || discard_void) begin
+        take_head = 1'b1;
+      end else if (head_is_request) begin
+        take_head = request_ready;
+      end else begin
+        take_head = 1'b1;
+      end
+    end
+  end
+  assign txq_head_pop = take_head;
+
+  // Open answers and collisions
+  assign accept_open = enable && close_acked && !zero_counts;
+  assign collision = got_open && state == OPENING;
+  assign reject = state == OPENING && open_sent && (got_reject || (timer_expired && timed_out));
+  assign refuse = request_held && !event_refusal &&
+                  ((state == CONNECTED && request_initiator != initiator) ||
+                   (state == IDLE && !enable));
+
+  // Frame start: connected to the request's initiator with host credit
+  assign frame_go = request_held && state == CONNECTED && request_initiator == initiator &&
+                    !done_sent && host_credit != 6'd0 && !in_flight && !event_answer && !refuse;
+
+  // DONE is held while frames are pending, until the timeout
+  assign want_done = state == CONNECTED && !done_sent && !sending &&
+                     ((done_received && pending_seen == 5'd0) || timed_out || quiet_close);
+  assign connection_ends = state == CONNECTED && close_sent &&
+                           (close_received || (timer_expired && timed_out));
+
+  // Primitives to send, answers first
+  always_comb begin
+    send_valid = 1'b1;
+    send_code = PRIM_IDLE;
+    send_initiator = 8'd0;
+    if (answer_count != 5'd0) begin
+      send_code = answers[0] ? PRIM_ACK : PRIM_NAK;
+    end else if (open_answer_pending) begin
+      send_code = open_answer_accept ? PRIM_OPEN_ACCEPT : PRIM_OPEN_REJECT;
+    end else if (state == CONNECTED && !done_received && !done_sent && credit_due) begin
+      send_code = PRIM_RRDY;
+    end else if (want_done) begin
+      send_code = PRIM_DONE;
+    end else if (state == CONNECTED && done_sent && (done_received || timed_out || quiet_close) && !close_sent) begin
+      send_code = PRIM_CLOSE;
+    end else if (state == OPENING && !open_sent) begin
+      send_code = PRIM_OPEN;
+      send_initiator = request_initiator;
+    end else begin
+      send_valid = 1'b0;
+    end
+  end
+
+  assign answer_pop = send_taken && answer_count != 5'd0;
+
+  // Connection state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= IDLE;
+      initiator <= '0;
+      connection_number <= '0;
+      open_sent <= 1'b0;
+      done_sent <= 1'b0;
+      done_received <= 1'b0;
+      close_sent <= 1'b0;
+      close_received <= 1'b0;
+      quiet_close <= 1'b0;
+      timed_out <= 1'b0;
+      open_answer_pending <= 1'b0;
+      open_answer_accept <= 1'b0;
+      host_credit <= '0;
+    end else begin
+      // send bookkeeping
+      if (send_taken && answer_count == 5'd0) begin
+        if (open_answer_pending) begin
+          open_answer_pending <= 1'b0;
+        end else if (send_code == PRIM_DONE) begin
+          done_sent <= 1'b1;
+        end else if (send_code == PRIM_CLOSE) begin
+          close_sent <= 1'b1;
+        end else if (send_code == PRIM_OPEN) begin
+          open_sent <= 1'b1;
+        end
+      end
+
+      // host credit
+      if (state == CONNECTED && got_rrdy && host_credit != 6'h3F) begin
+        host_credit <= host_credit + 6'd1;
+      end else if (frame_started && host_credit != 6'd0) begin
+        host_credit <= host_credit - 6'd1;
+      end
+
+      // close handshake
+      if (state == CONNECTED && (got_done || got_close)) begin
+        done_received <= 1'b1;
+      end
+      if (state == CONNECTED && got_close) begin
+        close_received <= 1'b1;
+      end
+      if (timer_expired && state != IDLE) begin
+        timed_out <= 1'b1;
+      end
+
+      // open requests from the host, which wins a collision
+      if (got_open) begin
+        open_answer_pending <= 1'b1;
+        open_answer_accept <= (state != CONNECTED) && accept_open;
+        if (state != CONNECTED && accept_open) begin
+          state <= CONNECTED;
+          initiator <= primitive_initiator;
+          connection_number <= connection_number + 8'd1;
+          open_sent <= 1'b0;
+          done_sent <= 1'b0;
+          done_received <= 1'b0;
+          close_sent <= 1'b0;
+          close_received <= 1'b0;
+          quiet_close <= 1'b0;
+          timed_out <= 1'b0;
+          host_credit <= '0;
+        end else if (state == OPENING) begin
+          state <= IDLE;
+          open_sent <= 1'b0;
+        end
+      end else if (state == IDLE && request_held && enable && accept_open) begin
+        state <= OPENING;
+        open_sent <= 1'b0;
+        timed_out <= 1'b0;
+      end else if (state == OPENING && open_sent && got_accept) begin
+        state <= CONNECTED;
+        initiator <= request_initiator;
+        connection_number <= connection_number + 8'd1;
+        done_sent <= 1'b0;
+        done_received <= 1'b0;
+        close_sent <= 1'b0;
+        close_received <= 1'b0;
+        quiet_close <= 1'b0;
+        timed_out <= 1'b0;
+        host_credit <= '0;
+      end else if (reject) begin
+        state <= IDLE;
+        open_sent <= 1'b0;
+      end else if (connection_ends) begin
+        state <= IDLE;
+        host_credit <= '0;
+      end
+
+      // a core reset closes the connection, already acknowledged
+      if (core_was_reset) begin
+        quiet_close <= 1'b1;
+        if (state == OPENING) begin
+          state <= IDLE;
+        end
+      end
+
+      // a receive reset loses the connection at once
+      if (rx_was_reset) begin
+        state <= IDLE;
+        open_sent <= 1'b0;
+        open_answer_pending <= 1'b0;
+        host_credit <= '0;
+      end
+    end
+  end
+
+  // Requests, frames in flight and discards
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_held <= 1'b0;
+      request_initiator <= '0;
+      request_slot <= '0;
+      requests_taken <= '0;
+      discard <= 1'b0;
+      discard_void <= 1'b0;
+      in_flight <= 1'b0;
+      flight_slot <= '0;
+      sending <= 1'b0;
+    end else begin
+      if (take_head) begin
+        if (head_is_restart) begin
+          discard <= 1'b0;
+          discard_void <= 1'b0;
+        end else if (head_is_request && !discard_void) begin
+          requests_taken <= requests_taken + 6'd1;
+          if (!discard) begin
+            request_held <= 1'b1;
+            request_initiator <= txq_head_word[7:0];
+            request_slot <= txq_head_word[11:8];
+          end
+        end
+      end
+
+      if (refuse || reject || collision) begin
+        request_held <= 1'b0;
+        discard <= 1'b1;
+      end
+
+      if (frame_started) begin
+        request_held <= 1'b0;
+        in_flight <= 1'b1;
+        flight_slot <= request_slot;
+        sending <= 1'b1;
+      end
+      if (frame_sent) begin
+        sending <= 1'b0;
+      end
+      if (in_flight && !sending && (got_ack || got_nak)) begin
+        in_flight <= 1'b0;
+      end
+      if (connection_ends) begin
+        in_flight <= 1'b0;
+      end
+
+      if (core_was_reset) begin
+        request_held <= 1'b0;
+        requests_taken <= '0;
+        discard <= 1'b0;
+        discard_void <= 1'b0;
+        in_flight <= 1'b0;
+      end
+      if (rx_was_reset) begin
+        request_held <= 1'b0;
+        requests_taken <= '0;
+        discard <= 1'b0;
+        discard_void <= 1'b1;
+        in_flight <= 1'b0;
+      end
+    end
+  end
+
+  assign frame_cut = sending && (core_was_reset || rx_was_reset);
+
+  // Receive credit and the close acknowledgement
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credits_sent <= '0;
+      close_ack_seen <= close_ack;
+      close_acked <= 1'b0;
+      zero_counts <= 1'b1;
+    end else begin
+      if (send_taken && answer_count == 5'd0 && !open_answer_pending && send_code == PRIM_RRDY) begin
+        credits_sent <= credits_sent + 6'd1;
+      end
+      if (close_ack_toggled) begin
+        close_ack_seen <= close_ack;
+        close_acked <= 1'b1;
+        zero_counts <= 1'b0;
+        credits_sent <= credit_count;
+      end
+      if (connection_ends && !quiet_close) begin
+        close_acked <= 1'b0;
+      end
+      if (core_was_reset) begin
+        credits_sent <= '0;
+        close_ack_seen <= close_ack;
+        close_acked <= 1'b1;
+        zero_counts <= 1'b0;
+      end
+      if (rx_was_reset) begin
+        close_acked <= 1'b0;
+        zero_counts <= 1'b1;
+      end
+    end
+  end
+
+  // Answers to host frames, in order
+  assign answer_push = frame_done && state == CONNECTED;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      answers <= '0;
+      answer_count <= '0;
+    end else begin
+      case ({answer_push, answer_pop})
+        2'b10: begin
+          answers[answer_count[3:0]] <= frame_good && !frame_dropped;
+          answer_count <= answer_count + 5'd1;
+        end
+        2'b01: begin
+          answers <= answers >> 1;
+          answer_count <= answer_count - 5'd1;
+        end
+        2'b11: begin
+          answers <= answers >> 1;
+          answers[answer_count[3:0] - 4'd1] <= frame_good && !frame_dropped;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Credit timer in units of 16 cycles
+  assign timer_restart = state == IDLE || got_rrdy || frame_done || frame_sent || got_ack || got_nak ||
+                         (got_open && state != CONNECTED) || (state == OPENING && got_accept);
+  assign timer_expired = prescale == 4'hF && units == credit_timeout;
+
+  always_ff @(posedge clk) begin
+    if (reset || timer_restart || timer_expired) begin
+      prescale <= '0;
+      units <= '0;
+    end else begin
+      prescale <= prescale + 4'd1;
+      if (prescale == 4'hF) begin
+        units <= units + 16'd1;
+      end
+    end
+  end
+
+  // Events, one at a time, never inside a frame's words
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_link_reset <= 1'b1;
+      event_refusal <= 1'b0;
+      refused <= 1'b0;
+      refusal_slot <= '0;
+      event_opened <= 1'b0;
+      opened_fields <= '0;
+      event_answer <= 1'b0;
+      answer_ack <= 1'b0;
+      answer_slot <= '0;
+      event_closed <= 1'b0;
+    end else begin
+      if (event_write) begin
+        if (event_link_reset) begin
+          event_link_reset <= 1'b0;
+        end else if (event_refusal) begin
+          event_refusal <= 1'b0;
+        end else if (event_opened) begin
+          event_opened <= 1'b0;
+        end else if (event_answer) begin
+          event_answer <= 1'b0;
+        end else begin
+          event_closed <= 1'b0;
+        end
+      end
+
+      if (refuse || reject || collision) begin
+        event_refusal <= 1'b1;
+        refused <= refuse && state == CONNECTED;
+        refusal_slot <= request_slot;
+      end
+      if ((got_open && state != CONNECTED && accept_open) || (state == OPENING && open_sent && got_accept)) begin
+        event_opened <= 1'b1;
+        opened_fields <= {connection_number, got_open ? primitive_initiator : request_initiator};
+      end
+      if (in_flight && !sending && (got_ack || got_nak)) begin
+        event_answer <= 1'b1;
+        answer_ack <= got_ack;
+        answer_slot <= flight_slot;
+      end
+      if (connection_ends && !quiet_close) begin
+        event_closed <= 1'b1;
+        if (in_flight) begin
+          event_answer <= 1'b1;
+          answer_ack <= 1'b0;
+          answer_slot <= flight_slot;
+        end
+      end
+
+      if (core_was_reset) begin
+        event_refusal <= 1'b0;
+        event_opened <= 1'b0;
+        event_answer <= 1'b0;
+        event_closed <= 1'b0;
+      end
+      if (rx_was_reset) begin
+        event_link_reset <= 1'b1;
+        event_refusal <= 1'b0;
+        event_opened <= 1'b0;
+        event_answer <= 1'b0;
+        event_closed <= 1'b0;
+      end
+    end
+  end
+
+  // Receive FIFO writes: frame words first, and a dropped word drops the rest
+  // of its frame
+  assign any_event = event_link_reset || event_refusal || event_opened || event_answer || event_closed;
+  assign frame_write = frame_word_valid && !drop_frame && rxq_write_ready;
+  assign event_write = !frame_word_valid && !stream_open && any_event && rxq_write_ready;
+  assign frame_dropped = drop_frame || (frame_word_valid && !rxq_write_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_open <= 1'b0;
+      drop_frame <= 1'b0;
+    end else begin
+      if (frame_word_valid) begin
+        stream_open <= frame_word[71:70] == KIND_DATA;
+        drop_frame <= frame_word[71:70] == KIND_DATA && frame_dropped;
+      end
+      if (core_was_reset && stream_open) begin
+        drop_frame <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    rxq_write_valid = frame_write || event_write;
+    rxq_write_word = frame_word;
+    if (!frame_word_valid) begin
+      rxq_write_word[63:0] = 64'd0;
+      if (event_link_reset) begin
+        rxq_write_word[71:64] = {KIND_EVENT, EVENT_LINK_RESET};
+      end else if (event_refusal) begin
+        rxq_write_word[71:64] = {KIND_EVENT, refused ? EVENT_REFUSED : EVENT_REJECTED};
+        rxq_write_word[3:0] = refusal_slot;
+      end else if (event_opened) begin
+        rxq_write_word[71:64] = {KIND_EVENT, EVENT_OPENED};
+        rxq_write_word[15:0] = opened_fields;
+      end else if (event_answer) begin
+        rxq_write_word[71:64] = {KIND_EVENT, answer_ack ? EVENT_ACKED : EVENT_NAKED};
+        rxq_write_word[3:0] = answer_slot;
+      end else begin
+        rxq_write_word[71:64] = {KIND_EVENT, EVENT_CLOSED};
+      end
+    end
+  end
+
+endmodule
