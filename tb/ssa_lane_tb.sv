@@ -1,0 +1,538 @@
+// Sukkur-SSA lane testbench
+
+`timescale 1ns / 1ps
+
+module ssa_lane_tb;
+
+  import ssa_tb_pkg::*;
+  import ssa_tb_crc_pkg::*;
+
+  // clocks, stoppable one by one
+  real core_period = 0.833;
+  real tx_period = 3.3333;
+  real rx_ppm = 0.0;
+  bit core_run = 1;
+  bit tx_run = 1;
+  bit rx_run = 1;
+  logic core_clk = 0;
+  logic tx_clk = 0;
+  logic rx_clk = 0;
+  logic core_rst_n = 0;
+  logic tx_rst_n = 0;
+  logic rx_rst_n = 0;
+
+  logic [63:0] phy_rx_data;
+  logic [7:0] phy_rx_ctrl;
+  logic [63:0] phy_tx_data;
+  logic [7:0] phy_tx_ctrl;
+  logic [71:0] rxq_data;
+  logic rxq_valid;
+  logic rxq_ready;
+  logic [71:0] txq_data;
+  logic txq_valid;
+  logic txq_ready;
+  logic [5:0] rx_credit_count;
+  logic [5:0] tx_complete_count;
+  logic [4:0] tx_pending_count;
+  logic close_ack;
+  logic cfg_enable = 1;
+  logic [15:0] cfg_credit_timeout = 16'd18750;
+  logic [7:0] sts_crc_errors;
+  logic [3:0] scan_out;
+
+  initial begin : core_clock
+    real edge_time = 0.0;
+    forever begin
+      edge_time += core_period / 2.0;
+      #(edge_time - $realtime);
+      if (core_run || core_clk) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin : tx_clock
+    real edge_time = 0.3;
+    forever begin
+      edge_time += tx_period / 2.0;
+      #(edge_time - $realtime);
+      if (tx_run || tx_clk) tx_clk = ~tx_clk;
+    end
+  end
+
+  // edges placed on a 1 ps grid, so the mean period keeps the offset exactly
+  initial begin : rx_clock
+    real edge_time = 1.1;
+    forever begin
+      edge_time += tx_period * (1.0 - rx_ppm * 1.0e-6) / 2.0;
+      #(edge_time - $realtime);
+      if (rx_run || rx_clk) rx_clk = ~rx_clk;
+    end
+  end
+
+  ssa_lane dut (
+    .rx_clk(rx_clk),
+    .rx_rst_n(rx_rst_n),
+    .tx_clk(tx_clk),
+    .tx_rst_n(tx_rst_n),
+    .phy_rx_data(phy_rx_data),
+    .phy_rx_ctrl(phy_rx_ctrl),
+    .phy_tx_data(phy_tx_data),
+    .phy_tx_ctrl(phy_tx_ctrl),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .rxq_data(rxq_data),
+    .rxq_valid(rxq_valid),
+    .rxq_ready(rxq_ready),
+    .txq_data(txq_data),
+    .txq_valid(txq_valid),
+    .txq_ready(txq_ready),
+    .rx_credit_count(rx_credit_count),
+    .tx_complete_count(tx_complete_count),
+    .tx_pending_count(tx_pending_count),
+    .close_ack(close_ack),
+    .cfg_enable(cfg_enable),
+    .cfg_credit_timeout(cfg_credit_timeout),
+    .sts_crc_errors(sts_crc_errors),
+    .scan_clk(1'b0),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(4'h0),
+    .scan_out(scan_out)
+  );
+
+  ssa_tb_host_link #(.LANE(0)) host (
+    .rx_clk(rx_clk),
+    .tx_clk(tx_clk),
+    .phy_rx_data(phy_rx_data),
+    .phy_rx_ctrl(phy_rx_ctrl),
+    .phy_tx_data(phy_tx_data),
+    .phy_tx_ctrl(phy_tx_ctrl)
+  );
+
+  ssa_tb_lane_agent agent (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .tx_rst_n(tx_rst_n),
+    .rxq_data(rxq_data),
+    .rxq_valid(rxq_valid),
+    .rxq_ready(rxq_ready),
+    .txq_data(txq_data),
+    .txq_valid(txq_valid),
+    .txq_ready(txq_ready),
+    .rx_credit_count(rx_credit_count),
+    .tx_complete_count(tx_complete_count),
+    .tx_pending_count(tx_pending_count),
+    .close_ack(close_ack)
+  );
+
+  // the core ports close at once when a reset behind them asserts
+  always @(negedge core_rst_n or negedge tx_rst_n) begin
+    #0.05;
+    if (armed && (rxq_valid !== 1'b0 || txq_ready !== 1'b0))
+      fail($sformatf("core port still open just after a reset asserted: rxq_valid %b txq_ready %b", rxq_valid,
+                     txq_ready));
+  end
+
+  `define WAIT_FOR(condition, timeout, what) \
+    begin \
+      real wait_end = $realtime + (timeout); \
+      while (!(condition) && $realtime < wait_end) #10.0; \
+      if (!(condition)) fail($sformatf("timed out waiting for %s", what)); \
+    end
+
+  string test;
+  real watchdog_ns = 60000.0;
+  int agent_tags;
+  bit agent_traffic;
+  int agent_payload_limit = MAX_PAYLOAD;
+
+  function automatic void host_setup(bit active, bit short_frames);
+    host_defaults(0, active);
+    host_knob[0].tag_base = 128;
+    host_knob[0].tag_count = 64;
+    host_knob[0].short_frames = short_frames;
+    host_knob[0].credit_bound = agent.credit_window;
+  endfunction
+
+  // frames from the top, for the host's initiator
+  function automatic tb_frame agent_frame(int initiator, int payload);
+    tb_frame frame = make_frame(random_frame_type(), agent_tags % 64, initiator, $urandom, payload);
+    agent_tags++;
+    agent.queue_frame(frame, initiator);
+    return frame;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (agent_traffic && agent.tx_frames.size() < 3 && $urandom % 50 == 0)
+      void'(agent_frame(host_knob[0].initiator, $urandom % (agent_payload_limit + 1)));
+  end
+
+  task automatic power_on_reset();
+    host_knob[0].link_hold = 1;
+    #5.0;
+    armed = 1;
+    #30.0;
+    core_rst_n = 1;
+    #2.1;
+    tx_rst_n = 1;
+    rx_rst_n = 1;
+    host_knob[0].link_hold = 0;
+    host_knob[0].deaf_until = $realtime + 40.0;
+    #100.0;
+  endtask
+
+  task automatic drain(real timeout);
+    real start = $realtime;
+    bit busy = 1;
+    note("draining");
+    agent_traffic = 0;
+    host_knob[0].frame_limit = host_status[0].frames_made;
+    while (busy && $realtime - start < timeout) begin
+      #100.0;
+      busy = egress_outstanding() > 0 || ingress_outstanding() > 0 || agent.tx_frames.size() > 0 ||
+             host_status[0].frames_queued > 0;
+    end
+    if (busy)
+      fail($sformatf("traffic did not drain in %0.0f ns: %0d host frames and %0d agent frames outstanding",
+                     timeout, egress_outstanding(), agent.tx_frames.size()));
+    #300.0;
+  endtask
+
+  task automatic finish_run(bit check_crc_errors);
+    drain(15000.0);
+    if (check_crc_errors && sts_crc_errors !== 8'(host_status[0].crc_errors_sent))
+      fail($sformatf("sts_crc_errors %0d, the host sent %0d frames with a bad CRC", sts_crc_errors,
+                     host_status[0].crc_errors_sent));
+    final_check();
+    $display("%s: %0d frames from the host, %0d to the host, %0d events", test, host_status[0].frames_acked,
+             host_status[0].frames_received, agent.opened_events + agent.closed_events + agent.acked_events);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL after %0d errors", error_count);
+    $finish;
+  endtask
+
+  task automatic host_close();
+    host_knob[0].stay_closed = 1;
+    if (host_status[0].state == HOST_CONNECTED) host_knob[0].request_done = 1;
+    `WAIT_FOR(host_status[0].state == HOST_IDLE, 4000.0, "the host to close")
+    #100.0;
+  endtask
+
+  task automatic host_open(int initiator);
+    host_knob[0].initiator = initiator;
+    host_knob[0].stay_closed = 0;
+    host_knob[0].active = 1;
+    host_knob[0].frame_limit = host_status[0].frames_made + 1;
+    `WAIT_FOR(host_status[0].state == HOST_CONNECTED, 4000.0, "the host's connection")
+  endtask
+
+  // frames both ways with bad frames and NAKs
+  task automatic run_frames();
+    host_setup(1, 1);
+    host_knob[0].bad_frame_every = 4;
+    host_knob[0].idle_percent = 3;
+    agent.push_ahead = 0;
+    agent.ready_percent = 60;
+    agent_traffic = 1;
+    for (int i = 0; i < 10; i++) begin
+      #700.0;
+      host_knob[0].nak_count = 1;
+    end
+    require(agent.naked_events > 0, "no NAKED event");
+    finish_run(1);
+  endtask
+
+  function automatic void require(bit condition, string message);
+    if (!condition) fail(message);
+  endfunction
+
+  // line rate at each end of the clock tolerance
+  task automatic run_elastic(real ppm);
+    longint start_words;
+    real start;
+    real rate;
+    rx_ppm = ppm;
+    host_setup(1, 0);
+    agent_payload_limit = 8;
+    agent_traffic = 1;
+    #2000.0;
+    start = $realtime;
+    start_words = host_status[0].data_words_sent;
+    #6000.0;
+    rate = 64.0 * (host_status[0].data_words_sent - start_words) / ($realtime - start);
+    $display("FIGURE %s_receive_gbps %0.2f", test, rate);
+    require(rate >= 17.8, "receive rate under 17.8 Gb/s");
+    finish_run(1);
+  endtask
+
+  task automatic run_connection();
+    int count;
+    tb_frame frame;
+    host_setup(0, 0);
+    host_knob[0].stay_closed = 1;
+
+    // disabled lane rejects
+    note("disabled lane");
+    cfg_enable = 0;
+    host_knob[0].active = 1;
+    host_knob[0].stay_closed = 0;
+    host_knob[0].frame_limit = 1;
+    #1500.0;
+    require(host_status[0].connections == 0, "a disabled lane accepted an OPEN");
+    cfg_enable = 1;
+    `WAIT_FOR(host_status[0].frames_acked == 1, 3000.0, "the host frame after enable")
+    host_close();
+
+    // OPEN rejected until close_ack
+    note("close acknowledge");
+    agent.ack_extra_delay = 1500;
+    count = agent.closed_events;
+    host_open(8'h40);
+    host_close();
+    `WAIT_FOR(agent.closed_events != count, 2000.0, "CLOSED")
+    count = host_status[0].connections;
+    host_knob[0].stay_closed = 0;
+    host_knob[0].frame_limit = host_status[0].frames_made + 1;
+    #1000.0;
+    require(host_status[0].connections == count, "OPEN accepted before close_ack");
+    `WAIT_FOR(host_status[0].connections != count, 3000.0, "OPEN after close_ack")
+    agent.ack_extra_delay = 0;
+    host_close();
+
+    // DONE held while frames are pending
+    note("DONE held for pending frames");
+    host_open(8'h40);
+    host_knob[0].rrdy_window = 0;
+    #300.0;
+    frame = agent_frame(8'h40, 30);
+    frame = agent_frame(8'h40, 30);
+    count = host_status[0].dones_from_lane;
+    host_knob[0].request_done = 1;
+    host_knob[0].stay_closed = 1;
+    #800.0;
+    require(host_status[0].dones_from_lane == count, "DONE sent while frames were pending");
+    host_knob[0].rrdy_window = 4;
+    `WAIT_FOR(host_status[0].state == HOST_IDLE && agent.tx_frames.size() == 0, 4000.0, "pending frames, then the close")
+
+    // complete count gates the request
+    note("request waits for tx_complete_count");
+    host_open(8'h40);
+    agent.hold_complete = 1;
+    count = host_status[0].frames_received;
+    frame = agent_frame(8'h40, 60);
+    #800.0;
+    require(host_status[0].frames_received == count, "frame sent before tx_complete_count allowed it");
+    agent.hold_complete = 0;
+    `WAIT_FOR(agent.tx_frames.size() == 0, 3000.0, "the frame after tx_complete_count")
+    host_close();
+
+    // lane opens, host rejects once
+    note("reject");
+    host_knob[0].reject_opens = 1;
+    count = agent.rejected_events;
+    frame = agent_frame(8'h40, 10);
+    `WAIT_FOR(agent.tx_frames.size() == 0, 4000.0, "the frame after a reject")
+    require(agent.rejected_events == count + 1, "no REJECTED event for an OPEN_REJECT");
+    host_close();
+
+    // collision: the host's OPEN wins
+    note("collision");
+    host_knob[0].collide_next = 1;
+    host_knob[0].collide_initiator = 8'h77;
+    count = agent.rejected_events;
+    frame = agent_frame(8'h40, 10);
+    `WAIT_FOR(host_status[0].state == HOST_CONNECTED, 3000.0, "the host's OPEN to win")
+    require(host_status[0].connection_initiator == 8'h77, "the lane's own OPEN won a collision");
+    #800.0;
+    require(agent.rejected_events > count, "no REJECTED event after a lost collision");
+    host_close();
+    `WAIT_FOR(agent.tx_frames.size() == 0, 4000.0, "the frame after the collision")
+    host_close();
+
+    // refusal discards to the restart word; the second frame is for the connected initiator, so the
+    // lane holds DONE until the credit timeout ends the connection
+    note("refusal and discard");
+    cfg_credit_timeout = 16'd30;
+    host_open(8'h40);
+    agent.push_ahead = 1;
+    count = agent.refused_events;
+    frame = agent_frame(8'h55, 20);
+    frame = agent_frame(8'h40, 20);
+    #1000.0;
+    require(agent.refused_events > count, "no REFUSED event for another initiator's frame");
+    host_close();
+    `WAIT_FOR(agent.tx_frames.size() <= 1, 4000.0, "the refused frame after the close")
+    host_close();
+    `WAIT_FOR(agent.tx_frames.size() == 0, 4000.0, "the second frame")
+    host_close();
+    cfg_credit_timeout = 16'd18750;
+    finish_run(1);
+  endtask
+
+  task automatic run_credit_timeout();
+    real start;
+    real limit = 4.0 * 16.0 * tx_period;
+    int count;
+    tb_frame frame;
+    host_setup(0, 0);
+    cfg_credit_timeout = 16'd4;
+
+    // an idle connection ends
+    note("idle connection");
+    count = host_status[0].dones_from_lane;
+    host_open(8'h40);
+    `WAIT_FOR(host_status[0].dones_from_lane != count, 3000.0, "the idle timeout")
+    start = host_status[0].last_rrdy_sent_time;
+    if (host_status[0].last_eof_sent_time > start) start = host_status[0].last_eof_sent_time;
+    require(host_status[0].last_done_time - start >= limit - 20.0, "idle timeout too early");
+    require(host_status[0].last_done_time - start <= limit + 150.0, "idle timeout too late");
+    `WAIT_FOR(host_status[0].state == HOST_IDLE, 3000.0, "the close after the timeout")
+
+    // a frame waits for credit that never comes
+    note("frame without credit");
+    host_knob[0].rrdy_window = 0;
+    host_knob[0].stay_closed = 1;
+    count = host_status[0].dones_from_lane;
+    frame = agent_frame(8'h40, 10);
+    `WAIT_FOR(host_status[0].dones_from_lane != count, 3000.0, "the credit timeout")
+    require(host_status[0].last_done_time - host_status[0].last_rrdy_sent_time >= limit - 20.0,
+            "credit timeout too early");
+    require(host_status[0].last_done_time - host_status[0].last_open_time <= limit + 150.0,
+            "credit timeout too late");
+    host_knob[0].rrdy_window = 4;
+    cfg_credit_timeout = 16'd18750;
+    `WAIT_FOR(agent.tx_frames.size() == 0, 4000.0, "the frame after the timeout")
+    host_close();
+    finish_run(1);
+  endtask
+
+  // resets in mid-traffic
+  task automatic wait_traffic(int acked, int received);
+    `WAIT_FOR(host_status[0].frames_acked > acked + 2 && host_status[0].frames_received > received + 2, 4000.0,
+              "traffic after the reset")
+  endtask
+
+  task automatic run_reset(string kind);
+    int acked;
+    int received;
+    int events;
+    host_setup(1, 1);
+    host_knob[0].expect_steady = 1;
+    agent_traffic = 1;
+    #2000.0;
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("%s reset, %s", kind, round == 0 ? "one-cycle pulse" : "clock stopped"));
+      acked = host_status[0].frames_acked;
+      received = host_status[0].frames_received;
+      events = agent.link_reset_events;
+      disturbed();
+      case (kind)
+        "core": begin
+          core_reset_seen();
+          agent.check_connection_number = 0;
+          host_knob[0].expect_steady = 0;
+          events = host_status[0].dones_from_lane;
+          if (round == 0) begin
+            @(posedge core_clk);
+            #0.1;
+            core_rst_n = 0;
+            @(posedge core_clk);
+            #0.1;
+            core_rst_n = 1;
+          end else begin
+            core_run = 0;
+            #2.0;
+            core_rst_n = 0;
+            #20.0;
+            core_rst_n = 1;
+            #3.0;
+            core_run = 1;
+          end
+          wait_traffic(acked, received);
+          require(host_status[0].dones_from_lane != events, "the lane kept its connection through a core reset");
+        end
+        "tx": begin
+          if (round == 0) begin
+            @(posedge tx_clk);
+            #0.1;
+          end else begin
+            tx_run = 0;
+            #4.0;
+          end
+          tx_rst_n = 0;
+          host_knob[0].link_hold = 1;
+          link_reset_count[0]++;
+          if (round == 0) @(posedge tx_clk);
+          else #30.0;
+          #0.1;
+          tx_rst_n = 1;
+          host_knob[0].link_hold = 0;
+          host_knob[0].deaf_until = $realtime + 40.0;
+          #3.0;
+          tx_run = 1;
+          wait_traffic(acked, received);
+          require(agent.link_reset_events == events + 1, "no LINK_RESET event for a tx reset");
+        end
+        default: begin
+          agent.check_connection_number = 0;
+          if (round == 0) begin
+            @(posedge rx_clk);
+            #0.1;
+          end else begin
+            rx_run = 0;
+            #4.0;
+          end
+          rx_rst_n = 0;
+          host_knob[0].link_hold = 1;
+          link_reset_count[0]++;
+          if (round == 0) @(posedge rx_clk);
+          else #30.0;
+          #0.1;
+          rx_rst_n = 1;
+          host_knob[0].link_hold = 0;
+          host_knob[0].deaf_until = $realtime + 40.0;
+          #3.0;
+          rx_run = 1;
+          wait_traffic(acked, received);
+          require(agent.link_reset_events == events + 1, "no LINK_RESET event for an rx reset");
+        end
+      endcase
+    end
+    finish_run(0);
+  endtask
+
+  initial begin
+    #(watchdog_ns);
+    $display("ERROR at %0.3f ns: watchdog, the run did not finish", $realtime);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    real period;
+    if (!$value$plusargs("test=%s", test)) test = "frames";
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    $display("test %s, core_clk period %0.3f ns", test, core_period);
+    if (!crc32_self_test()) fail("the bench's CRC-32 gives wrong known answers");
+    tags_forget();
+    egress_rewrites_header = 0;
+    bad_frames_delivered = 1;
+    host_setup(0, 0);
+    power_on_reset();
+    case (test)
+      "frames": run_frames();
+      "elastic_slow": run_elastic(-200.0);
+      "elastic_fast": run_elastic(200.0);
+      "connection": run_connection();
+      "credit_timeout": run_credit_timeout();
+      "reset_core": run_reset("core");
+      "reset_tx": run_reset("tx");
+      "reset_rx": run_reset("rx");
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,466 @@
+// SAS host at the far end of one lane
+
+`timescale 1ns / 1ps
+
+module ssa_tb_host_link #(
+  parameter int LANE = 0
+) (
+  input  logic        rx_clk,
+  input  logic        tx_clk,
+  output logic [63:0] phy_rx_data,
+  output logic [7:0]  phy_rx_ctrl,
+  input  logic [63:0] phy_tx_data,
+  input  logic [7:0]  phy_tx_ctrl
+);
+
+  import ssa_tb_pkg::*;
+  import ssa_tb_crc_pkg::*;
+
+  typedef struct packed {
+    logic [7:0]  ctrl;
+    logic [63:0] data;
+  } phy_word_t;
+
+  function automatic phy_word_t link_primitive(logic [7:0] code, logic [7:0] field);
+    phy_word_t word;
+    word.ctrl = CTRL_PRIMITIVE;
+    word.data = {48'h0, field, code};
+    return word;
+  endfunction
+
+  // transmit side
+  tb_frame send_queue[$];
+  phy_word_t frame_on_wire[$];
+  tb_frame sending;
+  tb_frame unanswered[$];
+  phy_word_t primitive_queue[$];
+  int words_since_align;
+  int frames_made;
+  int opening_initiator;
+  real reopen_time;
+  bit done_queued;
+  bit close_queued;
+  bit close_sent;
+  bit close_received;
+  real both_done_time;
+
+  // answers to the lane's frames, sent in order
+  typedef struct {
+    bit ack;
+    tb_frame expected;
+  } answer_t;
+  answer_t answer_queue[$];
+
+  // receive side
+  logic [63:0] received_words[$];
+  bit in_frame;
+  int words_since_lane_align;
+  bit held;
+  int resets_seen_tx;
+  int resets_seen_rx;
+  bit trace;
+  real open_sent_time;
+
+  // drop the connection as a PHY reset would
+  function automatic void link_lost();
+    foreach (unanswered[i]) egress_void(unanswered[i]);
+    unanswered.delete();
+    if (sending != null) send_queue.push_front(sending);
+    sending = null;
+    frame_on_wire.delete();
+    primitive_queue.delete();
+    answer_queue.delete();
+    received_words.delete();
+    in_frame = 0;
+    host_status[LANE].state = HOST_IDLE;
+    host_status[LANE].lane_credit = 0;
+    host_status[LANE].host_credit = 0;
+    host_status[LANE].done_sent = 0;
+    host_status[LANE].done_received = 0;
+    done_queued = 0;
+    close_queued = 0;
+    close_sent = 0;
+    close_received = 0;
+    reopen_time = $realtime + 50.0;
+  endfunction
+
+  function automatic void connection_end();
+    foreach (unanswered[i]) egress_void(unanswered[i]);
+    unanswered.delete();
+    host_status[LANE].state = HOST_IDLE;
+    host_status[LANE].lane_credit = 0;
+    host_status[LANE].host_credit = 0;
+    host_status[LANE].done_sent = 0;
+    host_status[LANE].done_received = 0;
+    host_status[LANE].closes_completed++;
+    done_queued = 0;
+    close_queued = 0;
+    close_sent = 0;
+    close_received = 0;
+    reopen_time = $realtime + 100.0;
+  endfunction
+
+  function automatic void connection_start(int initiator);
+    host_status[LANE].state = HOST_CONNECTED;
+    host_status[LANE].connection_initiator = initiator;
+    host_status[LANE].connections++;
+    host_status[LANE].lane_credit = 0;
+    host_status[LANE].host_credit = 0;
+    host_status[LANE].done_sent = 0;
+    host_status[LANE].done_received = 0;
+    done_queued = 0;
+    close_queued = 0;
+    close_sent = 0;
+    close_received = 0;
+  endfunction
+
+  // make the next frame of this host's commands
+  function automatic tb_frame next_frame();
+    tb_frame frame;
+    int payload = MAX_PAYLOAD;
+    int kind;
+    if (host_knob[LANE].short_frames && ($urandom % 4) != 0) payload = $urandom % (MAX_PAYLOAD + 1);
+    frame = make_frame(random_frame_type(), host_knob[LANE].tag_base + (frames_made % host_knob[LANE].tag_count),
+                       $urandom, $urandom, payload);
+    frames_made++;
+    if (host_knob[LANE].bad_frame_every > 0 && (frames_made % host_knob[LANE].bad_frame_every) == 0) begin
+      frame.good = 0;
+      kind = (frames_made / host_knob[LANE].bad_frame_every) % 3;
+      if (kind == 1) frame.words[0][39:32] = 8'(payload + 1);
+      else if (kind == 2) frame.words[0][7:0] = 8'hC0 + 8'($urandom % 64);
+    end
+    return frame;
+  endfunction
+
+  function automatic void put_frame_on_wire(tb_frame frame);
+    phy_word_t word;
+    logic [31:0] crc;
+    frame_on_wire.push_back(link_primitive(P_SOF, 8'h0));
+    foreach (frame.words[i]) begin
+      if (host_knob[LANE].idle_percent > 0 && ($urandom % 100) < host_knob[LANE].idle_percent)
+        frame_on_wire.push_back(link_primitive(($urandom % 2) ? P_IDLE : P_ALIGN, 8'h0));
+      word.ctrl = CTRL_DATA;
+      word.data = frame.words[i];
+      frame_on_wire.push_back(word);
+    end
+    crc = crc32_words(frame.words);
+    if (!frame.good && frame.words[0][39:32] == 8'(frame.words.size() - 3) && frame.words[0][7:0] < 8'hC0) begin
+      crc = crc ^ 32'h0000_0100;
+      host_status[LANE].crc_errors_sent++;
+    end
+    word.ctrl = CTRL_DATA;
+    word.data = {32'h0, crc};
+    frame_on_wire.push_back(word);
+    frame_on_wire.push_back(link_primitive(P_EOF, 8'h0));
+  endfunction
+
+  function automatic bit may_start_frame();
+    return host_knob[LANE].active && host_status[LANE].state == HOST_CONNECTED &&
+           !host_status[LANE].done_sent && !done_queued && !host_status[LANE].done_received &&
+           host_status[LANE].connection_initiator == host_knob[LANE].initiator &&
+           host_status[LANE].lane_credit > 0 && send_queue.size() > 0 && !host_knob[LANE].request_done;
+  endfunction
+
+  // transmit, one word a receive clock cycle
+  always @(posedge rx_clk) begin
+    phy_word_t word;
+
+    if (resets_seen_tx != link_reset_count[LANE]) begin
+      resets_seen_tx = link_reset_count[LANE];
+      link_lost();
+      reopen_time = $realtime;
+    end
+
+    if (host_knob[LANE].link_hold) begin
+      held = 1;
+      phy_rx_ctrl <= CTRL_PRIMITIVE;
+      phy_rx_data <= {56'h0, P_IDLE};
+    end else begin
+      held = 0;
+
+      // keep two frames ready
+      while (host_knob[LANE].active && send_queue.size() < 2 &&
+             (host_knob[LANE].frame_limit < 0 || frames_made < host_knob[LANE].frame_limit))
+        send_queue.push_back(next_frame());
+      host_status[LANE].frames_made = frames_made;
+      host_status[LANE].frames_queued = send_queue.size() + (sending != null) + unanswered.size();
+
+      // give up on an OPEN that gets no answer
+      if (host_status[LANE].state == HOST_OPENING && $realtime - open_sent_time > 2000.0 && open_sent_time > 0.0) begin
+        fail($sformatf("host %0d: no answer to OPEN in 2 us", LANE));
+        host_status[LANE].state = HOST_IDLE;
+        reopen_time = $realtime;
+        open_sent_time = 0.0;
+      end
+
+      // open, answer DONE, close
+      if (host_status[LANE].state == HOST_IDLE && host_knob[LANE].active && send_queue.size() > 0 &&
+          !host_knob[LANE].stay_closed && !host_knob[LANE].request_done && $realtime >= reopen_time) begin
+        primitive_queue.push_back(link_primitive(P_OPEN, 8'(host_knob[LANE].initiator)));
+        opening_initiator = host_knob[LANE].initiator;
+        host_status[LANE].state = HOST_OPENING;
+      end
+      if (host_status[LANE].state == HOST_CONNECTED && !done_queued &&
+          (host_knob[LANE].request_done || host_status[LANE].done_received)) begin
+        primitive_queue.push_back(link_primitive(P_DONE, 8'h0));
+        done_queued = 1;
+        host_knob[LANE].request_done = 0;
+      end
+      if (host_status[LANE].state == HOST_CONNECTED && host_status[LANE].done_sent &&
+          host_status[LANE].done_received && !close_queued &&
+          (unanswered.size() == 0 || $realtime - both_done_time > 1000.0)) begin
+        primitive_queue.push_back(link_primitive(P_CLOSE, 8'h0));
+        close_queued = 1;
+      end
+
+      // pick the word
+      if (frame_on_wire.size() > 0 && words_since_align > 250) begin
+        word = link_primitive(P_ALIGN, 8'h0);
+      end else if (frame_on_wire.size() > 0) begin
+        word = frame_on_wire.pop_front();
+      end else if (answer_queue.size() > 0 && !host_knob[LANE].hold_answers) begin
+        answer_t answer;
+        answer = answer_queue.pop_front();
+        word = link_primitive(answer.ack ? P_ACK : P_NAK, 8'h0);
+        if (answer.ack && answer.expected != null) ingress_acked(answer.expected);
+        host_status[LANE].frames_answered++;
+      end else if (primitive_queue.size() > 0) begin
+        word = primitive_queue.pop_front();
+      end else if (host_status[LANE].state == HOST_CONNECTED && !close_queued &&
+                   host_status[LANE].host_credit < host_knob[LANE].rrdy_window &&
+                   !(host_knob[LANE].no_rrdy_after_done && (host_status[LANE].done_sent || done_queued))) begin
+        word = link_primitive(P_RRDY, 8'h0);
+        host_status[LANE].host_credit++;
+        host_status[LANE].last_rrdy_sent_time = $realtime;
+      end else if (words_since_align > 120) begin
+        word = link_primitive(P_ALIGN, 8'h0);
+      end else if (may_start_frame()) begin
+        sending = send_queue.pop_front();
+        host_status[LANE].lane_credit--;
+        put_frame_on_wire(sending);
+        word = frame_on_wire.pop_front();
+      end else begin
+        word = link_primitive(P_IDLE, 8'h0);
+      end
+
+      // account for what goes out
+      if (word.ctrl == CTRL_PRIMITIVE && word.data[7:0] == P_ALIGN) words_since_align = 0;
+      else words_since_align++;
+      if (word.ctrl == CTRL_DATA) host_status[LANE].data_words_sent++;
+      if (word.ctrl == CTRL_PRIMITIVE && word.data[7:0] == P_OPEN) open_sent_time = $realtime;
+      if (word.ctrl == CTRL_PRIMITIVE && word.data[7:0] == P_OPEN_REJECT) host_status[LANE].last_reject_time = $realtime;
+      if (word.ctrl == CTRL_PRIMITIVE && word.data[7:0] == P_DONE) begin
+        host_status[LANE].done_sent = 1;
+        if (host_status[LANE].done_received) both_done_time = $realtime;
+      end
+      if (word.ctrl == CTRL_PRIMITIVE && word.data[7:0] == P_CLOSE) begin
+        close_sent = 1;
+        if (close_received) connection_end();
+      end
+      if (word.ctrl == CTRL_PRIMITIVE && word.data[7:0] == P_EOF && sending != null) begin
+        unanswered.push_back(egress_expect(LANE, sending, host_status[LANE].connection_initiator));
+        host_status[LANE].frames_sent++;
+        host_status[LANE].last_eof_sent_time = $realtime;
+        if (!sending.good) host_status[LANE].bad_frames_sent++;
+        sending = null;
+      end
+      if (trace && word.ctrl == CTRL_PRIMITIVE && word.data[7:0] != P_IDLE && word.data[7:0] != P_ALIGN)
+        $display("%0.1f ns: host %0d sends %h %h", $realtime, LANE, word.data[7:0], word.data[15:8]);
+      phy_rx_ctrl <= word.ctrl;
+      phy_rx_data <= word.data;
+    end
+  end
+
+  // a frame from the lane has ended
+  function automatic void frame_from_lane();
+    tb_frame frame = new();
+    tb_frame expected;
+    logic [63:0] crc_word;
+    answer_t answer;
+    int count = received_words.size();
+    if (count < 4 || count > 132) begin
+      if (!recently_disturbed()) fail($sformatf("host %0d: frame from the lane has %0d words", LANE, count));
+      answer.ack = 0;
+      answer_queue.push_back(answer);
+      return;
+    end
+    crc_word = received_words[count - 1];
+    for (int i = 0; i < count - 1; i++) frame.words.push_back(received_words[i]);
+    if (crc_word !== {32'h0, crc32_words(frame.words)}) begin
+      if (!recently_disturbed())
+        fail($sformatf("host %0d: bad CRC word %h on a frame from the lane, H0 %h", LANE, crc_word, frame.words[0]));
+      answer.ack = 0;
+      answer_queue.push_back(answer);
+      return;
+    end
+    if (frame.words[0][39:32] != 8'(count - 4))
+      fail($sformatf("host %0d: frame length field %0d with %0d payload words", LANE, frame.words[0][39:32],
+                     count - 4));
+    host_status[LANE].frames_received++;
+    host_status[LANE].data_words_received += count - 1;
+    expected = ingress_received(LANE, host_status[LANE].connection_initiator, frame);
+    if (host_knob[LANE].nak_count > 0) begin
+      host_knob[LANE].nak_count--;
+      answer.ack = 0;
+    end else begin
+      answer.ack = 1;
+      answer.expected = expected;
+    end
+    answer_queue.push_back(answer);
+  endfunction
+
+  // receive, one word a transmit clock cycle
+  always @(posedge tx_clk) begin
+    logic [7:0] ctrl;
+    logic [63:0] data;
+    logic [7:0] code;
+    ctrl = phy_tx_ctrl;
+    data = phy_tx_data;
+    code = data[7:0];
+
+    if (resets_seen_rx != link_reset_count[LANE]) begin
+      resets_seen_rx = link_reset_count[LANE];
+      in_frame = 0;
+      received_words.delete();
+    end
+
+    if (host_knob[LANE].link_hold || !armed || $realtime < host_knob[LANE].deaf_until) begin
+      in_frame = 0;
+      received_words.delete();
+      words_since_lane_align = 0;
+    end else if ($isunknown({ctrl, data})) begin
+      fail($sformatf("host %0d: unknown word from the lane", LANE));
+    end else begin
+      words_since_lane_align++;
+      if (ctrl == CTRL_PRIMITIVE && code == P_ALIGN) words_since_lane_align = 0;
+      if (words_since_lane_align > 512) begin
+        fail($sformatf("host %0d: no ALIGN from the lane in 512 words", LANE));
+        words_since_lane_align = 0;
+      end
+
+      if (trace && ctrl == CTRL_PRIMITIVE && code != P_IDLE && code != P_ALIGN)
+        $display("%0.1f ns: host %0d hears %h %h", $realtime, LANE, code, data[15:8]);
+      if (ctrl == CTRL_DATA) begin
+        if (in_frame) received_words.push_back(data);
+        else fail($sformatf("host %0d: data word %h outside a frame", LANE, data));
+      end else if (ctrl != CTRL_PRIMITIVE) begin
+        fail($sformatf("host %0d: coding error, control %h", LANE, ctrl));
+      end else if (in_frame && code != P_IDLE && code != P_ALIGN && code != P_EOF) begin
+        if (!recently_disturbed())
+          fail($sformatf("host %0d: primitive %h inside a frame from the lane", LANE, code));
+        in_frame = 0;
+        answer_queue.push_back('{ack: 0, expected: null});
+      end else begin
+        case (code)
+          P_IDLE, P_ALIGN: ;
+          P_SOF: begin
+            if (host_status[LANE].state != HOST_CONNECTED)
+              fail($sformatf("host %0d: SOF without a connection", LANE));
+            else if (host_status[LANE].host_credit <= 0)
+              fail($sformatf("host %0d: SOF without an unused RRDY", LANE));
+            else if (answer_queue.size() > 0)
+              fail($sformatf("host %0d: SOF before the last frame was answered", LANE));
+            else if (host_status[LANE].done_received)
+              fail($sformatf("host %0d: SOF after the lane sent DONE", LANE));
+            host_status[LANE].host_credit--;
+            host_status[LANE].last_sof_time = $realtime;
+            in_frame = 1;
+            received_words.delete();
+          end
+          P_EOF: begin
+            if (!in_frame) fail($sformatf("host %0d: EOF outside a frame", LANE));
+            else frame_from_lane();
+            in_frame = 0;
+          end
+          P_RRDY: begin
+            if (host_status[LANE].state != HOST_CONNECTED) begin
+              fail($sformatf("host %0d: RRDY without a connection", LANE));
+            end else begin
+              host_status[LANE].lane_credit++;
+              if (host_knob[LANE].credit_bound > 0 && host_status[LANE].lane_credit > host_knob[LANE].credit_bound)
+                fail($sformatf("host %0d: %0d unused RRDY, more than the %0d that staging can hold", LANE,
+                               host_status[LANE].lane_credit, host_knob[LANE].credit_bound));
+              if (host_knob[LANE].check_in_flight && host_knob[LANE].credit_bound > 0 &&
+                  host_status[LANE].lane_credit + egress_in_flight(LANE) > host_knob[LANE].credit_bound)
+                fail($sformatf("host %0d: %0d unused RRDY and %0d frames in staging, more than %0d", LANE,
+                               host_status[LANE].lane_credit, egress_in_flight(LANE),
+                               host_knob[LANE].credit_bound));
+            end
+          end
+          P_ACK, P_NAK: begin
+            if (unanswered.size() == 0) begin
+              fail($sformatf("host %0d: %s with no frame unanswered", LANE, code == P_ACK ? "ACK" : "NAK"));
+            end else begin
+              tb_frame expected;
+              expected = unanswered.pop_front();
+              if (code == P_ACK) host_status[LANE].frames_acked++;
+              else host_status[LANE].frames_naked++;
+              if ((code == P_ACK) != expected.good)
+                fail($sformatf("host %0d: %s for a %s frame %s", LANE, code == P_ACK ? "ACK" : "NAK",
+                               expected.good ? "good" : "bad", expected.describe()));
+              egress_answered(expected, code == P_ACK);
+            end
+          end
+          P_OPEN: begin
+            host_status[LANE].opens_from_lane++;
+            host_status[LANE].last_open_time = $realtime;
+            host_status[LANE].last_open_initiator = data[15:8];
+            if (host_status[LANE].state == HOST_CONNECTED) begin
+              fail($sformatf("host %0d: OPEN while connected", LANE));
+            end else if (host_status[LANE].state == HOST_IDLE) begin
+              if (host_knob[LANE].reject_opens > 0) begin
+                host_knob[LANE].reject_opens--;
+                primitive_queue.push_back(link_primitive(P_OPEN_REJECT, 8'h0));
+              end else if (host_knob[LANE].collide_next) begin
+                host_knob[LANE].collide_next = 0;
+                opening_initiator = host_knob[LANE].collide_initiator;
+                primitive_queue.push_back(link_primitive(P_OPEN, 8'(opening_initiator)));
+                host_status[LANE].state = HOST_OPENING;
+              end else begin
+                primitive_queue.push_back(link_primitive(P_OPEN_ACCEPT, 8'h0));
+                connection_start(data[15:8]);
+              end
+            end
+          end
+          P_OPEN_ACCEPT: begin
+            if (host_status[LANE].state != HOST_OPENING) fail($sformatf("host %0d: OPEN_ACCEPT unasked", LANE));
+            else connection_start(opening_initiator);
+          end
+          P_OPEN_REJECT: begin
+            if (host_status[LANE].state != HOST_OPENING) begin
+              fail($sformatf("host %0d: OPEN_REJECT unasked", LANE));
+            end else begin
+              host_status[LANE].state = HOST_IDLE;
+              reopen_time = $realtime + 300.0;
+            end
+          end
+          P_DONE: begin
+            if (host_status[LANE].state != HOST_CONNECTED) fail($sformatf("host %0d: DONE without a connection", LANE));
+            if (host_knob[LANE].expect_steady && !recently_disturbed())
+              fail($sformatf("host %0d: the lane ended a steady connection", LANE));
+            host_status[LANE].done_received = 1;
+            host_status[LANE].dones_from_lane++;
+            host_status[LANE].last_done_time = $realtime;
+            if (host_status[LANE].done_sent) both_done_time = $realtime;
+          end
+          P_CLOSE: begin
+            if (host_status[LANE].state != HOST_CONNECTED || !host_status[LANE].done_received)
+              fail($sformatf("host %0d: CLOSE before the lane's DONE", LANE));
+            close_received = 1;
+            if (close_sent) connection_end();
+          end
+          default: fail($sformatf("host %0d: unknown primitive %h", LANE, code));
+        endcase
+      end
+    end
+  end
+
+  initial begin
+    trace = $test$plusargs("trace");
+    phy_rx_ctrl = CTRL_PRIMITIVE;
+    phy_rx_data = 64'h0;
+    host_status[LANE] = '{default: 0};
+    reopen_time = 0.0;
+  end
+
+endmodule

@@ -1,0 +1,445 @@
+// Bench frames, scoreboard and model settings
+
+`timescale 1ns / 1ps
+
+package ssa_tb_pkg;
+
+  // run result
+  int error_count;
+  int error_limit = 6;
+
+  function automatic void fail(string message);
+    if (error_count >= error_limit) return;
+    error_count++;
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (error_count >= error_limit) begin
+      $display("BENCH FAIL after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // PHY control values and primitive codes
+  localparam logic [7:0] CTRL_DATA = 8'h00;
+  localparam logic [7:0] CTRL_PRIMITIVE = 8'h01;
+  localparam logic [7:0] P_IDLE = 8'h00;
+  localparam logic [7:0] P_ALIGN = 8'h01;
+  localparam logic [7:0] P_SOF = 8'h02;
+  localparam logic [7:0] P_EOF = 8'h03;
+  localparam logic [7:0] P_RRDY = 8'h04;
+  localparam logic [7:0] P_ACK = 8'h05;
+  localparam logic [7:0] P_NAK = 8'h06;
+  localparam logic [7:0] P_OPEN = 8'h08;
+  localparam logic [7:0] P_OPEN_ACCEPT = 8'h09;
+  localparam logic [7:0] P_OPEN_REJECT = 8'h0A;
+  localparam logic [7:0] P_DONE = 8'h0B;
+  localparam logic [7:0] P_CLOSE = 8'h0C;
+
+  localparam int MAX_PAYLOAD = 128;
+
+  // outputs are judged only once the first reset has acted
+  bit armed;
+
+  // frame state in a scoreboard queue
+  localparam int ST_PENDING = 0;
+  localparam int ST_MUST = 1;
+  localparam int ST_MAYBE = 2;
+  localparam int ST_FORBIDDEN = 3;
+
+  class tb_frame;
+    logic [63:0] words[$];
+    int serial;
+    int status;
+    bit good = 1;
+    bit delivered;
+    bit released;
+    int lane;
+
+    function int tag();
+      return int'(words[0][15:8]);
+    endfunction
+
+    function bit same(tb_frame other);
+      if (other.words.size() != words.size()) return 0;
+      foreach (words[i]) if (words[i] !== other.words[i]) return 0;
+      return 1;
+    endfunction
+
+    function string describe();
+      return $sformatf("serial %0d tag %0d, %0d words, H0 %h", serial, words.size() > 0 ? tag() : -1,
+                       words.size(), words.size() > 0 ? words[0] : 64'h0);
+    endfunction
+  endclass
+
+  int frame_serial;
+
+  // build a frame of 3 header words and the given payload
+  function automatic tb_frame make_frame(int frame_type, int tag, int initiator_field, int lane_field,
+                                         int payload);
+    tb_frame frame = new();
+    logic [63:0] word;
+    frame_serial++;
+    frame.serial = frame_serial;
+    word = {$urandom, $urandom};
+    word[7:0] = 8'(frame_type);
+    word[15:8] = 8'(tag);
+    word[23:16] = 8'(initiator_field);
+    word[26:24] = 3'(lane_field);
+    word[39:32] = 8'(payload);
+    frame.words.push_back(word);
+    frame.words.push_back({32'(frame_serial), $urandom});
+    frame.words.push_back({$urandom, $urandom});
+    for (int i = 0; i < payload; i++) frame.words.push_back({$urandom, $urandom});
+    return frame;
+  endfunction
+
+  function automatic int random_frame_type();
+    return 1 + ($urandom % 8'hBF);
+  endfunction
+
+  // host settings, one a lane
+  typedef struct {
+    bit active;
+    int initiator;
+    int tag_base;
+    int tag_count;
+    int frame_limit;
+    bit short_frames;
+    int rrdy_window;
+    int nak_count;
+    bit hold_answers;
+    int reject_opens;
+    bit collide_next;
+    int collide_initiator;
+    bit request_done;
+    bit stay_closed;
+    bit no_rrdy_after_done;
+    int bad_frame_every;
+    int idle_percent;
+    bit expect_steady;
+    int credit_bound;
+    bit check_in_flight;
+    bit link_hold;
+    real deaf_until;
+  } host_knob_t;
+
+  typedef struct {
+    int state;
+    int connection_initiator;
+    int connections;
+    int frames_sent;
+    int frames_acked;
+    int frames_naked;
+    int bad_frames_sent;
+    int frames_received;
+    int frames_answered;
+    longint data_words_sent;
+    longint data_words_received;
+    int lane_credit;
+    int host_credit;
+    int dones_from_lane;
+    int closes_completed;
+    int opens_from_lane;
+    int last_open_initiator;
+    real last_open_time;
+    real last_sof_time;
+    real last_rrdy_sent_time;
+    real last_done_time;
+    bit done_sent;
+    bit done_received;
+    int crc_errors_sent;
+    real last_reject_time;
+    real last_eof_sent_time;
+    int frames_made;
+    int frames_queued;
+  } host_status_t;
+
+  localparam int HOST_IDLE = 0;
+  localparam int HOST_OPENING = 1;
+  localparam int HOST_CONNECTED = 2;
+
+  host_knob_t host_knob[8];
+  int link_reset_count[8];
+  real last_ingress_frame_time;
+  host_status_t host_status[8];
+
+  function automatic void host_defaults(int lane, bit active);
+    host_knob[lane] = '{default: 0};
+    host_knob[lane].active = active;
+    host_knob[lane].initiator = 8'h40 + lane;
+    host_knob[lane].tag_base = 32 * lane;
+    host_knob[lane].tag_count = 32;
+    host_knob[lane].frame_limit = -1;
+    host_knob[lane].rrdy_window = 4;
+  endfunction
+
+  // DUT stream settings
+  typedef struct {
+    bit respond;
+    int responses_per_command;
+    int backlog_limit;
+    bit short_responses;
+    int gap_percent;
+    int ready_percent;
+    int status_interval;
+    bit holdback;
+    int tx_cap;
+    bit hold_frames;
+    bit check_dropped;
+  } dut_knob_t;
+
+  dut_knob_t dut_knob;
+
+  function automatic void dut_defaults();
+    dut_knob = '{default: 0};
+    dut_knob.respond = 1;
+    dut_knob.responses_per_command = 1;
+    dut_knob.backlog_limit = 48;
+    dut_knob.ready_percent = 100;
+    dut_knob.status_interval = 64;
+    dut_knob.holdback = 1;
+    dut_knob.tx_cap = 20;
+  endfunction
+
+  // packets that a test asks the DUT model to send ahead of its own
+  class tb_packet;
+    logic [127:0] beats[$];
+    tb_frame frame;
+    bit status_read;
+    bit expect_drop;
+    int address;
+    logic [31:0] expect_value;
+    logic [31:0] expect_mask;
+  endclass
+
+  tb_packet control_queue[$];
+  int dropped_expected;
+
+  function automatic void send_config(int address, logic [31:0] value);
+    tb_packet packet = new();
+    packet.beats.push_back({64'h0, value, 16'h0, 8'(address), 8'hC0});
+    packet.address = address;
+    control_queue.push_back(packet);
+  endfunction
+
+  function automatic void send_status(int address, logic [31:0] value, logic [31:0] mask);
+    tb_packet packet = new();
+    packet.beats.push_back({64'h0, 32'h0, 16'h0, 8'(address), 8'hC1});
+    packet.status_read = 1;
+    packet.address = address;
+    packet.expect_value = value;
+    packet.expect_mask = mask;
+    control_queue.push_back(packet);
+  endfunction
+
+  // status replies seen by the DUT model
+  int status_replies;
+  logic [31:0] reply_value[256];
+  logic [63:0] reply_occupancy;
+
+  // reset history, for replays and cut frames that a reset may cause
+  int disturb_epoch;
+  real disturb_time = -1.0e9;
+  real disturb_window_ns = 4000.0;
+
+  function automatic void disturbed();
+    disturb_epoch++;
+    disturb_time = $realtime;
+  endfunction
+
+  function automatic bit recently_disturbed();
+    return ($realtime - disturb_time) < disturb_window_ns;
+  endfunction
+
+  // counters for the rate figures
+  longint egress_beats;
+  longint ingress_beats;
+  longint egress_frame_words;
+  longint ingress_lane_words[8];
+
+  // scoreboard: host frames to the DUT (or the lane's receive FIFO), in lane order
+  bit egress_rewrites_header = 1;
+  bit bad_frames_delivered = 0;
+  tb_frame egress_expected[8][$];
+
+  function automatic tb_frame egress_expect(int lane, tb_frame sent, int connection_initiator);
+    tb_frame expected = new();
+    expected.words = sent.words;
+    if (egress_rewrites_header) begin
+      expected.words[0][23:16] = 8'(connection_initiator);
+      expected.words[0][26:24] = 3'(lane);
+    end
+    expected.serial = sent.serial;
+    expected.good = sent.good;
+    expected.lane = lane;
+    expected.status = (sent.good || bad_frames_delivered) ? ST_PENDING : ST_FORBIDDEN;
+    egress_expected[lane].push_back(expected);
+    return expected;
+  endfunction
+
+  function automatic void egress_answered(tb_frame expected, bit acked);
+    if (acked && expected.good) begin
+      if (expected.status == ST_PENDING || expected.status == ST_MAYBE) expected.status = ST_MUST;
+    end else if (!acked) begin
+      if (expected.delivered && !bad_frames_delivered)
+        fail($sformatf("lane %0d frame %s was delivered and then NAKed", expected.lane, expected.describe()));
+      if (!bad_frames_delivered) expected.status = ST_FORBIDDEN;
+    end
+  endfunction
+
+  function automatic void egress_void(tb_frame expected);
+    if (expected.status == ST_PENDING) expected.status = ST_MAYBE;
+  endfunction
+
+  function automatic void egress_received(int lane, tb_frame received);
+    int index = -1;
+    foreach (egress_expected[lane][i]) begin
+      if (egress_expected[lane][i].same(received) && egress_expected[lane][i].good == received.good) begin
+        index = i;
+        break;
+      end
+    end
+    if (index < 0) begin
+      fail($sformatf("frame from lane %0d matches no frame the host sent: %s (%0d expected queued)", lane,
+                     received.describe(), egress_expected[lane].size()));
+      return;
+    end
+    for (int i = 0; i < index; i++) begin
+      tb_frame skipped = egress_expected[lane][i];
+      if (skipped.status == ST_MUST || skipped.status == ST_PENDING)
+        fail($sformatf("lane %0d frame %s was lost or overtaken by %s", lane, skipped.describe(),
+                       received.describe()));
+    end
+    if (egress_expected[lane][index].status == ST_FORBIDDEN && !bad_frames_delivered)
+      fail($sformatf("lane %0d bad frame %s was delivered", lane, received.describe()));
+    egress_expected[lane][index].delivered = 1;
+    for (int i = 0; i <= index; i++) void'(egress_expected[lane].pop_front());
+  endfunction
+
+  // frames held in staging, for the credit bound
+  function automatic int egress_in_flight(int lane);
+    int count = 0;
+    foreach (egress_expected[lane][i])
+      if ((egress_expected[lane][i].status == ST_PENDING || egress_expected[lane][i].status == ST_MUST) &&
+          !egress_expected[lane][i].released)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void egress_release(int lane);
+    foreach (egress_expected[lane][i])
+      if ((egress_expected[lane][i].status == ST_PENDING || egress_expected[lane][i].status == ST_MUST) &&
+          !egress_expected[lane][i].released) begin
+        egress_expected[lane][i].released = 1;
+        return;
+      end
+  endfunction
+
+  // frames that a DUT reset may have cut at the head of each lane
+  function automatic void egress_heads_void();
+    for (int lane = 0; lane < 8; lane++) begin
+      int marked = 0;
+      foreach (egress_expected[lane][i])
+        if (marked < 2 && (egress_expected[lane][i].status == ST_MUST || egress_expected[lane][i].status == ST_PENDING)) begin
+          egress_expected[lane][i].status = ST_MAYBE;
+          marked++;
+        end
+    end
+  endfunction
+
+  // scoreboard: DUT frames to the hosts, in tag order
+  tb_frame ingress_expected[256][$];
+  tb_frame last_acked[256];
+  int last_acked_epoch[256];
+  int tag_initiator[256];
+  int tag_lane[256];
+
+  function automatic void tags_forget();
+    for (int t = 0; t < 256; t++) begin
+      tag_initiator[t] = -1;
+      tag_lane[t] = -1;
+    end
+  endfunction
+
+  function automatic void ingress_expect(tb_frame frame);
+    frame.status = ST_MUST;
+    ingress_expected[frame.tag()].push_back(frame);
+  endfunction
+
+  // returns the expected frame, or null for a tolerated replay
+  function automatic tb_frame ingress_received(int lane, int connection_initiator, tb_frame received);
+    int tag = received.tag();
+    int index = -1;
+    if (tag_initiator[tag] >= 0 && tag_initiator[tag] != connection_initiator)
+      fail($sformatf("lane %0d sent tag %0d over a connection to initiator %0h, the tag's is %0h", lane, tag,
+                     connection_initiator, tag_initiator[tag]));
+    foreach (ingress_expected[tag][i]) begin
+      if (ingress_expected[tag][i].same(received)) begin
+        index = i;
+        break;
+      end
+    end
+    if (index >= 0) begin
+      for (int i = 0; i < index; i++)
+        if (ingress_expected[tag][i].status == ST_MUST)
+          fail($sformatf("lane %0d: tag %0d frame %s overtook %s", lane, tag, received.describe(),
+                         ingress_expected[tag][i].describe()));
+      for (int i = 0; i < index; i++) void'(ingress_expected[tag].pop_front());
+      return ingress_expected[tag][0];
+    end
+    if (last_acked[tag] != null && last_acked[tag].same(received) && last_acked_epoch[tag] != disturb_epoch)
+      return null;
+    fail($sformatf("lane %0d sent a frame that the DUT did not send or that was already answered: %s", lane,
+                   received.describe()));
+    return null;
+  endfunction
+
+  function automatic void ingress_acked(tb_frame frame);
+    int tag = frame.tag();
+    if (ingress_expected[tag].size() > 0 && ingress_expected[tag][0] == frame) void'(ingress_expected[tag].pop_front());
+    last_acked[tag] = frame;
+    last_acked_epoch[tag] = disturb_epoch;
+    frame.delivered = 1;
+  endfunction
+
+  // a core reset voids everything in staging
+  function automatic void core_reset_seen();
+    for (int lane = 0; lane < 8; lane++)
+      foreach (egress_expected[lane][i])
+        if (egress_expected[lane][i].status != ST_FORBIDDEN) egress_expected[lane][i].status = ST_MAYBE;
+    for (int tag = 0; tag < 256; tag++)
+      foreach (ingress_expected[tag][i]) ingress_expected[tag][i].status = ST_MAYBE;
+    tags_forget();
+  endfunction
+
+  function automatic int ingress_outstanding();
+    int count = 0;
+    for (int tag = 0; tag < 256; tag++)
+      foreach (ingress_expected[tag][i]) if (ingress_expected[tag][i].status == ST_MUST) count++;
+    return count;
+  endfunction
+
+  function automatic int egress_outstanding();
+    int count = 0;
+    for (int lane = 0; lane < 8; lane++)
+      foreach (egress_expected[lane][i])
+        if (egress_expected[lane][i].status == ST_MUST || egress_expected[lane][i].status == ST_PENDING) count++;
+    return count;
+  endfunction
+
+  // every frame that must arrive has arrived
+  function automatic void final_check();
+    for (int lane = 0; lane < 8; lane++)
+      foreach (egress_expected[lane][i])
+        if (egress_expected[lane][i].status == ST_MUST || egress_expected[lane][i].status == ST_PENDING)
+          fail($sformatf("lane %0d frame %s never arrived", lane, egress_expected[lane][i].describe()));
+    for (int tag = 0; tag < 256; tag++)
+      foreach (ingress_expected[tag][i])
+        if (ingress_expected[tag][i].status == ST_MUST)
+          fail($sformatf("tag %0d frame %s never reached a host", tag, ingress_expected[tag][i].describe()));
+  endfunction
+
+endpackage

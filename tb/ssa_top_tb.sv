@@ -1,0 +1,878 @@
+// Sukkur-SSA top-level testbench
+
+`timescale 1ns / 1ps
+
+module ssa_top_tb;
+
+  import ssa_tb_pkg::*;
+  import ssa_tb_crc_pkg::*;
+
+  // clocks, stoppable one by one
+  real core_period = 0.833;
+  real tx_period = 3.3333;
+  real dut_period = 5.0;
+  real rx_period[8];
+  bit core_run = 1;
+  bit tx_run = 1;
+  bit dut_run = 1;
+  bit rx_run[8];
+  logic core_clk = 0;
+  logic tx_clk = 0;
+  logic dut_clk = 0;
+  logic rx_clk[8];
+
+  logic core_rst_n = 0;
+  logic tx_rst_n = 0;
+  logic dut_rst_n = 0;
+  logic rx_rst_n[8];
+
+  logic [63:0] phy_rx_data[8];
+  logic [7:0] phy_rx_ctrl[8];
+  logic [63:0] phy_tx_data[8];
+  logic [7:0] phy_tx_ctrl[8];
+  logic [127:0] dut_in_data;
+  logic dut_in_valid;
+  logic dut_in_ready;
+  logic [127:0] dut_out_data;
+  logic dut_out_valid;
+  logic dut_out_ready;
+  logic [39:0] scan_out;
+
+  initial begin : core_clock
+    real edge_time = 0.0;
+    forever begin
+      edge_time += core_period / 2.0;
+      #(edge_time - $realtime);
+      if (core_run || core_clk) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin : tx_clock
+    real edge_time = 0.3;
+    forever begin
+      edge_time += tx_period / 2.0;
+      #(edge_time - $realtime);
+      if (tx_run || tx_clk) tx_clk = ~tx_clk;
+    end
+  end
+
+  initial begin : dut_clock
+    real edge_time = 0.7;
+    forever begin
+      edge_time += dut_period / 2.0;
+      #(edge_time - $realtime);
+      if (dut_run || dut_clk) dut_clk = ~dut_clk;
+    end
+  end
+
+  // lane clocks spread over +-140 ppm around tx_clk
+  for (genvar k = 0; k < 8; k++) begin : g_rx_clock
+    initial begin
+      real edge_time = 0.1 + 0.37 * k;
+      rx_clk[k] = 0;
+      rx_rst_n[k] = 0;
+      rx_run[k] = 1;
+      rx_period[k] = 3.3333 * (1.0 + (k - 3.5) * 40.0e-6);
+      forever begin
+        edge_time += rx_period[k] / 2.0;
+        #(edge_time - $realtime);
+        if (rx_run[k] || rx_clk[k]) rx_clk[k] = ~rx_clk[k];
+      end
+    end
+  end
+
+  ssa_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .tx_clk(tx_clk),
+    .tx_rst_n(tx_rst_n),
+    .dut_clk(dut_clk),
+    .dut_rst_n(dut_rst_n),
+    .rx_clk_0(rx_clk[0]),
+    .rx_rst_n_0(rx_rst_n[0]),
+    .rx_clk_1(rx_clk[1]),
+    .rx_rst_n_1(rx_rst_n[1]),
+    .rx_clk_2(rx_clk[2]),
+    .rx_rst_n_2(rx_rst_n[2]),
+    .rx_clk_3(rx_clk[3]),
+    .rx_rst_n_3(rx_rst_n[3]),
+    .rx_clk_4(rx_clk[4]),
+    .rx_rst_n_4(rx_rst_n[4]),
+    .rx_clk_5(rx_clk[5]),
+    .rx_rst_n_5(rx_rst_n[5]),
+    .rx_clk_6(rx_clk[6]),
+    .rx_rst_n_6(rx_rst_n[6]),
+    .rx_clk_7(rx_clk[7]),
+    .rx_rst_n_7(rx_rst_n[7]),
+    .phy0_rx_data(phy_rx_data[0]),
+    .phy0_rx_ctrl(phy_rx_ctrl[0]),
+    .phy0_tx_data(phy_tx_data[0]),
+    .phy0_tx_ctrl(phy_tx_ctrl[0]),
+    .phy1_rx_data(phy_rx_data[1]),
+    .phy1_rx_ctrl(phy_rx_ctrl[1]),
+    .phy1_tx_data(phy_tx_data[1]),
+    .phy1_tx_ctrl(phy_tx_ctrl[1]),
+    .phy2_rx_data(phy_rx_data[2]),
+    .phy2_rx_ctrl(phy_rx_ctrl[2]),
+    .phy2_tx_data(phy_tx_data[2]),
+    .phy2_tx_ctrl(phy_tx_ctrl[2]),
+    .phy3_rx_data(phy_rx_data[3]),
+    .phy3_rx_ctrl(phy_rx_ctrl[3]),
+    .phy3_tx_data(phy_tx_data[3]),
+    .phy3_tx_ctrl(phy_tx_ctrl[3]),
+    .phy4_rx_data(phy_rx_data[4]),
+    .phy4_rx_ctrl(phy_rx_ctrl[4]),
+    .phy4_tx_data(phy_tx_data[4]),
+    .phy4_tx_ctrl(phy_tx_ctrl[4]),
+    .phy5_rx_data(phy_rx_data[5]),
+    .phy5_rx_ctrl(phy_rx_ctrl[5]),
+    .phy5_tx_data(phy_tx_data[5]),
+    .phy5_tx_ctrl(phy_tx_ctrl[5]),
+    .phy6_rx_data(phy_rx_data[6]),
+    .phy6_rx_ctrl(phy_rx_ctrl[6]),
+    .phy6_tx_data(phy_tx_data[6]),
+    .phy6_tx_ctrl(phy_tx_ctrl[6]),
+    .phy7_rx_data(phy_rx_data[7]),
+    .phy7_rx_ctrl(phy_rx_ctrl[7]),
+    .phy7_tx_data(phy_tx_data[7]),
+    .phy7_tx_ctrl(phy_tx_ctrl[7]),
+    .dut_in_data(dut_in_data),
+    .dut_in_valid(dut_in_valid),
+    .dut_in_ready(dut_in_ready),
+    .dut_out_data(dut_out_data),
+    .dut_out_valid(dut_out_valid),
+    .dut_out_ready(dut_out_ready),
+    .scan_clk(1'b0),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(40'h0),
+    .scan_out(scan_out)
+  );
+
+  for (genvar k = 0; k < 8; k++) begin : g_host
+    ssa_tb_host_link #(.LANE(k)) host (
+      .rx_clk(rx_clk[k]),
+      .tx_clk(tx_clk),
+      .phy_rx_data(phy_rx_data[k]),
+      .phy_rx_ctrl(phy_rx_ctrl[k]),
+      .phy_tx_data(phy_tx_data[k]),
+      .phy_tx_ctrl(phy_tx_ctrl[k])
+    );
+  end
+
+  ssa_tb_dut_stream dut_model (
+    .dut_clk(dut_clk),
+    .core_rst_n(core_rst_n),
+    .dut_rst_n(dut_rst_n),
+    .dut_in_data(dut_in_data),
+    .dut_in_valid(dut_in_valid),
+    .dut_in_ready(dut_in_ready),
+    .dut_out_data(dut_out_data),
+    .dut_out_valid(dut_out_valid),
+    .dut_out_ready(dut_out_ready)
+  );
+
+  // the DUT port closes at once when a reset behind it asserts
+  always @(negedge core_rst_n or negedge dut_rst_n) begin
+    #0.05;
+    if (armed && (dut_in_ready !== 1'b0 || dut_out_valid !== 1'b0))
+      fail($sformatf("DUT port still open just after a reset asserted: dut_in_ready %b dut_out_valid %b",
+                     dut_in_ready, dut_out_valid));
+  end
+
+  string test;
+  real watchdog_ns = 60000.0;
+  int credit_per_lane = 4;
+  int expected_retry_delay = 16;
+  int expected_credit_timeout = 18750;
+
+  // helpers
+  task automatic wait_ns(real delay);
+    #(delay);
+  endtask
+
+  function automatic void hosts_setup(int active_mask, bit short_frames);
+    for (int k = 0; k < 8; k++) begin
+      host_defaults(k, active_mask[k]);
+      host_knob[k].tag_count = 16;
+      host_knob[k].tag_base = 16 * k;
+      host_knob[k].short_frames = short_frames;
+      host_knob[k].credit_bound = credit_per_lane;
+      host_knob[k].check_in_flight = !short_frames;
+    end
+  endfunction
+
+  function automatic void link_reset(int lane);
+    link_reset_count[lane]++;
+    host_knob[lane].deaf_until = $realtime + 40.0;
+  endfunction
+
+  task automatic power_on_reset();
+    for (int k = 0; k < 8; k++) host_knob[k].link_hold = 1;
+    #5.0;
+    armed = 1;
+    #30.0;
+    dut_rst_n = 1;
+    #1.3;
+    core_rst_n = 1;
+    #2.1;
+    tx_rst_n = 1;
+    for (int k = 0; k < 8; k++) rx_rst_n[k] = 1;
+    for (int k = 0; k < 8; k++) begin
+      host_knob[k].link_hold = 0;
+      host_knob[k].deaf_until = $realtime + 40.0;
+    end
+    #200.0;
+  endtask
+
+  task automatic rate_window(string name, real window, output real egress_gbps, output real ingress_gbps);
+    longint egress_start = egress_beats;
+    longint ingress_start = ingress_beats;
+    real start = $realtime;
+    #(window);
+    egress_gbps = 128.0 * (egress_beats - egress_start) / ($realtime - start);
+    ingress_gbps = 128.0 * (ingress_beats - ingress_start) / ($realtime - start);
+    $display("FIGURE %s_egress_gbps %0.2f", name, egress_gbps);
+    $display("FIGURE %s_ingress_gbps %0.2f", name, ingress_gbps);
+  endtask
+
+  function automatic void require(bit condition, string message);
+    if (!condition) fail(message);
+  endfunction
+
+  // a status read, checked under a mask, and waited for
+  task automatic read_register(int address, logic [31:0] value, logic [31:0] mask);
+    int replies = status_replies;
+    real start = $realtime;
+    send_status(address, value, mask);
+    while (status_replies == replies && $realtime - start < 4000.0) @(posedge dut_clk);
+    if (status_replies == replies) fail($sformatf("no reply to a read of register %h", address));
+  endtask
+
+  task automatic write_register(int address, logic [31:0] value);
+    send_config(address, value);
+    while (control_queue.size() > 0) @(posedge dut_clk);
+    repeat (4) @(posedge dut_clk);
+  endtask
+
+  // stop new traffic and wait until every frame has arrived
+  task automatic drain(real timeout);
+    real start = $realtime;
+    bit busy = 1;
+    note("draining");
+    for (int k = 0; k < 8; k++) host_knob[k].frame_limit = host_status[k].frames_made;
+    dut_knob.respond = 0;
+    while (busy && $realtime - start < timeout) begin
+      #100.0;
+      busy = egress_outstanding() > 0 || ingress_outstanding() > 0 || dut_model.backlog > 0 ||
+             control_queue.size() > 0;
+      for (int k = 0; k < 8; k++) if (host_status[k].frames_queued > 0) busy = 1;
+    end
+    if (busy)
+      fail($sformatf("traffic did not drain in %0.0f ns: %0d egress and %0d ingress frames outstanding, %0d queued",
+                     timeout, egress_outstanding(), ingress_outstanding(), dut_model.backlog));
+    #300.0;
+  endtask
+
+  // registers and lane status once traffic has stopped
+  task automatic quiet_checks(int crc_lanes, bit check_dropped);
+    dut_knob.status_interval = 0;
+    #200.0;
+    read_register(8'h00, 32'h5353_4108, 32'hFFFF_FFFF);
+    require(reply_occupancy == 64'h0, $sformatf("transmit occupancy %h with no frame in flight", reply_occupancy));
+    for (int k = 0; k < 8; k++) begin
+      logic [31:0] value = 0;
+      logic [31:0] mask = 32'h7F00_0001;
+      if (host_status[k].state == HOST_CONNECTED) begin
+        value[0] = 1;
+        value[15:8] = 8'(host_status[k].connection_initiator);
+        mask[15:8] = 8'hFF;
+      end
+      if (crc_lanes[k]) begin
+        value[23:16] = 8'(host_status[k].crc_errors_sent);
+        mask[23:16] = 8'hFF;
+      end
+      if (host_status[k].state == HOST_OPENING) mask[0] = 0;
+      read_register(8'h08 + k, value, mask);
+    end
+    if (check_dropped) read_register(8'h06, 32'(dropped_expected), 32'h0000_FFFF);
+  endtask
+
+  task automatic finish_run(int crc_lanes, bit check_dropped);
+    drain(20000.0);
+    quiet_checks(crc_lanes, check_dropped);
+    final_check();
+    $display("%s: %0d frames to the DUT, %0d beats in, %0d beats out", test, egress_frame_words, ingress_beats,
+             egress_beats);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL after %0d errors", error_count);
+    $finish;
+  endtask
+
+  // resets in mid-traffic
+  function automatic void core_reset_asserted();
+    disturbed();
+    core_reset_seen();
+    dut_model.abandon();
+    dut_model.forget_tags();
+    control_queue.delete();
+    dropped_expected = 0;
+    for (int k = 0; k < 8; k++) host_knob[k].expect_steady = 0;
+  endfunction
+
+  task automatic pulse_core_reset();
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 0;
+    core_reset_asserted();
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1;
+  endtask
+
+  task automatic stopped_core_reset();
+    core_run = 0;
+    #2.0;
+    core_rst_n = 0;
+    core_reset_asserted();
+    #20.0;
+    core_rst_n = 1;
+    #3.0;
+    core_run = 1;
+  endtask
+
+  function automatic void tx_reset_asserted();
+    disturbed();
+    for (int k = 0; k < 8; k++) begin
+      host_knob[k].link_hold = 1;
+      link_reset(k);
+    end
+  endfunction
+
+  function automatic void tx_reset_released();
+    for (int k = 0; k < 8; k++) begin
+      host_knob[k].link_hold = 0;
+      host_knob[k].deaf_until = $realtime + 40.0;
+    end
+  endfunction
+
+  task automatic pulse_tx_reset();
+    @(posedge tx_clk);
+    #0.1;
+    tx_rst_n = 0;
+    tx_reset_asserted();
+    @(posedge tx_clk);
+    #0.1;
+    tx_rst_n = 1;
+    tx_reset_released();
+  endtask
+
+  task automatic stopped_tx_reset();
+    tx_run = 0;
+    #4.0;
+    tx_rst_n = 0;
+    tx_reset_asserted();
+    #30.0;
+    tx_rst_n = 1;
+    tx_reset_released();
+    #3.0;
+    tx_run = 1;
+  endtask
+
+  task automatic pulse_rx_reset(int lane);
+    disturbed();
+    @(posedge rx_clk[lane]);
+    #0.1;
+    rx_rst_n[lane] = 0;
+    host_knob[lane].link_hold = 1;
+    link_reset(lane);
+    @(posedge rx_clk[lane]);
+    #0.1;
+    rx_rst_n[lane] = 1;
+    host_knob[lane].link_hold = 0;
+    host_knob[lane].deaf_until = $realtime + 40.0;
+  endtask
+
+  task automatic stopped_rx_reset(int lane);
+    disturbed();
+    rx_run[lane] = 0;
+    #4.0;
+    rx_rst_n[lane] = 0;
+    host_knob[lane].link_hold = 1;
+    link_reset(lane);
+    #30.0;
+    rx_rst_n[lane] = 1;
+    host_knob[lane].link_hold = 0;
+    host_knob[lane].deaf_until = $realtime + 40.0;
+    #3.0;
+    rx_run[lane] = 1;
+  endtask
+
+  function automatic void dut_reset_asserted();
+    disturbed();
+    egress_heads_void();
+    dut_model.abandon();
+  endfunction
+
+  task automatic pulse_dut_reset();
+    @(posedge dut_clk);
+    #0.1;
+    dut_rst_n = 0;
+    dut_reset_asserted();
+    @(posedge dut_clk);
+    #0.1;
+    dut_rst_n = 1;
+  endtask
+
+  task automatic stopped_dut_reset();
+    dut_run = 0;
+    #6.0;
+    dut_rst_n = 0;
+    dut_reset_asserted();
+    #30.0;
+    dut_rst_n = 1;
+    #3.0;
+    dut_run = 1;
+  endtask
+
+  // every active host moves frames both ways after a reset
+  task automatic expect_progress(int active_mask, real window, bit both_ways);
+    int sent[8];
+    int received[8];
+    for (int k = 0; k < 8; k++) begin
+      sent[k] = host_status[k].frames_acked;
+      received[k] = host_status[k].frames_received;
+    end
+    #(window);
+    for (int k = 0; k < 8; k++)
+      if (active_mask[k]) begin
+        if (host_status[k].frames_acked == sent[k])
+          fail($sformatf("host %0d: no frame ACKed in %0.0f ns after the reset", k, window));
+        if (both_ways && host_status[k].frames_received == received[k])
+          fail($sformatf("host %0d: no frame received in %0.0f ns after the reset", k, window));
+      end
+  endtask
+
+  `define WAIT_FOR(condition, timeout, what) \
+    begin \
+      real wait_end = $realtime + (timeout); \
+      while (!(condition) && $realtime < wait_end) #10.0; \
+      if (!(condition)) fail($sformatf("timed out waiting for %s", what)); \
+    end
+
+  // a DUT frame for a tag that a host has set up
+  function automatic tb_frame queue_response(int tag, int payload);
+    tb_packet packet = new();
+    packet.frame = make_frame(random_frame_type(), tag, tag_initiator[tag], tag_lane[tag], payload);
+    control_queue.push_back(packet);
+    return packet.frame;
+  endfunction
+
+  function automatic void queue_stale_frame(int tag);
+    tb_packet packet = new();
+    packet.frame = make_frame(random_frame_type(), tag, 8'h40, 0, 4);
+    packet.expect_drop = 1;
+    control_queue.push_back(packet);
+  endfunction
+
+  task automatic wait_sent();
+    `WAIT_FOR(control_queue.size() == 0 && dut_model.current_frame == null, 4000.0, "the DUT frame to be taken")
+  endtask
+
+  task automatic wait_delivered(real timeout, string what);
+    wait_sent();
+    `WAIT_FOR(ingress_outstanding() == 0, timeout, what)
+  endtask
+
+  function automatic bit any_connected();
+    for (int k = 0; k < 8; k++) if (host_status[k].state == HOST_CONNECTED) return 1;
+    return 0;
+  endfunction
+
+  // every connected host ends its connection and stays closed
+  task automatic close_all();
+    for (int k = 0; k < 8; k++) begin
+      host_knob[k].stay_closed = 1;
+      if (host_status[k].state == HOST_CONNECTED) host_knob[k].request_done = 1;
+    end
+    for (int k = 0; k < 8; k++)
+      `WAIT_FOR(host_status[k].state == HOST_IDLE, 4000.0, $sformatf("host %0d to close", k))
+    #100.0;
+  endtask
+
+  // host 0 opens as the given initiator and sends one command with the given tag
+  task automatic connect_host0(int initiator, int tag);
+    int acked = host_status[0].frames_acked;
+    host_knob[0].initiator = initiator;
+    host_knob[0].tag_base = tag;
+    host_knob[0].tag_count = 1;
+    host_knob[0].active = 1;
+    host_knob[0].stay_closed = 0;
+    host_knob[0].frame_limit = host_status[0].frames_made + 1;
+    `WAIT_FOR(host_status[0].frames_acked > acked && tag_initiator[tag] == initiator, 4000.0,
+              "host 0's command to reach the DUT")
+  endtask
+
+  task automatic run_workload();
+    real egress;
+    real ingress;
+    hosts_setup(8'hFF, 0);
+    dut_defaults();
+    #3000.0;
+    rate_window("dut", 6000.0, egress, ingress);
+    require(egress >= 24.3, "egress rate under 24.3 Gb/s");
+    require(ingress >= 24.3, "ingress rate under 24.3 Gb/s");
+    finish_run(8'hFF, 1);
+  endtask
+
+  task automatic run_dut_gaps();
+    hosts_setup(8'hFF, 1);
+    dut_defaults();
+    dut_knob.gap_percent = 30;
+    dut_knob.short_responses = 1;
+    dut_knob.responses_per_command = 2;
+    dut_knob.ready_percent = 70;
+    #7000.0;
+    finish_run(8'hFF, 1);
+  endtask
+
+  // the bound is one lane's line rate less the frame's SOF, CRC and EOF words and ALIGN, at 95%
+  task automatic run_few_lanes(int active_mask, real bound);
+    real egress;
+    real ingress;
+    hosts_setup(active_mask, 0);
+    dut_defaults();
+    dut_knob.respond = 0;
+    #2000.0;
+    rate_window(test, 5000.0, egress, ingress);
+    require(egress >= bound, $sformatf("egress rate under %0.1f Gb/s", bound));
+    finish_run(8'hFF, 1);
+  endtask
+
+  task automatic run_credit_withheld();
+    real egress;
+    real ingress;
+    real start;
+    longint lane0_sent;
+    longint others_received = 0;
+    real lane0_gbps;
+    real others_gbps;
+    hosts_setup(8'hFF, 0);
+    dut_defaults();
+    host_knob[0].rrdy_window = 0;
+    #3000.0;
+    start = $realtime;
+    lane0_sent = host_status[0].data_words_sent;
+    for (int k = 1; k < 8; k++) others_received -= host_status[k].data_words_received;
+    rate_window("credit_withheld", 6000.0, egress, ingress);
+    for (int k = 1; k < 8; k++) others_received += host_status[k].data_words_received;
+    lane0_gbps = 64.0 * (host_status[0].data_words_sent - lane0_sent) / ($realtime - start);
+    others_gbps = 64.0 * others_received / ($realtime - start);
+    $display("FIGURE credit_withheld_lane0_receive_gbps %0.2f", lane0_gbps);
+    $display("FIGURE credit_withheld_other_lanes_transmit_gbps %0.2f", others_gbps);
+    require(ingress >= 24.3, "ingress rate under 24.3 Gb/s while lane 0 withholds credit");
+    require(lane0_gbps >= 2.4, "lane 0 receive rate under 3/4 of an even share of the egress");
+    require(host_status[0].frames_received == 0, "lane 0 sent a frame without credit");
+    host_knob[0].rrdy_window = 4;
+    finish_run(8'hFF, 1);
+  endtask
+
+  task automatic run_close_collision();
+    real accepted;
+    real latency;
+    real previous;
+    int rejecter;
+    int opens[8];
+    hosts_setup(8'h00, 0);
+    dut_defaults();
+    dut_knob.respond = 0;
+    dut_knob.status_interval = 0;
+
+    // header latency with the connection open
+    note("header latency, connection open");
+    connect_host0(8'h40, 0);
+    previous = host_status[0].last_sof_time;
+    void'(queue_response(0, 16));
+    wait_sent();
+    accepted = last_ingress_frame_time;
+    `WAIT_FOR(host_status[0].last_sof_time != previous, 2000.0, "the response SOF")
+    latency = host_status[0].last_sof_time - accepted;
+    $display("FIGURE header_open_ns %0.1f", latency);
+    require(latency <= 60.0, "response SOF more than 60 ns after its last beat, connection open");
+    wait_delivered(3000.0, "the response, connection open");
+
+    // host closes while frames for its tag are pending
+    note("close with frames pending");
+    host_knob[0].rrdy_window = 0;
+    #200.0;
+    for (int i = 0; i < 6; i++) void'(queue_response(0, 40));
+    wait_sent();
+    host_knob[0].request_done = 1;
+    host_knob[0].stay_closed = 1;
+    host_knob[0].rrdy_window = 4;
+    wait_delivered(6000.0, "frames pending at the close");
+    `WAIT_FOR(host_status[0].state == HOST_IDLE, 3000.0, "the close after the pending frames")
+
+    // header latency with the connection closed
+    note("header latency, connection closed");
+    for (int k = 0; k < 8; k++) opens[k] = host_status[k].opens_from_lane;
+    void'(queue_response(0, 16));
+    wait_sent();
+    accepted = last_ingress_frame_time;
+    latency = 1.0e9;
+    begin
+      real wait_end = $realtime + 2000.0;
+      while (latency > 1.0e8 && $realtime < wait_end) begin
+        #1.0;
+        for (int k = 0; k < 8; k++)
+          if (host_status[k].opens_from_lane != opens[k]) latency = host_status[k].last_open_time - accepted;
+      end
+    end
+    $display("FIGURE header_closed_ns %0.1f", latency);
+    require(latency <= 60.0, "lane OPEN more than 60 ns after the response's last beat, connection closed");
+    wait_delivered(3000.0, "the response, connection closed");
+    close_all();
+
+    // host rejects the lane's OPEN once
+    note("reject");
+    for (int k = 0; k < 8; k++) host_knob[k].reject_opens = 1;
+    void'(queue_response(0, 8));
+    wait_delivered(6000.0, "the response after a reject");
+    rejecter = -1;
+    for (int k = 0; k < 8; k++) if (host_knob[k].reject_opens == 0) rejecter = k;
+    for (int k = 0; k < 8; k++) host_knob[k].reject_opens = 0;
+    if (rejecter < 0) fail("no host saw the lane's OPEN");
+    else require(host_status[rejecter].last_open_time - host_status[rejecter].last_reject_time >=
+                 16.0 * expected_retry_delay * core_period,
+                 "OPEN retried sooner than RETRY_DELAY after a reject");
+    close_all();
+
+    // host and lane open at the same time
+    note("collision");
+    for (int k = 0; k < 8; k++) begin
+      host_knob[k].collide_next = 1;
+      host_knob[k].collide_initiator = 8'h77;
+    end
+    void'(queue_response(0, 8));
+    wait_sent();
+    `WAIT_FOR(any_connected(), 3000.0, "the host's own OPEN to win")
+    for (int k = 0; k < 8; k++) host_knob[k].collide_next = 0;
+    #1500.0;
+    require(ingress_outstanding() == 1, "the frame went out over another initiator's connection");
+    close_all();
+    wait_delivered(6000.0, "the response after a collision");
+    close_all();
+
+    // a frame for initiator B waits while A holds the only enabled lane
+    note("initiator B waits for A's DONE");
+    write_register(8'h01, 32'h01);
+    connect_host0(8'h50, 200);
+    close_all();
+    connect_host0(8'h40, 0);
+    void'(queue_response(200, 8));
+    wait_sent();
+    #1500.0;
+    require(ingress_outstanding() == 1, "the frame for B was sent while A held the lane");
+    close_all();
+    wait_delivered(6000.0, "the frame for B after A's DONE");
+    close_all();
+    write_register(8'h01, 32'hFF);
+
+    // a frame reaches the transmit path as the host closes
+    note("close racing a new frame");
+    for (int step = 0; step < 8; step++) begin
+      connect_host0(8'h40, 0);
+      host_knob[0].stay_closed = 1;
+      void'(queue_response(0, 2));
+      wait_sent();
+      #(7.0 * step);
+      host_knob[0].request_done = 1;
+      wait_delivered(6000.0, $sformatf("the frame racing the close, step %0d", step));
+      close_all();
+    end
+
+    // host sends DONE and no RRDY while a frame waits: the credit timeout ends it
+    note("credit timeout");
+    host_knob[0].rrdy_window = 0;
+    connect_host0(8'h40, 0);
+    void'(queue_response(0, 8));
+    wait_sent();
+    host_knob[0].no_rrdy_after_done = 1;
+    host_knob[0].stay_closed = 1;
+    host_knob[0].request_done = 1;
+    previous = host_status[0].dones_from_lane;
+    #1000.0;
+    require(host_status[0].dones_from_lane == previous, "the lane sent DONE while a frame was pending");
+    write_register(8'h02, 32'd4);
+    accepted = $realtime;
+    `WAIT_FOR(host_status[0].dones_from_lane != previous, 3000.0, "the credit timeout")
+    require(host_status[0].last_done_time - accepted <= 64.0 * tx_period + 300.0,
+            "the lane's DONE came later than the credit timeout allows");
+    host_knob[0].rrdy_window = 4;
+    host_knob[0].no_rrdy_after_done = 0;
+    `WAIT_FOR(host_status[0].state == HOST_IDLE, 3000.0, "the close after the timeout")
+    write_register(8'h02, 32'd18750);
+    wait_delivered(6000.0, "the frame after the credit timeout");
+    finish_run(8'hFF, 1);
+  endtask
+
+  task automatic run_nak_replay();
+    tb_packet packet;
+    hosts_setup(8'h00, 1);
+    dut_defaults();
+    dut_knob.status_interval = 0;
+
+    // registers before traffic
+    note("registers");
+    read_register(8'h00, 32'h5353_4108, 32'hFFFF_FFFF);
+    write_register(8'h00, 32'h0);
+    read_register(8'h00, 32'h5353_4108, 32'hFFFF_FFFF);
+    read_register(8'h07, 32'h0, 32'hFFFF_FFFF);
+    read_register(8'h10, 32'h0, 32'hFFFF_FFFF);
+    read_register(8'hFF, 32'h0, 32'hFFFF_FFFF);
+    read_register(8'h01, 32'hFF, 32'hFFFF_FFFF);
+    read_register(8'h02, 32'd18750, 32'hFFFF_FFFF);
+    read_register(8'h03, 32'd20, 32'hFFFF_FFFF);
+    read_register(8'h04, 32'd20, 32'hFFFF_FFFF);
+    read_register(8'h05, 32'd16, 32'hFFFF_FFFF);
+    write_register(8'h04, 32'd3);
+    read_register(8'h04, 32'd5, 32'h7F);
+    write_register(8'h04, 32'd100);
+    read_register(8'h04, 32'd64, 32'h7F);
+    write_register(8'h03, 32'd0);
+    read_register(8'h03, 32'd5, 32'h7F);
+    write_register(8'h03, 32'd20);
+    write_register(8'h04, 32'd20);
+    write_register(8'h05, 32'd3);
+    read_register(8'h05, 32'd3, 32'hFF);
+    write_register(8'h05, 32'd16);
+    write_register(8'h01, 32'hA5);
+    read_register(8'h01, 32'hA5, 32'hFF);
+    write_register(8'h01, 32'hFF);
+    packet = new();
+    packet.beats.push_back({64'h0, 32'h0, 16'h0, 8'h0, 8'hC7});
+    packet.expect_drop = 1;
+    control_queue.push_back(packet);
+    queue_stale_frame(99);
+    wait_sent();
+    read_register(8'h06, 32'd2, 32'hFFFF);
+
+    // NAKs from the hosts and bad frames to the lanes
+    note("traffic with NAK");
+    hosts_setup(8'h0F, 1);
+    dut_knob.status_interval = 64;
+    dut_knob.responses_per_command = 2;
+    dut_knob.short_responses = 1;
+    for (int k = 0; k < 4; k++) host_knob[k].bad_frame_every = 5;
+    for (int i = 0; i < 8; i++) begin
+      #400.0;
+      host_knob[i % 4].nak_count = 1;
+    end
+
+    // rx reset of lane 2 between a frame's EOF and its ACK
+    note("lane reset before the ACK");
+    host_knob[2].hold_answers = 1;
+    begin
+      int received = host_status[2].frames_received;
+      `WAIT_FOR(host_status[2].frames_received != received, 3000.0, "a frame on lane 2")
+    end
+    #20.0;
+    pulse_rx_reset(2);
+    host_knob[2].hold_answers = 0;
+    for (int i = 0; i < 6; i++) begin
+      #400.0;
+      host_knob[i % 4].nak_count = 1;
+    end
+    finish_run(8'hFB, 1);
+  endtask
+
+  task automatic run_reset(string kind);
+    int dones[8];
+    int old_tag;
+    hosts_setup(8'hFF, 0);
+    dut_defaults();
+    for (int k = 0; k < 8; k++) host_knob[k].expect_steady = 1;
+    #2500.0;
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("%s reset, %s", kind, round == 0 ? "one-cycle pulse" : "clock stopped"));
+      case (kind)
+        "core": begin
+          write_register(8'h05, 32'd5);
+          write_register(8'h02, 32'd30000);
+          read_register(8'h05, 32'd5, 32'hFF);
+          for (int k = 0; k < 8; k++) dones[k] = host_status[k].dones_from_lane;
+          old_tag = host_knob[0].tag_base + (host_status[0].frames_made + 8) % 16;
+          if (round == 0) pulse_core_reset();
+          else stopped_core_reset();
+          send_status(8'h05, 32'd16, 32'hFF);
+          for (int k = 0; k < 8; k++) host_knob[k].tag_base = (host_knob[k].tag_base + 128) % 256;
+          expect_progress(8'hFF, 3000.0, 1);
+          for (int k = 0; k < 8; k++)
+            require(host_status[k].dones_from_lane != dones[k],
+                    $sformatf("lane %0d kept its connection through a core reset", k));
+          read_register(8'h02, 32'd18750, 32'hFFFF);
+          queue_stale_frame(old_tag);
+          wait_sent();
+          read_register(8'h06, 32'd1, 32'hFFFF);
+        end
+        "tx": begin
+          if (round == 0) pulse_tx_reset();
+          else stopped_tx_reset();
+          expect_progress(8'hFF, 3000.0, 1);
+        end
+        "rx": begin
+          if (round == 0) pulse_rx_reset(3);
+          else stopped_rx_reset(3);
+          expect_progress(8'hFF, 3000.0, 1);
+        end
+        default: begin
+          if (round == 0) pulse_dut_reset();
+          else stopped_dut_reset();
+          expect_progress(8'hFF, 3000.0, 1);
+        end
+      endcase
+    end
+    finish_run(kind == "dut" ? 8'hFF : 8'h00, kind == "core" || kind == "tx" || kind == "rx");
+  endtask
+
+  // watchdog
+  initial begin
+    #(watchdog_ns);
+    $display("ERROR at %0.3f ns: watchdog, the run did not finish", $realtime);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    real period;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    $display("test %s, core_clk period %0.3f ns", test, core_period);
+    if (!crc32_self_test()) fail("the bench's CRC-32 gives wrong known answers");
+    tags_forget();
+    egress_rewrites_header = 1;
+    bad_frames_delivered = 0;
+    hosts_setup(8'h00, 0);
+    dut_defaults();
+    power_on_reset();
+    case (test)
+      "workload": run_workload();
+      "dut_gaps": run_dut_gaps();
+      "one_lane": run_few_lanes(8'h01, 17.8);
+      "two_lanes": run_few_lanes(8'h21, 24.3);
+      "credit_withheld": run_credit_withheld();
+      "close_collision": run_close_collision();
+      "nak_replay": run_nak_replay();
+      "reset_core": run_reset("core");
+      "reset_tx": run_reset("tx");
+      "reset_rx": run_reset("rx");
+      "reset_dut": run_reset("dut");
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
