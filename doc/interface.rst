@@ -178,10 +178,12 @@ Normal operation:
 3. The host sends frames to the lane against ``RRDY`` the same way. The lane
    keeps at most one frame unanswered, and waits for its ``ACK`` or ``NAK``
    before it starts the next.
-4. Either side ends with ``DONE``. The lane sends ``DONE`` when it has sent
-   ``DONE`` or received it, and ``tx_pending_count`` is 0 or the credit
-   timeout has expired. After both ``DONE`` the lane sends ``CLOSE`` and the
-   connection ends when ``CLOSE`` has been both sent and received.
+4. Either side ends with ``DONE``. The lane sends ``DONE`` after the host's
+   ``DONE``, or, on a connection that the lane opened, once no frame is
+   unanswered and ``tx_pending_count`` is 0. In both cases it holds ``DONE``
+   while ``tx_pending_count`` is nonzero, until the credit timeout expires.
+   After both ``DONE`` the lane sends ``CLOSE``, and the connection ends when
+   ``CLOSE`` has been both sent and received.
 
 To send a frame while idle, the lane opens a connection itself with
 ``OPEN(I)`` for the frame's initiator, and sends the frame after
