@@ -26,8 +26,27 @@ Module                     Function
 =========================  ==============================================================================
 
 The SRAM wrappers have ``clk``, ``ce``, ``we``, ``addr``, ``wdata`` and
-``rdata``. Read data is valid after the edge that follows the access and holds
-until the next access.
+``rdata``. Read data is valid after the edge that follows the access. It is
+undefined after a cycle without an access, so a reader registers it in the
+cycle that it arrives.
+
+==========================  ================================================================================
+Module                      Ports
+==========================  ================================================================================
+``ssa_reset_sync``          ``clk``, ``reset_n`` (asynchronous, active low) to ``reset``
+``ssa_sync``                ``clk``, ``reset``, ``data_in[WIDTH-1:0]`` to ``data_out``
+``ssa_clock_gate``          ``clk``, ``enable``, ``scan_en`` to ``gated_clk``
+``ssa_clock_mux``           ``clk``, ``scan_clk``, ``test_mode`` to ``clk_out``
+``ssa_reset_handshake``     ``clk_a``, ``reset_a`` to ``hold_a``, ``closed_a``, ``far_reset_a``, and the same
+                            for side b
+``ssa_async_fifo``          ``scan_en``; each side (``write_``, ``read_``) has ``clk``, ``reset``, ``valid``,
+                            ``ready``, ``data``, ``level``, ``hold`` and ``far_reset``
+==========================  ================================================================================
+
+``hold`` keeps a domain's own logic in reset until the far side has closed its
+ports, for 16 cycles at most. ``far_reset`` pulses for one cycle when the far
+side was reset. A FIFO's read data comes from a head register, so it holds
+``DEPTH`` + 1 words.
 
 Lane units
 ----------
@@ -188,8 +207,11 @@ request fields and three header words to that lane's agent on the header bus:
 cycle from the edge after the decision. The agent pushes them into the
 transmit FIFO in the next cycle, ahead of anything else, and then reads the
 rest of the frame from staging. The ingress also publishes, for each lane,
-the staging word address up to which the frame at that lane's queue tail is
-committed, and the agent never reads past it.
+the count of words of the frame at that lane's queue tail that are committed
+in staging (``tx_commit_words``), and the agent never reads a word of that
+frame at or past the count. The count is cleared only when that frame's
+descriptor is written, so a frame that is whole stays whole while the next one
+waits for blocks.
 
 Receive path in the agent
 ~~~~~~~~~~~~~~~~~~~~~~~~~
