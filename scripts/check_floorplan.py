@@ -210,7 +210,7 @@ def check(args):
                     overlaps.append(f"{first[0]}/{second[0]}")
         report.item("macro overlap", not overlaps, f"{len(overlaps)} overlapping pairs")
         halo = float(settings.get("macro_halo", 0.0))
-        intruders = 0
+        intruders = []
         for component in design["components"]:
             size = sizes.get(component["master"])
             if size is None or size["class"] == "BLOCK":
@@ -218,10 +218,10 @@ def check(args):
             x0, y0 = component["x"] / dbu, component["y"] / dbu
             x1, y1 = x0 + size["width"], y0 + size["height"]
             for box in boxes:
-                if x0 < box[3] + halo and box[1] - halo < x1 and y0 < box[4] + halo and box[2] - halo < y1:
-                    intruders += 1
+                if x0 < box[3] + halo - 0.001 and box[1] - halo + 0.001 < x1 and y0 < box[4] + halo - 0.001 and box[2] - halo + 0.001 < y1:
+                    intruders.append(f"{component['name']} by {box[0]}")
                     break
-        report.item("macro halo", intruders == 0, f"{intruders} cells within {halo} um of a macro")
+        report.item("macro halo", not intruders, f"{len(intruders)} cells within {halo} um of a macro" + (f" ({intruders[:3]})" if intruders else ""))
         if "channel_max" in settings:
             pattern = settings.get("partition_pattern", "u_lane*")
             row = sorted((b for b in boxes if fnmatch.fnmatchcase(b[0], pattern)), key=lambda b: b[1])
@@ -249,7 +249,8 @@ def check(args):
             misplaced.append(f"{name} unplaced")
             continue
         edges = pin_edge(pin, die, dbu, tolerance)
-        wanted = [side for side, patterns in sides.items() if matches(name, patterns)]
+        wanted = [side for side, patterns in sides.items() if matches(name, [p for p in patterns if p != "*"])]
+        wanted += [side for side, patterns in sides.items() if "*" in patterns]
         if wanted and not set(wanted[:1]) & set(edges):
             misplaced.append(f"{name} on {edges or 'no edge'}, wants {wanted[0]}")
     report.item("pin sides", not misplaced, f"{len(design['pins'])} pins, {len(misplaced)} off their edge" + (f" ({misplaced[:4]})" if misplaced else ""))
