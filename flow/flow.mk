@@ -85,7 +85,7 @@ TOP_DIR := build/top
 TOP_SDC := constraints/ssa_top_func.sdc
 TOP_RTL = rtl/common/ssa_pkg.sv $(sort $(filter-out rtl/common/ssa_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)) rtl/lane/ssa_lane.sv
 TOP_MACRO_VIEWS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
-TOP_BLOCKS := BLOCK_LEFS=$(abspath $(LANE_DIR)/ssa_lane.lef)
+TOP_BLOCKS := BLOCK_LEFS=$(abspath $(LANE_DIR)/ssa_lane.lef) BLOCK_LIBS=$(abspath $(LANE_DIR)/ssa_lane_ss.lib)
 
 # top synthesis
 $(TOP_DIR)/synth.stamp: flow-force
