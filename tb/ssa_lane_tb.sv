@@ -300,8 +300,8 @@ module ssa_lane_tb;
 
     // DONE held while frames are pending
     note("DONE held for pending frames");
-    host_open(8'h40);
     host_knob[0].rrdy_window = 0;
+    host_open(8'h40);
     #300.0;
     frame = agent_frame(8'h40, 30);
     frame = agent_frame(8'h40, 30);

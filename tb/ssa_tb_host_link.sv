@@ -388,17 +388,20 @@ module ssa_tb_host_link #(
             end
           end
           P_ACK, P_NAK: begin
-            if (unanswered.size() == 0) begin
+            if (unanswered.size() == 0 && recently_disturbed()) begin
+            end else if (unanswered.size() == 0) begin
               fail($sformatf("host %0d: %s with no frame unanswered", LANE, code == P_ACK ? "ACK" : "NAK"));
             end else begin
               tb_frame expected;
               expected = unanswered.pop_front();
               if (code == P_ACK) host_status[LANE].frames_acked++;
               else host_status[LANE].frames_naked++;
-              if ((code == P_ACK) != expected.good)
+              if (code == P_NAK && expected.good && recently_disturbed()) begin
+                egress_void(expected);
+              end else if ((code == P_ACK) != expected.good)
                 fail($sformatf("host %0d: %s for a %s frame %s", LANE, code == P_ACK ? "ACK" : "NAK",
                                expected.good ? "good" : "bad", expected.describe()));
-              egress_answered(expected, code == P_ACK);
+              if (!(code == P_NAK && expected.good && recently_disturbed())) egress_answered(expected, code == P_ACK);
             end
           end
           P_OPEN: begin

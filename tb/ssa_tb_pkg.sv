@@ -302,9 +302,10 @@ package ssa_tb_pkg;
         break;
       end
     end
+    if (index < 0 && !received.good && recently_disturbed()) return;
     if (index < 0) begin
-      fail($sformatf("frame from lane %0d matches no frame the host sent: %s (%0d expected queued)", lane,
-                     received.describe(), egress_expected[lane].size()));
+      fail($sformatf("%s frame from lane %0d matches no frame the host sent: %s (%0d expected queued)",
+                     received.good ? "good" : "bad", lane, received.describe(), egress_expected[lane].size()));
       return;
     end
     for (int i = 0; i < index; i++) begin

@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+"""Run both testbenches with the word FIFO depth at each end of its range."""
+
+import argparse
+import json
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+DEPTHS = [6, 7, 24, 26]
+LEVELS = ["ssa_lane", "ssa_top"]
+DEPTH_LINE = re.compile(r"^(\s*parameter\s+int\s+WORD_FIFO_DEPTH\s*=\s*)(\d+)(\s*;)", re.MULTILINE)
+
+# The kit's clock gate model drives its latch through timing-check signals that Verilator leaves
+# undriven, so the benches build against this behavioural latch and AND instead.
+CELL_MODELS = """module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latch;
+  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+"""
+
+
+def set_depth(package_text, depth):
+    matches = DEPTH_LINE.findall(package_text)
+    if len(matches) != 1:
+        raise ValueError(f"expected one WORD_FIFO_DEPTH parameter, found {len(matches)}")
+    edited = DEPTH_LINE.sub(lambda m: f"{m.group(1)}{depth}{m.group(3)}", package_text)
+    found = DEPTH_LINE.findall(edited)
+    if len(found) != 1 or int(found[0][1]) != depth:
+        raise ValueError(f"WORD_FIFO_DEPTH did not change to {depth}")
+    return edited
+
+
+def copy_sources(design, folder, package, depth):
+    # copy every source, with the package edited
+    copies = []
+    for name in design["files"] + design["bench"]["files"]:
+        source = ROOT / name
+        target = folder / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        if source.resolve() == package.resolve():
+            target.write_text(set_depth(source.read_text(), depth))
+        else:
+            shutil.copyfile(source, target)
+        copies.append(target)
+    edited = folder / package.relative_to(ROOT)
+    if not edited.exists() or DEPTH_LINE.search(edited.read_text()).group(2) != str(depth):
+        raise ValueError(f"the package {package} is not among the design's files")
+    return copies
+
+
+def build(design, folder, copies):
+    cells = folder / "cell_models.v"
+    cells.write_text(CELL_MODELS)
+    flow_home = Path("/opt/orfs/flow/platforms/asap7/verilog")
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--timescale", design["bench"].get("timescale", "1ns/1ps"), "-j", "4",
+               "--top-module", design["bench"]["top"], "-Mdir", str(folder / "obj"), "-o", "bench",
+               "-y", str(ROOT / "sim"), "-y", str(flow_home), "+libext+.v+.sv"]
+    command += [str(path) for path in copies] + [str(cells)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    (folder / "build.log").write_text(result.stdout + result.stderr)
+    return result.returncode == 0
+
+
+def run(folder, plusargs, period):
+    command = [str(folder / "obj" / "bench")] + plusargs.split() + [f"+period_ns={period}"]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=300, cwd=ROOT)
+    except subprocess.TimeoutExpired:
+        return False, "timed out"
+    lines = [line for line in result.stdout.splitlines() if line.strip() and not line.startswith("- ")]
+    last = lines[-1] if lines else ""
+    passed = (result.returncode == 0 and last == "BENCH PASS" and "BENCH FAIL" not in result.stdout
+              and "%Error" not in result.stdout + result.stderr)
+    return passed, last
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--depths", type=int, nargs="+", default=DEPTHS)
+    parser.add_argument("--levels", nargs="+", default=LEVELS)
+    parser.add_argument("--designs", type=Path, default=ROOT / "designs")
+    parser.add_argument("--package", type=Path, default=ROOT / "rtl/common/ssa_pkg.sv")
+    arguments = parser.parse_args()
+
+    failures = 0
+    for level in arguments.levels:
+        design_file = arguments.designs / f"{level}.json"
+        if not design_file.exists():
+            print(f"FAIL {level}: {design_file} is missing", flush=True)
+            failures += 1
+            continue
+        design = json.loads(design_file.read_text())
+        period = design["clocks"][0]["period_ns"]
+        for depth in arguments.depths:
+            folder = ROOT / "build" / "depths" / str(depth) / level
+            shutil.rmtree(folder, ignore_errors=True)
+            folder.mkdir(parents=True)
+            try:
+                copies = copy_sources(design, folder, arguments.package.resolve(), depth)
+            except (ValueError, OSError, AttributeError) as error:
+                print(f"FAIL {level} depth {depth}: {error}", flush=True)
+                failures += 1
+                continue
+            print(f"building {level} at depth {depth}", flush=True)
+            if not build(design, folder, copies):
+                print(f"FAIL {level} depth {depth}: the build failed, see {folder / 'build.log'}", flush=True)
+                failures += 1
+                continue
+            for plusargs in design["bench"]["plusargs"]:
+                passed, last = run(folder, plusargs, period)
+                print(f"{'PASS' if passed else 'FAIL'} {level} depth {depth} {plusargs}: {last}", flush=True)
+                failures += 0 if passed else 1
+
+    print(f"{failures} failures", flush=True)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
