@@ -41,7 +41,8 @@ module ssa_lane_tb;
   logic [3:0] scan_out;
 
   initial begin : core_clock
-    real edge_time = 0.0;
+    real edge_time;
+    edge_time = 0.0;
     forever begin
       edge_time += core_period / 2.0;
       #(edge_time - $realtime);
@@ -50,7 +51,8 @@ module ssa_lane_tb;
   end
 
   initial begin : tx_clock
-    real edge_time = 0.3;
+    real edge_time;
+    edge_time = 0.3;
     forever begin
       edge_time += tx_period / 2.0;
       #(edge_time - $realtime);
@@ -60,7 +62,8 @@ module ssa_lane_tb;
 
   // edges placed on a 1 ps grid, so the mean period keeps the offset exactly
   initial begin : rx_clock
-    real edge_time = 1.1;
+    real edge_time;
+    edge_time = 1.1;
     forever begin
       edge_time += tx_period * (1.0 - rx_ppm * 1.0e-6) / 2.0;
       #(edge_time - $realtime);

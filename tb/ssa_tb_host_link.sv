@@ -186,7 +186,7 @@ module ssa_tb_host_link #(
       host_status[LANE].frames_queued = send_queue.size() + (sending != null) + unanswered.size();
 
       // give up on an OPEN that gets no answer
-      if (host_status[LANE].state == HOST_OPENING && $realtime - open_sent_time > 2000.0 && open_sent_time > 0.0) begin
+      if (host_status[LANE].state == HOST_OPENING && $realtime - open_sent_time > 2000.0) begin
         fail($sformatf("host %0d: no answer to OPEN in 2 us", LANE));
         host_status[LANE].state = HOST_IDLE;
         reopen_time = $realtime;
@@ -199,6 +199,7 @@ module ssa_tb_host_link #(
         primitive_queue.push_back(link_primitive(P_OPEN, 8'(host_knob[LANE].initiator)));
         opening_initiator = host_knob[LANE].initiator;
         host_status[LANE].state = HOST_OPENING;
+        open_sent_time = $realtime;
       end
       if (host_status[LANE].state == HOST_CONNECTED && !done_queued &&
           (host_knob[LANE].request_done || host_status[LANE].done_received)) begin
@@ -247,7 +248,6 @@ module ssa_tb_host_link #(
       if (word.ctrl == CTRL_PRIMITIVE && word.data[7:0] == P_ALIGN) words_since_align = 0;
       else words_since_align++;
       if (word.ctrl == CTRL_DATA) host_status[LANE].data_words_sent++;
-      if (word.ctrl == CTRL_PRIMITIVE && word.data[7:0] == P_OPEN) open_sent_time = $realtime;
       if (word.ctrl == CTRL_PRIMITIVE && word.data[7:0] == P_OPEN_REJECT) host_status[LANE].last_reject_time = $realtime;
       if (word.ctrl == CTRL_PRIMITIVE && word.data[7:0] == P_DONE) begin
         host_status[LANE].done_sent = 1;
@@ -419,6 +419,7 @@ module ssa_tb_host_link #(
                 opening_initiator = host_knob[LANE].collide_initiator;
                 primitive_queue.push_back(link_primitive(P_OPEN, 8'(opening_initiator)));
                 host_status[LANE].state = HOST_OPENING;
+        open_sent_time = $realtime;
               end else begin
                 primitive_queue.push_back(link_primitive(P_OPEN_ACCEPT, 8'h0));
                 connection_start(data[15:8]);

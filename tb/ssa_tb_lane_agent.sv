@@ -270,6 +270,8 @@ module ssa_tb_lane_agent (
             push_words.push_back({(i == entry.frame.words.size() - 1) ? 8'b01_000000 : 8'b00_000000,
                                   entry.frame.words[i]});
           complete_due.push_back(cycle + complete_delay + entry.frame.words.size() / 4);
+          if ($test$plusargs("trace"))
+            $display("%0.1f ns: agent pushes slot %0d, tx_complete_count %0d", $realtime, entry.slot, tx_complete_count);
           next_push++;
         end
       end

@@ -39,7 +39,8 @@ module ssa_top_tb;
   logic [39:0] scan_out;
 
   initial begin : core_clock
-    real edge_time = 0.0;
+    real edge_time;
+    edge_time = 0.0;
     forever begin
       edge_time += core_period / 2.0;
       #(edge_time - $realtime);
@@ -48,7 +49,8 @@ module ssa_top_tb;
   end
 
   initial begin : tx_clock
-    real edge_time = 0.3;
+    real edge_time;
+    edge_time = 0.3;
     forever begin
       edge_time += tx_period / 2.0;
       #(edge_time - $realtime);
@@ -57,7 +59,8 @@ module ssa_top_tb;
   end
 
   initial begin : dut_clock
-    real edge_time = 0.7;
+    real edge_time;
+    edge_time = 0.7;
     forever begin
       edge_time += dut_period / 2.0;
       #(edge_time - $realtime);
@@ -68,7 +71,8 @@ module ssa_top_tb;
   // lane clocks spread over +-140 ppm around tx_clk
   for (genvar k = 0; k < 8; k++) begin : g_rx_clock
     initial begin
-      real edge_time = 0.1 + 0.37 * k;
+      real edge_time;
+      edge_time = 0.1 + 0.37 * k;
       rx_clk[k] = 0;
       rx_rst_n[k] = 0;
       rx_run[k] = 1;
