@@ -8,10 +8,9 @@ module ssa_egress
 
   // receive descriptor queue
   input  logic [NUM_LANES-1:0][4:0]       rx_frames,
-  output logic                            rdq_valid,
-  output logic [2:0]                      rdq_lane,
+  output logic [NUM_LANES-1:0]            rdq_valid,
   output logic [3:0]                      rdq_slot,
-  input  logic                            rdq_ready,
+  input  logic [NUM_LANES-1:0]            rdq_ready,
   input  logic [63:0]                     rdq_data,
   output logic [NUM_LANES-1:0]            rdq_advance,
 
@@ -61,6 +60,9 @@ module ssa_egress
   logic [2:0]                      lane_last;
   logic                            lane_found;
   logic [2:0]                      lane_pick;
+  logic                            rdq_pending;
+  logic [2:0]                      rdq_lane;
+  logic                            rdq_taken;
   logic [1:0]                      desc_wait;
   logic                            next_valid;
   logic [MAX_FRAME_BLOCKS-1:0][6:0] next_blocks;
@@ -133,9 +135,16 @@ module ssa_egress
   end
 
   // read the next descriptor
+  assign rdq_taken = rdq_pending && rdq_ready[rdq_lane];
+
+  always_comb begin
+    rdq_valid = '0;
+    rdq_valid[rdq_lane] = rdq_pending;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      rdq_valid <= 1'b0;
+      rdq_pending <= 1'b0;
       rdq_lane <= '0;
       rdq_slot <= '0;
       rdq_advance <= '0;
@@ -146,14 +155,14 @@ module ssa_egress
     end
     else begin
       rdq_advance <= '0;
-      desc_wait <= {desc_wait[0], rdq_valid && rdq_ready};
-      if (rdq_valid && rdq_ready) begin
-        rdq_valid <= 1'b0;
+      desc_wait <= {desc_wait[0], rdq_taken};
+      if (rdq_taken) begin
+        rdq_pending <= 1'b0;
         rdq_advance[rdq_lane] <= 1'b1;
         read_slot[rdq_lane] <= read_slot[rdq_lane] + 4'd1;
       end
-      else if (!rdq_valid && desc_wait == 2'b00 && !next_valid && lane_found && rdq_advance == '0) begin
-        rdq_valid <= 1'b1;
+      else if (!rdq_pending && desc_wait == 2'b00 && !next_valid && lane_found && rdq_advance == '0) begin
+        rdq_pending <= 1'b1;
         rdq_lane <= lane_pick;
         rdq_slot <= read_slot[lane_pick];
         lane_last <= lane_pick;

@@ -34,12 +34,12 @@ module ssa_ingress
   input  logic                            wr_ready,
 
   // transmit descriptor queue
-  output logic                            desc_valid,
-  output logic [2:0]                      desc_lane,
+  output logic [NUM_LANES-1:0]            desc_valid,
   output logic [3:0]                      desc_slot,
   output logic [63:0]                     desc_data,
-  input  logic                            desc_ready,
-  input  logic [NUM_LANES-1:0]            queue_full,
+  input  logic [NUM_LANES-1:0]            desc_ready,
+  input  logic [NUM_LANES-1:0][3:0]       queue_pointer,
+  input  logic [NUM_LANES-1:0][4:0]       queue_count,
   input  logic [NUM_LANES-1:0][4:0]       lane_queued,
 
   // header bus and committed words
@@ -97,10 +97,13 @@ module ssa_ingress
   logic [63:0]                     word_data;
   logic [6:0]                      word_block;
   logic                            words_done;
+  logic                            desc_pending;
+  logic                            desc_taken;
   logic                            desc_done;
   logic                            frame_end;
+  logic [7:0]                      frame_committed;
+  logic [7:0]                      committed_next;
 
-  logic [NUM_LANES-1:0][3:0]       tail_slot;
   logic [2:0]                      recent_lane;
   logic [3:0]                      recent_age;
   logic                            fast_start;
@@ -153,7 +156,7 @@ module ssa_ingress
 
   assign word_block = block_list[word_index[7:5]];
   assign words_done = word_index == frame_words;
-  assign frame_end = state == DATA && words_done && (!wr_valid || wr_ready) && (desc_done || (desc_valid && desc_ready));
+  assign frame_end = state == DATA && words_done && (!wr_valid || wr_ready) && (desc_done || desc_taken);
 
   // abort a frame that already has a lane
   always_comb begin
@@ -304,7 +307,7 @@ module ssa_ingress
     reserve_valid = '0;
     reserve_count = '0;
     take_valid = '0;
-    if (state == RESERVE && !queue_full[frame_lane]) begin
+    if (state == RESERVE && queue_count[frame_lane] != 5'(QUEUE_SLOTS)) begin
       reserve_valid[frame_lane] = 1'b1;
     end
     reserve_count[frame_lane] = frame_blocks;
@@ -333,54 +336,68 @@ module ssa_ingress
     end
   end
 
-  // publish the committed words of each lane's newest frame
+  // Publish the committed words of each lane's newest frame. A lane's count
+  // moves to the new frame only when its descriptor is written, so the frame
+  // before stays whole for the agent until then.
+  assign committed_next = frame_committed + 8'(wr_valid && wr_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_committed <= '0;
+    end
+    else if (state == RESERVE) begin
+      frame_committed <= '0;
+    end
+    else begin
+      frame_committed <= committed_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       commit_words <= '0;
     end
-    else if (state == RESERVE) begin
-      commit_words[frame_lane] <= '0;
-    end
-    else if (wr_valid && wr_ready) begin
-      commit_words[frame_lane] <= commit_words[frame_lane] + 8'd1;
+    else if (state == DATA && (desc_done || desc_taken)) begin
+      commit_words[frame_lane] <= committed_next;
     end
   end
 
   // write the descriptor once the blocks are known
-  assign desc_lane = frame_lane;
-  assign desc_slot = tail_slot[frame_lane];
+  assign desc_slot = queue_pointer[frame_lane];
   assign desc_data = {2'b00, frame_lane, frame_initiator, frame_tag, frame_words - 8'd1, block_list};
+  assign desc_taken = desc_pending && desc_ready[frame_lane];
+
+  always_comb begin
+    desc_valid = '0;
+    desc_valid[frame_lane] = desc_pending;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      desc_valid <= 1'b0;
+      desc_pending <= 1'b0;
       desc_done <= 1'b0;
     end
     else if (state == TAKE && blocks_taken + 3'd1 == frame_blocks) begin
-      desc_valid <= 1'b1;
+      desc_pending <= 1'b1;
       desc_done <= 1'b0;
     end
-    else if (desc_valid && desc_ready) begin
-      desc_valid <= 1'b0;
+    else if (desc_taken) begin
+      desc_pending <= 1'b0;
       desc_done <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      tail_slot <= '0;
       recent_lane <= '0;
       recent_age <= 4'(QUEUED_DELAY);
     end
-    else begin
-      if (desc_valid && desc_ready) begin
-        tail_slot[frame_lane] <= tail_slot[frame_lane] + 4'd1;
-        recent_lane <= frame_lane;
-        recent_age <= '0;
-      end
-      else if (recent_age != 4'(QUEUED_DELAY)) begin
-        recent_age <= recent_age + 4'd1;
-      end
+    else if (desc_taken) begin
+      recent_lane <= frame_lane;
+      recent_age <= '0;
+    end
+    else if (recent_age != 4'(QUEUED_DELAY)) begin
+      recent_age <= recent_age + 4'd1;
     end
   end
 
@@ -389,7 +406,7 @@ module ssa_ingress
   assign fast_start = state == DECIDE && decision_valid && !decision_drop && !padding
                       && lane_queued[decision_lane] == 5'd0
                       && !(recent_lane == decision_lane && recent_age != 4'(QUEUED_DELAY));
-  assign request_word = {52'h0, tail_slot[decision_lane], decision_initiator};
+  assign request_word = {52'h0, queue_pointer[decision_lane], decision_initiator};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -415,7 +432,7 @@ module ssa_ingress
   always_ff @(posedge clk) begin
     if (fast_start) begin
       hdr_word <= request_word;
-      hdr_slot <= tail_slot[decision_lane];
+      hdr_slot <= queue_pointer[decision_lane];
       hdr_initiator <= decision_initiator;
     end
     else if (hdr_active && hdr_index != 2'd3) begin
