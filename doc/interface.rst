@@ -169,15 +169,18 @@ Each lane holds at most one connection, to one initiator.
 Normal operation:
 
 1. The host opens a connection with ``OPEN(I)``. The lane answers
-   ``OPEN_ACCEPT`` when it is idle, enabled and its last close has been
-   acknowledged by ``close_ack``, and ``OPEN_REJECT`` otherwise.
+   ``OPEN_ACCEPT`` when it is idle and enabled, and ``OPEN_REJECT`` when it
+   is disabled. An ``OPEN`` that arrives before the lane's last close or
+   reset has been acknowledged by ``close_ack`` is answered once it is, within
+   about 16 tx_clk cycles, so the host must wait for the answer.
 2. While connected, the lane sends one ``RRDY`` for each receive credit
    granted by the top. The host sends a frame only against an unused
    ``RRDY``. The lane answers every received frame with ``ACK`` (good CRC,
    length and type) or ``NAK``, in order.
 3. The host sends frames to the lane against ``RRDY`` the same way. The lane
-   keeps at most one frame unanswered, and waits for its ``ACK`` or ``NAK``
-   before it starts the next.
+   keeps at most one frame unanswered, and takes no further request word
+   from the transmit FIFO until that frame is answered. Every event that names
+   a slot therefore names the oldest unanswered frame.
 4. Either side ends with ``DONE``. The lane sends ``DONE`` after the host's
    ``DONE``, or, on a connection that the lane opened, once no frame is
    unanswered and ``tx_pending_count`` is 0. In both cases it holds ``DONE``
@@ -234,7 +237,7 @@ Code   Event             Fields in ``data``
 =====  ================  ===============================================================
 
 The connection number counts connections on the lane, modulo 256, from 0 after
-a reset.
+a transmit reset.
 
 Transmit FIFO (top to lane):
 
@@ -262,7 +265,13 @@ sent or discarded, counts as taken. The lane computes the CRC-32 as it sends.
 The top keeps a frame's blocks, descriptor and the tag's pending count until
 ``ACKED``. After ``NAKED``, ``REFUSED`` or ``REJECTED`` it sends a restart word
 and then the frames again, oldest unanswered first, so one tag's frames leave in
-order. After ``REJECTED`` it waits ``RETRY_DELAY`` before it resends.
+order. After ``REJECTED`` it waits ``RETRY_DELAY`` before it resends, and after
+``REFUSED`` it waits until the lane has no connection (``CLOSED``).
+
+``tx_pending_count`` is the number of unanswered frames for the connected
+initiator, counted from the oldest unanswered frame up to the first frame for
+another initiator. Frames that wait behind a frame for another initiator do
+not hold ``DONE``, so the lane closes and then opens to the other initiator.
 
 After ``CLOSED`` the top returns every receive credit of the lane that no frame
 has used, then toggles ``close_ack`` no sooner than 12 core cycles after its last
@@ -375,9 +384,19 @@ Reset              Outcome
                    lane: all connections are lost, and unanswered transmit frames are sent again
                    from staging. The three counts restart at 0 on both sides.
 ``rx_rst_n_<k>``   Lane k's input registers and elastic buffer restart. Lane k's connection is lost
-                   (``LINK_RESET``), and its unanswered transmit frames are sent again.
+                   (``LINK_RESET``), and its unanswered transmit frames are sent again. The receive
+                   and transmit word FIFOs stay open, since no logic behind them is reset.
 ``dut_rst_n``      Both DUT FIFOs are cleared. An ingress frame in progress is dropped, and egress
                    beats in the FIFO are lost. Egress resumes with the next whole frame.
 =================  ===================================================================================
 
-After a reset ends, the first access in the first cycle is served normally.
+A reset ends at the release of its pin. After a reset ends, the first access in
+the first cycle is served normally: a beat or word offered then is taken as
+soon as the logic behind the port is out of reset, and an ``OPEN`` is answered
+as in the link protocol.
+
+Frames in flight around a reset may be answered ``NAK``. A tx or core reset
+ends the link, so a host frame that the lane has answered ``ACK`` but the top
+has not yet taken from the receive FIFO is lost, and the host recovers it as
+after any link reset. An ingress frame cut by a DUT reset is counted in
+``DROPPED``.
