@@ -55,6 +55,24 @@ module ssa_block_pool
   logic [LANES-1:0] free_grant;
   logic [LANES-1:0] free_above;
 
+  // lowest set bit, and the bits above a one-hot value
+  function automatic logic [LANES-1:0] lowest(input logic [LANES-1:0] bits);
+    for (int l = 0; l < LANES; l++) begin
+      lowest[l] = bits[l] && !(|(bits & ((LANES)'(1) << l) - (LANES)'(1)));
+    end
+  endfunction
+
+  function automatic logic [LANES-1:0] above(input logic [LANES-1:0] one_hot);
+    for (int l = 0; l < LANES; l++) begin
+      above[l] = |(one_hot & ((LANES)'(1) << l) - (LANES)'(1));
+    end
+  endfunction
+
+  // round robin: the lowest request above the pointer, else the lowest
+  function automatic logic [LANES-1:0] next_after(input logic [LANES-1:0] bits, input logic [LANES-1:0] pointer);
+    next_after = (|(bits & pointer)) ? lowest(bits & pointer) : lowest(bits);
+  endfunction
+
   // ready blocks: fill while reserved blocks are not yet buffered
   logic [LANES-1:0] need;
   logic [LANES-1:0] excess;
@@ -96,7 +114,7 @@ module ssa_block_pool
   logic [6:0] taken_count;
 
   assign reserve_ready = reset ? '0 : reserve_grant;
-  assign reserve_take = reserve_valid & reserve_ready;
+  assign reserve_take = reserve_valid & reserve_grant;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -118,8 +136,6 @@ module ssa_block_pool
   logic [LANES-1:0] fill_from_high;
   logic low_used;
   logic high_used;
-  logic first_found;
-  logic second_found;
 
   // A lane with no ready block goes first, as its next take may be two cycles away.
   logic [LANES-1:0] urgent;
@@ -131,43 +147,11 @@ module ssa_block_pool
       urgent[l] = ready_count[l] == 2'd0 && untaken[l] != '0;
     end
     first_set = (|urgent) ? urgent : need;
-    fill_first = '0;
-    first_found = 1'b0;
-    for (int l = 0; l < LANES; l++) begin
-      if (first_set[l] && fill_above[l] && !first_found) begin
-        fill_first[l] = 1'b1;
-        first_found = 1'b1;
-      end
-    end
-    for (int l = 0; l < LANES; l++) begin
-      if (first_set[l] && !first_found) begin
-        fill_first[l] = 1'b1;
-        first_found = 1'b1;
-      end
-    end
-    first_after = '0;
-    for (int l = 1; l < LANES; l++) begin
-      first_after[l] = first_after[l-1] | fill_first[l-1];
-    end
+    fill_first = next_after(first_set, fill_above);
+    first_after = above(fill_first);
     second_set = (|(urgent & ~fill_first)) ? (urgent & ~fill_first) : (need & ~fill_first);
-    fill_second = '0;
-    second_found = 1'b0;
-    for (int l = 0; l < LANES; l++) begin
-      if (second_set[l] && first_after[l] && !second_found) begin
-        fill_second[l] = 1'b1;
-        second_found = 1'b1;
-      end
-    end
-    for (int l = 0; l < LANES; l++) begin
-      if (second_set[l] && !second_found) begin
-        fill_second[l] = 1'b1;
-        second_found = 1'b1;
-      end
-    end
-    second_after = '0;
-    for (int l = 1; l < LANES; l++) begin
-      second_after[l] = second_after[l-1] | fill_second[l-1];
-    end
+    fill_second = next_after(second_set, first_after);
+    second_after = above(fill_second);
   end
 
   always_ff @(posedge clk) begin
@@ -180,24 +164,28 @@ module ssa_block_pool
     end
   end
 
+  // A granted lane takes the low spare, the first needy lane the high one and
+  // the second the low one, so that the late handshake only gates the low spare.
+  logic grant_any;
+  logic first_any;
+  logic second_any;
+  logic first_low;
+  logic second_low;
+
+  assign grant_any = low_valid && (|grant_fill);
+  assign first_any = |fill_first;
+  assign second_any = |fill_second;
+  assign first_low = !high_valid && low_valid && !(|grant_fill);
+  assign second_low = high_valid && low_valid && !(|grant_fill);
+  assign high_used = first_any && high_valid;
+  assign low_used = grant_any || (first_any && first_low) || (second_any && second_low);
+
   always_comb begin
-    fill = '0;
-    fill_from_high = '0;
-    low_used = 1'b0;
-    high_used = 1'b0;
-    for (int step = 0; step < 3; step++) begin
-      for (int l = 0; l < LANES; l++) begin
-        if ((step == 0 && grant_fill[l]) || (step == 1 && fill_first[l]) || (step == 2 && fill_second[l])) begin
-          if (low_valid && !low_used) begin
-            fill[l] = 1'b1;
-            low_used = 1'b1;
-          end else if (high_valid && !high_used) begin
-            fill[l] = 1'b1;
-            fill_from_high[l] = 1'b1;
-            high_used = 1'b1;
-          end
-        end
-      end
+    for (int l = 0; l < LANES; l++) begin
+      fill[l] = (grant_fill[l] && low_valid)
+             || (fill_first[l] && (high_valid || first_low))
+             || (fill_second[l] && second_low);
+      fill_from_high[l] = fill_first[l] && high_valid;
     end
   end
 
@@ -311,7 +299,7 @@ module ssa_block_pool
   logic [5:0] lane_free_index;
 
   assign lane_free_ready = reset ? '0 : free_grant;
-  assign lane_free_take = lane_free_valid & lane_free_ready;
+  assign lane_free_take = lane_free_valid & free_grant;
   assign lane_free_any = |lane_free_take;
 
   always_comb begin
@@ -436,24 +424,9 @@ module ssa_block_pool
                      && room[l] >= reserve_count[l]
                      && unreserved >= 7'(reserve_count[l]) + (pending ? 7'(MAX_FRAME_BLOCKS) : 7'd0);
     end
-    reserve_pick = '0;
-    reserve_found = 1'b0;
-    for (int l = 0; l < LANES; l++) begin
-      if (reserve_open[l] && reserve_above[l] && !reserve_found) begin
-        reserve_pick[l] = 1'b1;
-        reserve_found = 1'b1;
-      end
-    end
-    for (int l = 0; l < LANES; l++) begin
-      if (reserve_open[l] && !reserve_found) begin
-        reserve_pick[l] = 1'b1;
-        reserve_found = 1'b1;
-      end
-    end
-    reserve_after = '0;
-    for (int l = 1; l < LANES; l++) begin
-      reserve_after[l] = reserve_after[l-1] | reserve_pick[l-1];
-    end
+    reserve_pick = next_after(reserve_open, reserve_above);
+    reserve_found = |reserve_open;
+    reserve_after = above(reserve_pick);
     pick_count = '0;
     for (int l = 0; l < LANES; l++) begin
       if (reserve_pick[l]) begin
@@ -486,24 +459,9 @@ module ssa_block_pool
 
   always_comb begin
     free_open = lane_free_valid & ~free_grant;
-    free_pick = '0;
-    free_found = 1'b0;
-    for (int l = 0; l < LANES; l++) begin
-      if (free_open[l] && free_above[l] && !free_found) begin
-        free_pick[l] = 1'b1;
-        free_found = 1'b1;
-      end
-    end
-    for (int l = 0; l < LANES; l++) begin
-      if (free_open[l] && !free_found) begin
-        free_pick[l] = 1'b1;
-        free_found = 1'b1;
-      end
-    end
-    free_after = '0;
-    for (int l = 1; l < LANES; l++) begin
-      free_after[l] = free_after[l-1] | free_pick[l-1];
-    end
+    free_pick = next_after(free_open, free_above);
+    free_found = |free_open;
+    free_after = above(free_pick);
   end
 
   always_ff @(posedge clk) begin
