@@ -1,0 +1,37 @@
+include = "signoff/ssa_top.limits.toml"
+design = "designs/ssa_top.json"
+
+[files]
+synth = "build/top/synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ssa_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ssa_top_shift.sdc"]
+
+# macros
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[macro]]
+name = "ssa_lane"
+lef = "build/lane/ssa_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/ssa_lane_slow.lib", typical = "build/lane/ssa_lane_typical.lib", fast = "build/lane/ssa_lane_fast.lib" }
+
+# scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
