@@ -19,6 +19,8 @@ module ssa_ingress
   input  logic                            decision_drop,
   input  logic [2:0]                      decision_lane,
   input  logic [7:0]                      decision_initiator,
+  output logic                            cancel_valid,
+  output logic [7:0]                      cancel_tag,
 
   // transmit block pool
   output logic [NUM_LANES-1:0]            reserve_valid,
@@ -26,6 +28,9 @@ module ssa_ingress
   input  logic [NUM_LANES-1:0]            reserve_ready,
   output logic [NUM_LANES-1:0]            take_valid,
   input  logic [NUM_LANES-1:0][6:0]       take_block,
+  output logic                            free_valid,
+  output logic [6:0]                      free_block,
+  output logic [2:0]                      free_lane,
 
   // crossbar client 8, write port
   output logic                            wr_valid,
@@ -59,13 +64,15 @@ module ssa_ingress
   output logic                            drop_valid
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     HEAD0,
     HEAD1,
     DECIDE,
     RESERVE,
     TAKE,
     DATA,
+    DESC,
+    FREE,
     SKIP
   } state_t;
 
@@ -86,10 +93,14 @@ module ssa_ingress
   logic [2:0]                      frame_blocks;
   logic [2:0]                      frame_lane;
   logic [7:0]                      frame_initiator;
-  logic                            padding;
-  logic                            abort;
   logic [MAX_FRAME_BLOCKS-1:0][6:0] block_list;
-  logic [2:0]                      blocks_taken;
+  logic [2:0]                      block_index;
+  logic                            last_block;
+
+  logic                            abort;
+  logic                            dropping;
+  logic                            padding;
+  logic                            fast_used;
 
   logic [7:0]                      word_index;
   logic                            word_load;
@@ -99,10 +110,6 @@ module ssa_ingress
   logic                            words_done;
   logic                            desc_pending;
   logic                            desc_taken;
-  logic                            desc_done;
-  logic                            frame_end;
-  logic [7:0]                      frame_committed;
-  logic [7:0]                      committed_next;
 
   logic [2:0]                      recent_lane;
   logic [3:0]                      recent_age;
@@ -137,7 +144,7 @@ module ssa_ingress
 
   // next frame word
   assign word_ready = word_index < 8'd4 || padding || in_valid;
-  assign word_load = state == DATA && !words_done && word_ready && (!wr_valid || wr_ready);
+  assign word_load = state == DATA && !words_done && !dropping && word_ready && (!wr_valid || wr_ready);
 
   always_comb begin
     if (word_index < 8'd4) begin
@@ -156,17 +163,20 @@ module ssa_ingress
 
   assign word_block = block_list[word_index[7:5]];
   assign words_done = word_index == frame_words;
-  assign frame_end = state == DATA && words_done && (!wr_valid || wr_ready) && (desc_done || desc_taken);
+  assign last_block = block_index + 3'd1 == frame_blocks;
 
-  // abort a frame that already has a lane
+  // A DUT reset cuts the frame in progress. Once the frame has a lane it is
+  // dropped by returning its blocks and its pending count, unless its header
+  // already went to the lane on the header bus. Such a frame is filled with
+  // zeros instead, because the lane cannot take back a request word.
   always_comb begin
     abort = 1'b0;
-    if (in_far_reset && !padding) begin
+    if (in_far_reset && !dropping && !padding) begin
       case (state)
-        DECIDE: abort = !(decision_valid && decision_drop);
+        DECIDE: abort = 1'b1;
         RESERVE: abort = 1'b1;
         TAKE: abort = 1'b1;
-        DATA: abort = !frame_end;
+        DATA: abort = 1'b1;
         default: ;
       endcase
     end
@@ -177,21 +187,28 @@ module ssa_ingress
     if (reset) begin
       state <= HEAD0;
       beats_left <= '0;
+      dropping <= 1'b0;
       padding <= 1'b0;
+      fast_used <= 1'b0;
       lookup_valid <= 1'b0;
+      cancel_valid <= 1'b0;
       cfg_write_valid <= 1'b0;
       cfg_read_valid <= 1'b0;
       drop_valid <= 1'b0;
-      blocks_taken <= '0;
+      block_index <= '0;
       word_index <= '0;
     end
     else begin
       lookup_valid <= 1'b0;
+      cancel_valid <= 1'b0;
       cfg_write_valid <= 1'b0;
       cfg_read_valid <= 1'b0;
       drop_valid <= 1'b0;
       case (state)
         HEAD0: begin
+          dropping <= 1'b0;
+          padding <= 1'b0;
+          fast_used <= 1'b0;
           if (in_valid && in_ready) begin
             if (first_is_frame && first_length <= 8'(MAX_PAYLOAD_WORDS)) begin
               state <= HEAD1;
@@ -224,34 +241,54 @@ module ssa_ingress
         end
         DECIDE: begin
           if (decision_valid && decision_drop) begin
-            drop_valid <= 1'b1;
+            drop_valid <= !dropping;
             beats_left <= {1'b0, frame_length[7:1]};
-            state <= frame_length > 8'd1 && !padding && !in_far_reset ? SKIP : HEAD0;
-            padding <= 1'b0;
+            state <= frame_length > 8'd1 && !dropping && !abort ? SKIP : HEAD0;
+          end
+          else if (decision_valid && (dropping || abort)) begin
+            cancel_valid <= 1'b1;
+            state <= HEAD0;
           end
           else if (decision_valid) begin
+            fast_used <= fast_start;
             state <= RESERVE;
           end
         end
         RESERVE: begin
           if (reserve_valid[frame_lane] && reserve_ready[frame_lane]) begin
-            blocks_taken <= '0;
+            block_index <= '0;
             state <= TAKE;
+          end
+          else if (dropping) begin
+            cancel_valid <= 1'b1;
+            state <= HEAD0;
           end
         end
         TAKE: begin
-          blocks_taken <= blocks_taken + 3'd1;
-          if (blocks_taken + 3'd1 == frame_blocks) begin
+          block_index <= block_index + 3'd1;
+          if (last_block) begin
+            block_index <= '0;
             word_index <= '0;
-            state <= DATA;
+            state <= dropping || (abort && !fast_used) ? FREE : DATA;
           end
         end
         DATA: begin
           if (word_load) begin
             word_index <= word_index + 8'd1;
           end
-          if (frame_end) begin
-            padding <= 1'b0;
+          if ((words_done || dropping) && (!wr_valid || wr_ready)) begin
+            state <= dropping || (abort && !fast_used) ? FREE : DESC;
+          end
+        end
+        DESC: begin
+          if (desc_taken) begin
+            state <= HEAD0;
+          end
+        end
+        FREE: begin
+          block_index <= block_index + 3'd1;
+          if (last_block) begin
+            cancel_valid <= 1'b1;
             state <= HEAD0;
           end
         end
@@ -266,11 +303,14 @@ module ssa_ingress
         default: state <= HEAD0;
       endcase
 
-      // A DUT reset behind a frame that already has a lane fills the rest
-      // with zeros, because its header may already be in the lane.
       if (abort) begin
-        padding <= 1'b1;
         drop_valid <= 1'b1;
+        if (fast_used) begin
+          padding <= 1'b1;
+        end
+        else begin
+          dropping <= 1'b1;
+        end
       end
     end
   end
@@ -284,7 +324,7 @@ module ssa_ingress
       frame_length <= first_length;
       frame_words <= first_length + 8'(HEADER_WORDS);
       frame_blocks <= 3'((16'(first_length) + 16'(HEADER_WORDS) + 16'(BLOCK_WORDS - 1)) / 16'(BLOCK_WORDS));
-      cfg_address <= in_data[23:16];
+      cfg_address <= in_data[15:8];
       cfg_value <= in_data[63:32];
     end
     if (state == HEAD1 && in_valid) begin
@@ -296,18 +336,19 @@ module ssa_ingress
       frame_initiator <= decision_initiator;
     end
     if (state == TAKE) begin
-      block_list[blocks_taken] <= take_block[frame_lane];
+      block_list[block_index] <= take_block[frame_lane];
     end
   end
 
   assign lookup_tag = frame_tag;
+  assign cancel_tag = frame_tag;
 
   // reserve and take blocks for the lane
   always_comb begin
     reserve_valid = '0;
     reserve_count = '0;
     take_valid = '0;
-    if (state == RESERVE && queue_count[frame_lane] != 5'(QUEUE_SLOTS)) begin
+    if (state == RESERVE && !dropping && queue_count[frame_lane] != 5'(QUEUE_SLOTS)) begin
       reserve_valid[frame_lane] = 1'b1;
     end
     reserve_count[frame_lane] = frame_blocks;
@@ -315,6 +356,11 @@ module ssa_ingress
       take_valid[frame_lane] = 1'b1;
     end
   end
+
+  // return the blocks of a dropped frame
+  assign free_valid = state == FREE;
+  assign free_block = block_list[block_index];
+  assign free_lane = frame_lane;
 
   // write words to staging
   always_ff @(posedge clk) begin
@@ -336,35 +382,11 @@ module ssa_ingress
     end
   end
 
-  // Publish the committed words of each lane's newest frame. A lane's count
-  // moves to the new frame only when its descriptor is written, so the frame
-  // before stays whole for the agent until then.
-  assign committed_next = frame_committed + 8'(wr_valid && wr_ready);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      frame_committed <= '0;
-    end
-    else if (state == RESERVE) begin
-      frame_committed <= '0;
-    end
-    else begin
-      frame_committed <= committed_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      commit_words <= '0;
-    end
-    else if (state == DATA && (desc_done || desc_taken)) begin
-      commit_words[frame_lane] <= committed_next;
-    end
-  end
-
-  // write the descriptor once the blocks are known
+  // Write the descriptor once every word is committed. The lane's committed
+  // count moves to the new frame at the same edge.
   assign desc_slot = queue_pointer[frame_lane];
   assign desc_data = {2'b00, frame_lane, frame_initiator, frame_tag, frame_words - 8'd1, block_list};
+  assign desc_pending = state == DESC;
   assign desc_taken = desc_pending && desc_ready[frame_lane];
 
   always_comb begin
@@ -374,16 +396,10 @@ module ssa_ingress
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      desc_pending <= 1'b0;
-      desc_done <= 1'b0;
-    end
-    else if (state == TAKE && blocks_taken + 3'd1 == frame_blocks) begin
-      desc_pending <= 1'b1;
-      desc_done <= 1'b0;
+      commit_words <= '0;
     end
     else if (desc_taken) begin
-      desc_pending <= 1'b0;
-      desc_done <= 1'b1;
+      commit_words[frame_lane] <= frame_words;
     end
   end
 
@@ -403,7 +419,7 @@ module ssa_ingress
 
   // Header bus, from the edge after the decision. The lane must have no
   // frame queued, as seen by its agent and by the recent writes here.
-  assign fast_start = state == DECIDE && decision_valid && !decision_drop && !padding
+  assign fast_start = state == DECIDE && decision_valid && !decision_drop && !dropping && !abort
                       && lane_queued[decision_lane] == 5'd0
                       && !(recent_lane == decision_lane && recent_age != 4'(QUEUED_DELAY));
   assign request_word = {52'h0, queue_pointer[decision_lane], decision_initiator};

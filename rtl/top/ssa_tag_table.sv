@@ -14,6 +14,8 @@ module ssa_tag_table
   output logic [2:0]                      decision_lane,
   output logic [7:0]                      decision_initiator,
   output logic                            decision_open,
+  input  logic                            cancel_valid,
+  input  logic [7:0]                      cancel_tag,
 
   // lane state from the agents and the registers
   input  logic [NUM_LANES-1:0]            lane_enable,
@@ -51,6 +53,7 @@ module ssa_tag_table
   logic [NUM_TAGS-1:0]             pending_nonzero;
   logic [NUM_TAGS-1:0]             increment;
   logic [NUM_TAGS-1:0]             decrement;
+  logic [NUM_TAGS-1:0]             cancel;
 
   logic [NUM_LANES-1:0]            state_connected;
   logic [NUM_LANES-1:0][7:0]       state_initiator;
@@ -312,6 +315,10 @@ module ssa_tag_table
   always_comb begin
     increment = '0;
     decrement = '0;
+    cancel = '0;
+    if (cancel_valid) begin
+      cancel[cancel_tag] = 1'b1;
+    end
     if (s1_valid && s1_tag_valid) begin
       increment[s1_tag] = 1'b1;
     end
@@ -328,7 +335,7 @@ module ssa_tag_table
     end
     else begin
       for (int tag = 0; tag < NUM_TAGS; tag++) begin
-        pending[tag] <= pending[tag] + 5'(increment[tag]) - 5'(decrement[tag]);
+        pending[tag] <= pending[tag] + 5'(increment[tag]) - 5'(decrement[tag]) - 5'(cancel[tag]);
       end
     end
   end

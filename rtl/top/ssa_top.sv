@@ -135,6 +135,9 @@ module ssa_top
   logic [NUM_LANES-1:0][6:0]       tx_lane_free_block;
   logic [NUM_LANES-1:0]            tx_lane_free_ready;
   logic [NUM_LANES-1:0][6:0]       tx_held;
+  logic                            tx_free_valid;
+  logic [6:0]                      tx_free_block;
+  logic [2:0]                      tx_free_lane;
 
   // receive descriptor queue
   logic [NUM_LANES-1:0]            rxd_write_valid;
@@ -171,6 +174,8 @@ module ssa_top
   logic                            decision_drop;
   logic [2:0]                      decision_lane;
   logic [7:0]                      decision_initiator;
+  logic                            cancel_valid;
+  logic [7:0]                      cancel_tag;
   logic [NUM_LANES-1:0]            lane_connected;
   logic [NUM_LANES-1:0][7:0]       lane_initiator;
   logic [NUM_LANES-1:0][7:0]       lane_connection;
@@ -421,7 +426,7 @@ module ssa_top
   );
 
   // The ingress takes every block that it reserves, so the transmit pool
-  // has no releases and no shared free.
+  // has no releases. Its shared free returns the blocks of a dropped frame.
   ssa_block_pool #(
     .BASE (POOL_BLOCKS)
   ) u_tx_pool (
@@ -438,9 +443,9 @@ module ssa_top
     .lane_free_valid (tx_lane_free_valid),
     .lane_free_block (tx_lane_free_block),
     .lane_free_ready (tx_lane_free_ready),
-    .free_valid      (1'b0),
-    .free_block      ('0),
-    .free_lane       ('0),
+    .free_valid      (tx_free_valid),
+    .free_block      (tx_free_block),
+    .free_lane       (tx_free_lane),
     .held            (tx_held)
   );
 
@@ -491,6 +496,8 @@ module ssa_top
     .decision_lane      (decision_lane),
     .decision_initiator (decision_initiator),
     .decision_open      (),
+    .cancel_valid       (cancel_valid),
+    .cancel_tag         (cancel_tag),
     .lane_enable        (cfg_lane_enable),
     .lane_connected     (lane_connected),
     .lane_initiator     (lane_initiator),
@@ -521,6 +528,8 @@ module ssa_top
     .decision_drop      (decision_drop),
     .decision_lane      (decision_lane),
     .decision_initiator (decision_initiator),
+    .cancel_valid       (cancel_valid),
+    .cancel_tag         (cancel_tag),
     .wr_valid           (xbar_wr_valid[NUM_LANES]),
     .wr_addr            (xbar_wr_addr[NUM_LANES]),
     .wr_data            (xbar_wr_data[NUM_LANES]),
@@ -535,6 +544,9 @@ module ssa_top
     .tx_reserve_ready   (tx_reserve_ready),
     .tx_take_valid      (tx_take_valid),
     .tx_take_block      (tx_take_block),
+    .tx_free_valid      (tx_free_valid),
+    .tx_free_block      (tx_free_block),
+    .tx_free_lane       (tx_free_lane),
     .tx_held            (tx_held),
     .txd_write_valid    (txd_write_valid),
     .txd_write_slot     (txd_write_slot),
