@@ -79,6 +79,9 @@ module ssa_link_layer
   logic in_flight;
   logic [3:0] flight_slot;
   logic sending;
+  logic answer_now;
+  logic flight_lost;
+  logic naked;
 
   // transmit FIFO requests
   logic request_held;
@@ -213,6 +216,11 @@ module ssa_link_layer
 
   assign answer_pop = send_taken && answer_count != 5'd0;
 
+  // Answers from the host, and a frame left unanswered at the close
+  assign answer_now = in_flight && !sending && (got_ack || got_nak);
+  assign flight_lost = connection_ends && in_flight && !answer_now;
+  assign naked = (answer_now && got_nak) || flight_lost;
+
   // Connection state
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -330,7 +338,7 @@ module ssa_link_layer
       request_slot <= '0;
       requests_taken <= '0;
       discard <= 1'b0;
-      discard_void <= 1'b0;
+      discard_void <= 1'b1;
       in_flight <= 1'b0;
       flight_slot <= '0;
       sending <= 1'b0;
@@ -349,7 +357,8 @@ module ssa_link_layer
         end
       end
 
-      if (refuse || reject || collision) begin
+      // frames queued behind a refused or NAKed frame must not overtake its resend
+      if (refuse || reject || collision || naked) begin
         request_held <= 1'b0;
         discard <= 1'b1;
       end
@@ -363,10 +372,7 @@ module ssa_link_layer
       if (frame_sent) begin
         sending <= 1'b0;
       end
-      if (in_flight && !sending && (got_ack || got_nak)) begin
-        in_flight <= 1'b0;
-      end
-      if (connection_ends) begin
+      if (answer_now || connection_ends) begin
         in_flight <= 1'b0;
       end
 
@@ -503,18 +509,13 @@ module ssa_link_layer
         event_opened <= 1'b1;
         opened_fields <= {connection_number, got_open ? primitive_initiator : request_initiator};
       end
-      if (in_flight && !sending && (got_ack || got_nak)) begin
+      if (answer_now || flight_lost) begin
         event_answer <= 1'b1;
-        answer_ack <= got_ack;
+        answer_ack <= !naked;
         answer_slot <= flight_slot;
       end
       if (connection_ends && !quiet_close) begin
         event_closed <= 1'b1;
-        if (in_flight) begin
-          event_answer <= 1'b1;
-          answer_ack <= 1'b0;
-          answer_slot <= flight_slot;
-        end
       end
 
       if (core_was_reset) begin
