@@ -177,7 +177,9 @@ module ssa_link_layer
   assign accept_open = enable && close_acked && !zero_counts;
   assign collision = got_open && state == OPENING;
   assign reject = state == OPENING && open_sent && (got_reject || (timer_expired && timed_out));
-  assign refuse = request_held && !event_refusal &&
+  // Refuse only once the frame in flight is answered and reported, because
+  // the top resends from its oldest unanswered frame on REFUSED.
+  assign refuse = request_held && !event_refusal && !in_flight && !event_answer &&
                   ((state == CONNECTED && request_initiator != initiator) ||
                    (state == IDLE && !enable));
 
