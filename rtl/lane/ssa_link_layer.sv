@@ -97,6 +97,9 @@ module ssa_link_layer
   logic collision;
 
   // connection end
+  logic lane_opened;
+  logic lane_finished;
+  logic rrdy_allowed;
   logic open_sent;
   logic done_sent;
   logic done_received;
@@ -188,8 +191,10 @@ module ssa_link_layer
                     !done_sent && host_credit != 6'd0 && !in_flight && !event_answer && !refuse;
 
   // DONE is held while frames are pending, until the timeout
+  assign lane_finished = lane_opened && !in_flight && !request_held;
   assign want_done = state == CONNECTED && !done_sent && !sending &&
-                     ((done_received && pending_seen == 5'd0) || timed_out || quiet_close);
+                     (((done_received || lane_finished) && pending_seen == 5'd0) || timed_out || quiet_close);
+  assign rrdy_allowed = state == CONNECTED && !done_received && !timed_out && !quiet_close;
   assign connection_ends = state == CONNECTED && close_sent &&
                            (close_received || (timer_expired && timed_out));
 
@@ -202,7 +207,7 @@ module ssa_link_layer
       send_code = answers[0] ? PRIM_ACK : PRIM_NAK;
     end else if (open_answer_pending) begin
       send_code = open_answer_accept ? PRIM_OPEN_ACCEPT : PRIM_OPEN_REJECT;
-    end else if (state == CONNECTED && !done_received && !done_sent && credit_due) begin
+    end else if (rrdy_allowed && credit_due) begin
       send_code = PRIM_RRDY;
     end else if (want_done) begin
       send_code = PRIM_DONE;
@@ -229,6 +234,7 @@ module ssa_link_layer
       state <= IDLE;
       initiator <= '0;
       connection_number <= '0;
+      lane_opened <= 1'b0;
       open_sent <= 1'b0;
       done_sent <= 1'b0;
       done_received <= 1'b0;
@@ -279,6 +285,7 @@ module ssa_link_layer
           state <= CONNECTED;
           initiator <= primitive_initiator;
           connection_number <= connection_number + 8'd1;
+          lane_opened <= 1'b0;
           open_sent <= 1'b0;
           done_sent <= 1'b0;
           done_received <= 1'b0;
@@ -299,6 +306,7 @@ module ssa_link_layer
         state <= CONNECTED;
         initiator <= request_initiator;
         connection_number <= connection_number + 8'd1;
+        lane_opened <= 1'b1;
         done_sent <= 1'b0;
         done_received <= 1'b0;
         close_sent <= 1'b0;
