@@ -57,7 +57,11 @@ module ssa_egress
   logic [NUM_LANES-1:0][4:0]       frames_q;
   logic [NUM_LANES-1:0][3:0]       read_slot;
   logic [NUM_LANES-1:0]            lane_ready;
-  logic [2:0]                      lane_last;
+  logic [NUM_LANES-1:0]            lane_above;
+  logic [NUM_LANES-1:0]            lane_above_next;
+  logic [NUM_LANES-1:0]            lane_masked;
+  logic [2:0]                      lane_first;
+  logic [2:0]                      lane_first_masked;
   logic                            lane_found;
   logic [2:0]                      lane_pick;
   logic                            rdq_pending;
@@ -90,6 +94,10 @@ module ssa_egress
   logic [2:0]                      track_read;
   read_t                           response;
   logic [63:0]                     response_data;
+  logic                            word_valid;
+  logic [63:0]                     word_data;
+  logic                            word_even;
+  logic                            word_last;
   logic [63:0]                     low_word;
 
   // beat buffer
@@ -124,13 +132,24 @@ module ssa_egress
 
   // pick a lane round robin
   always_comb begin
-    lane_found = 1'b0;
-    lane_pick = lane_last;
-    for (int step = 1; step <= NUM_LANES; step++) begin
-      if (!lane_found && lane_ready[3'(lane_last + 3'(step))]) begin
-        lane_found = 1'b1;
-        lane_pick = 3'(lane_last + 3'(step));
+    lane_masked = lane_ready & lane_above;
+    lane_first = '0;
+    lane_first_masked = '0;
+    for (int lane = NUM_LANES - 1; lane >= 0; lane--) begin
+      if (lane_ready[lane]) begin
+        lane_first = 3'(lane);
       end
+      if (lane_masked[lane]) begin
+        lane_first_masked = 3'(lane);
+      end
+    end
+    lane_found = |lane_ready;
+    lane_pick = |lane_masked ? lane_first_masked : lane_first;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      lane_above_next[lane] = 3'(lane) > lane_pick;
     end
   end
 
@@ -148,7 +167,7 @@ module ssa_egress
       rdq_lane <= '0;
       rdq_slot <= '0;
       rdq_advance <= '0;
-      lane_last <= '0;
+      lane_above <= '0;
       read_slot <= '0;
       desc_wait <= '0;
       next_valid <= 1'b0;
@@ -165,7 +184,7 @@ module ssa_egress
         rdq_pending <= 1'b1;
         rdq_lane <= lane_pick;
         rdq_slot <= read_slot[lane_pick];
-        lane_last <= lane_pick;
+        lane_above <= lane_above_next;
       end
       if (desc_wait[1]) begin
         next_valid <= 1'b1;
@@ -276,8 +295,13 @@ module ssa_egress
     end
   end
 
+  // Read the tracking entry of the next response ahead of its data. Reads
+  // take at least four cycles, so the entry is always written by then.
+  always_ff @(posedge clk) begin
+    response <= track[track_read + 3'(rsp_valid)];
+  end
+
   // patch H0 with the initiator and lane
-  assign response = track[track_read];
 
   always_comb begin
     response_data = rsp_data;
@@ -287,15 +311,33 @@ module ssa_egress
     end
   end
 
-  // pair words into beats
+  // register the patched word, which drives the wide beat buffer
   always_ff @(posedge clk) begin
-    if (rsp_valid && response.even) begin
-      low_word <= response_data;
+    if (reset) begin
+      word_valid <= 1'b0;
+    end
+    else begin
+      word_valid <= rsp_valid;
     end
   end
 
-  assign beat_push = rsp_valid && (!response.even || response.last);
-  assign beat_in = response.even ? {64'h0, response_data} : {response_data, low_word};
+  always_ff @(posedge clk) begin
+    if (rsp_valid) begin
+      word_data <= response_data;
+      word_even <= response.even;
+      word_last <= response.last;
+    end
+  end
+
+  // pair words into beats
+  always_ff @(posedge clk) begin
+    if (word_valid && word_even) begin
+      low_word <= word_data;
+    end
+  end
+
+  assign beat_push = word_valid && (!word_even || word_last);
+  assign beat_in = word_even ? {64'h0, word_data} : {word_data, low_word};
 
   // free each block after its last word
   always_ff @(posedge clk) begin
@@ -335,7 +377,7 @@ module ssa_egress
   always_ff @(posedge clk) begin
     if (beat_push) begin
       beat_data[beat_write] <= beat_in;
-      beat_end[beat_write] <= response.last;
+      beat_end[beat_write] <= word_last;
     end
   end
 

@@ -50,15 +50,21 @@ module ssa_lane_picker
   end
 
   // compare the pair winners
-  always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      if (pair_key[2 * half + 1] < pair_key[2 * half]) begin
-        half_key[half] = pair_key[2 * half + 1];
-        half_lane[half] = pair_lane[2 * half + 1];
-      end
-      else begin
-        half_key[half] = pair_key[2 * half];
-        half_lane[half] = pair_lane[2 * half];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      half_key <= '0;
+      half_lane <= '0;
+    end
+    else begin
+      for (int half = 0; half < 2; half++) begin
+        if (pair_key[2 * half + 1] < pair_key[2 * half]) begin
+          half_key[half] <= pair_key[2 * half + 1];
+          half_lane[half] <= pair_lane[2 * half + 1];
+        end
+        else begin
+          half_key[half] <= pair_key[2 * half];
+          half_lane[half] <= pair_lane[2 * half];
+        end
       end
     end
   end

@@ -53,7 +53,6 @@ module ssa_tag_table
   logic [NUM_TAGS-1:0]             pending_nonzero;
   logic [NUM_TAGS-1:0]             increment;
   logic [NUM_TAGS-1:0]             decrement;
-  logic [NUM_TAGS-1:0]             cancel;
 
   logic [NUM_LANES-1:0]            state_connected;
   logic [NUM_LANES-1:0][7:0]       state_initiator;
@@ -66,7 +65,9 @@ module ssa_tag_table
   logic [7:0]                      s1_tag;
   logic                            s1_tag_valid;
   logic                            s1_busy;
-  logic                            s1_bypass;
+  logic                            s1_previous_same;
+  logic                            s1_writeback_hit;
+  entry_t                          decided_entry;
   entry_t                          s1_entry;
   logic [NUM_LANES-1:0]            to_initiator;
   logic [NUM_LANES-1:0]            holds_connection;
@@ -85,7 +86,11 @@ module ssa_tag_table
   logic [NUM_LANES-1:0][7:0]       lane_update_initiator;
   logic [NUM_LANES-1:0][7:0]       lane_update_connection;
   logic [NUM_LANES-1:0]            lane_update_taken;
-  logic [2:0]                      update_last;
+  logic [NUM_LANES-1:0]            update_above;
+  logic [NUM_LANES-1:0]            update_above_next;
+  logic [NUM_LANES-1:0]            update_masked;
+  logic [2:0]                      update_first;
+  logic [2:0]                      update_first_masked;
   logic                            update_found;
   logic [2:0]                      update_pick;
   logic                            update_valid_q;
@@ -95,8 +100,18 @@ module ssa_tag_table
   logic                            update_done;
   logic                            update_write;
 
-  logic [NUM_LANES-1:0]            done_valid_q;
-  logic [NUM_LANES-1:0][7:0]       done_tag_q;
+  logic [NUM_LANES-1:0]            done_held;
+  logic [NUM_LANES-1:0][7:0]       done_held_tag;
+  logic [NUM_LANES-1:0]            done_taken;
+  logic [NUM_LANES-1:0]            done_above;
+  logic [NUM_LANES-1:0]            done_above_next;
+  logic [NUM_LANES-1:0]            done_masked;
+  logic [2:0]                      done_first;
+  logic [2:0]                      done_first_masked;
+  logic                            done_found;
+  logic [2:0]                      done_pick;
+  logic                            done_valid_q;
+  logic [7:0]                      done_tag_q;
 
   ssa_sram_256x64 u_sram (
     .clk   (clk),
@@ -163,25 +178,40 @@ module ssa_tag_table
 
   // Stage 0. The valid bit and pending flag are read beside the SRAM. A
   // lookup of the same tag one cycle ahead has not yet counted, so its
-  // increment is forwarded here.
+  // increment is forwarded here, and so is its decided entry. A writeback
+  // still waiting for the port stands in for the SRAM word. Both selects
+  // are registered here to keep the compares off the SRAM path.
   always_ff @(posedge clk) begin
     if (reset) begin
       s1_valid <= 1'b0;
       s1_tag <= '0;
       s1_tag_valid <= 1'b0;
       s1_busy <= 1'b0;
+      s1_previous_same <= 1'b0;
+      s1_writeback_hit <= 1'b0;
     end
     else begin
       s1_valid <= lookup_valid;
       s1_tag <= lookup_tag;
       s1_tag_valid <= tag_valid[lookup_tag];
       s1_busy <= pending_nonzero[lookup_tag] || (s1_valid && s1_tag_valid && s1_tag == lookup_tag);
+      s1_previous_same <= s1_valid && s1_tag_valid && s1_tag == lookup_tag;
+      s1_writeback_hit <= writeback_valid && writeback_tag == lookup_tag;
     end
   end
 
   // Stage 1, the one-cycle path from the SRAM output to the decision
-  assign s1_bypass = writeback_valid && writeback_tag == s1_tag;
-  assign s1_entry = s1_bypass ? writeback_entry : entry_t'(sram_rdata[ENTRY_BITS-1:0]);
+  always_comb begin
+    if (s1_previous_same) begin
+      s1_entry = decided_entry;
+    end
+    else if (s1_writeback_hit) begin
+      s1_entry = writeback_entry;
+    end
+    else begin
+      s1_entry = entry_t'(sram_rdata[ENTRY_BITS-1:0]);
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
@@ -209,6 +239,10 @@ module ssa_tag_table
       decision_initiator <= s1_entry.initiator;
       decision_open <= chosen_open;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    decided_entry <= '{moved: s1_entry.moved || !keep, initiator: s1_entry.initiator, connection: s1_entry.connection, lane: chosen_lane};
   end
 
   // write a moved tag's new lane back
@@ -255,13 +289,24 @@ module ssa_tag_table
 
   // pick the next update round robin
   always_comb begin
-    update_found = 1'b0;
-    update_pick = update_last;
-    for (int step = 1; step <= NUM_LANES; step++) begin
-      if (!update_found && lane_update_valid[3'(update_last + 3'(step))]) begin
-        update_found = 1'b1;
-        update_pick = 3'(update_last + 3'(step));
+    update_masked = lane_update_valid & update_above;
+    update_first = '0;
+    update_first_masked = '0;
+    for (int lane = NUM_LANES - 1; lane >= 0; lane--) begin
+      if (lane_update_valid[lane]) begin
+        update_first = 3'(lane);
       end
+      if (update_masked[lane]) begin
+        update_first_masked = 3'(lane);
+      end
+    end
+    update_found = |lane_update_valid;
+    update_pick = |update_masked ? update_first_masked : update_first;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      update_above_next[lane] = 3'(lane) > update_pick;
     end
   end
 
@@ -275,11 +320,11 @@ module ssa_tag_table
   always_ff @(posedge clk) begin
     if (reset) begin
       update_valid_q <= 1'b0;
-      update_last <= '0;
+      update_above <= '0;
     end
     else if (|lane_update_taken) begin
       update_valid_q <= 1'b1;
-      update_last <= update_pick;
+      update_above <= update_above_next;
     end
     else if (update_done) begin
       update_valid_q <= 1'b0;
@@ -297,35 +342,84 @@ module ssa_tag_table
   // an update of that tag is ignored as if the count were already there.
   assign update_ignore = pending_nonzero[update_tag_q] || (s1_valid && s1_tag_valid && s1_tag == update_tag_q);
 
-  // register the done reports
+  // Hold one done report per lane and pass one a cycle to the counts, with a
+  // cancel from the ingress first. A lane reports at most one done per frame
+  // on its link, far slower than this.
   always_ff @(posedge clk) begin
     if (reset) begin
-      done_valid_q <= '0;
+      done_held <= '0;
     end
     else begin
-      done_valid_q <= done_valid;
+      done_held <= done_valid | (done_held & ~done_taken);
     end
   end
 
   always_ff @(posedge clk) begin
-    done_tag_q <= done_tag;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (done_valid[lane]) begin
+        done_held_tag[lane] <= done_tag[lane];
+      end
+    end
+  end
+
+  always_comb begin
+    done_masked = done_held & done_above;
+    done_first = '0;
+    done_first_masked = '0;
+    for (int lane = NUM_LANES - 1; lane >= 0; lane--) begin
+      if (done_held[lane]) begin
+        done_first = 3'(lane);
+      end
+      if (done_masked[lane]) begin
+        done_first_masked = 3'(lane);
+      end
+    end
+    done_found = |done_held;
+    done_pick = |done_masked ? done_first_masked : done_first;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      done_above_next[lane] = 3'(lane) > done_pick;
+    end
+  end
+
+  always_comb begin
+    done_taken = '0;
+    done_taken[done_pick] = done_found && !cancel_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      done_valid_q <= 1'b0;
+      done_above <= '0;
+    end
+    else begin
+      done_valid_q <= cancel_valid || done_found;
+      if (done_found && !cancel_valid) begin
+        done_above <= done_above_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cancel_valid) begin
+      done_tag_q <= cancel_tag;
+    end
+    else if (done_found) begin
+      done_tag_q <= done_held_tag[done_pick];
+    end
   end
 
   // count pending frames per tag
   always_comb begin
     increment = '0;
     decrement = '0;
-    cancel = '0;
-    if (cancel_valid) begin
-      cancel[cancel_tag] = 1'b1;
-    end
     if (s1_valid && s1_tag_valid) begin
       increment[s1_tag] = 1'b1;
     end
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      if (done_valid_q[lane]) begin
-        decrement[done_tag_q[lane]] = 1'b1;
-      end
+    if (done_valid_q) begin
+      decrement[done_tag_q] = 1'b1;
     end
   end
 
@@ -335,7 +429,7 @@ module ssa_tag_table
     end
     else begin
       for (int tag = 0; tag < NUM_TAGS; tag++) begin
-        pending[tag] <= pending[tag] + 5'(increment[tag]) - 5'(decrement[tag]) - 5'(cancel[tag]);
+        pending[tag] <= pending[tag] + 5'(increment[tag]) - 5'(decrement[tag]);
       end
     end
   end
@@ -358,9 +452,11 @@ module ssa_tag_table
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         assert (!(update_valid[lane] && lane_update_valid[lane] && !lane_update_taken[lane]))
           else $error("tag table: receive update of lane %0d overwritten", lane);
-        assert (!(done_valid_q[lane] && pending[done_tag_q[lane]] == 5'd0 && !increment[done_tag_q[lane]]))
-          else $error("tag table: done for tag %0d with no frame pending", done_tag_q[lane]);
+        assert (!(done_valid[lane] && done_held[lane] && !done_taken[lane]))
+          else $error("tag table: done report of lane %0d overwritten", lane);
       end
+      assert (!(done_valid_q && pending[done_tag_q] == 5'd0 && !increment[done_tag_q]))
+        else $error("tag table: done for tag %0d with no frame pending", done_tag_q);
       if (s1_valid && s1_tag_valid) begin
         assert (pending[s1_tag] < 5'(QUEUE_SLOTS))
           else $error("tag table: more than %0d frames pending for tag %0d", QUEUE_SLOTS, s1_tag);
