@@ -95,6 +95,7 @@ module ssa_link_layer
   logic refuse;
   logic reject;
   logic collision;
+  logic open_on_link;
 
   // connection end
   logic lane_opened;
@@ -178,7 +179,8 @@ module ssa_link_layer
 
   // Open answers and collisions
   assign accept_open = enable && close_acked && !zero_counts;
-  assign collision = got_open && state == OPENING;
+  assign open_on_link = open_sent || (send_taken && send_code == PRIM_OPEN);
+  assign collision = got_open && state == OPENING && open_on_link;
   assign reject = state == OPENING && open_sent && (got_reject || (timer_expired && timed_out));
   // Refuse only once the frame in flight is answered and reported, because
   // the top resends from its oldest unanswered frame on REFUSED.
