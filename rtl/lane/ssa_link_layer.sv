@@ -335,6 +335,7 @@ module ssa_link_layer
       // a receive reset loses the connection at once
       if (rx_was_reset) begin
         state <= IDLE;
+        connection_number <= '0;
         open_sent <= 1'b0;
         open_answer_pending <= 1'b0;
         host_credit <= '0;
@@ -444,7 +445,7 @@ module ssa_link_layer
   assign answer_push = frame_done && state == CONNECTED;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || rx_was_reset) begin
       answers <= '0;
       answer_count <= '0;
     end else begin
