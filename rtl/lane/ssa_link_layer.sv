@@ -123,6 +123,8 @@ module ssa_link_layer
   // credit timer
   logic [3:0] prescale;
   logic [15:0] units;
+  logic credit_wait;
+  logic movement;
   logic timer_restart;
   logic timer_expired;
 
@@ -468,8 +470,11 @@ module ssa_link_layer
     end
   end
 
-  // Credit timer in units of 16 cycles
-  assign timer_restart = state == IDLE || got_rrdy || frame_done || frame_sent || got_ack || got_nak ||
+  // Credit timer in units of 16 cycles. While a frame waits for host
+  // credit only RRDY restarts it, otherwise any movement on the link does.
+  assign credit_wait = state == CONNECTED && request_held && request_initiator == initiator && host_credit == 6'd0;
+  assign movement = frame_done || frame_sent || got_ack || got_nak || got_done;
+  assign timer_restart = state == IDLE || got_rrdy || (movement && !credit_wait) ||
                          (got_open && state != CONNECTED) || (state == OPENING && got_accept);
   assign timer_expired = prescale == 4'hF && units == credit_timeout;
 
