@@ -596,4 +596,10 @@ module ssa_link_layer
     end
   end
 
+  // Link rules
+  assert property (@(posedge clk) disable iff (reset) frame_started |-> !in_flight && !done_sent)
+    else $error("link layer: frame started with a frame unanswered or after DONE");
+  assert property (@(posedge clk) disable iff (reset) event_write && event_refusal && !event_link_reset |-> !in_flight)
+    else $error("link layer: refusal reported ahead of the answer of the frame in flight");
+
 endmodule
