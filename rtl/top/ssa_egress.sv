@@ -93,6 +93,8 @@ module ssa_egress
   logic [2:0]                      track_write;
   logic [2:0]                      track_read;
   read_t                           response;
+  logic                            info_valid;
+  read_t                           info;
   logic [63:0]                     response_data;
   logic                            word_valid;
   logic [63:0]                     word_data;
@@ -263,14 +265,17 @@ module ssa_egress
     initiator: frame_initiator
   };
 
-  // track reads in flight
+  // Track reads in flight. An entry is written a cycle after its read is
+  // loaded, still well before the read can return.
   always_ff @(posedge clk) begin
     if (reset) begin
+      info_valid <= 1'b0;
       track_write <= '0;
       track_read <= '0;
     end
     else begin
-      if (read_load) begin
+      info_valid <= read_load;
+      if (info_valid) begin
         track_write <= track_write + 3'd1;
       end
       if (rsp_valid) begin
@@ -281,7 +286,10 @@ module ssa_egress
 
   always_ff @(posedge clk) begin
     if (read_load) begin
-      track[track_write] <= read_info;
+      info <= read_info;
+    end
+    if (info_valid) begin
+      track[track_write] <= info;
     end
   end
 

@@ -108,11 +108,20 @@ module ssa_ingress
   logic [63:0]                     word_data;
   logic [6:0]                      word_block;
   logic                            words_done;
+  logic                            word_from_fifo;
+  logic                            word_ends_beat;
+  logic [7:0]                      word_next;
+  logic                            beat_valid;
+  logic [127:0]                    beat_data;
+  logic                            beat_take;
+  logic [7:0]                      data_beats;
+  logic                            data_more;
   logic                            desc_pending;
   logic                            desc_taken;
 
   logic [2:0]                      recent_lane;
   logic [3:0]                      recent_age;
+  logic [NUM_LANES-1:0]            lane_idle;
   logic                            fast_start;
   logic                            hdr_active;
   logic [63:0]                     request_word;
@@ -122,7 +131,9 @@ module ssa_ingress
   assign first_length = in_data[39:32];
   assign first_is_frame = first_type != 8'h00 && first_type <= TYPE_FRAME_LAST;
 
-  // pop beats
+  // Pop beats. Header beats are taken straight from the FIFO head, payload
+  // beats through a register whose ready is a flop, to keep the word writer
+  // off the FIFO's wide load enable.
   always_comb begin
     in_ready = 1'b0;
     case (state)
@@ -133,7 +144,7 @@ module ssa_ingress
         in_ready = 1'b1;
       end
       DATA: begin
-        in_ready = word_load && word_index >= 8'd4 && !padding && (word_index[0] || word_index == frame_words - 8'd1);
+        in_ready = !beat_valid && data_more && !padding && !dropping;
       end
       SKIP: begin
         in_ready = 1'b1;
@@ -143,26 +154,55 @@ module ssa_ingress
   end
 
   // next frame word
-  assign word_ready = word_index < 8'd4 || padding || in_valid;
+  assign word_ready = !word_from_fifo || padding || beat_valid;
+  assign beat_take = word_load && word_from_fifo && word_ends_beat && !padding;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+      data_beats <= '0;
+      data_more <= 1'b0;
+    end
+    else begin
+      if (state == DATA && in_valid && in_ready) begin
+        beat_valid <= 1'b1;
+        data_beats <= data_beats - 8'd1;
+        data_more <= data_beats != 8'd1;
+      end
+      else if (beat_take || abort) begin
+        beat_valid <= 1'b0;
+      end
+      if (state == HEAD0 && in_valid && in_ready) begin
+        data_beats <= {1'b0, first_length[7:1]};
+        data_more <= first_length[7:1] != 7'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == DATA && in_valid && in_ready) begin
+      beat_data <= in_data;
+    end
+  end
   assign word_load = state == DATA && !words_done && !dropping && word_ready && (!wr_valid || wr_ready);
 
   always_comb begin
-    if (word_index < 8'd4) begin
+    if (!word_from_fifo) begin
       word_data = head_word[word_index[1:0]];
     end
     else if (padding) begin
       word_data = '0;
     end
     else if (word_index[0]) begin
-      word_data = in_data[127:64];
+      word_data = beat_data[127:64];
     end
     else begin
-      word_data = in_data[63:0];
+      word_data = beat_data[63:0];
     end
   end
 
   assign word_block = block_list[word_index[7:5]];
-  assign words_done = word_index == frame_words;
+  assign word_next = word_index + 8'd1;
   assign last_block = block_index + 3'd1 == frame_blocks;
 
   // A DUT reset cuts the frame in progress. Once the frame has a lane it is
@@ -197,6 +237,9 @@ module ssa_ingress
       drop_valid <= 1'b0;
       block_index <= '0;
       word_index <= '0;
+      words_done <= 1'b0;
+      word_from_fifo <= 1'b0;
+      word_ends_beat <= 1'b0;
     end
     else begin
       lookup_valid <= 1'b0;
@@ -269,12 +312,18 @@ module ssa_ingress
           if (last_block) begin
             block_index <= '0;
             word_index <= '0;
+            words_done <= 1'b0;
+            word_from_fifo <= 1'b0;
+            word_ends_beat <= 1'b0;
             state <= dropping || (abort && !fast_used) ? FREE : DATA;
           end
         end
         DATA: begin
           if (word_load) begin
-            word_index <= word_index + 8'd1;
+            word_index <= word_next;
+            words_done <= word_next == frame_words;
+            word_from_fifo <= word_next >= 8'd4;
+            word_ends_beat <= word_next[0] || word_next == frame_words - 8'd1;
           end
           if ((words_done || dropping) && (!wr_valid || wr_ready)) begin
             state <= dropping || (abort && !fast_used) ? FREE : DESC;
@@ -419,9 +468,18 @@ module ssa_ingress
 
   // Header bus, from the edge after the decision. The lane must have no
   // frame queued, as seen by its agent and by the recent writes here.
-  assign fast_start = state == DECIDE && decision_valid && !decision_drop && !dropping && !abort
-                      && lane_queued[decision_lane] == 5'd0
-                      && !(recent_lane == decision_lane && recent_age != 4'(QUEUED_DELAY));
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_idle <= '0;
+    end
+    else begin
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        lane_idle[lane] <= lane_queued[lane] == 5'd0 && !(recent_lane == 3'(lane) && recent_age != 4'(QUEUED_DELAY));
+      end
+    end
+  end
+
+  assign fast_start = state == DECIDE && decision_valid && !decision_drop && !dropping && !abort && lane_idle[decision_lane];
   assign request_word = {52'h0, queue_pointer[decision_lane], decision_initiator};
 
   always_ff @(posedge clk) begin
@@ -445,8 +503,10 @@ module ssa_ingress
     end
   end
 
+  // The request fields load at every decision, so that only the valid bits
+  // wait on the fast-path terms.
   always_ff @(posedge clk) begin
-    if (fast_start) begin
+    if (state == DECIDE && decision_valid) begin
       hdr_word <= request_word;
       hdr_slot <= queue_pointer[decision_lane];
       hdr_initiator <= decision_initiator;
