@@ -184,6 +184,7 @@ module ssa_link_layer
   assign open_on_link = open_sent || (send_taken && send_code == PRIM_OPEN);
   assign collision = got_open && state == OPENING && open_on_link;
   assign reject = state == OPENING && open_sent && (got_reject || (timer_expired && timed_out));
+
   // Refuse only once the frame in flight is answered and reported, because
   // the top resends from its oldest unanswered frame on REFUSED.
   assign refuse = request_held && !event_refusal && !in_flight && !event_answer &&
