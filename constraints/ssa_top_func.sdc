@@ -37,6 +37,10 @@ set_clock_groups -asynchronous -allow_paths -group core_clk -group tx_clk -group
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# scan_clk runs in shift only. Holding it at 0 here keeps its pins on the
+# partitions, which time nothing in this mode, from standing as open ends.
+set_case_analysis 0 [get_ports scan_clk]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -79,6 +83,20 @@ set_output_delay -clock dut_clk -min 0 $dut_outputs
 set reset_inputs [get_ports {core_rst_n tx_rst_n rx_rst_n_* dut_rst_n}]
 set_max_delay 833 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# partition resets
+# The partitions take their resets asynchronously and synchronize them
+# inside, so their reset pins get the same bound as the top's ports.
+set partition_resets [get_pins {g_lane[*].u_lane/core_rst_n g_lane[*].u_lane/tx_rst_n g_lane[*].u_lane/rx_rst_n}]
+set_max_delay 833 -ignore_clock_latency -to $partition_resets
+set_false_path -hold -to $partition_resets
+
+# core_clk to tx_clk: configuration into the partitions
+# cfg_enable and cfg_credit_timeout enter each partition's tx_clk
+# synchronizer. They change at most once a core cycle, so their bits must
+# land within one core cycle of each other.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
 
 # dut_clk to core_clk: ingress FIFO and the reset handshake
 # The write pointer crosses as a Gray code and the storage is read only after
