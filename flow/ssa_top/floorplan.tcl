@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   if {$master eq "ssa_lane"} {
-    regexp {(\d+)$} $name -> number
+    regexp {(\d+)} $name -> number
     lappend lanes [list $number $inst]
   } elseif {$master eq "fakeram_256x64" && [string match -nocase "*tag*" $name]} {
     set tag_table $inst

@@ -8,7 +8,7 @@ set core_margin 1.08
 set channel 2.16
 set north_strip 8.1
 set channel_max 10
-set partition_pattern u_lane*
+set partition_pattern *u_lane*
 set macro_orientations {R0 MY}
 set macro_halo 1.08
 
