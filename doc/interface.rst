@@ -198,10 +198,19 @@ Special cases:
   unanswered, the host wins: the lane takes its own request as refused and
   answers the host's ``OPEN`` as in step 1.
 - Reject. On ``OPEN_REJECT`` the lane refuses the frame (``REJECTED`` event).
-- Credit timeout. If the lane has a frame to send, or a ``DONE`` to hold, and
-  no ``RRDY`` has arrived for ``cfg_credit_timeout`` x 16 tx_clk cycles, the
-  lane sends ``DONE`` and closes. The timeout also ends a connection on which
-  nothing moves at all.
+- Credit timeout. The lane counts tx_clk cycles without progress. Progress is
+  any ``RRDY``, a frame word sent or received, an ``ACK`` or ``NAK``, a
+  ``DONE`` or an ``OPEN`` exchange, and only ``RRDY`` while a frame waits for
+  credit. After ``cfg_credit_timeout`` x 16 cycles without progress the lane
+  sends ``DONE`` and then ``CLOSE``, whether or not ``DONE`` was held, and the
+  connection ends at the host's ``CLOSE`` or after a second timeout. The lane
+  also gives up an ``OPEN`` that has no answer after two timeouts, with
+  ``REJECTED``.
+- The lane sends ``RRDY`` while connected, until the host's ``DONE`` or until
+  it closes on a timeout.
+- Lost primitives. Words that arrive at the PHY while the lane's receive path
+  is held by a reset, up to about 16 rx_clk cycles after the reset ends, are
+  lost. A host that gets no answer to an ``OPEN`` within 1 us sends it again.
 - Every close voids the receive credit of that connection. The lane sends no
   ``RRDY`` for any grant that it counted before the close was acknowledged.
 
@@ -237,7 +246,7 @@ Code   Event             Fields in ``data``
 =====  ================  ===============================================================
 
 The connection number counts connections on the lane, modulo 256, from 0 after
-a transmit reset.
+a transmit or receive reset.
 
 Transmit FIFO (top to lane):
 
@@ -257,10 +266,13 @@ When the lane is connected to the request's initiator it sends the frame. When
 it is idle it opens a connection first. When another initiator holds the lane,
 or the open fails, it discards the frame, returns ``REFUSED`` or ``REJECTED``
 with the slot, and then discards every word up to the next restart word. It
-also discards up to the next restart word after it returns ``NAKED``, and after
-its transmit side comes out of a reset. A restart word that arrives while the
-lane is not discarding is ignored. Every request word that the lane removes,
-sent or discarded, counts as taken. The lane computes the CRC-32 as it sends.
+also discards up to the next restart word after it returns ``NAKED``. After it
+returns ``LINK_RESET`` it discards every word until ``close_ack`` toggles, and
+then up to the next restart word. A restart word that arrives while the lane
+is not discarding is ignored. Every request word that the lane removes, sent or
+discarded, counts as taken, except those discarded before the ``close_ack``
+toggle that follows ``LINK_RESET``, since the counts restart then. The lane
+computes the CRC-32 as it sends.
 
 The top keeps a frame's blocks, descriptor and the tag's pending count until
 ``ACKED``. After ``NAKED``, ``REFUSED`` or ``REJECTED`` it sends a restart word
