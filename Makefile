@@ -1,0 +1,66 @@
+# Sukkur-SSA build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := test
+
+SIGNOFF ?= signoff
+SIGNOFF_OUT := build/signoff
+PYTHON ?= python3
+
+include tools/tools.mk
+include flow/flow.mk
+
+# test command: function checks, reference model, flow at full size, early sign-off
+.PHONY: test
+test: lock function reference flow early slack
+
+.PHONY: lock
+lock:
+	$(SIGNOFF) lock
+
+# design, bench and mutants of each level
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: function function-lane function-top
+function: function-lane function-top
+
+function-lane:
+	$(SIGNOFF) run signoff/ssa_lane.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-lane
+
+function-top:
+	$(SIGNOFF) run signoff/ssa_top.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-top
+
+# reference model
+.PHONY: reference
+reference:
+	$(PYTHON) -m pytest -q model
+
+# Murphi models, outside CI
+.PHONY: model
+model:
+	bash model/run_models.sh
+
+# benches at the ends of the depth range
+.PHONY: bench-depths
+bench-depths:
+	$(PYTHON) scripts/bench_depths.py
+
+# flow at full size, as far as it goes
+.PHONY: flow
+flow: flow-lane flow-top
+
+# constraints and taps of each placed level
+.PHONY: early early-lane early-top
+early: early-lane early-top
+
+early-lane: build/lane/3_place.odb
+	$(SIGNOFF) run signoff/ssa_lane.toml --early build/lane/3_place.def --out $(SIGNOFF_OUT)/early-lane
+
+early-top: build/top/3_place.odb
+	$(SIGNOFF) run signoff/ssa_top.toml --early build/top/3_place.def --out $(SIGNOFF_OUT)/early-top
+
+# worst slack of the last stage against the open items
+.PHONY: slack
+slack: build/lane/3_place.odb build/top/4_groute.odb
+	$(PYTHON) scripts/check_slack.py --level ssa_lane --stage place --report build/lane/reports/3_place.timing.txt
+	$(PYTHON) scripts/check_slack.py --level ssa_top --stage groute --report build/top/reports/4_groute.timing.txt
