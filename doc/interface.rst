@@ -255,6 +255,7 @@ Transmit FIFO (top to lane):
 ===========  ==========  =======================================================
 2'b00, 6'd0  data        a frame word, not the last
 2'b01, 6'd0  last        the last frame word
+2'b01, 6'd1  void        the last word of a void frame (see below)
 2'b10, 6'd1  request     a frame follows: ``data[7:0]`` initiator, ``data[11:8]`` slot
 2'b10, 6'd2  restart     end of discard after a refusal
 ===========  ==========  =======================================================
@@ -273,6 +274,11 @@ is not discarding is ignored. Every request word that the lane removes, sent or
 discarded, counts as taken, except those discarded before the ``close_ack``
 toggle that follows ``LINK_RESET``, since the counts restart then. The lane
 computes the CRC-32 as it sends.
+
+A void frame is one that the top cannot complete, because a DUT reset cut it
+after its header went to the lane. Its last word is the void word, whose data is
+ignored. The lane sends it like any frame but with the CRC inverted, so the host
+answers ``NAK``, and the top then frees the frame without resending it.
 
 The top keeps a frame's blocks, descriptor and the tag's pending count until
 ``ACKED``. After ``NAKED``, ``REFUSED`` or ``REJECTED`` it sends a restart word
@@ -400,6 +406,9 @@ Reset              Outcome
                    and transmit word FIFOs stay open, since no logic behind them is reset.
 ``dut_rst_n``      Both DUT FIFOs are cleared. An ingress frame in progress is dropped, and egress
                    beats in the FIFO are lost. Egress resumes with the next whole frame.
+                   If the dropped frame's header has already gone to a lane by the fast path,
+                   the top ends it with a void word, the lane sends it with an inverted CRC, and
+                   the top drops the frame at the host's ``NAK``.
 =================  ===================================================================================
 
 A reset ends at the release of its pin. After a reset ends, the first access in
