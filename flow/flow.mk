@@ -81,7 +81,7 @@ lane-check: $(LANE_DIR)/3_place.odb
 
 # top sources
 # The lanes are hardened blocks, read by their views.
-TOP_DIR := build/top
+TOP_DIR ?= build/top
 TOP_SDC := constraints/ssa_top_func.sdc
 TOP_RTL = rtl/common/ssa_pkg.sv $(sort $(filter-out rtl/common/ssa_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)) rtl/lane/ssa_lane.sv
 TOP_MACRO_VIEWS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
