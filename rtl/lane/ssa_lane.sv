@@ -80,6 +80,7 @@ module ssa_lane
 
   logic tx_head_valid;
   logic [71:0] tx_head_word;
+  logic [$clog2(2 * WORD_FIFO_DEPTH)-1:0] tx_level;
   logic link_pop;
   logic framer_pop;
 
@@ -251,6 +252,7 @@ module ssa_lane
     .rxq_write_ready(rx_write_ready),
     .txq_head_valid(tx_head_valid),
     .txq_head_word(tx_head_word),
+    .txq_level(tx_level),
     .txq_head_pop(link_pop),
     .send_valid(send_valid),
     .send_code(send_code),
@@ -303,7 +305,7 @@ module ssa_lane
     .read_valid(tx_head_valid),
     .read_ready(link_pop | framer_pop),
     .read_data(tx_head_word),
-    .read_level(),
+    .read_level(tx_level),
     .read_hold(tx_fifo_read_hold),
     .read_far_reset(tx_fifo_core_reset)
   );

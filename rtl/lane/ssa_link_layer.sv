@@ -30,6 +30,7 @@ module ssa_link_layer
 
   input  logic        txq_head_valid,
   input  logic [71:0] txq_head_word,
+  input  logic [$clog2(2 * WORD_FIFO_DEPTH)-1:0] txq_level,
   output logic        txq_head_pop,
 
   output logic        send_valid,
@@ -89,6 +90,8 @@ module ssa_link_layer
   logic [3:0] request_slot;
   logic discard;
   logic discard_void;
+  logic void_open;
+  logic [$clog2(2 * WORD_FIFO_DEPTH)-1:0] void_words;
   logic head_is_request;
   logic head_is_restart;
   logic take_head;
@@ -162,13 +165,24 @@ module ssa_link_layer
   assign request_ready = !zero_counts && complete_count != requests_taken;
   assign pending_seen = zero_counts ? 5'd0 : pending_count;
 
+  // Void discard after LINK_RESET. Until the toggle, every word is void and
+  // the count of words in sight is kept. Words that the top pushed before
+  // its toggle can still be in the FIFO when the toggle arrives, so that
+  // many more are voided after it, and only then does the discard look for
+  // a restart word.
+  assign void_open = discard_void && zero_counts && !close_ack_toggled;
+
   // Transmit FIFO head, taken only outside our own frames
   assign head_is_request = txq_head_word[71:70] == KIND_EVENT && txq_head_word[69:64] == REQUEST_FRAME;
   assign head_is_restart = txq_head_word[71:70] == KIND_EVENT && txq_head_word[69:64] == REQUEST_RESTART;
   always_comb begin
     take_head = 1'b0;
     if (txq_head_valid && !request_held && !sending && !framer_in_frame && !event_refusal) begin
-      if (head_is_restart || discard_void) begin
+      if (void_open) begin
+        take_head = 1'b1;
+      end else if (discard_void) begin
+        take_head = void_words != '0;
+      end else if (head_is_restart) begin
         take_head = 1'b1;
       end else if (head_is_request) begin
         take_head = request_ready;
@@ -355,15 +369,26 @@ module ssa_link_layer
       requests_taken <= '0;
       discard <= 1'b0;
       discard_void <= 1'b1;
+      void_words <= '0;
       in_flight <= 1'b0;
       flight_slot <= '0;
       sending <= 1'b0;
     end else begin
-      if (take_head) begin
+      // count the void words still ahead
+      if (void_open) begin
+        void_words <= txq_level + {{($bits(void_words)-1){1'b0}}, txq_head_valid && !take_head};
+      end else if (take_head && discard_void) begin
+        void_words <= void_words - 1'b1;
+      end
+      if (discard_void && !void_open && void_words == '0) begin
+        discard_void <= 1'b0;
+        discard <= 1'b1;
+      end
+
+      if (take_head && !discard_void) begin
         if (head_is_restart) begin
           discard <= 1'b0;
-          discard_void <= 1'b0;
-        end else if (head_is_request && !discard_void) begin
+        end else if (head_is_request) begin
           requests_taken <= requests_taken + 6'd1;
           if (!discard) begin
             request_held <= 1'b1;
@@ -404,6 +429,7 @@ module ssa_link_layer
         requests_taken <= '0;
         discard <= 1'b0;
         discard_void <= 1'b1;
+        void_words <= '0;
         in_flight <= 1'b0;
       end
     end
