@@ -17,9 +17,9 @@ module ssa_lane_tb;
   logic core_clk = 0;
   logic tx_clk = 0;
   logic rx_clk = 0;
-  logic core_rst_n = 0;
-  logic tx_rst_n = 0;
-  logic rx_rst_n = 0;
+  logic core_rst_n = 1;
+  logic tx_rst_n = 1;
+  logic rx_rst_n = 1;
 
   logic [63:0] phy_rx_data;
   logic [7:0] phy_rx_ctrl;
@@ -169,8 +169,14 @@ module ssa_lane_tb;
       void'(agent_frame(host_knob[0].initiator, $urandom % (agent_payload_limit + 1)));
   end
 
+  // Drive each reset low after time 0 rather than from it, so that the falling edge reaches the
+  // asynchronous reset of every synchronizer before the first clock edge.
   task automatic power_on_reset();
     host_knob[0].link_hold = 1;
+    #0.05;
+    core_rst_n = 0;
+    tx_rst_n = 0;
+    rx_rst_n = 0;
     #5.0;
     armed = 1;
     #30.0;

@@ -21,9 +21,9 @@ module ssa_top_tb;
   logic dut_clk = 0;
   logic rx_clk[8];
 
-  logic core_rst_n = 0;
-  logic tx_rst_n = 0;
-  logic dut_rst_n = 0;
+  logic core_rst_n = 1;
+  logic tx_rst_n = 1;
+  logic dut_rst_n = 1;
   logic rx_rst_n[8];
 
   logic [63:0] phy_rx_data[8];
@@ -74,7 +74,7 @@ module ssa_top_tb;
       real edge_time;
       edge_time = 0.1 + 0.37 * k;
       rx_clk[k] = 0;
-      rx_rst_n[k] = 0;
+      rx_rst_n[k] = 1;
       rx_run[k] = 1;
       rx_period[k] = 3.3333 * (1.0 + (k - 3.5) * 40.0e-6);
       forever begin
@@ -211,8 +211,15 @@ module ssa_top_tb;
     host_knob[lane].deaf_until = $realtime + 40.0;
   endfunction
 
+  // Drive each reset low after time 0 rather than from it, so that the falling edge reaches the
+  // asynchronous reset of every synchronizer before the first clock edge.
   task automatic power_on_reset();
     for (int k = 0; k < 8; k++) host_knob[k].link_hold = 1;
+    #0.05;
+    core_rst_n = 0;
+    tx_rst_n = 0;
+    dut_rst_n = 0;
+    for (int k = 0; k < 8; k++) rx_rst_n[k] = 0;
     #5.0;
     armed = 1;
     #30.0;
