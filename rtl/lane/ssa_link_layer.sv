@@ -122,6 +122,13 @@ module ssa_link_layer
   logic open_answer_pending;
   logic open_answer_accept;
   logic accept_open;
+  logic open_waiting;
+  logic [7:0] waiting_initiator;
+  logic open_asked;
+  logic open_held;
+  logic open_answer;
+  logic open_accepted;
+  logic [7:0] open_initiator;
 
   // credit timer
   logic [3:0] prescale;
@@ -195,6 +202,13 @@ module ssa_link_layer
 
   // Open answers and collisions
   assign accept_open = enable && close_acked && !zero_counts;
+
+  // A host OPEN waits for close_ack while the lane is enabled and idle
+  assign open_asked = got_open || open_waiting;
+  assign open_initiator = got_open ? primitive_initiator : waiting_initiator;
+  assign open_held = open_asked && state != CONNECTED && enable && !accept_open;
+  assign open_answer = open_asked && !open_held;
+  assign open_accepted = open_answer && state != CONNECTED && accept_open;
   assign open_on_link = open_sent || (send_taken && send_code == PRIM_OPEN);
   assign collision = got_open && state == OPENING && open_on_link;
   assign reject = state == OPENING && open_sent && (got_reject || (timer_expired && timed_out));
@@ -263,6 +277,8 @@ module ssa_link_layer
       timed_out <= 1'b0;
       open_answer_pending <= 1'b0;
       open_answer_accept <= 1'b0;
+      open_waiting <= 1'b0;
+      waiting_initiator <= '0;
       host_credit <= '0;
     end else begin
       // send bookkeeping
@@ -297,12 +313,16 @@ module ssa_link_layer
       end
 
       // open requests from the host, which wins a collision
+      open_waiting <= open_held;
       if (got_open) begin
+        waiting_initiator <= primitive_initiator;
+      end
+      if (open_answer) begin
         open_answer_pending <= 1'b1;
-        open_answer_accept <= (state != CONNECTED) && accept_open;
-        if (state != CONNECTED && accept_open) begin
+        open_answer_accept <= open_accepted;
+        if (open_accepted) begin
           state <= CONNECTED;
-          initiator <= primitive_initiator;
+          initiator <= open_initiator;
           connection_number <= connection_number + 8'd1;
           lane_opened <= 1'b0;
           open_sent <= 1'b0;
@@ -355,6 +375,7 @@ module ssa_link_layer
         connection_number <= '0;
         open_sent <= 1'b0;
         open_answer_pending <= 1'b0;
+        open_waiting <= 1'b0;
         host_credit <= '0;
       end
     end
@@ -550,9 +571,9 @@ module ssa_link_layer
         refused <= refuse && state == CONNECTED;
         refusal_slot <= request_slot;
       end
-      if ((got_open && state != CONNECTED && accept_open) || (state == OPENING && open_sent && got_accept)) begin
+      if (open_accepted || (state == OPENING && open_sent && got_accept)) begin
         event_opened <= 1'b1;
-        opened_fields <= {connection_number, got_open ? primitive_initiator : request_initiator};
+        opened_fields <= {connection_number, open_accepted ? open_initiator : request_initiator};
       end
       if (answer_now || flight_lost) begin
         event_answer <= 1'b1;
