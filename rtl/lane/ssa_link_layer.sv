@@ -134,6 +134,8 @@ module ssa_link_layer
   logic [3:0] prescale;
   logic [15:0] units;
   logic credit_wait;
+  logic link_sent;
+  logic link_heard;
   logic movement;
   logic timer_restart;
   logic timer_expired;
@@ -519,11 +521,14 @@ module ssa_link_layer
   end
 
   // Credit timer in units of 16 cycles. While a frame waits for host
-  // credit only RRDY restarts it, otherwise any movement on the link does.
+  // credit only RRDY restarts it, otherwise any progress on the link does.
   assign credit_wait = state == CONNECTED && request_held && request_initiator == initiator && host_credit == 6'd0;
-  assign movement = frame_done || frame_sent || got_ack || got_nak || got_done;
-  assign timer_restart = state == IDLE || got_rrdy || (movement && !credit_wait) ||
-                         (got_open && state != CONNECTED) || (state == OPENING && got_accept);
+  assign link_sent = send_taken && (send_code == PRIM_ACK || send_code == PRIM_NAK || send_code == PRIM_DONE ||
+                                    send_code == PRIM_OPEN || send_code == PRIM_OPEN_ACCEPT ||
+                                    send_code == PRIM_OPEN_REJECT);
+  assign link_heard = got_ack || got_nak || got_done || got_open || got_accept || got_reject;
+  assign movement = frame_word_valid || sending || link_sent || link_heard;
+  assign timer_restart = state == IDLE || got_rrdy || (movement && !credit_wait);
   assign timer_expired = prescale == 4'hF && units == credit_timeout;
 
   always_ff @(posedge clk) begin
