@@ -654,5 +654,7 @@ module ssa_link_layer
     else $error("link layer: frame started with a frame unanswered or after DONE");
   assert property (@(posedge clk) disable iff (reset) event_write && event_refusal && !event_link_reset |-> !in_flight)
     else $error("link layer: refusal reported ahead of the answer of the frame in flight");
+  assert property (@(posedge clk) disable iff (reset) send_taken && send_code == PRIM_OPEN_ACCEPT |-> close_acked && !zero_counts)
+    else $error("link layer: OPEN_ACCEPT before the last close or reset was acknowledged");
 
 endmodule
