@@ -174,11 +174,10 @@ module ssa_link_layer
   assign request_ready = !zero_counts && complete_count != requests_taken;
   assign pending_seen = zero_counts ? 5'd0 : pending_count;
 
-  // Void discard after LINK_RESET. Until the toggle, every word is void and
-  // the count of words in sight is kept. Words that the top pushed before
-  // its toggle can still be in the FIFO when the toggle arrives, so that
-  // many more are voided after it, and only then does the discard look for
-  // a restart word.
+  // Void discard after LINK_RESET. Words that the top pushed before its
+  // close_ack toggle can still wait in the FIFO when the toggle arrives, so
+  // the words in sight are counted until then and voided before the discard
+  // looks for a restart word.
   assign void_open = discard_void && zero_counts && !close_ack_toggled;
 
   // Transmit FIFO head, taken only outside our own frames
