@@ -170,7 +170,7 @@ Normal operation:
 
 1. The host opens a connection with ``OPEN(I)``. The lane answers
    ``OPEN_ACCEPT`` when it is idle and enabled, and ``OPEN_REJECT`` when it
-   is disabled. An ``OPEN`` that arrives before the lane's last close or
+   is disabled or already connected. An ``OPEN`` that arrives before the lane's last close or
    reset has been acknowledged by ``close_ack`` is answered once it is, within
    about 16 tx_clk cycles, so the host must wait for the answer.
 2. While connected, the lane sends one ``RRDY`` for each receive credit
@@ -272,7 +272,9 @@ returns ``LINK_RESET`` it discards every word until ``close_ack`` toggles, and
 then up to the next restart word. A restart word that arrives while the lane
 is not discarding is ignored. Every request word that the lane removes, sent or
 discarded, counts as taken, except those discarded before the ``close_ack``
-toggle that follows ``LINK_RESET``, since the counts restart then. The lane
+toggle that follows ``LINK_RESET``, since the counts restart then. Those are
+the words that the top pushed before its toggle, and the top pushes its restart
+word no earlier than the cycle after the toggle. The lane
 computes the CRC-32 as it sends.
 
 A void frame is one that the top cannot complete, because a DUT reset cut it
