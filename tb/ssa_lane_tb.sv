@@ -148,6 +148,12 @@ module ssa_lane_tb;
   bit agent_traffic;
   int agent_payload_limit = MAX_PAYLOAD;
 
+  function automatic void set_enable(bit enable);
+    cfg_enable = enable;
+    lane_enabled[0] = enable;
+    enable_change_time[0] = $realtime;
+  endfunction
+
   function automatic void host_setup(bit active, bit short_frames);
     host_defaults(0, active);
     host_knob[0].tag_base = 128;
@@ -163,6 +169,50 @@ module ssa_lane_tb;
     agent.queue_frame(frame, initiator);
     return frame;
   endfunction
+
+  // DONE on a lane-opened connection: held while tx_pending_count is nonzero, sent once nothing is pending.
+  // The count takes a few tx_clk cycles to cross, and an answer a few more to reach the link layer.
+  real pending_since = -1.0;
+  real idle_since = -1.0;
+  int dones_seen;
+  bit check_crc_count = 1;
+  real crc_lag_since = -1.0;
+
+  always @(posedge core_clk) begin
+    if (!armed || !core_rst_n || !tx_rst_n || !rx_rst_n) begin
+      pending_since = -1.0;
+      idle_since = -1.0;
+    end else begin
+      if (tx_pending_count == 0) pending_since = -1.0;
+      else if (pending_since < 0.0) pending_since = $realtime;
+      if (host_status[0].dones_from_lane != dones_seen && !host_knob[0].timeout_expected &&
+          pending_since >= 0.0 && host_status[0].last_done_time - pending_since > 40.0)
+        fail($sformatf("the lane sent DONE while tx_pending_count was %0d", tx_pending_count));
+      if (host_status[0].state == HOST_CONNECTED && host_status[0].lane_opened && !host_status[0].done_received &&
+          tx_pending_count == 0 && host.answer_queue.size() == 0 && !host.in_frame && host.unanswered.size() == 0 &&
+          $realtime - host_status[0].last_progress_time > 40.0) begin
+        if (idle_since < 0.0) idle_since = $realtime;
+        if ($realtime - idle_since > 300.0) begin
+          fail("the lane kept a connection that it opened with nothing pending");
+          idle_since = -1.0e9;
+        end
+      end else begin
+        idle_since = -1.0;
+      end
+    end
+    dones_seen = host_status[0].dones_from_lane;
+
+    // the error count follows the host's bad CRCs within the lane's receive latency
+    if (armed && check_crc_count && core_rst_n) begin
+      if (sts_crc_errors === 8'(host_status[0].crc_errors_sent)) crc_lag_since = -1.0;
+      else if (crc_lag_since < 0.0) crc_lag_since = $realtime;
+      else if ($realtime - crc_lag_since > 200.0) begin
+        fail($sformatf("sts_crc_errors is %0d, the host has sent %0d frames with a bad CRC", sts_crc_errors,
+                       host_status[0].crc_errors_sent));
+        crc_lag_since = -1.0e9;
+      end
+    end
+  end
 
   always @(posedge core_clk) begin
     if (agent_traffic && agent.tx_frames.size() < 3 && $urandom % 50 == 0)
@@ -186,6 +236,7 @@ module ssa_lane_tb;
     rx_rst_n = 1;
     host_knob[0].link_hold = 0;
     host_knob[0].deaf_until = $realtime + 40.0;
+    link_release_time[0] = $realtime;
     #100.0;
   endtask
 
@@ -281,19 +332,20 @@ module ssa_lane_tb;
 
     // disabled lane rejects
     note("disabled lane");
-    cfg_enable = 0;
+    set_enable(0);
     host_knob[0].active = 1;
     host_knob[0].stay_closed = 0;
     host_knob[0].frame_limit = 1;
     #1500.0;
     require(host_status[0].connections == 0, "a disabled lane accepted an OPEN");
-    cfg_enable = 1;
+    set_enable(1);
     `WAIT_FOR(host_status[0].frames_acked == 1, 3000.0, "the host frame after enable")
     host_close();
 
-    // OPEN rejected until close_ack
+    // an OPEN during the close acknowledgement waits for close_ack, then is answered within about 16 tx_clk
+    // cycles; the delay stays under the host's 1 us resend
     note("close acknowledge");
-    agent.ack_extra_delay = 1500;
+    agent.ack_extra_delay = 500;
     count = agent.closed_events;
     host_open(8'h40);
     host_close();
@@ -301,9 +353,11 @@ module ssa_lane_tb;
     count = host_status[0].connections;
     host_knob[0].stay_closed = 0;
     host_knob[0].frame_limit = host_status[0].frames_made + 1;
-    #1000.0;
-    require(host_status[0].connections == count, "OPEN accepted before close_ack");
     `WAIT_FOR(host_status[0].connections != count, 3000.0, "OPEN after close_ack")
+    require(host_status[0].open_resends == 0, "the host had to send OPEN again during the close acknowledgement");
+    require(host_status[0].last_accept_time > agent.ack_toggle_time, "OPEN accepted before close_ack");
+    require(host_status[0].last_accept_time - agent.ack_toggle_time <= 24.0 * tx_period,
+            $sformatf("OPEN answered %0.1f ns after close_ack", host_status[0].last_accept_time - agent.ack_toggle_time));
     agent.ack_extra_delay = 0;
     host_close();
 
@@ -357,60 +411,91 @@ module ssa_lane_tb;
     `WAIT_FOR(agent.tx_frames.size() == 0, 4000.0, "the frame after the collision")
     host_close();
 
-    // refusal discards to the restart word; the second frame is for the connected initiator, so the
-    // lane holds DONE until the credit timeout ends the connection
+    // Refusal discards to the restart word. The frame behind the refused one is for the connected initiator
+    // but waits behind another initiator's, so it does not hold DONE, and the resend waits for CLOSED.
     note("refusal and discard");
-    cfg_credit_timeout = 16'd30;
     host_open(8'h40);
     agent.push_ahead = 1;
     count = agent.refused_events;
     frame = agent_frame(8'h55, 20);
     frame = agent_frame(8'h40, 20);
     #1000.0;
-    require(agent.refused_events > count, "no REFUSED event for another initiator's frame");
+    require(agent.refused_events == count + 1, "no REFUSED event for another initiator's frame");
+    require(agent.tx_frames.size() == 2, "a frame was sent while another initiator held the lane");
+    count = host_status[0].dones_from_lane;
     host_close();
-    `WAIT_FOR(agent.tx_frames.size() <= 1, 4000.0, "the refused frame after the close")
+    require(host_status[0].last_done_time - host_status[0].done_sent_time < 300.0,
+            "the lane held DONE for frames behind another initiator's");
+    `WAIT_FOR(agent.tx_frames.size() == 0, 6000.0, "the refused frame and the one behind it")
     host_close();
-    `WAIT_FOR(agent.tx_frames.size() == 0, 4000.0, "the second frame")
-    host_close();
-    cfg_credit_timeout = 16'd18750;
     finish_run(1);
   endtask
 
   task automatic run_credit_timeout();
     real start;
     real limit = 4.0 * 16.0 * tx_period;
+    real latest;
     int count;
     tb_frame frame;
     host_setup(0, 0);
+    host_knob[0].timeout_expected = 1;
     cfg_credit_timeout = 16'd4;
 
-    // an idle connection ends
+    // an idle connection ends, timed from its last progress
     note("idle connection");
     count = host_status[0].dones_from_lane;
     host_open(8'h40);
     `WAIT_FOR(host_status[0].dones_from_lane != count, 3000.0, "the idle timeout")
-    start = host_status[0].last_rrdy_sent_time;
-    if (host_status[0].last_eof_sent_time > start) start = host_status[0].last_eof_sent_time;
+    start = host_status[0].progress_before_done;
     require(host_status[0].last_done_time - start >= limit - 20.0, "idle timeout too early");
     require(host_status[0].last_done_time - start <= limit + 150.0, "idle timeout too late");
     `WAIT_FOR(host_status[0].state == HOST_IDLE, 3000.0, "the close after the timeout")
 
-    // a frame waits for credit that never comes
+    // a frame waits for credit that never comes, and only RRDY counts as progress meanwhile
     note("frame without credit");
     host_knob[0].rrdy_window = 0;
     host_knob[0].stay_closed = 1;
     count = host_status[0].dones_from_lane;
     frame = agent_frame(8'h40, 10);
     `WAIT_FOR(host_status[0].dones_from_lane != count, 3000.0, "the credit timeout")
-    require(host_status[0].last_done_time - host_status[0].last_rrdy_sent_time >= limit - 20.0,
+    latest = host_status[0].last_accept_time;
+    if (host_status[0].last_lane_rrdy_time > latest) latest = host_status[0].last_lane_rrdy_time;
+    require(host_status[0].last_done_time - host_status[0].last_accept_time >= limit - 20.0,
             "credit timeout too early");
-    require(host_status[0].last_done_time - host_status[0].last_open_time <= limit + 150.0,
-            "credit timeout too late");
+    require(host_status[0].last_done_time - latest <= limit + 150.0, "credit timeout too late");
     host_knob[0].rrdy_window = 4;
+    `WAIT_FOR(host_status[0].state == HOST_IDLE, 3000.0, "the close after the credit timeout")
     cfg_credit_timeout = 16'd18750;
     `WAIT_FOR(agent.tx_frames.size() == 0, 4000.0, "the frame after the timeout")
     host_close();
+
+    // the lane gives up an OPEN with no answer after two timeouts
+    note("OPEN without an answer");
+    cfg_credit_timeout = 16'd4;
+    host_knob[0].ignore_opens = 1;
+    count = agent.rejected_events;
+    frame = agent_frame(8'h40, 10);
+    `WAIT_FOR(agent.rejected_events != count, 3000.0, "REJECTED for an OPEN without an answer")
+    host_knob[0].ignore_opens = 0;
+    require(host_status[0].opens_ignored > 0, "the lane sent no OPEN");
+    require(agent.rejected_time - host_status[0].last_open_time >= 2.0 * limit - 20.0, "OPEN given up too early");
+    require(agent.rejected_time - host_status[0].last_open_time <= 2.0 * limit + 150.0, "OPEN given up too late");
+    `WAIT_FOR(agent.tx_frames.size() == 0, 4000.0, "the frame after the OPEN was given up")
+    `WAIT_FOR(host_status[0].state == HOST_IDLE, 3000.0, "the close of the lane's connection")
+
+    // a host that never sends CLOSE: the connection ends at a second timeout
+    note("close without the host's CLOSE");
+    host_knob[0].no_close = 1;
+    `WAIT_FOR(!agent.connected && agent.ack_toggle_at == -1, 2000.0, "the lane's last close")
+    count = agent.closed_events;
+    host_open(8'h40);
+    `WAIT_FOR(agent.closed_events != count, 3000.0, "CLOSED after the second timeout")
+    require(agent.closed_time - host_status[0].last_done_time >= limit - 20.0, "the second timeout came too early");
+    require(agent.closed_time - host_status[0].done_sent_time <= limit + 250.0, "the second timeout came too late");
+    host.connection_end();
+    host_knob[0].no_close = 0;
+    cfg_credit_timeout = 16'd18750;
+    #500.0;
     finish_run(1);
   endtask
 
@@ -425,7 +510,8 @@ module ssa_lane_tb;
     int received;
     int events;
     host_setup(1, 1);
-    host_knob[0].expect_steady = 1;
+    check_crc_count = 0;
+    agent.check_connection_number = kind != "core";
     agent_traffic = 1;
     #2000.0;
     for (int round = 0; round < 2; round++) begin
@@ -433,29 +519,26 @@ module ssa_lane_tb;
       acked = host_status[0].frames_acked;
       received = host_status[0].frames_received;
       events = agent.link_reset_events;
-      disturbed();
       case (kind)
         "core": begin
-          core_reset_seen();
-          agent.check_connection_number = 0;
-          host_knob[0].expect_steady = 0;
           events = host_status[0].dones_from_lane;
           if (round == 0) begin
             @(posedge core_clk);
             #0.1;
-            core_rst_n = 0;
-            @(posedge core_clk);
-            #0.1;
-            core_rst_n = 1;
           end else begin
             core_run = 0;
             #2.0;
-            core_rst_n = 0;
-            #20.0;
-            core_rst_n = 1;
-            #3.0;
-            core_run = 1;
           end
+          core_rst_n = 0;
+          disturbed();
+          core_reset_seen();
+          if (round == 0) @(posedge core_clk);
+          else #20.0;
+          #0.1;
+          core_rst_n = 1;
+          reset_released();
+          #3.0;
+          core_run = 1;
           wait_traffic(acked, received);
           require(host_status[0].dones_from_lane != events, "the lane kept its connection through a core reset");
         end
@@ -468,12 +551,17 @@ module ssa_lane_tb;
             #4.0;
           end
           tx_rst_n = 0;
+          disturbed();
+          tx_reset_time = $realtime;
+          egress_untaken_void(0, 1);
           host_knob[0].link_hold = 1;
           link_reset_count[0]++;
           if (round == 0) @(posedge tx_clk);
           else #30.0;
           #0.1;
           tx_rst_n = 1;
+          reset_released();
+          link_release_time[0] = $realtime;
           host_knob[0].link_hold = 0;
           host_knob[0].deaf_until = $realtime + 40.0;
           #3.0;
@@ -482,7 +570,6 @@ module ssa_lane_tb;
           require(agent.link_reset_events == events + 1, "no LINK_RESET event for a tx reset");
         end
         default: begin
-          agent.check_connection_number = 0;
           if (round == 0) begin
             @(posedge rx_clk);
             #0.1;
@@ -491,12 +578,15 @@ module ssa_lane_tb;
             #4.0;
           end
           rx_rst_n = 0;
+          disturbed();
           host_knob[0].link_hold = 1;
           link_reset_count[0]++;
           if (round == 0) @(posedge rx_clk);
           else #30.0;
           #0.1;
           rx_rst_n = 1;
+          reset_released();
+          link_release_time[0] = $realtime;
           host_knob[0].link_hold = 0;
           host_knob[0].deaf_until = $realtime + 40.0;
           #3.0;

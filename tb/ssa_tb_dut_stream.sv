@@ -72,6 +72,29 @@ module ssa_tb_dut_stream (
       beats.push_back({(i + 1 < count) ? frame.words[i + 1] : 64'h0, frame.words[i]});
   endfunction
 
+  // frames whose last beat may still sit in the DUT FIFO, 8 deep behind a head register
+  localparam int FIFO_BEATS = 9;
+  typedef struct {
+    tb_frame frame;
+    longint last_beat;
+  } recent_t;
+  recent_t recent[$];
+
+  // A DUT reset clears the ingress FIFO. The frame in progress is dropped and counted once the ingress has seen
+  // part of it, and a frame still in the FIFO may be lost or dropped, so both only widen the count's range.
+  function automatic void cut_by_reset();
+    if (current_frame != null && beat_index > 0 && !(current_control != null && current_control.expect_drop)) begin
+      if (beat_index > FIFO_BEATS) dropped_expected++;
+      else dropped_slack++;
+    end
+    foreach (recent[i])
+      if (ingress_beats - recent[i].last_beat < FIFO_BEATS && recent[i].frame.status == ST_MUST) begin
+        recent[i].frame.status = ST_MAYBE;
+        dropped_slack++;
+      end
+    recent.delete();
+  endfunction
+
   // forget the packet in progress, as a reset on either side cuts it
   function automatic void abandon();
     if (current_frame != null && current_control == null) begin
@@ -181,6 +204,8 @@ module ssa_tb_dut_stream (
         last_ingress_frame_time = $realtime;
         ingress_expect(current_frame);
         sent_blocks[current_lane] += frame_blocks(current_frame);
+        recent.push_back('{frame: current_frame, last_beat: ingress_beats});
+        if (recent.size() > FIFO_BEATS) void'(recent.pop_front());
       end
     end else if (current_control != null && current_control.expect_drop) begin
       dropped_expected++;

@@ -60,6 +60,20 @@ module ssa_tb_host_link #(
   int resets_seen_rx;
   bit trace;
   real open_sent_time;
+  int open_tries;
+  bit answer_may_repeat;
+  bit sending_bad_crc;
+
+  // the lane stops RRDY this long after the host's DONE, the time for DONE to reach its link layer
+  localparam real RRDY_STOP_NS = 40 * 3.3333;
+
+  function automatic bit reset_nearby();
+    return resets_active > 0 || $realtime - reset_release_time < 1000.0;
+  endfunction
+
+  function automatic void progress();
+    host_status[LANE].last_progress_time = $realtime;
+  endfunction
 
   // drop the connection as a PHY reset would
   function automatic void link_lost();
@@ -67,6 +81,7 @@ module ssa_tb_host_link #(
     unanswered.delete();
     if (sending != null) send_queue.push_front(sending);
     sending = null;
+    sending_bad_crc = 0;
     frame_on_wire.delete();
     primitive_queue.delete();
     answer_queue.delete();
@@ -81,6 +96,7 @@ module ssa_tb_host_link #(
     close_queued = 0;
     close_sent = 0;
     close_received = 0;
+    answer_may_repeat = 0;
     reopen_time = $realtime + 50.0;
   endfunction
 
@@ -93,6 +109,7 @@ module ssa_tb_host_link #(
     host_status[LANE].done_sent = 0;
     host_status[LANE].done_received = 0;
     host_status[LANE].closes_completed++;
+    answer_may_repeat = 0;
     done_queued = 0;
     close_queued = 0;
     close_sent = 0;
@@ -100,8 +117,10 @@ module ssa_tb_host_link #(
     reopen_time = $realtime + 100.0;
   endfunction
 
-  function automatic void connection_start(int initiator);
+  function automatic void connection_start(int initiator, bit by_lane);
     host_status[LANE].state = HOST_CONNECTED;
+    host_status[LANE].lane_opened = by_lane;
+    host_status[LANE].last_accept_time = $realtime;
     host_status[LANE].connection_initiator = initiator;
     host_status[LANE].connections++;
     host_status[LANE].lane_credit = 0;
@@ -146,7 +165,7 @@ module ssa_tb_host_link #(
     crc = crc32_words(frame.words);
     if (!frame.good && frame.words[0][39:32] == 8'(frame.words.size() - 3) && frame.words[0][7:0] < 8'hC0) begin
       crc = crc ^ 32'h0000_0100;
-      host_status[LANE].crc_errors_sent++;
+      sending_bad_crc = 1;
     end
     word.ctrl = CTRL_DATA;
     word.data = {32'h0, crc};
@@ -185,12 +204,20 @@ module ssa_tb_host_link #(
       host_status[LANE].frames_made = frames_made;
       host_status[LANE].frames_queued = send_queue.size() + (sending != null) + unanswered.size();
 
-      // give up on an OPEN that gets no answer
-      if (host_status[LANE].state == HOST_OPENING && $realtime - open_sent_time > 2000.0) begin
-        fail($sformatf("host %0d: no answer to OPEN in 2 us", LANE));
-        host_status[LANE].state = HOST_IDLE;
-        reopen_time = $realtime;
-        open_sent_time = 0.0;
+      // send OPEN again after 1 us without an answer, and give up after the third
+      if (host_status[LANE].state == HOST_OPENING && $realtime - open_sent_time > 1000.0) begin
+        if (open_tries >= 3) begin
+          fail($sformatf("host %0d: no answer to OPEN(%h) sent three times", LANE, opening_initiator));
+          host_status[LANE].state = HOST_IDLE;
+          reopen_time = $realtime;
+        end else begin
+          if (trace) note($sformatf("host %0d sends OPEN again", LANE));
+          primitive_queue.push_back(link_primitive(P_OPEN, 8'(opening_initiator)));
+          open_sent_time = $realtime;
+          open_tries++;
+          host_status[LANE].open_resends++;
+          answer_may_repeat = 1;
+        end
       end
 
       // open, answer DONE, close
@@ -200,6 +227,7 @@ module ssa_tb_host_link #(
         opening_initiator = host_knob[LANE].initiator;
         host_status[LANE].state = HOST_OPENING;
         open_sent_time = $realtime;
+        open_tries = 1;
       end
       if (host_status[LANE].state == HOST_CONNECTED && !done_queued &&
           (host_knob[LANE].request_done || host_status[LANE].done_received)) begin
@@ -208,14 +236,17 @@ module ssa_tb_host_link #(
         host_knob[LANE].request_done = 0;
       end
       if (host_status[LANE].state == HOST_CONNECTED && host_status[LANE].done_sent &&
-          host_status[LANE].done_received && !close_queued &&
+          host_status[LANE].done_received && !close_queued && !host_knob[LANE].no_close &&
           (unanswered.size() == 0 || $realtime - both_done_time > 1000.0)) begin
         primitive_queue.push_back(link_primitive(P_CLOSE, 8'h0));
         close_queued = 1;
       end
 
-      // pick the word
-      if (frame_on_wire.size() > 0 && words_since_align > 250) begin
+      // pick the word; just after a reset only the host's own OPEN goes out, since answers would be lost
+      if (link_words_lost(LANE) &&
+          !(primitive_queue.size() > 0 && primitive_queue[0].data[7:0] == P_OPEN)) begin
+        word = link_primitive(P_IDLE, 8'h0);
+      end else if (frame_on_wire.size() > 0 && words_since_align > 250) begin
         word = link_primitive(P_ALIGN, 8'h0);
       end else if (frame_on_wire.size() > 0) begin
         word = frame_on_wire.pop_front();
@@ -237,6 +268,7 @@ module ssa_tb_host_link #(
         word = link_primitive(P_ALIGN, 8'h0);
       end else if (may_start_frame()) begin
         sending = send_queue.pop_front();
+        sending.sof_time = $realtime;
         host_status[LANE].lane_credit--;
         put_frame_on_wire(sending);
         word = frame_on_wire.pop_front();
@@ -248,9 +280,13 @@ module ssa_tb_host_link #(
       if (word.ctrl == CTRL_PRIMITIVE && word.data[7:0] == P_ALIGN) words_since_align = 0;
       else words_since_align++;
       if (word.ctrl == CTRL_DATA) host_status[LANE].data_words_sent++;
+      if (word.ctrl == CTRL_DATA || (word.ctrl == CTRL_PRIMITIVE && word.data[7:0] inside
+          {P_RRDY, P_ACK, P_NAK, P_OPEN, P_OPEN_ACCEPT, P_OPEN_REJECT, P_DONE}))
+        progress();
       if (word.ctrl == CTRL_PRIMITIVE && word.data[7:0] == P_OPEN_REJECT) host_status[LANE].last_reject_time = $realtime;
       if (word.ctrl == CTRL_PRIMITIVE && word.data[7:0] == P_DONE) begin
         host_status[LANE].done_sent = 1;
+        host_status[LANE].done_sent_time = $realtime;
         if (host_status[LANE].done_received) both_done_time = $realtime;
       end
       if (word.ctrl == CTRL_PRIMITIVE && word.data[7:0] == P_CLOSE) begin
@@ -262,6 +298,8 @@ module ssa_tb_host_link #(
         host_status[LANE].frames_sent++;
         host_status[LANE].last_eof_sent_time = $realtime;
         if (!sending.good) host_status[LANE].bad_frames_sent++;
+        if (sending_bad_crc) host_status[LANE].crc_errors_sent++;
+        sending_bad_crc = 0;
         sending = null;
       end
       if (trace && word.ctrl == CTRL_PRIMITIVE && word.data[7:0] != P_IDLE && word.data[7:0] != P_ALIGN)
@@ -279,7 +317,7 @@ module ssa_tb_host_link #(
     answer_t answer;
     int count = received_words.size();
     if (count < 4 || count > 132) begin
-      if (!recently_disturbed()) fail($sformatf("host %0d: frame from the lane has %0d words", LANE, count));
+      if (!reset_nearby()) fail($sformatf("host %0d: frame from the lane has %0d words", LANE, count));
       answer.ack = 0;
       answer_queue.push_back(answer);
       return;
@@ -287,7 +325,7 @@ module ssa_tb_host_link #(
     crc_word = received_words[count - 1];
     for (int i = 0; i < count - 1; i++) frame.words.push_back(received_words[i]);
     if (crc_word !== {32'h0, crc32_words(frame.words)}) begin
-      if (!recently_disturbed())
+      if (!reset_nearby())
         fail($sformatf("host %0d: bad CRC word %h on a frame from the lane, H0 %h", LANE, crc_word, frame.words[0]));
       answer.ack = 0;
       answer_queue.push_back(answer);
@@ -333,6 +371,11 @@ module ssa_tb_host_link #(
     end else begin
       words_since_lane_align++;
       if (ctrl == CTRL_PRIMITIVE && code == P_ALIGN) words_since_lane_align = 0;
+      if (ctrl == CTRL_PRIMITIVE && code == P_DONE)
+        host_status[LANE].progress_before_done = host_status[LANE].last_progress_time;
+      if (ctrl == CTRL_DATA || (ctrl == CTRL_PRIMITIVE && code inside
+          {P_RRDY, P_ACK, P_NAK, P_OPEN, P_OPEN_ACCEPT, P_OPEN_REJECT, P_DONE}))
+        progress();
       if (words_since_lane_align > 512) begin
         fail($sformatf("host %0d: no ALIGN from the lane in 512 words", LANE));
         words_since_lane_align = 0;
@@ -346,7 +389,7 @@ module ssa_tb_host_link #(
       end else if (ctrl != CTRL_PRIMITIVE) begin
         fail($sformatf("host %0d: coding error, control %h", LANE, ctrl));
       end else if (in_frame && code != P_IDLE && code != P_ALIGN && code != P_EOF) begin
-        if (!recently_disturbed())
+        if (!reset_nearby())
           fail($sformatf("host %0d: primitive %h inside a frame from the lane", LANE, code));
         in_frame = 0;
         answer_queue.push_back('{ack: 0, expected: null});
@@ -373,8 +416,14 @@ module ssa_tb_host_link #(
             in_frame = 0;
           end
           P_RRDY: begin
+            host_status[LANE].last_lane_rrdy_time = $realtime;
             if (host_status[LANE].state != HOST_CONNECTED) begin
               fail($sformatf("host %0d: RRDY without a connection", LANE));
+            end else if (host_status[LANE].done_sent && $realtime - host_status[LANE].done_sent_time > RRDY_STOP_NS) begin
+              fail($sformatf("host %0d: RRDY %0.1f ns after the host's DONE", LANE,
+                             $realtime - host_status[LANE].done_sent_time));
+            end else if (host_knob[LANE].timeout_expected && host_status[LANE].done_received) begin
+              fail($sformatf("host %0d: RRDY after the lane's DONE on a credit timeout", LANE));
             end else begin
               host_status[LANE].lane_credit++;
               if (host_knob[LANE].credit_bound > 0 && host_status[LANE].lane_credit > host_knob[LANE].credit_bound)
@@ -388,7 +437,7 @@ module ssa_tb_host_link #(
             end
           end
           P_ACK, P_NAK: begin
-            if (unanswered.size() == 0 && recently_disturbed()) begin
+            if (unanswered.size() == 0 && reset_nearby()) begin
             end else if (unanswered.size() == 0) begin
               fail($sformatf("host %0d: %s with no frame unanswered", LANE, code == P_ACK ? "ACK" : "NAK"));
             end else begin
@@ -396,12 +445,14 @@ module ssa_tb_host_link #(
               expected = unanswered.pop_front();
               if (code == P_ACK) host_status[LANE].frames_acked++;
               else host_status[LANE].frames_naked++;
-              if (code == P_NAK && expected.good && recently_disturbed()) begin
+              if (code == P_NAK && expected.good && in_flight_at_reset(expected.sof_time)) begin
                 egress_void(expected);
-              end else if ((code == P_ACK) != expected.good)
-                fail($sformatf("host %0d: %s for a %s frame %s", LANE, code == P_ACK ? "ACK" : "NAK",
-                               expected.good ? "good" : "bad", expected.describe()));
-              if (!(code == P_NAK && expected.good && recently_disturbed())) egress_answered(expected, code == P_ACK);
+              end else begin
+                if ((code == P_ACK) != expected.good)
+                  fail($sformatf("host %0d: %s for a %s frame %s", LANE, code == P_ACK ? "ACK" : "NAK",
+                                 expected.good ? "good" : "bad", expected.describe()));
+                egress_answered(expected, code == P_ACK);
+              end
             end
           end
           P_OPEN: begin
@@ -411,7 +462,9 @@ module ssa_tb_host_link #(
             if (host_status[LANE].state == HOST_CONNECTED) begin
               fail($sformatf("host %0d: OPEN while connected", LANE));
             end else if (host_status[LANE].state == HOST_IDLE) begin
-              if (host_knob[LANE].reject_opens > 0) begin
+              if (host_knob[LANE].ignore_opens) begin
+                host_status[LANE].opens_ignored++;
+              end else if (host_knob[LANE].reject_opens > 0) begin
                 host_knob[LANE].reject_opens--;
                 primitive_queue.push_back(link_primitive(P_OPEN_REJECT, 8'h0));
               end else if (host_knob[LANE].collide_next) begin
@@ -419,29 +472,42 @@ module ssa_tb_host_link #(
                 opening_initiator = host_knob[LANE].collide_initiator;
                 primitive_queue.push_back(link_primitive(P_OPEN, 8'(opening_initiator)));
                 host_status[LANE].state = HOST_OPENING;
-        open_sent_time = $realtime;
+                open_sent_time = $realtime;
+                open_tries = 1;
               end else begin
                 primitive_queue.push_back(link_primitive(P_OPEN_ACCEPT, 8'h0));
-                connection_start(data[15:8]);
+                connection_start(data[15:8], 1);
               end
             end
           end
+          // the spec leaves open how a lane answers an OPEN sent again, so a second answer is let pass
           P_OPEN_ACCEPT: begin
-            if (host_status[LANE].state != HOST_OPENING) fail($sformatf("host %0d: OPEN_ACCEPT unasked", LANE));
-            else connection_start(opening_initiator);
+            if (host_status[LANE].state == HOST_OPENING) connection_start(opening_initiator, 0);
+            else if (answer_may_repeat) answer_may_repeat = 0;
+            else fail($sformatf("host %0d: OPEN_ACCEPT unasked", LANE));
           end
           P_OPEN_REJECT: begin
-            if (host_status[LANE].state != HOST_OPENING) begin
+            if (host_status[LANE].state != HOST_OPENING && answer_may_repeat) begin
+              answer_may_repeat = 0;
+            end else if (host_status[LANE].state != HOST_OPENING) begin
               fail($sformatf("host %0d: OPEN_REJECT unasked", LANE));
             end else begin
+              if (lane_enabled[LANE] && $realtime - enable_change_time[LANE] > 300.0)
+                fail($sformatf("host %0d: OPEN_REJECT from an enabled lane", LANE));
               host_status[LANE].state = HOST_IDLE;
               reopen_time = $realtime + 300.0;
             end
           end
           P_DONE: begin
-            if (host_status[LANE].state != HOST_CONNECTED) fail($sformatf("host %0d: DONE without a connection", LANE));
-            if (host_knob[LANE].expect_steady && !recently_disturbed())
-              fail($sformatf("host %0d: the lane ended a steady connection", LANE));
+            if (host_status[LANE].state != HOST_CONNECTED) begin
+              fail($sformatf("host %0d: DONE without a connection", LANE));
+            end else if (!host_knob[LANE].timeout_expected && !reset_nearby()) begin
+              if (!host_status[LANE].lane_opened && !host_status[LANE].done_sent)
+                fail($sformatf("host %0d: the lane sent DONE before the host's on a connection that the host opened",
+                               LANE));
+              if (host_status[LANE].lane_opened && !host_status[LANE].done_sent && (answer_queue.size() > 0 || in_frame))
+                fail($sformatf("host %0d: the lane sent DONE with its frame unanswered", LANE));
+            end
             host_status[LANE].done_received = 1;
             host_status[LANE].dones_from_lane++;
             host_status[LANE].last_done_time = $realtime;

@@ -50,6 +50,15 @@ module ssa_tb_lane_agent (
   int ack_toggle_at = -1;
   int cycle;
   bit counts_frozen;
+  real ack_toggle_time = -1.0e9;
+  real rejected_time;
+  real closed_time;
+  bit wait_closed;
+  bit prev_rxq_valid;
+  bit prev_rxq_ready;
+  bit prev_txq_ready;
+  bit prev_txq_valid;
+  int reset_cycle;
 
   // transmit frames, oldest unanswered first
   typedef struct {
@@ -79,18 +88,23 @@ module ssa_tb_lane_agent (
     tx_frames.push_back(entry);
   endfunction
 
+  // unanswered frames for the connected initiator, up to the first frame for another
   function automatic int pending_for_connection();
     int count = 0;
     if (!connected) return 0;
-    foreach (tx_frames[i]) if (tx_frames[i].initiator == connection_initiator) count++;
+    foreach (tx_frames[i]) begin
+      if (tx_frames[i].initiator != connection_initiator) break;
+      count++;
+    end
     return count > 31 ? 31 : count;
   endfunction
 
   // resend from the oldest unanswered frame after a restart word
-  function automatic void rewind(int delay);
+  function automatic void rewind(int delay, bit until_closed);
     next_push = 0;
     restart_due = 1;
     resend_at = cycle + delay;
+    wait_closed = until_closed;
     push_words.delete();
   endfunction
 
@@ -115,6 +129,7 @@ module ssa_tb_lane_agent (
     rx_words.delete();
     next_push = 0;
     restart_due = 0;
+    wait_closed = 0;
     ack_toggle_at = -1;
     counts_frozen = 0;
   endfunction
@@ -134,8 +149,10 @@ module ssa_tb_lane_agent (
       end
       6'd2: begin
         closed_events++;
+        closed_time = $realtime;
         if (!connected && !recently_disturbed()) fail("CLOSED without a connection");
         connected = 0;
+        wait_closed = 0;
         ack_toggle_at = -2;
         extra_left = extra_grants_at_close;
       end
@@ -151,9 +168,12 @@ module ssa_tb_lane_agent (
         string name = code == 6'd4 ? "NAKED" : (code == 6'd5 ? "REFUSED" : "REJECTED");
         if (code == 6'd4) naked_events++;
         if (code == 6'd5) refused_events++;
-        if (code == 6'd6) rejected_events++;
+        if (code == 6'd6) begin
+          rejected_events++;
+          rejected_time = $realtime;
+        end
         answered(name, data[3:0]);
-        rewind(code == 6'd6 ? retry_delay : 2);
+        rewind(code == 6'd6 ? retry_delay : 2, code == 6'd5 && connected);
       end
       6'd7: begin
         link_reset_events++;
@@ -163,7 +183,7 @@ module ssa_tb_lane_agent (
         ack_toggle_at = cycle + 12;
         next_connection = 0;
         complete_due.delete();
-        rewind(14);
+        rewind(14, 0);
       end
       default: fail($sformatf("unknown event code %0d", code));
     endcase
@@ -188,6 +208,16 @@ module ssa_tb_lane_agent (
     if (armed && (!core_rst_n || !tx_rst_n) && (rxq_valid || txq_ready))
       fail($sformatf("lane port open in reset: rxq_valid %b txq_ready %b", rxq_valid, txq_ready));
     if (armed && core_rst_n && $isunknown({rxq_valid, txq_ready})) fail("rxq_valid or txq_ready unknown");
+    // a port may close for as long as a reset handshake with a stopped clock lasts
+    if (!core_rst_n || !tx_rst_n) reset_cycle = cycle;
+    if (armed && cycle - reset_cycle > 128) begin
+      if (prev_rxq_valid && !prev_rxq_ready && !rxq_valid) fail("rxq_valid fell without a pop or a reset");
+      if (prev_txq_ready && !prev_txq_valid && !txq_ready) fail("txq_ready fell without a push or a reset");
+    end
+    prev_rxq_valid = rxq_valid;
+    prev_rxq_ready = rxq_ready;
+    prev_txq_ready = txq_ready;
+    prev_txq_valid = txq_valid;
 
     if (!core_rst_n) begin
       reset_state();
@@ -220,7 +250,9 @@ module ssa_tb_lane_agent (
             egress_received(0, frame);
           end
           2'b10: begin
-            if (rx_words.size() > 0 && ctrl[5:0] != 6'd7) fail("event inside a receive frame");
+            // a tx reset clears the FIFO's write side, so only then can LINK_RESET cut a frame
+            if (rx_words.size() > 0 && !(ctrl[5:0] == 6'd7 && $realtime - tx_reset_time < 1000.0))
+              fail("event inside a receive frame");
             event_word(ctrl[5:0], rxq_data[63:0]);
           end
           default: fail($sformatf("receive word of kind 11, control %h", ctrl));
@@ -239,6 +271,7 @@ module ssa_tb_lane_agent (
         end
       end else if (ack_toggle_at >= 0 && cycle >= ack_toggle_at) begin
         close_ack <= ~close_ack;
+        ack_toggle_time = $realtime;
         ack_toggle_at = -1;
         if (counts_frozen) begin
           counts_frozen = 0;
@@ -259,7 +292,7 @@ module ssa_tb_lane_agent (
       // transmit FIFO: request word, then the frame
       if (txq_valid && txq_ready) void'(push_words.pop_front());
       if (!counts_frozen && push_words.size() == 0) begin
-        if (restart_due && cycle >= resend_at) begin
+        if (restart_due && !wait_closed && cycle >= resend_at) begin
           push_words.push_back({8'b10_000010, 64'h0});
           restart_due = 0;
         end else if (!restart_due && next_push < tx_frames.size() && (push_ahead || next_push == 0)) begin

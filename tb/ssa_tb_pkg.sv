@@ -57,6 +57,8 @@ package ssa_tb_pkg;
     bit delivered;
     bit released;
     int lane;
+    real sof_time;
+    real ack_time = -1.0e9;
 
     function int tag();
       return int'(words[0][15:8]);
@@ -68,9 +70,18 @@ package ssa_tb_pkg;
       return 1;
     endfunction
 
+    // a received frame carries its sender's serial in H1
     function string describe();
-      return $sformatf("serial %0d tag %0d, %0d words, H0 %h", serial, words.size() > 0 ? tag() : -1,
-                       words.size(), words.size() > 0 ? words[0] : 64'h0);
+      return $sformatf("serial %0d tag %0d, %0d words, H0 %h", words.size() > 1 ? int'(words[1][63:32]) : serial,
+                       words.size() > 0 ? tag() : -1, words.size(), words.size() > 0 ? words[0] : 64'h0);
+    endfunction
+
+    function string difference(tb_frame other);
+      if (other.words.size() != words.size())
+        return $sformatf("%0d words against %0d", words.size(), other.words.size());
+      foreach (words[i])
+        if (words[i] !== other.words[i]) return $sformatf("word %0d is %h, expected %h", i, words[i], other.words[i]);
+      return "no difference";
     endfunction
   endclass
 
@@ -119,11 +130,14 @@ package ssa_tb_pkg;
     bit no_rrdy_after_done;
     int bad_frame_every;
     int idle_percent;
-    bit expect_steady;
     int credit_bound;
     bit check_in_flight;
     bit link_hold;
     real deaf_until;
+    real quiet_until;
+    bit ignore_opens;
+    bit no_close;
+    bit timeout_expected;
   } host_knob_t;
 
   typedef struct {
@@ -155,6 +169,14 @@ package ssa_tb_pkg;
     real last_eof_sent_time;
     int frames_made;
     int frames_queued;
+    bit lane_opened;
+    int open_resends;
+    real last_progress_time;
+    real progress_before_done;
+    real last_lane_rrdy_time;
+    real last_accept_time;
+    real done_sent_time;
+    int opens_ignored;
   } host_status_t;
 
   localparam int HOST_IDLE = 0;
@@ -163,6 +185,8 @@ package ssa_tb_pkg;
 
   host_knob_t host_knob[8];
   int link_reset_count[8];
+  bit lane_enabled[8] = '{default: 1};
+  real enable_change_time[8];
   real last_ingress_frame_time;
   host_status_t host_status[8];
 
@@ -217,6 +241,7 @@ package ssa_tb_pkg;
 
   tb_packet control_queue[$];
   int dropped_expected;
+  int dropped_slack;
 
   function automatic void send_config(int address, logic [31:0] value);
     tb_packet packet = new();
@@ -244,14 +269,37 @@ package ssa_tb_pkg;
   int disturb_epoch;
   real disturb_time = -1.0e9;
   real disturb_window_ns = 4000.0;
+  real reset_release_time = -1.0e9;
+  real tx_reset_time = -1.0e9;
+  int resets_active;
 
   function automatic void disturbed();
     disturb_epoch++;
     disturb_time = $realtime;
+    resets_active++;
+  endfunction
+
+  function automatic void reset_released();
+    if (resets_active > 0) resets_active--;
+    reset_release_time = $realtime;
   endfunction
 
   function automatic bit recently_disturbed();
     return ($realtime - disturb_time) < disturb_window_ns;
+  endfunction
+
+  // a frame whose SOF left before a reset ended, plus the words lost after it, was in flight around it
+  localparam real LOST_WINDOW_NS = 16 * 3.3333 + 40.0;
+
+  function automatic bit in_flight_at_reset(real sof_time);
+    return resets_active > 0 || (disturb_time > sof_time - 1000.0 && sof_time <= reset_release_time + LOST_WINDOW_NS);
+  endfunction
+
+  // words that a host sends this soon after a reset of its lane's receive path may be lost
+  real link_release_time[8] = '{default: -1.0e9};
+
+  function automatic bit link_words_lost(int lane);
+    return $realtime < link_release_time[lane] + LOST_WINDOW_NS;
   endfunction
 
   // counters for the rate figures
@@ -273,6 +321,7 @@ package ssa_tb_pkg;
       expected.words[0][26:24] = 3'(lane);
     end
     expected.serial = sent.serial;
+    expected.sof_time = sent.sof_time;
     expected.good = sent.good;
     expected.lane = lane;
     expected.status = (sent.good || bad_frames_delivered) ? ST_PENDING : ST_FORBIDDEN;
@@ -281,6 +330,7 @@ package ssa_tb_pkg;
   endfunction
 
   function automatic void egress_answered(tb_frame expected, bit acked);
+    if (acked) expected.ack_time = $realtime;
     if (acked && expected.good) begin
       if (expected.status == ST_PENDING || expected.status == ST_MAYBE) expected.status = ST_MUST;
     end else if (!acked) begin
@@ -292,6 +342,17 @@ package ssa_tb_pkg;
 
   function automatic void egress_void(tb_frame expected);
     if (expected.status == ST_PENDING) expected.status = ST_MAYBE;
+  endfunction
+
+  // A tx or core reset loses host frames that the lane has ACKed but the top has not taken yet. The top takes a
+  // frame's last word within a few core cycles of the ACK, so frames ACKed this long before the reset are safe.
+  real acked_untaken_ns = 200.0;
+
+  function automatic void egress_untaken_void(int lane, bit all_undelivered);
+    foreach (egress_expected[lane][i])
+      if (egress_expected[lane][i].status == ST_MUST && !egress_expected[lane][i].delivered &&
+          (all_undelivered || egress_expected[lane][i].ack_time > $realtime - acked_untaken_ns))
+        egress_expected[lane][i].status = ST_MAYBE;
   endfunction
 
   function automatic void egress_received(int lane, tb_frame received);

@@ -184,6 +184,13 @@ module ssa_top_tb;
                      dut_in_ready, dut_out_valid));
   end
 
+  `define WAIT_FOR(condition, timeout, what) \
+    begin \
+      real wait_end = $realtime + (timeout); \
+      while (!(condition) && $realtime < wait_end) #10.0; \
+      if (!(condition)) fail($sformatf("timed out waiting for %s", what)); \
+    end
+
   string test;
   real watchdog_ns = 60000.0;
   int credit_per_lane = 4;
@@ -232,6 +239,7 @@ module ssa_top_tb;
     for (int k = 0; k < 8; k++) begin
       host_knob[k].link_hold = 0;
       host_knob[k].deaf_until = $realtime + 40.0;
+      link_release_time[k] = $realtime;
     end
     #200.0;
   endtask
@@ -261,6 +269,11 @@ module ssa_top_tb;
   endtask
 
   task automatic write_register(int address, logic [31:0] value);
+    if (address == 8'h01)
+      for (int k = 0; k < 8; k++) begin
+        lane_enabled[k] = value[k];
+        enable_change_time[k] = $realtime;
+      end
     send_config(address, value);
     while (control_queue.size() > 0) @(posedge dut_clk);
     repeat (4) @(posedge dut_clk);
@@ -306,11 +319,24 @@ module ssa_top_tb;
       if (host_status[k].state == HOST_OPENING) mask[0] = 0;
       read_register(8'h08 + k, value, mask);
     end
-    if (check_dropped) read_register(8'h06, 32'(dropped_expected), 32'h0000_FFFF);
+    if (check_dropped) begin
+      read_register(8'h06, 32'h0, 32'h0);
+      if (reply_value[8'h06][15:0] < dropped_expected || reply_value[8'h06][15:0] > dropped_expected + dropped_slack)
+        fail($sformatf("DROPPED reads %0d, expected %0d to %0d", reply_value[8'h06][15:0], dropped_expected,
+                       dropped_expected + dropped_slack));
+    end
+  endtask
+
+  // with nothing pending, a lane ends every connection that it opened
+  task automatic lane_connections_closed();
+    for (int k = 0; k < 8; k++)
+      `WAIT_FOR(!(host_status[k].state == HOST_CONNECTED && host_status[k].lane_opened), 2000.0,
+                $sformatf("lane %0d to close the connection that it opened", k))
   endtask
 
   task automatic finish_run(int crc_lanes, bit check_dropped);
     drain(20000.0);
+    lane_connections_closed();
     quiet_checks(crc_lanes, check_dropped);
     final_check();
     $display("%s: %0d frames to the DUT, %0d beats in, %0d beats out", test, egress_frame_words, ingress_beats,
@@ -322,13 +348,14 @@ module ssa_top_tb;
 
   // resets in mid-traffic
   function automatic void core_reset_asserted();
+    note("core reset asserted");
     disturbed();
     core_reset_seen();
     dut_model.abandon();
     dut_model.forget_tags();
     control_queue.delete();
     dropped_expected = 0;
-    for (int k = 0; k < 8; k++) host_knob[k].expect_steady = 0;
+    dropped_slack = 0;
   endfunction
 
   task automatic pulse_core_reset();
@@ -339,6 +366,8 @@ module ssa_top_tb;
     @(posedge core_clk);
     #0.1;
     core_rst_n = 1;
+    reset_released();
+    note("core reset released");
   endtask
 
   task automatic stopped_core_reset();
@@ -348,22 +377,30 @@ module ssa_top_tb;
     core_reset_asserted();
     #20.0;
     core_rst_n = 1;
+    reset_released();
+    note("core reset released");
     #3.0;
     core_run = 1;
   endtask
 
   function automatic void tx_reset_asserted();
+    note("tx reset asserted");
     disturbed();
+    tx_reset_time = $realtime;
     for (int k = 0; k < 8; k++) begin
       host_knob[k].link_hold = 1;
       link_reset(k);
+      egress_untaken_void(k, 0);
     end
   endfunction
 
   function automatic void tx_reset_released();
+    note("tx reset released");
+    reset_released();
     for (int k = 0; k < 8; k++) begin
       host_knob[k].link_hold = 0;
       host_knob[k].deaf_until = $realtime + 40.0;
+      link_release_time[k] = $realtime;
     end
   endfunction
 
@@ -390,38 +427,49 @@ module ssa_top_tb;
     tx_run = 1;
   endtask
 
-  task automatic pulse_rx_reset(int lane);
+  function automatic void rx_reset_asserted(int lane);
+    note($sformatf("rx reset of lane %0d asserted", lane));
     disturbed();
+    host_knob[lane].link_hold = 1;
+    link_reset(lane);
+  endfunction
+
+  function automatic void rx_reset_released(int lane);
+    note($sformatf("rx reset of lane %0d released", lane));
+    reset_released();
+    host_knob[lane].link_hold = 0;
+    host_knob[lane].deaf_until = $realtime + 40.0;
+    link_release_time[lane] = $realtime;
+  endfunction
+
+  task automatic pulse_rx_reset(int lane);
     @(posedge rx_clk[lane]);
     #0.1;
     rx_rst_n[lane] = 0;
-    host_knob[lane].link_hold = 1;
-    link_reset(lane);
+    rx_reset_asserted(lane);
     @(posedge rx_clk[lane]);
     #0.1;
     rx_rst_n[lane] = 1;
-    host_knob[lane].link_hold = 0;
-    host_knob[lane].deaf_until = $realtime + 40.0;
+    rx_reset_released(lane);
   endtask
 
   task automatic stopped_rx_reset(int lane);
-    disturbed();
     rx_run[lane] = 0;
     #4.0;
     rx_rst_n[lane] = 0;
-    host_knob[lane].link_hold = 1;
-    link_reset(lane);
+    rx_reset_asserted(lane);
     #30.0;
     rx_rst_n[lane] = 1;
-    host_knob[lane].link_hold = 0;
-    host_knob[lane].deaf_until = $realtime + 40.0;
+    rx_reset_released(lane);
     #3.0;
     rx_run[lane] = 1;
   endtask
 
   function automatic void dut_reset_asserted();
+    note("DUT reset asserted");
     disturbed();
     egress_heads_void();
+    dut_model.cut_by_reset();
     dut_model.abandon();
   endfunction
 
@@ -433,6 +481,8 @@ module ssa_top_tb;
     @(posedge dut_clk);
     #0.1;
     dut_rst_n = 1;
+    reset_released();
+    note("DUT reset released");
   endtask
 
   task automatic stopped_dut_reset();
@@ -442,6 +492,8 @@ module ssa_top_tb;
     dut_reset_asserted();
     #30.0;
     dut_rst_n = 1;
+    reset_released();
+    note("DUT reset released");
     #3.0;
     dut_run = 1;
   endtask
@@ -463,13 +515,6 @@ module ssa_top_tb;
           fail($sformatf("host %0d: no frame received in %0.0f ns after the reset", k, window));
       end
   endtask
-
-  `define WAIT_FOR(condition, timeout, what) \
-    begin \
-      real wait_end = $realtime + (timeout); \
-      while (!(condition) && $realtime < wait_end) #10.0; \
-      if (!(condition)) fail($sformatf("timed out waiting for %s", what)); \
-    end
 
   // a DUT frame for a tag that a host has set up
   function automatic tb_frame queue_response(int tag, int payload);
@@ -802,7 +847,6 @@ module ssa_top_tb;
     int old_tag;
     hosts_setup(8'hFF, 0);
     dut_defaults();
-    for (int k = 0; k < 8; k++) host_knob[k].expect_steady = 1;
     #2500.0;
     for (int round = 0; round < 2; round++) begin
       note($sformatf("%s reset, %s", kind, round == 0 ? "one-cycle pulse" : "clock stopped"));
@@ -843,7 +887,7 @@ module ssa_top_tb;
         end
       endcase
     end
-    finish_run(kind == "dut" ? 8'hFF : 8'h00, kind == "core" || kind == "tx" || kind == "rx");
+    finish_run(kind == "dut" ? 8'hFF : 8'h00, 1);
   endtask
 
   // watchdog
