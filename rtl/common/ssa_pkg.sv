@@ -98,4 +98,7 @@ package ssa_pkg;
     return state;
   endfunction
 
+  // transmit FIFO last word of a void frame, in ctrl[5:0]
+  parameter logic [5:0] LAST_VOID = 6'd1;
+
 endpackage

@@ -37,15 +37,19 @@ module ssa_framer
   logic bad_crc;
   logic [31:0] crc;
   logic head_is_frame_word;
+  logic head_is_void;
   logic sending_word;
+  logic ending_void;
   logic cut_held;
   logic cut;
 
   assign align_due = align_count == 8'(ALIGN_INTERVAL - 1);
   assign head_is_frame_word = head_word[71:70] == KIND_DATA || head_word[71:70] == KIND_LAST;
+  assign head_is_void = head_word[71:64] == {KIND_LAST, LAST_VOID};
   assign cut = frame_cut || cut_held;
-  assign sending_word = state == DATA && !align_due && !cut && head_valid && head_is_frame_word;
-  assign head_pop = sending_word;
+  assign sending_word = state == DATA && !align_due && !cut && head_valid && head_is_frame_word && !head_is_void;
+  assign ending_void = state == DATA && !align_due && !cut && head_valid && head_is_void;
+  assign head_pop = sending_word || ending_void;
   assign in_frame = state != OUTSIDE;
 
   ssa_crc_gen u_crc (
@@ -78,6 +82,8 @@ module ssa_framer
         DATA: begin
           if (sending_word) begin
             word = {PHY_DATA, head_word[63:0]};
+          end else if (ending_void) begin
+            word = {PHY_DATA, 32'd0, crc};
           end
         end
         CRC: begin
@@ -95,7 +101,8 @@ module ssa_framer
   end
 
   // Frame sequence. A frame cut short, or a word of the wrong kind, ends
-  // with a CRC that cannot match, so the host answers NAK.
+  // with a CRC that cannot match, so the host answers NAK. A void word is
+  // replaced by the CRC word, which then carries the inverse of the good CRC.
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= OUTSIDE;
@@ -112,6 +119,8 @@ module ssa_framer
           if (cut || (head_valid && !head_is_frame_word)) begin
             state <= CRC;
             bad_crc <= 1'b1;
+          end else if (ending_void) begin
+            state <= END;
           end else if (sending_word && head_word[71:70] == KIND_LAST) begin
             state <= CRC;
           end

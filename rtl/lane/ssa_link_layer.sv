@@ -655,5 +655,7 @@ module ssa_link_layer
     else $error("link layer: refusal reported ahead of the answer of the frame in flight");
   assert property (@(posedge clk) disable iff (reset) send_taken && send_code == PRIM_OPEN_ACCEPT |-> close_acked && !zero_counts)
     else $error("link layer: OPEN_ACCEPT before the last close or reset was acknowledged");
+  assert property (@(posedge clk) disable iff (reset) take_head && txq_head_word[71:64] == {KIND_LAST, LAST_VOID} |-> discard || discard_void)
+    else $error("link layer: void word outside a frame and outside a discard");
 
 endmodule
