@@ -214,9 +214,19 @@ module ssa_lane_tb;
     end
   end
 
+  int void_percent;
+
   always @(posedge core_clk) begin
-    if (agent_traffic && agent.tx_frames.size() < 3 && $urandom % 50 == 0)
-      void'(agent_frame(host_knob[0].initiator, $urandom % (agent_payload_limit + 1)));
+    if (agent_traffic && agent.tx_frames.size() < 3 && $urandom % 50 == 0) begin
+      if ($urandom % 100 < void_percent) begin
+        tb_frame frame = make_frame(random_frame_type(), agent_tags % 64, host_knob[0].initiator, $urandom,
+                                    $urandom % (agent_payload_limit + 1));
+        agent_tags++;
+        agent.queue_void_frame(frame, host_knob[0].initiator);
+      end else begin
+        void'(agent_frame(host_knob[0].initiator, $urandom % (agent_payload_limit + 1)));
+      end
+    end
   end
 
   // Drive each reset low after time 0 rather than from it, so that the falling edge reaches the
@@ -292,12 +302,14 @@ module ssa_lane_tb;
     host_knob[0].idle_percent = 3;
     agent.push_ahead = 0;
     agent.ready_percent = 60;
+    void_percent = 10;
     agent_traffic = 1;
     for (int i = 0; i < 10; i++) begin
       #700.0;
       host_knob[0].nak_count = 1;
     end
     require(agent.naked_events > 0, "no NAKED event");
+    require(agent.void_naked > 0, "no void frame was sent and NAKed");
     finish_run(1);
   endtask
 
@@ -537,6 +549,7 @@ module ssa_lane_tb;
           #0.1;
           core_rst_n = 1;
           reset_released();
+          link_reset_release_time = $realtime;
           #3.0;
           core_run = 1;
           wait_traffic(acked, received);
@@ -561,6 +574,7 @@ module ssa_lane_tb;
           #0.1;
           tx_rst_n = 1;
           reset_released();
+          link_reset_release_time = $realtime;
           link_release_time[0] = $realtime;
           host_knob[0].link_hold = 0;
           host_knob[0].deaf_until = $realtime + 40.0;

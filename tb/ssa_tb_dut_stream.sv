@@ -86,6 +86,7 @@ module ssa_tb_dut_stream (
     if (current_frame != null && beat_index > 0 && !(current_control != null && current_control.expect_drop)) begin
       if (beat_index > FIFO_BEATS) dropped_expected++;
       else dropped_slack++;
+      void_candidates.push_back(current_frame);
     end
     foreach (recent[i])
       if (ingress_beats - recent[i].last_beat < FIFO_BEATS && recent[i].frame.status == ST_MUST) begin
@@ -97,6 +98,8 @@ module ssa_tb_dut_stream (
 
   // forget the packet in progress, as a reset on either side cuts it
   function automatic void abandon();
+    if (current_frame != null && $test$plusargs("trace"))
+      note($sformatf("DUT model abandons %s after %0d beats", current_frame.describe(), beat_index));
     if (current_frame != null && current_control == null) begin
       responses[current_lane].push_front(current_frame);
       backlog++;
@@ -201,6 +204,7 @@ module ssa_tb_dut_stream (
       if (current_control != null && current_control.expect_drop) begin
         dropped_expected++;
       end else begin
+        if ($test$plusargs("trace")) note($sformatf("DUT model has sent %s", current_frame.describe()));
         last_ingress_frame_time = $realtime;
         ingress_expect(current_frame);
         sent_blocks[current_lane] += frame_blocks(current_frame);

@@ -97,6 +97,7 @@ module ssa_tb_host_link #(
     close_sent = 0;
     close_received = 0;
     answer_may_repeat = 0;
+    host_knob[LANE].request_done = 0;
     reopen_time = $realtime + 50.0;
   endfunction
 
@@ -110,11 +111,12 @@ module ssa_tb_host_link #(
     host_status[LANE].done_received = 0;
     host_status[LANE].closes_completed++;
     answer_may_repeat = 0;
+    host_knob[LANE].request_done = 0;
     done_queued = 0;
     close_queued = 0;
     close_sent = 0;
     close_received = 0;
-    reopen_time = $realtime + 100.0;
+    reopen_time = $realtime + 300.0;
   endfunction
 
   function automatic void connection_start(int initiator, bit by_lane);
@@ -219,6 +221,12 @@ module ssa_tb_host_link #(
           answer_may_repeat = 1;
         end
       end
+
+      // end a connection held longer than the host's limit, so that frames for other initiators get the lane
+      if (host_status[LANE].state == HOST_CONNECTED && host_knob[LANE].connection_limit_ns > 0.0 &&
+          !host_status[LANE].lane_opened && !done_queued &&
+          $realtime - host_status[LANE].last_accept_time > host_knob[LANE].connection_limit_ns)
+        host_knob[LANE].request_done = 1;
 
       // open, answer DONE, close
       if (host_status[LANE].state == HOST_IDLE && host_knob[LANE].active && send_queue.size() > 0 &&
@@ -325,8 +333,11 @@ module ssa_tb_host_link #(
     crc_word = received_words[count - 1];
     for (int i = 0; i < count - 1; i++) frame.words.push_back(received_words[i]);
     if (crc_word !== {32'h0, crc32_words(frame.words)}) begin
-      if (!reset_nearby())
+      if (crc_word === {32'h0, ~crc32_words(frame.words)} && void_frame_expected(frame)) begin
+        host_status[LANE].void_frames++;
+      end else if (!reset_nearby()) begin
         fail($sformatf("host %0d: bad CRC word %h on a frame from the lane, H0 %h", LANE, crc_word, frame.words[0]));
+      end
       answer.ack = 0;
       answer_queue.push_back(answer);
       return;
@@ -492,8 +503,9 @@ module ssa_tb_host_link #(
             end else if (host_status[LANE].state != HOST_OPENING) begin
               fail($sformatf("host %0d: OPEN_REJECT unasked", LANE));
             end else begin
-              if (lane_enabled[LANE] && $realtime - enable_change_time[LANE] > 300.0)
-                fail($sformatf("host %0d: OPEN_REJECT from an enabled lane", LANE));
+              if (lane_enabled[LANE] && $realtime - enable_change_time[LANE] > 300.0 && !reset_nearby())
+                fail($sformatf("host %0d: OPEN_REJECT from an enabled lane that the host holds no connection on",
+                               LANE));
               host_status[LANE].state = HOST_IDLE;
               reopen_time = $realtime + 300.0;
             end

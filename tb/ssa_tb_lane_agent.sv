@@ -43,6 +43,7 @@ module ssa_tb_lane_agent (
   int rejected_events;
   int acked_events;
   int naked_events;
+  int void_naked;
   int grants;
   int grants_this_connection;
   int frames_this_connection;
@@ -65,6 +66,7 @@ module ssa_tb_lane_agent (
     tb_frame frame;
     int initiator;
     int slot;
+    bit void_frame;
   } tx_entry_t;
   tx_entry_t tx_frames[$];
   int next_push;
@@ -85,6 +87,18 @@ module ssa_tb_lane_agent (
     next_slot = (next_slot + 1) % 16;
     tag_initiator[frame.tag()] = initiator;
     ingress_expect(frame);
+    tx_frames.push_back(entry);
+  endfunction
+
+  // a frame that the top cannot complete ends with a void word, and the host must NAK it
+  function automatic void queue_void_frame(tb_frame frame, int initiator);
+    tx_entry_t entry;
+    entry.frame = frame;
+    entry.initiator = initiator;
+    entry.slot = next_slot;
+    entry.void_frame = 1;
+    next_slot = (next_slot + 1) % 16;
+    void_candidates.push_back(frame);
     tx_frames.push_back(entry);
   endfunction
 
@@ -158,6 +172,7 @@ module ssa_tb_lane_agent (
       end
       6'd3: begin
         acked_events++;
+        if (tx_frames.size() > 0 && tx_frames[0].void_frame) fail("ACKED for a void frame");
         answered("ACKED", data[3:0]);
         if (tx_frames.size() > 0) begin
           void'(tx_frames.pop_front());
@@ -173,6 +188,11 @@ module ssa_tb_lane_agent (
           rejected_time = $realtime;
         end
         answered(name, data[3:0]);
+        if (code == 6'd4 && tx_frames.size() > 0 && tx_frames[0].void_frame) begin
+          void_naked++;
+          void'(tx_frames.pop_front());
+          if (next_push > 0) next_push--;
+        end
         rewind(code == 6'd6 ? retry_delay : 2, code == 6'd5 && connected);
       end
       6'd7: begin
@@ -300,8 +320,9 @@ module ssa_tb_lane_agent (
           entry = tx_frames[next_push];
           push_words.push_back({8'b10_000001, 52'h0, 4'(entry.slot), 8'(entry.initiator)});
           foreach (entry.frame.words[i])
-            push_words.push_back({(i == entry.frame.words.size() - 1) ? 8'b01_000000 : 8'b00_000000,
-                                  entry.frame.words[i]});
+            push_words.push_back({(i == entry.frame.words.size() - 1 && !entry.void_frame) ? 8'b01_000000 :
+                                  8'b00_000000, entry.frame.words[i]});
+          if (entry.void_frame) push_words.push_back({8'b01_000001, {$urandom, $urandom}});
           complete_due.push_back(cycle + complete_delay + entry.frame.words.size() / 4);
           if ($test$plusargs("trace"))
             $display("%0.1f ns: agent pushes slot %0d, tx_complete_count %0d", $realtime, entry.slot, tx_complete_count);

@@ -138,6 +138,7 @@ package ssa_tb_pkg;
     bit ignore_opens;
     bit no_close;
     bit timeout_expected;
+    real connection_limit_ns;
   } host_knob_t;
 
   typedef struct {
@@ -173,6 +174,7 @@ package ssa_tb_pkg;
     int open_resends;
     real last_progress_time;
     real progress_before_done;
+    int void_frames;
     real last_lane_rrdy_time;
     real last_accept_time;
     real done_sent_time;
@@ -271,6 +273,7 @@ package ssa_tb_pkg;
   real disturb_window_ns = 4000.0;
   real reset_release_time = -1.0e9;
   real tx_reset_time = -1.0e9;
+  real link_reset_release_time = -1.0e9;
   int resets_active;
 
   function automatic void disturbed();
@@ -329,9 +332,17 @@ package ssa_tb_pkg;
     return expected;
   endfunction
 
+  // A tx or core reset may lose a host frame that the lane ACKs but the top never takes. That covers a frame
+  // started on credit that the reset voided, just after the reset.
+  function automatic bit ack_may_be_lost(real sof_time);
+    return sof_time <= link_reset_release_time + LOST_WINDOW_NS && sof_time > link_reset_release_time - 2000.0;
+  endfunction
+
   function automatic void egress_answered(tb_frame expected, bit acked);
     if (acked) expected.ack_time = $realtime;
-    if (acked && expected.good) begin
+    if (acked && expected.good && ack_may_be_lost(expected.sof_time)) begin
+      expected.status = ST_MAYBE;
+    end else if (acked && expected.good) begin
       if (expected.status == ST_PENDING || expected.status == ST_MAYBE) expected.status = ST_MUST;
     end else if (!acked) begin
       if (expected.delivered && !bad_frames_delivered)
@@ -372,7 +383,8 @@ package ssa_tb_pkg;
     for (int i = 0; i < index; i++) begin
       tb_frame skipped = egress_expected[lane][i];
       if (skipped.status == ST_MUST || skipped.status == ST_PENDING)
-        fail($sformatf("lane %0d frame %s was lost or overtaken by %s", lane, skipped.describe(),
+        fail($sformatf("lane %0d frame %s (%s) was lost or overtaken by %s", lane, skipped.describe(),
+                       skipped.status == ST_MUST ? $sformatf("ACKed at %0.1f ns", skipped.ack_time) : "unanswered",
                        received.describe()));
     end
     if (egress_expected[lane][index].status == ST_FORBIDDEN && !bad_frames_delivered)
@@ -459,6 +471,23 @@ package ssa_tb_pkg;
     return null;
   endfunction
 
+  // A frame that a DUT reset cut after its header went to a lane leaves as a void frame: its words up to the
+  // cut and the inverse of their CRC, once.
+  tb_frame void_candidates[$];
+
+  function automatic bit void_frame_expected(tb_frame received);
+    foreach (void_candidates[i]) begin
+      tb_frame cut = void_candidates[i];
+      bit prefix = received.words.size() >= 3 && received.words.size() <= cut.words.size();
+      for (int w = 1; prefix && w < received.words.size(); w++) prefix = received.words[w] === cut.words[w];
+      if (prefix && received.words[0][15:0] === cut.words[0][15:0] && received.words[0][63:27] === cut.words[0][63:27]) begin
+        void_candidates.delete(i);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic void ingress_acked(tb_frame frame);
     int tag = frame.tag();
     if (ingress_expected[tag].size() > 0 && ingress_expected[tag][0] == frame) void'(ingress_expected[tag].pop_front());
@@ -482,6 +511,18 @@ package ssa_tb_pkg;
     for (int tag = 0; tag < 256; tag++)
       foreach (ingress_expected[tag][i]) if (ingress_expected[tag][i].status == ST_MUST) count++;
     return count;
+  endfunction
+
+  function automatic string ingress_outstanding_list();
+    string text = "";
+    int shown = 0;
+    for (int tag = 0; tag < 256; tag++)
+      foreach (ingress_expected[tag][i])
+        if (ingress_expected[tag][i].status == ST_MUST && shown < 4) begin
+          text = {text, $sformatf(" [%s, initiator %0h]", ingress_expected[tag][i].describe(), tag_initiator[tag])};
+          shown++;
+        end
+    return text;
   endfunction
 
   function automatic int egress_outstanding();

@@ -210,6 +210,7 @@ module ssa_top_tb;
       host_knob[k].short_frames = short_frames;
       host_knob[k].credit_bound = credit_per_lane;
       host_knob[k].check_in_flight = !short_frames;
+      host_knob[k].connection_limit_ns = 4000.0;
     end
   endfunction
 
@@ -293,8 +294,9 @@ module ssa_top_tb;
       for (int k = 0; k < 8; k++) if (host_status[k].frames_queued > 0) busy = 1;
     end
     if (busy)
-      fail($sformatf("traffic did not drain in %0.0f ns: %0d egress and %0d ingress frames outstanding, %0d queued",
-                     timeout, egress_outstanding(), ingress_outstanding(), dut_model.backlog));
+      fail($sformatf("traffic did not drain in %0.0f ns: %0d egress and %0d ingress frames outstanding, %0d queued;%s",
+                     timeout, egress_outstanding(), ingress_outstanding(), dut_model.backlog,
+                     ingress_outstanding_list()));
     #300.0;
   endtask
 
@@ -367,6 +369,7 @@ module ssa_top_tb;
     #0.1;
     core_rst_n = 1;
     reset_released();
+    link_reset_release_time = $realtime;
     note("core reset released");
   endtask
 
@@ -378,6 +381,7 @@ module ssa_top_tb;
     #20.0;
     core_rst_n = 1;
     reset_released();
+    link_reset_release_time = $realtime;
     note("core reset released");
     #3.0;
     core_run = 1;
@@ -397,6 +401,7 @@ module ssa_top_tb;
   function automatic void tx_reset_released();
     note("tx reset released");
     reset_released();
+    link_reset_release_time = $realtime;
     for (int k = 0; k < 8; k++) begin
       host_knob[k].link_hold = 0;
       host_knob[k].deaf_until = $realtime + 40.0;
@@ -498,7 +503,8 @@ module ssa_top_tb;
     dut_run = 1;
   endtask
 
-  // every active host moves frames both ways after a reset
+  // Every active host moves frames both ways after a reset. The window allows for an OPEN lost just after
+  // the reset and sent again after 1 us, and for credit that waits on a full egress.
   task automatic expect_progress(int active_mask, real window, bit both_ways);
     int sent[8];
     int received[8];
@@ -597,6 +603,7 @@ module ssa_top_tb;
     real egress;
     real ingress;
     hosts_setup(active_mask, 0);
+    for (int k = 0; k < 8; k++) host_knob[k].connection_limit_ns = 0.0;
     dut_defaults();
     dut_knob.respond = 0;
     #2000.0;
@@ -615,6 +622,7 @@ module ssa_top_tb;
     real others_gbps;
     hosts_setup(8'hFF, 0);
     dut_defaults();
+    for (int k = 0; k < 8; k++) host_knob[k].connection_limit_ns = 0.0;
     host_knob[0].rrdy_window = 0;
     #3000.0;
     start = $realtime;
@@ -747,26 +755,31 @@ module ssa_top_tb;
       close_all();
     end
 
-    // host sends DONE and no RRDY while a frame waits: the credit timeout ends it
+    // Host sends DONE and no RRDY while a frame waits, so the credit timeout ends the connection. Only RRDY counts
+    // as progress while the frame waits, so the timer runs from the host command's ACK at the earliest and from
+    // the host's DONE at the latest.
     note("credit timeout");
+    write_register(8'h02, 32'd30);
     host_knob[0].rrdy_window = 0;
+    host_knob[0].timeout_expected = 1;
     connect_host0(8'h40, 0);
+    accepted = host_status[0].last_progress_time;
     void'(queue_response(0, 8));
     wait_sent();
     host_knob[0].no_rrdy_after_done = 1;
     host_knob[0].stay_closed = 1;
     host_knob[0].request_done = 1;
     previous = host_status[0].dones_from_lane;
-    #1000.0;
-    require(host_status[0].dones_from_lane == previous, "the lane sent DONE while a frame was pending");
-    write_register(8'h02, 32'd4);
-    accepted = $realtime;
-    `WAIT_FOR(host_status[0].dones_from_lane != previous, 3000.0, "the credit timeout")
-    require(host_status[0].last_done_time - accepted <= 64.0 * tx_period + 300.0,
+    `WAIT_FOR(host_status[0].dones_from_lane != previous, 4000.0, "the credit timeout")
+    latency = 30.0 * 16.0 * tx_period;
+    require(host_status[0].last_done_time - accepted >= latency - 20.0,
+            "the lane's DONE came sooner than the credit timeout allows");
+    require(host_status[0].last_done_time - host_status[0].done_sent_time <= latency + 150.0,
             "the lane's DONE came later than the credit timeout allows");
     host_knob[0].rrdy_window = 4;
     host_knob[0].no_rrdy_after_done = 0;
     `WAIT_FOR(host_status[0].state == HOST_IDLE, 3000.0, "the close after the timeout")
+    host_knob[0].timeout_expected = 0;
     write_register(8'h02, 32'd18750);
     wait_delivered(6000.0, "the frame after the credit timeout");
     finish_run(8'hFF, 1);
@@ -861,7 +874,7 @@ module ssa_top_tb;
           else stopped_core_reset();
           send_status(8'h05, 32'd16, 32'hFF);
           for (int k = 0; k < 8; k++) host_knob[k].tag_base = (host_knob[k].tag_base + 128) % 256;
-          expect_progress(8'hFF, 3000.0, 1);
+          expect_progress(8'hFF, 5000.0, 1);
           for (int k = 0; k < 8; k++)
             require(host_status[k].dones_from_lane != dones[k],
                     $sformatf("lane %0d kept its connection through a core reset", k));
@@ -873,17 +886,17 @@ module ssa_top_tb;
         "tx": begin
           if (round == 0) pulse_tx_reset();
           else stopped_tx_reset();
-          expect_progress(8'hFF, 3000.0, 1);
+          expect_progress(8'hFF, 5000.0, 1);
         end
         "rx": begin
           if (round == 0) pulse_rx_reset(3);
           else stopped_rx_reset(3);
-          expect_progress(8'hFF, 3000.0, 1);
+          expect_progress(8'hFF, 5000.0, 1);
         end
         default: begin
           if (round == 0) pulse_dut_reset();
           else stopped_dut_reset();
-          expect_progress(8'hFF, 3000.0, 1);
+          expect_progress(8'hFF, 5000.0, 1);
         end
       endcase
     end
