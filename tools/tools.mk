@@ -21,15 +21,16 @@ define synthesize
 endef
 
 # one layout step on a flow script
-# $(call layout_step,script,folder,constraints,further environment)
+# $(call layout_step,script,folder,constraints,further environment,log name)
+# The log takes the script's name unless one is given.
 define layout_step
 	@mkdir -p $(2)/logs
 	@echo "layout: $(1) in $(2)"
-	@BUILD_DIR=$(2) FLOW_SDC=$(3) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
-	  $(LAYOUT_TOOL) -exit -no_splash -threads $(FLOW_THREADS) $(1) \
-	  > $(2)/logs/$(notdir $(basename $(1))).log 2>&1; \
-	  status=$$?; grep '^flow:' $(2)/logs/$(notdir $(basename $(1))).log; \
-	  if [ $$status -ne 0 ]; then tail -20 $(2)/logs/$(notdir $(basename $(1))).log; exit $$status; fi
+	@log=$(2)/logs/$(if $(5),$(5),$(notdir $(basename $(1)))).log; \
+	  BUILD_DIR=$(2) FLOW_SDC=$(3) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
+	  $(LAYOUT_TOOL) -exit -no_splash -threads $(FLOW_THREADS) $(1) > $$log 2>&1; \
+	  status=$$?; grep '^flow:' $$log; \
+	  if [ $$status -ne 0 ]; then tail -20 $$log; exit $$status; fi
 endef
 
 # tool versions
