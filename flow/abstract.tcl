@@ -2,14 +2,45 @@
 
 source [file dirname [info script]]/common.tcl
 
-open_stage 3_place
 set design $::env(DESIGN)
+set stage $::env(VIEW_STAGE)
+set view $::env(VIEW_CORNER)
 
-# abstract LEF from the placed block
-write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+# abstract LEF
+if {$view eq "lef"} {
+  open_stage $stage
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+  puts "flow: wrote $design.lef from $stage"
+  exit
+}
 
-# slow-corner timing model with ideal clocks
-# It serves the top's placement only. Views for sign-off come from the routed
-# block, one corner a session.
-write_timing_model -library_name ${design}_ss $build_dir/${design}_ss.lib
-puts "flow: wrote $design.lef and ${design}_ss.lib"
+# one corner's timing view, alone in its session
+# With several corners loaded, every view would take the slow corner's
+# clock-to-output.
+set corner [dict get {slow SS typical TT fast FF} $view]
+read_views $corner
+read_db $build_dir/$stage.odb
+
+# constraints without the driving cells
+# A driving cell on the clock port would count into every arc of the view,
+# and the top drives the block's ports itself.
+file mkdir $build_dir/views
+set source_sdc [open $::env(FLOW_SDC)]
+set view_sdc_file $build_dir/views/${design}_$view.sdc
+set view_sdc [open $view_sdc_file w]
+foreach line [split [read $source_sdc] \n] {
+  if {![regexp {^\s*set_driving_cell\s} $line]} {
+    puts $view_sdc $line
+  }
+}
+close $source_sdc
+close $view_sdc
+set ::clock_tree_built 1
+set ::env(FLOW_SDC) $view_sdc_file
+read_constraints
+
+# extract and write the view
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_timing_model -library_name ${design}_$view $build_dir/${design}_$view.lib
+puts "flow: wrote ${design}_$view.lib from $stage at $corner"

@@ -6,8 +6,9 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 source $flow_dir/platform.tcl
 
-# read LEF and Liberty of one corner
-proc read_views {{corner SS}} {
+# read LEF, and Liberty of one corner or several
+# With several corners, each gets its own cells and the same macro views.
+proc read_views {{corners SS}} {
   global tech_lef cell_lefs macro_lefs macro_libs
   read_lef $tech_lef
   foreach lef $cell_lefs {
@@ -19,14 +20,14 @@ proc read_views {{corner SS}} {
   foreach lef [block_lefs] {
     read_lef $lef
   }
-  foreach lib [corner_libraries $corner] {
-    read_liberty $lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach lib $macro_libs {
-    read_liberty $lib
-  }
-  foreach lib [block_libs] {
-    read_liberty $lib
+  foreach corner $corners {
+    set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib [concat [corner_libraries $corner] $macro_libs [block_libs]] {
+      read_liberty {*}$corner_args $lib
+    }
   }
 }
 
@@ -45,17 +46,22 @@ proc block_libs {} {
 }
 
 # read constraints and wire estimates
+# Once the tree is built, the port budgets count from the mean arrival of
+# the clock at the registers, so the clocks are propagated first.
 proc read_constraints {} {
   global dont_use_cells
   read_sdc $::env(FLOW_SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_wire_estimates
   set_dont_use $dont_use_cells
 }
 
 # open the database of an earlier stage
-proc open_stage {name} {
+proc open_stage {name {corners SS}} {
   global build_dir
-  read_views
+  read_views $corners
   read_db $build_dir/$name.odb
   read_constraints
 }
@@ -133,6 +139,43 @@ proc report_stage_timing {name} {
     }
   }
   close $listing
+}
+
+# worst hold slack of each clock, and the clock trees
+proc report_stage_clocks {name} {
+  global report_dir
+  set summary [open $report_dir/$name.hold.txt w]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set paths [find_timing_paths -path_delay min -path_group $clock_name -sort_by_slack -group_path_count 1]
+    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    puts $summary "$clock_name hold_wns $slack"
+    puts "flow: $name $clock_name worst hold slack $slack"
+  }
+  close $summary
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/$name.hold_paths.txt
+  report_clock_skew -setup -digits 1 > $report_dir/$name.skew.txt
+  report_clock_skew -hold -digits 1 >> $report_dir/$name.skew.txt
+  report_clock_latency -digits 1 > $report_dir/$name.latency.txt
+}
+
+# count and area of the cells of some masters
+proc cells_of_masters {patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    foreach pattern $patterns {
+      if {[string match $pattern [$master getName]]} {
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        incr count
+        break
+      }
+    }
+  }
+  return [list $count $area]
 }
 
 # share of cells by threshold; SLVT must stay at 25% or less

@@ -16,6 +16,16 @@ endef
 .PHONY: flow-force
 flow-force:
 
+# GDS of a routed block: its DEF merged with the kit's cell layouts in KLayout
+# $(call gds_merge,def,gds)
+define gds_merge
+	@echo "gds: $(2)"
+	@klayout -zz -r flow/gds_merge.py -rd def_file=$(1) -rd gds_file=$(2) -rd platform_dir=$(PLATFORM_DIR) \
+	  > $(dir $(2))logs/gds_merge.log 2>&1; \
+	  status=$$?; grep '^gds:' $(dir $(2))logs/gds_merge.log; \
+	  if [ $$status -ne 0 ]; then tail -20 $(dir $(2))logs/gds_merge.log; exit $$status; fi
+endef
+
 # lane sources
 # LANE_DEPTH picks another word FIFO depth in a folder of its own, through a
 # copy of the package.
@@ -61,23 +71,54 @@ $(LANE_DIR)/place.stamp: flow-force
 $(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_3_pdn.odb $(LANE_DIR)/place.stamp
 	$(call layout_step,flow/ssa_lane/place.tcl,$(LANE_DIR),$(LANE_SDC))
 
+$(LANE_DIR)/cts.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/cts.tcl $(LANE_SDC))
+
+$(LANE_DIR)/4_cts.odb: $(LANE_DIR)/3_place.odb $(LANE_DIR)/cts.stamp
+	$(call layout_step,flow/ssa_lane/cts.tcl,$(LANE_DIR),$(LANE_SDC))
+
+$(LANE_DIR)/route.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/route.tcl $(LANE_SDC))
+
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/4_cts.odb $(LANE_DIR)/route.stamp
+	$(call layout_step,flow/ssa_lane/route.tcl,$(LANE_DIR),$(LANE_SDC))
+
+$(LANE_DIR)/final.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/final.tcl flow/gds_merge.py $(LANE_SDC))
+
+$(LANE_DIR)/final.odb: $(LANE_DIR)/5_route.odb $(LANE_DIR)/final.stamp
+	$(call layout_step,flow/ssa_lane/final.tcl,$(LANE_DIR),$(LANE_SDC))
+
+$(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb
+	$(call gds_merge,$(LANE_DIR)/final.def,$@)
+
 # lane views for the top
+# The routed block's LEF, and one Liberty view a corner, each written in a
+# session of its own.
 $(LANE_DIR)/abstract.stamp: flow-force
 	$(call content_stamp,$(FLOW_COMMON) flow/abstract.tcl $(LANE_SDC))
 
-$(LANE_DIR)/ssa_lane.lef: $(LANE_DIR)/3_place.odb $(LANE_DIR)/abstract.stamp
-	$(call layout_step,flow/abstract.tcl,$(LANE_DIR),$(LANE_SDC),DESIGN=ssa_lane)
+$(LANE_DIR)/ssa_lane.lef: $(LANE_DIR)/final.odb $(LANE_DIR)/abstract.stamp
+	$(call layout_step,flow/abstract.tcl,$(LANE_DIR),$(LANE_SDC),DESIGN=ssa_lane VIEW_STAGE=final VIEW_CORNER=lef,abstract_lef)
 
-.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-abstract lane-check
+$(LANE_DIR)/ssa_lane_%.lib: $(LANE_DIR)/final.odb $(LANE_DIR)/abstract.stamp
+	$(call layout_step,flow/abstract.tcl,$(LANE_DIR),$(LANE_SDC),DESIGN=ssa_lane VIEW_STAGE=final VIEW_CORNER=$*,abstract_$*)
+
+LANE_VIEWS := $(LANE_DIR)/ssa_lane.lef $(LANE_DIR)/ssa_lane_slow.lib $(LANE_DIR)/ssa_lane_typical.lib $(LANE_DIR)/ssa_lane_fast.lib
+
+.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-cts lane-route lane-final lane-views lane-check
 lane-synth: $(LANE_DIR)/synth.v
 lane-floorplan: $(LANE_DIR)/2_1_floorplan.odb
 lane-scan: $(LANE_DIR)/2_2_scan.odb
 lane-pdn: $(LANE_DIR)/2_3_pdn.odb
 lane-place: $(LANE_DIR)/3_place.odb
-lane-abstract: $(LANE_DIR)/ssa_lane.lef
+lane-cts: $(LANE_DIR)/4_cts.odb
+lane-route: $(LANE_DIR)/5_route.odb
+lane-final: $(LANE_DIR)/final.odb $(LANE_DIR)/final.gds
+lane-views: $(LANE_VIEWS)
 lane-check: $(LANE_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(LANE_DIR)/3_place.def --settings flow/ssa_lane/setup.tcl \
-	  --scan-report $(LANE_DIR)/reports/2_2_scan.txt
+	  --scan-report $(LANE_DIR)/reports/2_2_scan.txt --chains
 
 # top sources
 # The lanes are hardened blocks, read by their views.
@@ -85,7 +126,7 @@ TOP_DIR ?= build/top
 TOP_SDC := constraints/ssa_top_func.sdc
 TOP_RTL = rtl/common/ssa_pkg.sv $(sort $(filter-out rtl/common/ssa_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)) rtl/lane/ssa_lane.sv
 TOP_MACRO_VIEWS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
-TOP_BLOCKS := BLOCK_LEFS=$(abspath $(LANE_DIR)/ssa_lane.lef) BLOCK_LIBS=$(abspath $(LANE_DIR)/ssa_lane_ss.lib)
+TOP_BLOCKS := BLOCK_LEFS=$(abspath $(LANE_DIR)/ssa_lane.lef) BLOCK_LIBS=$(abspath $(LANE_DIR)/ssa_lane_slow.lib)
 
 # top synthesis
 $(TOP_DIR)/synth.stamp: flow-force
@@ -98,7 +139,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 $(TOP_DIR)/floorplan.stamp: flow-force
 	$(call content_stamp,$(FLOW_COMMON) flow/ssa_top/setup.tcl flow/ssa_top/floorplan.tcl $(TOP_SDC))
 
-$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/synth.v $(LANE_DIR)/ssa_lane.lef $(TOP_DIR)/floorplan.stamp
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/synth.v $(LANE_DIR)/ssa_lane.lef $(LANE_DIR)/ssa_lane_slow.lib $(TOP_DIR)/floorplan.stamp
 	$(call layout_step,flow/ssa_top/floorplan.tcl,$(TOP_DIR),$(TOP_SDC),$(TOP_BLOCKS))
 
 $(TOP_DIR)/scan.stamp: flow-force
@@ -137,5 +178,5 @@ top-check: $(TOP_DIR)/3_place.odb
 	  --scan-report $(TOP_DIR)/reports/2_2_scan.txt --lef $(LANE_DIR)/ssa_lane.lef
 
 .PHONY: flow-lane flow-top
-flow-lane: lane-place lane-check
+flow-lane: lane-final lane-views lane-check
 flow-top: top-groute top-check

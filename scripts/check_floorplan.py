@@ -49,7 +49,7 @@ def read_lef_sizes(paths):
 
 def read_def(path):
     """Die, rows, components, pins and wiring layers of a DEF."""
-    design = {"components": [], "pins": {}, "rows": [], "net_layers": set(), "supply_layers": set()}
+    design = {"components": [], "pins": {}, "rows": [], "net_layers": set(), "supply_layers": set(), "nets": []}
     section = None
     statement = ""
     for line in open(path):
@@ -108,6 +108,9 @@ def parse_statement(design, section, statement):
     elif section == "NETS":
         for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement):
             design["net_layers"].add(layer)
+        connections = statement.split("+", 1)[0]
+        design["nets"].append([(inst.replace("\\", ""), pin)
+                               for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)])
     elif section == "SPECIALNETS":
         for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement):
             design["supply_layers"].add(layer)
@@ -283,10 +286,92 @@ def check(args):
         counts = dict(line.split() for line in open(args.scan_report) if line.strip())
         report.item("scan swap", int(counts.get("scan_flops", -1)) == scan_flops,
                     f"swap reported {counts.get('scan_flops')}, layout holds {scan_flops}")
-    report.note("scan chains", "not checked: the chains are stitched after this stage")
+    if args.chains:
+        check_chains(design, settings, report)
+    else:
+        report.note("scan chains", "not checked: this level's chains are not stitched yet")
 
     print(f"check: {report.misses} misses")
     return 1 if report.misses else 0
+
+
+def check_chains(design, settings, report):
+    """Trace each chain from scan_in[k] to scan_out[k] through buffers, inverters, delay cells and lockups."""
+    masters = {c["name"]: c["master"] for c in design["components"]}
+    nets_of = {}
+    for index, net in enumerate(design["nets"]):
+        for connection in net:
+            nets_of.setdefault(connection, index)
+    passing = ("BUF", "HB", "INV", "DLL")
+    outputs = {"BUF": "Y", "HB": "Y", "INV": "Y", "DLL": "Q"}
+    scan_ins = sorted((name for name in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", name)),
+                      key=lambda name: int(re.search(r"\d+", name).group()))
+    if not any(("PIN", name) in nets_of for name in scan_ins):
+        report.item("scan chains", False, "no scan input is connected")
+        return
+
+    def successors(net_index):
+        """Scan inputs and scan outputs that a net reaches through passing cells, and the lockups passed."""
+        found, lockups, seen, queue = [], 0, set(), [net_index]
+        while queue:
+            index = queue.pop()
+            if index in seen:
+                continue
+            seen.add(index)
+            for inst, pin in design["nets"][index]:
+                master = masters.get(inst, "")
+                kind = next((prefix for prefix in passing if master.startswith(prefix)), None)
+                if inst == "PIN" and pin.startswith("scan_out"):
+                    found.append(("PIN", pin))
+                elif pin == "SI" and master.startswith("SDFH"):
+                    found.append((inst, pin))
+                elif kind and pin in ("A", "D"):
+                    lockups += kind == "DLL"
+                    following = nets_of.get((inst, outputs[kind]))
+                    if following is not None:
+                        queue.append(following)
+        return found, lockups
+
+    first_stages = settings.get("synchronizer_first_stages", [])
+    first_stages = first_stages if isinstance(first_stages, list) else [first_stages]
+    on_chains, lengths, problems, lockup_total = set(), [], [], 0
+    for name in scan_ins:
+        bit = re.search(r"\d+", name).group()
+        net_index = nets_of.get(("PIN", name))
+        flops, lockups = [], 0
+        while net_index is not None:
+            found, passed = successors(net_index)
+            lockups += passed
+            if len(found) != 1:
+                problems.append(f"{name} splits or stops after {len(flops)} flops ({len(found)} successors)")
+                break
+            inst, pin = found[0]
+            if inst == "PIN":
+                if pin != f"scan_out[{bit}]":
+                    problems.append(f"{name} ends at {pin}")
+                elif flops and matches(flops[-1], first_stages):
+                    problems.append(f"{name} ends on a synchronizer's first stage {flops[-1]}")
+                break
+            if inst in on_chains:
+                problems.append(f"{name} meets {inst} a second time")
+                break
+            on_chains.add(inst)
+            flops.append(inst)
+            net_index = nets_of.get((inst, "QN"))
+        if net_index is None:
+            problems.append(f"{name} stops after {len(flops)} flops")
+        if flops:
+            lengths.append(len(flops))
+            lockup_total += lockups
+    scan_flops = {c["name"] for c in design["components"] if c["master"].startswith("SDFH")}
+    missing = len(scan_flops - on_chains)
+    if missing:
+        problems.append(f"{missing} scan flops on no chain")
+    if lengths and max(lengths) - min(lengths) > 1:
+        problems.append(f"chains unbalanced: {lengths}")
+    report.item("scan chains", not problems,
+                f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
+                f"{lockup_total} lockup latches" + (f"; {'; '.join(problems[:5])}" if problems else ""))
 
 
 def main():
@@ -295,6 +380,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--scan-report")
+    parser.add_argument("--chains", action="store_true", help="trace the stitched scan chains")
     args = parser.parse_args()
     sys.exit(check(args))
 

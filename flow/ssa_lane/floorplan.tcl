@@ -59,38 +59,6 @@ set_io_pin_constraint -region top:* -pin_names $north
 set_io_pin_constraint -region bottom:* -pin_names $south
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
 
-# hold the word FIFO storage in a band at mid-height
-# Both FIFOs' storage is written or read on tx_clk, so keeping it beside the
-# link layer keeps the tx_clk tree short. The placer closes a region to all
-# other cells, so the band is sized from the storage alone.
-set storage {}
-set storage_area 0.0
-foreach inst [$block getInsts] {
-  foreach pattern $storage_pattern {
-    if {[string match $pattern [$inst getName]]} {
-      lappend storage $inst
-      set master [$inst getMaster]
-      set twin [scan_twin [$master getName]]
-      if {$twin ne ""} {
-        set master [$db findMaster $twin]
-      }
-      set storage_area [expr {$storage_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-      break
-    }
-  }
-}
-set band_height [expr {ceil($storage_area / $storage_density / $core_width / $row_height) * $row_height}]
-set band_bottom [expr {$core_margin + floor(($core_height - $band_height) / 2 / $row_height) * $row_height}]
-set region [odb::dbRegion_create $block word_storage]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {round($core_margin * $dbu)}] [expr {round($band_bottom * $dbu)}] \
-  [expr {round(($core_margin + $core_width) * $dbu)}] [expr {round(($band_bottom + $band_height) * $dbu)}]
-set group [odb::dbGroup_create $region word_storage]
-foreach inst $storage {
-  $group addInst $inst
-}
-puts [format "flow: %d storage cells in a band of %.2f um from %.2f um" [llength $storage] $band_height $band_bottom]
-
 # taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 

@@ -14,6 +14,10 @@ unset_case_analysis [get_ports scan_en]
 
 # place
 global_placement -timing_driven -density $place_density
+
+# stitch the scan chains by location
+source $flow_dir/scan_stitch.tcl
+global_connect
 estimate_parasitics -placement
 
 # buffer ports and repair slew, load and fanout

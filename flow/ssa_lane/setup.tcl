@@ -7,9 +7,26 @@ set core_utilization 0.68
 set aspect_ratio 2.0
 set core_margin 1.08
 
-# word FIFO storage in a band at mid-height, beside the tx_clk logic
-set storage_pattern {u_rx_fifo.g_entry* u_tx_fifo.g_entry*}
-set storage_density 0.80
+# scan chains, stitched in bands of eight rows
+set scan_band 2.16
+set synchronizer_first_stages {*first_stage*}
+
+# clock tree, LVT buffers
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+
+# repair margins, ps
+# Hold is repaired 10 ps past the SDC's uncertainty, for the block's paths
+# timed flat in the top, which read a few ps worse than here.
+set setup_margin 20
+set hold_margin 10
+
+# delay cells for hold repair
+# Most hold misses are on the scan chains' short hops. The kit's delay cells
+# take about four fifths of a buffer's area there, and the chains' sparse
+# pins leave them room on M1.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing
 set signal_layers M2-M6
