@@ -17,6 +17,7 @@
     "rtl/lane/ssa_framer.sv",
     "rtl/lane/ssa_phy_tx.sv",
     "rtl/lane/ssa_count_sync.sv",
+    "rtl/lane/ssa_output_buffer.sv",
     "rtl/lane/ssa_lane.sv"
   ],
   "inc": [],

@@ -19,6 +19,7 @@
     "rtl/lane/ssa_framer.sv",
     "rtl/lane/ssa_phy_tx.sv",
     "rtl/lane/ssa_count_sync.sv",
+    "rtl/lane/ssa_output_buffer.sv",
     "rtl/lane/ssa_lane.sv",
     "rtl/top/ssa_xbar_port.sv",
     "rtl/top/ssa_bank.sv",

@@ -77,6 +77,9 @@ module ssa_lane
   logic rx_write_valid;
   logic [71:0] rx_write_word;
   logic rx_write_ready;
+  logic rx_head_valid;
+  logic rx_head_ready;
+  logic [71:0] rx_head_word;
 
   logic tx_head_valid;
   logic [71:0] tx_head_word;
@@ -220,12 +223,26 @@ module ssa_lane
     .write_far_reset(rx_fifo_core_reset),
     .read_clk(core_root),
     .read_reset(core_reset),
-    .read_valid(rxq_valid),
-    .read_ready(rxq_ready),
-    .read_data(rxq_data),
+    .read_valid(rx_head_valid),
+    .read_ready(rx_head_ready),
+    .read_data(rx_head_word),
     .read_level(),
     .read_hold(rx_fifo_read_hold),
     .read_far_reset()
+  );
+
+  // rxq_ready only moves this buffer, because the agent's budget leaves no
+  // time for it to reach the FIFO's read pointer.
+  ssa_output_buffer u_rx_output (
+    .clk(core_root),
+    .reset(core_logic_reset),
+    .scan_en(scan_en),
+    .in_valid(rx_head_valid),
+    .in_ready(rx_head_ready),
+    .in_word(rx_head_word),
+    .out_valid(rxq_valid),
+    .out_ready(rxq_ready),
+    .out_word(rxq_data)
   );
 
   // Link layer
