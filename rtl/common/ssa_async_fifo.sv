@@ -83,7 +83,7 @@ module ssa_async_fifo #(
   address_t write_address;
   pointer_t read_mark_synced;
 
-  logic pop;
+  logic head_taken;
   logic load;
   logic head_valid;
   pointer_t read_count;
@@ -182,10 +182,12 @@ module ssa_async_fifo #(
     .data_out(write_gray_synced)
   );
 
-  // Head register in front of the read port
+  // Head register in front of the read port. The head and pointer registers
+  // use head_taken, which leaves out read_closed. The close resets them in any
+  // case, so the late reset net stays off the load term and its wide fanout.
   assign read_valid = head_valid & ~read_closed;
-  assign pop = read_valid & read_ready;
-  assign load = (write_gray_synced != read_gray) & (~head_valid | pop);
+  assign head_taken = head_valid & read_ready;
+  assign load = (write_gray_synced != read_gray) & (~head_valid | head_taken);
   assign read_count_next = next_count(read_count);
 
   always_ff @(posedge read_clk) begin
@@ -202,7 +204,7 @@ module ssa_async_fifo #(
         read_gray <= to_gray(read_count_next);
         read_mark <= to_gray(add_depth(read_count_next));
         read_address <= next_address(read_address);
-      end else if (pop) begin
+      end else if (head_taken) begin
         head_valid <= 1'b0;
       end
     end
