@@ -54,7 +54,9 @@ Lane units
 ``ssa_lane`` contains, in data flow order: ``ssa_phy_rx`` (input registers,
 rx_clk), ``ssa_elastic_buffer`` (rx_clk to tx_clk, 16 words), ``ssa_rx_decode``
 (primitive decode and frame delineation), ``ssa_crc_check`` (two pipeline
-stages), the receive ``ssa_async_fifo`` (tx_clk to core_clk),
+stages), the receive ``ssa_async_fifo`` (tx_clk to core_clk) with
+``ssa_output_buffer`` (two registered entries, so that ``rxq_ready`` drives only
+a pointer and two flags),
 ``ssa_link_layer``, the transmit ``ssa_async_fifo`` (core_clk to tx_clk),
 ``ssa_framer`` with ``ssa_crc_gen``, and ``ssa_phy_tx`` (output registers). The
 three counts and ``close_ack`` cross in ``ssa_count_sync``.
