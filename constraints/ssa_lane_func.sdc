@@ -25,8 +25,12 @@ set_clock_uncertainty -hold 8 [get_clocks tx_clk]
 set_clock_groups -asynchronous -allow_paths -group core_clk -group rx_clk -group tx_clk
 
 # functional mode
+# test_mode low selects the functional clocks at the clock muxes
 set_case_analysis 0 [get_ports test_mode]
+# scan_en low selects the functional data at every scan flop
 set_case_analysis 0 [get_ports scan_en]
+# scan_clk runs in shift only, and the clock muxes deselect it here
+set_case_analysis 0 [get_ports scan_clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -35,7 +39,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # drivers and loads at the partition edge
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2.0 [all_outputs]
 
 # PHY receive port
@@ -72,6 +76,16 @@ set_input_delay {*}[at_mean_arrival core_clk] -max 400 $core_inputs
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $core_inputs
 set_output_delay {*}[at_mean_arrival core_clk] -max 400 $core_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min -30 $core_outputs
+
+# scan chain ends
+# The chain inputs only reach scan flops, whose scan_en is low here, so they
+# get the core port budget. Nothing samples the chain outputs outside shift:
+# they are bounded like an asynchronous output, within one core cycle of the
+# last flop of each chain.
+set_input_delay {*}[at_mean_arrival core_clk] -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in[*]}]
+set_max_delay 833 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # resets
 # Each reset asserts asynchronously at the synchronizers of its domain. The

@@ -10,8 +10,15 @@ set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # shift mode
+# test_mode high selects scan_clk at the clock muxes
 set_case_analysis 1 [get_ports test_mode]
+# scan_en high selects the chain input at every scan flop
 set_case_analysis 1 [get_ports scan_en]
+
+# functional clocks
+# The tester stops core_clk, rx_clk and tx_clk in shift. Holding them low
+# keeps the deselected mux inputs from standing as unconstrained inputs.
+set_case_analysis 0 [get_ports {core_clk rx_clk tx_clk}]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -20,7 +27,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # drivers and loads at the partition edge
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2.0 [all_outputs]
 
 # scan chains

@@ -1,5 +1,7 @@
 # Top, functional mode
 
+source /opt/signoff/sdc.tcl
+
 # core_clk
 # A quarter of the lane clocks' period, so that the timer finds a common
 # period for the paths between them.
@@ -34,7 +36,9 @@ set_clock_groups -asynchronous -allow_paths -group core_clk -group tx_clk -group
   -group rx_clk_4 -group rx_clk_5 -group rx_clk_6 -group rx_clk_7
 
 # functional mode
+# test_mode low selects the functional clocks at every clock mux
 set_case_analysis 0 [get_ports test_mode]
+# scan_en low selects the functional data at every scan flop
 set_case_analysis 0 [get_ports scan_en]
 
 # scan_clk runs in shift only. Holding it at 0 here keeps its pins on the
@@ -54,7 +58,7 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2.0 [all_outputs]
 
 # PHY ports
@@ -76,6 +80,16 @@ set_input_delay -clock dut_clk -min 300 $dut_inputs
 set_output_delay -clock dut_clk -max 2500 $dut_outputs
 set_output_delay -clock dut_clk -min 0 $dut_outputs
 
+# scan chain ends
+# The chain inputs only reach scan flops, whose scan_en is low here, so they
+# get a core port budget. Nothing samples the chain outputs outside shift:
+# they are bounded like an asynchronous output, within one core cycle of the
+# last flop of each chain.
+set_input_delay {*}[at_mean_arrival core_clk] -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in[*]}]
+set_max_delay 833 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
+
 # resets
 # Each reset asserts asynchronously at the synchronizers of its domain. The
 # bound keeps the assertion inside one cycle of the fastest clock, so every
@@ -87,7 +101,8 @@ set_false_path -hold -from $reset_inputs
 # partition resets
 # The partitions take their resets asynchronously and synchronize them
 # inside, so their reset pins get the same bound as the top's ports.
-set partition_resets [get_pins {g_lane[*].u_lane/core_rst_n g_lane[*].u_lane/tx_rst_n g_lane[*].u_lane/rx_rst_n}]
+set partitions [get_cells -filter "ref_name == ssa_lane" *]
+set partition_resets [get_pins -of_objects $partitions -filter "direction == input && name =~ *_rst_n"]
 set_max_delay 833 -ignore_clock_latency -to $partition_resets
 set_false_path -hold -to $partition_resets
 
