@@ -39,6 +39,17 @@ set ::clock_tree_built 1
 set ::env(FLOW_SDC) $view_sdc_file
 read_constraints
 
+# give the view the shift clock too
+# The top times scan shift through the block, so its arcs must also count
+# from scan_clk, which the functional constraints hold at 0. Both clocks then
+# reach the registers through the clock muxes.
+if {[llength [get_ports -quiet scan_clk]] && [llength [get_ports -quiet test_mode]]} {
+  unset_case_analysis [get_ports {test_mode scan_clk}]
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_clk]
+  set_clock_groups -asynchronous -group scan_clk -group [lsearch -all -inline -not [lmap clock [all_clocks] {get_name $clock}] scan_clk]
+}
+
 # extract and write the view
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
