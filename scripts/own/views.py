@@ -111,8 +111,10 @@ def top_with_lanes(netlist, spef, work_dir, checklist):
     renamed_netlist.write_text(text)
     text = Path(spef).read_text()
     for index, name in enumerate(lanes):
-        escaped = re.sub(r"([\[\]])", r"\\\1", name)
-        text = text.replace(f"{escaped}:", f"u_lane{index}:").replace(f"{name}:", f"u_lane{index}:")
+        bracket = re.sub(r"([\[\]])", r"\\\1", name)
+        forms = {name, bracket, bracket.replace(".", "\\.")}
+        pattern = "|".join(re.escape(form) for form in sorted(forms, key=len, reverse=True))
+        text = re.sub(rf"(?<![\w\\])({pattern})(?=[:\s])", f"u_lane{index}", text)
     renamed_spef.write_text(text)
     if lane_instances(renamed_netlist) != wanted:
         raise CannotRun(f"lane instances of {netlist} could not be renamed")

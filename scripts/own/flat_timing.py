@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+"""Flat timing of the top with every lane's netlist and parasitics"""
+
+import argparse
+from pathlib import Path
+
+from checklist import CannotRun, need_file, read_pending, run_checks
+from views import HERE, level_views, run_layout, top_with_lanes
+
+MODES = ["func", "shift"]
+CORNERS = ["SS", "FF"]
+
+
+def read_slacks(path):
+    slacks = []
+    for number, line in enumerate(need_file(path, "slack table").read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[1] not in ("setup", "hold"):
+            raise CannotRun(f"{path}:{number}: unparsed line {line[:80]}")
+        try:
+            worst = None if fields[2] == "none" else float(fields[2])
+            total = float(fields[3])
+        except ValueError:
+            raise CannotRun(f"{path}:{number}: unparsed slack {line[:80]}")
+        slacks.append((fields[0], fields[1], worst, total))
+    if not slacks:
+        raise CannotRun(f"{path} lists no clock")
+    return slacks
+
+
+def measure(arguments, checklist):
+    work_dir = Path(arguments.work_dir)
+    work_dir.mkdir(parents=True, exist_ok=True)
+    pending = read_pending(arguments.pending)
+
+    # views of both levels
+    lane_stage, lane_netlist, lane_spef, _ = level_views(arguments.lane_dir, "ssa_lane", [], work_dir, checklist)
+    lane_lef = need_file(Path(arguments.lane_dir) / "ssa_lane.lef", "lane LEF view")
+    top_stage, top_netlist, top_spef, _ = level_views(arguments.top_dir, "ssa_top", [lane_lef], work_dir, checklist)
+    top_netlist, top_spef, lanes = top_with_lanes(top_netlist, top_spef, work_dir, checklist)
+    checklist.note(f"top from {top_stage}, lanes from {lane_stage}")
+
+    # one session for each mode and corner
+    for mode in MODES:
+        sdc = need_file(Path(arguments.constraints) / f"ssa_top_{mode}.sdc", f"{mode} constraints")
+        for corner in CORNERS:
+            run = f"{mode}_{corner.lower()}"
+            slacks_file = work_dir / f"flat_{run}.tsv"
+            run_layout(HERE / "flat_timing.tcl",
+                       {"OWN_TOP": "ssa_top", "OWN_NETLISTS": f"{top_netlist} {lane_netlist}",
+                        "OWN_SPEF": str(top_spef), "OWN_PARTITIONS": " ".join(lanes),
+                        "OWN_PARTITION_SPEF": str(lane_spef), "OWN_SDC": str(sdc), "OWN_CORNER": corner,
+                        "OWN_SLACKS": str(slacks_file), "OWN_PATHS": str(work_dir / f"flat_{run}_paths.txt")},
+                       work_dir / f"flat_{run}.log", checklist)
+            slacks = read_slacks(slacks_file)
+
+            # judge setup and hold over all clocks of the run
+            for check in ("setup", "hold"):
+                rows = [row for row in slacks if row[1] == check and row[2] is not None]
+                if not rows:
+                    checklist.item(f"flat_{run}_{check}", False, "no timed path")
+                    continue
+                for clock, _, worst, total in rows:
+                    print(f"      {run} {check:5} {clock:10} wns {worst:9.1f} ps  tns {total:11.1f} ps")
+                clock, _, worst, _ = min(rows, key=lambda row: row[2])
+                total = sum(row[3] for row in rows)
+                key = f"flat_{run}_{check}"
+                detail = f"worst {worst:.1f} ps on {clock}, total {total:.1f} ps"
+                if worst >= 0 and key in pending:
+                    checklist.item(key, False, f"{detail} is met, so {key} must leave {arguments.pending}")
+                elif worst < 0 and key in pending:
+                    checklist.item(key, True, f"{detail}, open as listed in {arguments.pending}")
+                else:
+                    checklist.item(key, worst >= 0, detail)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lane-dir", default="build/lane")
+    parser.add_argument("--top-dir", default="build/top")
+    parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--work-dir", default="build/own/flat_timing")
+    arguments = parser.parse_args()
+    run_checks("flat timing ssa_top", lambda checklist: measure(arguments, checklist))
+
+
+if __name__ == "__main__":
+    main()
