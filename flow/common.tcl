@@ -50,12 +50,25 @@ proc block_libs {} {
 # the clock at the registers, so the clocks are propagated first.
 proc read_constraints {} {
   global dont_use_cells
-  read_sdc $::env(FLOW_SDC)
+  read_sdc -mode func $::env(FLOW_SDC)
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
   set_wire_estimates
   set_dont_use $dont_use_cells
+}
+
+# add the shift mode at some corners, beside the functional one
+# Hold repair then also sees the paths that only shift has: scan inputs,
+# hops between trees and ports into synchronizers on scan_clk.
+proc add_shift_scenes {corners} {
+  global macro_libs
+  read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+  foreach corner $corners {
+    define_scene shift_$corner -mode shift -liberty [concat [corner_libraries $corner] $macro_libs]
+  }
+  set_propagated_clock [all_clocks]
+  set_scene [lindex $corners 0]
 }
 
 # open the database of an earlier stage

@@ -32,6 +32,7 @@ endef
 LANE_DEPTH ?=
 LANE_DIR := build/lane$(if $(LANE_DEPTH),-depth$(LANE_DEPTH))
 LANE_SDC := constraints/ssa_lane_func.sdc
+LANE_SHIFT_SDC := constraints/ssa_lane_shift.sdc
 LANE_PACKAGE := $(if $(LANE_DEPTH),$(LANE_DIR)/package/ssa_pkg.sv,rtl/common/ssa_pkg.sv)
 LANE_RTL = $(LANE_PACKAGE) $(sort $(filter-out rtl/common/ssa_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/lane/*.sv))
 
@@ -72,16 +73,16 @@ $(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_3_pdn.odb $(LANE_DIR)/place.stamp
 	$(call layout_step,flow/ssa_lane/place.tcl,$(LANE_DIR),$(LANE_SDC))
 
 $(LANE_DIR)/cts.stamp: flow-force
-	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/cts.tcl $(LANE_SDC))
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/cts.tcl $(LANE_SDC) $(LANE_SHIFT_SDC))
 
 $(LANE_DIR)/4_cts.odb: $(LANE_DIR)/3_place.odb $(LANE_DIR)/cts.stamp
-	$(call layout_step,flow/ssa_lane/cts.tcl,$(LANE_DIR),$(LANE_SDC))
+	$(call layout_step,flow/ssa_lane/cts.tcl,$(LANE_DIR),$(LANE_SDC),FLOW_SHIFT_SDC=$(LANE_SHIFT_SDC))
 
 $(LANE_DIR)/route.stamp: flow-force
-	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/route.tcl $(LANE_SDC))
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/route.tcl $(LANE_SDC) $(LANE_SHIFT_SDC))
 
 $(LANE_DIR)/5_route.odb: $(LANE_DIR)/4_cts.odb $(LANE_DIR)/route.stamp
-	$(call layout_step,flow/ssa_lane/route.tcl,$(LANE_DIR),$(LANE_SDC))
+	$(call layout_step,flow/ssa_lane/route.tcl,$(LANE_DIR),$(LANE_SDC),FLOW_SHIFT_SDC=$(LANE_SHIFT_SDC))
 
 $(LANE_DIR)/final.stamp: flow-force
 	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/final.tcl flow/gds_merge.py $(LANE_SDC))

@@ -21,6 +21,7 @@ estimate_parasitics -placement
 
 # let scan_en stay free so that shift paths get hold repair
 unset_case_analysis [get_ports scan_en]
+add_shift_scenes {SS FF}
 
 # repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin

@@ -12,6 +12,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # case analysis is lifted for the whole placement step.
 unset_case_analysis [get_ports scan_en]
 
+# let scan_clk have a port buffer
+# The functional constraints hold it at 0, so port buffering would pass it
+# by, and it would meet the clock muxes straight from the pin.
+unset_case_analysis [get_ports scan_clk]
+
 # place
 global_placement -timing_driven -density $place_density
 

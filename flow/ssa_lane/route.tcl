@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 open_stage 4_cts {SS FF}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports scan_en]
+add_shift_scenes {SS FF}
 
 # route globally and repair on the routes
 global_route -congestion_report_file $report_dir/5_route.congestion.rpt
