@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Murphi model check
+#
+# usage: model/check.sh MODEL.m [NAME=VALUE ...]
+# Each NAME=VALUE replaces a constant of the model. Work files go to
+# $MODEL_BUILD (default build/model). A model that errs or runs past the
+# time limit fails.
+
+set -euo pipefail
+
+model=$(realpath "$1")
+shift
+build=${MODEL_BUILD:-build/model}
+threads=${MODEL_THREADS:-4}
+limit=${MODEL_SECONDS:-300}
+
+# name the variant after its overrides
+name=$(basename "$model" .m)
+for setting in "$@"; do
+  name="${name}_${setting//=/}"
+done
+mkdir -p "$build"
+source_file="$build/$name.m"
+cp "$model" "$source_file"
+
+# apply constant overrides
+for setting in "$@"; do
+  constant=${setting%%=*}
+  value=${setting#*=}
+  if ! grep -Eq "^  $constant : [0-9a-z]+;" "$source_file"; then
+    echo "check: $name: no constant $constant" >&2
+    exit 1
+  fi
+  sed -Ei "s/^  $constant : [0-9a-z]+;/  $constant : $value;/" "$source_file"
+done
+
+# generate and compile the verifier
+echo "check: $name: generating"
+rumur --quiet --threads "$threads" --output "$build/$name.c" "$source_file"
+echo "check: $name: compiling"
+cc -O2 -mcx16 -pthread -o "$build/$name" "$build/$name.c"
+
+# run it
+echo "check: $name: running, at most $limit s on $threads threads"
+start=$(date +%s)
+status=0
+timeout "$limit" "$build/$name" > "$build/$name.log" 2>&1 || status=$?
+seconds=$(( $(date +%s) - start ))
+grep -E "states|rules fired|Status" "$build/$name.log" | grep -v "thread [0-9]*:" | tail -4 | sed "s/^/check: $name: /" || true
+if [ "$status" -eq 124 ]; then
+  echo "check: $name: FAIL, no result after $seconds s"
+  exit 1
+fi
+if [ "$status" -ne 0 ] || ! grep -q "No error found" "$build/$name.log"; then
+  grep -E "^[A-Za-z].*(failed|error|deadlock)" "$build/$name.log" | head -3 | sed "s/^/check: $name: /" || true
+  echo "check: $name: FAIL after $seconds s, trace in $build/$name.log"
+  exit 1
+fi
+echo "check: $name: PASS in $seconds s"
