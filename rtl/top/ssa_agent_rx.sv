@@ -52,6 +52,7 @@ module ssa_agent_rx
   output logic        event_valid,
   output logic [5:0]  event_code,
   output logic [3:0]  event_slot,
+  output logic        link_start,
   output logic        link_hold
 );
 
@@ -70,6 +71,11 @@ module ssa_agent_rx
 
   localparam int CLOSE_QUIET_CYCLES = 12;
   localparam int PUSH_GUARD_CYCLES = 3;
+
+  // Unused credits that one lane may hold. The receive pool is shared and
+  // smaller than the sum of the caps, so a lane that hoards credit starves
+  // the others. Two keep one lane at line rate.
+  localparam int SPARE_CREDITS = 2;
 
   logic [71:0]                      skid_word [SKID_WORDS];
   logic [1:0]                       skid_head;
@@ -93,6 +99,8 @@ module ssa_agent_rx
   logic                             frame_credit;
   logic                             word_go;
   logic                             frame_end;
+  logic                             frame_cut;
+  logic                             link_end;
   logic                             take;
   logic [7:0]                       word_index;
   logic [6:0]                       current_block;
@@ -173,6 +181,12 @@ module ssa_agent_rx
   assign skid_pop = head_event || word_go;
   assign rx_take_valid = take;
 
+  // A transmit reset clears the receive FIFO, so LINK_RESET can cut a frame.
+  // The cut frame ends as a bad one and its blocks are freed.
+  assign frame_cut = head_event && in_frame;
+  assign link_end = head_event && (head[69:64] == EVENT_CLOSED || head[69:64] == EVENT_LINK_RESET);
+  assign link_start = head_event && head[69:64] == EVENT_LINK_RESET;
+
   // track the frame
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -180,6 +194,11 @@ module ssa_agent_rx
       dropping <= 1'b0;
       word_index <= '0;
       blocks_taken <= '0;
+    end
+    else if (frame_cut) begin
+      dropping <= 1'b0;
+      in_frame <= 1'b0;
+      word_index <= '0;
     end
     else if (word_go) begin
       dropping <= dropping_now && !head_last;
@@ -205,6 +224,9 @@ module ssa_agent_rx
     if (frame_end) begin
       frame_last_index <= word_index;
       frame_good <= head_good;
+    end
+    else if (frame_cut) begin
+      frame_good <= 1'b0;
     end
   end
 
@@ -258,7 +280,7 @@ module ssa_agent_rx
       end
       case (end_state)
         END_IDLE: begin
-          if (frame_end) begin
+          if (frame_end || (frame_cut && !dropping)) begin
             end_state <= END_WRITE;
           end
         end
@@ -321,18 +343,20 @@ module ssa_agent_rx
   // flight needs a receive descriptor slot, and the queue's count lags a
   // descriptor push by a few cycles, so a grant waits out that guard.
   assign queue_load = 6'(rxd_count) + 6'(credits) + 6'(in_frame || end_state != END_IDLE);
-  assign want_credit = lane_connected && close_state == CLOSE_IDLE && push_guard == 2'd0 && queue_load < 6'(QUEUE_SLOTS);
+  assign want_credit = lane_connected && close_state == CLOSE_IDLE && push_guard == 2'd0 && queue_load < 6'(QUEUE_SLOTS)
+                       && credits < 4'(SPARE_CREDITS);
   assign credit_grant = rx_reserve_valid && rx_reserve_ready;
   assign rx_reserve_count = 3'(MAX_FRAME_BLOCKS);
 
   // A request that is no longer wanted is withdrawn, so that a close never
-  // waits on a pool at its cap.
+  // waits on a pool at its cap. It is withdrawn at the edge that takes a
+  // close or link reset, so that no grant follows the event.
   always_ff @(posedge clk) begin
     if (reset) begin
       rx_reserve_valid <= 1'b0;
     end
     else begin
-      rx_reserve_valid <= want_credit && !credit_grant;
+      rx_reserve_valid <= want_credit && !credit_grant && !link_end;
     end
   end
 
@@ -419,7 +443,7 @@ module ssa_agent_rx
   end
 
   // receive FIFO rules
-  assert property (@(posedge clk) disable iff (reset) head_event |-> !in_frame)
+  assert property (@(posedge clk) disable iff (reset) head_event && head[69:64] != EVENT_LINK_RESET |-> !in_frame)
     else $error("agent rx: event inside a frame");
   assert property (@(posedge clk) disable iff (reset) word_go |-> word_index < 8'(MAX_FRAME_WORDS))
     else $error("agent rx: frame longer than %0d words", MAX_FRAME_WORDS);
