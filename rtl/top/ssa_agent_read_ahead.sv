@@ -10,6 +10,7 @@ module ssa_agent_read_ahead
   input  logic        alloc,
   input  logic        alloc_first,
   input  logic        alloc_last,
+  input  logic        alloc_void,
 
   // read data in request order
   input  logic        fill,
@@ -20,6 +21,7 @@ module ssa_agent_read_ahead
   output logic        head_valid,
   output logic        head_first,
   output logic        head_last,
+  output logic        head_void,
   output logic [63:0] head_data,
 
   // Entries still waiting for data are dropped by a flush, and so is the
@@ -36,6 +38,7 @@ module ssa_agent_read_ahead
   logic [63:0] entry_data [ENTRIES];
   logic [ENTRIES-1:0] entry_first;
   logic [ENTRIES-1:0] entry_last;
+  logic [ENTRIES-1:0] entry_void;
 
   logic [3:0] head;
   logic [3:0] fill_pointer;
@@ -52,6 +55,7 @@ module ssa_agent_read_ahead
   assign head_valid = head != fill_pointer;
   assign head_first = entry_first[head[2:0]];
   assign head_last = entry_last[head[2:0]];
+  assign head_void = entry_void[head[2:0]];
   assign head_data = entry_data[head[2:0]];
 
   // discard the data of reads issued before a flush
@@ -62,6 +66,7 @@ module ssa_agent_read_ahead
     if (alloc) begin
       entry_first[tail[2:0]] <= alloc_first;
       entry_last[tail[2:0]] <= alloc_last;
+      entry_void[tail[2:0]] <= alloc_void;
     end
     if (fill_live) begin
       entry_data[fill_pointer[2:0]] <= fill_data;

@@ -55,6 +55,7 @@ module ssa_agent_tx
   input  logic        event_valid,
   input  logic [5:0]  event_code,
   input  logic [3:0]  event_slot,
+  input  logic        link_start,
   input  logic        link_hold
 );
 
@@ -76,22 +77,29 @@ module ssa_agent_tx
     ACK_FREE
   } ack_state_t;
 
+  // transmit descriptor status
+  localparam logic [1:0] STATUS_VOID = 2'b10;
+
   // queue pointers
   logic [4:0]                       oldest;
   logic [4:0]                       next_slot;
-  logic [4:0]                       scan_slot;
 
   // events
   logic                             ack_event;
+  logic                             nak_void;
   logic                             rewind_event;
   logic                             link_event;
   logic                             opened_event;
+  logic                             closed_event;
+  logic                             refused_event;
   logic [4:0]                       ack_count;
   logic                             rewind_pending;
   logic                             retry_pending;
   logic [11:0]                      retry_timer;
+  logic                             refused_wait;
   logic                             restart_owed;
   logic                             flush;
+  logic [QUEUE_SLOTS-1:0]           void_slots;
 
   // descriptor reads
   logic                             desc_free;
@@ -112,7 +120,6 @@ module ssa_agent_tx
   logic                             ack_response;
   logic                             send_response;
   logic                             scan_response;
-  logic                             scan_live;
 
   // acknowledged frames
   ack_state_t                       ack_state;
@@ -128,6 +135,7 @@ module ssa_agent_tx
   logic [MAX_FRAME_BLOCKS-1:0][6:0] frame_blocks;
   logic [7:0]                       frame_last;
   logic [7:0]                       frame_initiator;
+  logic                             frame_void;
   logic                             frame_fast;
   logic                             first_pending;
   logic [7:0]                       read_index;
@@ -146,14 +154,21 @@ module ssa_agent_tx
   logic                             head_valid;
   logic                             head_first;
   logic                             head_last;
+  logic                             head_void;
   logic [63:0]                      head_data;
   logic [3:0]                       allocated;
   logic [3:0]                       filled;
   logic                             all_filled;
 
-  // output register
+  // output register and its skid
   logic                             out_valid;
+  logic                             skid_valid;
+  logic [71:0]                      skid_data;
   logic                             out_open;
+  logic                             word_push;
+  logic [71:0]                      word_next;
+  logic                             void_owed;
+  logic                             void_go;
   logic                             move_allowed;
   logic                             fast_ready;
   logic                             fast_accept;
@@ -165,8 +180,10 @@ module ssa_agent_tx
   logic                             pop_go;
 
   // pending count
-  logic [QUEUE_SLOTS-1:0]           match;
-  logic [4:0]                       match_count;
+  logic [4:0]                       run_end;
+  logic                             run_broken;
+  logic                             scan_busy;
+  logic                             run_match;
   logic [4:0]                       pending_target;
 
   // select one block of a frame's list
@@ -180,9 +197,12 @@ module ssa_agent_tx
   endfunction
 
   // decode events
-  assign ack_event = event_valid && event_code == EVENT_ACKED;
+  assign nak_void = event_valid && event_code == EVENT_NAKED && void_slots[event_slot];
+  assign ack_event = (event_valid && event_code == EVENT_ACKED) || nak_void;
   assign link_event = event_valid && event_code == EVENT_LINK_RESET;
   assign opened_event = event_valid && event_code == EVENT_OPENED;
+  assign closed_event = event_valid && event_code == EVENT_CLOSED;
+  assign refused_event = event_valid && event_code == EVENT_REFUSED;
   assign rewind_event = event_valid && (event_code == EVENT_NAKED || event_code == EVENT_REFUSED
                                         || event_code == EVENT_REJECTED || event_code == EVENT_LINK_RESET);
 
@@ -197,6 +217,7 @@ module ssa_agent_tx
       rewind_pending <= 1'b0;
       retry_pending <= 1'b0;
       retry_timer <= '0;
+      refused_wait <= 1'b0;
       restart_owed <= 1'b1;
     end
     else begin
@@ -223,6 +244,14 @@ module ssa_agent_tx
         retry_timer <= retry_timer - 12'd1;
       end
 
+      // A refused frame waits until the lane has no connection.
+      if (refused_event) begin
+        refused_wait <= 1'b1;
+      end
+      else if (closed_event || link_event) begin
+        refused_wait <= 1'b0;
+      end
+
       if (flush) begin
         restart_owed <= 1'b1;
       end
@@ -235,8 +264,8 @@ module ssa_agent_tx
   // descriptor read requests, acknowledgements first
   assign ack_request = ack_state == ACK_IDLE && ack_count != 5'd0;
   assign send_request = send_state == SEND_IDLE && !send_busy && next_slot != txd_write_pointer
-                        && !rewind_pending && !link_hold && retry_timer == 12'd0;
-  assign scan_request = lane_connected && scan_slot != txd_write_pointer;
+                        && !rewind_pending && !link_hold && retry_timer == 12'd0 && !refused_wait;
+  assign scan_request = lane_connected && !link_hold && !run_broken && !scan_busy && run_end != txd_write_pointer;
 
   assign desc_free = !txd_read_valid || txd_read_ready;
   assign ack_pick = desc_free && ack_request;
@@ -270,7 +299,7 @@ module ssa_agent_tx
     end
     else if (scan_pick) begin
       desc_purpose <= PURPOSE_SCAN;
-      desc_slot <= scan_slot;
+      desc_slot <= run_end;
     end
   end
 
@@ -298,7 +327,6 @@ module ssa_agent_tx
   assign ack_response = stage2_valid && stage2_purpose == PURPOSE_ACK;
   assign send_response = stage2_valid && stage2_purpose == PURPOSE_SEND;
   assign scan_response = stage2_valid && stage2_purpose == PURPOSE_SCAN;
-  assign scan_live = stage2_slot - oldest < txd_write_pointer - oldest;
 
   // free an acknowledged frame and retire its slot
   assign retire = ack_state == ACK_FREE && tx_free_ready && ack_index == ack_block_last;
@@ -390,7 +418,7 @@ module ssa_agent_tx
     end
   end
 
-  assign start_go = start_ready && start_pending && move_allowed && (frame_fast || (out_open && !restart_owed));
+  assign start_go = start_ready && start_pending && move_allowed && !void_owed && (frame_fast || (out_open && !restart_owed));
   assign request_push = start_go && !frame_fast;
 
   // For a fast-path frame the read index counts the header words pushed from
@@ -475,6 +503,17 @@ module ssa_agent_tx
       frame_blocks <= txd_read_data[34:0];
       frame_last <= txd_read_data[42:35];
       frame_initiator <= txd_read_data[58:51];
+      frame_void <= txd_read_data[63:62] == STATUS_VOID;
+    end
+  end
+
+  // remember void frames until their answer
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      void_slots <= '0;
+    end
+    else if (send_response && send_state == SEND_DESCRIPTOR) begin
+      void_slots[stage2_slot[3:0]] <= txd_read_data[63:62] == STATUS_VOID;
     end
   end
 
@@ -503,12 +542,14 @@ module ssa_agent_tx
     .alloc       (read_issue),
     .alloc_first (first_pending),
     .alloc_last  (read_index == frame_last),
+    .alloc_void  (frame_void),
     .fill        (xbar_rsp_valid),
     .fill_data   (xbar_rsp_data),
     .pop         (pop_go),
     .head_valid  (head_valid),
     .head_first  (head_first),
     .head_last   (head_last),
+    .head_void   (head_void),
     .head_data   (head_data),
     .flush       (flush),
     .allocated   (allocated),
@@ -518,8 +559,11 @@ module ssa_agent_tx
 
   // Header fast path. The ingress uses it only when the lane has no frame
   // queued, so the slot is the next one and nothing else is in the way.
-  assign out_open = !out_valid || (txq_ready && !link_hold);
+  // The output takes a word whenever its skid register is empty, so that
+  // txq_ready drives only the output registers' own load.
+  assign out_open = !skid_valid;
   assign move_allowed = !link_hold && !rewind_pending;
+
   // The terms that change only through the sender's own progress are
   // registered, and the ones that a flush or a link reset can change are not.
   always_ff @(posedge clk) begin
@@ -565,38 +609,70 @@ module ssa_agent_tx
 
   // choose the next transmit word
   assign restart_go = restart_owed && !fast_active && !header_take && out_open && move_allowed;
+  assign void_go = void_owed && !fast_active && !header_take && out_open && move_allowed;
   assign pop_go = head_valid && !(head_first && start_pending) && !fast_active && !header_take && !restart_go
-                  && !request_push && out_open && move_allowed;
+                  && !void_go && !request_push && out_open && move_allowed;
+  assign word_push = header_take || restart_go || void_go || request_push || pop_go;
 
-  always_ff @(posedge clk) begin
-    if (reset || flush) begin
-      out_valid <= 1'b0;
-    end
-    else if (header_take || restart_go || request_push || pop_go) begin
-      out_valid <= 1'b1;
-    end
-    else if (txq_ready && !link_hold) begin
-      out_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (header_take) begin
-      txq_data <= header_txq_word;
+      word_next = header_txq_word;
     end
     else if (restart_go) begin
-      txq_data <= {KIND_EVENT, REQUEST_RESTART, 64'd0};
+      word_next = {KIND_EVENT, REQUEST_RESTART, 64'd0};
+    end
+    else if (void_go) begin
+      word_next = {KIND_LAST, LAST_VOID, 64'd0};
     end
     else if (request_push) begin
-      txq_data <= {KIND_EVENT, REQUEST_FRAME, 52'd0, next_slot[3:0], frame_initiator};
+      word_next = {KIND_EVENT, REQUEST_FRAME, 52'd0, next_slot[3:0], frame_initiator};
     end
-    else if (pop_go) begin
-      txq_data <= {head_last ? KIND_LAST : KIND_DATA, 6'd0, head_data};
+    else begin
+      word_next = {head_last && !head_void ? KIND_LAST : KIND_DATA, 6'd0, head_data};
     end
   end
 
-  // Nothing is pushed from a link reset until close_ack toggles.
-  assign txq_valid = out_valid && !link_hold;
+  // A void frame's committed words all go out as data, and the void word
+  // follows them.
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      void_owed <= 1'b0;
+    end
+    else if (pop_go && head_last && head_void) begin
+      void_owed <= 1'b1;
+    end
+    else if (void_go) begin
+      void_owed <= 1'b0;
+    end
+  end
+
+  // Output register with one skid word. Nothing is pushed from a link reset
+  // until close_ack toggles, and the words held here are dropped at the
+  // reset and at a flush, because the lane discards them.
+  always_ff @(posedge clk) begin
+    if (reset || flush || link_start) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end
+    else if (!out_valid || txq_ready) begin
+      out_valid <= skid_valid || word_push;
+      skid_valid <= 1'b0;
+    end
+    else if (word_push) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_valid || txq_ready) begin
+      txq_data <= skid_valid ? skid_data : word_next;
+    end
+    if (word_push) begin
+      skid_data <= word_next;
+    end
+  end
+
+  assign txq_valid = out_valid;
 
   // count frames whole in staging, in push order
   always_ff @(posedge clk) begin
@@ -608,41 +684,40 @@ module ssa_agent_tx
     end
   end
 
-  // learn each queued frame's initiator
+  // Follow the run of queued frames for the connected initiator, from the
+  // oldest unanswered frame up to the first frame for another initiator.
+  // One descriptor read is in flight at a time, and its answer counts only
+  // while the run still ends at its slot.
+  assign run_match = txd_read_data[58:51] == lane_initiator;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      scan_slot <= '0;
-    end
-    else if (opened_event) begin
-      scan_slot <= oldest;
-    end
-    else if (retire && scan_slot == oldest) begin
-      scan_slot <= oldest + 5'd1;
+      scan_busy <= 1'b0;
     end
     else if (scan_pick) begin
-      scan_slot <= scan_slot + 5'd1;
+      scan_busy <= 1'b1;
+    end
+    else if (scan_response) begin
+      scan_busy <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset || !lane_connected || opened_event) begin
-      match <= '0;
+    if (reset) begin
+      run_end <= '0;
+      run_broken <= 1'b0;
     end
-    else begin
-      if (scan_response && scan_live) begin
-        match[stage2_slot[3:0]] <= txd_read_data[58:51] == lane_initiator;
-      end
-      if (retire) begin
-        match[oldest[3:0]] <= 1'b0;
-      end
+    else if (!lane_connected || opened_event || link_hold || (retire && run_end == oldest)) begin
+      run_end <= oldest + 5'(retire);
+      run_broken <= 1'b0;
     end
-  end
-
-  // count frames for the connected initiator
-  always_comb begin
-    match_count = '0;
-    for (int slot = 0; slot < QUEUE_SLOTS; slot++) begin
-      match_count = match_count + 5'(match[slot]);
+    else if (scan_response && stage2_slot == run_end) begin
+      if (run_match) begin
+        run_end <= run_end + 5'd1;
+      end
+      else begin
+        run_broken <= 1'b1;
+      end
     end
   end
 
@@ -654,9 +729,9 @@ module ssa_agent_tx
       lane_queued <= '0;
     end
     else begin
-      pending_target <= match_count;
+      pending_target <= lane_connected ? run_end - oldest : 5'd0;
       lane_queued <= txd_write_pointer - oldest;
-      if (link_event) begin
+      if (link_event || link_hold) begin
         tx_pending_count <= '0;
       end
       else if (tx_pending_count < pending_target) begin
@@ -669,10 +744,11 @@ module ssa_agent_tx
   end
 
   // Header latency: the agent owns one edge. A header-bus word is in the
-  // output register at the next edge and in txq at the edge after.
+  // output register at the next edge and in txq at the edge after, unless
+  // the lane's FIFO was full, which the latency rule excludes.
   property header_word_next_edge;
     @(posedge clk) disable iff (reset)
-      header_take |=> txq_valid && txq_data == $past(header_txq_word);
+      header_take && (!out_valid || txq_ready) |=> txq_valid && txq_data == $past(header_txq_word);
   endproperty
 
   property header_bus_taken;

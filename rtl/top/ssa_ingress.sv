@@ -80,6 +80,10 @@ module ssa_ingress
   // agent's queued count, so the header bus is not used for that lane.
   localparam int QUEUED_DELAY = 8;
 
+  // transmit descriptor status
+  localparam logic [1:0] STATUS_FRAME = 2'b00;
+  localparam logic [1:0] STATUS_VOID = 2'b10;
+
   state_t                          state;
   logic [7:0]                      first_type;
   logic [7:0]                      first_length;
@@ -99,8 +103,11 @@ module ssa_ingress
 
   logic                            abort;
   logic                            dropping;
-  logic                            padding;
+  logic                            voiding;
   logic                            fast_used;
+  logic                            words_out;
+  logic                            data_end;
+  logic [2:0]                      used_blocks;
 
   logic [7:0]                      word_index;
   logic                            word_load;
@@ -144,7 +151,7 @@ module ssa_ingress
         in_ready = 1'b1;
       end
       DATA: begin
-        in_ready = !beat_valid && data_more && !padding && !dropping;
+        in_ready = !beat_valid && data_more && !voiding && !dropping;
       end
       SKIP: begin
         in_ready = 1'b1;
@@ -154,8 +161,8 @@ module ssa_ingress
   end
 
   // next frame word
-  assign word_ready = !word_from_fifo || padding || beat_valid;
-  assign beat_take = word_load && word_from_fifo && word_ends_beat && !padding;
+  assign word_ready = !word_from_fifo || beat_valid;
+  assign beat_take = word_load && word_from_fifo && word_ends_beat;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -169,7 +176,7 @@ module ssa_ingress
         data_beats <= data_beats - 8'd1;
         data_more <= data_beats != 8'd1;
       end
-      else if (beat_take || abort) begin
+      else if (beat_take || (abort && !fast_used)) begin
         beat_valid <= 1'b0;
       end
       if (state == HEAD0 && in_valid && in_ready) begin
@@ -190,9 +197,6 @@ module ssa_ingress
     if (!word_from_fifo) begin
       word_data = head_word[word_index[1:0]];
     end
-    else if (padding) begin
-      word_data = '0;
-    end
     else if (word_index[0]) begin
       word_data = beat_data[127:64];
     end
@@ -205,13 +209,15 @@ module ssa_ingress
   assign word_next = word_index + 8'd1;
   assign last_block = block_index + 3'd1 == frame_blocks;
 
-  // A DUT reset cuts the frame in progress. Once the frame has a lane it is
-  // dropped by returning its blocks and its pending count, unless its header
-  // already went to the lane on the header bus. Such a frame is filled with
-  // zeros instead, because the lane cannot take back a request word.
+  // A DUT reset cuts a frame that still waits for beats. Once the frame has
+  // a lane it is dropped by returning its blocks and its pending count,
+  // unless its header already went to the lane on the header bus. The lane
+  // cannot take back a request word, so such a frame is made void instead:
+  // the words already held here are written, the blocks beyond them are
+  // returned, and the descriptor marks the frame void with that word count.
   always_comb begin
     abort = 1'b0;
-    if (in_far_reset && !dropping && !padding) begin
+    if (in_far_reset && !dropping && !voiding && data_more) begin
       case (state)
         DECIDE: abort = 1'b1;
         RESERVE: abort = 1'b1;
@@ -228,7 +234,7 @@ module ssa_ingress
       state <= HEAD0;
       beats_left <= '0;
       dropping <= 1'b0;
-      padding <= 1'b0;
+      voiding <= 1'b0;
       fast_used <= 1'b0;
       lookup_valid <= 1'b0;
       cancel_valid <= 1'b0;
@@ -250,7 +256,7 @@ module ssa_ingress
       case (state)
         HEAD0: begin
           dropping <= 1'b0;
-          padding <= 1'b0;
+          voiding <= 1'b0;
           fast_used <= 1'b0;
           if (in_valid && in_ready) begin
             if (first_is_frame && first_length <= 8'(MAX_PAYLOAD_WORDS)) begin
@@ -325,8 +331,17 @@ module ssa_ingress
             word_from_fifo <= word_next >= 8'd4;
             word_ends_beat <= word_next[0] || word_next == frame_words - 8'd1;
           end
-          if ((words_done || dropping) && (!wr_valid || wr_ready)) begin
-            state <= dropping || (abort && !fast_used) ? FREE : DESC;
+          if (data_end) begin
+            if (dropping || (abort && !fast_used)) begin
+              state <= FREE;
+            end
+            else if (voiding && !words_done && used_blocks != frame_blocks) begin
+              block_index <= used_blocks;
+              state <= FREE;
+            end
+            else begin
+              state <= DESC;
+            end
           end
         end
         DESC: begin
@@ -336,7 +351,11 @@ module ssa_ingress
         end
         FREE: begin
           block_index <= block_index + 3'd1;
-          if (last_block) begin
+          if (last_block && voiding) begin
+            block_index <= '0;
+            state <= DESC;
+          end
+          else if (last_block) begin
             cancel_valid <= 1'b1;
             state <= HEAD0;
           end
@@ -355,7 +374,7 @@ module ssa_ingress
       if (abort) begin
         drop_valid <= 1'b1;
         if (fast_used) begin
-          padding <= 1'b1;
+          voiding <= 1'b1;
         end
         else begin
           dropping <= 1'b1;
@@ -431,10 +450,17 @@ module ssa_ingress
     end
   end
 
+  // A void frame stops at the first word that needs another beat.
+  assign words_out = voiding && word_from_fifo && !beat_valid;
+  assign data_end = (words_done || dropping || words_out) && (!wr_valid || wr_ready);
+  assign used_blocks = 3'(word_index[7:5]) + 3'(word_index[4:0] != 5'd0);
+
   // Write the descriptor once every word is committed. The lane's committed
-  // count moves to the new frame at the same edge.
+  // count moves to the new frame at the same edge. A void frame's descriptor
+  // carries the count of words written.
   assign desc_slot = queue_pointer[frame_lane];
-  assign desc_data = {2'b00, frame_lane, frame_initiator, frame_tag, frame_words - 8'd1, block_list};
+  assign desc_data = {voiding && !words_done ? STATUS_VOID : STATUS_FRAME, frame_lane, frame_initiator, frame_tag,
+                      word_index - 8'd1, block_list};
   assign desc_pending = state == DESC;
   assign desc_taken = desc_pending && desc_ready[frame_lane];
 
@@ -448,7 +474,7 @@ module ssa_ingress
       commit_words <= '0;
     end
     else if (desc_taken) begin
-      commit_words[frame_lane] <= frame_words;
+      commit_words[frame_lane] <= word_index;
     end
   end
 

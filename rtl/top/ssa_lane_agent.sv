@@ -85,6 +85,7 @@ module ssa_lane_agent
   logic       event_valid;
   logic [5:0] event_code;
   logic [3:0] event_slot;
+  logic       link_start;
   logic       link_hold;
 
   ssa_agent_rx u_rx (
@@ -123,6 +124,7 @@ module ssa_lane_agent
     .event_valid      (event_valid),
     .event_code       (event_code),
     .event_slot       (event_slot),
+    .link_start       (link_start),
     .link_hold        (link_hold)
   );
 
@@ -163,6 +165,7 @@ module ssa_lane_agent
     .event_valid       (event_valid),
     .event_code        (event_code),
     .event_slot        (event_slot),
+    .link_start        (link_start),
     .link_hold         (link_hold)
   );
 
