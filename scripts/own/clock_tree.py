@@ -90,6 +90,10 @@ def judge_tree(checklist, name, pins, insertion_limit, skew_limit, source):
 def measure(arguments, checklist):
     work_dir = Path(arguments.work_dir)
     work_dir.mkdir(parents=True, exist_ok=True)
+    if arguments.arrivals:
+        checklist.note(f"arrivals from {arguments.arrivals}, with no layout run")
+        judge(arguments, checklist, read_arrivals(arguments.arrivals), [f"u_lane{index}" for index in range(8)])
+        return
     lane_stage, lane_netlist, lane_spef, lane_routed = level_views(arguments.lane_dir, "ssa_lane", [], work_dir,
                                                                    checklist)
     if arguments.level == "ssa_lane":
@@ -114,7 +118,11 @@ def measure(arguments, checklist):
     arrivals = work_dir / f"{arguments.level}_arrivals.tsv"
     environment.update({"OWN_CORNER": "SS", "OWN_ARRIVALS": str(arrivals)})
     run_layout(HERE / "clock_tree.tcl", environment, work_dir / f"{arguments.level}_clock_tree.log", checklist)
-    registers = read_arrivals(arrivals)
+    judge(arguments, checklist, read_arrivals(arrivals), lanes if arguments.level == "ssa_top" else [])
+
+
+def judge(arguments, checklist, registers, lanes):
+    arrivals = arguments.arrivals or "the arrival table"
 
     # registers of one clock
     def from_port(clock, predicate=lambda pin: True):
@@ -173,6 +181,7 @@ def main():
     parser.add_argument("--top-sdc", default="constraints/ssa_top_func.sdc")
     parser.add_argument("--schedule", default="doc/clock_schedule.rst")
     parser.add_argument("--work-dir", default="build/own/clock_tree")
+    parser.add_argument("--arrivals", help="judge this arrival table instead of timing the layout")
     arguments = parser.parse_args()
     run_checks(f"clock tree {arguments.level}", lambda checklist: measure(arguments, checklist))
 

@@ -33,6 +33,14 @@ def measure(arguments, checklist):
     work_dir.mkdir(parents=True, exist_ok=True)
     pending = read_pending(arguments.pending)
 
+    if arguments.tables:
+        checklist.note(f"slack tables from {arguments.tables}, with no layout run")
+        for mode in MODES:
+            for corner in CORNERS:
+                run = f"{mode}_{corner.lower()}"
+                judge(checklist, pending, arguments.pending, run, read_slacks(Path(arguments.tables) / f"flat_{run}.tsv"))
+        return
+
     # views of both levels
     lane_stage, lane_netlist, lane_spef, _ = level_views(arguments.lane_dir, "ssa_lane", [], work_dir, checklist)
     lane_lef = need_file(Path(arguments.lane_dir) / "ssa_lane.lef", "lane LEF view")
@@ -52,26 +60,28 @@ def measure(arguments, checklist):
                         "OWN_PARTITION_SPEF": str(lane_spef), "OWN_SDC": str(sdc), "OWN_CORNER": corner,
                         "OWN_SLACKS": str(slacks_file), "OWN_PATHS": str(work_dir / f"flat_{run}_paths.txt")},
                        work_dir / f"flat_{run}.log", checklist)
-            slacks = read_slacks(slacks_file)
+            judge(checklist, pending, arguments.pending, run, read_slacks(slacks_file))
 
-            # judge setup and hold over all clocks of the run
-            for check in ("setup", "hold"):
-                rows = [row for row in slacks if row[1] == check and row[2] is not None]
-                if not rows:
-                    checklist.item(f"flat_{run}_{check}", False, "no timed path")
-                    continue
-                for clock, _, worst, total in rows:
-                    print(f"      {run} {check:5} {clock:10} wns {worst:9.1f} ps  tns {total:11.1f} ps")
-                clock, _, worst, _ = min(rows, key=lambda row: row[2])
-                total = sum(row[3] for row in rows)
-                key = f"flat_{run}_{check}"
-                detail = f"worst {worst:.1f} ps on {clock}, total {total:.1f} ps"
-                if worst >= 0 and key in pending:
-                    checklist.item(key, False, f"{detail} is met, so {key} must leave {arguments.pending}")
-                elif worst < 0 and key in pending:
-                    checklist.item(key, True, f"{detail}, open as listed in {arguments.pending}")
-                else:
-                    checklist.item(key, worst >= 0, detail)
+
+def judge(checklist, pending, pending_file, run, slacks):
+    # judge setup and hold over all clocks of the run
+    for check in ("setup", "hold"):
+        rows = [row for row in slacks if row[1] == check and row[2] is not None]
+        if not rows:
+            checklist.item(f"flat_{run}_{check}", False, "no timed path")
+            continue
+        for clock, _, worst, total in rows:
+            print(f"      {run} {check:5} {clock:10} wns {worst:9.1f} ps  tns {total:11.1f} ps")
+        clock, _, worst, _ = min(rows, key=lambda row: row[2])
+        total = sum(row[3] for row in rows)
+        key = f"flat_{run}_{check}"
+        detail = f"worst {worst:.1f} ps on {clock}, total {total:.1f} ps"
+        if worst >= 0 and key in pending:
+            checklist.item(key, False, f"{detail} is met, so {key} must leave {pending_file}")
+        elif worst < 0 and key in pending:
+            checklist.item(key, True, f"{detail}, open as listed in {pending_file}")
+        else:
+            checklist.item(key, worst >= 0, detail)
 
 
 def main():
@@ -81,6 +91,7 @@ def main():
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--work-dir", default="build/own/flat_timing")
+    parser.add_argument("--tables", help="judge the slack tables in this folder instead of timing the layout")
     arguments = parser.parse_args()
     run_checks("flat timing ssa_top", lambda checklist: measure(arguments, checklist))
 
