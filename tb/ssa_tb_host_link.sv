@@ -179,7 +179,8 @@ module ssa_tb_host_link #(
     return host_knob[LANE].active && host_status[LANE].state == HOST_CONNECTED &&
            !host_status[LANE].done_sent && !done_queued && !host_status[LANE].done_received &&
            host_status[LANE].connection_initiator == host_knob[LANE].initiator &&
-           host_status[LANE].lane_credit > 0 && send_queue.size() > 0 && !host_knob[LANE].request_done;
+           host_status[LANE].lane_credit > 0 && send_queue.size() > 0 && !host_knob[LANE].request_done &&
+           $realtime - host_status[LANE].last_eof_sent_time >= host_knob[LANE].frame_gap_ns;
   endfunction
 
   // transmit, one word a receive clock cycle

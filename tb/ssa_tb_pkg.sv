@@ -139,6 +139,7 @@ package ssa_tb_pkg;
     bit no_close;
     bit timeout_expected;
     real connection_limit_ns;
+    real frame_gap_ns;
   } host_knob_t;
 
   typedef struct {

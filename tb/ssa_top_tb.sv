@@ -341,8 +341,12 @@ module ssa_top_tb;
     lane_connections_closed();
     quiet_checks(crc_lanes, check_dropped);
     final_check();
-    $display("%s: %0d frames to the DUT, %0d beats in, %0d beats out", test, egress_frame_words, ingress_beats,
-             egress_beats);
+    begin
+      int void_frames = 0;
+      for (int k = 0; k < 8; k++) void_frames += host_status[k].void_frames;
+      $display("%s: %0d words to the DUT, %0d beats in, %0d beats out, %0d void frames NAKed", test,
+               egress_frame_words, ingress_beats, egress_beats, void_frames);
+    end
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL after %0d errors", error_count);
     $finish;
@@ -503,23 +507,24 @@ module ssa_top_tb;
     dut_run = 1;
   endtask
 
-  // Every active host moves frames both ways after a reset. The window allows for an OPEN lost just after
-  // the reset and sent again after 1 us, and for credit that waits on a full egress.
+  // Every active host has frames ACKed after a reset, and DUT frames reach the hosts again. Which lane carries
+  // a DUT frame is the picker's choice, so the frames to the hosts are counted over all lanes. The window allows
+  // for an OPEN lost just after the reset and sent again after 1 us, and for credit that waits on a full egress.
   task automatic expect_progress(int active_mask, real window, bit both_ways);
     int sent[8];
-    int received[8];
+    int received = 0;
     for (int k = 0; k < 8; k++) begin
       sent[k] = host_status[k].frames_acked;
-      received[k] = host_status[k].frames_received;
+      received -= host_status[k].frames_received;
     end
     #(window);
-    for (int k = 0; k < 8; k++)
-      if (active_mask[k]) begin
-        if (host_status[k].frames_acked == sent[k])
-          fail($sformatf("host %0d: no frame ACKed in %0.0f ns after the reset", k, window));
-        if (both_ways && host_status[k].frames_received == received[k])
-          fail($sformatf("host %0d: no frame received in %0.0f ns after the reset", k, window));
-      end
+    for (int k = 0; k < 8; k++) begin
+      received += host_status[k].frames_received;
+      if (active_mask[k] && host_status[k].frames_acked == sent[k])
+        fail($sformatf("host %0d: no frame ACKed in %0.0f ns after the reset", k, window));
+    end
+    if (both_ways && received == 0)
+      fail($sformatf("%0d frames reached the hosts in %0.0f ns after the reset", received, window));
   endtask
 
   // a DUT frame for a tag that a host has set up
@@ -860,6 +865,14 @@ module ssa_top_tb;
     int old_tag;
     hosts_setup(8'hFF, 0);
     dut_defaults();
+
+    // Frames that a reset leaves queued on a lane for another initiator wait for the host's connection to end,
+    // so hosts close sooner here. Hosts also leave gaps between frames, so that receive credit does not wait
+    // on a full egress and every host can be judged within the progress window.
+    for (int k = 0; k < 8; k++) begin
+      host_knob[k].connection_limit_ns = 1500.0;
+      host_knob[k].frame_gap_ns = 2500.0;
+    end
     #2500.0;
     for (int round = 0; round < 2; round++) begin
       note($sformatf("%s reset, %s", kind, round == 0 ? "one-cycle pulse" : "clock stopped"));
@@ -874,7 +887,7 @@ module ssa_top_tb;
           else stopped_core_reset();
           send_status(8'h05, 32'd16, 32'hFF);
           for (int k = 0; k < 8; k++) host_knob[k].tag_base = (host_knob[k].tag_base + 128) % 256;
-          expect_progress(8'hFF, 5000.0, 1);
+          expect_progress(8'hFF, 6000.0, 1);
           for (int k = 0; k < 8; k++)
             require(host_status[k].dones_from_lane != dones[k],
                     $sformatf("lane %0d kept its connection through a core reset", k));
@@ -886,17 +899,17 @@ module ssa_top_tb;
         "tx": begin
           if (round == 0) pulse_tx_reset();
           else stopped_tx_reset();
-          expect_progress(8'hFF, 5000.0, 1);
+          expect_progress(8'hFF, 6000.0, 1);
         end
         "rx": begin
           if (round == 0) pulse_rx_reset(3);
           else stopped_rx_reset(3);
-          expect_progress(8'hFF, 5000.0, 1);
+          expect_progress(8'hFF, 6000.0, 1);
         end
         default: begin
           if (round == 0) pulse_dut_reset();
           else stopped_dut_reset();
-          expect_progress(8'hFF, 5000.0, 1);
+          expect_progress(8'hFF, 6000.0, 1);
         end
       endcase
     end
