@@ -195,16 +195,15 @@ def measure(arguments, checklist):
     work_dir = Path(arguments.work_dir).resolve() / arguments.level
     work_dir.mkdir(parents=True, exist_ok=True)
 
-    # the stitched netlist
+    # the chain report and the stitched netlist
+    level_dir = Path(arguments.lane_dir if arguments.level == "ssa_lane" else arguments.top_dir)
+    report = read_chain_report(arguments.chain_report or level_dir / "reports" / "scan_chains.txt")
     if arguments.netlist:
         netlist = need_file(arguments.netlist, "netlist")
     else:
-        level_dir = Path(arguments.lane_dir if arguments.level == "ssa_lane" else arguments.top_dir)
-        stage, netlist, _, _ = level_views(level_dir, arguments.level, [], work_dir, checklist)
+        block_lefs = [] if arguments.level == "ssa_lane" else [Path(arguments.lane_dir) / "ssa_lane.lef"]
+        stage, netlist, _, _ = level_views(level_dir, arguments.level, block_lefs, work_dir, checklist)
         checklist.note(f"{arguments.level} netlist {netlist} from stage {stage}")
-    report = read_chain_report(arguments.chain_report or
-                               Path(arguments.lane_dir if arguments.level == "ssa_lane" else arguments.top_dir)
-                               / "reports" / "scan_chains.txt")
     checklist.step(f"reading {netlist}")
     modules = read_netlist(netlist)
     if arguments.level not in modules:
