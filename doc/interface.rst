@@ -172,7 +172,7 @@ Normal operation:
    ``OPEN_ACCEPT`` when it is idle and enabled, and ``OPEN_REJECT`` when it
    is disabled or already connected. An ``OPEN`` that arrives before the lane's last close or
    reset has been acknowledged by ``close_ack`` is answered once it is, within
-   about 16 tx_clk cycles, so the host must wait for the answer.
+   24 tx_clk cycles of the toggle, so the host must wait for the answer.
 2. While connected, the lane sends one ``RRDY`` for each receive credit
    granted by the top. The host sends a frame only against an unused
    ``RRDY``. The lane answers every received frame with ``ACK`` (good CRC,
@@ -199,9 +199,10 @@ Special cases:
   answers the host's ``OPEN`` as in step 1.
 - Reject. On ``OPEN_REJECT`` the lane refuses the frame (``REJECTED`` event).
 - Credit timeout. The lane counts tx_clk cycles without progress. Progress is
-  any ``RRDY``, a frame word sent or received, an ``ACK`` or ``NAK``, a
-  ``DONE`` or an ``OPEN`` exchange, and only ``RRDY`` while a frame waits for
-  credit. After ``cfg_credit_timeout`` x 16 cycles without progress the lane
+  an ``RRDY`` in either direction, a frame word sent or received, an ``ACK`` or
+  ``NAK``, a ``DONE`` or an ``OPEN`` exchange. While a frame waits for credit,
+  only the host's ``RRDY`` is progress. A new ``CREDIT_TIMEOUT`` value applies
+  to a count already running. After ``cfg_credit_timeout`` x 16 cycles without progress the lane
   sends ``DONE`` and then ``CLOSE``, whether or not ``DONE`` was held, and the
   connection ends at the host's ``CLOSE`` or after a second timeout. The lane
   also gives up an ``OPEN`` that has no answer after two timeouts, with
@@ -209,8 +210,14 @@ Special cases:
 - The lane sends ``RRDY`` while connected, until the host's ``DONE`` or until
   it closes on a timeout.
 - Lost primitives. Words that arrive at the PHY while the lane's receive path
-  is held by a reset, up to about 16 rx_clk cycles after the reset ends, are
-  lost. A host that gets no answer to an ``OPEN`` within 1 us sends it again.
+  is held by a reset, up to 16 rx_clk cycles plus 40 ns after the reset ends,
+  are lost. A host that gets no answer to an ``OPEN`` within 1 us sends it
+  again.
+- End of a connection with a frame in the lane. A frame that the lane has sent
+  but that is unanswered when the connection ends is returned with ``NAKED``,
+  and a frame that it has taken but not started is returned with ``REFUSED``.
+- The adapter does not limit how long a host keeps a connection on which
+  frames move. Frames for other initiators that are queued on that lane wait.
 - Every close voids the receive credit of that connection. The lane sends no
   ``RRDY`` for any grant that it counted before the close was acknowledged.
 
@@ -231,7 +238,9 @@ Receive FIFO (lane to top):
 ===========  ==========  =======================================================
 
 The CRC word is checked and not delivered. A frame's words arrive without gaps
-of other kinds. Events in the receive FIFO:
+of other kinds, except a frame cut by a tx or rx reset, which ends at the
+``LINK_RESET`` event without a last word. The top then drops it as a bad
+frame. Events in the receive FIFO:
 
 =====  ================  ===============================================================
 Code   Event             Fields in ``data``
@@ -418,8 +427,10 @@ the first cycle is served normally: a beat or word offered then is taken as
 soon as the logic behind the port is out of reset, and an ``OPEN`` is answered
 as in the link protocol.
 
-Frames in flight around a reset may be answered ``NAK``. A tx or core reset
-ends the link, so a host frame that the lane has answered ``ACK`` but the top
-has not yet taken from the receive FIFO is lost, and the host recovers it as
-after any link reset. An ingress frame cut by a DUT reset is counted in
-``DROPPED``.
+Host frames in flight around a tx, rx or core reset may be answered ``NAK``,
+and so is a host frame that arrives on credit that a reset voided. A tx or
+core reset ends the link, so a host frame that the lane has answered ``ACK``
+but the top has not yet taken from the receive FIFO is lost, and the host
+recovers it as after any link reset. An ingress frame that the core side had
+begun to take when a DUT reset came is counted in ``DROPPED``. Beats that were
+still wholly in the DUT FIFO are lost with it and not counted.
