@@ -566,17 +566,21 @@ module ssa_agent_tx
 
   // The terms that change only through the sender's own progress are
   // registered, and the ones that a flush or a link reset can change are not.
+  // The ingress names the queue's write pointer as the slot, and only it
+  // writes descriptors, so an empty queue a cycle earlier stands for the
+  // slot compare.
   always_ff @(posedge clk) begin
     if (reset) begin
       fast_ready <= 1'b0;
     end
     else begin
-      fast_ready <= next_slot == oldest && send_state != SEND_READ && allocated == 4'd0 && !frame_fast && !fast_accept;
+      fast_ready <= next_slot == oldest && next_slot == txd_write_pointer && send_state != SEND_READ
+                    && allocated == 4'd0 && !frame_fast && !fast_accept;
     end
   end
 
   assign fast_accept = hdr_valid && hdr_index == 2'd0 && fast_ready && out_open && move_allowed && !restart_owed
-                       && !fast_active && next_slot[3:0] == hdr_slot;
+                       && !fast_active;
   assign header_take = fast_accept || (hdr_valid && hdr_index != 2'd0 && fast_active && out_open);
 
   always_comb begin
@@ -767,6 +771,8 @@ module ssa_agent_tx
     else $error("agent tx: header bus refused although the lane was free");
   assert property (header_bus_cadence)
     else $error("agent tx: header bus words not one a cycle");
+  assert property (@(posedge clk) disable iff (reset) fast_accept |-> hdr_slot == next_slot[3:0])
+    else $error("agent tx: header bus request for slot %0d, next slot %0d", hdr_slot, next_slot[3:0]);
 
   // event and pointer rules
   assert property (@(posedge clk) disable iff (reset) ack_event || (rewind_event && !link_event)
