@@ -62,6 +62,6 @@ early-top: build/top/3_place.odb
 
 # worst slack of the last stage against the open items
 .PHONY: slack
-slack: build/lane/3_place.odb build/top/4_groute.odb
-	$(PYTHON) scripts/check_slack.py --level ssa_lane --stage place --report build/lane/reports/3_place.timing.txt
+slack: build/lane/final.odb build/top/4_groute.odb
+	$(PYTHON) scripts/check_slack.py --level ssa_lane --stage final --report build/lane/reports/final.timing.txt
 	$(PYTHON) scripts/check_slack.py --level ssa_top --stage groute --report build/top/reports/4_groute.timing.txt

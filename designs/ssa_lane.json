@@ -89,8 +89,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/ssa_lane_func.sdc",
-      "constraints/ssa_lane_shift.sdc"
+      "constraints/ssa_lane_func.sdc"
     ]
   },
   "goal": {

@@ -194,8 +194,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/ssa_top_func.sdc",
-      "constraints/ssa_top_shift.sdc"
+      "constraints/ssa_top_func.sdc"
     ]
   },
   "goal": {
