@@ -1,14 +1,14 @@
 -- Link protocol model
 
 const
-  NUM_LANES : 2;
+  NUM_LANES : 1;
   NUM_TAGS : 2;
   RESPONSES : 2;
   SLOTS : 2;
   PHY_DEPTH : 6;
   RXQ_DEPTH : 3;
   TXQ_DEPTH : 2;
-  CONNECTIONS : 2;
+  CONNECTIONS : 1;
   RESETS : 1;
   PROGRESS : 1;
 
