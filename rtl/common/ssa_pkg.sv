@@ -3,7 +3,7 @@
 package ssa_pkg;
 
   // word FIFO depth, any integer from 6 to 26
-  parameter int WORD_FIFO_DEPTH = 24;
+  parameter int WORD_FIFO_DEPTH = 26;
 
   // sizes
   parameter int NUM_LANES = 8;
