@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one flow or sign-off run that decided something. Slack is at SS
+for setup and FF for hold, in ps, from the flow's own timing unless the row
+says sign-off. Records explain the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - lane-1
+     - 38a6d90
+     - ``ssa_lane``, depth 24
+     - placement
+     - +144.6
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - core 48.4 x 96.4 um, 70.5%
+     - :doc:`r01_first_placement`
+   * - top-1
+     - 1b378a3
+     - ``ssa_top``, depth 24
+     - global route
+     - -67.8
+     - -2689
+     - not timed
+     - 0
+     - not routed
+     - die 421.6 x 263.0 um, 63.9%
+     - :doc:`r01_first_placement`
+   * - lane-2
+     - 9dfd25c
+     - ``ssa_lane``, depth 24
+     - global route (failed)
+     - not reached
+     - not reached
+     - not reached
+     - 24% of the die over capacity
+     - not routed
+     - core 48.4 x 96.4 um
+     - :doc:`r02_lane_routing`
+   * - lane-3
+     - 2517284
+     - ``ssa_lane``, depth 24
+     - routed, filled, GDS and views; sign-off groups slack, electrical, clocks, placement, routing
+     - +4.3 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 3,575 um2 of cells, 75.5% final
+     - :doc:`r02_lane_routing`
