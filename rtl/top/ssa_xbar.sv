@@ -38,7 +38,7 @@ module ssa_xbar
   logic [CLIENTS-1:0] return_valid;
   logic [CLIENTS-1:0][63:0] return_data;
 
-  // R0 and R4 registers at each client
+  // request and read data registers at each client
   for (genvar c = 0; c < CLIENTS; c++) begin : g_port
     ssa_xbar_port u_port (
       .clk           (clk),
@@ -64,7 +64,7 @@ module ssa_xbar
     );
   end
 
-  // R1 and R2 at each bank
+  // arbitration, SRAM and read data register at each bank
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     for (genvar c = 0; c < CLIENTS; c++) begin : g_client
       assign bank_write_request[b][c] = write_request[c][b];
@@ -96,7 +96,7 @@ module ssa_xbar
     end
   end
 
-  // R3 read select
+  // read select
   always_comb begin
     select_valid = '0;
     select_data = '0;
@@ -120,13 +120,27 @@ module ssa_xbar
     return_data <= select_data;
   end
 
-  // one grant at a time and a fixed latency keep read data in request order
+  // checks
+  // The checks start at the first reset, before which the state is
+  // arbitrary. Only the checks read the flag, so synthesis drops it.
+  logic reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  // One grant at a time and a fixed latency keep read data in request order.
+  // A reset inside the five cycles clears the read on its way.
   for (genvar c = 0; c < CLIENTS; c++) begin : g_order
-    read_returns: assert property (@(posedge clk) disable iff (reset)
-        $past(read_grant[c], 3) |-> rsp_valid[c])
+    read_returns: assert property (@(posedge clk) disable iff (reset || !reset_done)
+        $past(read_grant[c], 5) && !$past(reset, 1) && !$past(reset, 2) && !$past(reset, 3) && !$past(reset, 4)
+          && !$past(reset, 5)
+          |-> rsp_valid[c])
       else $error("client %0d read data late", c);
-    read_requested: assert property (@(posedge clk) disable iff (reset)
-        rsp_valid[c] |-> $past(read_grant[c], 3))
+    read_requested: assert property (@(posedge clk) disable iff (reset || !reset_done)
+        rsp_valid[c] |-> $past(read_grant[c], 5))
       else $error("client %0d read data without a grant", c);
   end
 

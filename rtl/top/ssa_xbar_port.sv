@@ -108,10 +108,20 @@ module ssa_xbar_port
     rsp_data <= return_data;
   end
 
-  // grants only for a held request
-  write_grant_held: assert property (@(posedge clk) disable iff (reset) write_grant |-> write_pending)
+  // checks
+  // The checks start at the first reset, before which the state is
+  // arbitrary. Only the checks read the flag, so synthesis drops it.
+  logic reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  write_grant_held: assert property (@(posedge clk) disable iff (reset || !reset_done) write_grant |-> write_pending)
     else $error("write grant without a request");
-  read_grant_held: assert property (@(posedge clk) disable iff (reset) read_grant |-> read_pending)
+  read_grant_held: assert property (@(posedge clk) disable iff (reset || !reset_done) read_grant |-> read_pending)
     else $error("read grant without a request");
 
 endmodule
