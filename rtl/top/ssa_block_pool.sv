@@ -189,17 +189,6 @@ module ssa_block_pool
     end
   end
 
-  // ready block buffers
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      ready_count <= '0;
-    end else begin
-      for (int l = 0; l < LANES; l++) begin
-        ready_count[l] <= kept_count[l] + 2'(fill[l]);
-      end
-    end
-  end
-
   // a take shifts the buffer, a return drops its last block, a fill appends
   logic [LANES-1:0][1:0] kept_count;
   logic [5:0] fill_block [LANES];
@@ -208,6 +197,17 @@ module ssa_block_pool
     for (int l = 0; l < LANES; l++) begin
       kept_count[l] = ready_count[l] - 2'(take_valid[l]) - 2'(return_lane[l]);
       fill_block[l] = fill_from_high[l] ? high_block : low_block;
+    end
+  end
+
+  // ready block buffers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_count <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        ready_count[l] <= kept_count[l] + 2'(fill[l]);
+      end
     end
   end
 
@@ -270,23 +270,31 @@ module ssa_block_pool
   // refill the spare blocks from the map
   logic low_load;
   logic high_load;
+  logic low_move;
 
   assign low_load = map_any && (!low_valid || low_used);
   assign high_load = map_any && (!high_valid || high_used) && !(low_load && map_low == map_high);
+
+  // A reserve grant is served from the low spare alone, so the last free
+  // block moves down from the high spare when the map is empty. Otherwise a
+  // grant of the last block would find no ready block at its take.
+  assign low_move = !map_any && high_valid && !high_used && (!low_valid || low_used);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       low_valid <= 1'b0;
       high_valid <= 1'b0;
     end else begin
-      low_valid <= low_load || (low_valid && !low_used);
-      high_valid <= high_load || (high_valid && !high_used);
+      low_valid <= low_load || low_move || (low_valid && !low_used);
+      high_valid <= high_load || (high_valid && !high_used && !low_move);
     end
   end
 
   always_ff @(posedge clk) begin
     if (low_load) begin
       low_block <= map_low;
+    end else if (low_move) begin
+      low_block <= high_block;
     end
     if (high_load) begin
       high_block <= map_high;
@@ -362,19 +370,31 @@ module ssa_block_pool
     end
   end
 
+  // register the releases where they arrive from the agents
+  logic [LANES-1:0][2:0] release_in;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_in <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        release_in[l] <= release_valid[l] ? release_count[l] : 3'd0;
+      end
+    end
+  end
+
   logic [5:0] release_total;
 
   always_comb begin
     release_total = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (release_valid[l]) begin
-        release_total = release_total + 6'(release_count[l]);
-      end
+      release_total = release_total + 6'(release_in[l]);
     end
   end
 
-  // Returned blocks reach the unreserved count a cycle late, which only
-  // delays a grant, and keeps the sum of eight releases off the grant path.
+  // Returned blocks reach the unreserved count two cycles late, which only
+  // delays a grant, and keeps the wires from the agents and the sum of eight
+  // releases off the grant path.
   always_ff @(posedge clk) begin
     if (reset) begin
       unreserved <= 7'(BLOCKS);
@@ -477,6 +497,15 @@ module ssa_block_pool
   end
 
   // checks
+  // The checks start at the first reset, before which the state is
+  // arbitrary. Only the checks read the flag, so synthesis drops it.
+  logic reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_done <= 1'b1;
+    end
+  end
 
   // The state goes in as arguments, so that the checks see sampled values.
   function automatic logic block_is_free(
@@ -519,35 +548,36 @@ module ssa_block_pool
     end
   endfunction
 
-  free_once: assert property (@(posedge clk) disable iff (reset)
+  free_once: assert property (@(posedge clk) disable iff (reset || !reset_done)
       free_valid |-> free_block[6] == FIRST[6]
         && !block_is_free(free_block[5:0], free_map, {high_valid, low_valid}, {high_block, low_block}, ready_count, ready_first, ready_second))
     else $error("block %0d freed twice or outside the pool", free_block);
-  lane_free_once: assert property (@(posedge clk) disable iff (reset)
+  lane_free_once: assert property (@(posedge clk) disable iff (reset || !reset_done)
       lane_free_any |-> !(free_valid && free_block[5:0] == lane_free_index)
         && !block_is_free(lane_free_index, free_map, {high_valid, low_valid}, {high_block, low_block}, ready_count, ready_first, ready_second))
     else $error("block %0d freed twice", lane_free_index);
-  counts_balance: assert property (@(posedge clk) disable iff (reset)
-      int'(unreserved) + int'(release_sum) + int'(free_sum) + lane_sum(held) == BLOCKS)
+  counts_balance: assert property (@(posedge clk) disable iff (reset || !reset_done)
+      int'(unreserved) + int'(release_sum) + int'(release_total) + int'(free_sum) + lane_sum(held) == BLOCKS)
     else $error("held and unreserved counts do not add up to the pool");
-  blocks_balance: assert property (@(posedge clk) disable iff (reset)
-      free_blocks(free_map, {high_valid, low_valid}, ready_count) == int'(unreserved) + int'(release_sum) + int'(free_sum) + lane_sum(untaken))
+  blocks_balance: assert property (@(posedge clk) disable iff (reset || !reset_done)
+      free_blocks(free_map, {high_valid, low_valid}, ready_count)
+        == int'(unreserved) + int'(release_sum) + int'(release_total) + int'(free_sum) + lane_sum(untaken))
     else $error("free blocks do not match the reserved and unreserved counts");
 
   for (genvar l = 0; l < LANES; l++) begin : g_check
-    take_ready: assert property (@(posedge clk) disable iff (reset)
+    take_ready: assert property (@(posedge clk) disable iff (reset || !reset_done)
         take_valid[l] |-> ready_count[l] != 2'd0 && untaken[l] != '0)
       else $error("lane %0d takes a block that it has not reserved or that is not ready", l);
-    release_reserved: assert property (@(posedge clk) disable iff (reset)
+    release_reserved: assert property (@(posedge clk) disable iff (reset || !reset_done)
         release_valid[l] |-> 7'(release_count[l]) + 7'(take_valid[l]) <= untaken[l])
       else $error("lane %0d releases more blocks than it has reserved", l);
-    held_positive: assert property (@(posedge clk) disable iff (reset)
+    held_positive: assert property (@(posedge clk) disable iff (reset || !reset_done)
         (lane_free_take[l] || (free_valid && free_lane == 3'(l))) |-> held[l] != '0)
       else $error("lane %0d frees a block that it does not hold", l);
-    held_capped: assert property (@(posedge clk) disable iff (reset)
+    held_capped: assert property (@(posedge clk) disable iff (reset || !reset_done)
         reserve_take[l] && $stable(cap) && $past($stable(cap)) |-> held[l] + 7'(grant_count) <= cap)
       else $error("lane %0d reserves past its cap", l);
-    reserve_steady: assert property (@(posedge clk) disable iff (reset)
+    reserve_steady: assert property (@(posedge clk) disable iff (reset || !reset_done)
         reserve_take[l] |-> reserve_count[l] == grant_count)
       else $error("lane %0d changed its reserve count while waiting", l);
   end
