@@ -124,17 +124,15 @@ module ssa_desc_queue
   logic [63:0] sram_wdata;
   logic [63:0] sram_rdata;
 
+  // select the granted port, the grants being one-hot
   always_comb begin
     sram_addr = '0;
     sram_wdata = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (write_grant[l]) begin
-        sram_addr = {3'(l), write_slot[l]};
-        sram_wdata = write_data[l];
-      end
-      if (read_grant[l]) begin
-        sram_addr = {3'(l), read_slot[l]};
-      end
+      sram_addr = sram_addr
+                | ({7{write_grant[l]}} & {3'(l), write_slot[l]})
+                | ({7{read_grant[l]}} & {3'(l), read_slot[l]});
+      sram_wdata = sram_wdata | ({64{write_grant[l]}} & write_data[l]);
     end
   end
 
@@ -181,17 +179,26 @@ module ssa_desc_queue
   end
 
   // checks
-  one_access: assert property (@(posedge clk) disable iff (reset) $onehot0({write_grant, read_grant}))
+  // The checks start at the first reset, before which the state is
+  // arbitrary. Only the checks read the flag, so synthesis drops it.
+  logic reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_done <= 1'b1;
+    end
+  end
+  one_access: assert property (@(posedge clk) disable iff (reset || !reset_done) $onehot0({write_grant, read_grant}))
     else $error("more than one descriptor access granted");
 
   for (genvar l = 0; l < LANES; l++) begin : g_check
-    write_in_order: assert property (@(posedge clk) disable iff (reset)
+    write_in_order: assert property (@(posedge clk) disable iff (reset || !reset_done)
         write_take[l] |-> write_slot[l] == write_pointer[l][3:0])
       else $error("lane %0d writes slot %0d out of order", l, write_slot[l]);
-    read_written: assert property (@(posedge clk) disable iff (reset)
+    read_written: assert property (@(posedge clk) disable iff (reset || !reset_done)
         read_take[l] |-> 5'(4'(read_slot[l] - read_pointer[l][3:0])) < count[l])
       else $error("lane %0d reads slot %0d, which holds no descriptor", l, read_slot[l]);
-    advance_written: assert property (@(posedge clk) disable iff (reset)
+    advance_written: assert property (@(posedge clk) disable iff (reset || !reset_done)
         advance[l] |-> count[l] != '0)
       else $error("lane %0d advances past its write pointer", l);
   end
