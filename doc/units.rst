@@ -99,8 +99,9 @@ Signal                 Dir    Function
 =====================  =====  ===========================================================
 
 Each port takes at most one request every two cycles and holds it until its
-bank grants it. Read data returns in request order, at least four cycles after
-the request is taken. A write is visible to every read taken after its
+bank grants it. Read data returns in request order, at least six cycles after
+the request is taken, because each bank registers its arbitration result and
+then the request beside the SRAM before the SRAM captures it. A write is visible to every read taken after its
 ``wr_ready``. At every bank, writes from clients 0 to 7 win over all other
 requests, round robin among themselves; the other requests go round robin.
 
