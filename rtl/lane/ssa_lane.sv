@@ -53,6 +53,7 @@ module ssa_lane
   logic tx_fifo_core_reset;
   logic rx_was_reset;
   logic core_was_reset;
+  logic core_reset_in_tx;
 
   logic [71:0] rx_word;
   logic [71:0] elastic_word;
@@ -144,6 +145,13 @@ module ssa_lane
     .clk(core_root),
     .reset_n(core_rst_n),
     .reset(core_reset)
+  );
+
+  // The link layer sees a core reset begin without waiting for the handshake
+  ssa_reset_sync u_core_reset_in_tx (
+    .clk(tx_root),
+    .reset_n(core_rst_n),
+    .reset(core_reset_in_tx)
   );
 
   // Each domain's logic waits until the far sides have closed
@@ -255,6 +263,7 @@ module ssa_lane
     .complete_count(complete_count),
     .pending_count(pending_count),
     .close_ack(close_ack_level),
+    .core_in_reset(core_reset_in_tx),
     .core_was_reset(core_was_reset),
     .rx_was_reset(rx_was_reset),
     .primitive_valid(primitive_valid),

@@ -12,6 +12,7 @@ module ssa_link_layer
   input  logic [5:0]  complete_count,
   input  logic [4:0]  pending_count,
   input  logic        close_ack,
+  input  logic        core_in_reset,
   input  logic        core_was_reset,
   input  logic        rx_was_reset,
 
@@ -71,6 +72,9 @@ module ssa_link_layer
   logic close_ack_toggled;
   logic close_acked;
   logic zero_counts;
+  logic core_closing;
+  logic core_void;
+  logic counts_void;
   logic credit_due;
   logic request_ready;
   logic [4:0] pending_seen;
@@ -113,6 +117,7 @@ module ssa_link_layer
   logic timed_out;
   logic want_done;
   logic connection_ends;
+  logic connection_void;
 
   // answers to host frames, oldest in bit 0
   logic [ANSWER_QUEUE_DEPTH-1:0] answers;
@@ -168,11 +173,18 @@ module ssa_link_layer
   assign got_done = primitive_valid && primitive_code == PRIM_DONE;
   assign got_close = primitive_valid && primitive_code == PRIM_CLOSE;
 
+  // A core reset voids the counts from its first edge, long before the
+  // handshake ends it, because the core side clears them at once and the old
+  // base would turn the fall into a burst of RRDY.
+  assign core_void = core_in_reset || core_closing;
+  assign connection_void = state == CONNECTED && quiet_close;
+
   // Counts read as 0 from a reset until close_ack toggles
+  assign counts_void = zero_counts || core_void;
   assign close_ack_toggled = close_ack != close_ack_seen;
-  assign credit_due = !zero_counts && close_acked && credit_count != credits_sent;
-  assign request_ready = !zero_counts && complete_count != requests_taken;
-  assign pending_seen = zero_counts ? 5'd0 : pending_count;
+  assign credit_due = !counts_void && close_acked && credit_count != credits_sent;
+  assign request_ready = !counts_void && !connection_void && complete_count != requests_taken;
+  assign pending_seen = counts_void ? 5'd0 : pending_count;
 
   // Void discard after LINK_RESET. Words that the top pushed before its
   // close_ack toggle can still wait in the FIFO when the toggle arrives, so
@@ -202,7 +214,7 @@ module ssa_link_layer
   assign txq_head_pop = take_head;
 
   // Open answers and collisions
-  assign accept_open = enable && close_acked && !zero_counts;
+  assign accept_open = enable && close_acked && !counts_void;
 
   // A host OPEN waits for close_ack while the lane is enabled and idle
   assign open_asked = got_open || open_waiting;
@@ -222,7 +234,8 @@ module ssa_link_layer
 
   // Frame start: connected to the request's initiator with host credit
   assign frame_go = request_held && state == CONNECTED && request_initiator == initiator &&
-                    !done_sent && host_credit != 6'd0 && !in_flight && !event_answer && !refuse;
+                    !done_sent && host_credit != 6'd0 && !in_flight && !event_answer && !refuse &&
+                    !core_void;
 
   // DONE is held while frames are pending, until the timeout
   assign lane_finished = lane_opened && !in_flight && !request_held;
@@ -247,7 +260,7 @@ module ssa_link_layer
       send_code = PRIM_DONE;
     end else if (state == CONNECTED && done_sent && (done_received || timed_out || quiet_close) && !close_sent) begin
       send_code = PRIM_CLOSE;
-    end else if (state == OPENING && !open_sent) begin
+    end else if (state == OPENING && !open_sent && !core_void) begin
       send_code = PRIM_OPEN;
       send_initiator = request_initiator;
     end else begin
@@ -363,6 +376,9 @@ module ssa_link_layer
       end
 
       // a core reset closes the connection, already acknowledged
+      if (core_void) begin
+        quiet_close <= 1'b1;
+      end
       if (core_was_reset) begin
         quiet_close <= 1'b1;
         if (state == OPENING) begin
@@ -457,7 +473,7 @@ module ssa_link_layer
     end
   end
 
-  assign frame_cut = sending && (core_was_reset || rx_was_reset);
+  assign frame_cut = sending && (core_void || core_was_reset || rx_was_reset);
 
   // Receive credit and the close acknowledgement
   always_ff @(posedge clk) begin
@@ -489,6 +505,15 @@ module ssa_link_layer
         close_acked <= 1'b0;
         zero_counts <= 1'b1;
       end
+    end
+  end
+
+  // Core reset from its start until the handshake ends it
+  always_ff @(posedge clk) begin
+    if (reset || core_was_reset) begin
+      core_closing <= 1'b0;
+    end else if (core_in_reset) begin
+      core_closing <= 1'b1;
     end
   end
 
@@ -605,11 +630,12 @@ module ssa_link_layer
   end
 
   // Receive FIFO writes: frame words first, and a dropped word drops the rest
-  // of its frame
+  // of its frame. Frames on credit that a core reset voided are dropped and
+  // answered NAK.
   assign any_event = event_link_reset || event_refusal || event_opened || event_answer || event_closed;
-  assign frame_write = frame_word_valid && !drop_frame && rxq_write_ready;
+  assign frame_dropped = drop_frame || (frame_word_valid && (!rxq_write_ready || core_void || connection_void));
+  assign frame_write = frame_word_valid && !frame_dropped;
   assign event_write = !frame_word_valid && !stream_open && any_event && rxq_write_ready;
-  assign frame_dropped = drop_frame || (frame_word_valid && !rxq_write_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -657,5 +683,7 @@ module ssa_link_layer
     else $error("link layer: OPEN_ACCEPT before the last close or reset was acknowledged");
   assert property (@(posedge clk) disable iff (reset) take_head && txq_head_word[71:64] == {KIND_LAST, LAST_VOID} |-> discard || discard_void)
     else $error("link layer: void word outside a frame and outside a discard");
+  assert property (@(posedge clk) disable iff (reset) send_taken && send_code == PRIM_RRDY |-> !core_void && !connection_void)
+    else $error("link layer: RRDY on credit that a core reset voided");
 
 endmodule
