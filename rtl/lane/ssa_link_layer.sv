@@ -118,6 +118,7 @@ module ssa_link_layer
   logic want_done;
   logic connection_ends;
   logic connection_void;
+  logic end_refusal;
 
   // answers to host frames, oldest in bit 0
   logic [ANSWER_QUEUE_DEPTH-1:0] answers;
@@ -227,10 +228,13 @@ module ssa_link_layer
   assign reject = state == OPENING && open_sent && (got_reject || (timer_expired && timed_out));
 
   // Refuse only once the frame in flight is answered and reported, because
-  // the top resends from its oldest unanswered frame on REFUSED.
-  assign refuse = request_held && !event_refusal && !in_flight && !event_answer &&
-                  ((state == CONNECTED && request_initiator != initiator) ||
-                   (state == IDLE && !enable));
+  // the top resends from its oldest unanswered frame on REFUSED. A frame
+  // still held when the connection ends is refused ahead of CLOSED.
+  assign end_refusal = connection_ends && request_held && !in_flight;
+  assign refuse = end_refusal ||
+                  (request_held && !event_refusal && !in_flight && !event_answer &&
+                   ((state == CONNECTED && request_initiator != initiator) ||
+                    (state == IDLE && !enable)));
 
   // Frame start: connected to the request's initiator with host credit
   assign frame_go = request_held && state == CONNECTED && request_initiator == initiator &&
@@ -567,7 +571,8 @@ module ssa_link_layer
     end
   end
 
-  // Events, one at a time, never inside a frame's words
+  // Events, one at a time, never inside a frame's words. An answer goes
+  // ahead of a refusal, since the refused frame is the younger.
   always_ff @(posedge clk) begin
     if (reset) begin
       event_link_reset <= 1'b1;
@@ -584,12 +589,12 @@ module ssa_link_layer
       if (event_write) begin
         if (event_link_reset) begin
           event_link_reset <= 1'b0;
+        end else if (event_answer) begin
+          event_answer <= 1'b0;
         end else if (event_refusal) begin
           event_refusal <= 1'b0;
         end else if (event_opened) begin
           event_opened <= 1'b0;
-        end else if (event_answer) begin
-          event_answer <= 1'b0;
         end else begin
           event_closed <= 1'b0;
         end
@@ -659,15 +664,15 @@ module ssa_link_layer
       rxq_write_word[63:0] = 64'd0;
       if (event_link_reset) begin
         rxq_write_word[71:64] = {KIND_EVENT, EVENT_LINK_RESET};
+      end else if (event_answer) begin
+        rxq_write_word[71:64] = {KIND_EVENT, answer_ack ? EVENT_ACKED : EVENT_NAKED};
+        rxq_write_word[3:0] = answer_slot;
       end else if (event_refusal) begin
         rxq_write_word[71:64] = {KIND_EVENT, refused ? EVENT_REFUSED : EVENT_REJECTED};
         rxq_write_word[3:0] = refusal_slot;
       end else if (event_opened) begin
         rxq_write_word[71:64] = {KIND_EVENT, EVENT_OPENED};
         rxq_write_word[15:0] = opened_fields;
-      end else if (event_answer) begin
-        rxq_write_word[71:64] = {KIND_EVENT, answer_ack ? EVENT_ACKED : EVENT_NAKED};
-        rxq_write_word[3:0] = answer_slot;
       end else begin
         rxq_write_word[71:64] = {KIND_EVENT, EVENT_CLOSED};
       end
