@@ -44,6 +44,8 @@ module ssa_count_sync (
   logic [4:0] pending_synced;
   logic [7:0] errors_gray;
   logic [7:0] errors_synced;
+  logic [15:0] timeout_synced;
+  logic [15:0] timeout_previous;
 
   // Gray codes of the core counts
   always_ff @(posedge core_clk) begin
@@ -82,8 +84,22 @@ module ssa_count_sync (
     .clk(tx_clk),
     .reset(tx_reset),
     .data_in({cfg_enable, cfg_credit_timeout}),
-    .data_out({enable, credit_timeout})
+    .data_out({enable, timeout_synced})
   );
+
+  // Take a new timeout only when two samples agree. A sample taken during a
+  // register write can mix old and new bits, and the timer compares with it.
+  always_ff @(posedge tx_clk) begin
+    if (tx_reset) begin
+      timeout_previous <= '0;
+      credit_timeout <= '0;
+    end else begin
+      timeout_previous <= timeout_synced;
+      if (timeout_synced == timeout_previous) begin
+        credit_timeout <= timeout_synced;
+      end
+    end
+  end
 
   // CRC error count back to the core
   always_ff @(posedge tx_clk) begin

@@ -549,15 +549,18 @@ module ssa_link_layer
   end
 
   // Credit timer in units of 16 cycles. While a frame waits for host
-  // credit only RRDY restarts it, otherwise any progress on the link does.
+  // credit only the host's RRDY restarts it, otherwise any progress on the
+  // link does. The compare is not an equality, so that a lowered timeout also
+  // ends a count already past it.
   assign credit_wait = state == CONNECTED && request_held && request_initiator == initiator && host_credit == 6'd0;
-  assign link_sent = send_taken && (send_code == PRIM_ACK || send_code == PRIM_NAK || send_code == PRIM_DONE ||
+  assign link_sent = send_taken && (send_code == PRIM_RRDY || send_code == PRIM_ACK || send_code == PRIM_NAK ||
+                                    send_code == PRIM_DONE ||
                                     send_code == PRIM_OPEN || send_code == PRIM_OPEN_ACCEPT ||
                                     send_code == PRIM_OPEN_REJECT);
   assign link_heard = got_ack || got_nak || got_done || got_open || got_accept || got_reject;
   assign movement = frame_word_valid || sending || link_sent || link_heard;
   assign timer_restart = state == IDLE || got_rrdy || (movement && !credit_wait);
-  assign timer_expired = prescale == 4'hF && units == credit_timeout;
+  assign timer_expired = prescale == 4'hF && units >= credit_timeout;
 
   always_ff @(posedge clk) begin
     if (reset || timer_restart || timer_expired) begin
