@@ -115,6 +115,16 @@ module ssa_egress
   logic                            at_frame_start;
   logic                            reply_send;
 
+  // select one block of a frame's list
+  function automatic logic [6:0] pick_block(logic [MAX_FRAME_BLOCKS-1:0][6:0] blocks, logic [2:0] index);
+    pick_block = '0;
+    for (int block = 0; block < MAX_FRAME_BLOCKS; block++) begin
+      if (index == 3'(block)) begin
+        pick_block = blocks[block];
+      end
+    end
+  endfunction
+
   // register the frame counts
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -251,7 +261,7 @@ module ssa_egress
 
   always_ff @(posedge clk) begin
     if (read_load) begin
-      rd_addr <= {frame_blocks[word_index[7:5]], word_index[4:0]};
+      rd_addr <= {pick_block(frame_blocks, word_index[7:5]), word_index[4:0]};
     end
   end
 
@@ -260,7 +270,7 @@ module ssa_egress
     even: !word_index[0],
     last: word_index == frame_last_word,
     block_end: word_index[4:0] == 5'd31 || word_index == frame_last_word,
-    block: frame_blocks[word_index[7:5]],
+    block: pick_block(frame_blocks, word_index[7:5]),
     lane: frame_lane,
     initiator: frame_initiator
   };

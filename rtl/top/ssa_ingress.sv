@@ -133,6 +133,16 @@ module ssa_ingress
   logic                            hdr_active;
   logic [63:0]                     request_word;
 
+  // select one block of a frame's list
+  function automatic logic [6:0] pick_block(logic [MAX_FRAME_BLOCKS-1:0][6:0] blocks, logic [2:0] index);
+    pick_block = '0;
+    for (int block = 0; block < MAX_FRAME_BLOCKS; block++) begin
+      if (index == 3'(block)) begin
+        pick_block = blocks[block];
+      end
+    end
+  endfunction
+
   // decode the first beat
   assign first_type = in_data[7:0];
   assign first_length = in_data[39:32];
@@ -205,7 +215,7 @@ module ssa_ingress
     end
   end
 
-  assign word_block = block_list[word_index[7:5]];
+  assign word_block = pick_block(block_list, word_index[7:5]);
   assign word_next = word_index + 8'd1;
   assign last_block = block_index + 3'd1 == frame_blocks;
 
@@ -427,7 +437,7 @@ module ssa_ingress
 
   // return the blocks of a dropped frame
   assign free_valid = state == FREE;
-  assign free_block = block_list[block_index];
+  assign free_block = pick_block(block_list, block_index);
   assign free_lane = frame_lane;
 
   // write words to staging
