@@ -178,9 +178,10 @@ Normal operation:
    ``RRDY``. The lane answers every received frame with ``ACK`` (good CRC,
    length and type) or ``NAK``, in order.
 3. The host sends frames to the lane against ``RRDY`` the same way. The lane
-   keeps at most one frame unanswered, and takes no further request word
-   from the transmit FIFO until that frame is answered. Every event that names
-   a slot therefore names the oldest unanswered frame.
+   keeps at most one frame unanswered. It may take the next request word
+   while a frame is unanswered, but starts no frame before that answer, and it
+   writes the answer's event before any refusal of the held request. Every
+   event that names a slot therefore names the oldest unanswered frame.
 4. Either side ends with ``DONE``. The lane sends ``DONE`` after the host's
    ``DONE``, or, on a connection that the lane opened, once no frame is
    unanswered and ``tx_pending_count`` is 0. In both cases it holds ``DONE``
@@ -201,10 +202,11 @@ Special cases:
 - Credit timeout. The lane counts tx_clk cycles without progress. Progress is
   an ``RRDY`` in either direction, a frame word sent or received, an ``ACK`` or
   ``NAK``, a ``DONE`` or an ``OPEN`` exchange. While a frame waits for credit,
-  only the host's ``RRDY`` is progress. A new ``CREDIT_TIMEOUT`` value applies
-  to a count already running. After ``cfg_credit_timeout`` x 16 cycles without progress the lane
-  sends ``DONE`` and then ``CLOSE``, whether or not ``DONE`` was held, and the
-  connection ends at the host's ``CLOSE`` or after a second timeout. The lane
+  only the host's ``RRDY`` is progress. After (``cfg_credit_timeout`` + 1) x
+  16 cycles without progress the lane sends ``DONE`` and then ``CLOSE``,
+  whether or not ``DONE`` was held, and the connection ends at the host's
+  ``CLOSE`` or after a second timeout. A new ``CREDIT_TIMEOUT`` value applies
+  to a count already running. The lane
   also gives up an ``OPEN`` that has no answer after two timeouts, with
   ``REJECTED``.
 - The lane sends ``RRDY`` while connected, until the host's ``DONE`` or until
@@ -238,9 +240,9 @@ Receive FIFO (lane to top):
 ===========  ==========  =======================================================
 
 The CRC word is checked and not delivered. A frame's words arrive without gaps
-of other kinds, except a frame cut by a tx or rx reset, which ends at the
-``LINK_RESET`` event without a last word. The top then drops it as a bad
-frame. Events in the receive FIFO:
+of other kinds, except a frame cut by a tx reset, which ends at the ``LINK_RESET``
+event without a last word. The top then drops it as a bad frame. A frame cut
+by an rx reset ends with a last word marked bad, before ``LINK_RESET``. Events in the receive FIFO:
 
 =====  ================  ===============================================================
 Code   Event             Fields in ``data``
