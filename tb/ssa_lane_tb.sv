@@ -135,6 +135,18 @@ module ssa_lane_tb;
                      txq_ready));
   end
 
+  // phy_tx is IDLE from the first tx_clk edge of a tx reset until its synchronizer releases
+  int tx_edges_after_release = 99;
+  bit phy_idle_due;
+
+  always @(posedge tx_clk) begin
+    if (armed && phy_idle_due && (phy_tx_ctrl !== CTRL_PRIMITIVE || phy_tx_data[7:0] !== P_IDLE))
+      fail($sformatf("phy_tx is %h %h during a tx reset, not IDLE", phy_tx_ctrl, phy_tx_data[7:0]));
+    if (!tx_rst_n) tx_edges_after_release = 0;
+    else if (tx_edges_after_release < 99) tx_edges_after_release++;
+    phy_idle_due = !tx_rst_n || tx_edges_after_release <= 2;
+  end
+
   `define WAIT_FOR(condition, timeout, what) \
     begin \
       real wait_end = $realtime + (timeout); \
@@ -214,11 +226,13 @@ module ssa_lane_tb;
     end
   end
 
-  int void_percent;
+  int void_every;
+  int agent_frames_made;
 
   always @(posedge core_clk) begin
     if (agent_traffic && agent.tx_frames.size() < 3 && $urandom % 50 == 0) begin
-      if ($urandom % 100 < void_percent) begin
+      agent_frames_made++;
+      if (void_every > 0 && agent_frames_made % void_every == 2) begin
         tb_frame frame = make_frame(random_frame_type(), agent_tags % 64, host_knob[0].initiator, $urandom,
                                     $urandom % (agent_payload_limit + 1));
         agent_tags++;
@@ -299,10 +313,13 @@ module ssa_lane_tb;
   task automatic run_frames();
     host_setup(1, 1);
     host_knob[0].bad_frame_every = 4;
+    host_knob[0].coding_error_every = 3;
     host_knob[0].idle_percent = 3;
     agent.push_ahead = 0;
     agent.ready_percent = 60;
-    void_percent = 10;
+    agent.stall_period = 1000;
+    agent.stall_cycles = 4 * (ssa_pkg::WORD_FIFO_DEPTH - 5);
+    void_every = 4;
     agent_traffic = 1;
     for (int i = 0; i < 10; i++) begin
       #700.0;
@@ -310,6 +327,7 @@ module ssa_lane_tb;
     end
     require(agent.naked_events > 0, "no NAKED event");
     require(agent.void_naked > 0, "no void frame was sent and NAKed");
+    require(host_status[0].flawed_frames >= 4, "fewer than four frames with coding errors were sent");
     finish_run(1);
   endtask
 
@@ -372,6 +390,16 @@ module ssa_lane_tb;
             $sformatf("OPEN answered %0.1f ns after close_ack", host_status[0].last_accept_time - agent.ack_toggle_time));
     agent.ack_extra_delay = 0;
     host_close();
+
+    // connection numbers past 32, each OPENED checked by the agent
+    note("36 connections");
+    host_knob[0].reopen_gap_ns = 20.0;
+    for (int i = 0; i < 36; i++) begin
+      host_open(8'h40 + i % 3);
+      host_close();
+    end
+    host_knob[0].reopen_gap_ns = 300.0;
+    require(agent.opened_events >= 36, "fewer OPENED events than connections");
 
     // DONE held while frames are pending
     note("DONE held for pending frames");
@@ -463,6 +491,20 @@ module ssa_lane_tb;
     require(host_status[0].last_done_time - start <= limit + 150.0, "idle timeout too late");
     `WAIT_FOR(host_status[0].state == HOST_IDLE, 3000.0, "the close after the timeout")
 
+    // each frame word sent is progress, so a frame longer than the timeout does not end the connection
+    note("long frame from the lane");
+    count = host_status[0].frames_acked;
+    host_open(8'h40);
+    `WAIT_FOR(host_status[0].frames_acked != count, 2000.0, "the host's frame")
+    count = host_status[0].dones_from_lane;
+    frame = agent_frame(8'h40, MAX_PAYLOAD);
+    `WAIT_FOR(host_status[0].dones_from_lane != count, 3000.0, "the timeout after the long frame")
+    require(agent.tx_frames.size() == 0, "the long frame was not sent before the timeout");
+    start = host_status[0].progress_before_done;
+    require(host_status[0].last_done_time - start >= limit - 20.0, "timeout during or just after a long frame");
+    require(host_status[0].last_done_time - start <= limit + 150.0, "timeout after a long frame too late");
+    `WAIT_FOR(host_status[0].state == HOST_IDLE, 3000.0, "the close after the long frame")
+
     // a frame waits for credit that never comes, and only RRDY counts as progress meanwhile
     note("frame without credit");
     host_knob[0].rrdy_window = 0;
@@ -524,10 +566,12 @@ module ssa_lane_tb;
     host_setup(1, 1);
     check_crc_count = 0;
     agent.check_connection_number = kind != "core";
+    if (kind == "tx") agent_payload_limit = 0;
     agent_traffic = 1;
     #2000.0;
-    for (int round = 0; round < 2; round++) begin
-      note($sformatf("%s reset, %s", kind, round == 0 ? "one-cycle pulse" : "clock stopped"));
+    for (int round = 0; round < (kind == "tx" ? 3 : 2); round++) begin
+      note($sformatf("%s reset, %s", kind, round == 0 ? "one-cycle pulse" :
+                     (round == 1 ? "clock stopped" : "core clock stopped")));
       acked = host_status[0].frames_acked;
       received = host_status[0].frames_received;
       events = agent.link_reset_events;
@@ -556,12 +600,26 @@ module ssa_lane_tb;
           require(host_status[0].dones_from_lane != events, "the lane kept its connection through a core reset");
         end
         "tx": begin
+          real release_time;
           if (round == 0) begin
+            // Pulse in the cycle that makes the CRC word of a frame without payload, two edges after the host
+            // hears H0, so that the output register must load IDLE in place of a data word.
+            for (int i = 0; i < 3000; i++) begin
+              @(posedge tx_clk);
+              #0.05;
+              if (host.in_frame && host.received_words.size() == 1 && host.received_words[0][39:32] == 8'd0) break;
+            end
             @(posedge tx_clk);
             #0.1;
-          end else begin
+            agent_payload_limit = MAX_PAYLOAD;
+          end else if (round == 1) begin
             tx_run = 0;
             #4.0;
+          end else begin
+            core_run = 0;
+            #4.0;
+            @(posedge tx_clk);
+            #0.1;
           end
           tx_rst_n = 0;
           disturbed();
@@ -569,8 +627,8 @@ module ssa_lane_tb;
           egress_untaken_void(0, 1);
           host_knob[0].link_hold = 1;
           link_reset_count[0]++;
-          if (round == 0) @(posedge tx_clk);
-          else #30.0;
+          if (round == 1) #30.0;
+          else @(posedge tx_clk);
           #0.1;
           tx_rst_n = 1;
           reset_released();
@@ -578,6 +636,16 @@ module ssa_lane_tb;
           link_release_time[0] = $realtime;
           host_knob[0].link_hold = 0;
           host_knob[0].deaf_until = $realtime + 40.0;
+
+          // with no answer from the core side the tx side waits 16 of its cycles, and then sends ALIGN
+          if (round == 2) begin
+            release_time = $realtime;
+            `WAIT_FOR(host_status[0].last_lane_align_time > release_time, 2000.0, "ALIGN with the core clock stopped")
+            require(host_status[0].last_lane_align_time - release_time <= (2 + 16 + 256 + 8) * tx_period,
+                    $sformatf("first ALIGN %0.1f ns after a tx reset with the core clock stopped",
+                              host_status[0].last_lane_align_time - release_time));
+            core_run = 1;
+          end
           #3.0;
           tx_run = 1;
           wait_traffic(acked, received);

@@ -31,6 +31,9 @@ module ssa_tb_host_link #(
   // transmit side
   tb_frame send_queue[$];
   phy_word_t frame_on_wire[$];
+  int flaw_at;
+  int wire_words;
+  bit sending_counted;
   tb_frame sending;
   tb_frame unanswered[$];
   phy_word_t primitive_queue[$];
@@ -83,6 +86,7 @@ module ssa_tb_host_link #(
     sending = null;
     sending_bad_crc = 0;
     frame_on_wire.delete();
+    sending_counted = 0;
     primitive_queue.delete();
     answer_queue.delete();
     received_words.delete();
@@ -116,7 +120,7 @@ module ssa_tb_host_link #(
     close_queued = 0;
     close_sent = 0;
     close_received = 0;
-    reopen_time = $realtime + 300.0;
+    reopen_time = $realtime + host_knob[LANE].reopen_gap_ns;
   endfunction
 
   function automatic void connection_start(int initiator, bit by_lane);
@@ -135,6 +139,35 @@ module ssa_tb_host_link #(
     close_received = 0;
   endfunction
 
+  // Frames that the lane must end early as bad: a data word with another control value, a coding error or an
+  // unknown primitive in place of a fill word, or more than 131 data words. The control bit of a coding error
+  // moves on at each use, from bit 6.
+  int flaws_made;
+
+  function automatic void add_flaw(tb_frame frame);
+    int bit_index = 1 + (flaws_made + 5) % 7;
+    frame.flaw = 1 + flaws_made % 4;
+    frame.good = 0;
+    frame.cut = 1;
+    frame.flaw_word = $urandom % frame.words.size();
+    case (frame.flaw)
+      1: frame.flaw_ctrl = 8'(1 << bit_index);
+      2: frame.flaw_ctrl = 8'h01 | 8'(1 << bit_index);
+      3: frame.flaw_ctrl = 8'h01;
+      default: begin
+        frame.words[0][39:32] = 8'd129;
+        while (frame.words.size() < 132) frame.words.push_back({$urandom, $urandom});
+      end
+    endcase
+    flaws_made++;
+    host_status[LANE].flawed_frames++;
+  endfunction
+
+  function automatic logic [7:0] unknown_primitive();
+    logic [7:0] codes[7] = '{8'h07, 8'h0D, 8'h0E, 8'h0F, 8'h10, 8'h80, 8'hFF};
+    return codes[$urandom % 7];
+  endfunction
+
   // make the next frame of this host's commands
   function automatic tb_frame next_frame();
     tb_frame frame;
@@ -144,6 +177,10 @@ module ssa_tb_host_link #(
     frame = make_frame(random_frame_type(), host_knob[LANE].tag_base + (frames_made % host_knob[LANE].tag_count),
                        $urandom, $urandom, payload);
     frames_made++;
+    if (host_knob[LANE].coding_error_every > 0 && (frames_made % host_knob[LANE].coding_error_every) == 0) begin
+      add_flaw(frame);
+      return frame;
+    end
     if (host_knob[LANE].bad_frame_every > 0 && (frames_made % host_knob[LANE].bad_frame_every) == 0) begin
       frame.good = 0;
       kind = (frames_made / host_knob[LANE].bad_frame_every) % 3;
@@ -156,16 +193,27 @@ module ssa_tb_host_link #(
   function automatic void put_frame_on_wire(tb_frame frame);
     phy_word_t word;
     logic [31:0] crc;
+    flaw_at = -1;
+    wire_words = 0;
     frame_on_wire.push_back(link_primitive(P_SOF, 8'h0));
     foreach (frame.words[i]) begin
       if (host_knob[LANE].idle_percent > 0 && ($urandom % 100) < host_knob[LANE].idle_percent)
         frame_on_wire.push_back(link_primitive(($urandom % 2) ? P_IDLE : P_ALIGN, 8'h0));
-      word.ctrl = CTRL_DATA;
+      if (i == frame.flaw_word && (frame.flaw == 2 || frame.flaw == 3)) begin
+        word = link_primitive(frame.flaw == 2 ? P_IDLE : unknown_primitive(), 8'h0);
+        word.ctrl = frame.flaw_ctrl;
+        flaw_at = frame_on_wire.size();
+        frame_on_wire.push_back(word);
+      end
+      if ((i == frame.flaw_word && frame.flaw == 1) || (i == MAX_PAYLOAD + 3 && frame.flaw == 4))
+        flaw_at = frame_on_wire.size();
+      word.ctrl = (i == frame.flaw_word && frame.flaw == 1) ? frame.flaw_ctrl : CTRL_DATA;
       word.data = frame.words[i];
       frame_on_wire.push_back(word);
     end
     crc = crc32_words(frame.words);
-    if (!frame.good && frame.words[0][39:32] == 8'(frame.words.size() - 3) && frame.words[0][7:0] < 8'hC0) begin
+    if (!frame.good && !frame.cut && frame.words[0][39:32] == 8'(frame.words.size() - 3) &&
+        frame.words[0][7:0] < 8'hC0) begin
       crc = crc ^ 32'h0000_0100;
       sending_bad_crc = 1;
     end
@@ -259,6 +307,7 @@ module ssa_tb_host_link #(
         word = link_primitive(P_ALIGN, 8'h0);
       end else if (frame_on_wire.size() > 0) begin
         word = frame_on_wire.pop_front();
+        wire_words++;
       end else if (answer_queue.size() > 0 && !host_knob[LANE].hold_answers) begin
         answer_t answer;
         answer = answer_queue.pop_front();
@@ -275,12 +324,17 @@ module ssa_tb_host_link #(
         host_status[LANE].last_rrdy_sent_time = $realtime;
       end else if (words_since_align > 120) begin
         word = link_primitive(P_ALIGN, 8'h0);
+      end else if (host_knob[LANE].coding_error_every > 0 && ($urandom % 64) == 0) begin
+        // outside a frame these are ignored, so an RRDY code under a coding error must not count as credit
+        word = link_primitive(($urandom % 2) ? P_RRDY : unknown_primitive(), 8'h0);
+        if (word.data[7:0] == P_RRDY) word.ctrl = 8'h01 | 8'(2 << ($urandom % 7));
       end else if (may_start_frame()) begin
         sending = send_queue.pop_front();
         sending.sof_time = $realtime;
         host_status[LANE].lane_credit--;
         put_frame_on_wire(sending);
         word = frame_on_wire.pop_front();
+        wire_words++;
       end else begin
         word = link_primitive(P_IDLE, 8'h0);
       end
@@ -302,14 +356,20 @@ module ssa_tb_host_link #(
         close_sent = 1;
         if (close_received) connection_end();
       end
-      if (word.ctrl == CTRL_PRIMITIVE && word.data[7:0] == P_EOF && sending != null) begin
+      // the lane answers a frame that it ends early before its EOF, so the frame counts as sent from there
+      if (sending != null && !sending_counted && (wire_words == flaw_at + 1 ||
+          (word.ctrl == CTRL_PRIMITIVE && word.data[7:0] == P_EOF))) begin
         unanswered.push_back(egress_expect(LANE, sending, host_status[LANE].connection_initiator));
         host_status[LANE].frames_sent++;
-        host_status[LANE].last_eof_sent_time = $realtime;
         if (!sending.good) host_status[LANE].bad_frames_sent++;
         if (sending_bad_crc) host_status[LANE].crc_errors_sent++;
         sending_bad_crc = 0;
+        sending_counted = 1;
+      end
+      if (word.ctrl == CTRL_PRIMITIVE && word.data[7:0] == P_EOF && sending != null) begin
+        host_status[LANE].last_eof_sent_time = $realtime;
         sending = null;
+        sending_counted = 0;
       end
       if (trace && word.ctrl == CTRL_PRIMITIVE && word.data[7:0] != P_IDLE && word.data[7:0] != P_ALIGN)
         $display("%0.1f ns: host %0d sends %h %h", $realtime, LANE, word.data[7:0], word.data[15:8]);
@@ -382,7 +442,10 @@ module ssa_tb_host_link #(
       fail($sformatf("host %0d: unknown word from the lane", LANE));
     end else begin
       words_since_lane_align++;
-      if (ctrl == CTRL_PRIMITIVE && code == P_ALIGN) words_since_lane_align = 0;
+      if (ctrl == CTRL_PRIMITIVE && code == P_ALIGN) begin
+        words_since_lane_align = 0;
+        host_status[LANE].last_lane_align_time = $realtime;
+      end
       if (ctrl == CTRL_PRIMITIVE && code == P_DONE)
         host_status[LANE].progress_before_done = host_status[LANE].last_progress_time;
       if (ctrl == CTRL_DATA || (ctrl == CTRL_PRIMITIVE && code inside

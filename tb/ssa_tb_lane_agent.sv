@@ -30,6 +30,8 @@ module ssa_tb_lane_agent (
   int ack_extra_delay;
   int extra_left;
   int retry_delay = 40;
+  int stall_period;
+  int stall_cycles;
 
   // link state seen through events
   bit connected;
@@ -209,6 +211,11 @@ module ssa_tb_lane_agent (
     endcase
   endfunction
 
+  // a reset between two edges of a stopped core_clk still excuses the ports that it closed
+  bit reset_between_edges;
+
+  always @(negedge core_rst_n or negedge tx_rst_n) reset_between_edges = 1;
+
   // the reset acts at once, even with core_clk stopped
   always @(negedge core_rst_n) begin
     reset_state();
@@ -229,7 +236,8 @@ module ssa_tb_lane_agent (
       fail($sformatf("lane port open in reset: rxq_valid %b txq_ready %b", rxq_valid, txq_ready));
     if (armed && core_rst_n && $isunknown({rxq_valid, txq_ready})) fail("rxq_valid or txq_ready unknown");
     // a port may close for as long as a reset handshake with a stopped clock lasts
-    if (!core_rst_n || !tx_rst_n) reset_cycle = cycle;
+    if (!core_rst_n || !tx_rst_n || reset_between_edges) reset_cycle = cycle;
+    reset_between_edges = 0;
     if (armed && cycle - reset_cycle > 128) begin
       if (prev_rxq_valid && !prev_rxq_ready && !rxq_valid) fail("rxq_valid fell without a pop or a reset");
       if (prev_txq_ready && !prev_txq_valid && !txq_ready) fail("txq_ready fell without a push or a reset");
@@ -270,8 +278,8 @@ module ssa_tb_lane_agent (
             egress_received(0, frame);
           end
           2'b10: begin
-            // a tx reset clears the FIFO's write side, so only then can LINK_RESET cut a frame
-            if (rx_words.size() > 0 && !(ctrl[5:0] == 6'd7 && $realtime - tx_reset_time < 1000.0))
+            // only a tx or rx reset cuts a frame, and it ends at LINK_RESET
+            if (rx_words.size() > 0 && ctrl[5:0] != 6'd7)
               fail("event inside a receive frame");
             event_word(ctrl[5:0], rxq_data[63:0]);
           end
@@ -341,7 +349,9 @@ module ssa_tb_lane_agent (
         if (tx_pending_count < pending_for_connection()) tx_pending_count <= tx_pending_count + 1;
         else if (tx_pending_count > pending_for_connection()) tx_pending_count <= tx_pending_count - 1;
       end
-      rxq_ready <= (ready_percent >= 100) || (($urandom % 100) < ready_percent);
+      // a stall lets the receive FIFO fill, short of its depth
+      rxq_ready <= ((ready_percent >= 100) || (($urandom % 100) < ready_percent)) &&
+                   !(stall_period > 0 && cycle % stall_period < stall_cycles);
     end
   end
 

@@ -54,6 +54,10 @@ package ssa_tb_pkg;
     int serial;
     int status;
     bit good = 1;
+    bit cut;
+    int flaw;
+    int flaw_word;
+    logic [7:0] flaw_ctrl;
     bit delivered;
     bit released;
     int lane;
@@ -67,6 +71,13 @@ package ssa_tb_pkg;
     function bit same(tb_frame other);
       if (other.words.size() != words.size()) return 0;
       foreach (words[i]) if (words[i] !== other.words[i]) return 0;
+      return 1;
+    endfunction
+
+    // a frame that the lane ended early may be delivered as a bad frame with any first part of its words
+    function bit prefix_of(tb_frame other);
+      if (other.words.size() > words.size()) return 0;
+      foreach (other.words[i]) if (words[i] !== other.words[i]) return 0;
       return 1;
     endfunction
 
@@ -140,6 +151,8 @@ package ssa_tb_pkg;
     bit timeout_expected;
     real connection_limit_ns;
     real frame_gap_ns;
+    int coding_error_every;
+    real reopen_gap_ns;
   } host_knob_t;
 
   typedef struct {
@@ -180,6 +193,8 @@ package ssa_tb_pkg;
     real last_accept_time;
     real done_sent_time;
     int opens_ignored;
+    real last_lane_align_time;
+    int flawed_frames;
   } host_status_t;
 
   localparam int HOST_IDLE = 0;
@@ -201,6 +216,7 @@ package ssa_tb_pkg;
     host_knob[lane].tag_count = 32;
     host_knob[lane].frame_limit = -1;
     host_knob[lane].rrdy_window = 4;
+    host_knob[lane].reopen_gap_ns = 300.0;
   endfunction
 
   // DUT stream settings
@@ -327,8 +343,10 @@ package ssa_tb_pkg;
     expected.serial = sent.serial;
     expected.sof_time = sent.sof_time;
     expected.good = sent.good;
+    expected.cut = sent.cut;
     expected.lane = lane;
     expected.status = (sent.good || bad_frames_delivered) ? ST_PENDING : ST_FORBIDDEN;
+    if (sent.cut) expected.status = bad_frames_delivered ? ST_MAYBE : ST_FORBIDDEN;
     egress_expected[lane].push_back(expected);
     return expected;
   endfunction
@@ -371,6 +389,10 @@ package ssa_tb_pkg;
     int index = -1;
     foreach (egress_expected[lane][i]) begin
       if (egress_expected[lane][i].same(received) && egress_expected[lane][i].good == received.good) begin
+        index = i;
+        break;
+      end
+      if (egress_expected[lane][i].cut && !received.good && egress_expected[lane][i].prefix_of(received)) begin
         index = i;
         break;
       end
