@@ -592,9 +592,10 @@ module ssa_agent_tx
   end
 
   // A header word that finds the output full ends the fast path, and the
-  // rest of the frame comes from staging.
+  // rest of the frame comes from staging. A link reset ends it too, so that
+  // no header word follows into the hold.
   always_ff @(posedge clk) begin
-    if (reset || flush) begin
+    if (reset || flush || link_start) begin
       fast_active <= 1'b0;
     end
     else if (fast_accept) begin
@@ -757,7 +758,7 @@ module ssa_agent_tx
 
   property header_bus_taken;
     @(posedge clk) disable iff (reset)
-      hdr_valid && hdr_index == 2'd0 && out_open && move_allowed && !restart_owed |=> fast_active;
+      hdr_valid && hdr_index == 2'd0 && out_open && move_allowed && !restart_owed && !link_start |=> fast_active;
   endproperty
 
   property header_bus_cadence;
