@@ -313,7 +313,7 @@ module ssa_lane_tb;
   task automatic run_frames();
     host_setup(1, 1);
     host_knob[0].bad_frame_every = 4;
-    host_knob[0].coding_error_every = 3;
+    host_knob[0].coding_error_every = 5;
     host_knob[0].idle_percent = 3;
     agent.push_ahead = 0;
     agent.ready_percent = 60;
@@ -321,7 +321,7 @@ module ssa_lane_tb;
     agent.stall_cycles = 4 * (ssa_pkg::WORD_FIFO_DEPTH - 5);
     void_every = 4;
     agent_traffic = 1;
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < 16; i++) begin
       #700.0;
       host_knob[0].nak_count = 1;
     end
