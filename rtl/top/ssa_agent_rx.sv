@@ -243,9 +243,12 @@ module ssa_agent_rx
     end
   end
 
+  // The write registers load whenever the port is free, and only a real
+  // word raises xbar_wr_valid, which keeps the frame state off their wide
+  // load enable.
   always_ff @(posedge clk) begin
-    if (word_go) begin
-      xbar_wr_addr <= {take ? rx_take_block : current_block, word_index[4:0]};
+    if (head_word && !xbar_wr_valid) begin
+      xbar_wr_addr <= {word_index[4:0] == 5'd0 ? rx_take_block : current_block, word_index[4:0]};
       xbar_wr_data <= head[63:0];
     end
   end
