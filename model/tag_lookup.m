@@ -22,9 +22,7 @@ type
   seq_t : 0..FRAMES-1;
   block_t : 0..BLOCKS-1;
   connection_t : 0..CONNECTIONS-1;
-  choice_t : 0..1;
-
-  action_t : enum { A_NONE, A_OPEN, A_CLOSE, A_SEND, A_DONE, A_COMMAND };
+  action_t : enum { A_NONE, A_OPEN_0, A_OPEN_1, A_CLOSE, A_SEND, A_DONE, A_COMMAND_0, A_COMMAND_1 };
 
   frame_t : record
     tag : tag_t;
@@ -110,22 +108,28 @@ begin
   return lane[l].count > 0 & lane[l].frame[0].sent;
 end;
 
-function allowed(l : lane_t; action : action_t; choice : choice_t) : boolean;
+-- the initiator of an open, or the tag of a command
+function choice(action : action_t) : 0..1;
+begin
+  return (action = A_OPEN_1 | action = A_COMMAND_1) ? 1 : 0;
+end;
+
+function allowed(l : lane_t; action : action_t) : boolean;
 begin
   switch action
   case A_NONE:
-    return choice = 0;
-  case A_OPEN:
+    return true;
+  case A_OPEN_0, A_OPEN_1:
     return !lane[l].connected;
   case A_CLOSE:
-    return choice = 0 & lane[l].connected & !head_sent(l);
+    return lane[l].connected & !head_sent(l);
   case A_SEND:
-    return choice = 0 & lane[l].connected & lane[l].count > 0 & !head_sent(l)
+    return lane[l].connected & lane[l].count > 0 & !head_sent(l)
          & lane[l].frame[0].initiator = lane[l].initiator;
   case A_DONE:
-    return choice = 0 & head_sent(l);
-  case A_COMMAND:
-    return lane[l].connected & !update[l].valid & host_may_reuse(choice);
+    return head_sent(l);
+  case A_COMMAND_0, A_COMMAND_1:
+    return lane[l].connected & !update[l].valid & host_may_reuse(choice(action));
   endswitch;
 end;
 
@@ -247,11 +251,10 @@ end;
 
 -- One rule is one core cycle. The ingress may start a lookup and each lane
 -- may take one step. Everything reads the state before the edge.
-ruleset lookup : lookup_t; action0 : action_t; choice0 : choice_t;
-        action1 : action_t; choice1 : choice_t do
+ruleset lookup : lookup_t; action0 : action_t; action1 : action_t do
   rule "cycle"
-    lookup_allowed(lookup) & allowed(0, action0, choice0) & allowed(1, action1, choice1)
-    & !(action0 = A_COMMAND & action1 = A_COMMAND & choice0 = choice1)
+    lookup_allowed(lookup) & allowed(0, action0) & allowed(1, action1)
+    & !(action0 = action1 & (action0 = A_COMMAND_0 | action0 = A_COMMAND_1))
   ==>
   var t : tag_t;
   var entry_lane : lane_t;
@@ -262,7 +265,6 @@ ruleset lookup : lookup_t; action0 : action_t; choice0 : choice_t;
   var next_writeback : writeback_t;
   var served : boolean;
   var action : action_t;
-  var choice : choice_t;
   var frame : frame_t;
   var block : block_t;
   begin
@@ -341,12 +343,11 @@ ruleset lookup : lookup_t; action0 : action_t; choice0 : choice_t;
     -- lane steps
     for l : lane_t do
       action := l = 0 ? action0 : action1;
-      choice := l = 0 ? choice0 : choice1;
       switch action
       case A_NONE:
-      case A_OPEN:
+      case A_OPEN_0, A_OPEN_1:
         lane[l].connected := true;
-        lane[l].initiator := choice;
+        lane[l].initiator := choice(action);
         lane[l].connection := (lane[l].connection + 1) % CONNECTIONS;
       case A_CLOSE:
         lane[l].connected := false;
@@ -362,14 +363,15 @@ ruleset lookup : lookup_t; action0 : action_t; choice0 : choice_t;
         block_used[frame.block] := false;
         next_pending[frame.tag] := next_pending[frame.tag] - 1;
         pop_frame(l);
-      case A_COMMAND:
-        command[choice].started := true;
-        command[choice].active := false;
-        command[choice].initiator := lane[l].initiator;
-        command[choice].issued := 0;
-        command[choice].sent := 0;
+      case A_COMMAND_0, A_COMMAND_1:
+        t := choice(action);
+        command[t].started := true;
+        command[t].active := false;
+        command[t].initiator := lane[l].initiator;
+        command[t].issued := 0;
+        command[t].sent := 0;
         update[l].valid := true;
-        update[l].tag := choice;
+        update[l].tag := t;
         update[l].initiator := lane[l].initiator;
         update[l].connection := lane[l].connection;
       endswitch;
