@@ -1,10 +1,5 @@
 #!/usr/bin/env bash
 # Murphi model check
-#
-# usage: model/check.sh MODEL.m [NAME=VALUE ...]
-# Each NAME=VALUE replaces a constant of the model. Work files go to
-# $MODEL_BUILD (default build/model). A model that errs or runs past the
-# time limit fails.
 
 set -euo pipefail
 
