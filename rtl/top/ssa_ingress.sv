@@ -196,8 +196,10 @@ module ssa_ingress
     end
   end
 
+  // The beat register loads whenever it is free, and only a pop raises
+  // beat_valid, so that the 128-bit load enable is a single flop.
   always_ff @(posedge clk) begin
-    if (state == DATA && in_valid && in_ready) begin
+    if (!beat_valid) begin
       beat_data <= in_data;
     end
   end
@@ -453,8 +455,11 @@ module ssa_ingress
     end
   end
 
+  // The write registers load whenever the port can take a word, and only
+  // word_load raises wr_valid, which keeps the parser state off their load
+  // enable.
   always_ff @(posedge clk) begin
-    if (word_load) begin
+    if (!wr_valid || wr_ready) begin
       wr_addr <= {word_block, word_index[4:0]};
       wr_data <= word_data;
     end
