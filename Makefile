@@ -39,7 +39,9 @@ reference:
 # Murphi models, outside CI
 .PHONY: model
 model:
-	bash model/run_models.sh
+	model/check.sh model/link_protocol.m RESETS=0
+	model/check.sh model/link_protocol.m
+	model/check.sh model/tag_lookup.m
 
 # benches at the ends of the depth range
 .PHONY: bench-depths

@@ -197,7 +197,8 @@ Special cases:
 
 - Collision. If the host's ``OPEN`` arrives while the lane's own ``OPEN`` is
   unanswered, the host wins: the lane takes its own request as refused and
-  answers the host's ``OPEN`` as in step 1.
+  answers the host's ``OPEN`` as in step 1. The host drops the lane's ``OPEN``
+  without an answer.
 - Reject. On ``OPEN_REJECT`` the lane refuses the frame (``REJECTED`` event).
 - Credit timeout. The lane counts tx_clk cycles without progress. Progress is
   an ``RRDY`` in either direction, a frame word sent or received, an ``ACK`` or
@@ -374,10 +375,13 @@ Where requests meet
 - One bank. Lane writes win over every other request, and lane writes among
   themselves go round robin, as do all other requests. A block is read only
   after its words are committed, so a read and a write of one word never meet.
-- One tag. A lookup of a tag in the cycle after a lookup of the same tag sees
-  the first one's pending count and lane by bypass. A receive update of a tag
-  waits for any lookup in the same cycle, and is ignored while the tag has
-  frames pending, because its frames must stay on their lane.
+- One tag. A tag names one command across all initiators of the port, so a
+  host must not start a command on a tag whose previous command still has
+  frames pending. Lookups are at least two cycles apart, and a lookup sees the
+  pending count and lane that the previous lookup of the same tag left. A
+  receive update of a tag waits for any lookup in the same cycle. While the tag
+  has frames pending, the update keeps the tag's lane, because its frames must
+  stay on it, but takes the new initiator and connection.
 - One lane. The host's ``OPEN`` wins over the lane's own (see Link protocol).
   Two frames for one lane leave in the order of their ingress.
 - One register. Configuration writes and status requests take effect in the
@@ -433,6 +437,8 @@ Host frames in flight around a tx, rx or core reset may be answered ``NAK``,
 and so is a host frame that arrives on credit that a reset voided. A tx or
 core reset ends the link, so a host frame that the lane has answered ``ACK``
 but the top has not yet taken from the receive FIFO is lost, and the host
-recovers it as after any link reset. An ingress frame that the core side had
+recovers it as after any link reset. A host may also receive once more the
+frame whose ``ACK`` was on the link when the reset came, since the top resends
+every frame whose ``ACKED`` it has not taken. An ingress frame that the core side had
 begun to take when a DUT reset came is counted in ``DROPPED``. Beats that were
 still wholly in the DUT FIFO are lost with it and not counted.
