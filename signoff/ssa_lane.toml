@@ -1,10 +1,14 @@
 include = "signoff/ssa_lane.limits.toml"
 design = "designs/ssa_lane.json"
 
+# the lane's build folder; another depth builds in its own
+[vars]
+lane = "build/lane"
+
 [files]
-synth = "build/lane/synth.v"
-def = "build/lane/final.def"
-gds = "build/lane/final.gds"
+synth = "$lane/synth.v"
+def = "$lane/final.def"
+gds = "$lane/final.gds"
 
 # modes
 [[mode]]
