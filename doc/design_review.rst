@@ -5,11 +5,19 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Each fault below was
 shown with a failing case and is fixed in the specification, the interface
 specification and Unit interfaces. Rows R1 to R19 come from the first reading.
-Rows S1 to S6 come from a second reading of the fixed plan.
+Rows S1 to S6 come from a second reading of the fixed plan. Rows M1 to M3 are
+faults of the plan that the protocol models found. The models' other findings
+filled rules that the plan had left open, and the specification lists them
+under Model checking.
 
 Each row names the bench run, depth run, model check or flow run that covers
-it. Top bench runs are named as ``+test=NAME``. A row marked planned needs the
-clock tree, the routed design or a script that does not exist yet.
+it. A bare name is a run of the top bench (``+test=NAME``). Runs of the lane
+bench are written as lane NAME, and that bench has the runs frames,
+elastic_slow, elastic_fast, connection, credit_timeout, reset_core, reset_tx
+and reset_rx.
+Flow runs carry their names from the run table (lane-1 to lane-3 and top-1).
+A row marked planned needs a run that does not exist yet: the top's clock
+trees, the top's routing, or the insertion script on the routed top.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +83,8 @@ clock tree, the routed design or a script that does not exist yet.
      - moderate
      - Lane writes win at every bank and wait at most 8 cycles. The agent pops
        into a 4-word skid buffer. The specification derives the budget.
-     - ``make bench-depths`` at depth 6 under full bank contention
+     - ``make bench-depths`` at depth 6 under full bank contention, lane frames
+       with receive FIFO stalls near its depth
    * - R7
      - A 2 ns ``core_rst_n`` pulse clears the core side of a receive FIFO that
        holds 10 words. The ``tx_clk`` side misses it about a quarter of the
@@ -85,7 +94,8 @@ clock tree, the routed design or a script that does not exist yet.
      - Each dual-clock FIFO resets both sides through a four-phase
        handshake.
      - reset_core, reset_tx, reset_rx and reset_dut, one-cycle pulses in
-       mid-traffic with an access in the first cycle after each
+       mid-traffic with an access in the first cycle after each, and lane
+       reset_core, reset_tx and reset_rx
    * - R8
      - A core reset while the host holds an unused credit lets the agent grant
        again, and the host sends 262 words into 256. A tx reset alone sends no
@@ -95,8 +105,8 @@ clock tree, the routed design or a script that does not exist yet.
      - Each FIFO flags that its far side was reset. A core reset closes each
        lane's connection and voids its credit. A tx or rx reset is a lost
        connection for every tag on the lane, with replay from staging.
-     - reset_core, reset_tx and reset_rx, with the scoreboard checking the
-       stated outcome
+     - reset_core, reset_tx and reset_rx at both levels, with the scoreboard
+       checking the stated outcome
    * - R9
      - The tag table's valid bits in the SRAM read unknown after power-on and
        stay stale after a core reset.
@@ -131,8 +141,11 @@ clock tree, the routed design or a script that does not exist yet.
        970 ps on M4. No offset helps a loop.
      - moderate
      - The grant is registered at the bank and returns a cycle later. The
-       banks sit in a cluster in the middle of the die.
-     - placed timing of the crossbar paths at SS in the run records (planned)
+       banks sit in a cluster in the middle of the die. The request is also
+       registered beside the SRAM before the SRAM captures it, because top-1
+       showed the bank request stage among its worst paths.
+     - top-1 (-67.8 ps at global route, before the split), placed timing
+       after the split (planned)
    * - R14
      - The usual response comes after the initiator has closed its
        connection. A fast path that needs an open connection waits for the
@@ -152,18 +165,19 @@ clock tree, the routed design or a script that does not exist yet.
      - The bank cluster sits in the middle so that buses run at most half the
        width, channels of about 2 um give a taller band, and track demand is
        checked at global route before RTL freeze.
-     - global-route overflow and congestion map of the first full-size top
-       placement (planned)
+     - top-1 (no global-route overflow, the crossbar channel at 124% of what
+       detailed routing can fill), top routing (planned)
    * - R16
      - ``tx_clk`` from the top's port to receive FIFO storage at the lane's
        south edge takes 25 + 89 + 45 + 40 + 30 + 150 = 379 ps, 398 ps derated
        and about 440 ps with RVT buffers, against 380 ps.
      - serious
-     - FIFO storage sits at mid-height beside the ``tx_clk`` logic, clock
-       buffers are LVT, and the insertion is measured from the top's port,
-       about 170 ps at the top and 210 ps in the lane.
-     - insertion and skew script on the routed trees, flat across both levels
-       (planned)
+     - Clock buffers are LVT, and the insertion is measured from the top's
+       port. The storage band at mid-height could not be routed (lane-2) and
+       was dropped, so the lane takes 256 ps and the top's tree must fit in
+       124 ps.
+     - lane-3 for the lane's share, top clock trees and the insertion script
+       on the routed top (planned)
    * - R17
      - A Gray count wrapped in binary fails at depth 24, where 23 to 0 is
        11100 to 00000, and odd depths are in the accepted range.
@@ -177,14 +191,16 @@ clock tree, the routed design or a script that does not exist yet.
      - moderate
      - The SRAM clock pins form an early offset group, and hold-buffer area
        is tracked per level from the first routed run.
-     - hold-buffer area script per level (planned)
+     - lane-3 (3.76% of the lane's cell area), hold-buffer area script on
+       the routed top (planned)
    * - R19
      - With RVT clock buffers the ``core_clk`` tree reaches about 620 ps
        against 650 ps, which leaves no room for the partitions' trees to grow.
        LVT gives about 503 ps (528 ps derated).
      - moderate
      - LVT clock buffers and a designed trunk on M6 and M7.
-     - insertion script from the southwest port, flat (planned)
+     - lane-3 (198 ps in the lane), top clock trees and the insertion script
+       from the southwest port on the routed top (planned)
    * - S1
      - A reset of another domain drops a port's valid and ready
        asynchronously while the port's own clock runs.
@@ -192,28 +208,29 @@ clock tree, the routed design or a script that does not exist yet.
      - The foreign reset is synchronized on both edges before it gates a port,
        and the resetting side is held until the far side's ports close, with a
        16-cycle timeout.
-     - reset_core, reset_tx, reset_rx and reset_dut
+     - reset_core, reset_tx, reset_rx and reset_dut, and the lane's reset
+       runs
    * - S2
      - Holding ``DONE`` and ``CLOSE`` while any frame is pending deadlocks a
        lane whose pending frames are for another initiator.
      - serious
      - Only frames for the connected initiator hold them, and the credit
        timeout ends the hold.
-     - close_collision
+     - close_collision, lane connection and lane credit_timeout
    * - S3
      - A frame that enters the transmit FIFO as its connection closes blocks
        the reopen.
      - serious
      - The link layer opens for a frame when idle, refuses a frame for another
        initiator with an event, and discards up to a restart word.
-     - close_collision
+     - close_collision, lane connection
    * - S4
      - Credit and frame counts survive a lane reset or a close, so the lane
        sends RRDY for a connection that has ended.
      - serious
      - The counts restart in the reset handshake, and the credit is rebased at
        each ``close_ack``.
-     - reset_tx and close_collision
+     - reset_tx at both levels, close_collision
    * - S5
      - At depth 6 the transmit FIFO runs empty mid-frame, because its refill
        through the crossbar takes up to 29 cycles against 24.
@@ -226,3 +243,33 @@ clock tree, the routed design or a script that does not exist yet.
      - serious
      - Blocks, descriptor and pending count are kept until ``ACKED``.
      - nak_replay
+   * - M1
+     - The agent grants a credit while the lane is idle. A connection opens
+       and closes without using it, and after ``CLOSED`` the agent returns it,
+       toggles ``close_ack`` and grants again. The lane sees the new count
+       before the toggle, so it counts two credits or loses the new one, and
+       five blocks stay reserved.
+     - serious
+     - The agent grants receive credit only between ``OPENED`` and
+       ``CLOSED``.
+     - ``make model``, close_collision and reset_core
+   * - M2
+     - With a lookup in every cycle, the lane write-back of a moved tag waits
+       for the tag SRAM's one port, which every cycle gives to a lookup. The
+       write-back of the next moved tag then overruns it, and the table
+       keeps a stale lane.
+     - serious
+     - The ingress leaves a cycle free after each lookup. A frame takes at
+       least 12 core cycles, so no rate is lost.
+     - ``make model``, the tag table's write-back assertion in every top run,
+       workload
+   * - M3
+     - Initiator 1's command on tag 0 has its last frame sent but not
+       acknowledged when initiator 0 reuses tag 0. The receive update is
+       ignored while the frame is pending, and the next frame of tag 0 goes
+       to initiator 1.
+     - serious
+     - An update while frames are pending keeps the tag's lane and takes the
+       new initiator and connection. The tag table does not do this yet.
+     - ``make model`` and the reference model's tag-reuse case, no bench run
+       yet

@@ -12,46 +12,65 @@ budgets in the specification.
 Hand-off views
 --------------
 
-The Makefile builds all views from the routed databases of both levels. None
-of them is kept in the repository.
+The Makefile builds every view from the routed database of its level. None of
+them is kept in the repository. ``make flow-lane`` builds the lane's views in
+``build/lane``. The top has not been routed yet, so only its constraints
+exist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 20 45 35
 
    * - View
-     - Contents
+     - ``ssa_lane``
+     - ``ssa_top``
    * - GDS
-     - ``ssa_top`` with the eight lanes merged in, and ``ssa_lane`` on its own
+     - the routed and filled lane, merged with the kit's cell layouts in
+       KLayout
+     - not built, will hold the eight lanes merged in from the lane's GDS
    * - LEF
-     - abstracts of ``ssa_top`` and ``ssa_lane``, pins and routing blockages
+     - abstract of the routed lane, pins and routing blockages on M1 to M6
+     - not built
    * - Liberty
-     - one view per level for each corner, SS (0.63 V, 100 C) and FF
+     - slow (SS, 0.63 V, 100 C), typical (TT) and fast (FF), each written from
+       the routed lane in a session of its own
+     - not built
    * - Netlist
-     - routed Verilog netlists of both levels, with the scan chains stitched
+     - routed Verilog netlist with the scan chains stitched
+     - not built
    * - SPEF
-     - parasitics of each level at each corner
+     - parasitics extracted from the routed lane
+     - not built
    * - SDC
-     - one file per level and mode, ``func`` and ``shift``
+     - one file per mode, ``func`` and ``shift``
+     - one file per mode, ``func`` and ``shift``
    * - Clock schedule record
-     - every offset group of ``core_clk`` with its offset, the paths it serves, and its setup and
-       hold slack at SS and FF
+     - none, the lane has no scheduled offsets
+     - not started, every offset group of ``core_clk`` with its offset, the
+       paths it serves, and its setup and hold slack at SS and FF
    * - Hold-buffer area
-     - hold buffers as a share of cell area, per level
+     - 3.76% of the cell area at depth 24 (run lane-3)
+     - not measured
 
-Each Liberty view is written with one corner loaded, from an SDC without the
-driving cell on the clock ports, so that the view carries neither the slow
-corner's delays into the fast one nor a driver that the chip will provide.
-A top timed with the lane's Liberty leaves out the paths inside the lanes. The
-project's flat timing reads both levels' netlists and each lane's SPEF under
-its instance, and that is the timing to trust across the boundary.
+Each Liberty view is written with one corner loaded, because with several
+corners loaded every view would take the slow corner's delays. Its SDC leaves
+out the driving cells, because the top drives the lane's ports itself. The
+views also time ``scan_clk``, so that the top's ``shift`` mode finds arcs
+through the lanes. A top timed with the lane's Liberty leaves out the paths
+inside the lanes. The project's flat timing reads both levels' netlists and
+each lane's SPEF under its instance, and that is the timing to trust across
+the boundary.
+
+The lane views that the run records describe were built at depth 24 (run
+lane-3). The package now sets depth 26, and no run record yet covers the lane
+at that depth.
 
 Lanes in the top
 ----------------
 
 The top instantiates the lane as ``u_lane0`` to ``u_lane7`` with no parameter
 override, so one set of lane views serves all eight. The lanes sit in a row
-along the top's north edge with channels of about 2 um.
+along the top's north edge with channels of 2.16 um.
 
 .. list-table::
    :header-rows: 1
@@ -82,17 +101,18 @@ Clocks
 ------
 
 Each clock enters on a separate port. Insertion counts from that port to each
-register of the clock, the lanes' trees included.
+register of the clock, the lanes' trees included. The specification, section
+Clock trees, gives the lanes' measured share of each.
 
-==================  ===============================  ===================================  ==========
-Clock               Entry                            Insertion                            Skew
-==================  ===============================  ===================================  ==========
-``core_clk``        southwest corner                 650 ps, about 150 ps in the lanes    120 ps
-``tx_clk``          north edge centre                380 ps, about 210 ps in the lanes    60 ps
-``rx_clk_<k>``      north edge, above lane k         380 ps, about 210 ps in the lane     60 ps
-``dut_clk``         east edge                        bounded by the port budgets
-``scan_clk``        south edge                       no limit, shift mode only
-==================  ===============================  ===================================  ==========
+==================  ========================  ==============================  ==========
+Clock               Entry                     Insertion                       Skew
+==================  ========================  ==============================  ==========
+``core_clk``        southwest corner          650 ps                          120 ps
+``tx_clk``          north edge centre         380 ps                          60 ps
+``rx_clk_<k>``      north edge, above lane k  380 ps                          60 ps
+``dut_clk``         east edge                 bounded by the port budgets
+``scan_clk``        south edge                no limit, shift mode only
+==================  ========================  ==============================  ==========
 
 The ``core_clk`` insertion is held to 650 ps so that both adapters' trees match
 at the chip clock root. The limit applies before scheduled offsets, which add up
@@ -116,7 +136,14 @@ Lane k, 4 chains     ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``, k = 0 to 7
 Top, 8 chains        ``scan_in[39:32]`` and ``scan_out[39:32]``
 ===================  ==================================================================
 
-The reset synchronizers are the only registers outside the chains.
+The lane's four chains are stitched by location after placement. Each holds
+about 1,700 flops at depth 26 (run lane-3 counted 1,623 or 1,624 at depth 24).
+The flops are ordered by clock domain from the PHY side towards the core side,
+so that a chain crosses each domain boundary once. A chain passes a lockup
+latch (``scan_lockup_*``) where it changes clock tree, which took 2 latches in
+lane-3, and no chain ends on the first stage of a synchronizer. The reset
+synchronizers are the only registers outside the chains. No run record yet
+covers the top's own chains.
 
 Resets
 ------
@@ -157,8 +184,16 @@ the adapter's M7 pins, outside this budget.
 Not done yet
 ------------
 
-No level has been synthesized, placed or routed yet, and all sizes and delays in
-these notes and in the specification are estimates. The clock trees, routing
-and sign-off are later work. Until they are done, none of the hand-off views
-exists, the clock schedule record has no entries, and the hold-buffer area has
-not been measured. Neither level is signed off.
+The lane has been routed and filled at depth 24, and its sign-off passed the
+slack, electrical, clock, placement and routing groups (run lane-3). Its
+crossings, structure, equivalence, DRC, LVS, power grid, IR drop and power
+checks have not been run on a routed database, and no routed lane at depth 26
+has a run record yet.
+
+The top has been placed and globally routed at depth 24 (run top-1), with
+negative setup slack that led to the crossbar and agent changes since. Its
+clock trees, detailed routing, fill, GDS and views have not been built, the
+clock schedule record has no entries, and its hold-buffer area, insertion,
+skew and IR drop have not been measured. The tag table does not yet take the
+new initiator on a receive update while a tag has frames pending, as the
+interface specification requires. Neither level is signed off.

@@ -27,28 +27,47 @@ Top               ``ssa_top``     holds the lanes and 19 SRAM macros   one
 ================  ==============  ===================================  ==========================
 
 The only size parameter is ``WORD_FIFO_DEPTH`` in the package ``ssa_pkg``. It
-sets the depth of both word FIFOs in each lane, is planned at 24 and accepts
-any integer from 6 to 26. The top instantiates the lane with no parameter
+sets the depth of both word FIFOs in each lane, is set to 26 and accepts any
+integer from 6 to 26. The top instantiates the lane with no parameter
 override, and you change the depth in the package only. The depth sets how long
 a lane rides out bank contention, and the rates below hold at any depth.
 
-The sizes below are estimates made before synthesis. The first synthesis
-replaces them.
+The sizes below were counted at depth 24 in the first synthesis and placement
+of both levels (runs lane-1 and top-1, record First synthesis and placement at
+both levels) and in the routed lane (run lane-3, record Lane routing). No run
+has yet counted either level at depth 26.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 48 22
 
    * - Item
-     - Estimate
-   * - Lane partition
-     - 31,000 cells
+     - Size
+     - Run
+   * - Lane, depth 24
+     - 13,330 cells after synthesis (6,350 flops), 15,549 placed instances
+     - lane-1
+   * - Lane, depth 24, routed
+     - 17,281 instances, 3,575 um\ :sup:`2` of cells
+     - lane-3
+   * - Lane, depth 6
+     - 9,319 cells after synthesis
+     - first synthesis, not placed
    * - Top, own logic
-     - 50,000 cells
-   * - Whole adapter
-     - 298,000 instances at depth 24, 200,000 at depth 6
-   * - Placed, with taps and buffers
-     - about 330,000 instances at depth 24
+     - 90,373 cells after synthesis (22,761 flops), 120,477 placed instances
+     - top-1
+   * - Adapter, depth 24
+     - 244,869 placed instances, about 258,700 with the routed lane
+     - lane-1 and top-1, estimate with lane-3
+   * - Adapter, depth 26
+     - about 263,000 instances
+     - estimate
+
+Most of the top's own logic is the crossbar (about 21,000 cells) and the
+eight lane agents (about 5,400 cells each). Depth 26, the top of the accepted
+range, brings the adapter nearest its target of about 300,000 placed
+instances, which is why it was chosen. The adapter still stays below that
+figure, and no logic is added to reach it.
 
 Clocks and modes
 ----------------
@@ -144,7 +163,8 @@ elastic buffer into ``tx_clk``. The elastic buffer holds 16 words of 72 bits
 with Gray pointers and deletes or inserts whole ``IDLE`` or ``ALIGN`` words at
 its fill thresholds to absorb the clock tolerance. Primitive decode, frame
 delineation and a two-stage CRC-32 check follow, and good and bad frames then
-enter the receive word FIFO into ``core_clk``.
+enter the receive word FIFO into ``core_clk``. A two-entry output buffer
+behind the FIFO drives ``rxq``.
 
 The link layer runs on ``tx_clk``. It keeps the connection state (open,
 accept, reject, collision, ``DONE`` and ``CLOSE``), the RRDY credit both ways
@@ -252,22 +272,31 @@ restarts all three counts in the same way.
 Crossbar pipeline
 -----------------
 
-Each client port holds one request until its bank grants it.
+Each client port holds one request until its bank grants it. Each bank
+registers its arbitration result, then takes the granted request from the port
+into registers beside the SRAM, and the SRAM captures from those registers a
+cycle later. The request buses, which cross the bank cluster, and the early
+SRAM clock (see Clock schedule) therefore never share one cycle.
 
 =====  ===========================  ===================================================================
 Stage  Where                        Action
 =====  ===========================  ===================================================================
 R0     client port                  The request is registered.
-R1     request bus and bank         Arbitration and select. The SRAM captures at the end of R1 and the
-                                    grant is registered at the bank.
-R2     bank                         The grant returns to the port. For a read, the SRAM output (218 ps,
-                                    240 ps with the 10% derate of its typical-only view) is registered
-                                    at the bank.
-R3     read bus                     Read select.
-R4     client port                  Read data is registered.
+R1     request bus and bank         Arbitration. The grant and a one-hot select are registered at the
+                                    bank.
+R2     request bus and bank         The grant returns to the port. The select takes the port's held
+                                    row and data into the registers beside the SRAM.
+R3     bank                         The SRAM captures.
+R4     bank                         For a read, the SRAM output (218 ps, 240 ps with the 10% derate of
+                                    its typical-only view) is registered at the bank.
+R5     read bus                     Read select, registered.
+R6     client port                  Read data is registered.
 =====  ===========================  ===================================================================
 
-Because the grant returns in R2, a port issues at most one request every two
+Read data is therefore in the client's register six cycles after the request
+is taken at the end of R0, and returns in request order.
+
+Because the grant returns in R2, a port takes at most one request every two
 cycles, 0.5 a cycle. A lane needs one word per lane cycle each way, which is
 0.25 a core cycle. The DUT port needs 128 bits per 5 ns each way, two words in
 six core cycles or 0.33 a cycle. A port therefore has twice a lane's rate and
@@ -275,17 +304,23 @@ six core cycles or 0.33 a cycle. A port therefore has twice a lane's rate and
 accesses a cycle from 16 banks that each take one, which keeps the banks 29%
 busy.
 
-Lane writes cannot be held back, because the host sends at line rate once it
-has credit. They win at each bank, round robin among themselves, and all other
-requests go round robin in a second class. A lane write waits at most
-for the seven other lane writes and is granted within 8 cycles. Because the
-grant is registered at the bank, R1 is a one-way trip, and the bank cluster in
-the middle of the die keeps that trip to half the die's width.
+Each bank serves three classes in order of priority:
+
+1. Lane writes, round robin among the eight lanes. They cannot be held back,
+   because the host sends at line rate once it has credit.
+2. The DUT port's write, so that it reaches the SRAM before any read taken
+   after it.
+3. Reads from all nine clients, round robin.
+
+A lane write waits at most for the seven other lane writes and is granted
+within 8 cycles. Because the grant is registered at the bank, R1 is a one-way
+trip, and the bank cluster in the middle of the die keeps that trip to half the
+die's width.
 
 Tag lookup and header fast path
 -------------------------------
 
-The tag table answers one lookup a cycle from the DUT ingress. The SRAM read,
+The DUT ingress looks up the tag of each frame in the tag table. The SRAM read,
 the compare of the entry's lane and connection number against that lane's
 current state, and the pick of a lane complete in one cycle into the decision
 register. The picker prepares its lane a cycle ahead and does not wait on the
@@ -297,8 +332,15 @@ register can add up to 150 ps each (see Clock schedule).
 A tag with frames pending stays on its lane. Its next frames queue there, and
 the lane reopens to the tag's initiator if its connection has gone. Only a tag
 with no frames pending moves to a newly picked lane, so one command's frames
-leave in order on one lane. A lookup in the cycle after a lookup of the same
-tag sees the pending count and lane of the first by bypass.
+leave in order on one lane.
+
+The SRAM has one port, and a lookup that moves a tag writes the new lane back.
+The ingress leaves at least one cycle free after each lookup, so that a
+write-back waits at most one cycle for the port (see Model checking). A frame
+takes at least two DUT beats, 12 core cycles, so the spacing costs no rate. A
+lookup of a tag whose write-back is still waiting reads the waiting entry in
+place of the SRAM word, and every lookup sees the pending count that the
+previous one left.
 
 The DUT ingress writes each frame, header included, into transmit blocks and
 publishes its committed write pointer, which no reader passes. When the chosen
@@ -337,32 +379,35 @@ FIFO of depth D covers 4D core cycles. At depth 6 that is 24 core cycles. Each
 budget below is a loop from one use of a FIFO slot to the next, and must fit
 in that time. The crossing latencies are those given under Clocks and modes.
 
-Receive FIFO. A word written at a lane edge reaches the agent's view within
-3 core cycles, and the agent pops it into its skid buffer at once. The read
-pointer then takes up to 12 core cycles to reach the writer, which can use the
-slot at that edge.
+Receive FIFO. A slot is freed when its word moves into the FIFO's head
+register, not when the agent pops it. Behind the head register the lane
+places a two-entry output buffer, so that ``rxq_ready`` drives only a pointer
+and two flags, and the agent pops into its 4-word skid buffer. The head
+register and the output buffer take the next word whenever they have room.
+``rxq_valid`` therefore follows the head load by one core cycle, and the
+output buffer stays out of the slot loop.
 
 ==================================================  ===========
 Step                                                Core cycles
 ==================================================  ===========
-Write pointer to the core, and the pop              3
+Write pointer to the core, and the head load        3
 Read pointer to the lane, and the next write        12
 Loop                                                15
 Depth 6                                             24
 Margin                                              9
 ==================================================  ===========
 
-The bank wait does not enter this loop, because the agent pops into the skid
-buffer and writes staging from there. A lane write waits at most 8 cycles, in
-which two more words arrive. The skid buffer holds the waiting word, those two
-and one spare. The port then catches up at one request every two cycles,
-twice the lane's need. The budget takes one full wait at a time. A second full
-wait before the port has caught up would need the seven other lanes to meet
-this lane again at the next bank, and the depth runs check that the skid buffer
-never fills. The 9 cycles of margin also cover a first synchronizer stage that
-resolves late and costs one more lane cycle (4 core cycles). Without the skid
-buffer the pop waited for the bank, and the loop took 28 to 34 cycles (Design
-review, R6).
+The bank wait does not enter this loop. A lane write waits at most 8 cycles,
+in which two more words arrive. The skid buffer holds the waiting word, those
+two and one spare, and the output buffer and head register hold three more
+before the FIFO's read side stalls. The port then catches up at one request
+every two cycles, twice the lane's need. The budget takes one full wait at a
+time. A second full wait before the port has caught up would need the seven
+other lanes to meet this lane again at the next bank, and the depth runs check
+that the skid buffer never fills. The 9 cycles of margin also cover a first
+synchronizer stage that resolves late and costs one more lane cycle (4 core
+cycles). Without the skid buffer the pop waited for the bank, and the loop took
+28 to 34 cycles (Design review, R6).
 
 Transmit FIFO. When the framer pops a word, the slot is refilled only after
 the read pointer reaches the core, the agent fetches a word and writes it, and
@@ -375,37 +420,42 @@ Step                                                     Read from staging    Fr
 =======================================================  ===================  =====================
 Read pointer to the core                                 3                    3
 R0                                                       1
-R1 to R4                                                 4
+R1 to R6                                                 6
 FIFO write                                               1                    1
 Write pointer to the framer, until it can use the word   12                   12
-Loop                                                     21                   16
+Loop                                                     23                   16
 Bank waits behind lane writes                            up to 8
-Worst loop                                               29                   16
+Worst loop                                               31                   16
 Depth 6                                                  24                   24
-Margin                                                   minus 5              8
+Margin                                                   minus 7              8
 =======================================================  ===================  =====================
 
 The agent therefore reads ahead into an 8-word buffer and fills the FIFO from
-it. The buffer is refilled in a second loop. An entry freed at a FIFO write is refilled
-after R0 to R4 (5 cycles) and up to 8 cycles behind lane writes, 13 cycles,
-against the 32 core cycles in which the framer takes 8 words. That leaves 19
-cycles, and still 10 if the read also waits behind the nine other requests of
-its round-robin class at one bank (22 cycles).
+it. The buffer is refilled in a second loop, against the 32 core cycles in
+which the framer takes 8 words. An entry freed at a FIFO write is refilled
+after R0 to R6 (7 cycles) and up to 8 cycles behind lane writes, 15 cycles,
+which leaves 17. If the read also waits at one bank behind the DUT write and
+the eight other reads of its class, the refill takes 24 cycles and 8 are left.
 
-At depth 24 the same loops have 96 core cycles, which is how the deeper FIFO
-rides out longer contention. The depth runs cover depths 6, 7, 24 and 26.
+At depth 24 the same loops have 96 core cycles, and at depth 26 they have
+104, which is how the deeper FIFO rides out longer contention. The depth runs
+cover depths 6, 7, 24 and 26.
 
 Floorplan
 ---------
 
-Lane partition. The outline is tall at 1:2 with 68% utilization, PHY pins on
-the north edge and core pins on the south edge. The ``tx_clk`` logic and the
-storage of both word FIFOs sit at mid-height to keep the ``tx_clk`` tree
-short, and the ``core_clk`` read side runs to the south pins. The lane routes
-on M1 to M6.
+Lane partition. The outline is tall at 1:2 with 68% utilization, counted with
+every flop at the area of its scan twin. PHY pins are on the north edge and
+core pins on the south edge. The placer spreads the storage of both word FIFOs
+freely. An earlier floorplan held it in a band at mid-height beside the
+``tx_clk`` logic to keep the ``tx_clk`` tree short, but the band crowded its
+edges to 245% of the routing capacity and global routing failed (run lane-2,
+record Lane routing). Without the band, detailed routing ends with no
+violation, and the lane's share of the ``tx_clk`` insertion grows (see Clock
+trees). The lane routes on M1 to M6.
 
 Top. The eight partitions sit in a row along the north edge, with channels of
-about 2 um between them, as narrow as the tap and halo rules allow (the limit
+2.16 um between them, as narrow as the tap and halo rules allow (the limit
 is 10 um). Above them a strip of rows holds the PHY port buffers and the
 ``tx_clk`` spine. Nothing crosses the partitions horizontally, because only M7
 is free above them. Each lane agent sits directly under its partition, next to
@@ -417,9 +467,8 @@ DUT logic sit at the east end, next to the DUT port. Macros are placed in R0 or
 MY only. The top routes on M1 to M7 at 62% utilization, partitions and macros
 included.
 
-The main sizes follow from these rules. They rest on the cell estimates above,
-at an assumed average of about 0.14 um\ :sup:`2` a cell, and stay estimates
-until the first floorplan measures them.
+The main sizes follow from these rules. The outlines were measured at depth
+24 in runs lane-1 and top-1.
 
 .. list-table::
    :header-rows: 1
@@ -427,27 +476,29 @@ until the first floorplan measures them.
 
    * - Size
      - Derivation
-   * - Lane outline, about 57 x 114 um
-     - 31,000 x 0.14 um\ :sup:`2` = 4,400 um\ :sup:`2` of cells, 6,500 um\ :sup:`2` at 68%, at 1:2
-   * - Top width, 470 um
-     - 8 x 57 um of partitions and 7 channels of 2 um
-   * - Top height, about 246 um
-     - (8 x 6,500 + 12,660 of macros + 50,000 x 0.14) um\ :sup:`2` / 0.62 = 115,800 um\ :sup:`2`, over 470 um
-   * - Band under the partitions, about 125 um
-     - 246 um less 114 um of partitions and a strip of a few microns
-   * - Bank cluster, about 180 x 95 um
-     - two rows of eight 16.7 x 42 um macros, 84 um of macro height and the crossbar row between them
+   * - Lane core, 48.4 x 96.4 um
+     - the lane's cells with scan flops at 68%, at 1:2, with a margin of 1.08 um on each side
+   * - Top die, 421.6 um wide
+     - 8 lanes of 50.5 um with their margins, 7 channels of 2.16 um and the top's margins
+   * - Top die, 263.0 um high
+     - the lanes, 12,660 um\ :sup:`2` of macros and the top's own cells at 62%, over the width
+   * - Band under the partitions, about 154 um
+     - 263.0 um less about 98.6 um of lanes, a north strip of 8.1 um and the margins
+   * - Bank cluster, 180.2 x 98.0 um
+     - four facing pairs of 16.72 x 42 um macros, each pair around a 10 um logic column, with
+       1.08 um halos, and two rows around a 14.04 um crossbar row
 
-With the cluster in the middle, no agent's bus runs more than half the die's
-width, about 235 um, and the horizontal track demand beside the cluster stays
-under half of M4 and M6. Track demand is checked at global route before RTL
-freeze. If the first floorplan's band cannot hold the cluster and the agents,
-the cluster is reshaped, not the utilization.
+Run top-1 placed the top at 63.9% utilization. With the cluster in the middle,
+no agent's bus runs more than half the die's width, about 211 um. Global
+routing of top-1 ended with no overflow, but the crossbar channel between the
+bank rows needs 124% of what detailed routing can fill (record First synthesis
+and placement at both levels). If detailed routing of the top fails there, the
+cluster is reshaped, not the utilization.
 
-The pins fit their edges easily. The lane's south edge has 204 pins on 57 um,
-about one every 0.28 um against an M4 pitch of 0.048 um, and the north edge has
-148. The top's north edge has 1,170 pins on 470 um and its east edge 262 on
-about 246 um.
+The pins fit their edges easily. The lane's south edge has 204 pins on 48.4 um,
+about one every 0.24 um against an M4 pitch of 0.048 um, and the north edge has
+148. The top's north edge has 1,170 pins on 421.6 um and its east edge 262 on
+263.0 um.
 
 Port budgets
 ------------
@@ -466,7 +517,8 @@ Ports                                           Clock             Budget
 The lane's budgets, at its PHY pins and at its south edge, are kept in the
 lane's SDC. Each takes the top's budget, adds the top's wire and buffer delay
 on the data, and subtracts the top's share of the clock insertion. Scan ports
-are budgeted in ``shift`` only. The reset gating of port handshakes and the
+have their real budget in ``shift`` and a nominal one in ``func``, so that no
+endpoint is left unconstrained. The reset gating of port handshakes and the
 reset handshakes are bounded with ``set_max_delay``, each with its reason in
 the SDC.
 
@@ -484,22 +536,28 @@ the leaf clusters. Clock buffers are LVT at both levels.
 
 Insertion is measured at the slow corner from the top's clock port to each
 register of that clock, the partitions' trees included, before scheduled
-offsets.
+offsets. The lane's share was measured from its pins on the routed lane at
+depth 24 (run lane-3), and the top's tree must be built within what is left.
 
-==================  ===========  ==================  ==================  ===========
-Clock               Insertion    Top share           Partition share     Skew
-==================  ===========  ==================  ==================  ===========
-``core_clk``        650 ps       about 500 ps        about 150 ps        120 ps
-``tx_clk``          380 ps       about 170 ps        about 210 ps        60 ps
-``rx_clk_<k>``      380 ps       about 170 ps        about 210 ps        60 ps
-==================  ===========  ==================  ==================  ===========
+==================  ===========  =====================  ==================  ===========
+Clock               Insertion    Lane share (lane-3)    Left for the top    Skew
+==================  ===========  =====================  ==================  ===========
+``core_clk``        650 ps       198 ps                 452 ps              120 ps
+``tx_clk``          380 ps       256 ps                 124 ps              60 ps
+``rx_clk_<k>``      380 ps       238 ps                 142 ps              60 ps
+==================  ===========  =====================  ==================  ===========
 
 The ``core_clk`` limit keeps this tree matched to the second adapter's at the
 chip clock root. The skew of a lane clock is taken across all eight lanes.
-Before any tree is built, the estimate for ``core_clk`` is about 503 ps
-(528 ps derated) with LVT buffers, against about 620 ps with RVT. The
-``tx_clk`` path to FIFO storage at the lane's south edge was estimated at 379
-ps, 398 ps derated, which is why the storage now sits at mid-height.
+Before any tree was built, ``core_clk`` was estimated at about 503 ps (528 ps
+derated) with LVT buffers and a lane share of 150 ps, against about 620 ps
+with RVT. The measured lane share raises that estimate to about 551 ps.
+
+The plan gave ``tx_clk`` about 170 ps at the top and 210 ps in the lane. The
+lane takes 256 ps because the word FIFO storage is no longer held beside the
+``tx_clk`` logic, so the top's ``tx_clk`` tree along the north strip has 124
+ps. The top's clock trees have not been built yet, and whether they fit is
+open until they are.
 
 Clock schedule
 --------------
@@ -598,21 +656,34 @@ reset_rx             ``rx_rst_n_<k>`` alone, likewise
 reset_dut            ``dut_rst_n`` alone, likewise, also with ``dut_clk`` stopped
 ===================  ====================================================================
 
+The lane bench drives one lane from a host model on the PHY side and an agent
+model on the core side, and selects its run the same way.
+
+===================  ====================================================================
+Lane bench run       What it does
+===================  ====================================================================
+frames               frames both ways for 11 us, with bad CRCs, coding errors, ``NAK``
+                     answers, void frames and receive FIFO stalls near its depth
+elastic_slow         line rate with ``rx_clk`` 200 ppm slower than ``tx_clk``, prints the
+                     receive rate
+elastic_fast         the same at 200 ppm faster
+connection           open, reject, collision, refusal and discard, ``DONE`` held while
+                     frames are pending, an ``OPEN`` during the close acknowledgement,
+                     and more than 32 connections
+credit_timeout       the timeout on an idle connection, a frame longer than the timeout,
+                     a frame waiting for credit, an ``OPEN`` without answer and a host
+                     that never sends ``CLOSE``
+reset_core           ``core_rst_n`` alone in mid-traffic, also with the clock stopped
+reset_tx             ``tx_rst_n`` alone, likewise, also with ``core_clk`` stopped
+reset_rx             ``rx_rst_n`` alone, likewise
+===================  ====================================================================
+
 The header latency is an SVA assertion in the RTL and is active in all runs.
 The reset runs use one-cycle pulses and check the outcome given in the
-interface specification. ``make bench-depths`` runs the bench at depths 6, 7,
-24 and 26, because the sign-off bench does not override parameters. The depth
+interface specification. ``make bench-depths`` runs both benches at depths 6,
+7, 24 and 26, because the sign-off bench does not override parameters. The depth
 6 run keeps all banks under full contention and checks that no word is lost
 and that no transmit frame runs short.
-
-``make model`` runs two Murphi models outside CI, at the smallest size at which
-requests collide. One covers the connection and credit protocol, with close,
-reject, retry and collision, and treats any message that a state does not
-expect as an error. The other follows the tag-lookup pipeline cycle by cycle,
-with its tables and only the stalls and bypasses stated here. Both check
-ownership, data, order and deadlock. Their findings, the choices made in
-writing them and anything they leave out are recorded in this section once
-they have run, and each counterexample becomes a bench run.
 
 The project's scripts cover the targets that the sign-off command does not
 measure: a scan shift simulation through each chain, a four-state simulation
@@ -620,22 +691,138 @@ in which no control output is unknown after reset, flat timing across both
 levels, clock insertion and skew on the routed trees, and the hold-buffer area
 of each level.
 
+Model checking
+--------------
+
+The link protocol and the tag lookup pipeline are model-checked in Murphi.
+``make model`` runs both models outside CI on 4
+threads, and a run fails when the verifier reports an error or runs past 5
+minutes. Each model is at the smallest size at which requests collide, and any
+word that a state does not expect is an error. A Python reference model runs
+in ``make test`` and gives the expected routing, tag table, staging blocks and
+credit event by event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Model
+     - Size
+     - Checks
+   * - Link protocol
+     - one lane with host, link layer and agent, two tags and two initiators, one credit each way,
+       receive and transmit word FIFOs of 3 and 2 entries, two transmit queue slots, two frames for
+       tag 0 and one for tag 1, at most one tx reset
+     - one initiator per connection, host frames only on unused ``RRDY`` and into reserved blocks,
+       request words only for a held frame, the responses of a command in order, pending counts equal
+       to the queued frames, no deadlock, and from every state a way to finish every command
+   * - Tag lookup
+     - one core cycle per step, two lanes, two tags and two initiators, two frames per command, two
+       transmit blocks, two queue entries per lane, the tag SRAM, flops, write-back and receive updates
+     - one tag's frames on one lane, a command's frames sent in order to its initiator, pending counts
+       equal to the queued frames, every block owned by one frame, no lane write-back lost, and from
+       every state a way to send every frame
+   * - Reference model
+     - tag table, lane picker, both block pools with their caps, and receive credit, without timing
+     - a tag's frames leave in order, host frames only on credit, no lane over its cap, no block
+       owned twice
+
+==================================  ===========  =======  ======
+Murphi run                          States       Time     Result
+==================================  ===========  =======  ======
+Link protocol, no reset             1,447,702    42 s     pass
+Link protocol, one tx reset         8,330,437    238 s    pass
+Tag lookup                          1,220,804    151 s    pass
+==================================  ===========  =======  ======
+
+The link protocol model leaves out routing between lanes, which is left to the
+tag lookup model, because a two-lane version did not finish in 5 minutes. It
+also leaves out connection numbers, core and rx resets, lane disable, CRC,
+frame lengths, bad host frames and the header fast path, and after its one
+reset it checks progress without further resets. The tag lookup model has abstract lanes and
+leaves out the link protocol, the block pools and caps, the descriptor queues,
+the header bus and resets.
+
+The models gave the seven counterexamples below, each before the rule beside
+it was settled. The interface specification states every one of these rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 32 24
+
+   * - #
+     - Counterexample
+     - Rule
+     - Covered by
+   * - 1
+     - The host answers ``NAK`` to frame 0 while frame 1 is in the transmit FIFO. The lane sends
+       frame 1, which arrives before frame 0.
+     - After ``NAKED`` the lane discards up to the restart word, as after a refusal.
+     - nak_replay
+   * - 2
+     - The lane's oldest frame is for another initiator, with a frame for the connected one behind
+       it. The lane holds ``DONE``, and the oldest frame is refused and replayed until the credit
+       timeout.
+     - ``tx_pending_count`` counts only from the oldest unanswered frame up to the first frame for
+       another initiator.
+     - close_collision
+   * - 3
+     - A credit granted while the lane is idle is returned at ``CLOSED`` and granted again before
+       ``close_ack``. The lane counts two credits or loses one, and five blocks stay reserved.
+     - The agent grants receive credit only between ``OPENED`` and ``CLOSED``.
+     - close_collision, reset_core
+   * - 4
+     - A tx reset clears a command frame that the lane has answered ``ACK`` but the top has not
+       taken, and drops ``ACKED`` events, so the replay repeats acknowledged frames.
+     - Such a frame is lost and the host recovers it as after any link reset, and the frame whose
+       ``ACK`` was on the link may arrive twice. This is a decision of the interface.
+     - reset_tx
+   * - 5
+     - Lookups in back-to-back cycles leave two lane write-backs waiting for the one SRAM port.
+     - Lookups are at least two cycles apart.
+     - the tag table's write-back overrun assertion, workload
+   * - 6
+     - Another initiator reuses a tag whose last frame is unanswered. The update is ignored, and the
+       next frame of the tag goes to the old initiator.
+     - An update while frames are pending keeps the lane and takes the new initiator and
+       connection.
+     - not yet built, and no bench run covers it
+   * - 7
+     - Two initiators start commands on one tag at once, and the frames of one go to the other.
+     - Tags are unique across the initiators of a wide port.
+     - an assumption stated in the interface, not checked
+
+The tag table still ignores a receive update while the tag has frames pending,
+which is the fault of finding 6. The reference model already follows the rule
+and has a case for it.
+
+The specification chose differently from the models in two places. In the
+models, a request that the lane has taken but not sent when its connection
+ends stays in the lane, which reopens to the request's initiator. The design
+returns it with ``REFUSED`` ahead of ``CLOSED``, and the top sends it again
+after the close. The models also keep the receive FIFO through a tx reset,
+where the design loses its words (finding 4). The models have not been rerun
+with either choice.
+
 Results
 -------
 
-No run has measured any target yet. Each row gives the section that states the
-target and the run that measures it.
+Each row gives the section that states the target and the run that measures
+it. The lane figures come from run lane-3, the routed lane at depth 24. The
+lane holds no SRAM, so they are not estimates. No top run has reached the
+clock trees yet.
 
-=====================================  ==================================  ================
+=====================================  ==================================  ==========================================
 Target                                 Measured by                         Result
-=====================================  ==================================  ================
-Setup and hold (Clocks and modes)      sign-off timing, both levels        not yet measured
-SLVT share (Clocks and modes)          sign-off, both levels               not yet measured
-Header latency                         SVA assertion, every bench run      not yet measured
-DUT throughput (Throughput)            workload run                        not yet measured
-Rates at depth 6 (Word FIFO budgets)   ``make bench-depths``               not yet measured
-Floorplans (Floorplan)                 floorplan check in CI               not yet measured
-Clock insertion, skew (Clock trees)    insertion and skew script           not yet measured
-Hold-buffer area (Clock schedule)      hold-buffer area script             not yet measured
-Static IR drop (Power grid)            sign-off, both levels               not yet measured
-=====================================  ==================================  ================
+=====================================  ==================================  ==========================================
+Setup and hold (Clocks and modes)      sign-off timing, both levels        lane: setup +4.3 ps, hold +8.3 ps, top: not
+                                                                           yet measured
+SLVT share (Clocks and modes)          sign-off, both levels               lane: 0.3%, top: not yet measured
+Header latency                         SVA assertion, every bench run      not recorded
+DUT throughput (Throughput)            workload run                        not recorded
+Rates at depth 6 (Word FIFO budgets)   ``make bench-depths``               not recorded
+Floorplans (Floorplan)                 floorplan check in CI               not recorded
+Clock insertion, skew (Clock trees)    insertion and skew script           lane shares in Clock trees, top not built
+Hold-buffer area (Clock schedule)      hold-buffer area script             lane: 3.76% of cell area, top: not built
+Static IR drop (Power grid)            sign-off, both levels               not yet run
+=====================================  ==================================  ==========================================
