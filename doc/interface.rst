@@ -372,9 +372,11 @@ as the nearer bound.
 Where requests meet
 -------------------
 
-- One bank. Lane writes win over every other request, and lane writes among
-  themselves go round robin, as do all other requests. A block is read only
-  after its words are committed, so a read and a write of one word never meet.
+- One bank. Lane writes win over every other request and go round robin among
+  themselves. The DUT port's write comes next and the reads last, round robin
+  among themselves. A block is read only after its words are committed, and a
+  read that meets a write of the same word at a bank loses to it, so a read
+  never returns a word older than a committed write.
 - One tag. A tag names one command across all initiators of the port, so a
   host must not start a command on a tag whose previous command still has
   frames pending. Lookups are at least two cycles apart, and a lookup sees the

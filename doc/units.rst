@@ -13,7 +13,7 @@ Common modules
 =========================  ==============================================================================
 Module                     Function
 =========================  ==============================================================================
-``ssa_pkg``                sizes, codes and the ``WORD_FIFO_DEPTH`` parameter (6 to 26, default 24)
+``ssa_pkg``                sizes, codes and the ``WORD_FIFO_DEPTH`` parameter (6 to 26, set to 26)
 ``ssa_reset_sync``         asserts asynchronously, releases after two edges (DFFASRHQNx1 cells)
 ``ssa_sync``               two-stage synchronizer for a level or a Gray-coded bus
 ``ssa_clock_gate``         ICG wrapper, test enable tied to ``scan_en``
@@ -103,7 +103,9 @@ bank grants it. Read data returns in request order, at least six cycles after
 the request is taken, because each bank registers its arbitration result and
 then the request beside the SRAM before the SRAM captures it. A write is visible to every read taken after its
 ``wr_ready``. At every bank, writes from clients 0 to 7 win over all other
-requests, round robin among themselves; the other requests go round robin.
+requests, round robin among themselves. The DUT port's write comes next, and
+the reads last, round robin among themselves. A read that is taken after a
+write of the same word therefore meets that write at the bank and loses to it.
 
 Block pools
 ~~~~~~~~~~~
@@ -173,7 +175,7 @@ Lookup (from the ingress):
 ==========================  =====  =============================================================
 Signal                      Dir    Function
 ==========================  =====  =============================================================
-``lookup_valid``            in     look up ``lookup_tag``; always taken, one a cycle at most
+``lookup_valid``            in     look up ``lookup_tag``; always taken, at least two cycles apart
 ``lookup_tag[7:0]``         in
 ``decision_valid``          out    two cycles after ``lookup_valid``
 ``decision_drop``           out    the tag is not valid
@@ -194,8 +196,9 @@ the chosen lane back.
 From lane agent l: ``lane_connected[l]``, ``lane_initiator[l]``,
 ``lane_connection[l]`` (its state from the events), ``lane_queued[l][4:0]``,
 ``update_valid[l]`` with ``update_tag[l]`` when a host frame's header arrives
-(the table records that lane's initiator and connection for the tag when its
-pending count is 0, and marks it valid), and ``done_valid[l]`` with
+(the table records that lane, initiator and connection for the tag and marks
+it valid; while the tag has frames pending it keeps the tag's lane and takes
+only the initiator and connection), and ``done_valid[l]`` with
 ``done_tag[l]`` when a transmit frame is acknowledged or abandoned (pending
 count decrements). A core reset clears every valid bit and pending count in
 one cycle.
