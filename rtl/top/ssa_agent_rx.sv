@@ -86,7 +86,11 @@ module ssa_agent_rx
   logic                             skid_pop;
 
   logic [71:0]                      head;
-  logic [1:0]                       head_kind;
+  logic                             head_valid;
+  logic [7:0]                       head_ctrl;
+  logic [5:0]                       head_code;
+  logic [1:0]                       skid_head_next;
+  logic [2:0]                       skid_left;
   logic                             head_event;
   logic                             head_word;
   logic                             head_last;
@@ -162,13 +166,31 @@ module ssa_agent_rx
     end
   end
 
+  // Keep the next head's control bits in a register, so that the decode
+  // below does not wait on the head pointer's select.
+  assign skid_head_next = skid_head + 2'(skid_pop);
+  assign skid_left = skid_count - 3'(skid_pop);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end
+    else begin
+      head_valid <= skid_left != 3'd0 || skid_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_ctrl <= skid_left != 3'd0 ? skid_word[skid_head_next][71:64] : rxq_data[71:64];
+  end
+
   // decode the head word
   assign head = skid_word[skid_head];
-  assign head_kind = head[71:70];
-  assign head_event = skid_count != 3'd0 && head_kind[1];
-  assign head_word = skid_count != 3'd0 && !head_kind[1];
-  assign head_last = head_kind == KIND_LAST;
-  assign head_good = head[64];
+  assign head_code = head_ctrl[5:0];
+  assign head_event = head_valid && head_ctrl[7];
+  assign head_word = head_valid && !head_ctrl[7];
+  assign head_last = head_ctrl[7:6] == KIND_LAST;
+  assign head_good = head_ctrl[0];
 
   // A new frame waits for the end of the previous one and for any credit
   // return, because both use the block list and the release port.
@@ -184,8 +206,8 @@ module ssa_agent_rx
   // A transmit reset clears the receive FIFO, so LINK_RESET can cut a frame.
   // The cut frame ends as a bad one and its blocks are freed.
   assign frame_cut = head_event && in_frame;
-  assign link_end = head_event && (head[69:64] == EVENT_CLOSED || head[69:64] == EVENT_LINK_RESET);
-  assign link_start = head_event && head[69:64] == EVENT_LINK_RESET;
+  assign link_end = head_event && (head_code == EVENT_CLOSED || head_code == EVENT_LINK_RESET);
+  assign link_start = head_event && head_code == EVENT_LINK_RESET;
 
   // track the frame
   always_ff @(posedge clk) begin
@@ -390,7 +412,7 @@ module ssa_agent_rx
     else begin
       event_valid <= head_event;
       if (head_event) begin
-        event_code <= head[69:64];
+        event_code <= head_code;
         event_slot <= head[3:0];
       end
 
@@ -422,7 +444,7 @@ module ssa_agent_rx
 
       // take events
       if (head_event) begin
-        case (head[69:64])
+        case (head_code)
           EVENT_OPENED: begin
             lane_connected <= 1'b1;
             lane_initiator <= head[7:0];
@@ -446,7 +468,11 @@ module ssa_agent_rx
   end
 
   // receive FIFO rules
-  assert property (@(posedge clk) disable iff (reset) head_event && head[69:64] != EVENT_LINK_RESET |-> !in_frame)
+  assert property (@(posedge clk) disable iff (reset) head_valid == (skid_count != 3'd0))
+    else $error("agent rx: head flags out of step with the skid buffer");
+  assert property (@(posedge clk) disable iff (reset) head_valid |-> head_ctrl == head[71:64])
+    else $error("agent rx: head control bits out of step with the head word");
+  assert property (@(posedge clk) disable iff (reset) head_event && head_code != EVENT_LINK_RESET |-> !in_frame)
     else $error("agent rx: event inside a frame");
   assert property (@(posedge clk) disable iff (reset) word_go |-> word_index < 8'(MAX_FRAME_WORDS))
     else $error("agent rx: frame longer than %0d words", MAX_FRAME_WORDS);
