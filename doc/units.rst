@@ -149,7 +149,7 @@ Bits       Field               Meaning
 [50:43]    ``tag``
 [58:51]    ``initiator``
 [61:59]    ``lane``
-[63:62]    ``status``          receive: 2'b01 good; transmit: reserved
+[63:62]    ``status``          receive: 2'b01 good; transmit: 2'b10 void, else 2'b00
 =========  ==================  ===================================================
 
 The receive queue is written by the lane agents (one slot each time a good frame
@@ -223,7 +223,8 @@ Receive path in the agent
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The agent pops the receive FIFO into a 4-word skid buffer, grants one receive
-credit each time the receive pool grants it 5 blocks, takes a block for every
+credit each time the receive pool grants it 5 blocks, holding at most two
+unused credits so that no lane ties up the shared pool, takes a block for every
 32 words of a frame, writes the words through its crossbar write port, and on
 the last word either pushes a receive descriptor (good frame) or frees the
 blocks (bad frame). It releases the unused reserved blocks of a frame at its
@@ -242,3 +243,10 @@ frees the frame's blocks and reports the tag done. On ``NAKED``, ``REFUSED`` or
 ``REJECTED`` it moves the next slot back to the oldest unanswered, pushes a
 restart word, and sends again. On ``LINK_RESET`` and after a core reset it
 does the same once the lane is back.
+
+A void transmit descriptor (status 2'b10) holds in ``words`` the count of words
+that the ingress committed before the DUT reset, less one, and
+``tx_commit_words`` takes the same count. The agent sends those words and then
+the void word. At the frame's ``NAKED`` it frees the blocks, reports the tag
+done and pushes a restart word, and does not resend the frame. After
+``REFUSED``, ``REJECTED`` or ``LINK_RESET`` it sends the frame again as void.
