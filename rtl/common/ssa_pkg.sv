@@ -101,4 +101,7 @@ package ssa_pkg;
   // transmit FIFO last word of a void frame, in ctrl[5:0]
   parameter logic [5:0] LAST_VOID = 6'd1;
 
+  // transmit descriptor status of a void frame, in [63:62]
+  parameter logic [1:0] STATUS_VOID = 2'b10;
+
 endpackage

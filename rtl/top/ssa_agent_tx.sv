@@ -77,9 +77,6 @@ module ssa_agent_tx
     ACK_FREE
   } ack_state_t;
 
-  // transmit descriptor status
-  localparam logic [1:0] STATUS_VOID = 2'b10;
-
   // queue pointers
   logic [4:0]                       oldest;
   logic [4:0]                       next_slot;

@@ -80,9 +80,8 @@ module ssa_ingress
   // agent's queued count, so the header bus is not used for that lane.
   localparam int QUEUED_DELAY = 8;
 
-  // transmit descriptor status
+  // transmit descriptor status of a whole frame
   localparam logic [1:0] STATUS_FRAME = 2'b00;
-  localparam logic [1:0] STATUS_VOID = 2'b10;
 
   state_t                          state;
   logic [7:0]                      first_type;
