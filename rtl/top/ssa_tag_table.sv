@@ -67,6 +67,7 @@ module ssa_tag_table
   logic                            s1_busy;
   logic                            s1_previous_same;
   logic                            s1_writeback_hit;
+  entry_t                          sram_entry;
   entry_t                          decided_entry;
   entry_t                          s1_entry;
   logic [NUM_LANES-1:0]            to_initiator;
@@ -96,9 +97,16 @@ module ssa_tag_table
   logic                            update_valid_q;
   logic [7:0]                      update_tag_q;
   entry_t                          update_entry_q;
-  logic                            update_ignore;
-  logic                            update_done;
+  logic                            update_hazard;
+  logic                            update_pending;
+  logic                            update_go;
+  logic                            update_read;
   logic                            update_write;
+  logic                            update_reading;
+  logic                            update_lane_known;
+  logic [2:0]                      update_kept_lane;
+  logic                            update_kept_moved;
+  entry_t                          update_write_entry;
 
   logic [NUM_LANES-1:0]            done_held;
   logic [NUM_LANES-1:0][7:0]       done_held_tag;
@@ -151,12 +159,10 @@ module ssa_tag_table
 
   // share the SRAM port, lookups first
   assign writeback_write = writeback_valid && !lookup_valid;
-  assign update_done = update_valid_q && !lookup_valid && !writeback_valid;
-  assign update_write = update_done && !update_ignore;
 
   always_comb begin
-    sram_ce = lookup_valid || writeback_write || update_write;
-    sram_we = !lookup_valid;
+    sram_ce = lookup_valid || writeback_write || update_go;
+    sram_we = !lookup_valid && !update_read;
     sram_addr = lookup_tag;
     sram_wdata = '0;
     if (!lookup_valid && writeback_valid) begin
@@ -165,7 +171,7 @@ module ssa_tag_table
     end
     else if (!lookup_valid) begin
       sram_addr = update_tag_q;
-      sram_wdata[ENTRY_BITS-1:0] = update_entry_q;
+      sram_wdata[ENTRY_BITS-1:0] = update_write_entry;
     end
   end
 
@@ -201,6 +207,8 @@ module ssa_tag_table
   end
 
   // Stage 1, the one-cycle path from the SRAM output to the decision
+  assign sram_entry = entry_t'(sram_rdata[ENTRY_BITS-1:0]);
+
   always_comb begin
     if (s1_previous_same) begin
       s1_entry = decided_entry;
@@ -209,7 +217,7 @@ module ssa_tag_table
       s1_entry = writeback_entry;
     end
     else begin
-      s1_entry = entry_t'(sram_rdata[ENTRY_BITS-1:0]);
+      s1_entry = sram_entry;
     end
   end
 
@@ -312,7 +320,7 @@ module ssa_tag_table
 
   always_comb begin
     lane_update_taken = '0;
-    if (update_found && (!update_valid_q || update_done)) begin
+    if (update_found && (!update_valid_q || update_write)) begin
       lane_update_taken[update_pick] = 1'b1;
     end
   end
@@ -326,7 +334,7 @@ module ssa_tag_table
       update_valid_q <= 1'b1;
       update_above <= update_above_next;
     end
-    else if (update_done) begin
+    else if (update_write) begin
       update_valid_q <= 1'b0;
     end
   end
@@ -338,9 +346,49 @@ module ssa_tag_table
     end
   end
 
-  // A lookup in stage 1 will count the tag as pending at the next edge, so
-  // an update of that tag is ignored as if the count were already there.
-  assign update_ignore = pending_nonzero[update_tag_q] || (s1_valid && s1_tag_valid && s1_tag == update_tag_q);
+  // A lookup of the tag in stage 1 may still write its lane back with the
+  // old initiator, so the update waits until that lookup has passed.
+  assign update_hazard = s1_valid && s1_tag_valid && s1_tag == update_tag_q;
+  assign update_pending = pending_nonzero[update_tag_q];
+  assign update_go = update_valid_q && !lookup_valid && !writeback_valid && !update_hazard && !update_reading;
+  assign update_read = update_go && update_pending && !update_lane_known;
+  assign update_write = update_go && !update_read;
+
+  // A tag with frames pending keeps its lane, so its entry is read first and
+  // the update written a cycle or more later. Only a lookup of the tag can
+  // move it in between, and that lookup makes the lane read unknown again.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      update_reading <= 1'b0;
+      update_lane_known <= 1'b0;
+    end
+    else begin
+      update_reading <= update_read;
+      if (update_hazard || |lane_update_taken) begin
+        update_lane_known <= 1'b0;
+      end
+      else if (update_reading) begin
+        update_lane_known <= 1'b1;
+      end
+    end
+  end
+
+  // The new connection number belongs to the updating lane, so when the kept
+  // lane is another one the entry is marked moved and its number not compared.
+  always_ff @(posedge clk) begin
+    if (update_reading) begin
+      update_kept_lane <= sram_entry.lane;
+      update_kept_moved <= sram_entry.lane != update_entry_q.lane;
+    end
+  end
+
+  always_comb begin
+    update_write_entry = update_entry_q;
+    if (update_lane_known) begin
+      update_write_entry.lane = update_kept_lane;
+      update_write_entry.moved = update_kept_moved;
+    end
+  end
 
   // Hold one done report per lane and pass one a cycle to the counts, with a
   // cancel from the ingress first. A lane reports at most one done per frame
@@ -455,6 +503,10 @@ module ssa_tag_table
         assert (!(done_valid[lane] && done_held[lane] && !done_taken[lane]))
           else $error("tag table: done report of lane %0d overwritten", lane);
       end
+      assert (!(update_write && update_pending && !update_lane_known))
+        else $error("tag table: update of tag %0d with frames pending written without its lane", update_tag_q);
+      assert (!(update_write && writeback_load && s1_tag == update_tag_q))
+        else $error("tag table: update of tag %0d under a lane write-back of an earlier lookup", update_tag_q);
       assert (!(done_valid_q && pending[done_tag_q] == 5'd0 && !increment[done_tag_q]))
         else $error("tag table: done for tag %0d with no frame pending", done_tag_q);
       if (s1_valid && s1_tag_valid) begin
