@@ -43,7 +43,9 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set chain_inputs [lmap entry [lsort -integer -index 0 $chain_inputs] {lindex $entry 1}]
+set chain_inputs [lsort -integer -index 0 $chain_inputs]
+set chain_bits [lmap entry $chain_inputs {lindex $entry 0}]
+set chain_inputs [lmap entry $chain_inputs {lindex $entry 1}]
 set chain_outputs [lmap entry [lsort -integer -index 0 $chain_outputs] {lindex $entry 1}]
 set chain_count [llength $chain_inputs]
 if {$chain_count == 0 || $chain_count != [llength $chain_outputs]} {
@@ -187,8 +189,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   set head [[lindex $members 0] getName]
   set tail [[lindex $members end] getName]
-  puts $report "chain $chain length [llength $members] lockups $lockups head $head tail $tail"
-  puts "flow: scan chain $chain, [llength $members] flops, $lockups lockup latches, ends at $tail"
+  set bit [lindex $chain_bits $chain]
+  puts $report "chain $bit length [llength $members] lockups $lockups head $head tail $tail"
+  puts "flow: scan chain $bit, [llength $members] flops, $lockups lockup latches, ends at $tail"
 }
 close $report
 puts "flow: stitched $flop_count scan flops into $chain_count chains with $lockup_count lockup latches"

@@ -287,7 +287,8 @@ def check(args):
         report.item("scan swap", int(counts.get("scan_flops", -1)) == scan_flops,
                     f"swap reported {counts.get('scan_flops')}, layout holds {scan_flops}")
     if args.chains:
-        check_chains(design, settings, report)
+        partitions = {c["name"] for c, _ in macros if fnmatch.fnmatchcase(c["name"], settings.get("partition_pattern", "-"))}
+        check_chains(design, settings, report, partitions)
     else:
         report.note("scan chains", "not checked: this level's chains are not stitched yet")
 
@@ -295,8 +296,12 @@ def check(args):
     return 1 if report.misses else 0
 
 
-def check_chains(design, settings, report):
-    """Trace each chain from scan_in[k] to scan_out[k] through buffers, inverters, delay cells and lockups."""
+def check_chains(design, settings, report, partitions=()):
+    """Trace each chain from scan_in[k] to scan_out[k] through buffers, inverters, delay cells and lockups.
+
+    A chain that enters a partition on its scan_in[j] leaves it on its
+    scan_out[j], and counts none of the partition's flops.
+    """
     masters = {c["name"]: c["master"] for c in design["components"]}
     nets_of = {}
     for index, net in enumerate(design["nets"]):
@@ -325,6 +330,8 @@ def check_chains(design, settings, report):
                     found.append(("PIN", pin))
                 elif pin == "SI" and master.startswith("SDFH"):
                     found.append((inst, pin))
+                elif inst in partitions and pin.startswith("scan_in["):
+                    found.append((inst, pin))
                 elif kind and pin in ("A", "D"):
                     lockups += kind == "DLL"
                     following = nets_of.get((inst, outputs[kind]))
@@ -334,7 +341,7 @@ def check_chains(design, settings, report):
 
     first_stages = settings.get("synchronizer_first_stages", [])
     first_stages = first_stages if isinstance(first_stages, list) else [first_stages]
-    on_chains, lengths, problems, lockup_total = set(), [], [], 0
+    on_chains, lengths, problems, lockup_total, crossings = set(), [], [], 0, 0
     for name in scan_ins:
         bit = re.search(r"\d+", name).group()
         net_index = nets_of.get(("PIN", name))
@@ -346,6 +353,10 @@ def check_chains(design, settings, report):
                 problems.append(f"{name} splits or stops after {len(flops)} flops ({len(found)} successors)")
                 break
             inst, pin = found[0]
+            if inst in partitions:
+                crossings += 1
+                net_index = nets_of.get((inst, pin.replace("scan_in", "scan_out")))
+                continue
             if inst == "PIN":
                 if pin != f"scan_out[{bit}]":
                     problems.append(f"{name} ends at {pin}")
@@ -369,9 +380,10 @@ def check_chains(design, settings, report):
         problems.append(f"{missing} scan flops on no chain")
     if lengths and max(lengths) - min(lengths) > 1:
         problems.append(f"chains unbalanced: {lengths}")
+    passing_note = f", {crossings} through partitions" if crossings else ""
     report.item("scan chains", not problems,
                 f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
-                f"{lockup_total} lockup latches" + (f"; {'; '.join(problems[:5])}" if problems else ""))
+                f"{lockup_total} lockup latches{passing_note}" + (f"; {'; '.join(problems[:5])}" if problems else ""))
 
 
 def main():

@@ -14,6 +14,12 @@ unset_case_analysis [get_ports scan_en]
 
 # place
 global_placement -timing_driven -density $place_density
+
+# stitch the top's own scan chains by location
+# The lanes' chains pass through the partitions on their own scan ports,
+# which the RTL already wires, so only scan_in[39:32] are free here.
+source $flow_dir/scan_stitch.tcl
+global_connect
 estimate_parasitics -placement
 
 # buffer ports and repair slew, load and fanout
