@@ -6,6 +6,7 @@ SIM_TOOL ?= poppy
 EQUIV_TOOL ?= eqcheck
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 FLOW_THREADS ?= 8
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 
 # synthesis of one level
 # $(call synthesize,top,folder,constraints,sources,macro views,black boxes)
@@ -27,7 +28,7 @@ define layout_step
 	@mkdir -p $(2)/logs
 	@echo "layout: $(1) in $(2)"
 	@log=$(2)/logs/$(if $(5),$(5),$(notdir $(basename $(1)))).log; \
-	  BUILD_DIR=$(2) FLOW_SDC=$(3) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
+	  BUILD_DIR=$(2) FLOW_SDC=$(3) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(4) \
 	  $(LAYOUT_TOOL) -exit -no_splash -threads $(FLOW_THREADS) $(1) > $$log 2>&1; \
 	  status=$$?; grep '^flow:' $$log; \
 	  if [ $$status -ne 0 ]; then tail -20 $$log; exit $$status; fi
