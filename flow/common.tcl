@@ -6,6 +6,11 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 source $flow_dir/platform.tcl
 
+# commands of the layout tool beyond OpenROAD's, such as keep_net_layers
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # read LEF, and Liberty of one corner or several
 # With several corners, each gets its own cells and the same macro views.
 proc read_views {{corners SS}} {
@@ -25,7 +30,7 @@ proc read_views {{corners SS}} {
   }
   foreach corner $corners {
     set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-    foreach lib [concat [corner_libraries $corner] $macro_libs [block_libs]] {
+    foreach lib [concat [corner_libraries $corner] $macro_libs [block_libs $corner]] {
       read_liberty {*}$corner_args $lib
     }
   }
@@ -38,7 +43,11 @@ proc block_lefs {} {
   }
   return {}
 }
-proc block_libs {} {
+# A corner other than SS takes BLOCK_LIBS_<corner> where it is given.
+proc block_libs {{corner SS}} {
+  if {[info exists ::env(BLOCK_LIBS_$corner)]} {
+    return $::env(BLOCK_LIBS_$corner)
+  }
   if {[info exists ::env(BLOCK_LIBS)]} {
     return $::env(BLOCK_LIBS)
   }
@@ -65,7 +74,7 @@ proc add_shift_scenes {corners} {
   global macro_libs
   read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
   foreach corner $corners {
-    define_scene shift_$corner -mode shift -liberty [concat [corner_libraries $corner] $macro_libs]
+    define_scene shift_$corner -mode shift -liberty [concat [corner_libraries $corner] $macro_libs [block_libs $corner]]
   }
   set_propagated_clock [all_clocks]
   set_scene [lindex $corners 0]

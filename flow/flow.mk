@@ -17,10 +17,11 @@ endef
 flow-force:
 
 # GDS of a routed block: its DEF merged with the kit's cell layouts in KLayout
-# $(call gds_merge,def,gds)
+# $(call gds_merge,def,gds,block GDS files,cells allowed to stay empty,block LEF files)
 define gds_merge
 	@echo "gds: $(2)"
 	@klayout -zz -r flow/gds_merge.py -rd def_file=$(1) -rd gds_file=$(2) -rd platform_dir=$(PLATFORM_DIR) \
+	  -rd block_gds="$(3)" -rd allow_empty="$(4)" -rd block_lef="$(5)" \
 	  > $(dir $(2))logs/gds_merge.log 2>&1; \
 	  status=$$?; grep '^gds:' $(dir $(2))logs/gds_merge.log; \
 	  if [ $$status -ne 0 ]; then tail -20 $(dir $(2))logs/gds_merge.log; exit $$status; fi
@@ -67,7 +68,7 @@ $(LANE_DIR)/2_3_pdn.odb: $(LANE_DIR)/2_2_scan.odb $(LANE_DIR)/pdn.stamp
 	$(call layout_step,flow/ssa_lane/pdn.tcl,$(LANE_DIR),$(LANE_SDC))
 
 $(LANE_DIR)/place.stamp: flow-force
-	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/place.tcl $(LANE_SDC))
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/place.tcl flow/scan_stitch.tcl $(LANE_SDC))
 
 $(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_3_pdn.odb $(LANE_DIR)/place.stamp
 	$(call layout_step,flow/ssa_lane/place.tcl,$(LANE_DIR),$(LANE_SDC))
@@ -127,7 +128,8 @@ TOP_DIR ?= build/top
 TOP_SDC := constraints/ssa_top_func.sdc
 TOP_RTL = rtl/common/ssa_pkg.sv $(sort $(filter-out rtl/common/ssa_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)) rtl/lane/ssa_lane.sv
 TOP_MACRO_VIEWS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
-TOP_BLOCKS := BLOCK_LEFS=$(abspath $(LANE_DIR)/ssa_lane.lef) BLOCK_LIBS=$(abspath $(LANE_DIR)/ssa_lane_slow.lib)
+TOP_BLOCKS := BLOCK_LEFS=$(abspath $(LANE_DIR)/ssa_lane.lef) BLOCK_LIBS=$(abspath $(LANE_DIR)/ssa_lane_slow.lib) \
+  BLOCK_LIBS_FF=$(abspath $(LANE_DIR)/ssa_lane_fast.lib) BLOCK_LIBS_TT=$(abspath $(LANE_DIR)/ssa_lane_typical.lib)
 
 # top synthesis
 $(TOP_DIR)/synth.stamp: flow-force
@@ -156,7 +158,7 @@ $(TOP_DIR)/2_3_pdn.odb: $(TOP_DIR)/2_2_scan.odb $(TOP_DIR)/pdn.stamp
 	$(call layout_step,flow/ssa_top/pdn.tcl,$(TOP_DIR),$(TOP_SDC),$(TOP_BLOCKS))
 
 $(TOP_DIR)/place.stamp: flow-force
-	$(call content_stamp,$(FLOW_COMMON) flow/ssa_top/setup.tcl flow/ssa_top/place.tcl $(TOP_SDC))
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_top/setup.tcl flow/ssa_top/place.tcl flow/scan_stitch.tcl $(TOP_SDC))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_3_pdn.odb $(TOP_DIR)/place.stamp
 	$(call layout_step,flow/ssa_top/place.tcl,$(TOP_DIR),$(TOP_SDC),$(TOP_BLOCKS))
@@ -167,17 +169,47 @@ $(TOP_DIR)/groute.stamp: flow-force
 $(TOP_DIR)/4_groute.odb: $(TOP_DIR)/3_place.odb $(TOP_DIR)/groute.stamp
 	$(call layout_step,flow/ssa_top/groute.tcl,$(TOP_DIR),$(TOP_SDC),$(TOP_BLOCKS))
 
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-groute top-check
+# The clock trees, routing and final stages go on from the placement; the
+# global route above only reports track demand.
+TOP_SHIFT_SDC := constraints/ssa_top_shift.sdc
+
+$(TOP_DIR)/cts.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_top/setup.tcl flow/ssa_top/cts.tcl $(TOP_SDC) $(TOP_SHIFT_SDC))
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(LANE_DIR)/ssa_lane_fast.lib $(TOP_DIR)/cts.stamp
+	$(call layout_step,flow/ssa_top/cts.tcl,$(TOP_DIR),$(TOP_SDC),$(TOP_BLOCKS) FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC))
+
+$(TOP_DIR)/route.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_top/setup.tcl flow/ssa_top/route.tcl $(TOP_SDC) $(TOP_SHIFT_SDC))
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/route.stamp
+	$(call layout_step,flow/ssa_top/route.tcl,$(TOP_DIR),$(TOP_SDC),$(TOP_BLOCKS) FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC))
+
+$(TOP_DIR)/final.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_top/setup.tcl flow/ssa_top/final.tcl $(TOP_SDC))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/final.stamp
+	$(call layout_step,flow/ssa_top/final.tcl,$(TOP_DIR),$(TOP_SDC),$(TOP_BLOCKS))
+
+# The partitions' layouts come from their own GDS. The kit ships its SRAMs
+# as LEF only, so their cells stay empty in the merge.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(LANE_DIR)/final.gds flow/gds_merge.py
+	$(call gds_merge,$(TOP_DIR)/final.def,$@,$(abspath $(LANE_DIR)/final.gds),fakeram*,$(abspath $(LANE_DIR)/ssa_lane.lef))
+
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-groute top-cts top-route top-final top-check
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
 top-scan: $(TOP_DIR)/2_2_scan.odb
 top-pdn: $(TOP_DIR)/2_3_pdn.odb
 top-place: $(TOP_DIR)/3_place.odb
 top-groute: $(TOP_DIR)/4_groute.odb
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 top-check: $(TOP_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(TOP_DIR)/3_place.def --settings flow/ssa_top/setup.tcl \
-	  --scan-report $(TOP_DIR)/reports/2_2_scan.txt --lef $(LANE_DIR)/ssa_lane.lef
+	  --scan-report $(TOP_DIR)/reports/2_2_scan.txt --lef $(LANE_DIR)/ssa_lane.lef --chains
 
 .PHONY: flow-lane flow-top
 flow-lane: lane-final lane-views lane-check
-flow-top: top-groute top-check
+flow-top: top-groute top-final top-check

@@ -1,6 +1,8 @@
 # GDS merge of a routed block
 
 # Run as: klayout -zz -r flow/gds_merge.py -rd def_file=D -rd gds_file=G -rd platform_dir=P
+#   -rd block_lef="B.lef ..." -rd block_gds="B.gds ..." -rd allow_empty="PATTERN ..."
+import fnmatch
 import glob
 import sys
 
@@ -18,20 +20,30 @@ technology = pya.Technology()
 technology.load(lyt_file)
 options = technology.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = [tech_lef] + cell_lefs
-lefdef.macro_layout_files = cell_gds
+lefdef.lef_files = [tech_lef] + cell_lefs + [path for path in globals().get("block_lef", "").split() if path]
+blocks = [path for path in globals().get("block_gds", "").split() if path]
+lefdef.macro_layout_files = cell_gds + blocks
 lefdef.macro_resolution_mode = 2
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
-print(f"gds: read {def_file}, top cell {top.name}, {layout.cells()} cells")
+print(f"gds: read {def_file} with {len(blocks)} block layouts, top cell {top.name}, {layout.cells()} cells")
 
 # find cells that came without a layout
+# Cells named in allow_empty, such as SRAMs that ship as LEF only, stay as
+# empty cells and are listed.
+allowed = globals().get("allow_empty", "").split()
 empty = []
+kept = []
 for index in top.each_child_cell():
     cell = layout.cell(index)
     if cell.is_empty() and not cell.name.startswith("VIA"):
-        empty.append(cell.name)
+        if any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in allowed):
+            kept.append(cell.name)
+        else:
+            empty.append(cell.name)
+if kept:
+    print(f"gds: {len(kept)} cells left empty, with no layout in the kit: {' '.join(sorted(kept))}")
 if empty:
     print(f"gds: {len(empty)} cells have no layout: {' '.join(sorted(empty)[:10])}")
     sys.exit(1)

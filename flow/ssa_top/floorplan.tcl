@@ -153,13 +153,14 @@ foreach port [get_ports dut_*] {
 }
 set_io_pin_constraint -region right:* -pin_names $names
 
-# core_clk at the southwest corner, the rest along the south edge
-set_io_pin_constraint -region bottom:$core_margin-[expr {$core_margin + 10}] -pin_names core_clk
+# core_clk and scan_clk at the southwest corner, by the clock mux, and the
+# rest along the south edge
+set_io_pin_constraint -region bottom:$core_margin-[expr {$core_margin + 10}] -pin_names {core_clk scan_clk}
 set names {}
 foreach port [get_ports *] {
   set name [get_name $port]
   if {![string match phy* $name] && ![string match dut_* $name] && ![string match rx_* $name]
-      && $name ni {tx_clk tx_rst_n core_clk}} {
+      && $name ni {tx_clk tx_rst_n core_clk scan_clk}} {
     lappend names $name
   }
 }

@@ -19,6 +19,46 @@ set crossbar_band 14.04
 # east end: tag table and descriptor SRAMs, then the DUT logic by the edge
 set east_logic 40.0
 
+# scan chains, stitched in bands of eight rows
+set scan_band 2.16
+set synchronizer_first_stages {*first_stage*}
+
+# clock trees, LVT buffers
+# The trunk runs on M6 and M7 with a buffer every trunk_step microns. The
+# band's H-tree ends in 16 taps, one above and one below the band's middle
+# under each partition, and the partitions take their own tree along the
+# row under them.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_step 80.0
+set trunk_layers M6-M7
+set tree_layers M4-M7
+set band_tap_offset 56.0
+set band_delay_buffers 0
+set band_delay_buffer BUFx4_ASAP7_75t_L
+
+# padding of the taps against the partitions' own trees
+# The routed lane's registers have a mean core_clk arrival of 198 ps from
+# its pin at SS.
+set lane_core_insertion 198.0
+set pad_buffer BUFx4_ASAP7_75t_L
+set pad_rounds 8
+set pad_tolerance 15.0
+set lane_tree_gap 4.0
+set strip_tree_gap 4.0
+set rx_buffer BUFx8_ASAP7_75t_L
+set scan_dut_stages 12
+set scan_row_stages 4
+
+# repair margins, ps
+set setup_margin 20
+set hold_margin 10
+
+# delay cells for hold repair
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -30,7 +70,7 @@ set pin_layer_horizontal M4
 set north_pins {phy* rx_clk_* rx_rst_n_* tx_clk tx_rst_n}
 set east_pins {dut_*}
 set south_pins {*}
-set corner_pins {core_clk}
+set corner_pins {core_clk scan_clk}
 set corner_reach 20
 
 # taps
