@@ -87,6 +87,11 @@ set_output_delay -clock dut_clk -min 0 $dut_outputs
 # last flop of each chain.
 set_input_delay {*}[at_mean_arrival core_clk] -max 400 [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in[*]}]
+# The partitions' timing views keep the setup arcs of their chain inputs
+# without the scan_en condition, each against the clock of its chain's head,
+# and the hold cells that shift needs lengthen the top's own. Since nothing
+# captures them here, their setup is bounded within one core cycle instead.
+set_max_delay 833 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_max_delay 833 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
