@@ -40,8 +40,9 @@ Offset groups
 No group is offset. At placement and after the trees, the slowest core_clk
 paths are inside the top's own logic (the DUT FIFO read and the crossbar
 request), and an early SRAM clock would take time from the request path,
-which the SRAMs capture. Hold cells take 4.6% of the cell area after the
-trees without the early SRAM group, against the limit of 7%.
+which the SRAMs capture. Without an early SRAM group, hold cells take 4.6%
+of the cell area after the trees and 6.8% after routing, against the limit
+of 7%.
 
 The table holds only its heading until a group is built.
 
