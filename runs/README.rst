@@ -63,3 +63,14 @@ says sign-off. Records explain the cause and the fix.
      - 0
      - 3,575 um2 of cells, 75.5% final
      - :doc:`r02_lane_routing`
+   * - lane-4
+     - see record
+     - ``ssa_lane``, depth 26
+     - whole sign-off, SIGNOFF PASS
+     - +5.5 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - die 52.27 x 102.06 um, 3,789 um2 of cells
+     - :doc:`r03_lane_signoff`

@@ -37,7 +37,7 @@ SLVT share                  0.3%
 Scan                        4 chains of 1,623 or 1,624 flops, 2 lockup latches
 ==========================  ==========================================
 
-.. image:: lane_routed.png
+.. image:: lane_signoff.png
    :width: 300
 
 Not run on this database: crossings, structure, equivalence, DRC, LVS, grid,
