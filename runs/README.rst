@@ -64,7 +64,7 @@ says sign-off. Records explain the cause and the fix.
      - 3,575 um2 of cells, 75.5% final
      - :doc:`r02_lane_routing`
    * - lane-4
-     - see record
+     - d3dcfbe
      - ``ssa_lane``, depth 26
      - whole sign-off, SIGNOFF PASS
      - +5.5 (sign-off)

@@ -3,7 +3,7 @@ Lane sign-off
 
 The lane was rebuilt from the RTL at ``WORD_FIFO_DEPTH`` 26 with ``make
 flow-lane`` and signed off whole with ``signoff run signoff/ssa_lane.toml``
-(run lane-4 in the table). It passed every check:
+(run lane-4 in the table, at commit d3dcfbe with the bench edits of that hour in the working tree). It passed every check:
 
 .. code-block:: text
 
