@@ -174,6 +174,7 @@ module ssa_tb_host_link #(
     int payload = MAX_PAYLOAD;
     int kind;
     if (host_knob[LANE].short_frames && ($urandom % 4) != 0) payload = $urandom % (MAX_PAYLOAD + 1);
+    if (($urandom % 100) < host_knob[LANE].tiny_frame_percent) payload = $urandom % 3;
     frame = make_frame(random_frame_type(), host_knob[LANE].tag_base + (frames_made % host_knob[LANE].tag_count),
                        $urandom, $urandom, payload);
     frames_made++;
@@ -497,7 +498,8 @@ module ssa_tb_host_link #(
             end else if (host_status[LANE].done_sent && $realtime - host_status[LANE].done_sent_time > RRDY_STOP_NS) begin
               fail($sformatf("host %0d: RRDY %0.1f ns after the host's DONE", LANE,
                              $realtime - host_status[LANE].done_sent_time));
-            end else if (host_knob[LANE].timeout_expected && host_status[LANE].done_received) begin
+            end else if (host_knob[LANE].timeout_expected && host_status[LANE].done_received &&
+                         !host_status[LANE].lane_opened) begin
               fail($sformatf("host %0d: RRDY after the lane's DONE on a credit timeout", LANE));
             end else begin
               host_status[LANE].lane_credit++;

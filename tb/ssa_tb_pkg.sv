@@ -153,6 +153,7 @@ package ssa_tb_pkg;
     real frame_gap_ns;
     int coding_error_every;
     real reopen_gap_ns;
+    int tiny_frame_percent;
   } host_knob_t;
 
   typedef struct {

@@ -567,17 +567,21 @@ module ssa_top_tb;
     #100.0;
   endtask
 
-  // host 0 opens as the given initiator and sends one command with the given tag
+  // a host opens as the given initiator and sends one command with the given tag
+  task automatic connect_host(int lane, int initiator, int tag);
+    int acked = host_status[lane].frames_acked;
+    host_knob[lane].initiator = initiator;
+    host_knob[lane].tag_base = tag;
+    host_knob[lane].tag_count = 1;
+    host_knob[lane].active = 1;
+    host_knob[lane].stay_closed = 0;
+    host_knob[lane].frame_limit = host_status[lane].frames_made + 1;
+    `WAIT_FOR(host_status[lane].frames_acked > acked && tag_initiator[tag] == initiator, 4000.0,
+              $sformatf("host %0d's command to reach the DUT", lane))
+  endtask
+
   task automatic connect_host0(int initiator, int tag);
-    int acked = host_status[0].frames_acked;
-    host_knob[0].initiator = initiator;
-    host_knob[0].tag_base = tag;
-    host_knob[0].tag_count = 1;
-    host_knob[0].active = 1;
-    host_knob[0].stay_closed = 0;
-    host_knob[0].frame_limit = host_status[0].frames_made + 1;
-    `WAIT_FOR(host_status[0].frames_acked > acked && tag_initiator[tag] == initiator, 4000.0,
-              "host 0's command to reach the DUT")
+    connect_host(0, initiator, tag);
   endtask
 
   task automatic run_workload();
@@ -652,6 +656,8 @@ module ssa_top_tb;
     real previous;
     int rejecter;
     int opens[8];
+    int dones[8];
+    real timeout_ns = 16.0 * 16.0 * tx_period;
     hosts_setup(8'h00, 0);
     dut_defaults();
     dut_knob.respond = 0;
@@ -747,6 +753,19 @@ module ssa_top_tb;
     close_all();
     write_register(8'h01, 32'hFF);
 
+    // A tag whose connection has ended goes to the picker's lane and keeps that lane for its next frame, even
+    // while its old lane is connected to another initiator.
+    note("tag moves off a lane that another initiator holds");
+    connect_host(1, 8'h41, 201);
+    close_all();
+    connect_host(1, 8'h51, 202);
+    previous = host_status[1].frames_received;
+    void'(queue_response(201, 40));
+    void'(queue_response(201, 40));
+    wait_delivered(3000.0, "two frames for a tag whose connection ended");
+    require(host_status[1].frames_received == previous, "a frame went to a lane that another initiator holds");
+    close_all();
+
     // a frame reaches the transmit path as the host closes
     note("close racing a new frame");
     for (int step = 0; step < 8; step++) begin
@@ -787,6 +806,77 @@ module ssa_top_tb;
     host_knob[0].timeout_expected = 0;
     write_register(8'h02, 32'd18750);
     wait_delivered(6000.0, "the frame after the credit timeout");
+
+    // idle connections on every lane end one timeout after the last word that either side sent
+    note("idle timeout on every lane");
+    close_all();
+    lane_connections_closed();
+    write_register(8'h02, 32'd16);
+
+    // With one credit per lane and a slow egress, the RRDY for the next frame follows the command through the
+    // egress well after the host's last word, so the timeout must count from that RRDY.
+    write_register(8'h03, 32'd5);
+    dut_knob.ready_percent = 10;
+    for (int k = 0; k < 8; k++) begin
+      dones[k] = host_status[k].dones_from_lane;
+      host_knob[k].initiator = 8'h40 + k;
+      host_knob[k].tag_base = 16 * k + 8;
+      host_knob[k].tag_count = 4;
+      host_knob[k].timeout_expected = 1;
+      host_knob[k].tiny_frame_percent = 100;
+      host_knob[k].stay_closed = 0;
+      host_knob[k].rrdy_window = 4;
+      host_knob[k].active = 1;
+      host_knob[k].frame_limit = host_status[k].frames_made + 1;
+    end
+    for (int k = 0; k < 8; k++)
+      `WAIT_FOR(host_status[k].dones_from_lane != dones[k], 5000.0, $sformatf("the idle timeout on lane %0d", k))
+    for (int k = 0; k < 8; k++) begin
+      latency = host_status[k].last_done_time - host_status[k].progress_before_done;
+      require(latency >= timeout_ns - 20.0 && latency <= timeout_ns + 150.0,
+              $sformatf("lane %0d ended an idle connection %0.1f ns after the last progress", k, latency));
+    end
+    close_all();
+    dut_knob.ready_percent = 100;
+    write_register(8'h03, 32'd20);
+
+    // Hosts withhold RRDY and keep sending, and a DUT frame waits for credit on every lane. Only RRDY is progress
+    // then, so every lane ends its connection one timeout later although frame words keep arriving.
+    note("frames wait for credit on every lane");
+    for (int k = 0; k < 8; k++) begin
+      dones[k] = host_status[k].dones_from_lane;
+      opens[k] = host_status[k].frames_acked;
+      host_knob[k].rrdy_window = 0;
+      host_knob[k].stay_closed = 0;
+      host_knob[k].short_frames = 1;
+      host_knob[k].check_in_flight = 0;
+      host_knob[k].tiny_frame_percent = 50;
+      host_knob[k].connection_limit_ns = 0.0;
+      host_knob[k].tag_count = 1;
+      host_knob[k].frame_limit = -1;
+    end
+    for (int k = 0; k < 8; k++)
+      `WAIT_FOR(host_status[k].state == HOST_CONNECTED && host_status[k].frames_acked > opens[k] &&
+                tag_initiator[16 * k + 8] == 8'h40 + k, 3000.0, $sformatf("host %0d's command", k))
+    for (int k = 0; k < 8; k++) void'(queue_response(16 * k + 8, 8));
+    wait_sent();
+    accepted = $realtime;
+    for (int k = 0; k < 8; k++) begin
+      `WAIT_FOR(host_status[k].dones_from_lane != dones[k], 2.0 * timeout_ns + 2000.0,
+                $sformatf("the credit timeout on lane %0d while the host sends", k))
+      latency = host_status[k].last_done_time - accepted;
+      require(latency <= timeout_ns + 600.0,
+              $sformatf("lane %0d sent DONE %0.1f ns after its frame began to wait for credit", k, latency));
+    end
+    for (int k = 0; k < 8; k++) begin
+      host_knob[k].tiny_frame_percent = 0;
+      host_knob[k].connection_limit_ns = 4000.0;
+    end
+    dut_knob.respond = 0;
+    for (int k = 0; k < 8; k++) host_knob[k].rrdy_window = 4;
+    write_register(8'h02, 32'd18750);
+    #300.0;
+    for (int k = 0; k < 8; k++) host_knob[k].timeout_expected = 0;
     finish_run(8'hFF, 1);
   endtask
 
@@ -837,7 +927,10 @@ module ssa_top_tb;
     dut_knob.status_interval = 64;
     dut_knob.responses_per_command = 2;
     dut_knob.short_responses = 1;
-    for (int k = 0; k < 4; k++) host_knob[k].bad_frame_every = 5;
+    for (int k = 0; k < 4; k++) begin
+      host_knob[k].bad_frame_every = 5;
+      host_knob[k].tiny_frame_percent = 50;
+    end
     for (int i = 0; i < 8; i++) begin
       #400.0;
       host_knob[i % 4].nak_count = 1;
