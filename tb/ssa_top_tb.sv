@@ -766,6 +766,38 @@ module ssa_top_tb;
     require(host_status[1].frames_received == previous, "a frame went to a lane that another initiator holds");
     close_all();
 
+    // The picker prefers the idle enabled lane with the fewest queued frames. Lanes 0 and 1 each hold a frame
+    // behind an OPEN that their hosts ignore, so a third moved tag must go to lane 2, the only other enabled lane.
+    note("picker takes the idle lane with the fewest queued frames");
+    for (int i = 0; i < 3; i++) begin
+      connect_host(2, 8'h60 + i, 220 + i);
+      close_all();
+    end
+    host_knob[0].ignore_opens = 1;
+    host_knob[1].ignore_opens = 1;
+    for (int i = 0; i < 2; i++) begin
+      write_register(8'h01, 32'h01 << i);
+      opens[i] = host_status[i].opens_ignored;
+      void'(queue_response(220 + i, 4));
+      wait_sent();
+      `WAIT_FOR(host_status[i].opens_ignored != opens[i], 2000.0, $sformatf("lane %0d's OPEN", i))
+    end
+    write_register(8'h01, 32'h07);
+    previous = host_status[2].frames_received;
+    void'(queue_response(222, 4));
+    wait_sent();
+    `WAIT_FOR(ingress_expected[222].size() == 0, 2000.0, "the frame on the least loaded idle lane")
+    require(host_status[2].frames_received == previous + 1, "the third moved tag did not go to lane 2");
+
+    // the ignored OPENs are given up after two timeouts and sent again
+    write_register(8'h02, 32'd16);
+    host_knob[0].ignore_opens = 0;
+    host_knob[1].ignore_opens = 0;
+    write_register(8'h01, 32'hFF);
+    wait_delivered(6000.0, "the frames behind the ignored OPENs");
+    write_register(8'h02, 32'd18750);
+    close_all();
+
     // a frame reaches the transmit path as the host closes
     note("close racing a new frame");
     for (int step = 0; step < 8; step++) begin
