@@ -67,3 +67,15 @@ early-top: build/top/3_place.odb
 slack: build/lane/final.odb build/top/4_groute.odb
 	$(PYTHON) scripts/check_slack.py --level ssa_lane --stage final --report build/lane/reports/final.timing.txt
 	$(PYTHON) scripts/check_slack.py --level ssa_top --stage groute --report build/top/reports/4_groute.timing.txt
+
+# every level rebuilt and signed off, with the own checks; lane first, then the top
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory flow-lane || status=1; \
+	$(SIGNOFF) run signoff/ssa_lane.toml || status=1; \
+	$(MAKE) --no-print-directory own-lane || status=1; \
+	$(MAKE) --no-print-directory flow-top || status=1; \
+	$(SIGNOFF) run signoff/ssa_top.toml || status=1; \
+	$(MAKE) --no-print-directory own-top || status=1; \
+	exit $$status
