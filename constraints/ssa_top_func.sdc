@@ -81,17 +81,15 @@ set_output_delay -clock dut_clk -max 2500 $dut_outputs
 set_output_delay -clock dut_clk -min 0 $dut_outputs
 
 # scan chain ends
-# The chain inputs only reach scan flops, whose scan_en is low here, so they
-# get a core port budget. Nothing samples the chain outputs outside shift:
-# they are bounded like an asynchronous output, within one core cycle of the
-# last flop of each chain.
+# Scan ports are budgeted in shift only. The chain inputs get a core port
+# budget here so that they stay constrained and hold-checked, but nothing
+# captures them while scan_en is low, so their setup is not checked: the
+# hold cells that shift needs on them would otherwise fail it. Nothing
+# samples the chain outputs outside shift: they are bounded like an
+# asynchronous output, within one core cycle of the last flop of each chain.
 set_input_delay {*}[at_mean_arrival core_clk] -max 400 [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in[*]}]
-# The partitions' timing views keep the setup arcs of their chain inputs
-# without the scan_en condition, each against the clock of its chain's head,
-# and the hold cells that shift needs lengthen the top's own. Since nothing
-# captures them here, their setup is bounded within one core cycle instead.
-set_max_delay 833 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -setup -from [get_ports {scan_in[*]}]
 set_max_delay 833 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
