@@ -64,9 +64,11 @@ early-top: build/top/3_place.odb
 
 # worst slack of the last stage against the open items
 .PHONY: slack
-slack: build/lane/final.odb build/top/4_groute.odb
-	$(PYTHON) scripts/check_slack.py --level ssa_lane --stage final --report build/lane/reports/final.timing.txt
-	$(PYTHON) scripts/check_slack.py --level ssa_top --stage groute --report build/top/reports/4_groute.timing.txt
+slack: build/lane/final.odb build/top/final.odb
+	$(PYTHON) scripts/check_slack.py --level ssa_lane --stage final --report build/lane/reports/final.timing.txt \
+	  --hold-report build/lane/reports/final.hold.txt
+	$(PYTHON) scripts/check_slack.py --level ssa_top --stage final --report build/top/reports/final.timing.txt \
+	  --hold-report build/top/reports/final.hold.txt
 
 # every level rebuilt and signed off, with the own checks; lane first, then the top
 .PHONY: signoff
