@@ -240,7 +240,11 @@ Receive FIFO (lane to top):
 2'b10, code  event       an event from the link layer, with fields in ``data``
 ===========  ==========  =======================================================
 
-The CRC word is checked and not delivered. A frame's words arrive without gaps
+The CRC word is checked and not delivered. A frame that the lane cannot take
+whole, because the receive FIFO is full or the frame ended early on a coding
+error, a wrong primitive or its length, is answered ``NAK``. Any first part of
+it may have been delivered, ending with a last word marked bad.
+``sts_crc_errors`` counts only frames that reach ``EOF`` with a CRC mismatch. A frame's words arrive without gaps
 of other kinds, except a frame cut by a tx reset, which ends at the ``LINK_RESET``
 event without a last word. The top then drops it as a bad frame. A frame cut
 by an rx reset ends with a last word marked bad, before ``LINK_RESET``. Events in the receive FIFO:
@@ -405,7 +409,8 @@ Reset of one domain alone
 Each reset is active low and asynchronous at its pin. No port accepts or
 offers a transfer while the logic behind it is in reset, even with that
 domain's clock stopped. A domain's own reset closes that domain's own ports at
-once, without a clock edge. A one-cycle pulse acts in full. A reset of a domain
+once, without a clock edge. The PHY ports have no handshake: the lane sends
+``IDLE`` from the first tx_clk edge of a tx reset. A one-cycle pulse acts in full. A reset of a domain
 that still runs is taken there on a clock edge, after two synchronizing stages,
 and the resetting domain holds its own logic out of reset until the running
 side has closed its ports, or for 16 of its own clock cycles if that side gives

@@ -190,7 +190,7 @@ lane, in one cycle. A tag with frames pending keeps its lane. A tag with none
 keeps its lane if that lane still holds the entry's connection, and otherwise
 goes to the lane that the picker prepared a cycle earlier: an enabled lane
 with no connection and the fewest queued frames, else the enabled lane with
-the fewest queued frames. The lookup increments the pending count and writes
+the fewest queued frames, the lower lane number on a tie. The lookup increments the pending count and writes
 the chosen lane back.
 
 From lane agent l: ``lane_connected[l]``, ``lane_initiator[l]``,
