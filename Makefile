@@ -20,7 +20,7 @@ lock:
 	$(SIGNOFF) lock
 
 # design, bench and mutants of each level
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: function function-lane function-top
 function: function-lane function-top
