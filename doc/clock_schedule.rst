@@ -31,7 +31,7 @@ tx_clk runs from its port at the middle of the north edge over a binary tree
 of three levels in the north strip, to the eight partitions' pins. Each
 ``rx_clk_<k>`` passes one buffer above its partition. In shift, scan_clk
 reaches the core_clk mux at the corner, the dut_clk mux over a chain of
-twelve buffers that stands in for the core_clk trunk and H-tree, and the
+thirteen buffers that stands in for the core_clk trunk and H-tree, and the
 partitions' pins over a tree along their row.
 
 Offset groups

@@ -49,7 +49,7 @@ set pad_tolerance 15.0
 set lane_tree_gap 4.0
 set strip_tree_gap 4.0
 set rx_buffer BUFx8_ASAP7_75t_L
-set scan_dut_stages 12
+set scan_dut_stages 13
 set scan_row_stages 4
 
 # repair margins, ps
