@@ -52,3 +52,9 @@ input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
+
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that changes clock tree passes a latch that opens while the launching clock is low, so the later tree cannot race the shift"
