@@ -1,10 +1,14 @@
 include = "signoff/ssa_top.limits.toml"
 design = "designs/ssa_top.json"
 
+# the top's build folder; a trial build goes in its own
+[vars]
+top = "build/top"
+
 [files]
-synth = "build/top/synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+synth = "$top/synth.v"
+def = "$top/final.def"
+gds = "$top/final.gds"
 
 # modes
 [[mode]]
