@@ -37,12 +37,12 @@ partitions' pins over a tree along their row.
 Offset groups
 -------------
 
-No group is offset. At placement and after the trees, the slowest core_clk
-paths are inside the top's own logic (the DUT FIFO read and the crossbar
-request), and an early SRAM clock would take time from the request path,
-which the SRAMs capture. Without an early SRAM group, hold cells take 4.6%
-of the cell area after the trees and 6.8% after routing, against the limit
-of 7%.
+No group is offset. With every register on the balanced tree, core_clk
+meets its period at SS (sign-off setup slack +44 ps in the functional mode),
+so no path calls for a late capture. An early SRAM clock would take time from
+the crossbar's request path, which the SRAMs capture, and hold cells stay
+under the limit of 7% without it (4.7% of the cell area after the trees,
+6.9% after routing).
 
 The table holds only its heading until a group is built.
 
