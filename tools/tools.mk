@@ -10,11 +10,13 @@ LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 
 # synthesis of one level
 # $(call synthesize,top,folder,constraints,sources,macro views,black boxes)
+# The stages folder guides the equivalence check and leaves the netlist as it is.
 define synthesize
 	@mkdir -p $(2)
 	@echo "synthesis: $(1) into $(2)"
+	@rm -rf $(2)/stages
 	@SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" \
-	  SYNTH_MACRO_LIBS="$(5)" SYNTH_BLACK_BOXES="$(6)" \
+	  SYNTH_MACRO_LIBS="$(5)" SYNTH_BLACK_BOXES="$(6)" SYNTH_STAGES=$(2)/stages \
 	  SYNTH_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1; \
 	  status=$$?; grep '^synthesis:' $(2)/synth.log; \
