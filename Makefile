@@ -9,11 +9,12 @@ PYTHON ?= python3
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/equiv.mk
 include scripts/own/own.mk
 
 # test command: function checks, reference model, flow at full size, early sign-off
 .PHONY: test
-test: lock function reference own-test flow early slack
+test: lock function reference own-test flow equiv early slack
 
 .PHONY: lock
 lock:
