@@ -2,6 +2,7 @@
 """Flat timing of the top with every lane's netlist and parasitics"""
 
 import argparse
+import re
 from pathlib import Path
 
 from checklist import CannotRun, need_file, read_pending, run_checks
@@ -9,6 +10,63 @@ from views import HERE, level_views, run_layout, top_with_lanes
 
 MODES = ["func", "shift"]
 CORNERS = ["SS", "FF"]
+EXCEPTION = re.compile(r"^(set_max_delay|set_false_path)\b(.*)$")
+OBJECT = re.compile(r"-(from|to)\s+(\[get_(clocks|ports)\s+(\{[^}]*\}|\S+?)\]|\$(\w+))")
+PORT_SET = re.compile(r"^set\s+(\w+)\s+\[get_ports\s+(\{[^}]*\}|\S+?)\]$")
+
+
+def lane_clock(name, lane):
+    return f"rx_clk_{lane}" if name == "rx_clk" else name
+
+
+def lane_exceptions(sdc, lanes, path):
+    """The lane's exceptions under each lane instance, in flat names.
+
+    A crossing between two lane clocks is bounded from the launching
+    registers to the capturing registers of that lane alone, and an
+    exception on a lane port goes through that lane's pin.
+    """
+    statements = []
+    for line in need_file(sdc, "lane constraints").read_text().splitlines():
+        line = line.strip()
+        if statements and statements[-1].endswith("\\"):
+            statements[-1] = statements[-1][:-1] + " " + line
+        elif line and not line.startswith("#"):
+            statements.append(line)
+    port_sets = {}
+    lines = []
+    for statement in statements:
+        found = PORT_SET.match(statement)
+        if found:
+            port_sets[found.group(1)] = found.group(2).strip("{}").split()
+            continue
+        found = EXCEPTION.match(statement)
+        if found is None:
+            continue
+        options = OBJECT.sub("", found.group(2)).split()
+        ends = {}
+        for side, _, kind, names, variable in OBJECT.findall(found.group(2)):
+            if variable:
+                if variable not in port_sets:
+                    raise CannotRun(f"{sdc}: ${variable} is no port set")
+                kind, names = "ports", port_sets[variable]
+            else:
+                names = names.strip("{}").split()
+            ends[side] = (kind, names)
+        if not ends:
+            raise CannotRun(f"{sdc}: exception without -from or -to: {statement[:80]}")
+        for lane, instance in enumerate(lanes):
+            targets = []
+            for side, (kind, names) in ends.items():
+                if kind == "clocks":
+                    clocks = " ".join(lane_clock(name, lane) for name in names)
+                    targets.append(f"-{side} [lane_registers {instance} {{{clocks}}}]")
+                else:
+                    pins = " ".join(f"{instance}/{name}" for name in names)
+                    targets.append(f"-through [get_pins {{{pins}}}]")
+            lines.append(" ".join([found.group(1)] + options + targets))
+    Path(path).write_text("\n".join(lines) + "\n")
+    return len(lines) // len(lanes)
 
 
 def read_slacks(path):
@@ -51,13 +109,17 @@ def measure(arguments, checklist):
     # one session for each mode and corner
     for mode in MODES:
         sdc = need_file(Path(arguments.constraints) / f"ssa_top_{mode}.sdc", f"{mode} constraints")
+        exceptions = work_dir / f"lane_exceptions_{mode}.sdc"
+        count = lane_exceptions(Path(arguments.constraints) / f"ssa_lane_{mode}.sdc", lanes, exceptions)
+        checklist.note(f"{mode}: {count} lane exceptions applied under each of {len(lanes)} lanes, in {exceptions}")
         for corner in CORNERS:
             run = f"{mode}_{corner.lower()}"
             slacks_file = work_dir / f"flat_{run}.tsv"
             run_layout(HERE / "flat_timing.tcl",
                        {"OWN_TOP": "ssa_top", "OWN_NETLISTS": f"{top_netlist} {lane_netlist}",
                         "OWN_SPEF": str(top_spef), "OWN_PARTITIONS": " ".join(lanes),
-                        "OWN_PARTITION_SPEF": str(lane_spef), "OWN_SDC": str(sdc), "OWN_CORNER": corner,
+                        "OWN_PARTITION_SPEF": str(lane_spef), "OWN_SDC": str(sdc),
+                        "OWN_LANE_EXCEPTIONS": str(exceptions), "OWN_CORNER": corner,
                         "OWN_SLACKS": str(slacks_file), "OWN_PATHS": str(work_dir / f"flat_{run}_paths.txt")},
                        work_dir / f"flat_{run}.log", checklist)
             judge(checklist, pending, arguments.pending, run, read_slacks(slacks_file))

@@ -2,6 +2,21 @@
 
 source [file dirname [file normalize [info script]]]/load_flat.tcl
 
+# registers of one lane instance on the given clocks
+proc lane_registers {instance clocks} {
+  set registers {}
+  foreach register [all_registers -cells -clock [get_clocks $clocks]] {
+    if {[string match "$instance/*" [get_full_name $register]]} {
+      lappend registers $register
+    }
+  }
+  return $registers
+}
+
+# apply each lane's own exceptions under its instance
+source $::env(OWN_LANE_EXCEPTIONS)
+puts "own: applied the lane exceptions of $::env(OWN_LANE_EXCEPTIONS)"
+
 # sum of the negative slack of one clock's endpoints
 proc negative_total {clock_name delay} {
   set total 0.0

@@ -19,6 +19,9 @@ link_design -hier $::env(OWN_TOP)
 puts "own: linked $::env(OWN_TOP) at $::env(OWN_CORNER), [llength [get_cells -hierarchical *]] instances"
 
 # read the constraints, then the parasitics of each level under its instance
+# The port budgets count from the mean clock arrival at the registers only
+# once the tree is marked built, as in the routed flow.
+set ::clock_tree_built 1
 read_sdc $::env(OWN_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(OWN_SPEF)
