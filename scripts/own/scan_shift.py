@@ -46,7 +46,16 @@ def read_netlist(path):
             match = INSTANCE.match(statement)
             if match is None:
                 raise CannotRun(f"{path}: unparsed statement {statement[:80]}")
-            pins = {pin: net.strip().lstrip("\\").strip() for pin, net in CONNECTION.findall(match.group(3))}
+            pins = {}
+            for pin, net in CONNECTION.findall(match.group(3)):
+                net = net.strip()
+                if net.startswith("{"):
+                    # split a concatenation into bits, the first being the highest
+                    bits = [bit.strip().lstrip("\\").strip() for bit in net.strip("{}").split(",")]
+                    for position, bit in enumerate(bits):
+                        pins[f"{pin}[{len(bits) - 1 - position}]"] = bit
+                else:
+                    pins[pin] = net.lstrip("\\").strip()
             module["instances"][match.group(2).lstrip("\\").strip()] = {"cell": match.group(1), "pins": pins}
         statement = ""
     return modules
@@ -64,8 +73,13 @@ def connectivity(module):
     return alias, loads
 
 
-def trace_chains(modules, top, checklist):
-    """Every chain of a module from scan_in[k] to scan_out[k]: flops, lockups, inversions, members."""
+def trace_chains(modules, top, checklist, partitions=None):
+    """Every chain of a module from scan_in[k] to scan_out[k]: flops, lockups, inversions, members.
+
+    partitions maps a block's cell name to its own traced chains, which are
+    taken whole where a chain enters that block's scan_in pin.
+    """
+    partitions = partitions or {}
     module = modules[top]
     alias, loads = connectivity(module)
 
@@ -88,6 +102,8 @@ def trace_chains(modules, top, checklist):
                     stack.append((alias.get(output, output), inversions + 1))
                 elif (cell.startswith("SDFH") and pin == "SI") or (cell.startswith("DLL") and pin == "D"):
                     found.append((cell, name, inversions))
+                elif cell in partitions and PORT_BIT.match(pin) and pin.startswith("scan_in"):
+                    found.append(("partition", (name, int(PORT_BIT.match(pin).group(2))), inversions))
         return found
 
     chains = {}
@@ -95,7 +111,7 @@ def trace_chains(modules, top, checklist):
                     key=lambda net: int(PORT_BIT.match(net).group(2)))
     for port in inputs:
         index = int(PORT_BIT.match(port).group(2))
-        chain = {"flops": 0, "lockups": 0, "inversions": 0, "members": [], "out": None}
+        chain = {"flops": 0, "lockups": 0, "inversions": 0, "members": [], "out": None, "segments": []}
         net = port
         while chain["out"] is None:
             found = next_elements(net)
@@ -108,6 +124,17 @@ def trace_chains(modules, top, checklist):
             chain["inversions"] += inversions
             if cell == "port":
                 chain["out"] = int(PORT_BIT.match(name).group(2))
+            elif cell == "partition":
+                instance, lane_chain = name
+                inner = partitions[module["instances"][instance]["cell"]].get(lane_chain)
+                if inner is None:
+                    raise CannotRun(f"{instance}: no traced chain {lane_chain} inside")
+                chain["flops"] += inner["flops"]
+                chain["lockups"] += inner["lockups"]
+                chain["inversions"] += inner["inversions"]
+                chain["members"] += [f"{instance}/{member}" for member in inner["members"]]
+                chain["segments"].append((instance, lane_chain, inner["flops"]))
+                net = module["instances"][instance]["pins"].get(f"scan_out[{inner['out']}]", "")
             elif cell.startswith("SDFH"):
                 chain["flops"] += 1
                 chain["inversions"] += 1
@@ -209,9 +236,38 @@ def measure(arguments, checklist):
     if arguments.level not in modules:
         raise CannotRun(f"{netlist} has no module {arguments.level}")
 
+    # trace the lane's chains first, so that the top's chains run through them
+    partitions = {}
+    lane_netlist = None
+    if arguments.level == "ssa_top":
+        lane_netlist = need_file(arguments.lane_netlist or Path(arguments.lane_dir) / "final.v", "lane netlist")
+        checklist.step(f"reading {lane_netlist}")
+        lane_modules = read_netlist(lane_netlist)
+        if "ssa_lane" not in lane_modules:
+            raise CannotRun(f"{lane_netlist} has no module ssa_lane")
+        lane_report = read_chain_report(Path(arguments.lane_dir) / "reports" / "scan_chains.txt")
+        lane_chains = trace_chains(lane_modules, "ssa_lane", checklist)
+        if sorted(lane_chains) != sorted(lane_report):
+            raise CannotRun(f"lane chains {sorted(lane_chains)} in {lane_netlist}, report lists {sorted(lane_report)}")
+        for index, expected in lane_report.items():
+            if lane_chains[index]["flops"] != expected["length"]:
+                raise CannotRun(f"lane chain {index}: {lane_chains[index]['flops']} flops, report {expected['length']}")
+        partitions["ssa_lane"] = lane_chains
+        modules.update({name: module for name, module in lane_modules.items() if name not in modules})
+
     # trace each chain and hold it to the flow's report
-    chains = trace_chains(modules, arguments.level, checklist)
+    chains = trace_chains(modules, arguments.level, checklist, partitions)
+    for index in sorted(set(chains) - set(report)):
+        segments = chains[index]["segments"]
+        if len(segments) == 1 and chains[index]["flops"] == segments[0][2]:
+            instance, lane_chain, flops = segments[0]
+            checklist.item(f"chain {index} order", chains[index]["out"] == index,
+                           f"{instance} chain {lane_chain} alone, {flops} flops, {chains[index]['lockups']} lockups, "
+                           f"{chains[index]['inversions']} inversions, scan_out[{chains[index]['out']}]")
+            report[index] = None
     for index, expected in sorted(report.items()):
+        if expected is None:
+            continue
         chain = chains.get(index)
         if chain is None:
             checklist.item(f"chain {index} order", False, "not found in the netlist")
@@ -232,11 +288,18 @@ def measure(arguments, checklist):
     copy = work_dir / "netlist.v"
     copy.write_text("\n".join(line for line in Path(netlist).read_text().splitlines()
                               if not PHYSICAL_ONLY.match(line.strip())) + "\n")
+    sources = [str(copy)]
+    if lane_netlist is not None:
+        lane_copy = work_dir / "lane_netlist.v"
+        lane_copy.write_text("\n".join(line for line in Path(lane_netlist).read_text().splitlines()
+                                       if not PHYSICAL_ONLY.match(line.strip())) + "\n")
+        sources = [str(need_file(ROOT / "sim" / model, "SRAM model"))
+                   for model in ("fakeram_256x64.v", "fakeram7_128x64.v")] + [str(lane_copy)] + sources
     ports = modules[arguments.level]["ports"]
     harness(arguments.level, ports, chains, arguments.seed, work_dir / "own_scan_shift_tb.sv")
     listing = work_dir / "sources.f"
     listing.write_text("\n".join([f"-v {model}" for model in cell_models(work_dir)]
-                                 + [str(copy), str(work_dir / "own_scan_shift_tb.sv")]) + "\n")
+                                 + sources + [str(work_dir / "own_scan_shift_tb.sv")]) + "\n")
     if not os.environ.get("SIM_TOOL"):
         raise CannotRun("SIM_TOOL is not set; the make include of the tools sets it")
     checklist.step(f"simulating the shift, log {work_dir}/sim.log")
@@ -266,6 +329,7 @@ def main():
     parser.add_argument("--top-dir", default="build/top")
     parser.add_argument("--netlist", help="a stitched netlist in place of the level's latest one")
     parser.add_argument("--chain-report", help="the flow's chain report in place of the level's")
+    parser.add_argument("--lane-netlist", help="the lane's stitched netlist, for the top's chains through the lanes")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--work-dir", default="build/own/scan_shift")
     arguments = parser.parse_args()
