@@ -255,8 +255,8 @@ package ssa_tb_pkg;
     bit status_read;
     bit expect_drop;
     int address;
-    logic [31:0] expect_value;
-    logic [31:0] expect_mask;
+    logic [31:0] expect_value = '0;
+    logic [31:0] expect_mask = '0;
   endclass
 
   tb_packet control_queue[$];
