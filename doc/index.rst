@@ -12,3 +12,4 @@ Sukkur-SSA is an eight-lane SAS-4 wide-port speed adapter in ASAP7 with a
    units
    integration
    design_review
+   clock_schedule

@@ -14,8 +14,7 @@ Hand-off views
 
 The Makefile builds every view from the routed database of its level. None of
 them is kept in the repository. ``make flow-lane`` builds the lane's views in
-``build/lane``. The top has not been routed yet, so only its constraints
-exist.
+``build/lane``, and ``make flow-top`` the top's in ``build/top``.
 
 .. list-table::
    :header-rows: 1
@@ -27,30 +26,31 @@ exist.
    * - GDS
      - the routed and filled lane, merged with the kit's cell layouts in
        KLayout
-     - not built, will hold the eight lanes merged in from the lane's GDS
+     - the routed and filled top with the eight lanes merged in; the SRAM
+       cells stay empty, since the kit ships ``fakeram`` as LEF only
    * - LEF
      - abstract of the routed lane, pins and routing blockages on M1 to M6
-     - not built
+     - not built yet
    * - Liberty
      - slow (SS, 0.63 V, 100 C), typical (TT) and fast (FF), each written from
        the routed lane in a session of its own
-     - not built
+     - not built yet
    * - Netlist
      - routed Verilog netlist with the scan chains stitched
-     - not built
+     - routed Verilog netlist with the top's eight chains stitched
    * - SPEF
      - parasitics extracted from the routed lane
-     - not built
+     - parasitics extracted from the routed top
    * - SDC
      - one file per mode, ``func`` and ``shift``
      - one file per mode, ``func`` and ``shift``
    * - Clock schedule record
      - none, the lane has no scheduled offsets
-     - not started, every offset group of ``core_clk`` with its offset, the
-       paths it serves, and its setup and hold slack at SS and FF
+     - ``doc/clock_schedule.rst``: no offset group is built, and the record
+       gives the routed slack behind that choice
    * - Hold-buffer area
      - 3.76% of the cell area at depth 24 (run lane-3)
-     - not measured
+     - 6.85% of the cell area (run top-2)
 
 Each Liberty view is written with one corner loaded, because with several
 corners loaded every view would take the slow corner's delays. Its SDC leaves
@@ -184,16 +184,8 @@ the adapter's M7 pins, outside this budget.
 Not done yet
 ------------
 
-The lane has been routed and filled at depth 24, and its sign-off passed the
-slack, electrical, clock, placement and routing groups (run lane-3). Its
-crossings, structure, equivalence, DRC, LVS, power grid, IR drop and power
-checks have not been run on a routed database, and no routed lane at depth 26
-has a run record yet.
-
-The top has been placed and globally routed at depth 24 (run top-1), with
-negative setup slack that led to the crossbar and agent changes since. Its
-clock trees, detailed routing, fill, GDS and views have not been built, the
-clock schedule record has no entries, and its hold-buffer area, insertion,
-skew and IR drop have not been measured. The tag table does not yet take the
-new initiator on a receive update while a tag has frames pending, as the
-interface specification requires. Neither level is signed off.
+The lane is signed off at depth 26 (run lane-4). The top is routed, filled and
+merged to GDS (run top-2), and its whole sign-off run is recorded in
+``runs/`` with its misses. The top's own LEF and Liberty views are not built,
+and the SRAM cells are empty in its GDS because the kit ships no layout for
+them. The open items stand in ``signoff/pending``.
