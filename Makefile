@@ -21,7 +21,7 @@ lock:
 	$(SIGNOFF) lock
 
 # design, bench and mutants of each level
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function function-lane function-top
 function: function-lane function-top

@@ -15,9 +15,8 @@ it. A bare name is a run of the top bench (``+test=NAME``). Runs of the lane
 bench are written as lane NAME, and that bench has the runs frames,
 elastic_slow, elastic_fast, connection, credit_timeout, reset_core, reset_tx
 and reset_rx.
-Flow runs carry their names from the run table (lane-1 to lane-3 and top-1).
-A row marked planned needs a run that does not exist yet: the top's clock
-trees, the top's routing, or the insertion script on the routed top.
+Flow runs carry their names from the run table (lane-1 to lane-4 and top-1
+to top-3).
 
 .. list-table::
    :header-rows: 1
@@ -144,8 +143,8 @@ trees, the top's routing, or the insertion script on the routed top.
        banks sit in a cluster in the middle of the die. The request is also
        registered beside the SRAM before the SRAM captures it, because top-1
        showed the bank request stage among its worst paths.
-     - top-1 (-67.8 ps at global route, before the split), placed timing
-       after the split (planned)
+     - top-1 (-67.8 ps at global route, before the split), top-2 (+43.7 ps
+       at SS in sign-off, after the split)
    * - R14
      - The usual response comes after the initiator has closed its
        connection. A fast path that needs an open connection waits for the
@@ -166,7 +165,7 @@ trees, the top's routing, or the insertion script on the routed top.
        width, channels of about 2 um give a taller band, and track demand is
        checked at global route before RTL freeze.
      - top-1 (no global-route overflow, the crossbar channel at 124% of what
-       detailed routing can fill), top routing (planned)
+       detailed routing can fill), top-2 (routed with no violation)
    * - R16
      - ``tx_clk`` from the top's port to receive FIFO storage at the lane's
        south edge takes 25 + 89 + 45 + 40 + 30 + 150 = 379 ps, 398 ps derated
@@ -176,8 +175,8 @@ trees, the top's routing, or the insertion script on the routed top.
        port. The storage band at mid-height could not be routed (lane-2) and
        was dropped, so the lane takes 256 ps and the top's tree must fit in
        124 ps.
-     - lane-3 for the lane's share, top clock trees and the insertion script
-       on the routed top (planned)
+     - lane-3 for the lane's share, top-2 (tx_clk 363.8 ps from the top's
+       port, own flat clock check)
    * - R17
      - A Gray count wrapped in binary fails at depth 24, where 23 to 0 is
        11100 to 00000, and odd depths are in the accepted range.
@@ -191,16 +190,16 @@ trees, the top's routing, or the insertion script on the routed top.
      - moderate
      - The SRAM clock pins form an early offset group, and hold-buffer area
        is tracked per level from the first routed run.
-     - lane-3 (3.76% of the lane's cell area), hold-buffer area script on
-       the routed top (planned)
+     - lane-3 (3.76% of the lane's cell area), top-2 (6.85%, own cell-mix
+       check); no early SRAM group was needed
    * - R19
      - With RVT clock buffers the ``core_clk`` tree reaches about 620 ps
        against 650 ps, which leaves no room for the partitions' trees to grow.
        LVT gives about 503 ps (528 ps derated).
      - moderate
      - LVT clock buffers and a designed trunk on M6 and M7.
-     - lane-3 (198 ps in the lane), top clock trees and the insertion script
-       from the southwest port on the routed top (planned)
+     - lane-3 (198 ps in the lane), top-2 (573.2 ps from the southwest
+       port, own flat clock check)
    * - S1
      - A reset of another domain drops a port's valid and ready
        asynchronously while the port's own clock runs.
