@@ -83,13 +83,15 @@ set_output_delay -clock dut_clk -min 0 $dut_outputs
 # scan chain ends
 # Scan ports are budgeted in shift only. The chain inputs get a core port
 # budget here so that they stay constrained and hold-checked, but nothing
-# captures them while scan_en is low, so their setup is not checked: the
-# hold cells that shift needs on them would otherwise fail it. Nothing
-# samples the chain outputs outside shift: they are bounded like an
+# captures them while scan_en is low, so their setup is bounded only by one
+# lane clock period: the hold cells that shift needs on them would fail a
+# core cycle, and the bound also covers the partitions' chain heads on tx_clk
+# and rx_clk_k, which a false path would leave as an unbounded crossing.
+# Nothing samples the chain outputs outside shift: they are bounded like an
 # asynchronous output, within one core cycle of the last flop of each chain.
 set_input_delay {*}[at_mean_arrival core_clk] -max 400 [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in[*]}]
-set_false_path -setup -from [get_ports {scan_in[*]}]
+set_max_delay 3333 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_max_delay 833 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
