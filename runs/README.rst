@@ -74,3 +74,36 @@ says sign-off. Records explain the cause and the fix.
      - 0
      - die 52.27 x 102.06 um, 3,789 um2 of cells
      - :doc:`r03_lane_signoff`
+   * - top-2
+     - 4561a68
+     - ``ssa_top``, depth 26
+     - routed, filled, GDS; sign-off groups slack, electrical, placement, routing
+     - +36.9 (flow), +43.7 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - 0
+     - die 435.46 x 269.73 um, 21,572 um2 of cells
+     - :doc:`r04_top_routed`
+   * - top-3
+     - 4561a68
+     - ``ssa_top``, depth 26
+     - whole sign-off of top-2
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - as top-2
+     - :doc:`r04_top_routed`
+   * - depths-1
+     - 1e3a944
+     - both benches
+     - ``make bench-depths`` at depths 6, 7, 24 and 26
+     - all 8 lane runs and 11 top runs pass at each depth
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
