@@ -792,9 +792,10 @@ it was settled. The interface specification states every one of these rules.
      - Tags are unique across the initiators of a wide port.
      - an assumption stated in the interface, not checked
 
-The tag table still ignores a receive update while the tag has frames pending,
-which is the fault of finding 6. The reference model already follows the rule
-and has a case for it.
+The tag table now keeps the lane and takes the new initiator and connection
+on a receive update while the tag has frames pending, which mends finding 6.
+The reference model follows the rule and has a case for it; no bench run
+reuses a tag across initiators yet.
 
 The specification chose differently from the models in two places. In the
 models, a request that the lane has taken but not sent when its connection
@@ -808,21 +809,24 @@ Results
 -------
 
 Each row gives the section that states the target and the run that measures
-it. The lane figures come from run lane-3, the routed lane at depth 24. The
-lane holds no SRAM, so they are not estimates. No top run has reached the
-clock trees yet.
+it, from the run table in ``runs/``. The lane figures come from run lane-4
+(depth 26, signed off), the top's from run top-2 and its whole sign-off run
+top-3. The top's SRAM paths rest on the kit's typical-only views with a 10%
+derate, so its timing figures are estimates there.
 
 =====================================  ==================================  ==========================================
 Target                                 Measured by                         Result
 =====================================  ==================================  ==========================================
-Setup and hold (Clocks and modes)      sign-off timing, both levels        lane: setup +4.3 ps, hold +8.3 ps, top: not
-                                                                           yet measured
-SLVT share (Clocks and modes)          sign-off, both levels               lane: 0.3%, top: not yet measured
-Header latency                         SVA assertion, every bench run      not recorded
-DUT throughput (Throughput)            workload run                        not recorded
-Rates at depth 6 (Word FIFO budgets)   ``make bench-depths``               not recorded
-Floorplans (Floorplan)                 floorplan check in CI               not recorded
-Clock insertion, skew (Clock trees)    insertion and skew script           lane shares in Clock trees, top not built
-Hold-buffer area (Clock schedule)      hold-buffer area script             lane: 3.76% of cell area, top: not built
-Static IR drop (Power grid)            sign-off, both levels               not yet run
+Setup and hold (Clocks and modes)      sign-off timing, both levels        lane +5.5 ps and +7.8 ps, top +43.7 ps and
+                                                                           +10.2 ps
+SLVT share (Clocks and modes)          own cell-mix check                  lane 0.4%, top 9.2%
+Header latency                         SVA assertion, every bench run      within edge 8 in every run
+DUT throughput (Throughput)            workload run                        25.6 Gb/s each way
+Rates at depth 6 (Word FIFO budgets)   ``make bench-depths``               every run passes at 6, 7, 24 and 26
+Floorplans (Floorplan)                 floorplan check in CI               no miss at either level
+Clock insertion, skew (Clock trees)    own flat clock check                core_clk 573.2 ps and 75.5 ps, tx_clk
+                                                                           363.8 ps and 14.2 ps, rx_clk 269.2 ps and
+                                                                           9.9 ps
+Hold-buffer area (Clock schedule)      own cell-mix check                  lane 4.49%, top 6.85% of cell area
+Static IR drop (Power grid)            sign-off, both levels               lane 0.25%, top 0.73%
 =====================================  ==================================  ==========================================
