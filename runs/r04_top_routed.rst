@@ -92,9 +92,13 @@ misses and what followed:
   7 read-data flops, have a slew of 78.7 ps at TT against 60 ps. This stays
   open in ``signoff/pending``.
 
-The run's mutants, levels, goals and record checks had not ended when this
-record was written, so the top is not signed off, and no figure of it is in
-``runs/signoff.csv``.
+Mutants (caught above both bars, with 18 mutants set aside by the command's
+rule for RAM pins and scan mode), levels (the lane's passing run on the same
+GDS and RTL), and goals (macro area and both throughput figures) passed.
+``record`` failed because ``runs/signoff.csv`` holds no row for the top: the
+run was made without ``--record``. The verdict was SIGNOFF FAIL with 25 checks
+passed. Its figures: setup slack +43.7 ps, hold slack +5.8 ps, power 217.4 mW
+on the workload, die 117,460 um2, 95,361 synthesized cells.
 
 Not run at this level: a flat sign-off of both levels together, which the
 command does not make. The project's flat timing (``make own-top``) stands in
