@@ -39,3 +39,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline at RTL freeze: 52.272 x 102.060 um, the 68% utilization at 1:2
+[[goal]]
+figure = "die_area_um2"
+min = 5230
+max = 5440

@@ -93,3 +93,10 @@ min = 24.3
 [[goal]]
 figure = "bench_dut_ingress_gbps"
 min = 24.3
+
+# outline at RTL freeze: 435.456 x 269.730 um, the 62% utilization with the
+# partitions and SRAMs counted
+[[goal]]
+figure = "die_area_um2"
+min = 115100
+max = 119800
