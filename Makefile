@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/equiv.mk
 include scripts/own/own.mk
+include scripts/hold_classes.mk
 
 # test command: function checks, reference model, flow at full size, early sign-off
 .PHONY: test
