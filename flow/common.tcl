@@ -70,14 +70,22 @@ proc read_constraints {} {
 # add the shift mode at some corners, beside the functional one
 # Hold repair then also sees the paths that only shift has: scan inputs,
 # hops between trees and ports into synchronizers on scan_clk.
+# The SDC is read a second time with a shift scene current and scan_clk
+# propagated. Read from the functional scene, where scan_clk reaches no
+# register, the port budgets count from the clock port instead of the mean
+# register arrival, and hold repair pads every scan input by the tree's delay.
 proc add_shift_scenes {corners} {
   global macro_libs
   read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
   foreach corner $corners {
     define_scene shift_$corner -mode shift -liberty [concat [corner_libraries $corner] $macro_libs [block_libs $corner]]
   }
+  set_scene shift_[lindex $corners 0]
+  set_propagated_clock [all_clocks]
+  read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
   set_propagated_clock [all_clocks]
   set_scene [lindex $corners 0]
+  set_propagated_clock [all_clocks]
 }
 
 # open the database of an earlier stage
