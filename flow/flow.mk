@@ -85,11 +85,22 @@ $(LANE_DIR)/route.stamp: flow-force
 $(LANE_DIR)/5_route.odb: $(LANE_DIR)/4_cts.odb $(LANE_DIR)/route.stamp
 	$(call layout_step,flow/ssa_lane/route.tcl,$(LANE_DIR),$(LANE_SDC),FLOW_SHIFT_SDC=$(LANE_SHIFT_SDC))
 
+# ECO on the routed layout; it changes nothing when nothing fails
+$(LANE_DIR)/eco.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/eco.tcl flow/eco.tcl $(LANE_SDC) $(LANE_SHIFT_SDC))
+
+$(LANE_DIR)/5_eco.odb: $(LANE_DIR)/5_route.odb $(LANE_DIR)/eco.stamp
+	$(call layout_step,flow/ssa_lane/eco.tcl,$(LANE_DIR),$(LANE_SDC),FLOW_SHIFT_SDC=$(LANE_SHIFT_SDC))
+
 $(LANE_DIR)/final.stamp: flow-force
 	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/final.tcl flow/gds_merge.py $(LANE_SDC))
 
-$(LANE_DIR)/final.odb: $(LANE_DIR)/5_route.odb $(LANE_DIR)/final.stamp
+$(LANE_DIR)/final.odb: $(LANE_DIR)/5_eco.odb $(LANE_DIR)/final.stamp
 	$(call layout_step,flow/ssa_lane/final.tcl,$(LANE_DIR),$(LANE_SDC))
+
+# worst clock-pin slew of each tree at TT
+$(LANE_DIR)/reports/final.clock_slew_tt.txt: $(LANE_DIR)/final.odb flow/clock_slew.tcl
+	$(call layout_step,flow/clock_slew.tcl,$(LANE_DIR),$(LANE_SDC),,clock_slew)
 
 $(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb
 	$(call gds_merge,$(LANE_DIR)/final.def,$@)
@@ -108,7 +119,7 @@ $(LANE_DIR)/ssa_lane_%.lib: $(LANE_DIR)/final.odb $(LANE_DIR)/abstract.stamp
 
 LANE_VIEWS := $(LANE_DIR)/ssa_lane.lef $(LANE_DIR)/ssa_lane_slow.lib $(LANE_DIR)/ssa_lane_typical.lib $(LANE_DIR)/ssa_lane_fast.lib
 
-.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-cts lane-route lane-final lane-views lane-check
+.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-views lane-check
 lane-synth: $(LANE_DIR)/synth.v
 lane-floorplan: $(LANE_DIR)/2_1_floorplan.odb
 lane-scan: $(LANE_DIR)/2_2_scan.odb
@@ -116,7 +127,8 @@ lane-pdn: $(LANE_DIR)/2_3_pdn.odb
 lane-place: $(LANE_DIR)/3_place.odb
 lane-cts: $(LANE_DIR)/4_cts.odb
 lane-route: $(LANE_DIR)/5_route.odb
-lane-final: $(LANE_DIR)/final.odb $(LANE_DIR)/final.gds
+lane-eco: $(LANE_DIR)/5_eco.odb
+lane-final: $(LANE_DIR)/final.odb $(LANE_DIR)/final.gds $(LANE_DIR)/reports/final.clock_slew_tt.txt
 lane-views: $(LANE_VIEWS)
 lane-check: $(LANE_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(LANE_DIR)/3_place.def --settings flow/ssa_lane/setup.tcl \
@@ -185,18 +197,29 @@ $(TOP_DIR)/route.stamp: flow-force
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/route.stamp
 	$(call layout_step,flow/ssa_top/route.tcl,$(TOP_DIR),$(TOP_SDC),$(TOP_BLOCKS) FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC))
 
+# ECO on the routed layout; it changes nothing when nothing fails
+$(TOP_DIR)/eco.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_top/setup.tcl flow/ssa_top/eco.tcl flow/eco.tcl $(TOP_SDC) $(TOP_SHIFT_SDC))
+
+$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/eco.stamp
+	$(call layout_step,flow/ssa_top/eco.tcl,$(TOP_DIR),$(TOP_SDC),$(TOP_BLOCKS) FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC))
+
 $(TOP_DIR)/final.stamp: flow-force
 	$(call content_stamp,$(FLOW_COMMON) flow/ssa_top/setup.tcl flow/ssa_top/final.tcl $(TOP_SDC))
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/final.stamp
+$(TOP_DIR)/final.odb: $(TOP_DIR)/5_eco.odb $(TOP_DIR)/final.stamp
 	$(call layout_step,flow/ssa_top/final.tcl,$(TOP_DIR),$(TOP_SDC),$(TOP_BLOCKS))
+
+# worst clock-pin slew of each tree at TT
+$(TOP_DIR)/reports/final.clock_slew_tt.txt: $(TOP_DIR)/final.odb flow/clock_slew.tcl
+	$(call layout_step,flow/clock_slew.tcl,$(TOP_DIR),$(TOP_SDC),$(TOP_BLOCKS),clock_slew)
 
 # The partitions' layouts come from their own GDS. The kit ships its SRAMs
 # as LEF only, so their cells stay empty in the merge.
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(LANE_DIR)/final.gds flow/gds_merge.py
 	$(call gds_merge,$(TOP_DIR)/final.def,$@,$(abspath $(LANE_DIR)/final.gds),fakeram*,$(abspath $(LANE_DIR)/ssa_lane.lef))
 
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-groute top-cts top-route top-final top-check
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-groute top-cts top-route top-eco top-final top-check
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
 top-scan: $(TOP_DIR)/2_2_scan.odb
@@ -205,7 +228,8 @@ top-place: $(TOP_DIR)/3_place.odb
 top-groute: $(TOP_DIR)/4_groute.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
-top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
+top-eco: $(TOP_DIR)/5_eco.odb
+top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/reports/final.clock_slew_tt.txt
 top-check: $(TOP_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(TOP_DIR)/3_place.def --settings flow/ssa_top/setup.tcl \
 	  --scan-report $(TOP_DIR)/reports/2_2_scan.txt --lef $(LANE_DIR)/ssa_lane.lef --chains

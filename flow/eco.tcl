@@ -1,0 +1,94 @@
+# ECO of a routed layout
+
+# violations left on a routed and extracted layout, in every scene
+proc eco_violations {} {
+  dict create \
+    setup [expr {[worst_slack -max] < 0.0}] \
+    hold [expr {[worst_slack -min] < 0.0}] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]
+}
+
+# placement and master of every instance, to see what a repair touched
+proc eco_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $snapshot
+}
+
+# repair what the routed layout still misses, and route the touched nets again
+# The nets of new, resized or moved cells lose their wires, so that the
+# incremental global route and the detailed router take them afresh.
+proc eco_repair {name setup_margin hold_margin hold_cells} {
+  global report_dir platform_dir
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  set before [eco_violations]
+  set setup_before [worst_slack -max]
+  set hold_before [worst_slack -min]
+  set summary [open $report_dir/$name.txt w]
+  puts $summary "before $before worst_setup $setup_before worst_hold $hold_before"
+  puts "flow: $name before: $before, worst setup $setup_before, worst hold $hold_before"
+
+  # nothing to do
+  if {![tcl::mathop::+ {*}[dict values $before]]} {
+    puts $summary "changed 0 cells, no violation left after routing"
+    close $summary
+    puts "flow: $name changed nothing, no violation left after routing"
+    return 0
+  }
+
+  # repair on the extracted wires
+  set snapshot [eco_snapshot]
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
+  detailed_placement
+  check_placement
+
+  # nets of the cells that changed
+  set block [ord::get_db_block]
+  set touched {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $snapshot [$inst getName]] && [dict get $snapshot [$inst getName]] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched $net
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "flow: $name changed $changed cells, routing [llength $touched] nets again"
+
+  # route the touched nets
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/$name.drc.rpt
+  check_antennas
+
+  # what is left
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  set after [eco_violations]
+  puts $summary "changed $changed cells, rerouted [llength $touched] nets"
+  puts $summary "after $after worst_setup [worst_slack -max] worst_hold [worst_slack -min]"
+  close $summary
+  puts "flow: $name after: $after, worst setup [worst_slack -max], worst hold [worst_slack -min]"
+  return $changed
+}
