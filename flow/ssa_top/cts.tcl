@@ -354,7 +354,7 @@ foreach gate $gate_pins {
 set leaf_nets [lsort -unique [lmap net $leaf_nets {$net getName}]]
 puts "flow: leaf trees on [llength $leaf_nets] nets"
 clock_tree_synthesis -clk_nets $leaf_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
 set_propagated_clock [all_clocks]
 
 # hang the clock gates on the roots of their trees
@@ -419,7 +419,7 @@ foreach name $hand_buffers {
   set_dont_touch [get_cells $name]
 }
 
-# hang each SRAM clock pin on the nearest leaf buffer of the registers' tree
+# leaf buffers of the registers' tree, with their places
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} {
@@ -437,23 +437,96 @@ foreach inst [$block getInsts] {
   }
   if {$registers} {
     lassign [pin_location [$inst findITerm Y]] x y
-    lappend leaf_buffers [list $output $x $y]
+    lappend leaf_buffers [list $inst $x $y]
   }
 }
+
+# nets above a leaf buffer, nearest first, up to the tap
+proc nets_above {inst} {
+  set nets {}
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    lappend nets $net
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [lsearch -exact $::hand_buffers [$driver getName]] >= 0 || \
+        ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set inst $driver
+  }
+  return $nets
+}
+
+# hang each SRAM clock pin on a buffer of its own, early or with the registers
+# A pin of an early group takes the net above its nearest leaf buffer whose
+# arrival, with the pin's own buffer, comes nearest to the group's offset
+# before the registers' mean. Every other SRAM hangs on the leaf's own net
+# level through the same buffer, so that it arrives with the registers.
+estimate_parasitics -placement
+set tap_means [dict values [dict map {net pins} $tap_samples {mean_arrival $pins}]]
+set register_mean [expr {[tcl::mathop::+ {*}$tap_means] / [llength $tap_means]}]
 foreach pin $sram_pins {
   lassign [pin_location $pin] x y
+  set name [[$pin getInst] getName]
   set best ""
   set best_distance 1e9
   foreach leaf $leaf_buffers {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf inst leaf_x leaf_y
     set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $inst
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "flow: %s clk on %s, %.1f um away" [[$pin getInst] getName] [$best getName] $best_distance]
+  set offset 0.0
+  foreach group $sram_early_groups {
+    lassign $group pattern group_offset
+    if {[string match $pattern $name]} {
+      set offset $group_offset
+    }
+  }
+  set candidates [concat [list [[$best findITerm Y] getNet]] [nets_above $best]]
+  set aim [expr {$register_mean - $offset - $sram_buffer_delay}]
+  set chosen [lindex $candidates 0]
+  set chosen_error 1e9
+  foreach net $candidates {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+    if {abs($arrival - $aim) < $chosen_error} {
+      set chosen $net
+      set chosen_error [expr {abs($arrival - $aim)}]
+    }
+  }
+  set sram_net [clock_buffer ${name}_clock_buffer $sram_clock_buffer $chosen $x $y]
+  $pin connect $sram_net
+  set_dont_touch [get_cells ${name}_clock_buffer]
+  puts [format "flow: %s clk on its own buffer from %s, aimed %.0f ps before the registers, off by %.1f" \
+    $name [$chosen getName] $offset $chosen_error]
+}
+detailed_placement
+
+# measured SRAM clock offsets against the registers' mean arrival
+estimate_parasitics -placement
+foreach pin $sram_pins {
+  set name [[$pin getInst] getName]
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  puts [format "flow: %s clk at %.1f ps, %+.1f from the registers' mean" $name $arrival [expr {$arrival - $register_mean}]]
 }
 
 # keep the built trees for a look before repair

@@ -31,6 +31,12 @@ set synchronizer_first_stages {*first_stage*}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
+
+# slew aim at the register pins, at SS
+# The TT limit is 60 ps. At 60 ps at SS the builder aims at 48 to 54 ps, and
+# TT edges come out near 40 ps, which leaves room for the SRAM clock buffers
+# and the repairs after the tree.
+set clock_max_sink_slew 60
 set trunk_buffer BUFx24_ASAP7_75t_L
 set trunk_step 80.0
 set trunk_layers M6-M7
@@ -51,6 +57,18 @@ set strip_tree_gap 4.0
 set rx_buffer BUFx8_ASAP7_75t_L
 set scan_dut_stages 13
 set scan_row_stages 4
+
+# SRAM clock pins, each on a buffer of its own
+# The staging banks and the tag table form the early group, which the clock
+# schedule record gives with its paths and slack. The descriptor SRAMs stay
+# with the registers, since their address paths from the agents leave too
+# little setup slack at SS.
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_buffer_delay 18.0
+set sram_early_groups {
+  {u_xbar.g_bank*.u_bank.u_sram.u_macro 100.0}
+  {u_tag_table.u_sram.u_macro 40.0}
+}
 
 # repair margins, ps
 set setup_margin 20
