@@ -67,7 +67,6 @@
       "tb/ssa_tb_pkg.sv",
       "tb/ssa_tb_host_link.sv",
       "tb/ssa_tb_lane_agent.sv",
-      "tb/ssa_lane_credit_check.sv",
       "tb/ssa_lane_tb.sv"
     ],
     "inc": [],

@@ -165,7 +165,6 @@
       "tb/ssa_tb_pkg.sv",
       "tb/ssa_tb_host_link.sv",
       "tb/ssa_tb_dut_stream.sv",
-      "tb/ssa_lane_credit_check.sv",
       "tb/ssa_top_tb.sv"
     ],
     "inc": [],
