@@ -22,6 +22,8 @@ own-lane:
 	$(OWN_RUN)/xstate_sim.py --level ssa_lane --netlist --lane-netlist $(OWN_LANE_DIR)/synth.v \
 	  --work-dir $(OWN_DIR)/xstate || status=1; \
 	$(OWN_RUN)/scan_shift.py --level ssa_lane --lane-dir $(OWN_LANE_DIR) --work-dir $(OWN_DIR)/scan_shift || status=1; \
+	$(OWN_RUN)/check_lane_views.py --database $(OWN_LANE_DIR)/final.odb --spef $(OWN_LANE_DIR)/final.spef \
+	  --views $(OWN_LANE_DIR) --work-dir $(OWN_DIR)/check_lane_views || status=1; \
 	exit $$status
 
 own-top:

@@ -82,3 +82,31 @@ def test_scan_shift_fails_on_a_broken_chain(tmp_path):
     assert "pass  chain 0 order" in result.stdout
     assert "FAIL  chain 0 shift" in result.stdout
     assert "pass  chain 1 shift" in result.stdout
+
+
+def test_lane_views_fail_on_a_shifted_setup_table(tmp_path):
+    case = CASES / "own_lane_views"
+    common = ["--port-tables", case, "--corners", "slow", "--work-dir", tmp_path / "work"]
+    good = run("check_lane_views.py", "--views", case, *common)
+    assert good.returncode == 0
+    assert "4 passed, 0 failed" in good.stdout
+
+    # lower the setup table of the data rising by 20 ps, so that the view is optimistic
+    views = tmp_path / "views"
+    views.mkdir()
+    text = (case / "ssa_lane_slow.lib").read_text()
+    edited = text.replace('values("290.8,294.8,305.9"', 'values("270.8,274.8,285.9"')
+    assert edited != text
+    (views / "ssa_lane_slow.lib").write_text(edited)
+    result = run("check_lane_views.py", "--views", views, *common)
+    assert result.returncode == 1
+    assert ("FAIL  SS setup: 2 arcs, 1 outside 5 ps optimistic or 50 ps pessimistic; most optimistic 21.3 ps "
+            "at phy_rx_data[0] rise") in result.stdout
+    assert "pass  SS hold" in result.stdout
+
+
+def test_lane_views_fail_on_a_missing_view(tmp_path):
+    result = run("check_lane_views.py", "--views", tmp_path, "--port-tables", CASES / "own_lane_views",
+                 "--corners", "slow", "--work-dir", tmp_path / "work")
+    assert result.returncode == 1
+    assert "FAIL  run: cannot run: no slow Liberty view" in result.stdout
