@@ -9,61 +9,123 @@ east edge, and its ``core_clk`` entry at its southwest corner. Ports, formats
 and registers are given in the interface specification, and the design and its
 budgets in the specification.
 
+The figures below come from the hand-off build unless a row names another
+run. That build is the lane database whose checksum begins ``c82b2515`` and
+the top database whose checksum begins ``8040a9a3``, as the manifests list
+them. Both were routed with the ECO stage, whose scripts were not yet
+committed, and handed off at commit ``f4c5cde`` (lane) and ``6bbde95`` (top).
+
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database of its level. None of
-them is kept in the repository. ``make flow-lane`` builds the lane's views in
-``build/lane``, and ``make flow-top`` the top's in ``build/top``.
+``make handoff`` builds every view from the final routed database of its
+level into ``build/handoff/ssa_lane`` and ``build/handoff/ssa_top``. None of
+them is kept in the repository. Each folder holds a ``MANIFEST.txt``, written
+by ``flow/handoff.mk``, which gives the commit, whether the tree was clean,
+the time of the database, and for every file its SHA-256 checksum, the stage
+that made it and its source.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 45 35
+   :widths: 18 41 41
 
    * - View
      - ``ssa_lane``
      - ``ssa_top``
    * - GDS
-     - the routed and filled lane, merged with the kit's cell layouts in
-       KLayout
-     - the routed and filled top with the eight lanes merged in; the SRAM
-       cells stay empty, since the kit ships ``fakeram`` as LEF only
+     - ``ssa_lane.gds``, the routed and filled lane merged with the kit's cell
+       layouts in KLayout
+     - ``ssa_top.gds``, the routed and filled top with the eight lanes merged
+       in; the SRAM cells stay empty, since the kit ships ``fakeram`` as LEF
+       only
    * - LEF
-     - abstract of the routed lane, pins and routing blockages on M1 to M6
-     - not built yet
+     - ``ssa_lane.lef``, abstract with pins and blockages on M1 to M6
+     - ``ssa_top.lef``, abstract with pins and blockages on M1 to M7
    * - Liberty
-     - slow (SS, 0.63 V, 100 C), typical (TT) and fast (FF), each written from
-       the routed lane in a session of its own
-     - not built yet
+     - ``ssa_lane_slow.lib`` (SS, 0.63 V, 100 C), ``ssa_lane_typical.lib``
+       (TT) and ``ssa_lane_fast.lib`` (FF), the same files that the top was
+       built with
+     - ``ssa_top_slow.lib``, ``ssa_top_typical.lib`` and
+       ``ssa_top_fast.lib``, a flat model of the whole top with the lanes
+       read from the lane views beside it
    * - Netlist
-     - routed Verilog netlist with the scan chains stitched
-     - routed Verilog netlist with the top's eight chains stitched
+     - ``ssa_lane.v`` without supply pins, ``ssa_lane_pg.v`` with ``VDD`` and
+       ``VSS``
+     - ``ssa_top.v`` and ``ssa_top_pg.v``, likewise
    * - SPEF
-     - parasitics extracted from the routed lane
-     - parasitics extracted from the routed top
+     - ``ssa_lane.spef``, one file for all three corners
+     - ``ssa_top.spef``, likewise
    * - SDC
-     - one file per mode, ``func`` and ``shift``
-     - one file per mode, ``func`` and ``shift``
+     - ``ssa_lane_func.sdc`` and ``ssa_lane_shift.sdc``
+     - ``ssa_top_func.sdc`` and ``ssa_top_shift.sdc``
+   * - Database
+     - ``ssa_lane.odb``
+     - ``ssa_top.odb``
    * - Clock schedule record
      - none, the lane has no scheduled offsets
      - ``doc/clock_schedule.rst``: no offset group is built, and the record
        gives the routed slack behind that choice
    * - Hold-buffer area
-     - 3.76% of the cell area at depth 24 (run lane-3)
-     - 6.85% of the cell area (run top-2)
+     - 3.57% of the cell area (hand-off build, final stage report)
+     - 4.05% of the cell area (hand-off build, final stage report)
 
 Each Liberty view is written with one corner loaded, because with several
 corners loaded every view would take the slow corner's delays. Its SDC leaves
-out the driving cells, because the top drives the lane's ports itself. The
-views also time ``scan_clk``, so that the top's ``shift`` mode finds arcs
-through the lanes. A top timed with the lane's Liberty leaves out the paths
-inside the lanes. The project's flat timing reads both levels' netlists and
-each lane's SPEF under its instance, and that is the timing to trust across
-the boundary.
+out the driving cells, because the level above drives the ports itself. The
+views also time ``scan_clk``, so that a ``shift`` mode above finds arcs
+through them. The views carry no clock uncertainty, and their clock-to-output
+arcs are cell delays without the 5% on-chip variation, so you must apply both
+in the level that reads them, as the top's constraints do. Their setup and
+hold checks already hold the variation inside the block.
 
-The lane views that the run records describe were built at depth 24 (run
-lane-3). The package now sets depth 26, and no run record yet covers the lane
-at that depth.
+The top's views are written from the copy of its database in the hand-off
+folder and read the lane views from the hand-off folder too. ``make handoff``
+stops with an error when a lane view is newer than the top's floorplan,
+because the top was then built from other lane views. Each of the top's
+Liberty views took about 2 minutes to write on 2 threads (145 s, 121 s and
+108 s for SS, TT and FF) and is 7.4 to 7.8 MB. The view writer leaves out path
+exceptions that use ``-through`` or ``-to``, so the top's model can be tighter
+than the top's own timing on those paths.
+
+The kit gives one set of extraction rules, with no corner of its own, so one
+SPEF serves SS, TT and FF, and the corners differ only in their cell
+libraries. The SDC files source the sign-off command's helper
+(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, so you need that helper,
+or a procedure of the same name, to read them.
+
+A top timed with the lane's Liberty leaves out the paths inside the lanes. The
+project's flat timing reads both levels' netlists and each lane's SPEF under
+its instance, and that is the timing to trust across the boundary.
+
+Lane view check
+---------------
+
+``make handoff`` then runs ``scripts/own/check_lane_views.py``, which times
+the handed-off lane database with its SPEF at each corner and compares every
+port arc of the lane's Liberty with it. For each input it takes the setup and
+hold of each data edge against each clock, and for each output the late and
+early clock-to-output, with the ports undriven and the outputs loaded with
+2 fF as the constraints set them. A view may be at most 5 ps optimistic and at
+most 50 ps pessimistic. Ports that the constraints hold constant or bound by a
+path exception (the resets, ``scan_out``, ``scan_en``, ``test_mode`` and
+``scan_clk``) are not compared, because their figures are bounds rather than
+port timing.
+
+======  ========  ==========================  =========================
+Corner  Arcs      Most optimistic             Most pessimistic
+======  ========  ==========================  =========================
+SS      2,712     4.3 ps, ``sts_crc_errors``  40.8 ps, ``rxq_data[57]``
+                  clock-to-output             early clock-to-output
+TT      2,712     2.4 ps, likewise            25.9 ps, likewise
+FF      2,712     1.5 ps, likewise            17.6 ps, likewise
+======  ========  ==========================  =========================
+
+The check passed at every corner. Setup agrees to within 0.1 ps and hold to
+within 2.2 ps. The early clock-to-output of ``rxq_data`` is up to 40.8 ps
+earlier in the view than on any real path, because the view pairs the
+earliest clock of the 24 receive FIFO entries with the shortest data path.
+That only makes hold at the top harder. The check is also run by
+``make own-lane``, in about 30 s.
 
 Lanes in the top
 ----------------
@@ -97,31 +159,78 @@ along the top's north edge with channels of 2.16 um.
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
 
+Pin map
+-------
+
+The tables below are generated by ``scripts/pin_map.py`` from the routed DEF
+of each level and list every bus by edge, layer and span. The PHY buses of
+lane k lie on the top's north edge above that lane, the DUT port on the east
+edge, and ``core_clk``, ``scan_clk``, the scan ports, ``test_mode``,
+``scan_en`` and ``core_rst_n`` on the south edge. The lane has its PHY pins
+on its north edge and its core-side pins on its south edge, towards its lane
+agent.
+
+.. include:: pin_map.inc
+
 Clocks
 ------
 
 Each clock enters on a separate port. Insertion counts from that port to each
-register of the clock, the lanes' trees included. The specification, section
-Clock trees, gives the lanes' measured share of each.
+register and SRAM clock pin of the clock, the lanes' trees included, without
+the on-chip variation derates. It was measured by flat timing of the routed
+top with each lane's netlist and SPEF under its instance, with the
+constraints read without driving cells, on the hand-off build.
 
-==================  ========================  ==============================  ==========
-Clock               Entry                     Insertion                       Skew
-==================  ========================  ==============================  ==========
-``core_clk``        southwest corner          650 ps                          120 ps
-``tx_clk``          north edge centre         380 ps                          60 ps
-``rx_clk_<k>``      north edge, above lane k  380 ps                          60 ps
-``dut_clk``         east edge                 bounded by the port budgets
-``scan_clk``        south edge                no limit, shift mode only
-==================  ========================  ==============================  ==========
+==================  =========================  ==============  ==============  ========
+Clock               Entry                      SS mean, max    FF mean, max    Limit
+==================  =========================  ==============  ==============  ========
+``core_clk``        south edge, 11.05 um       515.9, 564.8    322.4, 347.6    650 ps
+``tx_clk``          north edge, 212.84 um      356.1, 365.9    219.9, 227.4    380 ps
+``rx_clk_<k>``      north edge, above lane k   266.5, 268.6    167.6, 169.2    380 ps
+``dut_clk``         east edge, 24.88 um        282.3, 298.9    145.0, 157.1    budgets
+``scan_clk``        south edge, 10.96 um       not measured    not measured    none
+==================  =========================  ==============  ==============  ========
 
 The ``core_clk`` insertion is held to 650 ps so that both adapters' trees match
-at the chip clock root. The limit applies before scheduled offsets, which add up
-to 150 ps at the groups listed in the clock schedule record. The functional
-clocks are asynchronous to each other, and the chip must not relate them.
+at the chip clock root. The chip's tree must deliver ``core_clk`` to both
+adapters' ports with equal delay, and the second adapter must see a mean
+insertion of 515.9 ps at SS and 322.4 ps at FF behind its port. The latest
+``core_clk`` pin is the receive descriptor SRAM's clock at 564.8 ps, and the
+latest register pin is in lane 4 at 546.5 ps. The limit applies before
+scheduled offsets, which add up to 150 ps at the groups listed in the clock
+schedule record. The functional clocks are asynchronous to each other, and the
+chip must not relate them.
 
-The port budgets are given in the specification, section Port budgets. The PHY
-budgets and the DUT budgets count from each clock at its port, because each
-of these clocks arrives beside its data.
+Port budgets
+------------
+
+The budgets count from each clock at its port, because each of these clocks
+arrives beside its data. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and
+every output loaded with 2 fF in the sign-off timing, and you must not drive
+the ports more weakly or load them more heavily than that.
+
+=======================================  ============  ==================  ==================
+Top ports                                Clock         Input delay (ns)    Output delay (ns)
+=======================================  ============  ==================  ==================
+``phy<k>_rx_data``, ``phy<k>_rx_ctrl``   ``rx_clk_k``  0.2 min, 1.5 max
+``phy<k>_tx_data``, ``phy<k>_tx_ctrl``   ``tx_clk``                        0 min, 1.6 max
+``dut_in_*``, ``dut_out_ready``          ``dut_clk``   0.3 min, 2.5 max
+``dut_out_*``, ``dut_in_ready``          ``dut_clk``                       0 min, 2.5 max
+``scan_in``                              ``core_clk``  0 min, 0.4 max
+every port in shift                      ``scan_clk``  0 min, 3.3 max      0 min, 3.3 max
+=======================================  ============  ==================  ==================
+
+The ``scan_in`` budget counts from the mean ``core_clk`` arrival at the
+registers instead. The resets are bounded by ``set_max_delay`` of 833 ps from
+their ports, ``scan_in`` by one ``tx_clk`` period of 3,333 ps, and
+``scan_out`` by 833 ps from its last flop. Each exception has its reason in
+the constraints.
+
+The lane's own budgets count from the mean clock arrival at its registers.
+Its PHY inputs take -0.1 ns min and 1.55 ns max against ``rx_clk``, its PHY
+outputs 0 ns min and 2.03 ns max against ``tx_clk``, its core-side ports
+0 to 0.4 ns against ``core_clk`` (outputs -0.03 to 0.4 ns), and every port
+0 to 3.3 ns in shift, with the same driver and load.
 
 Scan
 ----
@@ -142,50 +251,86 @@ The flops are ordered by clock domain from the PHY side towards the core side,
 so that a chain crosses each domain boundary once. A chain passes a lockup
 latch (``scan_lockup_*``) where it changes clock tree, which took 2 latches in
 lane-3, and no chain ends on the first stage of a synchronizer. The reset
-synchronizers are the only registers outside the chains. No run record yet
-covers the top's own chains.
+synchronizers are the only registers outside the chains.
 
 Resets
 ------
 
 The adapter has one active-low reset per clock domain: ``core_rst_n``,
 ``tx_rst_n``, ``rx_rst_n_0`` to ``rx_rst_n_7`` and ``dut_rst_n``. Each is
-asynchronous at its pin. You may assert any of them alone, for any width down
-to one cycle, with its clock running or stopped, while the other domains run.
-No port accepts or offers a transfer while the logic behind it is in reset,
-and the first access after a reset ends is served normally.
+asynchronous at its pin and asserts at once.
 
-What each reset alone does is given in the interface specification, section
-Reset of one domain alone. A core reset looks to each lane like a lost
-connection, a ``tx_rst_n`` or ``rx_rst_n_<k>`` looks to the top like a lost
-connection on the lanes concerned, whose frames are then sent again from
-staging, and a ``dut_rst_n`` clears the DUT FIFOs.
+At power-on, assert every reset with every clock running and release them in
+any order. Each domain leaves reset two edges of its own clock after its pin
+is released. The dual-clock FIFOs reset both of their sides through a handshake,
+so neither side accepts a transfer until both are released. After a reset
+ends, the first access in the first cycle is served normally.
+
+You may also assert any reset alone, for any width down to one cycle, with its
+clock running or stopped, while the other domains run. No port accepts or
+offers a transfer while the logic behind it is in reset. What each reset alone
+does is given in the interface specification, section Reset of one domain
+alone. A core reset looks to each lane like a lost connection, a ``tx_rst_n``
+or ``rx_rst_n_<k>`` looks to the top like a lost connection on the lanes
+concerned, whose frames are then sent again from staging, and a
+``dut_rst_n`` clears the DUT FIFOs.
 
 Power
 -----
 
 The top's supply pins (``VDD`` and ``VSS``) are on M7, and its M7 straps join
 the lanes' M6 supply pins. Static IR drop is at most 2.5% per rail from the
-top's pins to any cell. The drops of the two levels add, so the limit is shared.
+top's pins to any cell. The drops of the two levels add, so the limit is
+shared.
 
-===============  ========  ===============================================
-Level            IR drop   Covers
-===============  ========  ===============================================
-``ssa_lane``     1.0%      from the lane's M6 pins to its cells
-``ssa_top``      1.5%      from the top's M7 pins to the lanes' pins and
-                           to the top's cells and macros
-===============  ========  ===============================================
+===============  ========  =============  ============  =====================================
+Level            Share     IR drop        Power         Run
+===============  ========  =============  ============  =====================================
+``ssa_lane``     1.0%      0.25%          3.34 mW       lane-whole-5, on the hand-off lane
+``ssa_top``      1.5%      0.73%          217.4 mW      top-3, on the earlier build top-2
+===============  ========  =============  ============  =====================================
+
+Power is the workload run's figure. The top's row does not yet cover the
+hand-off build. Placeholder: its IR drop and power come from the top's next
+whole sign-off run (``make signoff``) on the hand-off build.
 
 The drop analysis counts 4 mW for each ``fakeram_256x64`` (16 staging banks and
 the tag table) and 2 mW for each ``fakeram7_128x64`` (the two descriptor
 queues), 72 mW of macros in all. The chip's grid must deliver the supply at
 the adapter's M7 pins, outside this budget.
 
-Not done yet
-------------
+SRAM models
+-----------
 
-The lane is signed off at depth 26 (run lane-4). The top is routed, filled and
-merged to GDS (run top-2), and its whole sign-off run is recorded in
-``runs/`` with its misses. The top's own LEF and Liberty views are not built,
-and the SRAM cells are empty in its GDS because the kit ships no layout for
-them. The open items stand in ``signoff/pending``.
+The top's 19 SRAMs are the kit's ``fakeram_256x64`` and ``fakeram7_128x64``.
+The kit gives them a LEF view and a typical Liberty view only, with no
+layout and no slow or fast corner. The top's constraints
+derate their delays by 10% both ways in place of the missing corners, and the
+drop analysis takes the fixed powers above. Every figure that passes through
+an SRAM is therefore an estimate: the SRAM paths in the top's setup and hold
+slack and in the top's Liberty views, the tag table's one-cycle lookup, the
+``core_clk`` insertion at the SRAM clock pins, the SRAM share of the power
+and IR drop, and the SRAM cells of the GDS, which are empty. You must place
+the real memories' layouts and check their timing against these paths before
+tape-out.
+
+Checks not run
+--------------
+
+- The top's whole sign-off on the hand-off build. Its last whole run, top-3 on
+  build top-2, is recorded in ``runs/`` with its misses.
+- The lane's whole sign-off run lane-whole-5 on the hand-off lane failed one
+  item only, a testbench file that reaches inside the design. Every other
+  check passed or did not apply.
+- No check compares the top's Liberty views with the routed top. The lane view
+  check covers the lane only, leaves out the ports named above and the four
+  arcs that capture on a falling edge, and does not read the clock tree,
+  pulse width or period arcs.
+- DRC and LVS of the merged top GDS with real SRAM layouts, which the kit
+  lacks. LVS from LEF views gives false opens, so none was run that way.
+- The equivalence jobs were not rerun on the hand-off build's netlists.
+- Insertion of ``scan_clk``, which has no limit.
+- A flat sign-off of both levels together, which the sign-off command does not
+  make. The project's flat timing (``make own-top``) stands in for it.
+
+The open items stand in ``signoff/pending``.
