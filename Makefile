@@ -74,13 +74,15 @@ slack: build/lane/final.odb build/top/final.odb
 	  --hold-report build/top/reports/final.hold.txt
 
 # every level rebuilt and signed off, with the own checks; lane first, then the top
+# SIGNOFF_ARGS adds options to both runs, such as --record or --release.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory flow-lane || status=1; \
-	$(SIGNOFF) run signoff/ssa_lane.toml || status=1; \
+	$(SIGNOFF) run signoff/ssa_lane.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-lane || status=1; \
 	$(MAKE) --no-print-directory flow-top || status=1; \
-	$(SIGNOFF) run signoff/ssa_top.toml || status=1; \
+	$(SIGNOFF) run signoff/ssa_top.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-top || status=1; \
 	exit $$status
