@@ -60,8 +60,9 @@ foreach box $black_boxes {
 read_rtl {*}$read_args {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# keep the clock gates and synchronizers as instantiated
-set kept [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+# keep the library cells of the text as instantiated
+# These are the clock gates and the clock muxes' select cells.
+set kept [get_cells -quiet -hierarchical -filter "ref_name =~ *_ASAP7_75t_*"]
 if {[llength $kept]} {
   set_dont_touch $kept
 }
