@@ -200,7 +200,7 @@ puts "flow: core_clk trunk of [llength $points] buffers to ($lane_row_middle, $b
 # They branch off at the end of the trunk, since each partition's own tree
 # adds about 200 ps that the top's registers make up in the band's tree.
 set tree_buffer $clock_root_buffer
-grow_pin_tree core_clk_lanes $trunk_net [lane_pins core_clk] [expr {$lane_y - $lane_tree_gap}] 4
+grow_pin_tree core_clk_lanes $trunk_net [lane_pins core_clk] [expr {$lane_y - $lane_tree_gap}] $partition_leaf_size
 
 # band: delay to match the partitions, then an H-tree to the taps
 set band_net $trunk_net
@@ -268,7 +268,7 @@ puts "flow: moved $moved core_clk sinks to [llength $taps] taps"
 
 # tx_clk: H-tree along the north strip from the port at its middle
 set strip_y [expr {$lane_y + $lane_height + $strip_tree_gap}]
-grow_pin_tree tx_clk_tree [[$block findBTerm tx_clk] getNet] [lane_pins tx_clk] $strip_y
+grow_pin_tree tx_clk_tree [[$block findBTerm tx_clk] getNet] [lane_pins tx_clk] $strip_y $partition_leaf_size
 
 # rx_clk_<k>: one buffer by the port above each partition
 set tree_buffer $rx_buffer
@@ -327,7 +327,7 @@ set scan_tree_y [expr {$lane_y - $lane_tree_gap - 1.0}]
 set lane_scan_net [buffer_chain scan_clk_row $clock_root_buffer $scan_net $scan_x $scan_y \
   $lane_row_middle $scan_tree_y $scan_row_stages]
 set tree_buffer $clock_root_buffer
-grow_pin_tree scan_clk_lanes $lane_scan_net $lane_scan_pins $scan_tree_y 4
+grow_pin_tree scan_clk_lanes $lane_scan_net $lane_scan_pins $scan_tree_y $partition_leaf_size
 
 # route the hand-built trees on the upper layers
 foreach net $trunk_nets {
@@ -419,112 +419,261 @@ foreach name $hand_buffers {
   set_dont_touch [get_cells $name]
 }
 
-# leaf buffers of the registers' tree, with their places
-set leaf_buffers {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} {
-    continue
-  }
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL"} {
-    continue
-  }
-  set registers 0
-  foreach sink [$output getITerms] {
-    if {[string match SDFH* [[[$sink getInst] getMaster] getName]]} {
-      incr registers
+# nets of the core_clk tree below the trunk's end, with their drivers
+# The partitions' own branch is left out, so that no group loads it.
+proc clock_tree_nets {start_nets} {
+  set found {}
+  set queue $start_nets
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[string match core_clk_lanes* [$net getName]] || [lsearch -exact $found $net] >= 0} {
+      continue
     }
-  }
-  if {$registers} {
-    lassign [pin_location [$inst findITerm Y]] x y
-    lappend leaf_buffers [list $inst $x $y]
-  }
-}
-
-# nets above a leaf buffer, nearest first, up to the tap
-proc nets_above {inst} {
-  set nets {}
-  while {1} {
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} {
-      break
-    }
-    lappend nets $net
-    set driver ""
+    lappend found $net
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend queue $output
       }
     }
-    if {$driver eq "" || [lsearch -exact $::hand_buffers [$driver getName]] >= 0 || \
-        ![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    set inst $driver
   }
-  return $nets
+  return $found
 }
 
-# hang each SRAM clock pin on a buffer of its own, early or with the registers
-# A pin of an early group takes the net above its nearest leaf buffer whose
-# arrival, with the pin's own buffer, comes nearest to the group's offset
-# before the registers' mean. Every other SRAM hangs on the leaf's own net
-# level through the same buffer, so that it arrives with the registers.
+# driver, place and arrival of a clock net
+proc net_source {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      lassign [pin_location $iterm] x y
+      set arrival [get_property [get_pins [$driver getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      return [list $x $y $arrival]
+    }
+  }
+  return {}
+}
+
+# balanced tree over a group of pins, splitting the longer side at its median
+# Every node is a buffer at the middle of its pins, and each pin ends on a
+# buffer of its own. Returns the buffers' names.
+proc grow_group_tree {name input_net pins} {
+  set points [lmap pin $pins {pin_location $pin}]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  if {[llength $pins] == 1} {
+    set output_net [clock_buffer $name $::sram_clock_buffer $input_net $x $y]
+    [lindex $pins 0] connect $output_net
+    return [list $name]
+  }
+  set output_net [clock_buffer $name $::clock_root_buffer $input_net $x $y]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set order [lsort -real -indices [lmap point $points {lindex $point $axis}]]
+  set sorted [lmap index $order {lindex $pins $index}]
+  set half [expr {[llength $pins] / 2}]
+  set names [list $name]
+  lappend names {*}[grow_group_tree ${name}_0 $output_net [lrange $sorted 0 [expr {$half - 1}]]]
+  lappend names {*}[grow_group_tree ${name}_1 $output_net [lrange $sorted $half end]]
+  return $names
+}
+
+# mean clock arrival over pins, and their spread
+proc arrival_spread {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+# feed a group's root from a net of the tree over a chain of stages
+# The group's earlier chain, if any, goes first. Returns the net fed from.
+proc feed_group {group_name net x y group_x group_y stages} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[string match ${group_name}_clock_feed_* [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      set ::hand_buffers [lsearch -all -inline -not -exact $::hand_buffers [$inst getName]]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+  set first [$block findInst ${group_name}_clock]
+  if {[[$first findITerm A] getNet] ne "NULL"} {
+    [$first findITerm A] disconnect
+  }
+  set feed $net
+  if {$stages > 0} {
+    set feed [buffer_chain ${group_name}_clock_feed $::clock_root_buffer $net $x $y $group_x $group_y $stages]
+  }
+  [$first findITerm A] connect $feed
+  estimate_parasitics -placement
+  return $net
+}
+
+# SRAM clock groups, each a subtree of its own
+# A group's target is its offset from the registers' mean arrival. Its tree
+# is fed from the net of the core_clk tree whose arrival, plus a chain of
+# buffers to the group's middle and the subtree's delay, lands nearest the
+# target without passing it. The delays are learnt from each trial. A group
+# that still ends early gets delay buffers at its root, and the root's size
+# then trims the arrival.
 estimate_parasitics -placement
 set tap_means [dict values [dict map {net pins} $tap_samples {mean_arrival $pins}]]
 set register_mean [expr {[tcl::mathop::+ {*}$tap_means] / [llength $tap_means]}]
-foreach pin $sram_pins {
-  lassign [pin_location $pin] x y
-  set name [[$pin getInst] getName]
-  set best ""
-  set best_distance 1e9
-  foreach leaf $leaf_buffers {
-    lassign $leaf inst leaf_x leaf_y
-    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+set candidates {}
+foreach net [clock_tree_nets [lrange $trunk_nets 1 end]] {
+  set source [net_source $net]
+  if {[llength $source]} {
+    lappend candidates [list $net {*}$source]
+  }
+}
+puts [format "flow: registers' mean core_clk arrival %.1f ps, %d tree nets to feed SRAM groups" \
+  $register_mean [llength $candidates]]
+foreach group $sram_groups {
+  lassign $group group_name pattern offset
+  set pins {}
+  foreach pin $sram_pins {
+    if {[string match $pattern [[$pin getInst] getName]]} {
+      lappend pins $pin
     }
   }
-  set offset 0.0
-  foreach group $sram_early_groups {
-    lassign $group pattern group_offset
-    if {[string match $pattern $name]} {
-      set offset $group_offset
+  if {![llength $pins]} {
+    error "SRAM group $group_name matches no SRAM"
+  }
+  set rest {}
+  foreach pin $sram_pins {
+    if {[lsearch -exact $pins $pin] < 0} {
+      lappend rest $pin
     }
   }
-  set candidates [concat [list [[$best findITerm Y] getNet]] [nets_above $best]]
-  set aim [expr {$register_mean - $offset - $sram_buffer_delay}]
-  set chosen [lindex $candidates 0]
-  set chosen_error 1e9
-  foreach net $candidates {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+  set sram_pins $rest
+  set target [expr {$register_mean + $offset}]
+  set points [lmap pin $pins {pin_location $pin}]
+  set group_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set group_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+
+  # build the subtree on a net of its own, then feed it
+  set root_net [odb::dbNet_create $block ${group_name}_clock_root]
+  grow_group_tree ${group_name}_clock $root_net $pins
+  [[$block findInst ${group_name}_clock] findITerm A] disconnect
+  odb::dbNet_destroy $root_net
+  set sta_pins [lmap pin $pins {get_pins [[$pin getInst] getName]/clk}]
+  set subtree_delay $sram_subtree_delay
+  set stage_delay $sram_chain_stage_delay
+  set tried {}
+  set fed ""
+  for {set round 0} {$round < $sram_feed_trials} {incr round} {
+
+    # pick the untried net whose predicted arrival lands nearest the target
+    set best ""
+    set best_error 1e9
+    foreach candidate $candidates {
+      lassign $candidate net x y arrival
+      if {[dict exists $tried [$net getName]]} {
+        continue
+      }
+      set stages [expr {int(abs($x - $group_x) + abs($y - $group_y)) / int($sram_chain_step)}]
+      set error [expr {$arrival + $stages * $stage_delay + $subtree_delay - $target}]
+      if {$error > $sram_group_tolerance / 2} {
+        continue
+      }
+      if {abs($error) < $best_error} {
+        set best [list $net $x $y $arrival $stages]
+        set best_error [expr {abs($error)}]
       }
     }
-    if {$driver eq ""} {
-      continue
+    if {$best eq ""} {
+      break
     }
-    set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-    if {abs($arrival - $aim) < $chosen_error} {
-      set chosen $net
-      set chosen_error [expr {abs($arrival - $aim)}]
+
+    # feed the group from it, measure, and learn the chain's and subtree's delay
+    lassign $best net x y source_arrival stages
+    set fed [feed_group $group_name $net $x $y $group_x $group_y $stages]
+    lassign [arrival_spread $sta_pins] mean earliest latest
+    set root_arrival [get_property [get_pins ${group_name}_clock/A] arrival_max_rise]
+    set subtree_delay [expr {$mean - $root_arrival}]
+    if {$stages > 0} {
+      set stage_delay [expr {($root_arrival - $source_arrival) / $stages}]
+    }
+    dict set tried [$net getName] [list [expr {$mean - $target}] $best]
+    puts [format "flow: %s trial %d from %s (%.1f ps) over %d stages, pins %.1f to %.1f ps, mean %+.1f from the target" \
+      $group_name $round [$net getName] $source_arrival $stages $earliest $latest [expr {$mean - $target}]]
+    if {abs($mean - $target) <= $sram_group_tolerance / 2} {
+      break
     }
   }
-  set sram_net [clock_buffer ${name}_clock_buffer $sram_clock_buffer $chosen $x $y]
-  $pin connect $sram_net
-  set_dont_touch [get_cells ${name}_clock_buffer]
-  puts [format "flow: %s clk on its own buffer from %s, aimed %.0f ps before the registers, off by %.1f" \
-    $name [$chosen getName] $offset $chosen_error]
+  if {![dict size $tried]} {
+    error "SRAM group $group_name: no net of the core_clk tree is early enough for [format %.0f $target] ps"
+  }
+
+  # keep the best trial that is not late, else the least late
+  set chosen ""
+  set chosen_score 1e9
+  dict for {name trial} $tried {
+    lassign $trial error
+    set score [expr {$error > $sram_group_tolerance / 2 ? 1000 + $error : abs($error)}]
+    if {$score < $chosen_score} {
+      set chosen [lindex $trial 1]
+      set chosen_score $score
+    }
+  }
+  lassign $chosen net x y source_arrival stages
+  if {$net ne $fed} {
+    feed_group $group_name $net $x $y $group_x $group_y $stages
+  }
+
+  # pad a group that still ends early, then trim with the root buffer's size
+  set pad_delay $sram_pad_delay
+  for {set round 0} {$round < $pad_rounds} {incr round} {
+    lassign [arrival_spread $sta_pins] mean earliest latest
+    if {$mean >= $target - $pad_delay / 2} {
+      break
+    }
+    set buffer [insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins ${group_name}_clock/A] \
+      -buffer_name ${group_name}_clock_pad_${round}_ -net_name ${group_name}_clock_pad_${round}_]
+    lappend hand_buffers [get_full_name $buffer]
+    estimate_parasitics -placement
+    set pad_delay [expr {[lindex [arrival_spread $sta_pins] 0] - $mean}]
+  }
+  set root [$block findInst ${group_name}_clock]
+  set best_master [[$root getMaster] getName]
+  lassign [arrival_spread $sta_pins] mean
+  set best_error [expr {abs($mean - $target)}]
+  foreach master $sram_trim_buffers {
+    $root swapMaster [$db findMaster $master]
+    estimate_parasitics -placement
+    lassign [arrival_spread $sta_pins] mean
+    if {abs($mean - $target) < $best_error} {
+      set best_master $master
+      set best_error [expr {abs($mean - $target)}]
+    }
+  }
+  $root swapMaster [$db findMaster $best_master]
+  estimate_parasitics -placement
+  lassign [arrival_spread $sta_pins] mean earliest latest
+  puts [format "flow: SRAM group %s, %d pins, aimed %+.0f ps, at %+.1f (pins %+.1f to %+.1f) from the registers' mean" \
+    $group_name [llength $pins] $offset [expr {$mean - $register_mean}] [expr {$earliest - $register_mean}] \
+    [expr {$latest - $register_mean}]]
+}
+if {[llength $sram_pins]} {
+  error "SRAM clock pins in no group: [lmap pin $sram_pins {[$pin getInst] getName}]"
+}
+foreach name $hand_buffers {
+  set_dont_touch [get_cells $name]
 }
 detailed_placement
 
 # measured SRAM clock offsets against the registers' mean arrival
 estimate_parasitics -placement
-foreach pin $sram_pins {
-  set name [[$pin getInst] getName]
+foreach sram $srams {
+  set name [$sram getName]
   set arrival [get_property [get_pins $name/clk] arrival_max_rise]
   puts [format "flow: %s clk at %.1f ps, %+.1f from the registers' mean" $name $arrival [expr {$arrival - $register_mean}]]
 }
@@ -554,16 +703,9 @@ set_dont_use $hold_cells
 detailed_placement
 check_placement
 
-# hold cells, which hold repair names hold<N>, and their share of the cell area
-set hold_area 0.0
-set hold_count 0
-foreach inst [$block getInsts] {
-  if {[regexp {^hold\d+$} [$inst getName]]} {
-    set master [$inst getMaster]
-    set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    incr hold_count
-  }
-}
+# hold cells and their share of the cell area
+# Hold cells are counted by master, since setup repair can place them too.
+lassign [cells_of_masters {HB*}] hold_count hold_area
 lassign [cell_area_summary] count placed_area
 set summary [open $report_dir/4_cts.hold_cells.txt w]
 puts $summary [format "hold_cells %d\nhold_area_um2 %.2f\ncell_area_um2 %.2f\nhold_area_pct %.2f" \

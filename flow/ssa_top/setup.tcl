@@ -42,6 +42,11 @@ set trunk_step 80.0
 set trunk_layers M6-M7
 set tree_layers M4-M7
 set band_tap_offset 56.0
+
+# partition clock pins per leaf buffer of their trees
+# Four pins on one buffer, 160 um from the first to the last, gave 61 ps of
+# clock slew at TT on the last pin.
+set partition_leaf_size 2
 set band_delay_buffers 0
 set band_delay_buffer BUFx4_ASAP7_75t_L
 
@@ -55,20 +60,36 @@ set pad_tolerance 15.0
 set lane_tree_gap 4.0
 set strip_tree_gap 4.0
 set rx_buffer BUFx8_ASAP7_75t_L
-set scan_dut_stages 13
-set scan_row_stages 4
 
-# SRAM clock pins, each on a buffer of its own
-# The staging banks and the tag table form the early group, which the clock
-# schedule record gives with its paths and slack. The descriptor SRAMs stay
-# with the registers, since their address paths from the agents leave too
-# little setup slack at SS.
-set sram_clock_buffer BUFx4_ASAP7_75t_L
-set sram_buffer_delay 18.0
-set sram_early_groups {
-  {u_xbar.g_bank*.u_bank.u_sram.u_macro 100.0}
-  {u_tag_table.u_sram.u_macro 40.0}
+# scan_clk chains to the dut_clk mux and to the partitions' row
+# The row chain has a stage fewer than before the partitions' pin tree
+# took pairs, so that shift still reaches the partitions when it did.
+set scan_dut_stages 13
+set scan_row_stages 3
+
+# SRAM clock groups, offset from the registers' mean arrival, ps
+# Each group is a subtree of its own with a buffer at every pin. The offsets
+# and the slack that sets them are given in the clock schedule record. The
+# descriptor SRAMs arrive with the registers, because their address paths
+# from the agents leave too little setup slack at SS for an early clock.
+set sram_groups {
+  {banks u_xbar.g_bank*.u_bank.u_sram.u_macro -100.0}
+  {tag_table u_tag_table.u_sram.u_macro -40.0}
+  {descriptors u_*_queue.u_sram.u_macro 0.0}
 }
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_group_tolerance 10.0
+
+# first guesses of the feed's delays, replaced by measured ones
+set sram_subtree_delay 90.0
+set sram_chain_stage_delay 20.0
+set sram_chain_step 60.0
+
+# trials of feed nets for a group, and root buffers tried to trim its arrival
+set sram_feed_trials 6
+set sram_trim_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+set sram_pad_delay 25.0
 
 # repair margins, ps
 set setup_margin 20
@@ -76,6 +97,9 @@ set hold_margin 10
 
 # delay cells for hold repair
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# buffer that the ECO puts back between a port and its loads
+set eco_port_buffer BUFx4_ASAP7_75t_R
 
 # routing
 set signal_layers M2-M7
