@@ -16,10 +16,10 @@ REFERENCE = CASES / "hold_classes_case.hold_cells.txt"
 EXPECTED_ROWS = {
     "sram_inputs": (1, "0.09"),
     "scan_shift": (3, "0.22"),
-    "boundary": (2, "0.13"),
+    "boundary": (2, "0.12"),
     "crossing": (2, "0.13"),
     "other": (1, "0.06"),
-    "total": (9, "0.63"),
+    "total": (9, "0.61"),
 }
 
 EXPECTED_CELLS = {
@@ -74,7 +74,9 @@ def run_layout(work_dir, script, reference=None):
             "HOLD_CLASSES_STAGE": "case",
             "HOLD_CLASSES_REFERENCE": str(reference),
         })
-    tool = environment.get("LAYOUT_TOOL", "laypnr")
+    tool = environment.get("LAYOUT_TOOL")
+    if not tool:
+        raise SystemExit("hold classes: LAYOUT_TOOL is not set; run this through make, whose tool include names it")
     result = subprocess.run([tool, "-exit", "-no_splash", "-threads", "1", str(script)], cwd=ROOT,
                             env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     lines = [line for line in result.stdout.splitlines() if line.startswith("flow:")]
@@ -156,7 +158,7 @@ def main():
             "total cells 9, but fewer.txt gives 8")),
         ("less area in the reference", lambda folder: check_failing_case(
             folder, SCRIPT, write_reference(folder / "area.txt", hold_area_um2="0.57", hold_area_pct="17.07"),
-            "total area_um2 0.63, but area.txt gives 0.57")),
+            "total area_um2 0.61, but area.txt gives 0.57")),
         ("no reference", lambda folder: check_failing_case(
             folder, SCRIPT, folder / "missing.txt", "no hold cell report")),
         ("a cell without a class", lambda folder: check_failing_case(

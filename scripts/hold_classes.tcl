@@ -209,8 +209,8 @@ proc hold_read_summary {file_name} {
 }
 
 # table of hold cells by class, checked against the stage's hold cell report
-# Hold repair names its cells hold<N>, and the cell-mix check counts them by
-# that name. The share is of the cell area in the report, and the total row
+# Hold cells are the HB cells, counted by master as the cell-mix check counts
+# them. The share is of the cell area in the report, and the total row
 # must repeat the report's count and area, or the command fails.
 proc report_hold_classes {stage {reference ""}} {
   global report_dir hold_classes hold_partitioned hold_cut_walks
@@ -230,7 +230,7 @@ proc report_hold_classes {stage {reference ""}} {
     if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
       set hold_partitioned 1
     }
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    if {[string match HB* [$master getName]]} {
       lappend hold_cells $inst
     }
   }

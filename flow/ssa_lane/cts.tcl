@@ -26,7 +26,6 @@ add_shift_scenes {SS FF}
 # repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
-set before_hold [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
 estimate_parasitics -placement
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
@@ -35,20 +34,8 @@ detailed_placement
 check_placement
 
 # hold cells and their share of the cell area
-set known [dict create]
-foreach name $before_hold {
-  dict set known $name 1
-}
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set hold_count 0
-set hold_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![dict exists $known [$inst getName]]} {
-    set master [$inst getMaster]
-    set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    incr hold_count
-  }
-}
+# Hold cells are counted by master, since setup repair can place them too.
+lassign [cells_of_masters {HB*}] hold_count hold_area
 lassign [cell_area_summary] count placed_area
 set hold_report [open $report_dir/4_cts.hold_cells.txt w]
 puts $hold_report [format "hold_cells %d\nhold_area_um2 %.2f\ncell_area_um2 %.2f\nhold_area_pct %.2f" \

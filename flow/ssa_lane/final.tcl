@@ -27,17 +27,8 @@ report_vt_share final
 lassign [cell_area_summary] count placed_area
 lassign [cells_of_masters {FILLER* DECAP* TAPCELL*}] filler_count filler_area
 
-# hold cells, which hold repair names hold*
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set hold_area 0.0
-set hold_count 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match hold* [$inst getName]]} {
-    set master [$inst getMaster]
-    set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    incr hold_count
-  }
-}
+# hold cells by master, wherever repair placed them
+lassign [cells_of_masters {HB*}] hold_count hold_area
 set cell_area [expr {$placed_area - $filler_area}]
 set summary [open $report_dir/final.hold_cells.txt w]
 puts $summary [format "hold_cells %d\nhold_area_um2 %.2f\ncell_area_um2 %.2f\nhold_area_pct %.2f" \
@@ -46,6 +37,7 @@ close $summary
 puts [format "flow: final %d hold cells, %.1f um2, %.2f%% of the cell area" $hold_count $hold_area \
   [expr {100.0 * $hold_area / $cell_area}]]
 set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts [format "flow: final %d cells and %.1f um2 without fill, decap and taps, utilization %.1f%%" \
   [expr {$count - $filler_count}] [expr {$placed_area - $filler_area}] \

@@ -14,8 +14,8 @@ ROW_HEIGHT = 0.270
 PHYSICAL_ONLY = re.compile(r"^(FILLER|FILLERxp5|DECAP|TAPCELL)")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
-# The flow's hold repair names every cell that it inserts hold<N>.
-HOLD_NAME = re.compile(r"^hold\d+$")
+# Hold cells by master: the flow's hold and setup repair both place them.
+HOLD_MASTER = re.compile(r"^HB\d")
 
 
 def read_level(def_file, lefs):
@@ -60,7 +60,7 @@ def read_level(def_file, lefs):
             continue
         level["counts"][vt.group(1)] += 1
         level["logic_area"] += area
-        if HOLD_NAME.match(name):
+        if HOLD_MASTER.match(master):
             level["hold_area"] += area
             level["hold_count"] += 1
     if unknown:

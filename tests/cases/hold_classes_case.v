@@ -40,5 +40,5 @@ module hold_case (core_clk, rx_clk, scan_en, scan_in, in_data, out_data);
   HB3xp67_ASAP7_75t_R hold6 (.A(e_q), .Y(h6));
   HB1xp67_ASAP7_75t_R hold7 (.A(c_q), .Y(h7));
   HB4xp67_ASAP7_75t_R hold8 (.A(h7), .Y(h8));
-  BUFx2_ASAP7_75t_R hold9 (.A(d_q), .Y(out_data));
+  HB1xp67_ASAP7_75t_R hold9 (.A(d_q), .Y(out_data));
 endmodule
