@@ -1,5 +1,29 @@
 # ECO of a routed layout
 
+# input ports whose net reaches a cell other than a buffer or delay cell
+# Repair can move a port's loads off its buffer, and a partition pin or a
+# gate on a port net then fails sign-off's port buffer check.
+proc eco_unbuffered_ports {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && ![string match BUF* $master] && ![string match HB* $master]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $loads]} {
+      lappend found [list [$bterm getName] $loads]
+    }
+  }
+  return $found
+}
+
 # violations left on a routed and extracted layout, in every scene
 proc eco_violations {} {
   dict create \
@@ -7,7 +31,8 @@ proc eco_violations {} {
     hold [expr {[worst_slack -min] < 0.0}] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count]
+    fanout [sta::max_fanout_violation_count] \
+    port_buffers [llength [eco_unbuffered_ports]]
 }
 
 # placement and master of every instance, to see what a repair touched
@@ -41,8 +66,13 @@ proc eco_repair {name setup_margin hold_margin hold_cells} {
     return 0
   }
 
-  # repair on the extracted wires
+  # buffer the port nets again, then repair on the extracted wires
   set snapshot [eco_snapshot]
+  foreach port [eco_unbuffered_ports] {
+    lassign $port port_name loads
+    insert_buffer -buffer_cell $::eco_port_buffer -load_pins $loads -buffer_name eco_port_ -net_name eco_port_
+    puts "flow: $port_name buffered again ahead of [llength $loads] loads"
+  }
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use $hold_cells

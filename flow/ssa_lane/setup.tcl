@@ -28,6 +28,9 @@ set hold_margin 10
 # pins leave them room on M1.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# buffer that the ECO puts back between a port and its loads
+set eco_port_buffer BUFx4_ASAP7_75t_R
+
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
