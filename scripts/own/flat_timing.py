@@ -73,7 +73,7 @@ def read_slacks(path):
     slacks = []
     for number, line in enumerate(need_file(path, "slack table").read_text().splitlines(), 1):
         fields = line.split("\t")
-        if len(fields) != 4 or fields[1] not in ("setup", "hold"):
+        if len(fields) != 4 or fields[1] not in ("setup", "hold", "recovery", "removal"):
             raise CannotRun(f"{path}:{number}: unparsed line {line[:80]}")
         try:
             worst = None if fields[2] == "none" else float(fields[2])
@@ -126,15 +126,20 @@ def measure(arguments, checklist):
 
 
 def judge(checklist, pending, pending_file, run, slacks):
-    # judge setup and hold over all clocks of the run
-    for check in ("setup", "hold"):
-        rows = [row for row in slacks if row[1] == check and row[2] is not None]
+    # every clock's setup and hold, and the asynchronous group's recovery and removal
+    judged = {}
+    for check in ("setup", "hold", "recovery", "removal"):
+        rows = [row for row in slacks if row[1] == check and row[0] != "*" and row[2] is not None]
         if not rows:
-            checklist.item(f"flat_{run}_{check}", False, "no timed path")
+            if check in ("setup", "hold"):
+                checklist.item(f"flat_{run}_{check}", False, "no timed path")
+            else:
+                checklist.note(f"{run}: no {check} check in the asynchronous group")
             continue
         for clock, _, worst, total in rows:
-            print(f"      {run} {check:5} {clock:10} wns {worst:9.1f} ps  tns {total:11.1f} ps")
+            print(f"      {run} {check:8} {clock:12} wns {worst:9.1f} ps  tns {total:11.1f} ps")
         clock, _, worst, _ = min(rows, key=lambda row: row[2])
+        judged.setdefault("setup" if check in ("setup", "recovery") else "hold", []).append(worst)
         total = sum(row[3] for row in rows)
         key = f"flat_{run}_{check}"
         detail = f"worst {worst:.1f} ps on {clock}, total {total:.1f} ps"
@@ -144,6 +149,18 @@ def judge(checklist, pending, pending_file, run, slacks):
             checklist.item(key, True, f"{detail}, open as listed in {pending_file}")
         else:
             checklist.item(key, worst >= 0, detail)
+
+    # a path group that the rows above leave out fails
+    for check in ("setup", "hold"):
+        overall = [row for row in slacks if row[0] == "*" and row[1] == check]
+        if len(overall) != 1:
+            raise CannotRun(f"{run}: no worst slack over all path groups for {check}")
+        worst = overall[0][2]
+        found = min(judged.get(check, []), default=None)
+        covered = worst is None or (found is not None and worst >= found - 0.05)
+        checklist.item(f"flat_{run}_{check}_groups", covered,
+                       f"worst over all path groups {worst if worst is None else f'{worst:.1f} ps'}, "
+                       f"judged above {found if found is None else f'{found:.1f} ps'}")
 
 
 def main():

@@ -27,24 +27,49 @@ proc negative_total {clock_name delay} {
   return $total
 }
 
-# worst and total slack of each clock, setup and hold
+# worst and total slack of one path group
+proc group_row {table group check delay} {
+  if {[catch {find_timing_paths -path_delay $delay -path_group $group -sort_by_slack -group_path_count 1} paths]} {
+    puts "own: no path group $group ($paths)"
+    set paths {}
+  }
+  if {[llength $paths] == 0} {
+    puts $table "$group\t$check\tnone\t0"
+    return
+  }
+  set worst [get_property [lindex $paths 0] slack]
+  puts $table "$group\t$check\t$worst\t[negative_total $group $delay]"
+  puts "own: $group $check worst slack $worst"
+}
+
+# every clock's setup and hold, then recovery and removal
 set table [open $::env(OWN_SLACKS) w]
 foreach clock [all_clocks] {
-  set clock_name [get_name $clock]
-  foreach {check delay} {setup max hold min} {
-    set paths [find_timing_paths -path_delay $delay -path_group $clock_name -sort_by_slack -group_path_count 1]
-    if {[llength $paths] == 0} {
-      puts $table "$clock_name\t$check\tnone\t0"
-      continue
+  group_row $table [get_name $clock] setup max
+  group_row $table [get_name $clock] hold min
+}
+group_row $table asynchronous recovery max
+group_row $table asynchronous removal min
+
+# worst of all groups, so that a group left out shows
+foreach {check delay} {setup max hold min} {
+  set worst none
+  foreach path [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "none" || $slack < $worst} {
+      set worst $slack
     }
-    set worst [get_property [lindex $paths 0] slack]
-    puts $table "$clock_name\t$check\t$worst\t[negative_total $clock_name $delay]"
-    puts "own: $clock_name $check worst slack $worst"
   }
+  puts $table "*\t$check\t$worst\t0"
+  puts "own: all groups $check worst slack $worst"
 }
 close $table
 
 # worst paths for the record
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $::env(OWN_PATHS)
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $::env(OWN_PATHS)
+report_checks -path_delay max -path_group asynchronous -group_path_count 3 -format full_clock_expanded \
+  -digits 1 >> $::env(OWN_PATHS)
+report_checks -path_delay min -path_group asynchronous -group_path_count 3 -format full_clock_expanded \
+  -digits 1 >> $::env(OWN_PATHS)
 puts "own: wrote $::env(OWN_SLACKS) and $::env(OWN_PATHS)"

@@ -51,7 +51,9 @@ def test_flat_timing_fails_on_unlisted_negative_slack():
     assert "FAIL  flat_func_ss_setup: worst -31.5 ps on core_clk" in result.stdout
     assert "pass  flat_func_ss_hold: worst -2.0 ps on tx_clk, total -2.0 ps, open as listed" in result.stdout
     assert "pass  flat_shift_ff_hold" in result.stdout
-    assert "7 passed, 1 failed" in result.stdout
+    assert "FAIL  flat_func_ff_removal: worst -61.8 ps on asynchronous" in result.stdout
+    assert "FAIL  flat_shift_ss_hold_groups: worst over all path groups -40.0 ps, judged above 3.0 ps" in result.stdout
+    assert "16 passed, 3 failed" in result.stdout
 
 
 def test_xstate_fails_on_an_unreset_valid(tmp_path):
