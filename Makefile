@@ -12,6 +12,7 @@ include flow/flow.mk
 include scripts/equiv.mk
 include scripts/own/own.mk
 include scripts/hold_classes.mk
+include scripts/path_classes.mk
 include flow/handoff.mk
 
 # test command: function checks, reference model, flow at full size, early sign-off
