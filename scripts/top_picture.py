@@ -304,23 +304,28 @@ def labels(db, dbu, pixel, entries, shorten, arguments):
     return texts, plates, shortened
 
 
+def counted(count, noun):
+    return f"{count} {noun}" if count == 1 else f"{count} {noun}s"
+
+
 def caption(partitions, srams, shortened, trunk, tree, arguments):
     """Caption for the README; indexed names are written once with N."""
-    masters = sorted({sram["master"] for sram in srams})
-    text = [f"Routed top ({arguments.def_file.name}), drawn from the DEF. The {len(partitions)} partitions "
-            f"({', '.join(sorted({p['master'] for p in partitions}))}) are outlined and labelled with their "
-            f"instance names. The {len(srams)} SRAMs ({', '.join(masters)}) are drawn in tan."]
+    partition_masters = ", ".join(sorted({partition["master"] for partition in partitions}))
+    sram_masters = ", ".join(sorted({sram["master"] for sram in srams}))
+    text = [f"Routed top ({arguments.def_file.name}), drawn from the DEF. The {counted(len(partitions), 'partition')} "
+            f"({partition_masters}) are outlined and labelled with their instance names. "
+            f"The {counted(len(srams), 'SRAM')} ({sram_masters}) are drawn in tan."]
     groups = {}
     for short, full in shortened:
         groups.setdefault(re.sub(r"\d+$", "N", short), set()).add(re.sub(r"\[\d+\]", "[N]", full))
     if groups:
         forms = [f"{short} is {' or '.join(sorted(full))}" for short, full in sorted(groups.items())]
         text.append("SRAM labels shorten the instance names: " + ", ".join(forms) + ".")
-    text.append(f"The core_clk trunk ({len(trunk)} nets, from the clock port through the clock mux and the "
+    text.append(f"The core_clk trunk ({counted(len(trunk), 'net')}, from the clock port through the clock mux and the "
                 f"{arguments.trunk_prefix}* buffers) is red.")
     if tree:
         text.append(f"The core_clk distribution nets ({', '.join(p + '*' for p in arguments.tree_prefix)}, "
-                    f"{len(tree)} nets) are blue.")
+                    f"{counted(len(tree), 'net')}) are blue.")
     text.append("All other signal routing is light grey. The power grid and the standard cells are not drawn.")
     return " ".join(text)
 
