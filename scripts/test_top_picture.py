@@ -68,6 +68,14 @@ def test_fails_without_a_trunk(python, lefs, tmp_path):
     assert not out.exists()
 
 
+def test_fails_on_a_hidden_trunk(python, lefs, tmp_path):
+    out = tmp_path / "hidden_trunk.png"
+    result = draw(python, lefs, CASES / "top_picture_hidden_trunk.def", out)
+    assert result.returncode == 1
+    assert "shows nothing in the colour of trunk" in result.stdout
+    assert not out.exists()
+
+
 def test_fails_on_a_missing_lef(python, lefs, tmp_path):
     out = tmp_path / "no_lef.png"
     result = draw(python, [*lefs, tmp_path / "none.lef"], CASES / "top_picture_good.def", out)

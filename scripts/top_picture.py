@@ -30,6 +30,7 @@ STYLES = {
     "trunk": ("#d0202a", "#d0202a", 1, 0),
     "partition_plate": ("#eef0f4", "#eef0f4", 1, 0),
     "sram_plate": ("#f3e2b8", "#f3e2b8", 1, 0),
+    "outside_plate": ("#ffffff", "#ffffff", 1, 0),
     "label": ("#000000", "#000000", 1, 0),
 }
 
@@ -265,42 +266,79 @@ def fit_label(lines, box, rotated, largest):
     return min(LABEL_MARGIN * along / longest, LABEL_MARGIN * across / (LINE_PITCH * len(lines)), largest)
 
 
-def labels(db, dbu, pixel, entries, shorten, arguments):
-    """Label every box with its instance name, or a short form where that is too small to read."""
+def plate_box(centre, lines, size, rotated):
+    """Box around a label's text, in the units of its centre and size."""
+    along = (max(text_width(line) for line in lines) + 0.4) * size / 2
+    across = (LINE_PITCH * len(lines) + 0.1) * size / 2
+    if rotated:
+        along, across = across, along
+    return (round(centre[0] - along), round(centre[1] - across), round(centre[0] + along), round(centre[1] + across))
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def outside_spot(box, line, size, obstacles, die_box):
+    """Plate beside the box, east, west, north or south, that stays on the die and clear of every obstacle."""
+    half_width = (text_width(line) + 0.4) * size / 2
+    half_height = (LINE_PITCH + 0.1) * size / 2
+    gap = 0.3 * size
+    middle = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    spots = {"east": (box[2] + gap + half_width, middle[1]), "west": (box[0] - gap - half_width, middle[1]),
+             "north": (middle[0], box[3] + gap + half_height), "south": (middle[0], box[1] - gap - half_height)}
+    for side, centre in spots.items():
+        plate = plate_box(centre, [line], size, False)
+        on_die = die_box[0] <= plate[0] and die_box[1] <= plate[1] and plate[2] <= die_box[2] and plate[3] <= die_box[3]
+        if on_die and not any(overlaps(plate, obstacle) for obstacle in obstacles):
+            return plate, side
+    return None, None
+
+
+def labels(db, dbu, pixel, entries, shorten, largest_pixels, obstacles, die_box, arguments):
+    """Label every box with its instance name, or a short form where that is too small to read.
+
+    A label that cannot be read inside its box is placed beside it where there is room."""
     smallest = arguments.label_min * pixel
-    largest = arguments.label_max * pixel
+    largest = largest_pixels * pixel
     suffix = common_suffix_length([entry["name"] for entry in entries]) if shorten else 0
     texts = []
-    plates = []
+    plates = {"inside": [], "outside": []}
     shortened = []
     for entry in entries:
         box = [value / dbu for value in entry["box"]]
         names = [entry["name"], short_name(entry["name"], suffix)] if shorten else [entry["name"]]
 
-        # take the first layout that is readable, else the largest
+        # take the first layout that is readable, else the short form beside the box, else the largest
         candidates = [(name, lines, rotated, fit_label(lines, box, rotated, largest))
                       for name in names for lines in label_layouts(name) for rotated in (False, True)]
         readable = [candidate for candidate in candidates if candidate[3] >= smallest]
         name, lines, rotated, size = readable[0] if readable else max(candidates, key=lambda item: item[3])
+        plate = None
+        if not readable:
+            plate, side = outside_spot(entry["box"], names[-1], largest * dbu, obstacles, die_box)
+            if plate is not None:
+                name, lines, rotated, size = names[-1], [names[-1]], False, largest
+                obstacles.append(plate)
+                entry["beside"] = side
         if size < smallest:
             log(f"warning: label {name} of {entry['name']} is {size / pixel:.1f} pixels high")
         if name != entry["name"]:
             shortened.append((name, entry["name"]))
+        entry["label"] = name
 
-        # centre the text in the box
-        centre = db.Point((entry["box"][0] + entry["box"][2]) // 2, (entry["box"][1] + entry["box"][3]) // 2)
-        text = db.Text("\n".join(lines), db.Trans(1 if rotated else 0, False, centre.x, centre.y))
+        # centre the text in its box or beside it, on a plate that keeps the clock wires off it
+        if plate is None:
+            centre = ((entry["box"][0] + entry["box"][2]) // 2, (entry["box"][1] + entry["box"][3]) // 2)
+            plates["inside"].append(db.Box(*plate_box(centre, lines, size * dbu, rotated)))
+        else:
+            centre = ((plate[0] + plate[2]) // 2, (plate[1] + plate[3]) // 2)
+            plates["outside"].append(db.Box(*plate))
+        text = db.Text("\n".join(lines), db.Trans(1 if rotated else 0, False, centre[0], centre[1]))
         text.size = round(size * dbu)
         text.halign = db.HAlign.HAlignCenter
         text.valign = db.VAlign.VAlignCenter
         texts.append(text)
-
-        # keep the clock wires off the text
-        along = round((max(text_width(line) for line in lines) + 0.4) * size * dbu / 2)
-        across = round((LINE_PITCH * len(lines) + 0.1) * size * dbu / 2)
-        if rotated:
-            along, across = across, along
-        plates.append(db.Box(centre.x - along, centre.y - across, centre.x + along, centre.y + across))
     return texts, plates, shortened
 
 
@@ -321,6 +359,13 @@ def caption(partitions, srams, shortened, trunk, tree, arguments):
     if groups:
         forms = [f"{short} is {' or '.join(sorted(full))}" for short, full in sorted(groups.items())]
         text.append("SRAM labels shorten the instance names: " + ", ".join(forms) + ".")
+    sides = {}
+    for entry in partitions + srams:
+        if entry.get("beside"):
+            sides.setdefault(entry["beside"], []).append(entry["label"])
+    if sides:
+        places = [f"{' and '.join(names)} to the {side}" for side, names in sides.items()]
+        text.append(f"Where a box is too small for a readable label, the label stands beside it: {', '.join(places)}.")
     text.append(f"The core_clk trunk ({counted(len(trunk), 'net')}, from the clock port through the clock mux and the "
                 f"{arguments.trunk_prefix}* buffers) is red.")
     if tree:
@@ -334,7 +379,7 @@ def png_size(path):
     with open(path, "rb") as image:
         header = image.read(24)
     if len(header) < 24 or header[:8] != b"\x89PNG\r\n\x1a\n":
-        fail(f"{path} is not a PNG")
+        return None
     return struct.unpack(">II", header[16:24])
 
 
@@ -391,8 +436,9 @@ def main():
     parser.add_argument("--tree-prefix", nargs="+", default=["core_clk_band", "core_clk_lanes"])
     parser.add_argument("--trunk-pixels", type=float, default=4.0)
     parser.add_argument("--tree-pixels", type=float, default=2.0)
-    parser.add_argument("--label-min", type=float, default=10.0, help="smallest readable label in pixels")
-    parser.add_argument("--label-max", type=float, default=15.0, help="largest label in pixels")
+    parser.add_argument("--label-min", type=float, default=12.0, help="smallest readable label in pixels")
+    parser.add_argument("--label-max", type=float, default=15.0, help="largest SRAM label in pixels")
+    parser.add_argument("--partition-label-max", type=float, default=18.0, help="largest partition label in pixels")
     parser.add_argument("--oversampling", type=int, default=1)
     arguments = parser.parse_args()
     start = time.time()
@@ -463,14 +509,18 @@ def main():
         cell_shapes["sram"].insert(db.Box(*entry["box"]))
 
     # label the partitions and SRAMs
-    partition_labels, partition_plates, _ = labels(db, dbu, pixel, partitions, False, arguments)
-    sram_labels, sram_plates, shortened = labels(db, dbu, pixel, srams, True, arguments)
+    obstacles = [entry["box"] for entry in partitions + srams]
+    partition_labels, partition_plates, _ = labels(db, dbu, pixel, partitions, False, arguments.partition_label_max,
+                                                   obstacles, die_box, arguments)
+    sram_labels, sram_plates, shortened = labels(db, dbu, pixel, srams, True, arguments.label_max, obstacles,
+                                                 die_box, arguments)
     for text in partition_labels + sram_labels:
         cell_shapes["label"].insert(text)
-    for box in partition_plates:
-        cell_shapes["partition_plate"].insert(box)
-    for box in sram_plates:
-        cell_shapes["sram_plate"].insert(box)
+    for kind, plates in (("partition_plate", partition_plates), ("sram_plate", sram_plates)):
+        for box in plates["inside"]:
+            cell_shapes[kind].insert(box)
+        for box in plates["outside"]:
+            cell_shapes["outside_plate"].insert(box)
 
     # draw
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
@@ -483,12 +533,14 @@ def main():
         fail(f"rendering failed: {error}")
     if not arguments.out.is_file() or arguments.out.stat().st_size == 0:
         fail(f"no picture written to {arguments.out}")
+    # check the picture, and remove a bad one so that it is not taken for a good one
     written = png_size(arguments.out)
-    if written != (width, height):
-        fail(f"{arguments.out} is {written[0]} x {written[1]} pixels, not {width} x {height}")
-    missing = missing_colours(lay, arguments.out, ("trunk", "sram", "partition", "label"))
-    if missing:
-        fail(f"{arguments.out} shows nothing in the colour of {', '.join(missing)}")
+    missing = missing_colours(lay, arguments.out, ("trunk", "sram", "partition", "label")) if written else []
+    if written != (width, height) or missing:
+        arguments.out.unlink()
+        if missing:
+            fail(f"{arguments.out} shows nothing in the colour of {', '.join(missing)}")
+        fail(f"{arguments.out} is not a PNG of {width} x {height} pixels")
     log(f"wrote {arguments.out} ({written[0]} x {written[1]}) in {time.time() - start:.0f} s")
     print(caption(partitions, srams, shortened, trunk, tree, arguments), flush=True)
 
