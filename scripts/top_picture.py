@@ -20,7 +20,7 @@ WIDE = set("mwMW")
 LINE_PITCH = 1.5
 LABEL_MARGIN = 0.9
 
-# Colours, line widths in pixels and drawing order, from the bottom up
+# Fill, frame, line width in pixels and hollow flag of each layer, drawn from the bottom up
 STYLES = {
     "die": ("#ffffff", "#202020", 2, 1),
     "routing": ("#e2e2e2", "#e2e2e2", 1, 0),
