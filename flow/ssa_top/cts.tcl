@@ -412,6 +412,23 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
     break
   }
 }
+
+# delay the partitions' branch until their registers arrive with the taps'
+# The band's slowest tap can end later than the partitions' registers, and
+# the taps are padded up to it.
+set partition_pins [lmap lane $lanes {get_pins [$lane getName]/core_clk}]
+for {set round 0} {$round < $pad_rounds} {incr round} {
+  estimate_parasitics -placement
+  set lane_arrival [mean_arrival $partition_pins]
+  if {$lane_arrival + $lane_core_insertion >= $target - $pad_tolerance} {
+    break
+  }
+  set buffer [insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins core_clk_lanes/A] \
+    -buffer_name core_clk_lanes_pad_${round}_ -net_name core_clk_lanes_pad_${round}_]
+  lappend hand_buffers [get_full_name $buffer]
+}
+puts [format "flow: partitions at %.1f ps after %d buffers, their registers at about %.1f against %.1f" \
+  $lane_arrival $round [expr {$lane_arrival + $lane_core_insertion}] $target]
 detailed_placement
 
 # keep the hand-built trees as they are

@@ -51,9 +51,9 @@ set band_delay_buffers 0
 set band_delay_buffer BUFx4_ASAP7_75t_L
 
 # padding of the taps against the partitions' own trees
-# The routed lane's registers have a mean core_clk arrival of 198 ps from
-# its pin at SS.
-set lane_core_insertion 198.0
+# The routed lane's registers have a mean core_clk arrival of 138 ps from
+# its pin at SS, without derates, since its clock mux became an AO22.
+set lane_core_insertion 138.0
 set pad_buffer BUFx4_ASAP7_75t_L
 set pad_rounds 8
 set pad_tolerance 15.0
