@@ -66,18 +66,24 @@ proc eco_repair {name setup_margin hold_margin hold_cells} {
     return 0
   }
 
-  # buffer the port nets again, then repair on the extracted wires
+  # buffer the port nets again
   set snapshot [eco_snapshot]
   foreach port [eco_unbuffered_ports] {
     lassign $port port_name loads
     insert_buffer -buffer_cell $::eco_port_buffer -load_pins $loads -buffer_name eco_port_ -net_name eco_port_
     puts "flow: $port_name buffered again ahead of [llength $loads] loads"
   }
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use $hold_cells
+
+  # repair on the extracted wires, only where timing or a limit is missed
+  # A full repair round touches about a thousand cells at the top, and their
+  # new routes cost more setup slack than a port buffer is worth.
+  if {[tcl::mathop::+ {*}[dict values [dict remove $before port_buffers]]]} {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
+  }
   detailed_placement
   check_placement
 
