@@ -2,57 +2,65 @@ Clock schedule
 ==============
 
 The top's core_clk tree is built to one arrival at every core register,
-partitions included. A group of clock pins that is offset on purpose from
-that arrival is listed in the table below, with the paths that it serves and
-their slack. Every other register is held to the skew limit of 120 ps.
+partitions included. The SRAM clock groups below are offset from that arrival
+on purpose. An offset is measured at SS from the mean arrival of every other
+core_clk sink, and a negative offset is early. Every other sink is held to the
+skew limit of 120 ps and to the insertion limit of 650 ps.
+
+``make own-top`` checks this record against the routed top, flat, with each
+partition's netlist and parasitics. It holds each group's mean arrival within
+15 ps of its offset, every pin of a group within 25 ps, and each offset to at
+most 150 ps. The check reads the first three columns of the table below.
 
 Tree structure
 --------------
 
-core_clk enters at the southwest corner through a port buffer and the
-scan clock mux. A trunk of four buffers on M6 and M7 runs east along the
-south edge and north to the middle of the band under the partitions. From
-there two branches leave:
+core_clk enters at the southwest corner through a port buffer and the scan
+clock mux. A trunk of four buffers on M6 and M7 runs east along the south edge
+and north to the middle of the band under the partitions. From there two
+branches leave:
 
 * The partitions' branch runs north to the row under the partitions and
-  reaches the eight ``core_clk`` pins over two levels of buffers. Each
-  partition's own tree adds about 200 ps at SS.
+  reaches the eight ``core_clk`` pins over three levels of buffers, with two
+  pins on each leaf buffer. Each partition's own tree adds about 200 ps at SS.
 * The band's branch is an H-tree of four levels that ends in 16 taps, one
   above and one below the band's middle under each partition. The tree
   builder adds a leaf tree under each tap. Taps that end early get buffers
   at their root until their registers arrive with the partitions' registers.
 
 The clock gates of the DUT FIFOs hang on the root of their tap's tree, or of
-the dut_clk tree, so that the registers behind them end with the others. The
-SRAM clock pins are taken off the net while the trees are built, and then
-hang on the leaf buffer nearest to each pin.
+the dut_clk tree, so that the registers behind them end with the others.
+
+The SRAM clock pins are taken off the net while the trees are built. Each SRAM
+group then gets a subtree of its own: a balanced tree over its pins, split at
+the median of the longer side, with a buffer at every pin. The subtree is fed
+from the net of the core_clk tree whose arrival, plus a chain of buffers to
+the group's middle and the subtree's own delay, lands nearest the group's
+target without passing it. The flow learns the chain's and the subtree's
+delay from each trial and tries up to six nets. A group that still ends early
+gets delay buffers at its root, and the root buffer's size then trims the
+arrival. The staging banks are fed from the trunk or the H-tree's root, the
+tag table and the descriptor SRAMs from nets of the H-tree.
 
 tx_clk runs from its port at the middle of the north edge over a binary tree
-of three levels in the north strip, to the eight partitions' pins. Each
+in the north strip, two partitions' pins on each leaf buffer. Each
 ``rx_clk_<k>`` passes one buffer above its partition. In shift, scan_clk
 reaches the core_clk mux at the corner, the dut_clk mux over a chain of
 thirteen buffers that stands in for the core_clk trunk and H-tree, and the
-partitions' pins over a tree along their row.
+partitions' pins over a chain of three buffers and a pin tree along their row.
 
 Offset groups
 -------------
 
-No group is offset. With every register on the balanced tree, core_clk
-meets its period at SS (sign-off setup slack +44 ps in the functional mode),
-so no path calls for a late capture. An early SRAM clock would take time from
-the crossbar's request path, which the SRAMs capture, and hold cells stay
-under the limit of 7% without it (4.7% of the cell area after the trees,
-6.9% after routing).
-
-The table holds only its heading until a group is built.
-
 .. list-table::
+   :header-rows: 1
 
    * - Group
      - Pins
      - Offset (ps)
-     - Paths served
-     - Setup SS (ps)
-     - Hold SS (ps)
-     - Setup FF (ps)
-     - Hold FF (ps)
+   * - Staging banks
+     - ``u_xbar.g_bank*.u_bank.u_sram.u_macro/clk``
+     - -100
+   * - Tag table
+     - ``u_tag_table.u_sram.u_macro/clk``
+     - -40

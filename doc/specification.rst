@@ -119,6 +119,17 @@ In ``shift`` both are 1, and a clock mux wrapper at the root of each domain
 selects ``scan_clk``. All registers except the reset synchronizers are scanned.
 Clock gates are ICG wrappers whose test enable is ``scan_en``.
 
+The clock mux wrapper instantiates an inverter and an AO22 (``clk`` AND NOT
+``test_mode``, OR ``scan_clk`` AND ``test_mode``), and synthesis keeps both
+cells. With ``test_mode`` at 1 the ``clk`` term's select input is a constant
+0, so timing disables the arc from ``clk`` in shift, at either level, flat,
+and in your own timing of the block. A behavioural select had been mapped to
+an OA222 in consensus form, in which no input is constant in shift. Timing
+then kept the arc from ``clk``, and ``scan_clk`` that reached a partition's
+``core_clk`` pin through the top's core tree clocked the lane's registers a
+second time, late. Flat shift timing failed hold by 58.9 ps at SS and 56.9 ps
+at FF from that alone.
+
 The lane has 4 scan chains. The top has 8 for its own logic and brings out the lanes'
 32 on 40-bit scan ports, with lane k on bits 4k to 4k+3. A chain
 stays within one clock tree where it can, gets a lockup latch where it crosses
@@ -563,28 +574,37 @@ Clock schedule
 --------------
 
 ``core_clk`` skew stays within 120 ps apart from listed offsets of at most
-150 ps each. Three groups are expected to need them.
+150 ps each. Two SRAM groups are offset early, and the clock schedule record
+lists them with their pins, the paths they serve, and their routed slack at SS
+and FF. The flow builds each group as a subtree of its own, fed from the point
+of the core_clk tree whose arrival lands it on its offset, and the own clock
+check holds the routed top to the record.
 
-=================================  ========  ============================================================
-Group                              Offset    Reason
-=================================  ========  ============================================================
-SRAM clock pins                    early     eases the SRAMs' 50 ps input hold and speeds their reads
-Tag-table decision register        late      gives the one-cycle lookup time beyond the period
-Far lanes' read capture            late      gives the staging reads through the crossbar to the far
-                                             lanes more time
-=================================  ========  ============================================================
+==================  ========  =====================================================================
+Group               Offset    Reason
+==================  ========  =====================================================================
+Staging banks       -100 ps   eases the banks' 50 ps input hold at FF; the banks' inputs keep over
+                              100 ps of setup at SS, and their read data gains the same
+Tag table           -40 ps    balances the tag SRAM's input setup against its read into the
+                              one-cycle decision registers
+==================  ========  =====================================================================
 
-Each offset is chosen from placed timing and built with buffers on leaf nets
-after the tree. The clock schedule record lists each group with its offset,
-the paths it serves, and its setup and hold slack at SS and FF, checked
-against the routed trees.
+The descriptor SRAMs arrive with the registers, because their write data has
+the least setup slack of any SRAM input at SS. Two late
+groups were planned: one on the tag-table decision registers, to give the
+lookup time beyond the period, and one on the far lanes' capture of staging
+reads through the crossbar. Neither is built. With the tag table 40 ps early,
+the decision path has more setup slack than the block's worst path, so a late
+capture would not raise the worst setup slack of the block. The staging reads
+leave the banks into registers beside them, and the crossbar's path on to the
+far lanes is a register-to-register path with setup slack well above the worst
+path. The clock schedule record gives the routed slack of both.
 
-Each late offset costs hold at the fast corner, and hold buffers may take at
-most 7% of the cell area at each level. The top's 19 SRAMs have 1,404 inputs
-that need 50 ps of hold, and with scan, the partition boundary and the late
-offsets the estimate is 6 to 7%. The early offset at the SRAM clock pins is the
-main means of keeping it under the limit, and the hold-buffer area is tracked
-per level from the first routed run.
+Each early offset moves hold from the SRAM's inputs to its read data, and the
+read data leaves the SRAM with its clock-to-output delay of the fast corner,
+which covers the offset. Hold buffers may take at most 7% of the cell area at
+each level. The top's 19 SRAMs have 1,404 inputs that need 50 ps of hold, and
+the early banks are the main means of keeping their hold buffers few.
 
 Power grid
 ----------
