@@ -13,11 +13,22 @@ include scripts/equiv.mk
 include scripts/own/own.mk
 include scripts/hold_classes.mk
 include scripts/path_classes.mk
+include scripts/picture.mk
 include flow/handoff.mk
 
 # test command: function checks, reference model, flow at full size, early sign-off
-.PHONY: test
-test: lock function reference own-test flow equiv early slack
+# The checks that need no layout run beside the flow, in at most TEST_JOBS
+# jobs, each with its thread count fixed.
+TEST_JOBS ?= 3
+.PHONY: test test-checks test-layout
+test: lock
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) test-checks test-layout
+
+test-checks: function reference own-test hold-classes-test top-picture-test
+
+test-layout:
+	$(MAKE) --no-print-directory flow
+	$(MAKE) --no-print-directory equiv early slack
 
 .PHONY: lock
 lock:
@@ -29,11 +40,14 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: function function-lane function-top
 function: function-lane function-top
 
+# Each run takes FUNCTION_CORES cores, so that it can share the machine with the flow.
+FUNCTION_CORES ?= 4
+
 function-lane:
-	$(SIGNOFF) run signoff/ssa_lane.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-lane
+	$(SIGNOFF) run signoff/ssa_lane.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) --out $(SIGNOFF_OUT)/function-lane
 
 function-top:
-	$(SIGNOFF) run signoff/ssa_top.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-top
+	$(SIGNOFF) run signoff/ssa_top.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) --out $(SIGNOFF_OUT)/function-top
 
 # reference model
 .PHONY: reference
@@ -46,6 +60,11 @@ model:
 	model/check.sh model/link_protocol.m RESETS=0
 	model/check.sh model/link_protocol.m
 	model/check.sh model/tag_lookup.m
+
+# placed instances of the whole adapter, eight lanes and the top
+.PHONY: instance-count
+instance-count:
+	$(PYTHON) scripts/instance_count.py --lane-def $(LANE_DIR)/final.def --top-def $(TOP_DIR)/final.def
 
 # benches at the ends of the depth range
 .PHONY: bench-depths
