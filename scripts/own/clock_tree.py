@@ -115,15 +115,36 @@ def measure(arguments, checklist):
                        "OWN_PARTITION_SPEF": str(lane_spef),
                        "OWN_SDC": str(constraints_without_drivers(arguments.top_sdc, work_dir))}
 
-    # arrivals at the slow corner
-    arrivals = work_dir / f"{arguments.level}_arrivals.tsv"
-    environment.update({"OWN_CORNER": "SS", "OWN_ARRIVALS": str(arrivals)})
+    # arrivals at one corner
+    arrivals = work_dir / f"{arguments.level}_{arguments.corner.lower()}_arrivals.tsv"
+    environment.update({"OWN_CORNER": arguments.corner, "OWN_ARRIVALS": str(arrivals)})
     run_layout(HERE / "clock_tree.tcl", environment, work_dir / f"{arguments.level}_clock_tree.log", checklist)
     judge(arguments, checklist, read_arrivals(arrivals), lanes if arguments.level == "ssa_top" else [])
 
 
+def describe(checklist, registers):
+    """Mean and latest arrival of each clock and of the partitions' clock pins, judging nothing."""
+    for clock, pins in sorted(registers.items()):
+        values = [arrival for _, arrival in pins]
+        what = "partition clock pins" if clock == "pin" else f"{clock} register clock pins"
+        checklist.note(f"{what}: mean {statistics.fmean(values):.1f}, latest {max(values):.1f} ps over {len(values)}")
+    for kind in ("core_clk", "tx_clk", "rx_clk", "scan_clk"):
+        pins = [arrival for pin, arrival in registers.get("pin", []) if pin.endswith(f"/{kind}")]
+        if pins:
+            checklist.note(f"partition {kind} pins: mean {statistics.fmean(pins):.1f}, earliest {min(pins):.1f}, "
+                           f"latest {max(pins):.1f} ps over {len(pins)} pins")
+
+
 def judge(arguments, checklist, registers, lanes):
     arrivals = arguments.arrivals or "the arrival table"
+
+    # the limits are the slow corner's, so another corner is only described
+    if arguments.corner != "SS":
+        if not registers.get("core_clk"):
+            raise CannotRun(f"no register of core_clk in {arrivals}")
+        checklist.item(f"arrivals_{arguments.corner}", True, f"{len(registers)} clocks and pin groups read")
+        describe(checklist, registers)
+        return
 
     # registers of one clock
     def from_port(clock, predicate=lambda pin: True):
@@ -177,6 +198,9 @@ def judge(arguments, checklist, registers, lanes):
             receive += from_port(f"rx_clk_{index}", lambda pin, lane=lane: pin.startswith(f"{lane}/"))
         judge_tree(checklist, "rx_clk", receive, LANE_INSERTION_LIMIT, LANE_SKEW_LIMIT, "each rx_clk_<k>")
 
+    # partition clock pins, for the integration notes
+    describe(checklist, registers)
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -188,6 +212,8 @@ def main():
     parser.add_argument("--schedule", default="doc/clock_schedule.rst")
     parser.add_argument("--work-dir", default="build/own/clock_tree")
     parser.add_argument("--arrivals", help="judge this arrival table instead of timing the layout")
+    parser.add_argument("--corner", default="SS", choices=["SS", "FF"],
+                        help="corner of the arrivals; the limits are the slow corner's")
     arguments = parser.parse_args()
     run_checks(f"clock tree {arguments.level}", lambda checklist: measure(arguments, checklist))
 

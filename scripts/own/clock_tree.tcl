@@ -18,5 +18,25 @@ foreach clock [all_clocks] {
   }
   puts "own: $clock_name reaches $count register clock pins"
 }
+
+# each partition's clock pins, at the earliest cell that the pin's net reaches inside
+foreach instance $::env(OWN_PARTITIONS) {
+  foreach name {core_clk tx_clk rx_clk scan_clk} {
+    set earliest ""
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $instance/$name]] \
+                    -leaf -filter "direction == input"] {
+      if {![string match $instance/* [get_full_name $load]]} {
+        continue
+      }
+      set arrival [get_property $load arrival_max_rise]
+      if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+        set earliest $arrival
+      }
+    }
+    if {$earliest ne ""} {
+      puts $table "pin\t$instance/$name\t$earliest"
+    }
+  }
+}
 close $table
 puts "own: wrote $::env(OWN_ARRIVALS)"

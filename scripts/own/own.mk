@@ -32,6 +32,8 @@ own-top:
 	  --floorplan-def $(OWN_TOP_DIR)/2_2_scan.def --lef $(OWN_LANE_DIR)/ssa_lane.lef || status=1; \
 	$(OWN_RUN)/clock_tree.py --level ssa_top --lane-dir $(OWN_LANE_DIR) --top-dir $(OWN_TOP_DIR) \
 	  --work-dir $(OWN_DIR)/clock_tree || status=1; \
+	$(OWN_RUN)/clock_tree.py --level ssa_top --corner FF --lane-dir $(OWN_LANE_DIR) --top-dir $(OWN_TOP_DIR) \
+	  --work-dir $(OWN_DIR)/clock_tree || status=1; \
 	$(OWN_RUN)/flat_timing.py --lane-dir $(OWN_LANE_DIR) --top-dir $(OWN_TOP_DIR) \
 	  --work-dir $(OWN_DIR)/flat_timing || status=1; \
 	$(OWN_RUN)/xstate_sim.py --level ssa_top --work-dir $(OWN_DIR)/xstate || status=1; \
