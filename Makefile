@@ -44,7 +44,11 @@ reference:
 model:
 	model/check.sh model/link_protocol.m RESETS=0
 	model/check.sh model/link_protocol.m
+	model/check.sh model/link_protocol.m RESET_FIRST_ROUND=0 PROGRESS=0
 	model/check.sh model/tag_lookup.m
+	model/check.sh --fails "no request held from one connection into the next" model/link_protocol.m REFUSE_AT_CLOSE=0 RESETS=0
+	model/check.sh --fails "nothing written before a tx reset is read after it" model/link_protocol.m RESET_CLEARS_RXQ=0
+	model/check.sh --fails "response out of order" model/link_protocol.m HOST_REPEATS=1
 
 # benches at the ends of the depth range
 .PHONY: bench-depths

@@ -3,6 +3,13 @@
 
 set -euo pipefail
 
+# --fails MESSAGE expects the verifier to stop on that error
+expected=""
+if [ "${1:-}" = "--fails" ]; then
+  expected=$2
+  shift 2
+fi
+
 model=$(realpath "$1")
 shift
 build=${MODEL_BUILD:-build/model}
@@ -46,8 +53,21 @@ if [ "$status" -eq 124 ]; then
   echo "check: $name: FAIL, no result after $seconds s"
   exit 1
 fi
+
+# a seeded fault passes only when its own error is reported
+if [ -n "$expected" ]; then
+  if grep -qF "$expected" "$build/$name.log" && ! grep -q "No error found" "$build/$name.log"; then
+    steps=$(grep -cE "^(Rule|Startstate) " "$build/$name.log" || true)
+    echo "check: $name: PASS, fails as expected after $seconds s with a trace of $steps steps: $expected"
+    exit 0
+  fi
+  echo "check: $name: FAIL, expected the error: $expected"
+  exit 1
+fi
+
+# anything else fails unless the verifier found no error
 if [ "$status" -ne 0 ] || ! grep -q "No error found" "$build/$name.log"; then
-  grep -E "^[A-Za-z].*(failed|error|deadlock)" "$build/$name.log" | head -3 | sed "s/^/check: $name: /" || true
+  grep -E "failed|deadlock" "$build/$name.log" | head -3 | sed -E "s/^\s+//; s/^/check: $name: /" || true
   echo "check: $name: FAIL after $seconds s, trace in $build/$name.log"
   exit 1
 fi

@@ -12,11 +12,22 @@ const
   RESETS : 1;
   PROGRESS : 1;
 
+  -- Allow the reset only before the host first uses the tags again. The
+  -- progress check after a reset in any round runs past 5 minutes.
+  RESET_FIRST_ROUND : 1;
+
   -- rules that the checks showed to be needed (0 gives the counterexample)
   NAK_DISCARDS : 1;
   HOLD_LEADING_ONLY : 1;
   GRANT_IN_CONNECTION : 1;
-  RESET_KEEPS_RXQ : 1;
+  HOST_RESENDS_LOST : 1;
+
+  -- choices of the specification (0 gives the earlier behaviour)
+  REFUSE_AT_CLOSE : 1;
+  RESET_CLEARS_RXQ : 1;
+
+  -- responses of a command that the host takes again after a link reset
+  HOST_REPEATS : 2;
 
 type
   lane_t : 0..NUM_LANES-1;
@@ -85,6 +96,9 @@ type
     pending_seen : 0..SLOTS;
     transmit : transmit_state_t;
     request : request_t;
+    request_closed : boolean;
+    open_waiting : boolean;
+    waiting_initiator : initiator_t;
   end;
 
   host_state_t : enum { H_IDLE, H_OPENING, H_CONNECTED };
@@ -127,6 +141,7 @@ type
     next : 0..SLOTS;
     restart_due : boolean;
     retry_wait : boolean;
+    refused_wait : boolean;
     resetting : boolean;
     ack_due : boolean;
     ack_flight : boolean;
@@ -260,8 +275,28 @@ begin
   return (c + 1) % CONNECTIONS;
 end;
 
+-- refuse the held request and discard up to the restart word
+procedure refuse(l : lane_t; kind : event_kind);
+begin
+  push_slot_event(rxq[l], kind, link[l].request.slot);
+  link[l].transmit := X_DISCARD;
+  undefine link[l].request;
+  link[l].request_closed := false;
+end;
+
+-- A request taken but not sent is refused ahead of CLOSED, and the top sends
+-- it again after the close. No frame can be unanswered here, because neither
+-- side sends CLOSE with a frame unanswered and the second timeout is left out.
 procedure end_lane_connection(l : lane_t);
 begin
+  assert link[l].transmit != X_UNANSWERED "connection ends with a frame unanswered";
+  if link[l].transmit = X_HELD then
+    if REFUSE_AT_CLOSE = 1 then
+      refuse(l, E_REFUSED);
+    else
+      link[l].request_closed := true;
+    endif;
+  endif;
   link[l].state := L_CLOSED_WAIT;
   undefine link[l].initiator;
   link[l].done_sent := false;
@@ -295,14 +330,6 @@ begin
   rxq[l].word[rxq[l].count-1].initiator := initiator;
   rxq[l].word[rxq[l].count-1].connection := link[l].connection;
   send(to_host[l], P_OPEN_ACCEPT);
-end;
-
--- refuse the held request and discard up to the restart word
-procedure refuse(l : lane_t; kind : event_kind);
-begin
-  push_slot_event(rxq[l], kind, link[l].request.slot);
-  link[l].transmit := X_DISCARD;
-  undefine link[l].request;
 end;
 
 -- a request for the connected initiator keeps DONE back
@@ -415,6 +442,8 @@ begin
     link[l].tx_available := 0;
     link[l].pending_seen := 0;
     link[l].transmit := X_NONE;
+    link[l].request_closed := false;
+    link[l].open_waiting := false;
 
     undefine host[l];
     host[l].state := H_IDLE;
@@ -436,6 +465,7 @@ begin
     agent[l].next := 0;
     agent[l].restart_due := false;
     agent[l].retry_wait := false;
+    agent[l].refused_wait := false;
     agent[l].resetting := false;
     agent[l].ack_due := false;
     agent[l].ack_flight := false;
@@ -486,6 +516,9 @@ begin
     command[t].duplicate_allowed := false;
     dut[t].started := false;
   end;
+  if RESET_FIRST_ROUND = 1 then
+    resets := RESETS;
+  endif;
 end;
 
 ruleset l : lane_t; i : initiator_t do
@@ -600,7 +633,8 @@ ruleset l : lane_t; ack : boolean do
             undefine command[t].lane;
           endif;
         else
-          assert command[t].duplicate_allowed & word.seq + 1 = command[t].expect
+          assert command[t].duplicate_allowed & word.seq < command[t].expect
+                 & word.seq + HOST_REPEATS >= command[t].expect
                  "response out of order";
         endif;
         send(to_lane[l], P_ACK);
@@ -664,7 +698,9 @@ ruleset l : lane_t do
       elsif link[l].state = L_IDLE then
         accept_open(l, word.initiator);
       elsif link[l].state = L_CLOSED_WAIT then
-        send(to_host[l], P_OPEN_REJECT);
+        assert !link[l].open_waiting "second OPEN while one waits for close_ack";
+        link[l].open_waiting := true;
+        link[l].waiting_initiator := word.initiator;
       else
         error "OPEN from the host inside a connection";
       endif;
@@ -743,8 +779,20 @@ ruleset l : lane_t do
     pop_request(txq[l]);
   end;
 
+  -- An OPEN held until close_ack goes ahead of the lane's own.
+  rule "lane answers a waiting OPEN"
+    link[l].state = L_IDLE & link[l].open_waiting & !channel_full(to_host[l])
+    & rxq[l].count < RXQ_DEPTH
+  ==>
+  begin
+    accept_open(l, link[l].waiting_initiator);
+    link[l].open_waiting := false;
+    undefine link[l].waiting_initiator;
+  end;
+
   rule "lane opens for its request"
-    link[l].state = L_IDLE & link[l].transmit = X_HELD & !channel_full(to_host[l])
+    link[l].state = L_IDLE & link[l].transmit = X_HELD & !link[l].open_waiting
+    & !channel_full(to_host[l])
   ==>
   begin
     link[l].state := L_OPENING;
@@ -768,6 +816,7 @@ ruleset l : lane_t do
   begin
     link[l].host_credit := 0;
     link[l].transmit := X_UNANSWERED;
+    link[l].request_closed := false;
     send(to_host[l], P_FRAME);
     assert slot_live(l, link[l].request.slot) "request for a slot that was freed";
     frame := agent[l].slot[link[l].request.slot];
@@ -885,6 +934,7 @@ ruleset l : lane_t do
     case E_CLOSED:
       assert agent[l].connected "CLOSED while not connected";
       agent[l].connected := false;
+      agent[l].refused_wait := false;
       undefine agent[l].initiator;
       undefine agent[l].connection;
       agent[l].reserved := 0;
@@ -906,6 +956,11 @@ ruleset l : lane_t do
       agent[l].restart_due := true;
       if word.kind = E_REJECTED then
         agent[l].retry_wait := true;
+      endif;
+      -- The frames wait for CLOSED, which only a connection can bring.
+      if word.kind = E_REFUSED then
+        assert agent[l].connected "REFUSED outside a connection";
+        agent[l].refused_wait := true;
       endif;
     case E_FRAME:
       assert agent[l].reserved = 1 "host frame without reserved blocks";
@@ -934,6 +989,7 @@ ruleset l : lane_t do
   begin
     rxq[l].link_reset := false;
     agent[l].connected := false;
+    agent[l].refused_wait := false;
     undefine agent[l].initiator;
     undefine agent[l].connection;
     agent[l].reserved := 0;
@@ -980,7 +1036,7 @@ ruleset l : lane_t do
   end;
 
   rule "agent pushes a frame"
-    !agent[l].restart_due & !agent[l].resetting & !agent[l].retry_wait
+    !agent[l].restart_due & !agent[l].resetting & !agent[l].retry_wait & !agent[l].refused_wait
     & agent[l].next < agent[l].count & txq[l].count < TXQ_DEPTH
   ==>
   var s : slot_t;
@@ -1018,9 +1074,10 @@ end;
 ------------------------------------------------------------------------
 
 -- The top sees the reset at the FIFO handshake and stops granting, pushing and
--- counting there. The receive FIFO keeps the words written before the reset,
--- because a lost ACKED would repeat a frame that the host already has, and
--- LINK_RESET is read after them.
+-- counting there. The reset empties the receive FIFO, so a command frame that
+-- the lane has answered ACK never reaches the DUT, and every ACKED lost with it
+-- makes the top send again a frame that the host already has. The host sends
+-- again a command whose frame was lost, which stands for its command timeout.
 ruleset l : lane_t do
   rule "tx side reset"
     resets < RESETS
@@ -1042,16 +1099,25 @@ ruleset l : lane_t do
     link[l].tx_available := 0;
     link[l].pending_seen := 0;
     link[l].transmit := X_DISCARD;
+    link[l].request_closed := false;
+    link[l].open_waiting := false;
+    undefine link[l].waiting_initiator;
 
     host_link_lost(l);
     clear_channel(to_lane[l]);
     clear_channel(to_host[l]);
 
-    if RESET_KEEPS_RXQ = 0 then
+    if RESET_CLEARS_RXQ = 1 then
       undefine rxq[l].word;
       rxq[l].count := 0;
     endif;
     rxq[l].link_reset := true;
+    for t : tag_t do
+      if HOST_RESENDS_LOST = 1 & command[t].state = C_WAIT & !dut[t].started then
+        command[t].state := C_SEND;
+        undefine command[t].lane;
+      endif;
+    end;
     undefine txq[l];
     txq[l].count := 0;
 
@@ -1076,6 +1142,17 @@ invariant "one initiator per connection"
 invariant "transmit count matches the requests in the FIFO"
   forall l : lane_t do
     agent[l].resetting | link[l].tx_available + agent[l].tx_lag = requests_in(txq[l])
+  end;
+
+-- choices of the specification
+invariant "no request held from one connection into the next"
+  forall l : lane_t do
+    !(link[l].transmit = X_HELD & link[l].request_closed)
+  end;
+
+invariant "nothing written before a tx reset is read after it"
+  forall l : lane_t do
+    rxq[l].link_reset -> rxq[l].count = 0
   end;
 
 invariant "pending count matches the queued frames"
