@@ -57,7 +57,7 @@ fi
 # a seeded fault passes only when its own error is reported
 if [ -n "$expected" ]; then
   if grep -qF "$expected" "$build/$name.log" && ! grep -q "No error found" "$build/$name.log"; then
-    steps=$(grep -cE "^(Rule|Startstate) " "$build/$name.log" || true)
+    steps=$(grep -c "^Rule " "$build/$name.log" || true)
     echo "check: $name: PASS, fails as expected after $seconds s with a trace of $steps steps: $expected"
     exit 0
   fi
