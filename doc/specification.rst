@@ -695,12 +695,11 @@ Model checking
 --------------
 
 The link protocol and the tag lookup pipeline are model-checked in Murphi.
-``make model`` runs both models outside CI on 4
-threads, and a run fails when the verifier reports an error or runs past 5
-minutes. Each model is at the smallest size at which requests collide, and any
-word that a state does not expect is an error. A Python reference model runs
-in ``make test`` and gives the expected routing, tag table, staging blocks and
-credit event by event.
+``make model`` runs both models outside CI on 4 threads, and a run fails when
+the verifier reports an error or runs past 5 minutes. Each model is at the
+smallest size at which requests collide, and any word that a state does not
+expect is an error. A Python reference model runs in ``make test`` and gives
+the expected routing, tag table, staging blocks and credit event by event.
 
 .. list-table::
    :header-rows: 1
@@ -713,38 +712,60 @@ credit event by event.
      - one lane with host, link layer and agent, two tags and two initiators, one credit each way,
        receive and transmit word FIFOs of 3 and 2 entries, two transmit queue slots, two frames for
        tag 0 and one for tag 1, at most one tx reset
-     - one initiator per connection, host frames only on unused ``RRDY`` and into reserved blocks,
-       request words only for a held frame, the responses of a command in order, pending counts equal
-       to the queued frames, no deadlock, and from every state a way to finish every command
+     - Ownership: one initiator per connection, host frames only on unused ``RRDY`` and into
+       reserved blocks, no request held from one connection into the next. Data: request words only
+       for a held frame, nothing written before a tx reset read after it, pending counts equal to the
+       queued frames. Order: the responses of a command in order, and a repeat only after a link
+       reset. Deadlock: none, and from every state a way to finish every command.
    * - Tag lookup
      - one core cycle per step, two lanes, two tags and two initiators, two frames per command, two
        transmit blocks, two queue entries per lane, the tag SRAM, flops, write-back and receive updates
-     - one tag's frames on one lane, a command's frames sent in order to its initiator, pending counts
-       equal to the queued frames, every block owned by one frame, no lane write-back lost, and from
-       every state a way to send every frame
+     - Ownership: one tag's frames on one lane, every block owned by one frame. Data: frames sent to
+       the command's initiator, pending counts equal to the queued frames, no lane write-back lost.
+       Order: a command's frames sent in order. Deadlock: from every state a way to send every frame.
    * - Reference model
      - tag table, lane picker, both block pools with their caps, and receive credit, without timing
      - a tag's frames leave in order, host frames only on credit, no lane over its cap, no block
        owned twice
 
-==================================  ===========  =======  ======
-Murphi run                          States       Time     Result
-==================================  ===========  =======  ======
-Link protocol, no reset             1,447,702    42 s     pass
-Link protocol, one tx reset         8,330,437    238 s    pass
-Tag lookup                          1,220,804    151 s    pass
-==================================  ===========  =======  ======
+The link protocol model follows the interface specification at the end of a
+connection and at a tx reset. A request that the lane has taken but not sent
+when its connection ends is returned with ``REFUSED`` ahead of ``CLOSED``, and
+the agent sends it again once ``CLOSED`` is read. A tx reset empties the
+receive FIFO, so ``LINK_RESET`` is the first word that the top reads after it.
+An invariant checks each of the two. Each was seen to fire when the model was
+given back its earlier behaviour, in which the lane kept the request and the
+reset kept the FIFO's words (28 and 4 steps), and ``make model`` repeats both
+runs. Neither choice reaches the tag lookup model, because a refused frame
+keeps its tag's pending count until ``ACKED`` and the model has no resets.
+
+==============================================================  ===========  =======  ======
+Murphi run                                                      States       Time     Result
+==============================================================  ===========  =======  ======
+Link protocol, no reset                                         1,501,126    40 s     pass
+Link protocol, one tx reset in the first round                  4,848,142    132 s    pass
+Link protocol, one tx reset in any round, no progress check     9,091,552    77 s     pass
+Tag lookup                                                      1,220,804    154 s    pass
+==============================================================  ===========  =======  ======
+
+These are the four passing runs of one ``make model`` run, each on 4 threads.
+Progress after a reset in any round also passed in a run of its own, with the
+same states in 284 s, which is too close to the limit to be part of
+``make model``.
 
 The link protocol model leaves out routing between lanes, which is left to the
 tag lookup model, because a two-lane version did not finish in 5 minutes. It
 also leaves out connection numbers, core and rx resets, lane disable, CRC,
-frame lengths, bad host frames and the header fast path, and after its one
-reset it checks progress without further resets. The tag lookup model has abstract lanes and
-leaves out the link protocol, the block pools and caps, the descriptor queues,
-the header bus and resets.
+frame lengths, bad host frames, the header fast path, lost primitives and the
+second credit timeout. Without the second timeout, neither side ends a
+connection with a frame unanswered, so the ``NAKED`` that such a frame gets at
+the end of a connection is not reached, nor is a request held behind it. The
+tag lookup model has abstract lanes and leaves out the link protocol, the block
+pools and caps, the descriptor queues, the header bus and resets.
 
-The models gave the seven counterexamples below, each before the rule beside
-it was settled. The interface specification states every one of these rules.
+The models gave the counterexamples below, each before the rule beside it was
+settled. Each one except the last comes back when the model's constant for its
+rule is turned off, and ``make model`` shows this for finding 7.
 
 .. list-table::
    :header-rows: 1
@@ -761,21 +782,20 @@ it was settled. The interface specification states every one of these rules.
      - nak_replay
    * - 2
      - The lane's oldest frame is for another initiator, with a frame for the connected one behind
-       it. The lane holds ``DONE``, and the oldest frame is refused and replayed until the credit
-       timeout.
+       it. The lane refuses the oldest frame and holds ``DONE``, and the agent waits for ``CLOSED``,
+       which only the credit timeout can bring.
      - ``tx_pending_count`` counts only from the oldest unanswered frame up to the first frame for
        another initiator.
      - close_collision
    * - 3
      - A credit granted while the lane is idle is returned at ``CLOSED`` and granted again before
-       ``close_ack``. The lane counts two credits or loses one, and five blocks stay reserved.
+       the lane sees ``close_ack``, so the grant is lost in the new base.
      - The agent grants receive credit only between ``OPENED`` and ``CLOSED``.
      - close_collision, reset_core
    * - 4
-     - A tx reset clears a command frame that the lane has answered ``ACK`` but the top has not
-       taken, and drops ``ACKED`` events, so the replay repeats acknowledged frames.
-     - Such a frame is lost and the host recovers it as after any link reset, and the frame whose
-       ``ACK`` was on the link may arrive twice. This is a decision of the interface.
+     - A tx reset empties the receive FIFO while it holds a command frame that the lane has answered
+       ``ACK``. The command never reaches the DUT.
+     - The host recovers the command as after any link reset. This is a decision of the interface.
      - reset_tx
    * - 5
      - Lookups in back-to-back cycles leave two lane write-backs waiting for the one SRAM port.
@@ -788,6 +808,13 @@ it was settled. The interface specification states every one of these rules.
        connection.
      - not yet built, and no bench run covers it
    * - 7
+     - Frames 0 and 1 of one command are answered ``ACK``. ``ACKED`` of frame 0 waits in the receive
+       FIFO and the ``ACK`` of frame 1 is on the link when a tx reset comes. The top sends both frames
+       again, and the host receives frame 0 after frame 1.
+     - A host may receive again every frame whose ``ACKED`` the top had not read, not only the one
+       whose ``ACK`` was on the link.
+     - no bench run yet
+   * - 8
      - Two initiators start commands on one tag at once, and the frames of one go to the other.
      - Tags are unique across the initiators of a wide port.
      - an assumption stated in the interface, not checked
@@ -797,13 +824,12 @@ on a receive update while the tag has frames pending, which mends finding 6.
 The reference model follows the rule and has a case for it; no bench run
 reuses a tag across initiators yet.
 
-The specification chose differently from the models in two places. In the
-models, a request that the lane has taken but not sent when its connection
-ends stays in the lane, which reopens to the request's initiator. The design
-returns it with ``REFUSED`` ahead of ``CLOSED``, and the top sends it again
-after the close. The models also keep the receive FIFO through a tx reset,
-where the design loses its words (finding 4). The models have not been rerun
-with either choice.
+Finding 7 follows from the loss of the receive FIFO. The interface
+specification, section Reset of one domain alone, names only the frame whose
+``ACK`` was on the link, so a host written from it can take the first repeat
+of an earlier frame as a protocol error. The number of such frames is the
+number of ``ACKED`` events still in the receive FIFO at the reset, which is
+more than none only while the agent is slow to read them.
 
 Results
 -------
