@@ -750,7 +750,7 @@ Tag lookup                                                      1,220,804    154
 
 These are the four passing runs of one ``make model`` run, each on 4 threads.
 Progress after a reset in any round also passed in a run of its own, with the
-same states in 284 s, which is too close to the limit to be part of
+same states in 277 s, which is too close to the limit to be part of
 ``make model``.
 
 The link protocol model leaves out routing between lanes, which is left to the

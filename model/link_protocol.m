@@ -13,7 +13,7 @@ const
   PROGRESS : 1;
 
   -- Allow the reset only before the host first uses the tags again. The
-  -- progress check after a reset in any round runs past 5 minutes.
+  -- progress check after a reset in any round takes close to 5 minutes.
   RESET_FIRST_ROUND : 1;
 
   -- rules that the checks showed to be needed (0 gives the counterexample)
