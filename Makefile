@@ -49,6 +49,12 @@ model:
 	model/check.sh --fails "no request held from one connection into the next" model/link_protocol.m REFUSE_AT_CLOSE=0 RESETS=0
 	model/check.sh --fails "nothing written before a tx reset is read after it" model/link_protocol.m RESET_CLEARS_RXQ=0
 	model/check.sh --fails "response out of order" model/link_protocol.m HOST_REPEATS=1
+	model/check.sh --fails "response out of order" model/link_protocol.m NAK_DISCARDS=0 RESETS=0
+	model/check.sh --fails "deadlock" model/link_protocol.m HOLD_LEADING_ONLY=0 RESETS=0
+	model/check.sh --fails "more than one receive credit outstanding|a grant made after the toggle is lost in the new base" model/link_protocol.m GRANT_IN_CONNECTION=0 RESETS=0
+	model/check.sh --fails "deadlock" model/link_protocol.m HOST_RESENDS_LOST=0
+	model/check.sh --fails "lane write-back lost behind another" model/tag_lookup.m LOOKUP_SPACING=1
+	model/check.sh --fails "frame sent to another initiator than its command's" model/tag_lookup.m UPDATE_INITIATOR_WHILE_PENDING=0
 
 # benches at the ends of the depth range
 .PHONY: bench-depths

@@ -3,7 +3,7 @@
 
 set -euo pipefail
 
-# --fails MESSAGE expects the verifier to stop on that error
+# --fails PATTERN expects the verifier to stop on an error that matches it
 expected=""
 if [ "${1:-}" = "--fails" ]; then
   expected=$2
@@ -14,6 +14,12 @@ model=$(realpath "$1")
 shift
 build=${MODEL_BUILD:-build/model}
 threads=${MODEL_THREADS:-4}
+
+# Search a seeded fault on one thread, which keeps the search breadth first, so
+# that its trace is the shortest and the same on every run.
+if [ -n "$expected" ]; then
+  threads=${MODEL_THREADS:-1}
+fi
 limit=${MODEL_SECONDS:-300}
 
 # name the variant after its overrides
@@ -56,7 +62,7 @@ fi
 
 # a seeded fault passes only when its own error is reported
 if [ -n "$expected" ]; then
-  if grep -qF "$expected" "$build/$name.log" && ! grep -q "No error found" "$build/$name.log"; then
+  if grep -qE "$expected" "$build/$name.log" && ! grep -q "No error found" "$build/$name.log"; then
     steps=$(grep -c "^Rule " "$build/$name.log" || true)
     echo "check: $name: PASS, fails as expected after $seconds s with a trace of $steps steps: $expected"
     exit 0
