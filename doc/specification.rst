@@ -735,17 +735,17 @@ the agent sends it again once ``CLOSED`` is read. A tx reset empties the
 receive FIFO, so ``LINK_RESET`` is the first word that the top reads after it.
 An invariant checks each of the two. Each was seen to fire when the model was
 given back its earlier behaviour, in which the lane kept the request and the
-reset kept the FIFO's words (28 and 4 steps), and ``make model`` repeats both
+reset kept the FIFO's words (24 and 4 steps), and ``make model`` repeats both
 runs. Neither choice reaches the tag lookup model, because a refused frame
 keeps its tag's pending count until ``ACKED`` and the model has no resets.
 
 ==============================================================  ===========  =======  ======
 Murphi run                                                      States       Time     Result
 ==============================================================  ===========  =======  ======
-Link protocol, no reset                                         1,501,126    40 s     pass
-Link protocol, one tx reset in the first round                  4,848,142    132 s    pass
-Link protocol, one tx reset in any round, no progress check     9,091,552    77 s     pass
-Tag lookup                                                      1,220,804    154 s    pass
+Link protocol, no reset                                         1,501,126    42 s     pass
+Link protocol, one tx reset in the first round                  4,848,142    140 s    pass
+Link protocol, one tx reset in any round, no progress check     9,091,552    72 s     pass
+Tag lookup                                                      1,220,804    150 s    pass
 ==============================================================  ===========  =======  ======
 
 These are the four passing runs of one ``make model`` run, each on 4 threads.
@@ -765,7 +765,7 @@ pools and caps, the descriptor queues, the header bus and resets.
 
 The models gave the counterexamples below, each before the rule beside it was
 settled. Each one except the last comes back when the model's constant for its
-rule is turned off, and ``make model`` shows this for finding 7.
+rule is turned off, and ``make model`` checks that each one does.
 
 .. list-table::
    :header-rows: 1
