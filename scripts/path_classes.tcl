@@ -23,7 +23,7 @@ proc sram_pins {pattern direction} {
   set pins {}
   foreach cell [get_cells -quiet $pattern] {
     foreach pin [get_pins -quiet -of_objects $cell -filter "direction == $direction"] {
-      if {[get_name [get_property $pin lib_pin]] ne "clk"} {
+      if {[get_name [get_property $pin liberty_port]] ne "clk"} {
         lappend pins $pin
       }
     }
@@ -39,9 +39,12 @@ if {$level eq "ssa_top"} {
   set descriptors {u_*_queue.u_sram.u_macro}
   set partitions [get_cells u_lane*]
   lappend classes staging_read [list -from [get_pins -quiet $banks/clk]]
+  lappend classes crossbar_read [list -from [get_cells -quiet u_xbar.g_bank*.u_bank.read_data*]]
   lappend classes tag_decision [list -from [get_pins -quiet $tag/clk]]
   lappend classes descriptor_read [list -from [get_pins -quiet $descriptors/clk]]
-  lappend classes sram_inputs [list -to [sram_pins *u_sram.u_macro input]]
+  lappend classes bank_inputs [list -to [sram_pins $banks input]]
+  lappend classes tag_inputs [list -to [sram_pins $tag input]]
+  lappend classes descriptor_inputs [list -to [sram_pins $descriptors input]]
   lappend classes partition_inputs [list -to [get_pins -of_objects $partitions -filter "direction == input"]]
   lappend classes partition_outputs [list -from $partitions]
   lappend classes dut_inputs [list -from [get_ports dut_*]]
