@@ -154,7 +154,11 @@ def judge(arguments, checklist, registers, lanes):
 
     # core_clk apart from the scheduled groups
     core = from_port("core_clk")
-    groups = read_schedule(arguments.schedule, checklist)
+    if arguments.level == "ssa_top":
+        groups = read_schedule(arguments.schedule, checklist)
+    else:
+        groups = []
+        checklist.note("the clock schedule's groups are SRAMs of the top, so the lane has none")
     scheduled = {}
     for group in groups:
         members = [(pin, arrival) for pin, arrival in core

@@ -19,15 +19,12 @@ foreach clock [all_clocks] {
   puts "own: $clock_name reaches $count register clock pins"
 }
 
-# each partition's clock pins, at the earliest cell that the pin's net reaches inside
+# each partition's clock pins, at the earliest cell on the pin's net inside
 foreach instance $::env(OWN_PARTITIONS) {
   foreach name {core_clk tx_clk rx_clk scan_clk} {
     set earliest ""
-    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $instance/$name]] \
-                    -leaf -filter "direction == input"] {
-      if {![string match $instance/* [get_full_name $load]]} {
-        continue
-      }
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet $instance/$name] \
+                    -filter "direction == input && is_hierarchical == false"] {
       set arrival [get_property $load arrival_max_rise]
       if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
         set earliest $arrival
