@@ -42,6 +42,11 @@ gets delay buffers at its root, and the root buffer's size then trims the
 arrival. The staging banks are fed from the trunk or the H-tree's root, the
 tag table and the descriptor SRAMs from nets of the H-tree.
 
+The flow aims the banks at -100 ps and the tag table at -40 ps on placement
+estimates. Routed and measured flat without derates, the banks come out about
+5 ps later and the tag table, whose feed runs farthest, about 15 ps earlier.
+The table gives the routed offsets.
+
 tx_clk runs from its port at the middle of the north edge over a binary tree
 in the north strip, two partitions' pins on each leaf buffer. Each
 ``rx_clk_<k>`` passes one buffer above its partition. In shift, scan_clk
@@ -60,7 +65,7 @@ Offset groups
      - Offset (ps)
    * - Staging banks
      - ``u_xbar.g_bank*.u_bank.u_sram.u_macro/clk``
-     - -100
+     - -90
    * - Tag table
      - ``u_tag_table.u_sram.u_macro/clk``
-     - -40
+     - -60

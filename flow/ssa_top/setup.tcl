@@ -68,10 +68,11 @@ set scan_dut_stages 13
 set scan_row_stages 3
 
 # SRAM clock groups, offset from the registers' mean arrival, ps
-# Each group is a subtree of its own with a buffer at every pin. The offsets
-# and the slack that sets them are given in the clock schedule record. The
-# descriptor SRAMs arrive with the registers, because their address paths
-# from the agents leave too little setup slack at SS for an early clock.
+# Each group is a subtree of its own with a buffer at every pin. The aims are
+# set on placement estimates. Routed, the banks came out about 5 ps later and
+# the tag table's long feed about 15 ps earlier, which gives the clock schedule
+# record's -90 and -60 ps. The descriptor SRAMs arrive with the registers,
+# because their write data has the least setup slack at SS.
 set sram_groups {
   {banks u_xbar.g_bank*.u_bank.u_sram.u_macro -100.0}
   {tag_table u_tag_table.u_sram.u_macro -40.0}
