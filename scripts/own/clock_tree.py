@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import math
 import re
 import statistics
 from pathlib import Path
@@ -125,11 +126,13 @@ def measure(arguments, checklist):
 def describe(checklist, registers):
     """Mean and latest arrival of each clock and of the partitions' clock pins, judging nothing."""
     for clock, pins in sorted(registers.items()):
-        values = [arrival for _, arrival in pins]
-        what = "partition clock pins" if clock == "pin" else f"{clock} register clock pins"
-        checklist.note(f"{what}: mean {statistics.fmean(values):.1f}, latest {max(values):.1f} ps over {len(values)}")
+        values = [arrival for _, arrival in pins if math.isfinite(arrival)]
+        if clock != "pin" and values:
+            checklist.note(f"{clock} register clock pins: mean {statistics.fmean(values):.1f}, "
+                           f"latest {max(values):.1f} ps over {len(values)}")
     for kind in ("core_clk", "tx_clk", "rx_clk", "scan_clk"):
-        pins = [arrival for pin, arrival in registers.get("pin", []) if pin.endswith(f"/{kind}")]
+        pins = [arrival for pin, arrival in registers.get("pin", [])
+                if pin.endswith(f"/{kind}") and math.isfinite(arrival)]
         if pins:
             checklist.note(f"partition {kind} pins: mean {statistics.fmean(pins):.1f}, earliest {min(pins):.1f}, "
                            f"latest {max(pins):.1f} ps over {len(pins)} pins")
