@@ -545,30 +545,29 @@ the leaf clusters. Clock buffers are LVT at both levels.
 ``tx_clk`` runs as an H-tree along the north strip to each partition.
 ``rx_clk_<k>`` runs a short way from its port straight down into lane k.
 
-Insertion is measured at the slow corner from the top's clock port to each
-register of that clock, the partitions' trees included, before scheduled
-offsets. The lane's share was measured from its pins on the routed lane at
-depth 24 (run lane-3), and the top's tree must be built within what is left.
+Insertion is measured at SS, without derates, from the top's clock port to
+each register of that clock, the partitions' trees included, before scheduled
+offsets. Each budget is split between the top, from its port to the
+partitions' clock pins, and the lane, from its pin to its registers. The split
+below is derived from the routed trees of run top-4 (the lane at 138 ps mean
+``core_clk`` insertion, the top from its ports measured flat). Each share
+keeps a margin over its measured figure, and you match the second adapter's
+tree to the whole figure. The lane alone is held to its share by its own
+clock check, and the top to the whole budget.
 
-==================  ===========  =====================  ==================  ===========
-Clock               Insertion    Lane share (lane-3)    Left for the top    Skew
-==================  ===========  =====================  ==================  ===========
-``core_clk``        650 ps       198 ps                 452 ps              120 ps
-``tx_clk``          380 ps       256 ps                 124 ps              60 ps
-``rx_clk_<k>``      380 ps       238 ps                 142 ps              60 ps
-==================  ===========  =====================  ==================  ===========
+==================  =========  ==========================  ==========================  ==============
+Clock               Budget     Top share, measured         Lane share, measured        Whole, margin
+==================  =========  ==========================  ==========================  ==============
+``core_clk``        650 ps     470 ps, 394.5 ps to pins    180 ps, 141.7 ps            561.5 ps, 88.5
+``tx_clk``          380 ps     150 ps, 97.8 ps to pins     230 ps, 189.8 ps            293.4 ps, 86.6
+``rx_clk_<k>``      380 ps     150 ps, 25.6 ps to pins     230 ps, 129.0 ps            158.0 ps, 222
+==================  =========  ==========================  ==========================  ==============
 
-The ``core_clk`` limit keeps this tree matched to the second adapter's at the
-chip clock root. The skew of a lane clock is taken across all eight lanes.
-Before any tree was built, ``core_clk`` was estimated at about 503 ps (528 ps
-derated) with LVT buffers and a lane share of 150 ps, against about 620 ps
-with RVT. The measured lane share raises that estimate to about 551 ps.
-
-The plan gave ``tx_clk`` about 170 ps at the top and 210 ps in the lane. The
-lane takes 256 ps because the word FIFO storage is no longer held beside the
-``tx_clk`` logic, so the top's ``tx_clk`` tree along the north strip has 124
-ps. The top's clock trees have not been built yet, and whether they fit is
-open until they are.
+Skew is held to 120 ps on ``core_clk`` and to 60 ps on each lane clock, taken
+across all eight lanes. The latest ``core_clk`` register is a top register of
+the DUT port. The partitions' registers end with the top's, because the flow
+delays the partitions' branch until the lane's 138 ps of insertion lands them
+on the taps' arrival.
 
 Clock schedule
 --------------
