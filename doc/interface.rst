@@ -216,6 +216,12 @@ Special cases:
   is held by a reset, up to 16 rx_clk cycles plus 40 ns after the reset ends,
   are lost. A host that gets no answer to an ``OPEN`` within 1 us sends it
   again.
+- Lost window after a receive reset. With tx_clk running, you can find the
+  exact end of the window from the clock pins. Count five rx_clk edges after
+  ``rx_rst_n`` releases, then three tx_clk edges after the fifth, and call the
+  next rx_clk edge R. Every word that the lane samples up to and including
+  edge R + 3 is lost, and words sampled from edge R + 4 on are taken. With
+  both clocks at the same frequency, R + 3 is the eleventh or a later edge.
 - End of a connection with a frame in the lane. A frame that the lane has sent
   but that is unanswered when the connection ends is returned with ``NAKED``,
   and a frame that it has taken but not started is returned with ``REFUSED``.

@@ -652,6 +652,8 @@ module ssa_lane_tb;
           require(agent.link_reset_events == events + 1, "no LINK_RESET event for a tx reset");
         end
         default: begin
+          int probes = host_status[0].probe_opens;
+          int answers = host_status[0].probe_answers;
           if (round == 0) begin
             @(posedge rx_clk);
             #0.1;
@@ -671,10 +673,14 @@ module ssa_lane_tb;
           link_release_time[0] = $realtime;
           host_knob[0].link_hold = 0;
           host_knob[0].deaf_until = $realtime + 40.0;
+          host_knob[0].probe_open = 1;
+          host_knob[0].probe_taken = round == 1;
           #3.0;
           rx_run = 1;
           wait_traffic(acked, received);
           require(agent.link_reset_events == events + 1, "no LINK_RESET event for an rx reset");
+          require(host_status[0].probe_opens == probes + 1, "the host sent no OPEN at the end of the lost window");
+          if (round == 1) require(host_status[0].probe_answers == answers + 1, "the OPEN after the lost window had no answer");
         end
       endcase
     end

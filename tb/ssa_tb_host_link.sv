@@ -66,6 +66,10 @@ module ssa_tb_host_link #(
   int open_tries;
   bit answer_may_repeat;
   bit sending_bad_crc;
+  int probe_rx_edges = -1;
+  int probe_tx_edges;
+  int probe_edge = -1;
+  bit probe_pending;
 
   // the lane stops RRDY this long after the host's DONE, the time for DONE to reach its link layer
   localparam real RRDY_STOP_NS = 40 * 3.3333;
@@ -101,6 +105,7 @@ module ssa_tb_host_link #(
     close_sent = 0;
     close_received = 0;
     answer_may_repeat = 0;
+    probe_pending = 0;
     host_knob[LANE].request_done = 0;
     reopen_time = $realtime + 50.0;
   endfunction
@@ -145,8 +150,9 @@ module ssa_tb_host_link #(
   int flaws_made;
 
   function automatic void add_flaw(tb_frame frame);
-    int bit_index = 1 + (flaws_made + 5) % 7;
-    frame.flaw = 1 + flaws_made % 4;
+    int flaw_number = flaws_made + host_knob[LANE].flaw_offset;
+    int bit_index = 1 + (flaw_number + 5) % 7;
+    frame.flaw = 1 + flaw_number % 4;
     frame.good = 0;
     frame.cut = 1;
     frame.flaw_word = $urandom % frame.words.size();
@@ -164,8 +170,8 @@ module ssa_tb_host_link #(
   endfunction
 
   function automatic logic [7:0] unknown_primitive();
-    logic [7:0] codes[7] = '{8'h07, 8'h0D, 8'h0E, 8'h0F, 8'h10, 8'h80, 8'hFF};
-    return codes[$urandom % 7];
+    logic [7:0] codes[9] = '{8'h07, 8'h0D, 8'h0E, 8'h0F, 8'h10, 8'h20, 8'h40, 8'h80, 8'hFF};
+    return codes[$urandom % 9];
   endfunction
 
   // make the next frame of this host's commands
@@ -241,6 +247,17 @@ module ssa_tb_host_link #(
       link_lost();
       reopen_time = $realtime;
     end
+    // count rx_clk edges from a receive reset's release, and find the edge that ends the lost window
+    if (host_knob[LANE].probe_open) begin
+      host_knob[LANE].probe_open = 0;
+      probe_rx_edges = 0;
+      probe_tx_edges = 0;
+      probe_edge = -1;
+    end
+    if (probe_rx_edges >= 0) begin
+      probe_rx_edges++;
+      if (probe_edge < 0 && probe_tx_edges >= 3) probe_edge = probe_rx_edges + (host_knob[LANE].probe_taken ? 3 : 2);
+    end
 
     if (host_knob[LANE].link_hold) begin
       held = 1;
@@ -264,7 +281,10 @@ module ssa_tb_host_link #(
           reopen_time = $realtime;
         end else begin
           if (trace) note($sformatf("host %0d sends OPEN again", LANE));
+          if (probe_pending && host_knob[LANE].probe_taken)
+            fail($sformatf("host %0d: no answer to the OPEN sampled just after the lost window", LANE));
           primitive_queue.push_back(link_primitive(P_OPEN, 8'(opening_initiator)));
+          probe_pending = 0;
           open_sent_time = $realtime;
           open_tries++;
           host_status[LANE].open_resends++;
@@ -277,6 +297,21 @@ module ssa_tb_host_link #(
           !host_status[LANE].lane_opened && !done_queued &&
           $realtime - host_status[LANE].last_accept_time > host_knob[LANE].connection_limit_ns)
         host_knob[LANE].request_done = 1;
+
+      // Send the OPEN again so that the lane samples it at the last edge of the lost window, or at the first
+      // edge after it, as the knob asks. The first is never answered and the second always is.
+      if (probe_edge >= 0 && probe_rx_edges == probe_edge) begin
+        probe_rx_edges = -1;
+        if (host_status[LANE].state == HOST_OPENING) begin
+          if (trace) note($sformatf("host %0d sends OPEN at rx_clk edge %0d after its receive reset", LANE,
+                                    probe_edge + 1));
+          primitive_queue.push_back(link_primitive(P_OPEN, 8'(opening_initiator)));
+          probe_pending = 1;
+          open_sent_time = $realtime;
+          open_tries = 1;
+          host_status[LANE].probe_opens++;
+        end
+      end
 
       // open, answer DONE, close
       if (host_status[LANE].state == HOST_IDLE && host_knob[LANE].active && send_queue.size() > 0 &&
@@ -429,6 +464,8 @@ module ssa_tb_host_link #(
     data = phy_tx_data;
     code = data[7:0];
 
+    if (probe_rx_edges >= 5) probe_tx_edges++;
+
     if (resets_seen_rx != link_reset_count[LANE]) begin
       resets_seen_rx = link_reset_count[LANE];
       in_frame = 0;
@@ -558,13 +595,18 @@ module ssa_tb_host_link #(
             end
           end
           // the spec leaves open how a lane answers an OPEN sent again, so a second answer is let pass
-          P_OPEN_ACCEPT: begin
-            if (host_status[LANE].state == HOST_OPENING) connection_start(opening_initiator, 0);
-            else if (answer_may_repeat) answer_may_repeat = 0;
-            else fail($sformatf("host %0d: OPEN_ACCEPT unasked", LANE));
-          end
-          P_OPEN_REJECT: begin
-            if (host_status[LANE].state != HOST_OPENING && answer_may_repeat) begin
+          P_OPEN_ACCEPT, P_OPEN_REJECT: begin
+            if (probe_pending && !host_knob[LANE].probe_taken)
+              fail($sformatf("host %0d: the lane answered an OPEN sampled in the lost window after its receive reset",
+                             LANE));
+            else if (probe_pending)
+              host_status[LANE].probe_answers++;
+            probe_pending = 0;
+            if (code == P_OPEN_ACCEPT) begin
+              if (host_status[LANE].state == HOST_OPENING) connection_start(opening_initiator, 0);
+              else if (answer_may_repeat) answer_may_repeat = 0;
+              else fail($sformatf("host %0d: OPEN_ACCEPT unasked", LANE));
+            end else if (host_status[LANE].state != HOST_OPENING && answer_may_repeat) begin
               answer_may_repeat = 0;
             end else if (host_status[LANE].state != HOST_OPENING) begin
               fail($sformatf("host %0d: OPEN_REJECT unasked", LANE));
@@ -573,6 +615,7 @@ module ssa_tb_host_link #(
                 fail($sformatf("host %0d: OPEN_REJECT from an enabled lane that the host holds no connection on",
                                LANE));
               host_status[LANE].state = HOST_IDLE;
+              host_status[LANE].rejects_received++;
               reopen_time = $realtime + 300.0;
             end
           end

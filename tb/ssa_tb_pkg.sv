@@ -154,6 +154,9 @@ package ssa_tb_pkg;
     int coding_error_every;
     real reopen_gap_ns;
     int tiny_frame_percent;
+    int flaw_offset;
+    bit probe_open;
+    bit probe_taken;
   } host_knob_t;
 
   typedef struct {
@@ -196,6 +199,9 @@ package ssa_tb_pkg;
     int opens_ignored;
     real last_lane_align_time;
     int flawed_frames;
+    int probe_opens;
+    int probe_answers;
+    int rejects_received;
   } host_status_t;
 
   localparam int HOST_IDLE = 0;

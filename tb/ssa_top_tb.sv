@@ -448,6 +448,7 @@ module ssa_top_tb;
     reset_released();
     host_knob[lane].link_hold = 0;
     host_knob[lane].deaf_until = $realtime + 40.0;
+    host_knob[lane].probe_open = 1;
     link_release_time[lane] = $realtime;
   endfunction
 
@@ -741,6 +742,25 @@ module ssa_top_tb;
     // a frame for initiator B waits while A holds the only enabled lane
     note("initiator B waits for A's DONE");
     write_register(8'h01, 32'h01);
+
+    // a host that opens a disabled lane is rejected, and the lane holds no connection to it afterwards
+    note("OPEN to a disabled lane");
+    begin
+      int acked = host_status[5].frames_acked;
+      int rejects = host_status[5].rejects_received;
+      host_knob[5].initiator = 8'h45;
+      host_knob[5].tag_base = 205;
+      host_knob[5].tag_count = 1;
+      host_knob[5].active = 1;
+      host_knob[5].stay_closed = 0;
+      host_knob[5].frame_limit = host_status[5].frames_made + 1;
+      `WAIT_FOR(host_status[5].rejects_received > rejects, 2000.0, "OPEN_REJECT from disabled lane 5")
+      write_register(8'h01, 32'h21);
+      `WAIT_FOR(host_status[5].frames_acked > acked && tag_initiator[205] == 8'h45, 4000.0,
+                "host 5's command once lane 5 is enabled")
+      close_all();
+      write_register(8'h01, 32'h01);
+    end
     connect_host0(8'h50, 200);
     close_all();
     connect_host0(8'h40, 0);
@@ -959,9 +979,13 @@ module ssa_top_tb;
     dut_knob.status_interval = 64;
     dut_knob.responses_per_command = 2;
     dut_knob.short_responses = 1;
+    // Coding errors start at a different point of the flaw sequence on each host, so that the four
+    // hosts together put a coding error on every control bit.
     for (int k = 0; k < 4; k++) begin
       host_knob[k].bad_frame_every = 5;
       host_knob[k].tiny_frame_percent = 50;
+      host_knob[k].coding_error_every = 3;
+      host_knob[k].flaw_offset = 4 * k + (k / 2) * 4;
     end
     for (int i = 0; i < 8; i++) begin
       #400.0;
@@ -1027,9 +1051,19 @@ module ssa_top_tb;
           expect_progress(8'hFF, 6000.0, 1);
         end
         "rx": begin
+          int probes = host_status[3].probe_opens;
+          int answers = host_status[3].probe_answers;
+
+          // reset while lane 3 sends a frame, which the lane must cut
+          `WAIT_FOR(g_host[3].host.in_frame && g_host[3].host.received_words.size() >= 4, 6000.0,
+                    "a frame from lane 3")
+          host_knob[3].probe_taken = round == 1;
           if (round == 0) pulse_rx_reset(3);
           else stopped_rx_reset(3);
           expect_progress(8'hFF, 6000.0, 1);
+          require(host_status[3].probe_opens == probes + 1, "host 3 sent no OPEN at the end of the lost window");
+          if (round == 1)
+            require(host_status[3].probe_answers == answers + 1, "host 3 had no answer to the OPEN after the lost window");
         end
         default: begin
           if (round == 0) pulse_dut_reset();
