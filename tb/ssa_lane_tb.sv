@@ -147,6 +147,19 @@ module ssa_lane_tb;
     phy_idle_due = !tx_rst_n || tx_edges_after_release <= 2;
   end
 
+  // The core ports stay closed from a core or tx reset until at least the second edge of that domain's clock
+  // after the release, since the reset passes two synchronizing stages there.
+  int core_edges_after_release = 99;
+
+  always @(posedge core_clk) begin
+    if (armed && (!core_rst_n || !tx_rst_n || core_edges_after_release < 2 || tx_edges_after_release < 2) &&
+        (rxq_valid !== 1'b0 || txq_ready !== 1'b0))
+      fail($sformatf("core port open %0d core_clk and %0d tx_clk edges after a reset: rxq_valid %b txq_ready %b",
+                     core_edges_after_release, tx_edges_after_release, rxq_valid, txq_ready));
+    if (!core_rst_n) core_edges_after_release = 0;
+    else if (core_edges_after_release < 99) core_edges_after_release++;
+  end
+
   `define WAIT_FOR(condition, timeout, what) \
     begin \
       real wait_end = $realtime + (timeout); \

@@ -184,6 +184,38 @@ module ssa_top_tb;
                      dut_in_ready, dut_out_valid));
   end
 
+  // The DUT port stays closed from a core or DUT reset until at least the second edge of that domain's clock
+  // after the release, since the reset passes two synchronizing stages there.
+  int core_edges_after_release = 99;
+  int dut_edges_after_release = 99;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) core_edges_after_release = 0;
+    else if (core_edges_after_release < 99) core_edges_after_release++;
+  end
+
+  always @(posedge dut_clk) begin
+    if (armed && (!core_rst_n || !dut_rst_n || core_edges_after_release < 2 || dut_edges_after_release < 2) &&
+        (dut_in_ready !== 1'b0 || dut_out_valid !== 1'b0))
+      fail($sformatf("DUT port open %0d core_clk and %0d dut_clk edges after a reset: dut_in_ready %b dut_out_valid %b",
+                     core_edges_after_release, dut_edges_after_release, dut_in_ready, dut_out_valid));
+    if (!dut_rst_n) dut_edges_after_release = 0;
+    else if (dut_edges_after_release < 99) dut_edges_after_release++;
+  end
+
+  // every phy_tx is IDLE from the first tx_clk edge of a tx reset until its synchronizer releases
+  int tx_edges_after_release = 99;
+  bit phy_idle_due;
+
+  always @(posedge tx_clk) begin
+    for (int k = 0; k < 8; k++)
+      if (armed && phy_idle_due && (phy_tx_ctrl[k] !== CTRL_PRIMITIVE || phy_tx_data[k][7:0] !== P_IDLE))
+        fail($sformatf("phy%0d_tx is %h %h during a tx reset, not IDLE", k, phy_tx_ctrl[k], phy_tx_data[k][7:0]));
+    if (!tx_rst_n) tx_edges_after_release = 0;
+    else if (tx_edges_after_release < 99) tx_edges_after_release++;
+    phy_idle_due = !tx_rst_n || tx_edges_after_release <= 2;
+  end
+
   `define WAIT_FOR(condition, timeout, what) \
     begin \
       real wait_end = $realtime + (timeout); \
