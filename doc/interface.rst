@@ -186,8 +186,10 @@ Normal operation:
    ``DONE``, or, on a connection that the lane opened, once no frame is
    unanswered and ``tx_pending_count`` is 0. In both cases it holds ``DONE``
    while ``tx_pending_count`` is nonzero, until the credit timeout expires.
-   After both ``DONE`` the lane sends ``CLOSE``, and the connection ends when
-   ``CLOSE`` has been both sent and received.
+   The lane sends ``DONE`` at most once on a connection, also when it answers
+   an ``OPEN`` with ``OPEN_REJECT`` after its ``DONE``. After both ``DONE``
+   the lane sends ``CLOSE``, and the connection ends when ``CLOSE`` has been
+   both sent and received.
 
 To send a frame while idle, the lane opens a connection itself with
 ``OPEN(I)`` for the frame's initiator, and sends the frame after
@@ -216,12 +218,22 @@ Special cases:
   is held by a reset, up to 16 rx_clk cycles plus 40 ns after the reset ends,
   are lost. A host that gets no answer to an ``OPEN`` within 1 us sends it
   again.
-- Lost window after a receive reset. With tx_clk running, you can find the
-  exact end of the window from the clock pins. Count five rx_clk edges after
-  ``rx_rst_n`` releases, then three tx_clk edges after the fifth, and call the
-  next rx_clk edge R. Every word that the lane samples up to and including
-  edge R + 3 is lost, and words sampled from edge R + 4 on are taken. With
-  both clocks at the same frequency, R + 3 is the eleventh or a later edge.
+- Lost window after a receive or transmit reset. With both clocks running,
+  you can find the exact end of the window from the clock pins, as the table
+  below gives. Every word that the lane samples up to and including the last
+  lost edge is lost, and words sampled after it are taken. With both clocks
+  at the same frequency, the window of an rx reset ends at the eleventh or a
+  later rx_clk edge.
+
+  ==============  ===================================================  ====================
+  Reset           Edge R                                               Last lost rx_clk edge
+  ==============  ===================================================  ====================
+  ``rx_rst_n``    first rx_clk edge after the third tx_clk edge that   R + 3
+                  follows the fifth rx_clk edge after the release
+  ``tx_rst_n``    second rx_clk edge after the fifth tx_clk edge       R + 2
+                  after the release
+  ==============  ===================================================  ====================
+
 - End of a connection with a frame in the lane. A frame that the lane has sent
   but that is unanswered when the connection ends is returned with ``NAKED``,
   and a frame that it has taken but not started is returned with ``REFUSED``.

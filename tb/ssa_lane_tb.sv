@@ -576,6 +576,8 @@ module ssa_lane_tb;
     int acked;
     int received;
     int events;
+    int probes;
+    int answers;
     host_setup(1, 1);
     check_crc_count = 0;
     agent.check_connection_number = kind != "core";
@@ -634,6 +636,8 @@ module ssa_lane_tb;
             @(posedge tx_clk);
             #0.1;
           end
+          probes = host_status[0].probe_opens;
+          answers = host_status[0].probe_answers;
           tx_rst_n = 0;
           disturbed();
           tx_reset_time = $realtime;
@@ -649,6 +653,11 @@ module ssa_lane_tb;
           link_release_time[0] = $realtime;
           host_knob[0].link_hold = 0;
           host_knob[0].deaf_until = $realtime + 40.0;
+          if (round < 2) begin
+            host_knob[0].probe_open = 1;
+            host_knob[0].probe_tx_reset = 1;
+            host_knob[0].probe_taken = round == 1;
+          end
 
           // with no answer from the core side the tx side waits 16 of its cycles, and then sends ALIGN
           if (round == 2) begin
@@ -663,10 +672,14 @@ module ssa_lane_tb;
           tx_run = 1;
           wait_traffic(acked, received);
           require(agent.link_reset_events == events + 1, "no LINK_RESET event for a tx reset");
+          if (round < 2)
+            require(host_status[0].probe_opens == probes + 1, "the host sent no OPEN at the end of the lost window");
+          if (round == 1) require(host_status[0].probe_answers == answers + 1, "the OPEN after the lost window had no answer");
+          host_knob[0].probe_tx_reset = 0;
         end
         default: begin
-          int probes = host_status[0].probe_opens;
-          int answers = host_status[0].probe_answers;
+          probes = host_status[0].probe_opens;
+          answers = host_status[0].probe_answers;
           if (round == 0) begin
             @(posedge rx_clk);
             #0.1;

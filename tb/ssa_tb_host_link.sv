@@ -68,8 +68,10 @@ module ssa_tb_host_link #(
   bit sending_bad_crc;
   int probe_rx_edges = -1;
   int probe_tx_edges;
+  int probe_rx_after_tx;
   int probe_edge = -1;
   bit probe_pending;
+  bit stray_open_pending;
 
   // the lane stops RRDY this long after the host's DONE, the time for DONE to reach its link layer
   localparam real RRDY_STOP_NS = 40 * 3.3333;
@@ -106,6 +108,7 @@ module ssa_tb_host_link #(
     close_received = 0;
     answer_may_repeat = 0;
     probe_pending = 0;
+    stray_open_pending = 0;
     host_knob[LANE].request_done = 0;
     reopen_time = $realtime + 50.0;
   endfunction
@@ -172,6 +175,16 @@ module ssa_tb_host_link #(
   function automatic logic [7:0] unknown_primitive();
     logic [7:0] codes[9] = '{8'h07, 8'h0D, 8'h0E, 8'h0F, 8'h10, 8'h20, 8'h40, 8'h80, 8'hFF};
     return codes[$urandom % 9];
+  endfunction
+
+  // A probe of the lost window starts at the reset's release, seen by whichever clock comes first
+  function automatic void probe_start();
+    if (!host_knob[LANE].probe_open) return;
+    host_knob[LANE].probe_open = 0;
+    probe_rx_edges = 0;
+    probe_tx_edges = 0;
+    probe_rx_after_tx = 0;
+    probe_edge = -1;
   endfunction
 
   // make the next frame of this host's commands
@@ -247,16 +260,15 @@ module ssa_tb_host_link #(
       link_lost();
       reopen_time = $realtime;
     end
-    // count rx_clk edges from a receive reset's release, and find the edge that ends the lost window
-    if (host_knob[LANE].probe_open) begin
-      host_knob[LANE].probe_open = 0;
-      probe_rx_edges = 0;
-      probe_tx_edges = 0;
-      probe_edge = -1;
-    end
+    // count rx_clk edges from the reset's release, and find the edge that ends the lost window
+    probe_start();
     if (probe_rx_edges >= 0) begin
       probe_rx_edges++;
-      if (probe_edge < 0 && probe_tx_edges >= 3) probe_edge = probe_rx_edges + (host_knob[LANE].probe_taken ? 3 : 2);
+      if (host_knob[LANE].probe_tx_reset && probe_tx_edges >= 5) probe_rx_after_tx++;
+      if (probe_edge < 0 && !host_knob[LANE].probe_tx_reset && probe_tx_edges >= 3)
+        probe_edge = probe_rx_edges + (host_knob[LANE].probe_taken ? 3 : 2);
+      if (probe_edge < 0 && host_knob[LANE].probe_tx_reset && probe_rx_after_tx >= 2)
+        probe_edge = probe_rx_edges + (host_knob[LANE].probe_taken ? 2 : 1);
     end
 
     if (host_knob[LANE].link_hold) begin
@@ -303,8 +315,7 @@ module ssa_tb_host_link #(
       if (probe_edge >= 0 && probe_rx_edges == probe_edge) begin
         probe_rx_edges = -1;
         if (host_status[LANE].state == HOST_OPENING) begin
-          if (trace) note($sformatf("host %0d sends OPEN at rx_clk edge %0d after its receive reset", LANE,
-                                    probe_edge + 1));
+          if (trace) note($sformatf("host %0d sends OPEN at rx_clk edge %0d after the reset", LANE, probe_edge + 1));
           primitive_queue.push_back(link_primitive(P_OPEN, 8'(opening_initiator)));
           probe_pending = 1;
           open_sent_time = $realtime;
@@ -328,8 +339,17 @@ module ssa_tb_host_link #(
         done_queued = 1;
         host_knob[LANE].request_done = 0;
       end
+
+      // an OPEN after both DONE must be rejected without a second DONE, and the CLOSE waits for the reject
       if (host_status[LANE].state == HOST_CONNECTED && host_status[LANE].done_sent &&
-          host_status[LANE].done_received && !close_queued && !host_knob[LANE].no_close &&
+          host_status[LANE].done_received && !close_queued && host_knob[LANE].open_while_connected) begin
+        if (trace) note($sformatf("host %0d sends OPEN on its connection", LANE));
+        primitive_queue.push_back(link_primitive(P_OPEN, 8'(host_knob[LANE].initiator)));
+        host_knob[LANE].open_while_connected = 0;
+        stray_open_pending = 1;
+      end
+      if (host_status[LANE].state == HOST_CONNECTED && host_status[LANE].done_sent &&
+          host_status[LANE].done_received && !close_queued && !host_knob[LANE].no_close && !stray_open_pending &&
           (unanswered.size() == 0 || $realtime - both_done_time > 1000.0)) begin
         primitive_queue.push_back(link_primitive(P_CLOSE, 8'h0));
         close_queued = 1;
@@ -464,7 +484,9 @@ module ssa_tb_host_link #(
     data = phy_tx_data;
     code = data[7:0];
 
-    if (probe_rx_edges >= 5) probe_tx_edges++;
+    // count tx_clk edges from a tx reset's release, or after the fifth rx_clk edge of an rx reset
+    probe_start();
+    if (probe_rx_edges >= 0 && (host_knob[LANE].probe_tx_reset || probe_rx_edges >= 5)) probe_tx_edges++;
 
     if (resets_seen_rx != link_reset_count[LANE]) begin
       resets_seen_rx = link_reset_count[LANE];
@@ -597,12 +619,14 @@ module ssa_tb_host_link #(
           // the spec leaves open how a lane answers an OPEN sent again, so a second answer is let pass
           P_OPEN_ACCEPT, P_OPEN_REJECT: begin
             if (probe_pending && !host_knob[LANE].probe_taken)
-              fail($sformatf("host %0d: the lane answered an OPEN sampled in the lost window after its receive reset",
-                             LANE));
+              fail($sformatf("host %0d: the lane answered an OPEN sampled in the lost window after a reset", LANE));
             else if (probe_pending)
               host_status[LANE].probe_answers++;
             probe_pending = 0;
-            if (code == P_OPEN_ACCEPT) begin
+            if (stray_open_pending && code == P_OPEN_REJECT && host_status[LANE].state == HOST_CONNECTED) begin
+              stray_open_pending = 0;
+              host_status[LANE].stray_rejects++;
+            end else if (code == P_OPEN_ACCEPT) begin
               if (host_status[LANE].state == HOST_OPENING) connection_start(opening_initiator, 0);
               else if (answer_may_repeat) answer_may_repeat = 0;
               else fail($sformatf("host %0d: OPEN_ACCEPT unasked", LANE));
@@ -629,6 +653,8 @@ module ssa_tb_host_link #(
               if (host_status[LANE].lane_opened && !host_status[LANE].done_sent && (answer_queue.size() > 0 || in_frame))
                 fail($sformatf("host %0d: the lane sent DONE with its frame unanswered", LANE));
             end
+            if (host_status[LANE].state == HOST_CONNECTED && host_status[LANE].done_received)
+              fail($sformatf("host %0d: a second DONE on one connection", LANE));
             host_status[LANE].done_received = 1;
             host_status[LANE].dones_from_lane++;
             host_status[LANE].last_done_time = $realtime;

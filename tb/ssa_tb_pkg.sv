@@ -157,6 +157,8 @@ package ssa_tb_pkg;
     int flaw_offset;
     bit probe_open;
     bit probe_taken;
+    bit probe_tx_reset;
+    bit open_while_connected;
   } host_knob_t;
 
   typedef struct {
@@ -201,6 +203,7 @@ package ssa_tb_pkg;
     int flawed_frames;
     int probe_opens;
     int probe_answers;
+    int stray_rejects;
     int rejects_received;
   } host_status_t;
 

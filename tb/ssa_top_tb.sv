@@ -441,6 +441,8 @@ module ssa_top_tb;
     for (int k = 0; k < 8; k++) begin
       host_knob[k].link_hold = 0;
       host_knob[k].deaf_until = $realtime + 40.0;
+      host_knob[k].probe_open = 1;
+      host_knob[k].probe_tx_reset = 1;
       link_release_time[k] = $realtime;
     end
   endfunction
@@ -622,10 +624,12 @@ module ssa_top_tb;
     real ingress;
     hosts_setup(8'hFF, 0);
     dut_defaults();
+    host_knob[7].open_while_connected = 1;
     #3000.0;
     rate_window("dut", 6000.0, egress, ingress);
     require(egress >= 24.3, "egress rate under 24.3 Gb/s");
     require(ingress >= 24.3, "ingress rate under 24.3 Gb/s");
+    require(host_status[7].stray_rejects == 1, "host 7's OPEN on its own connection was not rejected");
     finish_run(8'hFF, 1);
   endtask
 
@@ -1038,6 +1042,7 @@ module ssa_top_tb;
       #400.0;
       host_knob[i % 4].nak_count = 1;
     end
+
     finish_run(8'hFB, 1);
   endtask
 
@@ -1078,9 +1083,23 @@ module ssa_top_tb;
           read_register(8'h06, 32'd1, 32'hFFFF);
         end
         "tx": begin
+          int probes[8];
+          int answers[8];
+          for (int k = 0; k < 8; k++) begin
+            probes[k] = host_status[k].probe_opens;
+            answers[k] = host_status[k].probe_answers;
+            host_knob[k].probe_taken = round == 1;
+          end
           if (round == 0) pulse_tx_reset();
           else stopped_tx_reset();
           expect_progress(8'hFF, 6000.0, 1);
+          for (int k = 0; k < 8; k++) begin
+            require(host_status[k].probe_opens == probes[k] + 1,
+                    $sformatf("host %0d sent no OPEN at the end of the lost window", k));
+            if (round == 1)
+              require(host_status[k].probe_answers == answers[k] + 1,
+                      $sformatf("host %0d had no answer to the OPEN after the lost window", k));
+          end
         end
         "rx": begin
           int probes = host_status[3].probe_opens;
