@@ -606,9 +606,19 @@ module ssa_lane_tb;
           if (round == 0) @(posedge core_clk);
           else #20.0;
           #0.1;
+
+          // a frame queued in the reset goes out at the first core_clk edge after the release
+          void'(agent_frame(host_knob[0].initiator, 4));
           core_rst_n = 1;
           reset_released();
           link_reset_release_time = $realtime;
+          fork
+            begin
+              @(posedge core_clk);
+              #0.05;
+              require(txq_valid === 1'b1 && rxq_ready === 1'b1, "no access in the first core cycle after the reset");
+            end
+          join_none
           #3.0;
           core_run = 1;
           wait_traffic(acked, received);

@@ -403,6 +403,7 @@ module ssa_top_tb;
     core_reset_asserted();
     @(posedge core_clk);
     #0.1;
+    send_status(8'h00, 32'h5353_4108, 32'hFFFF_FFFF);
     core_rst_n = 1;
     reset_released();
     link_reset_release_time = $realtime;
@@ -415,6 +416,7 @@ module ssa_top_tb;
     core_rst_n = 0;
     core_reset_asserted();
     #20.0;
+    send_status(8'h00, 32'h5353_4108, 32'hFFFF_FFFF);
     core_rst_n = 1;
     reset_released();
     link_reset_release_time = $realtime;
@@ -524,6 +526,7 @@ module ssa_top_tb;
     dut_reset_asserted();
     @(posedge dut_clk);
     #0.1;
+    send_status(8'h00, 32'h5353_4108, 32'hFFFF_FFFF);
     dut_rst_n = 1;
     reset_released();
     note("DUT reset released");
@@ -535,6 +538,7 @@ module ssa_top_tb;
     dut_rst_n = 0;
     dut_reset_asserted();
     #30.0;
+    send_status(8'h00, 32'h5353_4108, 32'hFFFF_FFFF);
     dut_rst_n = 1;
     reset_released();
     note("DUT reset released");
@@ -1046,6 +1050,18 @@ module ssa_top_tb;
     finish_run(8'hFB, 1);
   endtask
 
+  // The DUT model offers a beat and takes egress from the first dut_clk edge after a release. The status
+  // request queued just before the release is the beat.
+  task automatic first_access_check();
+    fork
+      begin
+        @(posedge dut_clk);
+        #0.05;
+        require(dut_in_valid === 1'b1 && dut_out_ready === 1'b1, "no access in the first dut_clk cycle after the reset");
+      end
+    join_none
+  endtask
+
   task automatic run_reset(string kind);
     int dones[8];
     int old_tag;
@@ -1071,6 +1087,7 @@ module ssa_top_tb;
           old_tag = host_knob[0].tag_base + (host_status[0].frames_made + 8) % 16;
           if (round == 0) pulse_core_reset();
           else stopped_core_reset();
+          first_access_check();
           send_status(8'h05, 32'd16, 32'hFF);
           for (int k = 0; k < 8; k++) host_knob[k].tag_base = (host_knob[k].tag_base + 128) % 256;
           expect_progress(8'hFF, 6000.0, 1);
@@ -1119,6 +1136,7 @@ module ssa_top_tb;
         default: begin
           if (round == 0) pulse_dut_reset();
           else stopped_dut_reset();
+          first_access_check();
           expect_progress(8'hFF, 6000.0, 1);
         end
       endcase
