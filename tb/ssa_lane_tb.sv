@@ -39,6 +39,8 @@ module ssa_lane_tb;
   logic [15:0] cfg_credit_timeout = 16'd18750;
   logic [7:0] sts_crc_errors;
   logic [3:0] scan_out;
+  logic test_mode = 0;
+  wire scan_clk = test_mode & core_clk;
 
   initial begin : core_clock
     real edge_time;
@@ -95,9 +97,9 @@ module ssa_lane_tb;
     .cfg_enable(cfg_enable),
     .cfg_credit_timeout(cfg_credit_timeout),
     .sts_crc_errors(sts_crc_errors),
-    .scan_clk(1'b0),
+    .scan_clk(scan_clk),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(4'h0),
     .scan_out(scan_out)
   );
@@ -145,6 +147,19 @@ module ssa_lane_tb;
     if (!tx_rst_n) tx_edges_after_release = 0;
     else if (tx_edges_after_release < 99) tx_edges_after_release++;
     phy_idle_due = !tx_rst_n || tx_edges_after_release <= 2;
+  end
+
+  // The core ports stay closed from a core or tx reset until at least the second edge of that domain's clock
+  // after the release, since the reset passes two synchronizing stages there.
+  int core_edges_after_release = 99;
+
+  always @(posedge core_clk) begin
+    if (armed && (!core_rst_n || !tx_rst_n || core_edges_after_release < 2 || tx_edges_after_release < 2) &&
+        (rxq_valid !== 1'b0 || txq_ready !== 1'b0))
+      fail($sformatf("core port open %0d core_clk and %0d tx_clk edges after a reset: rxq_valid %b txq_ready %b",
+                     core_edges_after_release, tx_edges_after_release, rxq_valid, txq_ready));
+    if (!core_rst_n) core_edges_after_release = 0;
+    else if (core_edges_after_release < 99) core_edges_after_release++;
   end
 
   `define WAIT_FOR(condition, timeout, what) \
@@ -334,6 +349,33 @@ module ssa_lane_tb;
   function automatic void require(bit condition, string message);
     if (!condition) fail(message);
   endfunction
+
+  // In test mode every domain of the lane runs on scan_clk. The core clock slows to the tx_clk period and
+  // drives scan_clk, so that the agent shares the lane's clock and the host runs at the same rate.
+  task automatic run_test_mode();
+    real functional_period = core_period;
+    note("frames in test mode");
+    @(posedge tx_clk);
+    #0.6;
+    core_period = tx_period;
+    test_mode = 1;
+    power_on_reset();
+    host_setup(1, 1);
+    agent_traffic = 1;
+    #3000.0;
+    drain(8000.0);
+    require(host_status[0].frames_acked >= 4 && host_status[0].frames_received >= 4,
+            $sformatf("%0d frames from the host and %0d to it in test mode", host_status[0].frames_acked,
+                      host_status[0].frames_received));
+
+    // back to functional mode under reset
+    host_setup(0, 0);
+    link_reset_count[0]++;
+    test_mode = 0;
+    core_period = functional_period;
+    agent.next_connection = 0;
+    power_on_reset();
+  endtask
 
   // line rate at each end of the clock tolerance
   task automatic run_elastic(real ppm);
@@ -563,6 +605,8 @@ module ssa_lane_tb;
     int acked;
     int received;
     int events;
+    int probes;
+    int answers;
     host_setup(1, 1);
     check_crc_count = 0;
     agent.check_connection_number = kind != "core";
@@ -591,9 +635,19 @@ module ssa_lane_tb;
           if (round == 0) @(posedge core_clk);
           else #20.0;
           #0.1;
+
+          // a frame queued in the reset goes out at the first core_clk edge after the release
+          void'(agent_frame(host_knob[0].initiator, 4));
           core_rst_n = 1;
           reset_released();
           link_reset_release_time = $realtime;
+          fork
+            begin
+              @(posedge core_clk);
+              #0.05;
+              require(txq_valid === 1'b1 && rxq_ready === 1'b1, "no access in the first core cycle after the reset");
+            end
+          join_none
           #3.0;
           core_run = 1;
           wait_traffic(acked, received);
@@ -621,6 +675,8 @@ module ssa_lane_tb;
             @(posedge tx_clk);
             #0.1;
           end
+          probes = host_status[0].probe_opens;
+          answers = host_status[0].probe_answers;
           tx_rst_n = 0;
           disturbed();
           tx_reset_time = $realtime;
@@ -636,6 +692,11 @@ module ssa_lane_tb;
           link_release_time[0] = $realtime;
           host_knob[0].link_hold = 0;
           host_knob[0].deaf_until = $realtime + 40.0;
+          if (round < 2) begin
+            host_knob[0].probe_open = 1;
+            host_knob[0].probe_tx_reset = 1;
+            host_knob[0].probe_taken = round == 1;
+          end
 
           // with no answer from the core side the tx side waits 16 of its cycles, and then sends ALIGN
           if (round == 2) begin
@@ -650,8 +711,14 @@ module ssa_lane_tb;
           tx_run = 1;
           wait_traffic(acked, received);
           require(agent.link_reset_events == events + 1, "no LINK_RESET event for a tx reset");
+          if (round < 2)
+            require(host_status[0].probe_opens == probes + 1, "the host sent no OPEN at the end of the lost window");
+          if (round == 1) require(host_status[0].probe_answers == answers + 1, "the OPEN after the lost window had no answer");
+          host_knob[0].probe_tx_reset = 0;
         end
         default: begin
+          probes = host_status[0].probe_opens;
+          answers = host_status[0].probe_answers;
           if (round == 0) begin
             @(posedge rx_clk);
             #0.1;
@@ -671,10 +738,14 @@ module ssa_lane_tb;
           link_release_time[0] = $realtime;
           host_knob[0].link_hold = 0;
           host_knob[0].deaf_until = $realtime + 40.0;
+          host_knob[0].probe_open = 1;
+          host_knob[0].probe_taken = round == 1;
           #3.0;
           rx_run = 1;
           wait_traffic(acked, received);
           require(agent.link_reset_events == events + 1, "no LINK_RESET event for an rx reset");
+          require(host_status[0].probe_opens == probes + 1, "the host sent no OPEN at the end of the lost window");
+          if (round == 1) require(host_status[0].probe_answers == answers + 1, "the OPEN after the lost window had no answer");
         end
       endcase
     end
@@ -700,7 +771,10 @@ module ssa_lane_tb;
     host_setup(0, 0);
     power_on_reset();
     case (test)
-      "frames": run_frames();
+      "frames": begin
+        run_test_mode();
+        run_frames();
+      end
       "elastic_slow": run_elastic(-200.0);
       "elastic_fast": run_elastic(200.0);
       "connection": run_connection();

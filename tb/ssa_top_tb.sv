@@ -184,6 +184,38 @@ module ssa_top_tb;
                      dut_in_ready, dut_out_valid));
   end
 
+  // The DUT port stays closed from a core or DUT reset until at least the second edge of that domain's clock
+  // after the release, since the reset passes two synchronizing stages there.
+  int core_edges_after_release = 99;
+  int dut_edges_after_release = 99;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) core_edges_after_release = 0;
+    else if (core_edges_after_release < 99) core_edges_after_release++;
+  end
+
+  always @(posedge dut_clk) begin
+    if (armed && (!core_rst_n || !dut_rst_n || core_edges_after_release < 2 || dut_edges_after_release < 2) &&
+        (dut_in_ready !== 1'b0 || dut_out_valid !== 1'b0))
+      fail($sformatf("DUT port open %0d core_clk and %0d dut_clk edges after a reset: dut_in_ready %b dut_out_valid %b",
+                     core_edges_after_release, dut_edges_after_release, dut_in_ready, dut_out_valid));
+    if (!dut_rst_n) dut_edges_after_release = 0;
+    else if (dut_edges_after_release < 99) dut_edges_after_release++;
+  end
+
+  // every phy_tx is IDLE from the first tx_clk edge of a tx reset until its synchronizer releases
+  int tx_edges_after_release = 99;
+  bit phy_idle_due;
+
+  always @(posedge tx_clk) begin
+    for (int k = 0; k < 8; k++)
+      if (armed && phy_idle_due && (phy_tx_ctrl[k] !== CTRL_PRIMITIVE || phy_tx_data[k][7:0] !== P_IDLE))
+        fail($sformatf("phy%0d_tx is %h %h during a tx reset, not IDLE", k, phy_tx_ctrl[k], phy_tx_data[k][7:0]));
+    if (!tx_rst_n) tx_edges_after_release = 0;
+    else if (tx_edges_after_release < 99) tx_edges_after_release++;
+    phy_idle_due = !tx_rst_n || tx_edges_after_release <= 2;
+  end
+
   `define WAIT_FOR(condition, timeout, what) \
     begin \
       real wait_end = $realtime + (timeout); \
@@ -371,6 +403,7 @@ module ssa_top_tb;
     core_reset_asserted();
     @(posedge core_clk);
     #0.1;
+    send_status(8'h00, 32'h5353_4108, 32'hFFFF_FFFF);
     core_rst_n = 1;
     reset_released();
     link_reset_release_time = $realtime;
@@ -383,6 +416,7 @@ module ssa_top_tb;
     core_rst_n = 0;
     core_reset_asserted();
     #20.0;
+    send_status(8'h00, 32'h5353_4108, 32'hFFFF_FFFF);
     core_rst_n = 1;
     reset_released();
     link_reset_release_time = $realtime;
@@ -409,6 +443,8 @@ module ssa_top_tb;
     for (int k = 0; k < 8; k++) begin
       host_knob[k].link_hold = 0;
       host_knob[k].deaf_until = $realtime + 40.0;
+      host_knob[k].probe_open = 1;
+      host_knob[k].probe_tx_reset = 1;
       link_release_time[k] = $realtime;
     end
   endfunction
@@ -448,6 +484,7 @@ module ssa_top_tb;
     reset_released();
     host_knob[lane].link_hold = 0;
     host_knob[lane].deaf_until = $realtime + 40.0;
+    host_knob[lane].probe_open = 1;
     link_release_time[lane] = $realtime;
   endfunction
 
@@ -489,6 +526,7 @@ module ssa_top_tb;
     dut_reset_asserted();
     @(posedge dut_clk);
     #0.1;
+    send_status(8'h00, 32'h5353_4108, 32'hFFFF_FFFF);
     dut_rst_n = 1;
     reset_released();
     note("DUT reset released");
@@ -500,6 +538,7 @@ module ssa_top_tb;
     dut_rst_n = 0;
     dut_reset_asserted();
     #30.0;
+    send_status(8'h00, 32'h5353_4108, 32'hFFFF_FFFF);
     dut_rst_n = 1;
     reset_released();
     note("DUT reset released");
@@ -589,10 +628,12 @@ module ssa_top_tb;
     real ingress;
     hosts_setup(8'hFF, 0);
     dut_defaults();
+    host_knob[7].open_while_connected = 1;
     #3000.0;
     rate_window("dut", 6000.0, egress, ingress);
     require(egress >= 24.3, "egress rate under 24.3 Gb/s");
     require(ingress >= 24.3, "ingress rate under 24.3 Gb/s");
+    require(host_status[7].stray_rejects == 1, "host 7's OPEN on its own connection was not rejected");
     finish_run(8'hFF, 1);
   endtask
 
@@ -741,6 +782,25 @@ module ssa_top_tb;
     // a frame for initiator B waits while A holds the only enabled lane
     note("initiator B waits for A's DONE");
     write_register(8'h01, 32'h01);
+
+    // a host that opens a disabled lane is rejected, and the lane holds no connection to it afterwards
+    note("OPEN to a disabled lane");
+    begin
+      int acked = host_status[5].frames_acked;
+      int rejects = host_status[5].rejects_received;
+      host_knob[5].initiator = 8'h45;
+      host_knob[5].tag_base = 205;
+      host_knob[5].tag_count = 1;
+      host_knob[5].active = 1;
+      host_knob[5].stay_closed = 0;
+      host_knob[5].frame_limit = host_status[5].frames_made + 1;
+      `WAIT_FOR(host_status[5].rejects_received > rejects, 2000.0, "OPEN_REJECT from disabled lane 5")
+      write_register(8'h01, 32'h21);
+      `WAIT_FOR(host_status[5].frames_acked > acked && tag_initiator[205] == 8'h45, 4000.0,
+                "host 5's command once lane 5 is enabled")
+      close_all();
+      write_register(8'h01, 32'h01);
+    end
     connect_host0(8'h50, 200);
     close_all();
     connect_host0(8'h40, 0);
@@ -959,9 +1019,13 @@ module ssa_top_tb;
     dut_knob.status_interval = 64;
     dut_knob.responses_per_command = 2;
     dut_knob.short_responses = 1;
+    // Coding errors start at a different point of the flaw sequence on each host, so that the four
+    // hosts together put a coding error on every control bit.
     for (int k = 0; k < 4; k++) begin
       host_knob[k].bad_frame_every = 5;
       host_knob[k].tiny_frame_percent = 50;
+      host_knob[k].coding_error_every = 3;
+      host_knob[k].flaw_offset = 4 * k + (k / 2) * 4;
     end
     for (int i = 0; i < 8; i++) begin
       #400.0;
@@ -982,7 +1046,20 @@ module ssa_top_tb;
       #400.0;
       host_knob[i % 4].nak_count = 1;
     end
+
     finish_run(8'hFB, 1);
+  endtask
+
+  // The DUT model offers a beat and takes egress from the first dut_clk edge after a release. The status
+  // request queued just before the release is the beat.
+  task automatic first_access_check();
+    fork
+      begin
+        @(posedge dut_clk);
+        #0.05;
+        require(dut_in_valid === 1'b1 && dut_out_ready === 1'b1, "no access in the first dut_clk cycle after the reset");
+      end
+    join_none
   endtask
 
   task automatic run_reset(string kind);
@@ -1010,6 +1087,7 @@ module ssa_top_tb;
           old_tag = host_knob[0].tag_base + (host_status[0].frames_made + 8) % 16;
           if (round == 0) pulse_core_reset();
           else stopped_core_reset();
+          first_access_check();
           send_status(8'h05, 32'd16, 32'hFF);
           for (int k = 0; k < 8; k++) host_knob[k].tag_base = (host_knob[k].tag_base + 128) % 256;
           expect_progress(8'hFF, 6000.0, 1);
@@ -1022,18 +1100,43 @@ module ssa_top_tb;
           read_register(8'h06, 32'd1, 32'hFFFF);
         end
         "tx": begin
+          int probes[8];
+          int answers[8];
+          for (int k = 0; k < 8; k++) begin
+            probes[k] = host_status[k].probe_opens;
+            answers[k] = host_status[k].probe_answers;
+            host_knob[k].probe_taken = round == 1;
+          end
           if (round == 0) pulse_tx_reset();
           else stopped_tx_reset();
           expect_progress(8'hFF, 6000.0, 1);
+          for (int k = 0; k < 8; k++) begin
+            require(host_status[k].probe_opens == probes[k] + 1,
+                    $sformatf("host %0d sent no OPEN at the end of the lost window", k));
+            if (round == 1)
+              require(host_status[k].probe_answers == answers[k] + 1,
+                      $sformatf("host %0d had no answer to the OPEN after the lost window", k));
+          end
         end
         "rx": begin
+          int probes = host_status[3].probe_opens;
+          int answers = host_status[3].probe_answers;
+
+          // reset while lane 3 sends a frame, which the lane must cut
+          `WAIT_FOR(g_host[3].host.in_frame && g_host[3].host.received_words.size() >= 4, 6000.0,
+                    "a frame from lane 3")
+          host_knob[3].probe_taken = round == 1;
           if (round == 0) pulse_rx_reset(3);
           else stopped_rx_reset(3);
           expect_progress(8'hFF, 6000.0, 1);
+          require(host_status[3].probe_opens == probes + 1, "host 3 sent no OPEN at the end of the lost window");
+          if (round == 1)
+            require(host_status[3].probe_answers == answers + 1, "host 3 had no answer to the OPEN after the lost window");
         end
         default: begin
           if (round == 0) pulse_dut_reset();
           else stopped_dut_reset();
+          first_access_check();
           expect_progress(8'hFF, 6000.0, 1);
         end
       endcase
