@@ -67,6 +67,7 @@
       "tb/ssa_tb_pkg.sv",
       "tb/ssa_tb_host_link.sv",
       "tb/ssa_tb_lane_agent.sv",
+      "tb/ssa_tb_credit_monitor.sv",
       "tb/ssa_lane_tb.sv"
     ],
     "inc": [],

@@ -165,6 +165,7 @@
       "tb/ssa_tb_pkg.sv",
       "tb/ssa_tb_host_link.sv",
       "tb/ssa_tb_dut_stream.sv",
+      "tb/ssa_tb_credit_monitor.sv",
       "tb/ssa_top_tb.sv"
     ],
     "inc": [],

@@ -127,6 +127,28 @@ module ssa_lane_tb;
     .close_ack(close_ack)
   );
 
+  // receive credit, from the lane's own ports
+  ssa_tb_credit_monitor #(.LANE(0)) credit_monitor (
+    .rx_clk(rx_clk),
+    .tx_clk(tx_clk),
+    .core_clk(core_clk),
+    .dut_clk(1'b0),
+    .rx_rst_n(rx_rst_n),
+    .tx_rst_n(tx_rst_n),
+    .core_rst_n(core_rst_n),
+    .dut_rst_n(1'b1),
+    .phy_rx_data(phy_rx_data),
+    .phy_rx_ctrl(phy_rx_ctrl),
+    .phy_tx_data(phy_tx_data),
+    .phy_tx_ctrl(phy_tx_ctrl),
+    .rxq_data(rxq_data),
+    .rxq_valid(rxq_valid),
+    .rxq_ready(rxq_ready),
+    .dut_out_data(128'h0),
+    .dut_out_valid(1'b0),
+    .dut_out_ready(1'b0)
+  );
+
   // the core ports close at once when a reset behind them asserts
   always @(negedge core_rst_n or negedge tx_rst_n) begin
     #0.05;

@@ -176,6 +176,31 @@ module ssa_top_tb;
     .dut_out_ready(dut_out_ready)
   );
 
+  // Receive credit, one monitor a lane. A bench of the top sees no lane's rxq, so each monitor follows its
+  // lane's PHY ports to the frames on dut_out that carry its lane number, in the lane's own order.
+  for (genvar k = 0; k < 8; k++) begin : g_credit
+    ssa_tb_credit_monitor #(.LANE(k), .AT_TOP(1)) monitor (
+      .rx_clk(rx_clk[k]),
+      .tx_clk(tx_clk),
+      .core_clk(core_clk),
+      .dut_clk(dut_clk),
+      .rx_rst_n(rx_rst_n[k]),
+      .tx_rst_n(tx_rst_n),
+      .core_rst_n(core_rst_n),
+      .dut_rst_n(dut_rst_n),
+      .phy_rx_data(phy_rx_data[k]),
+      .phy_rx_ctrl(phy_rx_ctrl[k]),
+      .phy_tx_data(phy_tx_data[k]),
+      .phy_tx_ctrl(phy_tx_ctrl[k]),
+      .rxq_data(72'h0),
+      .rxq_valid(1'b0),
+      .rxq_ready(1'b0),
+      .dut_out_data(dut_out_data),
+      .dut_out_valid(dut_out_valid),
+      .dut_out_ready(dut_out_ready)
+    );
+  end
+
   // the DUT port closes at once when a reset behind it asserts
   always @(negedge core_rst_n or negedge dut_rst_n) begin
     #0.05;
