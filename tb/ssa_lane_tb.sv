@@ -575,6 +575,16 @@ module ssa_lane_tb;
     finish_run(1);
   endtask
 
+  // Fault run, outside the sign-off set: the agent grants credit as usual but stops popping the receive FIFO
+  // for longer than its depth, so the lane must drop words of a frame on credit and the credit monitor fires.
+  task automatic run_credit_overrun();
+    host_setup(1, 0);
+    agent.stall_period = 4000;
+    agent.stall_cycles = 4 * (ssa_pkg::WORD_FIFO_DEPTH + 40);
+    #4000.0;
+    finish_run(1);
+  endtask
+
   // resets in mid-traffic
   task automatic wait_traffic(int acked, int received);
     `WAIT_FOR(host_status[0].frames_acked > acked + 2 && host_status[0].frames_received > received + 2, 4000.0,
@@ -730,6 +740,7 @@ module ssa_lane_tb;
       "reset_core": run_reset("core");
       "reset_tx": run_reset("tx");
       "reset_rx": run_reset("rx");
+      "credit_overrun": run_credit_overrun();
       default: begin
         fail($sformatf("unknown test %s", test));
         $display("BENCH FAIL");
