@@ -181,7 +181,8 @@
       "+test=reset_core",
       "+test=reset_tx",
       "+test=reset_rx",
-      "+test=reset_dut"
+      "+test=reset_dut",
+      "+test=credit"
     ]
   },
   "spec": "doc/specification.rst",

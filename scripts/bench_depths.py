@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run both testbenches, and the directed receive credit bench, with the word FIFO depth at each end of its range."""
+"""Run both testbenches, and the top's receive credit run with its FIFO probe, with the word FIFO depth at each end of its range."""
 
 import argparse
 import json
@@ -56,9 +56,9 @@ def copy_sources(design, folder, package, depth, rtl_root=ROOT):
 
 
 def credit_design(design):
-    # the top's sources with the directed credit bench in place of the top bench
+    # the top bench's credit run, wrapped by the probe that reads the FIFO fill inside the design
     bench = dict(design["bench"])
-    bench["files"] = [name for name in bench["files"] if name != "tb/ssa_top_tb.sv"] + [CREDIT_BENCH]
+    bench["files"] = bench["files"] + [CREDIT_BENCH]
     bench["top"] = "ssa_top_credit_tb"
     bench["plusargs"] = ["+test=credit"]
     return dict(design, bench=bench)
@@ -87,7 +87,9 @@ def run(folder, plusargs, period):
         return False, "timed out", []
     log.write_text(result.stdout + result.stderr)
     lines = [line for line in result.stdout.splitlines() if line.strip() and not line.startswith("- ")]
-    last = lines[-1] if lines else ""
+    # the credit probe prints its figures after the verdict
+    verdicts = [line for line in lines if not line.startswith("FIGURE ")]
+    last = verdicts[-1] if verdicts else ""
     passed = (result.returncode == 0 and last == "BENCH PASS" and "BENCH FAIL" not in result.stdout
               and "%Error" not in result.stdout + result.stderr)
     figures = [line for line in lines if line.startswith("FIGURE ")]

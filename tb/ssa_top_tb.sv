@@ -675,6 +675,70 @@ module ssa_top_tb;
     finish_run(8'hFF, 1);
   endtask
 
+  // Receive credit under contention: every host sends maximum frames on one long connection, first against a
+  // full-rate egress and then against one ready 20% of the time, so that staging fills and credit must hold
+  // each lane back. The credit monitors check every frame on credit word by word.
+  task automatic run_credit();
+    int frames = 0;
+    int naked = 0;
+    int on_credit = 0;
+    int without = 0;
+    int voided = 0;
+    int sent[8];
+    int credited[8];
+    int uncredited[8];
+    hosts_setup(8'hFF, 0);
+    for (int k = 0; k < 8; k++) host_knob[k].connection_limit_ns = 0.0;
+    dut_defaults();
+    note("all eight hosts send maximum frames, egress at full rate");
+    #3000.0;
+
+    // Stop status reads first, because their replies would wait behind the staged frames for longer than
+    // the DUT model waits for a reply.
+    dut_knob.status_interval = 0;
+    wait (dut_model.status_waits.size() == 0);
+    note("DUT egress ready 20% of cycles");
+    dut_knob.ready_percent = 20;
+    #4000.0;
+
+    // Status reads resume, because the DUT model holds back its responses until a reply shows room.
+    dut_knob.ready_percent = 100;
+    dut_knob.status_interval = 64;
+    drain(20000.0);
+
+    // count what the hosts sent against what the monitors saw
+    sent = '{host_status[0].frames_sent, host_status[1].frames_sent, host_status[2].frames_sent,
+             host_status[3].frames_sent, host_status[4].frames_sent, host_status[5].frames_sent,
+             host_status[6].frames_sent, host_status[7].frames_sent};
+    credited = '{g_credit[0].monitor.frames_on_credit, g_credit[1].monitor.frames_on_credit,
+                 g_credit[2].monitor.frames_on_credit, g_credit[3].monitor.frames_on_credit,
+                 g_credit[4].monitor.frames_on_credit, g_credit[5].monitor.frames_on_credit,
+                 g_credit[6].monitor.frames_on_credit, g_credit[7].monitor.frames_on_credit};
+    uncredited = '{g_credit[0].monitor.frames_without_credit, g_credit[1].monitor.frames_without_credit,
+                   g_credit[2].monitor.frames_without_credit, g_credit[3].monitor.frames_without_credit,
+                   g_credit[4].monitor.frames_without_credit, g_credit[5].monitor.frames_without_credit,
+                   g_credit[6].monitor.frames_without_credit, g_credit[7].monitor.frames_without_credit};
+    $display("lane  frames sent  on credit  without  ACKed  NAKed");
+    for (int k = 0; k < 8; k++) begin
+      $display("%4d  %11d  %9d  %7d  %5d  %5d", k, sent[k], credited[k], uncredited[k], host_status[k].frames_acked,
+               host_status[k].frames_naked);
+      frames += sent[k];
+      on_credit += credited[k];
+      without += uncredited[k];
+      naked += host_status[k].frames_naked;
+      require(sent[k] > 0, $sformatf("host %0d sent no frame", k));
+      require(credited[k] == sent[k] && uncredited[k] == 0,
+              $sformatf("lane %0d: %0d frames seen on credit and %0d without, of %0d sent", k, credited[k],
+                        uncredited[k], sent[k]));
+    end
+    $display("FIGURE credit_frames %0d", frames);
+    $display("FIGURE credit_frames_on_credit %0d", on_credit);
+    $display("FIGURE credit_frames_naked %0d", naked);
+    $display("FIGURE credit_egress_beats %0d", egress_beats);
+    require(naked == 0, $sformatf("%0d host frames NAKed", naked));
+    finish_run(8'hFF, 1);
+  endtask
+
   task automatic run_close_collision();
     real accepted;
     real latency;
@@ -1098,6 +1162,7 @@ module ssa_top_tb;
       "reset_tx": run_reset("tx");
       "reset_rx": run_reset("rx");
       "reset_dut": run_reset("dut");
+      "credit": run_credit();
       default: begin
         fail($sformatf("unknown test %s", test));
         $display("BENCH FAIL");
