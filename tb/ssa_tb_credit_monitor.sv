@@ -51,22 +51,22 @@ module ssa_tb_credit_monitor #(
 
   // credit and frames
 
-  int credit;
-  bit close_sent;
-  bit close_received;
+  int credit = 0;
+  bit close_sent = 0;
+  bit close_received = 0;
   credit_frame receiving;
   credit_frame arrived[$];
   credit_frame current;
-  int position;
-  int serial;
+  int position = 0;
+  int serial = 0;
 
   // tallies
-  int frames_on_credit;
-  int frames_without_credit;
-  int frames_voided;
-  int frames_delivered;
-  int frames_skipped;
-  longint words_delivered;
+  int frames_on_credit = 0;
+  int frames_without_credit = 0;
+  int frames_voided = 0;
+  int frames_delivered = 0;
+  int frames_skipped = 0;
+  longint words_delivered = 0;
 
   // A frame on credit must leave whole, unless a reset voided it. The lane may drop a frame sent without
   // credit, and the top drops a bad frame.
@@ -344,7 +344,7 @@ module ssa_tb_credit_monitor #(
   // beat.
   if (AT_TOP) begin : g_egress
     logic [63:0] packet[$];
-    int packet_words;
+    int packet_words = 0;
 
     always @(posedge dut_clk) begin
       logic [63:0] word;

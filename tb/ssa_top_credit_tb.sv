@@ -12,8 +12,8 @@ module ssa_top_credit_tb;
 
   // receive FIFO fill as each lane's writer sees it
   logic [$clog2(2 * DEPTH)-1:0] fill[8];
-  int worst_fill;
-  int full_cycles;
+  int worst_fill = 0;
+  int full_cycles = 0;
 
   assign fill[0] = bench.dut.u_lane0.u_rx_fifo.write_level;
   assign fill[1] = bench.dut.u_lane1.u_rx_fifo.write_level;
@@ -38,9 +38,9 @@ module ssa_top_credit_tb;
 
   // bank contention at the crossbar: cycles in which a lane write waits for its bank
   logic [7:0] write_waiting;
-  int write_waits;
-  int worst_write_wait;
-  int write_wait_run[8];
+  int write_waits = 0;
+  int worst_write_wait = 0;
+  int write_wait_run[8] = '{default: 0};
 
   assign write_waiting = {bench.dut.u_agent7.xbar_wr_valid && !bench.dut.u_agent7.xbar_wr_ready,
                           bench.dut.u_agent6.xbar_wr_valid && !bench.dut.u_agent6.xbar_wr_ready,

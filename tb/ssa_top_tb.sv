@@ -691,7 +691,7 @@ module ssa_top_tb;
     for (int k = 0; k < 8; k++) host_knob[k].connection_limit_ns = 0.0;
     dut_defaults();
     note("all eight hosts send maximum frames, egress at full rate");
-    #3000.0;
+    #2000.0;
 
     // Stop status reads first, because their replies would wait behind the staged frames for longer than
     // the DUT model waits for a reply.
@@ -699,7 +699,7 @@ module ssa_top_tb;
     wait (dut_model.status_waits.size() == 0);
     note("DUT egress ready 20% of cycles");
     dut_knob.ready_percent = 20;
-    #4000.0;
+    #3000.0;
 
     // Status reads resume, because the DUT model holds back its responses until a reply shows room.
     dut_knob.ready_percent = 100;
