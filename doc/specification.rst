@@ -654,6 +654,8 @@ reset_core           ``core_rst_n`` alone in mid-traffic, an access in the first
 reset_tx             ``tx_rst_n`` alone, likewise
 reset_rx             ``rx_rst_n_<k>`` alone, likewise
 reset_dut            ``dut_rst_n`` alone, likewise, also with ``dut_clk`` stopped
+credit               all eight hosts send maximum frames into a full-rate and then a 20%
+                     egress, every frame must come on credit and none may be NAKed
 ===================  ====================================================================
 
 The lane bench drives one lane from a host model on the PHY side and an agent
@@ -684,6 +686,113 @@ interface specification. ``make bench-depths`` runs both benches at depths 6,
 7, 24 and 26, because the sign-off bench does not override parameters. The depth
 6 run keeps all banks under full contention and checks that no word is lost
 and that no transmit frame runs short.
+
+Receive credit check
+~~~~~~~~~~~~~~~~~~~~
+
+Every run of both benches carries one receive credit monitor for each lane
+(``ssa_tb_credit_monitor``), and the monitor watches that lane's ports only. It
+counts each ``RRDY`` that the lane sends on ``phy_tx`` and charges one credit
+at each ``SOF`` that the host sends on ``phy_rx``. A frame that starts while a
+credit is unused is on credit, and every data word of it must then leave in
+order and end with its last word. The monitor delineates and judges frames by
+the rules of the interface specification, section Frames on the link. A
+connection starts with no credit at ``OPEN_ACCEPT`` in either direction, and
+what is left is void once ``CLOSE`` has passed both ways.
+
+In the lane bench the monitor follows the words on ``rxq``. The top bench
+cannot see a lane's ``rxq``, because a bench must not reach inside the design,
+so there each monitor follows its lane's frames to ``dut_out``. A frame packet
+on the egress carries its lane number in H0, and frames of one lane leave in
+the order in which they arrived (interface specification, section DUT port).
+The monitor compares H0 without the initiator and lane fields that the egress
+writes. The top check therefore covers the lane, its agent, staging and the
+egress together, and a word dropped at a full receive FIFO shows there as a
+frame on credit that is missing or cut on ``dut_out``.
+
+The monitor allows exactly the losses below, each as the interface
+specification describes it. Any other loss, reordering or cut of a frame on
+credit fails the run. A frame on credit that ended on the link more than 5 us
+before the run ends and has not left by then fails the run at its end.
+
+=================  ========================================  ================================================
+Case               Allowed                                   Reason
+=================  ========================================  ================================================
+No credit          missing, or cut at any word               the lane may drop a frame sent without credit
+Ended early        a first part that ends with a last word   a coding error, another primitive, more than 131
+                   marked bad, or nothing                    or fewer than 3 data words (Word FIFO words)
+tx or core reset   every frame not yet delivered, missing    the receive FIFO is flushed, and at the top the
+                   or cut, and the credit is void            ports do not show which frames the agent had taken
+rx reset           frames that had not ended 200 ns before   only the receive path is lost (about 100 ns of
+                   the reset, and the credit is void         words), and the FIFOs stay open
+Lost window        a frame that starts during a tx or rx     words in that window are lost (Link protocol,
+                   reset or in the lost window after it      Lost primitives)
+DUT reset (top)    the lane's oldest frames up to 9 egress   the DUT FIFO's 8 beats and its head register are
+                   beats, and the frame after them           cleared, and the frame entering it is dropped
+Bad frame (top)    missing                                   the top drops a frame with a bad CRC, length or
+                                                             type
+=================  ========================================  ================================================
+
+The check was seen to fail on bad input. The lane runs below used the bench
+binary of the sign-off run credit-lane-2, for example
+``build/credit-lane-2/bench/obj/bench +verilator+seed+1
++test=credit_overrun +period_ns=0.8333``, and the top run that of credit-top-2. In
+``credit_overrun``, which is not in the sign-off set, the lane's agent model
+grants credit as usual but stops popping ``rxq`` for 40 lane cycles more than
+the FIFO's depth. The ``+credit_fault`` plusarg makes the monitor keep its
+credit through resets and closes, so that frames which a reset voided are held
+to the strict rule.
+
+=============================================  =====================================================================
+Fault run                                      First message from the monitor
+=============================================  =====================================================================
+lane, ``+test=credit_overrun``                 ``credit: lane 0 frame 8 (131 words, on credit) was cut after 1 words;
+                                               646e7c8081358899 came in place of word 1``
+lane, ``+test=reset_core +credit_fault``       ``credit: lane 0 frame 6 (131 words, on credit) never left the lane``
+top, ``+test=reset_core +credit_fault``        ``credit: lane 5 frame 1 (131 words, on credit) never left the lane``
+=============================================  =====================================================================
+
+The ``credit_overrun`` run also shows a weakness of the lane. When the full
+receive FIFO cuts a frame, the lane writes no last word for it, so the agent
+model joined the first word of frame 8 to the next frame and received one
+132-word frame marked good. The interface specification, section Word FIFO
+words, says that such a frame ends with a last word marked bad. Credit keeps
+the FIFO from filling, so no sign-off run reaches this case, and the RTL was
+not changed.
+
+The top bench run ``credit`` is the directed credit run. Every host sends
+maximum frames on one connection for 2 us against a full-rate egress and then
+for 3 us against an egress that is ready 20% of the time, after which the
+traffic drains. The sign-off bench does not override parameters, so the
+sign-off run uses the package's depth of 26. ``make bench-depths`` runs it at
+depths 6, 7, 24 and 26 with the other top runs, and again at depths 6 and 26
+inside a probe bench (``ssa_top_credit_tb``) that reads the receive FIFO fill
+from inside the design, which only a bench outside the sign-off set may do.
+The probe also counts the cycles in which a lane agent's write waited at its
+crossbar port.
+
+=============================================  ================  ================  ================
+Figure                                         credit-top-2      bench-depths, 6   bench-depths, 26
+=============================================  ================  ================  ================
+Receive FIFO depth (words)                     26                6                 26
+Host frames, all on credit                     35                35                35
+Host frames NAKed                              0                 0                 0
+Egress beats                                   2,347             2,347             2,347
+Worst receive FIFO fill (words)                not at the ports  2                 2
+tx_clk cycles with a receive FIFO full         not at the ports  0                 0
+Core cycles a lane write waited at its port    not at the ports  0                 0
+=============================================  ================  ================  ================
+
+Credit held the eight hosts to 35 maximum frames in the 5.3 us of traffic,
+where line rate would have carried about 95. The worst fill is 2 words at both
+ends of the depth range, so the run loads the credit loop through staging
+rather than the receive FIFO, and the depth does not change its outcome. The
+bench-depths figures come from the depth script that ``make bench-depths``
+runs, with two build threads, which passed every run at every depth. The credit run took 1.9 s of simulator
+time in credit-top-2, and all twelve top runs took 30.6 s together, within
+the 40 s budget. The lane runs took 0.5 s together in credit-lane-2. Only
+the design and bench checks were run with the monitor in place. Gate-level
+simulation, coverage and mutants were not run.
 
 The project's scripts cover the targets that the sign-off command does not
 measure: a scan shift simulation through each chain, a four-state simulation
