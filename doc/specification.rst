@@ -736,8 +736,8 @@ Bad frame (top)    missing                                   the top drops a fra
 The check was seen to fail on bad input. The lane runs below used the bench
 binary of the sign-off run credit-lane-2, for example
 ``build/credit-lane-2/bench/obj/bench +verilator+seed+1
-+test=credit_overrun +period_ns=0.8333``, and the top run that of credit-top-2. In
-``credit_overrun``, which is not in the sign-off set, the lane's agent model
++test=credit_overrun +period_ns=0.8333``, and the top run that of
+credit-top-3. In ``credit_overrun``, which is not in the sign-off set, the lane's agent model
 grants credit as usual but stops popping ``rxq`` for 40 lane cycles more than
 the FIFO's depth. The ``+credit_fault`` plusarg makes the monitor keep its
 credit through resets and closes, so that frames which a reset voided are held
@@ -772,10 +772,11 @@ The probe also counts the cycles in which a lane agent's write waited at its
 crossbar port.
 
 =============================================  ================  ================  ================
-Figure                                         credit-top-2      bench-depths, 6   bench-depths, 26
+Figure                                         credit-top-3      bench-depths, 6   bench-depths, 26
 =============================================  ================  ================  ================
 Receive FIFO depth (words)                     26                6                 26
 Host frames, all on credit                     35                35                35
+Host frames without credit                     0                 0                 0
 Host frames NAKed                              0                 0                 0
 Egress beats                                   2,347             2,347             2,347
 Worst receive FIFO fill (words)                not at the ports  2                 2
@@ -788,8 +789,8 @@ where line rate would have carried about 95. The worst fill is 2 words at both
 ends of the depth range, so the run loads the credit loop through staging
 rather than the receive FIFO, and the depth does not change its outcome. The
 bench-depths figures come from the depth script that ``make bench-depths``
-runs, with two build threads, which passed every run at every depth. The credit run took 1.9 s of simulator
-time in credit-top-2, and all twelve top runs took 30.6 s together, within
+runs, with two build threads, which passed every run at every depth. The credit run took 1.8 s of simulator
+time in credit-top-3, and all twelve top runs took 32.6 s together, within
 the 40 s budget. The lane runs took 0.5 s together in credit-lane-2. Only
 the design and bench checks were run with the monitor in place. Gate-level
 simulation, coverage and mutants were not run.

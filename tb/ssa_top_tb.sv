@@ -683,7 +683,6 @@ module ssa_top_tb;
     int naked = 0;
     int on_credit = 0;
     int without = 0;
-    int voided = 0;
     int sent[8];
     int credited[8];
     int uncredited[8];
@@ -733,6 +732,7 @@ module ssa_top_tb;
     end
     $display("FIGURE credit_frames %0d", frames);
     $display("FIGURE credit_frames_on_credit %0d", on_credit);
+    $display("FIGURE credit_frames_without_credit %0d", without);
     $display("FIGURE credit_frames_naked %0d", naked);
     $display("FIGURE credit_egress_beats %0d", egress_beats);
     require(naked == 0, $sformatf("%0d host frames NAKed", naked));
