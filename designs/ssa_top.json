@@ -165,6 +165,7 @@
       "tb/ssa_tb_pkg.sv",
       "tb/ssa_tb_host_link.sv",
       "tb/ssa_tb_dut_stream.sv",
+      "tb/ssa_tb_credit_monitor.sv",
       "tb/ssa_top_tb.sv"
     ],
     "inc": [],
@@ -180,7 +181,8 @@
       "+test=reset_core",
       "+test=reset_tx",
       "+test=reset_rx",
-      "+test=reset_dut"
+      "+test=reset_dut",
+      "+test=credit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -129,6 +129,28 @@ module ssa_lane_tb;
     .close_ack(close_ack)
   );
 
+  // receive credit, from the lane's own ports
+  ssa_tb_credit_monitor #(.LANE(0)) credit_monitor (
+    .rx_clk(rx_clk),
+    .tx_clk(tx_clk),
+    .core_clk(core_clk),
+    .dut_clk(1'b0),
+    .rx_rst_n(rx_rst_n),
+    .tx_rst_n(tx_rst_n),
+    .core_rst_n(core_rst_n),
+    .dut_rst_n(1'b1),
+    .phy_rx_data(phy_rx_data),
+    .phy_rx_ctrl(phy_rx_ctrl),
+    .phy_tx_data(phy_tx_data),
+    .phy_tx_ctrl(phy_tx_ctrl),
+    .rxq_data(rxq_data),
+    .rxq_valid(rxq_valid),
+    .rxq_ready(rxq_ready),
+    .dut_out_data(128'h0),
+    .dut_out_valid(1'b0),
+    .dut_out_ready(1'b0)
+  );
+
   // the core ports close at once when a reset behind them asserts
   always @(negedge core_rst_n or negedge tx_rst_n) begin
     #0.05;
@@ -595,6 +617,16 @@ module ssa_lane_tb;
     finish_run(1);
   endtask
 
+  // Fault run, outside the sign-off set: the agent grants credit as usual but stops popping the receive FIFO
+  // for longer than its depth, so the lane must drop words of a frame on credit and the credit monitor fires.
+  task automatic run_credit_overrun();
+    host_setup(1, 0);
+    agent.stall_period = 4000;
+    agent.stall_cycles = 4 * (ssa_pkg::WORD_FIFO_DEPTH + 40);
+    #4000.0;
+    finish_run(1);
+  endtask
+
   // resets in mid-traffic
   task automatic wait_traffic(int acked, int received);
     `WAIT_FOR(host_status[0].frames_acked > acked + 2 && host_status[0].frames_received > received + 2, 4000.0,
@@ -782,6 +814,7 @@ module ssa_lane_tb;
       "reset_core": run_reset("core");
       "reset_tx": run_reset("tx");
       "reset_rx": run_reset("rx");
+      "credit_overrun": run_credit_overrun();
       default: begin
         fail($sformatf("unknown test %s", test));
         $display("BENCH FAIL");
