@@ -1,6 +1,10 @@
 include = "signoff/ssa_top.limits.toml"
 design = "designs/ssa_top.json"
 
+# The constraint audit of the top took over an hour at SS on a loaded
+# machine and met the time-out of the default patience (3).
+patience = 6
+
 # the top's build folder; a trial build goes in its own
 [vars]
 top = "build/top"
