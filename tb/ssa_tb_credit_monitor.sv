@@ -38,7 +38,13 @@ module ssa_tb_credit_monitor #(
     bit cut;
     bit good;
     real end_time;
+    longint end_edge;
   endclass
+
+  // rx_clk edges seen, the receive path's own time
+  longint rx_edges;
+
+  always @(posedge rx_clk) rx_edges++;
 
   // initiator and lane fields of H0, written on egress
   localparam logic [63:0] EGRESS_FIELDS = 64'h0000_0000_07FF_0000;
@@ -84,10 +90,23 @@ module ssa_tb_credit_monitor #(
   endfunction
 
   // Words that reach the PHY while a tx or rx reset holds the receive path, and in the lost window after it,
-  // may be lost, so a frame that starts then is voided.
+  // may be lost, so a frame that starts then is voided. The window is 16 rx_clk edges and 40 ns after the
+  // release. It counts edges, because a reset released while rx_clk is stopped holds the path until the
+  // clock runs again.
   real hold_until = -1.0e9;
+  int held_edges = 0;
 
-  always @(posedge rx_rst_n or posedge tx_rst_n) hold_until = $realtime + LOST_WINDOW_NS;
+  always @(posedge rx_rst_n or posedge tx_rst_n) begin
+    held_edges = 16;
+    hold_until = 1.0e18;
+  end
+
+  always @(posedge rx_clk) begin
+    if (held_edges > 0) begin
+      held_edges--;
+      if (held_edges == 0) hold_until = $realtime + 40.0;
+    end
+  end
 
   function automatic bit receive_held();
     return !keep_credit && (rx_rst_n !== 1'b1 || tx_rst_n !== 1'b1 || $realtime < hold_until);
@@ -128,6 +147,7 @@ module ssa_tb_credit_monitor #(
     int payload;
     receiving.ended = 1;
     receiving.end_time = $realtime;
+    receiving.end_edge = rx_edges;
     if (receiving.words.size() < 4) begin
       receiving.cut = 1;
     end else begin
@@ -145,6 +165,7 @@ module ssa_tb_credit_monitor #(
     receiving.ended = 1;
     receiving.cut = 1;
     receiving.end_time = $realtime;
+    receiving.end_edge = rx_edges;
     receiving = null;
   endfunction
 
@@ -189,29 +210,29 @@ module ssa_tb_credit_monitor #(
   // Every reset voids the credit. A tx or core reset flushes the receive FIFO, so every frame not yet
   // delivered may be missing or cut. At the top the ports do not show which of them the agent had already
   // taken. An rx reset loses only what is in the receive path (the elastic buffer, decode and CRC stages,
-  // about 100 ns), so frames that ended on the link 200 ns before it stay strict.
-  localparam real RECEIVE_PATH_NS = 200.0;
-
-  function automatic void void_frames(real ended_before);
+  // about 30 rx_clk cycles), so frames that ended on the link 60 rx_clk edges before it stay strict. The
+  // path moves only on rx_clk edges, so a frame that ended before the clock stopped is still inside.
+  localparam int RECEIVE_PATH_EDGES = 60;
+  function automatic void void_frames(longint ended_before_edge);
     if (keep_credit) return;
     credit = 0;
     close_sent = 0;
     close_received = 0;
     foreach (arrived[i]) begin
-      if (!arrived[i].voided && !(arrived[i].ended && arrived[i].end_time < ended_before)) begin
+      if (!arrived[i].voided && !(arrived[i].ended && arrived[i].end_edge < ended_before_edge)) begin
         arrived[i].voided = 1;
         frames_voided++;
       end
     end
-    if (current != null && !(current.ended && current.end_time < ended_before)) current.voided = 1;
+    if (current != null && !(current.ended && current.end_edge < ended_before_edge)) current.voided = 1;
   endfunction
 
   always @(negedge tx_rst_n or negedge core_rst_n) begin
-    if (armed) void_frames(-1.0e9);
+    if (armed) void_frames(-1);
   end
 
   always @(negedge rx_rst_n) begin
-    if (armed) void_frames($realtime - RECEIVE_PATH_NS);
+    if (armed) void_frames(rx_edges - RECEIVE_PATH_EDGES);
   end
 
   // A DUT reset loses the egress beats in the DUT FIFO and the frame that was entering it, so the lane's
@@ -309,6 +330,25 @@ module ssa_tb_credit_monitor #(
 
     position = delivered.size();
     words_delivered++;
+
+    // A voided frame and the copy that the host sent again after the reset start alike, and the copy can
+    // be the shorter. A whole frame that equals the next strict frame word for word is that frame.
+    if (last && !strict(current)) begin
+      foreach (arrived[i]) begin
+        if (strict(arrived[i])) begin
+          if (arrived[i].ended && arrived[i].words.size() == position) begin
+            bit match = 1;
+            foreach (delivered[w]) if (match && !same_word(delivered[w], arrived[i].words[w], w)) match = 0;
+            if (match) begin
+              frames_skipped++;
+              take_frame(i);
+            end
+          end
+          break;
+        end
+      end
+    end
+
     if (last) begin
       if (strict(current) && (!current.ended || position != current.words.size()))
         fail($sformatf("credit: %s was cut short after %0d words", describe(current), position));
