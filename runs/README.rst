@@ -107,3 +107,27 @@ says sign-off. Records explain the cause and the fix.
      - 
      - 
      - 
+   * - whole-1
+     - 4889087
+     - both levels, depth 26
+     - ``make signoff --record`` from a clean checkout; lane all but the record
+       row passed, top failed electrical and four groups timed out
+     - lane +50.3, top +47.2 (flow)
+     - 0
+     - lane +8.2 (sign-off)
+     - 0
+     - 0
+     - lane 3,754 um2 of cells
+     - :doc:`r05_closure`
+   * - top-4
+     - 138cd65
+     - ``ssa_top`` on the lane at f8c13d1, depth 26
+     - flow build: clock mux, SRAM group subtrees, partition delay, ECO; own
+       clock and flat checks
+     - +36.4 (flow)
+     - 0
+     - +11.0 (flow), flat shift +5.2
+     - 0
+     - not run
+     - 20,575 um2 of cells
+     - :doc:`r05_closure`

@@ -1,0 +1,126 @@
+Closure: clock schedule, clock mux and whole runs
+=================================================
+
+This round started with a whole run of ``make signoff`` with ``--record`` from
+a clean checkout of commit 4889087 with an empty ``build/`` and 8 threads (run
+whole-1). Its findings and those of the flat checks set the fixes below,
+which were tried on flow builds of both levels (run top-4) before the second
+whole run (whole-2).
+
+Whole-1
+-------
+
+The lane passed every check but ``record``, which failed only because the open
+item ``ssa_lane:record`` had nothing under it any more. The top failed five
+groups:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 1106 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: tx_rst_n
+   ERROR sdc          0 of 1 items passed, 4721 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+   ERROR exceptions   (the same time-out)
+   ERROR constrained  (the same time-out)
+   ERROR clocks       (the same time-out)
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail ssa_lane: build/signoff/ssa_lane/report.json says FAIL
+   SIGNOFF FAIL ssa_top (not signed off): 23 passed; failed: clocks, electrical, sdc,
+     constrained, exceptions, levels, record
+
+The constraint audit at SS was still writing its table after an hour, while
+flow builds and benches loaded the machine beside it, so four groups could not
+run. The top's configuration now allows patience 6, and the whole runs are
+made with nothing heavy beside them. Repair had moved one partition's
+``tx_rst_n`` pin onto the port net. The own checks passed apart from the listed
+flat shift hold (-48.0 ps at SS, -48.3 ps at FF) and the lane's clock shares.
+
+Flat shift hold
+---------------
+
+Flat timing in shift mode, with the lane's netlist under ``u_lane0``, showed
+where the hold miss came from. The lane's core clock mux was mapped to an
+OA222 in consensus form, with ``A1`` on the inverted ``test_mode``, ``A2`` and
+``C1`` on ``scan_clk``, ``B1`` on ``test_mode``, and ``B2`` and ``C2`` on
+``core_clk``. With ``test_mode`` at 1 the output follows ``scan_clk`` alone,
+but ``C2`` is not constant, so the timer keeps the arc from ``core_clk``. In
+shift the top's own mux passes ``scan_clk`` into each partition's
+``core_clk`` pin through the core trunk, so all 6,838 registers of lane 0 are
+clocked by ``scan_clk`` twice, once late. The capture side of the worst path:
+
+.. code-block:: text
+
+   2.6    2.6 ^ scan_clk (in)
+  12.7   15.3 ^ scan_clk_port_buffer/Y (BUFx12f_ASAP7_75t_L)
+  30.7   46.0 ^ _101480_/Y (OA222x2_ASAP7_75t_L)
+  ...           core_clk_trunk_0 to 3, core_clk_lanes, core_clk_lanes_0
+  27.8  240.6 ^ u_lane0/clkbuf_0_core_clk/Y (BUFx12f_ASAP7_75t_L)
+  29.1  279.1 ^ u_lane0/_14853_/Y (OA222x2_ASAP7_75t_SL)
+   2.1  362.1 ^ u_lane0/u_tx_fifo.g_entry[20].word[10]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+        -3.0    slack (VIOLATED), launched at 254.7 ps through the lane's scan_clk pin
+
+The clock mux wrapper now instantiates an inverter and an AO22, which
+synthesis keeps. With ``test_mode`` at 1 the ``clk`` term's select is a
+constant 0, so the arc is disabled in every timing of the block. Flat shift
+hold then passed at +17.8 ps at SS and +5.2 ps at FF on the dev build. The
+lane's own ``core_clk`` insertion fell from 201 to 138 ps (mean, SS), since
+the fixed cells let the tree start at the mux.
+
+Clock schedule
+--------------
+
+The early taps of the last round ended between -18 and -55 ps for the banks
+and +72 ps for the descriptor SRAMs. Each SRAM group is now a subtree of its
+own, fed from the core_clk tree net whose arrival lands it on its target, with
+its delays learnt from each trial, delay buffers and a trimmed root. The
+partitions' branch is delayed until the lane's registers end with the taps'
+(two buffers), and the partitions' clock pins hang in pairs on their leaf
+buffers. The record gives the routed offsets, -90 ps for the banks and -60 ps
+for the tag table.
+
+The ECO stage puts a buffer back between each input port and its loads. A
+first version ran the full repair round for it, which touched 1017 cells and
+took setup from +45.5 to +9.1 ps, so the repairs now run only where timing or
+a limit is missed.
+
+=====================================  =====================  =====================
+Figure                                 Whole-1 (4889087)      Top-4 (flow build)
+=====================================  =====================  =====================
+Flat shift hold, SS and FF             -48.0, -48.3 ps        +17.8, +5.2 ps
+Flat removal, FF                       not judged             +25.7 ps (shift)
+TT clock slew, worst                   61.4 ps (u_lane4)      42.6 ps (bank 1 clk)
+core_clk skew, flat                    115.9 ps               57.5 ps
+core_clk insertion, flat               564.8 ps               561.5 ps
+Bank offset, flat                      -18 to -55 ps (CTS)    -89.3 ps
+Tag table offset, flat                 -3 ps (CTS)            -61.0 ps
+Descriptor SRAMs                       +72 ps (CTS)           +2.7 ps (CTS)
+Top hold cells, final                  13,748 (4.09%)         6,115 (1.95%)
+Lane hold cells, final                 2,033 (3.54%)          2,537 (4.18%)
+Top setup, flow, final                 +47.2 ps               +36.4 ps
+=====================================  =====================  =====================
+
+Hold cells are counted by master (every HB cell). Whole-1's own reports
+counted them by name (13,612 and 2,044), which missed the cells that setup
+repair places.
+
+Hold cells by path class
+------------------------
+
+The classes come from ``make hold-classes-top`` and ``hold-classes-lane`` on
+the final databases, as shares of each level's cell area.
+
+=============  ======================  ======================
+Class          Top, whole-1 / top-4    Lane, whole-1 / top-4
+=============  ======================  ======================
+SRAM inputs    0.23% / 0.12%           0 / 0
+Scan shift     3.07% / 0.88%           2.39% / 3.08%
+Boundary       0.38% / 0.37%           1.06% / 1.01%
+Crossing       0.02% / 0.03%           0.09% / 0.09%
+Other          0.38% / 0.55%           0 / 0
+Total          4.09% / 1.95%           3.54% / 4.18%
+=============  ======================  ======================
+
+The early banks took about half of the SRAM input cells away, and the AO22
+mux most of the top's scan shift cells. The lane's scan shift cells rose by
+471 with the AO22 mux and its shorter ``core_clk`` tree; the paths behind them
+were not analysed.
