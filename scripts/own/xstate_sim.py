@@ -14,7 +14,6 @@ from views import LANE_COUNT, lane_instances
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 CELL_MODELS = PLATFORM_DIR / "verilog" / "stdcell"
-SEQUENTIAL_MODEL = CELL_MODELS / "asap7sc7p5t_SEQ_RVT_TT_220101.v"
 MACRO_MODELS = [PLATFORM_DIR / "verilog" / "fakeram_256x64.v", ROOT / "sim" / "fakeram7_128x64.v"]
 LANE_CONTROLS = ["rxq_ready", "txq_valid", "rx_credit_count", "tx_complete_count", "tx_pending_count", "close_ack"]
 RESULT = re.compile(r"^xstate: (pass|FAIL) (\S+)(.*)$")
@@ -49,7 +48,8 @@ def file_list(arguments, work_dir):
             lines.append(str(top.resolve()))
         lines.append(str(need_file(arguments.lane_netlist, "lane netlist").resolve()))
     else:
-        lines.append(f"-v {need_file(SEQUENTIAL_MODEL, 'cell model')}")
+        # The RTL instantiates the clock gates and the clock muxes' cells.
+        lines += [f"-v {model}" for model in cell_models(work_dir)]
         if arguments.level == "ssa_top":
             lines += [str(need_file(model, "macro model")) for model in MACRO_MODELS]
         lines += [str(need_file(ROOT / source, "RTL source")) for source in design["files"]]
