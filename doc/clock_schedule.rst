@@ -57,15 +57,58 @@ partitions' pins over a chain of three buffers and a pin tree along their row.
 Offset groups
 -------------
 
+The pins column gives the query pattern of each group's clock pins. Slack is
+the worst endpoint of each class of paths that the group serves, setup at SS
+and hold at FF, from the routed top of run top-4 with its extracted
+parasitics (``make path-classes-top``). Hold is after hold repair.
+
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Pins
      - Offset (ps)
+     - Count
+     - Paths served
+     - Setup SS (ps)
+     - Hold FF (ps)
    * - Staging banks
      - ``u_xbar.g_bank*.u_bank.u_sram.u_macro/clk``
      - -90
+     - 16
+     - inputs from the bank's write registers; read data into the bank's
+       read register
+     - +140.6 inputs, +328.2 read
+     - +25.7 inputs, +95.4 read
    * - Tag table
      - ``u_tag_table.u_sram.u_macro/clk``
      - -60
+     - 1
+     - inputs from the lookup and update registers; read data into the
+       one-cycle decision registers
+     - +85.0 inputs, +72.8 decision
+     - +35.3 inputs, +153.2 decision
+
+The descriptor SRAMs (``u_rx_queue`` and ``u_tx_queue``) are no group and
+arrive with the registers (+2.7 ps at CTS). Their inputs have +46.2 ps of
+setup at SS, the least of any SRAM input, and their read data +411.8 ps.
+
+Late groups not built
+---------------------
+
+Two late groups were planned, and neither is built, because neither class
+holds the block's worst setup path. The routed top's worst ``core_clk`` setup
+slack is +36.4 ps (flow, extracted SS), on a path from the DUT port's egress
+to the receive pool.
+
+==========================================  ===============  ====================================
+Class                                       Setup SS (ps)    Worst path
+==========================================  ===============  ====================================
+Tag-table decision, one cycle               +72.8            ``u_tag_table.u_sram.u_macro/rd_out``
+                                                             to ``decision_lane[0]``
+Staging read through the crossbar           +121.0           ``g_bank[2]`` read register to the
+                                                             crossbar's ``return_data``
+==========================================  ===============  ====================================
+
+A late capture on either would raise only a class that is already 36 to 85 ps
+above the worst path, and would cost hold at FF on the same registers.
