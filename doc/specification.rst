@@ -33,9 +33,9 @@ override, and you change the depth in the package only. The depth sets how long
 a lane rides out bank contention, and the rates below hold at any depth.
 
 The sizes below were counted at depth 24 in the first synthesis and placement
-of both levels (runs lane-1 and top-1, record First synthesis and placement at
-both levels) and in the routed lane (run lane-3, record Lane routing). No run
-has yet counted either level at depth 26.
+of both levels (runs lane-1 and top-1) and in the routed lane (run lane-3), and
+at depth 26 in the routed levels of run whole-1 (``make instance-count``).
+Logic counts every placed cell but fill, decap and tap cells.
 
 .. list-table::
    :header-rows: 1
@@ -53,21 +53,31 @@ has yet counted either level at depth 26.
    * - Lane, depth 6
      - 9,319 cells after synthesis
      - first synthesis, not placed
-   * - Top, own logic
+   * - Top, own logic, depth 24
      - 90,373 cells after synthesis (22,761 flops), 120,477 placed instances
      - top-1
-   * - Adapter, depth 24
-     - 244,869 placed instances, about 258,700 with the routed lane
-     - lane-1 and top-1, estimate with lane-3
-   * - Adapter, depth 26
-     - about 263,000 instances
-     - estimate
+   * - Lane, depth 26, routed
+     - 18,226 logic instances, 34,347 placed with fill, decap and taps
+     - whole-1
+   * - Top, own logic, depth 26, routed
+     - 150,027 logic instances and 19 SRAMs, 360,666 placed with fill, decap
+       and taps
+     - whole-1
+   * - Adapter, depth 26, routed
+     - 295,835 logic instances and 19 SRAMs (eight lanes and the top),
+       635,442 placed with fill, decap and taps
+     - whole-1
 
-Most of the top's own logic is the crossbar (about 21,000 cells) and the
-eight lane agents (about 5,400 cells each). Depth 26, the top of the accepted
-range, brings the adapter nearest its target of about 300,000 placed
-instances, which is why it was chosen. The adapter still stays below that
-figure, and no logic is added to reach it.
+The plan estimated about 300,000 placed instances, and about 263,000 at depth
+26 from the placed counts. The routed adapter has 295,835 logic instances,
+1.4% under the estimate of 300,000. The difference from the placed estimate
+is what the clock trees, hold repair, timing repair and the scan chains' lockup
+latches and buffers add between placement and routing: the top's own logic
+grew from 120,477 placed instances at depth 24 to 150,027 routed at depth 26,
+and each lane from 15,549 to 18,226. Most of the top's own logic is the
+crossbar (about 21,000 cells) and the eight lane agents (about 5,400 cells
+each). Depth 26 is the top of the accepted range. No logic is added or removed
+to meet the estimate.
 
 Clocks and modes
 ----------------
