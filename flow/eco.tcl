@@ -24,6 +24,37 @@ proc eco_unbuffered_ports {} {
   return $found
 }
 
+# scan input loads that get a delay cell, by port, when eco_scan_hold_cell is set
+# A scan input's hold budget counts from the routed tree's mean scan_clk
+# arrival, which the flow only estimates before extraction.
+proc eco_scan_inputs {} {
+  if {![info exists ::eco_scan_hold_cell]} {
+    return {}
+  }
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set loads {}
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal] && ![string match HB* [[[$load getInst] getMaster] getName]]} {
+          lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+      }
+      if {[llength $loads]} {
+        lappend found [list [$bterm getName] $loads]
+      }
+    }
+  }
+  return $found
+}
+
 # violations left on a routed and extracted layout, in every scene
 proc eco_violations {} {
   dict create \
@@ -59,7 +90,8 @@ proc eco_repair {name setup_margin hold_margin hold_cells} {
   puts "flow: $name before: $before, worst setup $setup_before, worst hold $hold_before"
 
   # nothing to do
-  if {![tcl::mathop::+ {*}[dict values $before]]} {
+  set scan_inputs [eco_scan_inputs]
+  if {![tcl::mathop::+ {*}[dict values $before]] && ![llength $scan_inputs]} {
     puts $summary "changed 0 cells, no violation left after routing"
     close $summary
     puts "flow: $name changed nothing, no violation left after routing"
@@ -72,6 +104,14 @@ proc eco_repair {name setup_margin hold_margin hold_cells} {
     lassign $port port_name loads
     insert_buffer -buffer_cell $::eco_port_buffer -load_pins $loads -buffer_name eco_port_ -net_name eco_port_
     puts "flow: $port_name buffered again ahead of [llength $loads] loads"
+  }
+
+  # delay the scan inputs behind their port buffers
+  foreach port $scan_inputs {
+    lassign $port port_name loads
+    insert_buffer -buffer_cell $::eco_scan_hold_cell -load_pins $loads -buffer_name eco_scan_hold_ \
+      -net_name eco_scan_hold_
+    puts "flow: $port_name delayed by [set ::eco_scan_hold_cell] ahead of [llength $loads] loads"
   }
 
   # repair on the extracted wires, only where timing or a limit is missed

@@ -31,6 +31,12 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # buffer that the ECO puts back between a port and its loads
 set eco_port_buffer BUFx4_ASAP7_75t_R
 
+# delay cell that the ECO puts behind each scan input's port buffer
+# Sign-off found scan_in[0] to its first flop 1.7 ps short of hold in shift at
+# FF, where the flow had 10 ps: the budget counts from the routed tree's mean
+# scan_clk arrival, which the flow only estimates.
+set eco_scan_hold_cell HB1xp67_ASAP7_75t_R
+
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
