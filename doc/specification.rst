@@ -790,10 +790,15 @@ ends of the depth range, so the run loads the credit loop through staging
 rather than the receive FIFO, and the depth does not change its outcome. The
 bench-depths figures come from the depth script that ``make bench-depths``
 runs, with two build threads, which passed every run at every depth. The credit run took 1.8 s of simulator
-time in credit-top-3, and all twelve top runs took 32.6 s together, within
-the 40 s budget. The lane runs took 0.5 s together in credit-lane-2. Only
-the design and bench checks were run with the monitor in place. Gate-level
-simulation, coverage and mutants were not run.
+time in credit-top-3. All twelve top runs took between 30.6 s and 38.8 s
+together in the runs credit-top-2 to credit-top-4, on a machine shared with
+other jobs, against the 40 s budget. The eleven runs before the credit run
+and the monitors took 33.3 s in one such run, so the load moves the total more
+than the credit check does, and the margin is small on a loaded machine. The lane runs took 0.5 s together in credit-lane-2. With
+the monitor in place, the mutant check caught 28 of 30 mutants and 20 of 20
+in control logic at the lane (credit-lane-mut), and 26 of 30 and 14 of 20 at
+the top (credit-top-mut), both above their bars. Gate-level simulation and
+coverage were not run with the monitor.
 
 The project's scripts cover the targets that the sign-off command does not
 measure: a scan shift simulation through each chain, a four-state simulation

@@ -50,7 +50,6 @@ module ssa_tb_credit_monitor #(
   bit keep_credit;
 
   // credit and frames
-
   int credit = 0;
   bit close_sent = 0;
   bit close_received = 0;
