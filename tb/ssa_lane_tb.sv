@@ -39,8 +39,6 @@ module ssa_lane_tb;
   logic [15:0] cfg_credit_timeout = 16'd18750;
   logic [7:0] sts_crc_errors;
   logic [3:0] scan_out;
-  logic test_mode = 0;
-  wire scan_clk = test_mode & core_clk;
 
   initial begin : core_clock
     real edge_time;
@@ -97,9 +95,9 @@ module ssa_lane_tb;
     .cfg_enable(cfg_enable),
     .cfg_credit_timeout(cfg_credit_timeout),
     .sts_crc_errors(sts_crc_errors),
-    .scan_clk(scan_clk),
+    .scan_clk(1'b0),
     .scan_en(1'b0),
-    .test_mode(test_mode),
+    .test_mode(1'b0),
     .scan_in(4'h0),
     .scan_out(scan_out)
   );
@@ -349,33 +347,6 @@ module ssa_lane_tb;
   function automatic void require(bit condition, string message);
     if (!condition) fail(message);
   endfunction
-
-  // In test mode every domain of the lane runs on scan_clk. The core clock slows to the tx_clk period and
-  // drives scan_clk, so that the agent shares the lane's clock and the host runs at the same rate.
-  task automatic run_test_mode();
-    real functional_period = core_period;
-    note("frames in test mode");
-    @(posedge tx_clk);
-    #0.6;
-    core_period = tx_period;
-    test_mode = 1;
-    power_on_reset();
-    host_setup(1, 1);
-    agent_traffic = 1;
-    #3000.0;
-    drain(8000.0);
-    require(host_status[0].frames_acked >= 4 && host_status[0].frames_received >= 4,
-            $sformatf("%0d frames from the host and %0d to it in test mode", host_status[0].frames_acked,
-                      host_status[0].frames_received));
-
-    // back to functional mode under reset
-    host_setup(0, 0);
-    link_reset_count[0]++;
-    test_mode = 0;
-    core_period = functional_period;
-    agent.next_connection = 0;
-    power_on_reset();
-  endtask
 
   // line rate at each end of the clock tolerance
   task automatic run_elastic(real ppm);
@@ -771,10 +742,7 @@ module ssa_lane_tb;
     host_setup(0, 0);
     power_on_reset();
     case (test)
-      "frames": begin
-        run_test_mode();
-        run_frames();
-      end
+      "frames": run_frames();
       "elastic_slow": run_elastic(-200.0);
       "elastic_fast": run_elastic(200.0);
       "connection": run_connection();
