@@ -37,10 +37,10 @@ Top ports
 ==================================  =====  =========  ==============================================
 Port                                Dir    Clock      Function
 ==================================  =====  =========  ==============================================
-``core_clk``, ``core_rst_n``        in               core clock and its reset (active low)
-``tx_clk``, ``tx_rst_n``            in               transmit clock, shared by all lanes
-``rx_clk_<k>``, ``rx_rst_n_<k>``    in               receive clock of lane k (k = 0 to 7)
-``dut_clk``, ``dut_rst_n``          in               DUT port clock
+``core_clk``, ``core_rst_n``        in                core clock and its reset (active low)
+``tx_clk``, ``tx_rst_n``            in                transmit clock, shared by all lanes
+``rx_clk_<k>``, ``rx_rst_n_<k>``    in                receive clock of lane k (k = 0 to 7)
+``dut_clk``, ``dut_rst_n``          in                DUT port clock
 ``phy<k>_rx_data[63:0]``            in     rx_clk_k   received word, data
 ``phy<k>_rx_ctrl[7:0]``             in     rx_clk_k   received word, control
 ``phy<k>_tx_data[63:0]``            out    tx_clk     transmitted word, data
@@ -51,8 +51,8 @@ Port                                Dir    Clock      Function
 ``dut_out_data[127:0]``             out    dut_clk    egress beat
 ``dut_out_valid``                   out    dut_clk    egress beat valid
 ``dut_out_ready``                   in     dut_clk    egress beat accepted
-``scan_clk``                        in               scan shift clock
-``scan_en``, ``test_mode``          in               scan controls, both 0 in functional mode
+``scan_clk``                        in                scan shift clock
+``scan_en``, ``test_mode``          in                scan controls, both 0 in functional mode
 ``scan_in[39:0]``                   in     scan_clk   chain inputs (lane k on bits 4k to 4k+3)
 ``scan_out[39:0]``                  out    scan_clk   chain outputs
 ==================================  =====  =========  ==============================================
@@ -66,34 +66,34 @@ Lane ports
 PHY pins are on the north edge, the others on the south edge. Every south-edge
 port except the clocks, resets and scan pins is in the ``core_clk`` domain.
 
-===========================  =====  ===========================================================
-Port                         Dir    Function
-===========================  =====  ===========================================================
-``rx_clk``, ``rx_rst_n``     in     receive clock and reset
-``tx_clk``, ``tx_rst_n``     in     transmit clock and reset
-``phy_rx_data[63:0]``        in     received word, data (rx_clk)
-``phy_rx_ctrl[7:0]``         in     received word, control (rx_clk)
-``phy_tx_data[63:0]``        out    transmitted word, data (tx_clk)
-``phy_tx_ctrl[7:0]``         out    transmitted word, control (tx_clk)
-``core_clk``, ``core_rst_n`` in     core clock and reset
-``rxq_data[71:0]``           out    receive word FIFO head (see Word FIFO words)
-``rxq_valid``                out    the head is valid
-``rxq_ready``                in     pop the head
-``txq_data[71:0]``           in     transmit word FIFO input
-``txq_valid``                in     push
-``txq_ready``                out    the FIFO has room
-``rx_credit_count[5:0]``     in     receive credits granted, counted modulo 64
-``tx_complete_count[5:0]``   in     transmit frames complete in staging, modulo 64
-``tx_pending_count[4:0]``    in     frames queued for the connected initiator
-``close_ack``                in     toggles once for each ``CLOSED`` event taken
-``cfg_enable``               in     lane enabled
-``cfg_credit_timeout[15:0]`` in     credit timeout in units of 16 tx_clk cycles
-``sts_crc_errors[7:0]``      out    frames received with a bad CRC, modulo 256
-``scan_clk``                 in     scan shift clock
-``scan_en``, ``test_mode``   in     scan controls
-``scan_in[3:0]``             in     chain inputs
-``scan_out[3:0]``            out    chain outputs
-===========================  =====  ===========================================================
+==============================  =====  ===========================================================
+Port                            Dir    Function
+==============================  =====  ===========================================================
+``rx_clk``, ``rx_rst_n``        in     receive clock and reset
+``tx_clk``, ``tx_rst_n``        in     transmit clock and reset
+``phy_rx_data[63:0]``           in     received word, data (rx_clk)
+``phy_rx_ctrl[7:0]``            in     received word, control (rx_clk)
+``phy_tx_data[63:0]``           out    transmitted word, data (tx_clk)
+``phy_tx_ctrl[7:0]``            out    transmitted word, control (tx_clk)
+``core_clk``, ``core_rst_n``    in     core clock and reset
+``rxq_data[71:0]``              out    receive word FIFO head (see Word FIFO words)
+``rxq_valid``                   out    the head is valid
+``rxq_ready``                   in     pop the head
+``txq_data[71:0]``              in     transmit word FIFO input
+``txq_valid``                   in     push
+``txq_ready``                   out    the FIFO has room
+``rx_credit_count[5:0]``        in     receive credits granted, counted modulo 64
+``tx_complete_count[5:0]``      in     transmit frames complete in staging, modulo 64
+``tx_pending_count[4:0]``       in     frames queued for the connected initiator
+``close_ack``                   in     toggles once for each ``CLOSED`` event taken
+``cfg_enable``                  in     lane enabled
+``cfg_credit_timeout[15:0]``    in     credit timeout in units of 16 tx_clk cycles
+``sts_crc_errors[7:0]``         out    frames received with a bad CRC, modulo 256
+``scan_clk``                    in     scan shift clock
+``scan_en``, ``test_mode``      in     scan controls
+``scan_in[3:0]``                in     chain inputs
+``scan_out[3:0]``               out    chain outputs
+==============================  =====  ===========================================================
 
 A word moves on ``rxq`` or ``txq`` at a rising ``core_clk`` edge where valid
 and ready are both 1. ``rxq_valid`` may fall only after a pop or a reset, and
@@ -148,16 +148,16 @@ bad.
 
 The first header word H0 holds:
 
-==========  ============  =========================================================
-Bits        Field         Meaning
-==========  ============  =========================================================
-[7:0]       ``type``      8'h01 to 8'hBF frame types; 8'hC0 and above are port packets
-[15:8]      ``tag``       command tag, 0 to 255
-[23:16]     ``initiator`` initiator number (written by the adapter on egress)
-[26:24]     ``lane``      lane number (written by the adapter on egress)
-[39:32]     ``length``    payload words, 0 to 128
-others                    carried unchanged
-==========  ============  =========================================================
+==========  ================  =========================================================
+Bits        Field             Meaning
+==========  ================  =========================================================
+[7:0]       ``type``          8'h01 to 8'hBF frame types; 8'hC0 and above are port packets
+[15:8]      ``tag``           command tag, 0 to 255
+[23:16]     ``initiator``     initiator number (written by the adapter on egress)
+[26:24]     ``lane``          lane number (written by the adapter on egress)
+[39:32]     ``length``        payload words, 0 to 128
+others                        carried unchanged
+==========  ================  =========================================================
 
 H1 and H2 are carried unchanged.
 
