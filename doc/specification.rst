@@ -639,7 +639,8 @@ top bench selects its run with ``+test=NAME``.
 Top bench run        What it does
 ===================  ====================================================================
 workload             all eight lanes at line rate and the DUT port at full rate, prints
-                     the throughput figures and gives the activity for power
+                     the throughput figures and gives the activity for power; host 7
+                     also sends ``OPEN`` on its own connection after both ``DONE``
 dut_gaps             gaps in ``dut_in_valid`` inside frames, every frame compared word
                      by word
 one_lane             one active lane, prints its rate
@@ -684,6 +685,153 @@ interface specification. ``make bench-depths`` runs both benches at depths 6,
 7, 24 and 26, because the sign-off bench does not override parameters. The depth
 6 run keeps all banks under full contention and checks that no word is lost
 and that no transmit frame runs short.
+
+Reset runs
+~~~~~~~~~~
+
+Each reset is tested alone in mid-traffic, once as a one-cycle pulse and once
+with its own clock stopped, and each run offers an access in the first cycle
+after the release. The table gives the runs and the access.
+
+==============  ==================  ===========================================================================
+Reset           Runs                First access
+==============  ==================  ===========================================================================
+``core_rst_n``  lane reset_core,    The lane's agent offers a transmit word and ``rxq_ready`` from the first
+                top reset_core      ``core_clk`` edge, and the top's DUT model offers a status request and
+                                    ``dut_out_ready`` from the first ``dut_clk`` edge.
+``tx_rst_n``    lane reset_tx,      Every host sends ``OPEN`` from the first rx_clk edge, and again at the end
+                top reset_tx        of the lost window. That ``OPEN`` must be lost in the pulse round and
+                                    answered without a resend in the clock-stopped round.
+``rx_rst_n``    lane reset_rx,      The same as for ``tx_rst_n``, on lane 3 at the top, with the window of an
+                top reset_rx        rx reset.
+``dut_rst_n``   top reset_dut       The DUT model offers a status request and ``dut_out_ready`` from the first
+                                    ``dut_clk`` edge.
+==============  ==================  ===========================================================================
+
+Each run fails if its access is missing. In every run, a port check fails
+when ``rxq_valid``, ``txq_ready``, ``dut_in_ready`` or ``dut_out_valid`` is 1
+while a reset behind its port is asserted, or before the second edge of that
+domain's clock after the release. The check runs at each edge of the port's
+clock, so it also holds with a clock stopped. Every ``phy_tx`` port must send
+``IDLE`` from the first tx_clk edge of a tx reset. Each of these checks was
+seen to fail once, with its window stretched, its probe moved by one edge or
+its access taken out.
+
+Mutant runs
+~~~~~~~~~~~
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic from a fixed seed, and needs 26 and 14 of them caught. The
+table gives the mutants caught in the first runs and in the last ones, each
+made on the commit named. The benches of the last runs are those of the
+current commit.
+
+=====  ===========  =========  =============  ==============
+Level  Run          Commit     All modules    Control logic
+=====  ===========  =========  =============  ==============
+Lane   mut-lane-1   a1051bb    28 of 30       20 of 20
+Lane   mut-lane-3   cd470f0    29 of 30       20 of 20
+Top    mut-top-1    4889087    26 of 30       14 of 20
+Top    mut-top-2    e6689ec    27 of 30       14 of 20
+=====  ===========  =========  =============  ==============
+
+Three survivors of the first runs were killed by new checks. Lane #16 and top
+#27 fail the lost-window probes after a tx and an rx reset. Top #114 makes the
+lane send ``DONE`` twice when host 7 of the workload run sends ``OPEN`` on its
+own connection after both ``DONE``. Top #98, caught in the first top run, now
+survives. The survivors below remain, each with the reason it was not killed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Site
+     - Reason
+   * - lane #14
+     - ``ssa_clock_mux.sv`` line 10, ``scan_clk`` stuck at 0 on the clock of
+       one elastic buffer entry
+     - It acts only with ``test_mode`` at 1. A lane run that moved frames in
+       test mode, with ``scan_clk`` at the tx_clk period, killed it, but the
+       sign-off bench check refuses any run that toggles ``scan_clk``, because
+       the lane's design file gives that clock no period. The scan shift
+       simulation runs the netlist in shift mode alone, so the function in
+       test mode is not simulated. This is a gap in the benches.
+   * - top #3
+     - ``ssa_framer.sv`` line 119 in lane 1, ``head_valid`` inverted in the cut
+       condition
+     - The mutant cuts a frame only when the lane's transmit FIFO runs empty
+       in mid-frame right after a request word. The top pushes a request word
+       only when its read-ahead holds the frame's first eight words or all of
+       them, and pushes them in the core cycles that follow. The lane starts
+       the frame no sooner than two tx_clk cycles after it takes the request,
+       and after a close it waits for ``close_ack``, which the top toggles only
+       as it resumes pushing. No port can therefore see this mutant at the
+       top.
+   * - top #10
+     - ``ssa_link_layer.sv`` line 543 in lane 2, ``frame_dropped`` inverted
+       where an answer is pushed and popped in one cycle
+     - The mutant answers ``NAK`` to a good host frame that ends in the same
+       tx_clk cycle as the lane sends an earlier answer, which happens only
+       while answers wait behind a frame from the lane. A temporary monitor,
+       not part of the benches, counted no such cycle on lane 2 in any top
+       run, also with tiny host frames and a receive cap of 64 blocks. The
+       benches lack a stimulus that reaches it.
+   * - top #25
+     - ``ssa_phy_rx.sv`` line 19 in lane 1, the word held in reset reads as
+       ``SOF`` instead of ``IDLE``
+     - The word is dropped, because the elastic buffer stays closed for
+       several cycles after the hold ends, and it only sets the write side's
+       in-frame flag. That flag stops fill words from being deleted until the
+       host's next primitive other than ``IDLE`` or ``ALIGN``. A port sees it
+       only if the host then sends fill alone for about 15,000 rx_clk cycles
+       at 200 ppm fast, until the buffer is full, and a primitive arrives in a
+       cycle where it is full. Lane 1 runs slow in the top bench.
+   * - top #90
+     - ``ssa_link_layer.sv`` line 284 in lane 3, ``connection_number`` without
+       its reset
+     - Connection numbers go on from their old value after a tx or rx reset.
+       At the top they reach only the tag table, where they tell connections
+       apart, so the mutant can change only which lane a later command is
+       given, and the interface leaves that choice free. The lane bench checks
+       the number in every ``OPENED`` event.
+   * - top #94
+     - ``ssa_agent_rx.sv`` line 414 in agent 3, ``event_slot`` loaded in the
+       cycles without an event
+     - The slot is read only to tell whether a ``NAKED`` event names a void
+       frame, and the mutant takes it from the head word one cycle before
+       the event. It can differ only for a void frame's ``NAKED`` on lane 3
+       whose head word in the cycle before had other low bits, and no run
+       makes that difference visible. The benches lack that stimulus.
+   * - top #98
+     - ``ssa_link_layer.sv`` line 556 in lane 0, ``send_taken`` inverted in
+       the term that counts the lane's own primitives as progress
+     - The first top run caught it in close_collision, where lane 0 ended an
+       idle connection 633 ns after its last progress, against the 853 ns that
+       the run expects. That happens only when the lane's own ``RRDY`` is the
+       last progress before the timeout. The ``OPEN`` to a disabled lane, added
+       earlier in the same run, moves the timing so that the host's word is
+       last, and the mutant survives. The idle-timeout step needs a stimulus
+       that makes the lane's ``RRDY`` the last progress on purpose.
+   * - top #107
+     - ``ssa_tag_table.sv`` line 272, the write-back register loaded in every
+       cycle
+     - The write-back differs only when a lookup in the next cycle delays it
+       and the picked lane changes in that cycle. No run reaches it.
+   * - top #111
+     - ``ssa_sync.sv`` line 15 in lane 3, the core side's acknowledge
+       synchronizer of the transmit FIFO resets to 1
+     - After a core reset, the core side of that FIFO opens two core cycles
+       sooner. The tx side closes at once when the reset asserts, so no word
+       is lost or doubled, and only the cycle in which ``txq_ready`` rises
+       moves. The interface does not fix that cycle, and no port of the top
+       sees it.
+   * - top #113
+     - ``ssa_bank.sv`` line 100 in bank 3, the read round robin pointer moved
+       on the wrong condition
+     - Reads at bank 3 are then granted by a fixed order. This shows only as
+       the timing of reads at one bank, and no reader starves under the
+       bench's load, so the runs cannot see it.
 
 The project's scripts cover the targets that the sign-off command does not
 measure: a scan shift simulation through each chain, a four-state simulation
