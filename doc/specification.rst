@@ -724,7 +724,8 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic from a fixed seed, and needs 26 and 14 of them caught. The
 table gives the mutants caught in the first runs and in the last ones, each
 made on the commit named. The benches of the last runs are those of the
-current commit.
+current commit, on which every bench run of both levels passes (bench-lane-3
+and bench-top-3).
 
 =====  ===========  =========  =============  ==============
 Level  Run          Commit     All modules    Control logic
