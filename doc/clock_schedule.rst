@@ -43,9 +43,11 @@ arrival. The staging banks are fed from the trunk or the H-tree's root, the
 tag table and the descriptor SRAMs from nets of the H-tree.
 
 The flow aims the banks at -100 ps and the tag table at -40 ps on placement
-estimates. Routed and measured flat without derates, the banks come out about
-5 ps later and the tag table, whose feed runs farthest, about 15 ps earlier.
-The table gives the routed offsets.
+estimates. Routed and measured flat without derates, the banks come out 5 to
+10 ps later and the tag table, whose feed runs farthest, 10 to 15 ps earlier.
+The tag table's built offset also moves between builds (-31 and -48 ps at CTS
+in two builds), because its feed is chosen from a few trial nets. The table
+gives the routed offsets, with the tag table at the middle of what was seen.
 
 tx_clk runs from its port at the middle of the north edge over a binary tree
 in the north strip, two partitions' pins on each leaf buffer. Each
@@ -82,7 +84,7 @@ parasitics (``make path-classes-top``). Hold is after hold repair.
      - +25.7 inputs, +95.4 read
    * - Tag table
      - ``u_tag_table.u_sram.u_macro/clk``
-     - -60
+     - -45
      - 1
      - inputs from the lookup and update registers; read data into the
        one-cycle decision registers

@@ -594,7 +594,7 @@ Group               Offset    Reason
 ==================  ========  =====================================================================
 Staging banks       -90 ps    eases the banks' 50 ps input hold at FF; the banks' inputs keep about
                               100 ps of setup at SS, and their read data gains the same
-Tag table           -60 ps    balances the tag SRAM's input setup against its read into the
+Tag table           -45 ps    balances the tag SRAM's input setup against its read into the
                               one-cycle decision registers
 ==================  ========  =====================================================================
 
@@ -602,7 +602,7 @@ The descriptor SRAMs arrive with the registers, because their write data has
 the least setup slack of any SRAM input at SS. Two late
 groups were planned: one on the tag-table decision registers, to give the
 lookup time beyond the period, and one on the far lanes' capture of staging
-reads through the crossbar. Neither is built. With the tag table 60 ps early,
+reads through the crossbar. Neither is built. With the tag table 45 ps early,
 the decision path has more setup slack than the block's worst path, so a late
 capture would not raise the worst setup slack of the block. The staging reads
 leave the banks into registers beside them, and the crossbar's path on to the

@@ -69,9 +69,10 @@ set scan_row_stages 3
 
 # SRAM clock groups, offset from the registers' mean arrival, ps
 # Each group is a subtree of its own with a buffer at every pin. The aims are
-# set on placement estimates. Routed, the banks came out about 5 ps later and
-# the tag table's long feed about 15 ps earlier, which gives the clock schedule
-# record's -90 and -60 ps. The descriptor SRAMs arrive with the registers,
+# set on placement estimates. Routed, the banks came out about 5 to 10 ps
+# later and the tag table's long feed 10 to 15 ps earlier, and the tag table's
+# built offset spread from -31 to -48 ps over two builds. The clock schedule
+# record gives -90 and -45 ps. The descriptor SRAMs arrive with the registers,
 # because their write data has the least setup slack at SS.
 set sram_groups {
   {banks u_xbar.g_bank*.u_bank.u_sram.u_macro -100.0}
