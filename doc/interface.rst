@@ -462,8 +462,10 @@ Host frames in flight around a tx, rx or core reset may be answered ``NAK``,
 and so is a host frame that arrives on credit that a reset voided. A tx or
 core reset ends the link, so a host frame that the lane has answered ``ACK``
 but the top has not yet taken from the receive FIFO is lost, and the host
-recovers it as after any link reset. A host may also receive once more the
-frame whose ``ACK`` was on the link when the reset came, since the top resends
-every frame whose ``ACKED`` it has not taken. An ingress frame that the core side had
+recovers it as after any link reset. A host may also receive again every
+frame whose ``ACKED`` the top had not taken when the reset came: the one whose
+``ACK`` was on the link, and every frame whose ``ACKED`` was still in the receive
+FIFO, which a tx or core reset clears. The top resends each of them, oldest
+first, so one command's frames can arrive twice in order. An ingress frame that the core side had
 begun to take when a DUT reset came is counted in ``DROPPED``. Beats that were
 still wholly in the DUT FIFO are lost with it and not counted.
