@@ -178,28 +178,41 @@ Clocks
 Each clock enters on a separate port. Insertion counts from that port to each
 register and SRAM clock pin of the clock, the lanes' trees included, without
 the on-chip variation derates. It was measured by flat timing of the routed
-top with each lane's netlist and SPEF under its instance, with the
-constraints read without driving cells, on the hand-off build.
+top of run whole-2 with each lane's netlist and SPEF under its instance, with
+the constraints read without driving cells (``make own-top``, which also
+describes the fast corner).
 
 ==================  =========================  ==============  ==============  ========
 Clock               Entry                      SS mean, max    FF mean, max    Limit
 ==================  =========================  ==============  ==============  ========
-``core_clk``        south edge, 11.05 um       515.9, 564.8    322.4, 347.6    650 ps
-``tx_clk``          north edge, 212.84 um      356.1, 365.9    219.9, 227.4    380 ps
-``rx_clk_<k>``      north edge, above lane k   266.5, 268.6    167.6, 169.2    380 ps
-``dut_clk``         east edge, 24.88 um        282.3, 298.9    145.0, 157.1    budgets
+``core_clk``        south edge, 11.05 um       505.5, 573.7    317.5, 350.1    650 ps
+``tx_clk``          north edge, 212.84 um      288.1, 293.4    174.7, 179.2    380 ps
+``rx_clk_<k>``      north edge, above lane k   155.4, 158.1    91.5, 93.8      380 ps
+``dut_clk``         east edge, 24.88 um        280.4, 293.2    145.8, 154.7    budgets
 ``scan_clk``        south edge, 10.96 um       not measured    not measured    none
 ==================  =========================  ==============  ==============  ========
+
+Each partition's clock pins see the arrivals below, taken at the first cell
+inside the partition on the pin's net. The lane's own tree adds the rest: 138
+ps (mean) of ``core_clk``, 185 ps of ``tx_clk`` and 126 ps of ``rx_clk`` at SS.
+
+==================  =========================  =========================
+Partition pin       SS, eight partitions       FF, eight partitions
+==================  =========================  =========================
+``core_clk``        362.9 to 364.7 ps          236.0 to 237.6 ps
+``tx_clk``          97.0 to 97.9 ps            62.0 to 62.6 ps
+``rx_clk``          25.4 to 25.6 ps            16.0 to 16.1 ps
+==================  =========================  =========================
 
 The ``core_clk`` insertion is held to 650 ps so that both adapters' trees match
 at the chip clock root. The chip's tree must deliver ``core_clk`` to both
 adapters' ports with equal delay, and the second adapter must see a mean
-insertion of 515.9 ps at SS and 322.4 ps at FF behind its port. The latest
-``core_clk`` pin is the receive descriptor SRAM's clock at 564.8 ps, and the
-latest register pin is in lane 4 at 546.5 ps. The limit applies before
-scheduled offsets, which add up to 150 ps at the groups listed in the clock
-schedule record. The functional clocks are asynchronous to each other, and the
-chip must not relate them.
+insertion of 505.5 ps at SS and 317.5 ps at FF behind its port. The limit
+applies before scheduled offsets. Two groups are offset on purpose, as the
+clock schedule record gives: the 16 staging banks' clock pins at -90 ps and
+the tag table's at -45 ps from the mean of the other ``core_clk`` sinks
+(-91.2 and -41.1 ps measured). The functional clocks are asynchronous to each
+other, and the chip must not relate them.
 
 Port budgets
 ------------

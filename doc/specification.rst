@@ -34,7 +34,7 @@ a lane rides out bank contention, and the rates below hold at any depth.
 
 The sizes below were counted at depth 24 in the first synthesis and placement
 of both levels (runs lane-1 and top-1) and in the routed lane (run lane-3), and
-at depth 26 in the routed levels of run whole-1 (``make instance-count``).
+at depth 26 in the routed levels of run whole-2 (``make instance-count``).
 Logic counts every placed cell but fill, decap and tap cells.
 
 .. list-table::
@@ -57,24 +57,24 @@ Logic counts every placed cell but fill, decap and tap cells.
      - 90,373 cells after synthesis (22,761 flops), 120,477 placed instances
      - top-1
    * - Lane, depth 26, routed
-     - 18,226 logic instances, 34,347 placed with fill, decap and taps
-     - whole-1
+     - 18,722 logic instances, 34,916 placed with fill, decap and taps
+     - whole-2
    * - Top, own logic, depth 26, routed
-     - 150,027 logic instances and 19 SRAMs, 360,666 placed with fill, decap
+     - 141,931 logic instances and 19 SRAMs, 353,062 placed with fill, decap
        and taps
-     - whole-1
+     - whole-2
    * - Adapter, depth 26, routed
-     - 295,835 logic instances and 19 SRAMs (eight lanes and the top),
-       635,442 placed with fill, decap and taps
-     - whole-1
+     - 291,707 logic instances and 19 SRAMs (eight lanes and the top),
+       632,390 placed with fill, decap and taps
+     - whole-2
 
 The plan estimated about 300,000 placed instances, and about 263,000 at depth
-26 from the placed counts. The routed adapter has 295,835 logic instances,
-1.4% under the estimate of 300,000. The difference from the placed estimate
+26 from the placed counts. The routed adapter has 291,707 logic instances,
+2.8% under the estimate of 300,000. The difference from the placed estimate
 is what the clock trees, hold repair, timing repair and the scan chains' lockup
 latches and buffers add between placement and routing: the top's own logic
-grew from 120,477 placed instances at depth 24 to 150,027 routed at depth 26,
-and each lane from 15,549 to 18,226. Most of the top's own logic is the
+grew from 120,477 placed instances at depth 24 to 141,931 routed at depth 26,
+and each lane from 15,549 to 18,722. Most of the top's own logic is the
 crossbar (about 21,000 cells) and the eight lane agents (about 5,400 cells
 each). Depth 26 is the top of the accepted range. No logic is added or removed
 to meet the estimate.
