@@ -61,7 +61,7 @@ Offset groups
 
 The pins column gives the query pattern of each group's clock pins. Slack is
 the worst endpoint of each class of paths that the group serves, setup at SS
-and hold at FF, from the routed top of run top-4 with its extracted
+and hold at FF, on the routed top of run whole-2 with the sign-off run's
 parasitics (``make path-classes-top``). Hold is after hold repair.
 
 .. list-table::
@@ -80,37 +80,39 @@ parasitics (``make path-classes-top``). Hold is after hold repair.
      - 16
      - inputs from the bank's write registers; read data into the bank's
        read register
-     - +140.6 inputs, +328.2 read
-     - +25.7 inputs, +95.4 read
+     - +142.2 inputs, +173.4 read
+     - +31.9 inputs, +92.9 read
    * - Tag table
      - ``u_tag_table.u_sram.u_macro/clk``
      - -45
      - 1
      - inputs from the lookup and update registers; read data into the
        one-cycle decision registers
-     - +85.0 inputs, +72.8 decision
-     - +35.3 inputs, +153.2 decision
+     - +159.4 inputs, +74.2 decision
+     - +21.3 inputs, +168.8 decision
 
-The descriptor SRAMs (``u_rx_queue`` and ``u_tx_queue``) are no group and
-arrive with the registers (+2.7 ps at CTS). Their inputs have +46.2 ps of
-setup at SS, the least of any SRAM input, and their read data +411.8 ps.
+In whole-2 the own clock check measured the banks at -91.2 ps and the tag
+table at -41.1 ps from the mean of the other ``core_clk`` sinks. The
+descriptor SRAMs (``u_rx_queue`` and ``u_tx_queue``) are no group and arrive
+with the registers (-1.4 ps at CTS). Their inputs have +124.8 ps of setup at
+SS, the least of any SRAM input, and their read data +431.8 ps.
 
 Late groups not built
 ---------------------
 
 Two late groups were planned, and neither is built, because neither class
 holds the block's worst setup path. The routed top's worst ``core_clk`` setup
-slack is +36.4 ps (flow, extracted SS), on a path from the DUT port's egress
-to the receive pool.
+slack is +52.3 ps (flow, extracted SS, whole-2), on a path inside the transmit
+block pool.
 
 ==========================================  ===============  ====================================
 Class                                       Setup SS (ps)    Worst path
 ==========================================  ===============  ====================================
-Tag-table decision, one cycle               +72.8            ``u_tag_table.u_sram.u_macro/rd_out``
-                                                             to ``decision_lane[0]``
-Staging read through the crossbar           +121.0           ``g_bank[2]`` read register to the
+Tag-table decision, one cycle               +74.2            ``u_tag_table.u_sram.u_macro/rd_out``
+                                                             to a decision register
+Staging read through the crossbar           +98.3            ``g_bank[8]`` read register to the
                                                              crossbar's ``return_data``
 ==========================================  ===============  ====================================
 
-A late capture on either would raise only a class that is already 36 to 85 ps
+A late capture on either would raise only a class that is already 22 to 46 ps
 above the worst path, and would cost hold at FF on the same registers.
