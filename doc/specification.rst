@@ -876,9 +876,17 @@ Level  Run          Commit     All modules    Control logic
 =====  ===========  =========  =============  ==============
 Lane   mut-lane-1   a1051bb    28 of 30       20 of 20
 Lane   mut-lane-3   cd470f0    29 of 30       20 of 20
+Lane   whole-2      7a5fc2a    29 of 30       20 of 20
 Top    mut-top-1    4889087    26 of 30       14 of 20
 Top    mut-top-2    e6689ec    27 of 30       14 of 20
 =====  ===========  =========  =============  ==============
+
+Run whole-2 drew its mutants from the RTL with the clock mux built from an
+inverter and an AO22, so its lane draw differs from the runs above. Its one
+lane survivor, #8, holds ``test_mode`` at 1 on the ``B2`` pin of the
+``tx_clk`` mux. In functional mode that ORs ``scan_clk`` into ``tx_clk``, and
+every functional run holds ``scan_clk`` at 0, so no port can see it there. It
+belongs to the same gap in the benches as lane #14 below.
 
 Three survivors of the first runs were killed by new checks. Lane #16 and top
 #27 fail the lost-window probes after a tx and an rx reset. Top #114 makes the
