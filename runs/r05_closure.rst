@@ -124,3 +124,32 @@ The early banks took about half of the SRAM input cells away, and the AO22
 mux most of the top's scan shift cells. The lane's scan shift cells rose by
 471 with the AO22 mux and its shorter ``core_clk`` tree; the paths behind them
 were not analysed.
+
+Whole-2
+-------
+
+The second whole run was started three times from clean checkouts of main.
+The first start (f3e31c2) passed ``--record`` and ``--release`` together, which
+the sign-off command refuses (``SIGNOFF ERROR: CI and releases compare figures
+with the record; write it in a run of your own``), so it was stopped. The
+second (4677bd8) failed the lane's slack check on one endpoint, hold in shift
+at FF from ``scan_in[0]`` to its first flop, -1.7 ps, where the flow had kept
+10 ps. The lane's ECO now puts a delay cell behind each scan input's port
+buffer. The four-state check's RTL run also lacked the models of the clock
+mux's new cells. The third start, at 7a5fc2a, is run whole-2.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  mutants      2 of 2 items passed, 335 s
+           note: survivor 8 (all): rtl/common/ssa_clock_mux.sv:21: u_core_clock.test_mode
+                 stuck at 1 at pin B2 of u_tx_clock.u_select
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ssa_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+     levels, faults, record
+
+The lane also passed with ``--release`` in a run of its own on the same build
+(``SIGNOFF PASS ssa_lane: 28 passed``). Its own checks all passed: hold cells
+4.16% of the cell area, clock insertion 141.7 ps (``core_clk``), 189.8 ps
+(``tx_clk``) and 129.0 ps (``rx_clk``) against the shares of 180, 230 and 230
+ps, four-state and scan shift simulations clean.
