@@ -1,16 +1,46 @@
 name,figure,value
 ssa_lane,bench_elastic_fast_receive_gbps,18.51
 ssa_lane,bench_elastic_slow_receive_gbps,18.5
-ssa_lane,cell_area_um2,3788.83
+ssa_lane,cell_area_um2,3796.56
 ssa_lane,core_area_um2,5006.19
 ssa_lane,die_area_um2,5334.88
 ssa_lane,excepted_endpoints,986
 ssa_lane,exceptions,21
-ssa_lane,hold_slack_ns,0.0078
+ssa_lane,hold_slack_ns,0.001371
 ssa_lane,max_delays_ns,9.166
 ssa_lane,period_ns,0.83325
-ssa_lane,power_mw,3.4051
-ssa_lane,setup_slack_ns,0.005544
-ssa_lane,synth_cells,14321
+ssa_lane,power_mw,3.31711
+ssa_lane,setup_slack_ns,0.106528
+ssa_lane,synth_cells,14216
 ssa_lane,timed_endpoints,27614
-ssa_lane,wire_length_um,96339
+ssa_lane,wire_length_um,95460.3
+ssa_top,bench_credit_egress_beats,2347
+ssa_top,bench_credit_frames,35
+ssa_top,bench_credit_frames_naked,0
+ssa_top,bench_credit_frames_on_credit,35
+ssa_top,bench_credit_frames_without_credit,0
+ssa_top,bench_credit_withheld_egress_gbps,25.6
+ssa_top,bench_credit_withheld_ingress_gbps,25.6
+ssa_top,bench_credit_withheld_lane0_receive_gbps,2.82
+ssa_top,bench_credit_withheld_other_lanes_transmit_gbps,22.36
+ssa_top,bench_dut_egress_gbps,25.6
+ssa_top,bench_dut_ingress_gbps,25.6
+ssa_top,bench_header_closed_ns,52.1
+ssa_top,bench_header_open_ns,48.8
+ssa_top,bench_one_lane_egress_gbps,19.25
+ssa_top,bench_one_lane_ingress_gbps,0.41
+ssa_top,bench_two_lanes_egress_gbps,24.83
+ssa_top,bench_two_lanes_ingress_gbps,0.41
+ssa_top,cell_area_um2,20490.5
+ssa_top,core_area_um2,116054
+ssa_top,die_area_um2,117573
+ssa_top,excepted_endpoints,1599
+ssa_top,exceptions,22
+ssa_top,hold_slack_ns,0.007117
+ssa_top,max_delays_ns,9.166
+ssa_top,period_ns,0.83325
+ssa_top,power_mw,217.555
+ssa_top,setup_slack_ns,0.059372
+ssa_top,synth_cells,95905
+ssa_top,timed_endpoints,108646
+ssa_top,wire_length_um,1.26823e+06
