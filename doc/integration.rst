@@ -9,11 +9,10 @@ east edge, and its ``core_clk`` entry at its southwest corner. Ports, formats
 and registers are given in the interface specification, and the design and its
 budgets in the specification.
 
-The figures below come from the hand-off build unless a row names another
-run. That build is the lane database whose checksum begins ``c82b2515`` and
-the top database whose checksum begins ``8040a9a3``, as the manifests list
-them. Both were routed with the ECO stage, whose scripts were not yet
-committed, and handed off at commit ``f4c5cde`` (lane) and ``6bbde95`` (top).
+The figures below come from run whole-2 unless a row names another run. That
+run built both levels from a clean checkout of commit 7a5fc2a and signed both
+off (SIGNOFF PASS). ``make handoff`` wrote the hand-off set from its
+databases, and the manifests name the commit and the checksum of each file.
 
 Hand-off views
 --------------
@@ -63,11 +62,11 @@ that made it and its source.
      - ``ssa_top.odb``
    * - Clock schedule record
      - none, the lane has no scheduled offsets
-     - ``doc/clock_schedule.rst``: no offset group is built, and the record
-       gives the routed slack behind that choice
+     - ``doc/clock_schedule.rst``: the staging banks at -90 ps and the tag
+       table at -45 ps, with the routed slack of the paths they serve
    * - Hold-buffer area
-     - 3.57% of the cell area (hand-off build, final stage report)
-     - 4.05% of the cell area (hand-off build, final stage report)
+     - 2,524 HB cells, 158.0 um2, 4.16% of the cell area (whole-2)
+     - 5,055 HB cells, 317.8 um2, 1.55% of the cell area (whole-2)
 
 Each Liberty view is written with one corner loaded, because with several
 corners loaded every view would take the slow corner's delays. Its SDC leaves
@@ -299,13 +298,12 @@ shared.
 ===============  ========  =============  ============  =====================================
 Level            Share     IR drop        Power         Run
 ===============  ========  =============  ============  =====================================
-``ssa_lane``     1.0%      0.25%          3.34 mW       lane-whole-5, on the hand-off lane
-``ssa_top``      1.5%      0.73%          217.4 mW      top-3, on the earlier build top-2
+``ssa_lane``     1.0%      0.32%          3.32 mW       whole-2
+``ssa_top``      1.5%      0.85%          217.6 mW      whole-2, with eight lanes
 ===============  ========  =============  ============  =====================================
 
-Power is the workload run's figure. The top's row does not yet cover the
-hand-off build. Placeholder: its IR drop and power come from the top's next
-whole sign-off run (``make signoff``) on the hand-off build.
+Power is the workload run's figure, and the top's counts each lane with the
+lane's own figure.
 
 The drop analysis counts 4 mW for each ``fakeram_256x64`` (16 staging banks and
 the tag table) and 2 mW for each ``fakeram7_128x64`` (the two descriptor
@@ -330,20 +328,13 @@ tape-out.
 Checks not run
 --------------
 
-- The top's whole sign-off on the hand-off build. Its last whole run, top-3 on
-  build top-2, is recorded in ``runs/`` with its misses.
-- The lane's whole sign-off run lane-whole-5 on the hand-off lane failed one
-  item only, a testbench file that reaches inside the design. Every other
-  check passed or did not apply.
 - No check compares the top's Liberty views with the routed top. The lane view
   check covers the lane only, leaves out the ports named above and the four
   arcs that capture on a falling edge, and does not read the clock tree,
   pulse width or period arcs.
 - DRC and LVS of the merged top GDS with real SRAM layouts, which the kit
   lacks. LVS from LEF views gives false opens, so none was run that way.
-- The equivalence jobs were not rerun on the hand-off build's netlists.
 - Insertion of ``scan_clk``, which has no limit.
 - A flat sign-off of both levels together, which the sign-off command does not
-  make. The project's flat timing (``make own-top``) stands in for it.
-
-The open items stand in ``signoff/pending``.
+  make. The project's flat timing (``make own-top``) stands in for it, at SS
+  and FF in both modes with recovery and removal.
