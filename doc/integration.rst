@@ -310,6 +310,27 @@ the tag table) and 2 mW for each ``fakeram7_128x64`` (the two descriptor
 queues), 72 mW of macros in all. The chip's grid must deliver the supply at
 the adapter's M7 pins, outside this budget.
 
+Hold buffers
+------------
+
+Hold buffers (every HB cell) by path class, from ``make hold-classes-lane``
+and ``hold-classes-top`` on the final databases of whole-2, as shares of each
+level's cell area (3,796.6 um2 in the lane, 20,490.5 um2 in the top's own
+logic). Scan shift is the lane's largest class: its chains cross the lane's
+clock trees in shift, where one clock reaches every register.
+
+=============  ===================================  ===================================
+Class          Lane                                 Top
+=============  ===================================  ===================================
+SRAM inputs    none                                 115 cells, 7.3 um2, 0.04%
+Scan shift     2,005 cells, 117.0 um2, 3.08%        3,110 cells, 183.8 um2, 0.90%
+Boundary       473 cells, 37.6 um2, 0.99%           432 cells, 27.0 um2, 0.13%
+Crossing       46 cells, 3.4 um2, 0.09%             70 cells, 5.2 um2, 0.03%
+Other          none                                 1,328 cells, 94.6 um2, 0.46%
+Total          2,524 cells, 158.0 um2, 4.16%        5,055 cells, 317.8 um2, 1.55%
+Margin to 7%   2.84 points                          5.45 points
+=============  ===================================  ===================================
+
 SRAM models
 -----------
 
