@@ -316,8 +316,7 @@ Hold buffers
 Hold buffers (every HB cell) by path class, from ``make hold-classes-lane``
 and ``hold-classes-top`` on the final databases of whole-2, as shares of each
 level's cell area (3,796.6 um2 in the lane, 20,490.5 um2 in the top's own
-logic). Scan shift is the lane's largest class: its chains cross the lane's
-clock trees in shift, where one clock reaches every register.
+logic).
 
 =============  ===================================  ===================================
 Class          Lane                                 Top

@@ -20,7 +20,7 @@ puts "own: applied the lane exceptions of $::env(OWN_LANE_EXCEPTIONS)"
 # sum of the negative slack of one clock's endpoints
 proc negative_total {clock_name delay} {
   set total 0.0
-  foreach path [find_timing_paths -path_delay $delay -path_group $clock_name -slack_max 0 \
+  foreach path [find_timing_paths -path_delay $delay -path_group [list $clock_name] -slack_max 0 \
                   -group_path_count 1000000 -endpoint_path_count 1] {
     set total [expr {$total + [get_property $path slack]}]
   }
@@ -29,7 +29,7 @@ proc negative_total {clock_name delay} {
 
 # worst and total slack of one path group
 proc group_row {table group check delay} {
-  if {[catch {find_timing_paths -path_delay $delay -path_group $group -sort_by_slack -group_path_count 1} paths]} {
+  if {[catch {find_timing_paths -path_delay $delay -path_group [list $group] -sort_by_slack -group_path_count 1} paths]} {
     puts "own: no path group $group ($paths)"
     set paths {}
   }
@@ -50,6 +50,10 @@ foreach clock [all_clocks] {
 }
 group_row $table asynchronous recovery max
 group_row $table asynchronous removal min
+
+# paths bounded by set_max_delay alone, such as the crossings and the resets
+group_row $table {path delay} setup max
+group_row $table {path delay} hold min
 
 # worst of all groups, so that a group left out shows
 foreach {check delay} {setup max hold min} {
