@@ -153,3 +153,72 @@ The lane also passed with ``--release`` in a run of its own on the same build
 4.16% of the cell area, clock insertion 141.7 ps (``core_clk``), 189.8 ps
 (``tx_clk``) and 129.0 ps (``rx_clk``) against the shares of 180, 230 and 230
 ps, four-state and scan shift simulations clean.
+
+The top passed every check in 74 minutes, the constraint audit included (61
+minutes with nothing heavy beside it):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 746 s
+   PASS  slack        45 of 45 items passed, 751 s
+   PASS  drc          3 of 3 items passed, 2826 s
+   PASS  mutants      2 of 2 items passed, 3248 s
+   PASS  exceptions   3 of 3 items passed, 4440 s
+   PASS  clocks       10 of 10 items passed, 4440 s
+   PASS  sdc          31 of 31 items passed, 4444 s
+   PASS  constrained  19 of 19 items passed, 4445 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS ssa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The whole run took 5,636 s. Two of the top's own checks failed in it, and both
+were mended after the run and rerun on its build: the clock schedule record
+gave the tag table -60 ps, where the routed top has -41.1 ps (the record now
+gives -45), and the flat check's guard found the path delay group unjudged
+(47.8 ps, now judged). At commit 6c4db05 the clock check passes all 11 items
+and the flat check all 22 on whole-2's databases. The cell mix, four-state and
+scan shift checks passed in the run.
+
+=====================================  =====================  =====================
+Figure                                 Whole-1 (4889087)      Whole-2 (7a5fc2a)
+=====================================  =====================  =====================
+Verdicts                               lane FAIL (record      SIGNOFF PASS at both
+                                       row), top FAIL         levels
+Setup, sign-off, SS                    lane +50.3 ps          lane +106.5, top +59.4 ps
+Hold, sign-off, FF                     lane +8.2 ps           lane +1.4, top +7.1 ps
+Flat shift hold, SS and FF             -48.0, -48.3 ps        +10.1, +2.2 ps
+Flat removal, FF                       not judged             +25.7 ps (shift)
+core_clk skew, flat                    115.9 ps               90.6 ps
+core_clk insertion, flat               564.8 ps               573.7 ps
+Bank and tag table offsets, flat       not built as groups    -91.2, -41.1 ps
+TT clock slew, worst (flow)            61.4 ps                42.7 ps
+Hold cells, by master                  lane 3.54%, top 4.09%  lane 4.16%, top 1.55%
+Top IR drop, power                     not reached            0.85%, 217.6 mW
+Mutants, lane / top                    28 of 30, 20 of 20 /   29 of 30, 20 of 20 /
+                                       26 of 30, 14 of 20     27 of 30, 14 of 20
+=====================================  =====================  =====================
+
+Worst paths by class
+--------------------
+
+``make path-classes-lane`` and ``path-classes-top`` read whole-2's databases
+with the sign-off run's parasitics and list the worst five endpoints of each
+class. The worst of each, setup at SS and hold at FF, in ps:
+
+=====================  ==========  =========  =====================  ==========  =========
+Top class              Setup SS    Hold FF    Lane class             Setup SS    Hold FF
+=====================  ==========  =========  =====================  ==========  =========
+Staging read           +173.4      +92.9      Inputs                 +109.3      +12.0
+Crossbar read          +98.3       +10.4      Outputs                +113.1      +19.7
+Tag decision           +74.2       +168.8     core_clk               +111.6      +10.6
+Bank inputs            +142.2      +31.9      tx_clk                 +599.9      +8.4
+Tag inputs             +159.4      +21.3      rx_clk                 +1223.3     +9.8
+Descriptor inputs      +124.8      +20.3
+Partition inputs       +105.0      +34.6
+Partition outputs      +59.4       +65.1
+DUT inputs             +801.2      +217.1
+DUT outputs            +1519.9     +201.5
+=====================  ==========  =========  =====================  ==========  =========
+
+These read the flow's constraints in the functional mode with ``scan_en`` at
+0. The crossbar read's hold figure is a scan input (``SI``) of the next bank
+register, which the functional mode still times.
