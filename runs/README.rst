@@ -131,3 +131,26 @@ says sign-off. Records explain the cause and the fix.
      - not run
      - 20,575 um2 of cells
      - :doc:`r05_closure`
+   * - whole-2
+     - 7a5fc2a
+     - both levels, depth 26
+     - ``make signoff --record`` from a clean checkout; SIGNOFF PASS at
+       ``ssa_lane`` and ``ssa_top``
+     - lane +106.5, top +59.4 (sign-off)
+     - 0
+     - lane +1.4, top +7.1 (sign-off)
+     - 0
+     - 0
+     - lane 3,797 um2, top 20,491 um2 of cells
+     - :doc:`r05_closure`
+   * - release-lane
+     - 7a5fc2a
+     - ``ssa_lane``
+     - ``signoff run --release`` on whole-2's build; SIGNOFF PASS
+     - as whole-2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r05_closure`
