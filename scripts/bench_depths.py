@@ -17,11 +17,18 @@ CREDIT_BENCH = "tb/ssa_top_credit_tb.sv"
 DEPTH_LINE = re.compile(r"^(\s*parameter\s+int\s+WORD_FIFO_DEPTH\s*=\s*)(\d+)(\s*;)", re.MULTILINE)
 
 # The kit's clock gate model drives its latch through timing-check signals that Verilator leaves
-# undriven, so the benches build against this behavioural latch and AND instead.
+# undriven, so the benches build against this behavioural latch and AND instead, with the clock
+# mux's inverter and AO22 beside it.
 CELL_MODELS = """module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
   reg enable_latch;
   always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;
   assign GCLK = CLK & enable_latch;
+endmodule
+module INVx2_ASAP7_75t_R (output Y, input A);
+  assign Y = ~A;
+endmodule
+module AO22x2_ASAP7_75t_R (output Y, input A1, input A2, input B1, input B2);
+  assign Y = (A1 & A2) | (B1 & B2);
 endmodule
 """
 
