@@ -559,7 +559,7 @@ Insertion is measured at SS, without derates, from the top's clock port to
 each register of that clock, the partitions' trees included, before scheduled
 offsets. Each budget is split between the top, from its port to the
 partitions' clock pins, and the lane, from its pin to its registers. The split
-below is derived from the routed trees of run top-4 (the lane at 138 ps mean
+below is derived from the routed trees of run whole-2 (the lane at 138 ps mean
 ``core_clk`` insertion, the top from its ports measured flat). Each share
 keeps a margin over its measured figure, and you match the second adapter's
 tree to the whole figure. The lane alone is held to its share by its own
@@ -568,9 +568,9 @@ clock check, and the top to the whole budget.
 ==================  =========  ==========================  ==========================  ==============
 Clock               Budget     Top share, measured         Lane share, measured        Whole, margin
 ==================  =========  ==========================  ==========================  ==============
-``core_clk``        650 ps     470 ps, 394.5 ps to pins    180 ps, 141.7 ps            561.5 ps, 88.5
-``tx_clk``          380 ps     150 ps, 97.8 ps to pins     230 ps, 189.8 ps            293.4 ps, 86.6
-``rx_clk_<k>``      380 ps     150 ps, 25.6 ps to pins     230 ps, 129.0 ps            158.0 ps, 222
+``core_clk``        650 ps     470 ps, 364.7 ps to pins    180 ps, 141.7 ps            573.7 ps, 76.3
+``tx_clk``          380 ps     150 ps, 97.9 ps to pins     230 ps, 189.8 ps            293.4 ps, 86.6
+``rx_clk_<k>``      380 ps     150 ps, 25.6 ps to pins     230 ps, 129.0 ps            158.1 ps, 222
 ==================  =========  ==========================  ==========================  ==============
 
 Skew is held to 120 ps on ``core_clk`` and to 60 ps on each lane clock, taken
@@ -592,7 +592,7 @@ check holds the routed top to the record.
 ==================  ========  =====================================================================
 Group               Offset    Reason
 ==================  ========  =====================================================================
-Staging banks       -90 ps    eases the banks' 50 ps input hold at FF; the banks' inputs keep about
+Staging banks       -90 ps    eases the banks' 50 ps input hold at FF; the banks' inputs keep over
                               100 ps of setup at SS, and their read data gains the same
 Tag table           -45 ps    balances the tag SRAM's input setup against its read into the
                               one-cycle decision registers
