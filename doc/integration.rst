@@ -113,18 +113,18 @@ port timing.
 ======  ========  ==========================  =========================
 Corner  Arcs      Most optimistic             Most pessimistic
 ======  ========  ==========================  =========================
-SS      2,712     4.3 ps, ``sts_crc_errors``  40.8 ps, ``rxq_data[57]``
+SS      2,712     3.5 ps, ``rxq_data[45]``    18.6 ps, ``rxq_data[54]``
                   clock-to-output             early clock-to-output
-TT      2,712     2.4 ps, likewise            25.9 ps, likewise
-FF      2,712     1.5 ps, likewise            17.6 ps, likewise
+TT      2,712     2.1 ps, likewise            17.7 ps, ``rxq_data[19]``
+FF      2,712     1.5 ps, likewise            12.8 ps, ``rxq_data[54]``
 ======  ========  ==========================  =========================
 
-The check passed at every corner. Setup agrees to within 0.1 ps and hold to
-within 2.2 ps. The early clock-to-output of ``rxq_data`` is up to 40.8 ps
-earlier in the view than on any real path, because the view pairs the
-earliest clock of the 24 receive FIFO entries with the shortest data path.
-That only makes hold at the top harder. The check is also run by
-``make own-lane``, in about 30 s.
+The check passed at every corner on whole-2's lane, in its ``make own-lane``
+and again in ``make handoff``. Setup and hold agree to within 0.1 ps. The
+early clock-to-output of ``rxq_data`` is up to 18.6 ps earlier in the view
+than on any real path, because the view pairs the earliest clock of the 24
+receive FIFO entries with the shortest data path. That only makes hold at the
+top harder.
 
 Lanes in the top
 ----------------
