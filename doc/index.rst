@@ -13,3 +13,4 @@ Sukkur-SSA is an eight-lane SAS-4 wide-port speed adapter in ASAP7 with a
    integration
    design_review
    clock_schedule
+   release

@@ -154,3 +154,16 @@ says sign-off. Records explain the cause and the fix.
      - 
      - 
      - :doc:`r05_closure`
+   * - release-top
+     - 7a5fc2a
+     - ``ssa_top``
+     - ``signoff run --release`` on whole-2's build; 29 checks passed,
+       ``record`` failed: the checkout's ``runs/signoff.csv`` had been reverted
+       during the run
+     - as whole-2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r05_closure`

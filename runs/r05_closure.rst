@@ -222,3 +222,27 @@ DUT outputs            +1519.9     +201.5
 These read the flow's constraints in the functional mode with ``scan_en`` at
 0. The crossbar read's hold figure is a scan input (``SI``) of the next bank
 register, which the functional mode still times.
+
+Release runs, hand-off and CI
+-----------------------------
+
+On whole-2's build the lane passed ``signoff run --release`` (28 checks). The
+top's release run passed 29 checks and failed ``record``:
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ssa_top: run once with --record, and commit it
+   SIGNOFF FAIL ssa_top (not signed off): 29 passed; failed: record
+
+The checkout's ``runs/signoff.csv`` had been returned to its committed state
+during that run, so that ``make handoff`` would find a clean tree, and the
+record check then read a file without whole-2's top rows. The design passed
+every other release bar. The run must be made again on a checkout that holds
+the committed rows, and no release is declared until it passes.
+
+``make handoff`` wrote the hand-off set from whole-2's databases in the clean
+checkout, and both manifests name commit 7a5fc2a with a clean tree. CI
+(``.ci/run`` with an empty ``HOME``) passed on commit 69a9da9 in 1,409 s with
+the test command's jobs side by side, while the top's release run took the
+rest of the machine.
