@@ -39,7 +39,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -80,7 +80,8 @@
       "+test=credit_timeout",
       "+test=reset_core",
       "+test=reset_tx",
-      "+test=reset_rx"
+      "+test=reset_rx",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/specification.rst",

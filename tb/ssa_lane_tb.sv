@@ -20,6 +20,9 @@ module ssa_lane_tb;
   logic core_rst_n = 1;
   logic tx_rst_n = 1;
   logic rx_rst_n = 1;
+  real scan_period = 10.0;
+  bit scan_run = 0;
+  logic scan_clk = 0;
 
   logic [63:0] phy_rx_data;
   logic [7:0] phy_rx_ctrl;
@@ -71,6 +74,17 @@ module ssa_lane_tb;
     end
   end
 
+  // scan clock, 0 unless a run starts it
+  initial begin : scan_clock
+    real edge_time;
+    edge_time = 0.7;
+    forever begin
+      edge_time += scan_period / 2.0;
+      #(edge_time - $realtime);
+      if (scan_run || scan_clk) scan_clk = ~scan_clk;
+    end
+  end
+
   ssa_lane dut (
     .rx_clk(rx_clk),
     .rx_rst_n(rx_rst_n),
@@ -95,7 +109,7 @@ module ssa_lane_tb;
     .cfg_enable(cfg_enable),
     .cfg_credit_timeout(cfg_credit_timeout),
     .sts_crc_errors(sts_crc_errors),
-    .scan_clk(1'b0),
+    .scan_clk(scan_clk),
     .scan_en(1'b0),
     .test_mode(1'b0),
     .scan_in(4'h0),
@@ -363,6 +377,19 @@ module ssa_lane_tb;
     require(agent.naked_events > 0, "no NAKED event");
     require(agent.void_naked > 0, "no void frame was sent and NAKed");
     require(host_status[0].flawed_frames >= 4, "fewer than four frames with coding errors were sent");
+    finish_run(1);
+  endtask
+
+  // Frames both ways in functional mode with scan_clk running from before the power-on reset. The clock
+  // muxes must keep it off every lane clock, so nothing may change at the ports.
+  task automatic run_scan_clock();
+    host_setup(1, 1);
+    host_knob[0].idle_percent = 3;
+    agent.ready_percent = 80;
+    agent_traffic = 1;
+    #10000.0;
+    require(host_status[0].frames_acked >= 10, "fewer than 10 host frames acknowledged");
+    require(host_status[0].frames_received >= 10, "fewer than 10 frames reached the host");
     finish_run(1);
   endtask
 
@@ -772,6 +799,8 @@ module ssa_lane_tb;
     egress_rewrites_header = 0;
     bad_frames_delivered = 1;
     host_setup(0, 0);
+    scan_run = test == "scan_clock";
+    if (scan_run) note($sformatf("scan_clk running at %0.1f ns", scan_period));
     power_on_reset();
     case (test)
       "frames": run_frames();
@@ -782,6 +811,7 @@ module ssa_lane_tb;
       "reset_core": run_reset("core");
       "reset_tx": run_reset("tx");
       "reset_rx": run_reset("rx");
+      "scan_clock": run_scan_clock();
       "credit_overrun": run_credit_overrun();
       default: begin
         fail($sformatf("unknown test %s", test));
