@@ -72,6 +72,7 @@ module ssa_tb_host_link #(
   int probe_edge = -1;
   bit probe_pending;
   bit stray_open_pending;
+  int race_frames;
 
   // the lane stops RRDY this long after the host's DONE, the time for DONE to reach its link layer
   localparam real RRDY_STOP_NS = 40 * 3.3333;
@@ -194,6 +195,7 @@ module ssa_tb_host_link #(
     int kind;
     if (host_knob[LANE].short_frames && ($urandom % 4) != 0) payload = $urandom % (MAX_PAYLOAD + 1);
     if (($urandom % 100) < host_knob[LANE].tiny_frame_percent) payload = $urandom % 3;
+    if (host_knob[LANE].race_armed) payload = 0;
     frame = make_frame(random_frame_type(), host_knob[LANE].tag_base + (frames_made % host_knob[LANE].tag_count),
                        $urandom, $urandom, payload);
     frames_made++;
@@ -248,7 +250,8 @@ module ssa_tb_host_link #(
            !host_status[LANE].done_sent && !done_queued && !host_status[LANE].done_received &&
            host_status[LANE].connection_initiator == host_knob[LANE].initiator &&
            host_status[LANE].lane_credit > 0 && send_queue.size() > 0 && !host_knob[LANE].request_done &&
-           $realtime - host_status[LANE].last_eof_sent_time >= host_knob[LANE].frame_gap_ns;
+           $realtime - host_status[LANE].last_eof_sent_time >= host_knob[LANE].frame_gap_ns &&
+           (!host_knob[LANE].race_armed || race_frames > 0);
   endfunction
 
   // transmit, one word a receive clock cycle
@@ -387,6 +390,7 @@ module ssa_tb_host_link #(
       end else if (may_start_frame()) begin
         sending = send_queue.pop_front();
         sending.sof_time = $realtime;
+        if (race_frames > 0) race_frames--;
         host_status[LANE].lane_credit--;
         put_frame_on_wire(sending);
         word = frame_on_wire.pop_front();
@@ -521,6 +525,13 @@ module ssa_tb_host_link #(
       if (ctrl == CTRL_DATA) begin
         if (in_frame) received_words.push_back(data);
         else fail($sformatf("host %0d: data word %h outside a frame", LANE, data));
+
+        // release the frames a set number of words before the end of the lane's frame
+        if (in_frame && host_knob[LANE].race_armed &&
+            received_words.size() == int'(received_words[0][39:32]) + 4 - host_knob[LANE].race_words_left) begin
+          race_frames = host_knob[LANE].race_frames;
+          host_status[LANE].races_started++;
+        end
       end else if (ctrl != CTRL_PRIMITIVE) begin
         fail($sformatf("host %0d: coding error, control %h", LANE, ctrl));
       end else if (in_frame && code != P_IDLE && code != P_ALIGN && code != P_EOF) begin

@@ -159,6 +159,9 @@ package ssa_tb_pkg;
     bit probe_taken;
     bit probe_tx_reset;
     bit open_while_connected;
+    bit race_armed;
+    int race_words_left;
+    int race_frames;
   } host_knob_t;
 
   typedef struct {
@@ -204,6 +207,7 @@ package ssa_tb_pkg;
     int probe_opens;
     int probe_answers;
     int stray_rejects;
+    int races_started;
     int rejects_received;
   } host_status_t;
 

@@ -571,6 +571,31 @@ module ssa_top_tb;
     dut_run = 1;
   endtask
 
+  // A DUT reset cuts a frame whose header has gone to the lane, and the host's NAK of the void frame retires it.
+  // The host holds its answer until the reset is 1.2 us past, so that a second copy would count as a bad frame.
+  task automatic void_frame_answered(int lane);
+    int voids;
+    real void_sof;
+    tb_frame frame;
+    drain(20000.0);
+    note($sformatf("void frame on lane %0d", lane));
+    connect_host(lane, 8'h63, 240);
+    host_knob[lane].connection_limit_ns = 0.0;
+    host_knob[lane].hold_answers = 1;
+    voids = host_status[lane].void_frames;
+    frame = queue_response(240, MAX_PAYLOAD);
+    `WAIT_FOR(dut_model.current_frame == frame && dut_model.beat_index >= 16, 2000.0,
+              "the DUT frame that the reset will cut")
+    pulse_dut_reset();
+    `WAIT_FOR(host_status[lane].void_frames != voids, 2000.0, "the void frame")
+    void_sof = host_status[lane].last_sof_time;
+    while ($realtime < reset_release_time + 1200.0) #10.0;
+    host_knob[lane].hold_answers = 0;
+    #600.0;
+    require(host_status[lane].last_sof_time == void_sof,
+            $sformatf("lane %0d sent a frame again after the host's NAK of its void frame", lane));
+  endtask
+
   // Every active host has frames ACKed after a reset, and DUT frames reach the hosts again. Which lane carries
   // a DUT frame is the picker's choice, so the frames to the hosts are counted over all lanes. The window allows
   // for an OPEN lost just after the reset and sent again after 1 us, and for credit that waits on a full egress.
@@ -787,6 +812,7 @@ module ssa_top_tb;
     int rejecter;
     int opens[8];
     int dones[8];
+    int acked[8];
     real timeout_ns = 16.0 * 16.0 * tx_period;
     hosts_setup(8'h00, 0);
     dut_defaults();
@@ -994,12 +1020,15 @@ module ssa_top_tb;
     lane_connections_closed();
     write_register(8'h02, 32'd16);
 
-    // With one credit per lane and a slow egress, the RRDY for the next frame follows the command through the
-    // egress well after the host's last word, so the timeout must count from that RRDY.
+    // With one credit per lane, the RRDY for the next frame follows the command's read out of staging. Egress is
+    // held until every command has been ACKed and has waited 300 ns, so that the commands that do not fit in the
+    // DUT FIFO wait for the release. The RRDY is then the last progress on every link, and the timeout must count
+    // from it.
     write_register(8'h03, 32'd5);
-    dut_knob.ready_percent = 10;
+    dut_knob.ready_percent = 0;
     for (int k = 0; k < 8; k++) begin
       dones[k] = host_status[k].dones_from_lane;
+      acked[k] = host_status[k].frames_acked;
       host_knob[k].initiator = 8'h40 + k;
       host_knob[k].tag_base = 16 * k + 8;
       host_knob[k].tag_count = 4;
@@ -1011,8 +1040,14 @@ module ssa_top_tb;
       host_knob[k].frame_limit = host_status[k].frames_made + 1;
     end
     for (int k = 0; k < 8; k++)
+      `WAIT_FOR(host_status[k].frames_acked != acked[k], 3000.0, $sformatf("host %0d's command to be ACKed", k))
+    #300.0;
+    dut_knob.ready_percent = 100;
+    for (int k = 0; k < 8; k++)
       `WAIT_FOR(host_status[k].dones_from_lane != dones[k], 5000.0, $sformatf("the idle timeout on lane %0d", k))
     for (int k = 0; k < 8; k++) begin
+      require(host_status[k].progress_before_done == host_status[k].last_lane_rrdy_time,
+              $sformatf("lane %0d's last progress before its idle timeout was not its own RRDY", k));
       latency = host_status[k].last_done_time - host_status[k].progress_before_done;
       require(latency >= timeout_ns - 20.0 && latency <= timeout_ns + 150.0,
               $sformatf("lane %0d ended an idle connection %0.1f ns after the last progress", k, latency));
@@ -1061,6 +1096,41 @@ module ssa_top_tb;
     finish_run(8'hFF, 1);
   endtask
 
+  // Answers to host frames wait while the lane sends a frame, and leave one a cycle after its EOF. A host frame
+  // that ends in the cycle in which such an answer leaves must still be answered ACK. On each round the host sends
+  // two header-only frames a set number of words before the end of a frame from the lane, one word earlier than
+  // on the round before, so that the second one ends in the cycle of the first one's answer on some round. The
+  // sweep runs twice, because an ALIGN on either side can move a round by one cycle.
+  task automatic answer_race(int lane, int first_offset, int last_offset);
+    int acked;
+    int naked = host_status[lane].frames_naked;
+    int races = host_status[lane].races_started;
+    dut_knob.respond = 0;
+    connect_host(lane, 8'h62, 230);
+    host_knob[lane].connection_limit_ns = 0.0;
+    host_knob[lane].tag_base = 231;
+    host_knob[lane].tag_count = 8;
+    host_knob[lane].frame_limit = -1;
+    host_knob[lane].race_frames = 2;
+    host_knob[lane].race_armed = 1;
+    for (int pass = 0; pass < 2; pass++)
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        acked = host_status[lane].frames_acked;
+        host_knob[lane].race_words_left = offset;
+        void'(queue_response(230, 40));
+        wait_delivered(3000.0, $sformatf("the lane's frame, %0d words before whose end the host sends", offset));
+        `WAIT_FOR(host_status[lane].frames_acked >= acked + 2, 2000.0,
+                  $sformatf("answers to the host frames sent %0d words before the lane's EOF", offset))
+      end
+    host_knob[lane].race_armed = 0;
+    host_knob[lane].frame_limit = host_status[lane].frames_made;
+    require(host_status[lane].races_started - races == 2 * (last_offset - first_offset + 1),
+            "the host did not start its frames on every round");
+    require(host_status[lane].frames_naked == naked, "a good host frame was NAKed behind a frame from the lane");
+    close_all();
+    dut_knob.respond = 1;
+  endtask
+
   task automatic run_nak_replay();
     tb_packet packet;
     hosts_setup(8'h00, 1);
@@ -1101,6 +1171,9 @@ module ssa_top_tb;
     queue_stale_frame(99);
     wait_sent();
     read_register(8'h06, 32'd2, 32'hFFFF);
+
+    note("answers behind a frame from the lane");
+    answer_race(2, 21, 27);
 
     // NAKs from the hosts and bad frames to the lanes
     note("traffic with NAK");
@@ -1230,6 +1303,7 @@ module ssa_top_tb;
         end
       endcase
     end
+    if (kind == "dut") void_frame_answered(3);
     finish_run(kind == "dut" ? 8'hFF : 8'h00, 1);
   endtask
 
