@@ -61,7 +61,7 @@ Offset groups
 
 The pins column gives the query pattern of each group's clock pins. Slack is
 the worst endpoint of each class of paths that the group serves, setup at SS
-and hold at FF, on the routed top of run whole-2 with the sign-off run's
+and hold at FF, on the routed top of run release-2 with the sign-off run's
 parasitics (``make path-classes-top``). Hold is after hold repair.
 
 .. list-table::
@@ -91,11 +91,11 @@ parasitics (``make path-classes-top``). Hold is after hold repair.
      - +159.4 inputs, +74.2 decision
      - +21.3 inputs, +168.8 decision
 
-In whole-2 the own clock check measured the banks at -91.2 ps and the tag
-table at -41.1 ps from the mean of the other ``core_clk`` sinks. The
-descriptor SRAMs (``u_rx_queue`` and ``u_tx_queue``) are no group and arrive
-with the registers (-1.4 ps at CTS). Their inputs have +124.8 ps of setup at
-SS, the least of any SRAM input, and their read data +431.8 ps.
+In release-2, as in whole-2, the own clock check measured the banks at
+-91.2 ps and the tag table at -41.1 ps from the mean of the other ``core_clk``
+sinks. The descriptor SRAMs (``u_rx_queue`` and ``u_tx_queue``) are no group
+and arrive with the registers (-1.4 ps at CTS). Their inputs have +124.8 ps
+of setup at SS, the least of any SRAM input, and their read data +431.8 ps.
 
 Late groups not built
 ---------------------

@@ -13,8 +13,8 @@ under Model checking.
 Each row names the bench run, depth run, model check or flow run that covers
 it. A bare name is a run of the top bench (``+test=NAME``). Runs of the lane
 bench are written as lane NAME, and that bench has the runs frames,
-elastic_slow, elastic_fast, connection, credit_timeout, reset_core, reset_tx
-and reset_rx.
+elastic_slow, elastic_fast, connection, credit_timeout, reset_core, reset_tx,
+reset_rx and scan_clock.
 Flow runs carry their names from the run table (lane-1 to lane-4 and top-1
 to top-3).
 

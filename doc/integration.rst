@@ -9,10 +9,11 @@ east edge, and its ``core_clk`` entry at its southwest corner. Ports, formats
 and registers are given in the interface specification, and the design and its
 budgets in the specification.
 
-The figures below come from run whole-2 unless a row names another run. That
-run built both levels from a clean checkout of commit 7a5fc2a and signed both
-off (SIGNOFF PASS). ``make handoff`` wrote the hand-off set from its
-databases, and the manifests name the commit and the checksum of each file.
+The figures below come from run release-2, the run of release 1.0. That run
+built both levels from a clean checkout of commit ad94c64 and signed both off
+with the release bars (SIGNOFF PASS). ``make handoff`` wrote the hand-off set
+from its databases, and the manifests name the commit and the checksum of each
+file.
 
 Hand-off views
 --------------
@@ -65,8 +66,8 @@ that made it and its source.
      - ``doc/clock_schedule.rst``: the staging banks at -90 ps and the tag
        table at -45 ps, with the routed slack of the paths they serve
    * - Hold-buffer area
-     - 2,524 HB cells, 158.0 um2, 4.16% of the cell area (whole-2)
-     - 5,055 HB cells, 317.8 um2, 1.55% of the cell area (whole-2)
+     - 2,524 HB cells, 158.0 um2, 4.16% of the cell area (release-2)
+     - 5,055 HB cells, 317.8 um2, 1.55% of the cell area (release-2)
 
 Each Liberty view is written with one corner loaded, because with several
 corners loaded every view would take the slow corner's delays. Its SDC leaves
@@ -119,7 +120,7 @@ TT      2,712     2.1 ps, likewise            17.7 ps, ``rxq_data[19]``
 FF      2,712     1.5 ps, likewise            12.8 ps, ``rxq_data[54]``
 ======  ========  ==========================  =========================
 
-The check passed at every corner on whole-2's lane, in its ``make own-lane``
+The check passed at every corner on release-2's lane, in its ``make own-lane``
 and again in ``make handoff``. Setup and hold agree to within 0.1 ps. The
 early clock-to-output of ``rxq_data`` is up to 18.6 ps earlier in the view
 than on any real path, because the view pairs the earliest clock of the 24
@@ -177,7 +178,7 @@ Clocks
 Each clock enters on a separate port. Insertion counts from that port to each
 register and SRAM clock pin of the clock, the lanes' trees included, without
 the on-chip variation derates. It was measured by flat timing of the routed
-top of run whole-2 with each lane's netlist and SPEF under its instance, with
+top of run release-2 with each lane's netlist and SPEF under its instance, with
 the constraints read without driving cells (``make own-top``, which also
 describes the fast corner).
 
@@ -298,8 +299,8 @@ shared.
 ===============  ========  =============  ============  =====================================
 Level            Share     IR drop        Power         Run
 ===============  ========  =============  ============  =====================================
-``ssa_lane``     1.0%      0.32%          3.32 mW       whole-2
-``ssa_top``      1.5%      0.85%          217.6 mW      whole-2, with eight lanes
+``ssa_lane``     1.0%      0.32%          3.32 mW       release-2
+``ssa_top``      1.5%      0.85%          217.6 mW      release-2, with eight lanes
 ===============  ========  =============  ============  =====================================
 
 Power is the workload run's figure, and the top's counts each lane with the
@@ -314,7 +315,7 @@ Hold buffers
 ------------
 
 Hold buffers (every HB cell) by path class, from ``make hold-classes-lane``
-and ``hold-classes-top`` on the final databases of whole-2, as shares of each
+and ``hold-classes-top`` on the final databases of release-2, as shares of each
 level's cell area (3,796.6 um2 in the lane, 20,490.5 um2 in the top's own
 logic).
 

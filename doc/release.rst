@@ -8,39 +8,50 @@ core clock. It is delivered as two hardened levels: the lane partition
 ``ssa_lane``, placed eight times, and the top ``ssa_top`` with the lanes and
 19 SRAMs.
 
-Release 1.0 candidate
----------------------
+Release 1.0
+-----------
 
-The candidate for release 1.0 is commit ``7a5fc2a``. Release 1.0 is not
-declared yet. From a clean checkout of it with an empty
-``build/``, ``make signoff --record`` (run whole-2) built both levels, gave
-SIGNOFF PASS at ``ssa_lane`` (27 checks passed) and at ``ssa_top`` (29
-checks passed), and wrote both levels' rows into ``runs/signoff.csv``.
-``signoff run --release`` then passed on the same build at ``ssa_lane`` (28
-checks). At ``ssa_top`` the release run passed 29 checks and failed
-``record`` alone: the checkout's ``runs/signoff.csv`` had been returned to its
-committed state while the run went on, so it held no ``ssa_top`` row to
-compare. ``signoff/pending`` was empty. The top's release run must be made
-again on a checkout that holds whole-2's rows before the release is declared.
+Release 1.0 is commit ``ad94c64`` (ad94c64b694dc7087d5296058ee57a5086518c24).
+From a clean checkout of it with an empty ``build/`` and 8 threads,
+``make signoff`` with ``--release`` (run release-2, 14,205 s) built both levels
+from the RTL and gave these verdicts:
 
-The project's own checks pass on the same build. Two of them, the clock
-schedule record's tag table offset and the flat check's path delay group,
-were mended after the run and rerun on its databases at commit 6c4db05; the
-commits after 7a5fc2a change documents, records, the own checks and one
-comment in the top's flow settings, not the design, the flow's commands or the
-constraints.
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ssa_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF PASS ssa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars held at both levels: nothing was open in ``signoff/pending``
+and every figure lay within the ``record`` bounds of ``runs/signoff.csv``.
+Every own check of both levels passed in the same run (cell mix, clock trees
+and the clock schedule record, flat timing at SS and FF in both modes, the lane
+view check, four-state and scan shift simulation).
 
 =====================================  ===============================================
-Figure (whole-2)                       Result
+Figure (release-2)                     Result
 =====================================  ===============================================
 Setup at SS, sign-off                  lane +106.5 ps, top +59.4 ps
 Hold at FF, sign-off                   lane +1.4 ps, top +7.1 ps (shift)
+Flat timing, own check                 func setup +47.8 ps, shift hold +10.1 ps SS and
+                                       +2.2 ps FF, removal +25.7 ps
 core_clk insertion and skew, flat      573.7 ps (limit 650), 90.6 ps (limit 120)
 Clock schedule offsets, flat           banks -91.2 ps, tag table -41.1 ps
 Hold buffers                           lane 4.16%, top 1.55% of the cell area
 IR drop and power                      lane 0.32%, 3.32 mW; top 0.85%, 217.6 mW
 Size                                   291,707 logic instances and 19 SRAMs
+Mutants caught                         lane 30 of 30 and 19 of 20, top 28 of 30 and
+                                       16 of 20
 =====================================  ===============================================
+
+The layout figures equal those of run whole-2 at commit 7a5fc2a and of the
+earlier release run release-1 at commit 0a20cd0 to the last digit. The commits
+after 7a5fc2a change documents, records, the own checks, the benches and one
+comment in the top's flow settings, and no input of the flow. Release-1 also
+passed both levels with the release bars, but on a machine that was then
+replaced; release-2 repeats it with the benches that came after it.
 
 Hand-off set
 ------------
@@ -48,24 +59,29 @@ Hand-off set
 ``make handoff`` writes each level's views into ``build/handoff/<level>`` with
 a ``MANIFEST.txt`` that names the commit, whether the tree was clean, the
 database it came from and the SHA-256 of every file. The integration notes
-describe each view. The release set was written from whole-2's databases in
-the clean checkout of 7a5fc2a. Its manifests begin:
+describe each view. The release set was written from release-2's databases in
+its clean checkout of ad94c64. The manifests begin:
 
 .. code-block:: text
 
    level ssa_lane
-   commit 7a5fc2a06f92a1edc54823e6c59eeb3ac06fe5d7, tree clean
-   database build/lane/final.odb written 2026-12-22T23:22:34Z
-   21b6299b86d041951f043b1b0166e50cd31f75b3c53c206ac333366111a1932c  ssa_lane.gds
+   commit ad94c64b694dc7087d5296058ee57a5086518c24, tree clean
+   database build/lane/final.odb written 2026-12-23T09:08:55Z
+   992b600182e0657ade3e91c5540c4d7e8350229a467e93f097a5fba1a898be67  ssa_lane.gds
    10d3afb04c59205252daf35feb2a75fc4f04592a55109dcff1f532dc34f766bc  ssa_lane.lef
    65c5cf5a8460679be20af374334b12693224452181c98406524d1acbb78380e6  ssa_lane.odb
 
    level ssa_top
-   commit 7a5fc2a06f92a1edc54823e6c59eeb3ac06fe5d7, tree clean
-   database build/top/final.odb written 2026-12-22T23:36:40Z
-   356f11e36e63cfba0627698c0f14835f5deface65ef8fc29dd80a7348d448a8d  ssa_top.gds
+   commit ad94c64b694dc7087d5296058ee57a5086518c24, tree clean
+   database build/top/final.odb written 2026-12-23T09:36:58Z
+   lane view read by the top: 10d3afb04c59205252daf35feb2a75fc4f04592a55109dcff1f532dc34f766bc  ../ssa_lane/ssa_lane.lef
+   9a2f2f726225e54b5dfcdba64215dc4a0edca3fab5b45aff716b66278013d639  ssa_top.gds
    5410800955ed783174c8e645058b96cdbb7d82212bb09b4119214d5e097d792a  ssa_top.lef
    2440128b3146775e17a12d432835b4cf19072adc2afe5efb87774a91bb253895  ssa_top.odb
+
+The databases and the LEF views have the same checksums as release-1's and
+whole-2's. The GDS files differ from theirs in checksum, as each GDS carries
+the time of its writing; they were not compared byte by byte in release-2.
 
 ========================  ==========================================================
 File                      Contents
@@ -92,6 +108,18 @@ run. The following were not run on this release:
   is an estimate, and the real memories must be placed and timed before
   tape-out.
 - DRC and LVS of the merged top GDS with real SRAM layouts, which the kit lacks.
+- The sign-off DRC ran the deck on a drawn sample of windows, 36 of the lane's
+  66 and 238 of the top's 1,188, and did not judge 13 and 15 rules that stock
+  blocks break too. The rest of each die was not checked.
+- The lane's function in test mode with ``scan_en`` at 0 is not simulated,
+  since the specification does not define it. The lane's scan_clock run
+  toggles ``scan_clk`` in functional mode, and scan shift is simulated through
+  every chain (own check).
+- Seven mutants survive, lane #90 and top #3, #25, #90, #107, #111 and #113
+  (Verification section of the specification). Top #25 is visible at the
+  ports but needs about 15,000 rx_clk cycles of fill after an rx reset with
+  lane 1 running fast, which no bench run reaches. The others change nothing
+  at the ports, or only choices and cycles that the interface leaves free.
 - No check compares the top's Liberty views with the routed top.
 - A flat sign-off of both levels together, which the sign-off command does not
   make. The project's flat timing (``make own-top``) stands in for it.

@@ -34,7 +34,8 @@ a lane rides out bank contention, and the rates below hold at any depth.
 
 The sizes below were counted at depth 24 in the first synthesis and placement
 of both levels (runs lane-1 and top-1) and in the routed lane (run lane-3), and
-at depth 26 in the routed levels of run whole-2 (``make instance-count``).
+at depth 26 in the routed levels of release 1.0, run release-2 (``make
+instance-count``), which equal those of runs release-1 and whole-2.
 Logic counts every placed cell but fill, decap and tap cells.
 
 .. list-table::
@@ -58,15 +59,15 @@ Logic counts every placed cell but fill, decap and tap cells.
      - top-1
    * - Lane, depth 26, routed
      - 18,722 logic instances, 34,916 placed with fill, decap and taps
-     - whole-2
+     - release-2
    * - Top, own logic, depth 26, routed
      - 141,931 logic instances and 19 SRAMs, 353,062 placed with fill, decap
        and taps
-     - whole-2
+     - release-2
    * - Adapter, depth 26, routed
      - 291,707 logic instances and 19 SRAMs (eight lanes and the top),
        632,390 placed with fill, decap and taps
-     - whole-2
+     - release-2
 
 The plan estimated about 300,000 placed instances, and about 263,000 at depth
 26 from the placed counts. The routed adapter has 291,707 logic instances,
@@ -708,6 +709,8 @@ credit_timeout       the timeout on an idle connection, a frame longer than the 
 reset_core           ``core_rst_n`` alone in mid-traffic, also with the clock stopped
 reset_tx             ``tx_rst_n`` alone, likewise, also with ``core_clk`` stopped
 reset_rx             ``rx_rst_n`` alone, likewise
+scan_clock           frames both ways for 10 us in functional mode, with ``scan_clk``
+                     running at 10 ns from before the power-on reset
 ===================  ====================================================================
 
 The header latency is an SVA assertion in the RTL and is active in all runs.
@@ -865,11 +868,18 @@ Mutant runs
 ~~~~~~~~~~~
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic from a fixed seed, and needs 26 and 14 of them caught. The
-table gives the mutants caught in the first runs and in the last ones, each
-made on the commit named. The benches of the last runs are those of the
-current commit, on which every bench run of both levels passes (bench-lane-3
-and bench-top-3).
+control logic from a fixed seed, and needs 26 and 14 of them caught. A mutant
+that a proof shows to change no output is replaced by another, and a proof
+that runs out of time leaves its mutant a survivor, so the draw can differ
+between runs of the same RTL. The table gives the mutants caught in the first
+runs and in the last ones, each made on the commit named. Release-1 drew its
+mutants at commit 0a20cd0, before the lane's scan_clock run and the top's new
+steps. Release-2 drew them at the release commit ad94c64, with the benches of
+that commit, on which every bench run of both levels passes. The steps added
+for the top mutants below give the twelve top runs 12 us more of simulated
+time, 267 us in all. The runs took 60 s together in release-2's bench
+check, which ran beside the run's other checks, against the 40 s budget, so
+the bench is over the budget on a loaded machine.
 
 =====  ===========  =========  =============  ==============
 Level  Run          Commit     All modules    Control logic
@@ -877,22 +887,61 @@ Level  Run          Commit     All modules    Control logic
 Lane   mut-lane-1   a1051bb    28 of 30       20 of 20
 Lane   mut-lane-3   cd470f0    29 of 30       20 of 20
 Lane   whole-2      7a5fc2a    29 of 30       20 of 20
+Lane   release-1    0a20cd0    29 of 30       20 of 20
+Lane   release-2    ad94c64    30 of 30       19 of 20
 Top    mut-top-1    4889087    26 of 30       14 of 20
 Top    mut-top-2    e6689ec    27 of 30       14 of 20
+Top    release-1    0a20cd0    27 of 30       14 of 20
+Top    release-2    ad94c64    28 of 30       16 of 20
 =====  ===========  =========  =============  ==============
 
 Run whole-2 drew its mutants from the RTL with the clock mux built from an
-inverter and an AO22, so its lane draw differs from the runs above. Its one
-lane survivor, #8, holds ``test_mode`` at 1 on the ``B2`` pin of the
-``tx_clk`` mux. In functional mode that ORs ``scan_clk`` into ``tx_clk``, and
-every functional run holds ``scan_clk`` at 0, so no port can see it there. It
-belongs to the same gap in the benches as lane #14 below.
+inverter and an AO22, so its lane draw differs from the first runs above. Its
+one lane survivor, #8, holds ``test_mode`` at 1 on the ``B2`` pin of the
+``tx_clk`` mux. In functional mode that ORs ``scan_clk`` into ``tx_clk``,
+which no port could see while every lane run held ``scan_clk`` at 0. The lane
+run scan_clock now keeps ``scan_clk`` running at 10 ns beside frames in
+functional mode, and #8 fails it at 262 ns, where the host counts more unused
+``RRDY`` than staging can hold and a frame is cut after 7 words. In release-2
+the scan_clock run caught #8, and all nine lane runs passed in gate-level
+simulation on the synthesized and routed netlists.
+
+Release-2's lane draw holds one survivor, control mutant #90, which the
+runs before did not report. The table of survivors below gives the reason why
+no port can see it.
 
 Three survivors of the first runs were killed by new checks. Lane #16 and top
 #27 fail the lost-window probes after a tx and an rx reset. Top #114 makes the
 lane send ``DONE`` twice when host 7 of the workload run sends ``OPEN`` on its
-own connection after both ``DONE``. Top #98, caught in the first top run, now
-survives. The survivors below remain, each with the reason it was not killed.
+own connection after both ``DONE``. Top #98, caught in the first top run,
+survived mut-top-2.
+
+Three more top survivors were killed by new stimulus, and release-2 caught
+each of them. Each was first seen to fail its run against a hand-mutated copy
+of the RTL, and the same hand mutant passes that run with the benches of
+mut-top-2, as the sign-off mutant did.
+
+- Top #98. The idle-timeout step of close_collision holds egress until every
+  host's command has been ACKed and has waited 300 ns. Each lane's own
+  ``RRDY`` for its next frame follows the command's read out of staging, and
+  the commands that do not fit in the DUT FIFO, lane 0's among them, wait for
+  the release. That ``RRDY`` is then the last progress before the timeout, and
+  the step checks that it was on every lane. Under the mutant lane 0 closes
+  553 ns after that ``RRDY``, where the run expects 853 ns.
+- Top #10. A step of nak_replay has host 2 send two header-only frames a set
+  number of words before the end of each frame from lane 2 (40 payload
+  words), with that number swept from 21 to 27 twice, so that the second frame
+  ends in the tx_clk cycle in which the lane sends the answer to the first.
+  The mutant answers that frame ``NAK``. A monitor in a copy of the RTL counted
+  the cycle once in each sweep. The step runs inside nak_replay because the
+  design lists twelve runs, the most that the sign-off bench check takes.
+- Top #94. At the end of reset_dut a DUT reset cuts a maximum frame for lane 3
+  once its header has gone to the lane. Host 3 holds its ``NAK`` of the void
+  frame until 1.2 us after the reset, and the run checks that the lane sends
+  the void frame once. Under the mutant the top takes the ``NAK`` of the void
+  frame for a real one and sends the frame again.
+
+The survivors below remain, each with the reason it was not killed.
 
 .. list-table::
    :header-rows: 1
@@ -901,15 +950,30 @@ survives. The survivors below remain, each with the reason it was not killed.
    * - Mutant
      - Site
      - Reason
+   * - lane #90
+     - ``ssa_link_layer.sv`` line 241, ``refuse`` stuck at 0 where
+       ``frame_go`` reads it
+     - ``frame_go`` also needs the state ``CONNECTED``, the request's
+       initiator equal to the connection's, and ``done_sent`` at 0. With those,
+       ``refuse`` can be 1 only through ``end_refusal``, which needs
+       ``close_sent``. The lane sends ``CLOSE`` only after ``DONE``, and
+       ``done_sent`` and ``close_sent`` are cleared together, at reset and when
+       a connection opens, so ``close_sent`` is never 1 while ``done_sent`` is
+       0. The other terms of ``refuse`` need another initiator or the state
+       ``IDLE``. ``frame_go`` therefore never sees ``refuse`` at 1, and the
+       mutant changes no signal. The sign-off proof did not settle it in its
+       time.
    * - lane #14
      - ``ssa_clock_mux.sv`` line 10, ``scan_clk`` stuck at 0 on the clock of
        one elastic buffer entry
-     - It acts only with ``test_mode`` at 1. A lane run that moved frames in
-       test mode, with ``scan_clk`` at the tx_clk period, killed it, but the
-       sign-off bench check refuses any run that toggles ``scan_clk``, because
-       the lane's design file gives that clock no period. The scan shift
-       simulation runs the netlist in shift mode alone, so the function in
-       test mode is not simulated. This is a gap in the benches.
+     - It acts only with ``test_mode`` at 1, so the scan_clock run, which
+       toggles ``scan_clk`` in functional mode, cannot see it. This document
+       gives the lane's function in functional mode and in shift (both
+       ``test_mode`` and ``scan_en`` at 1) alone, and states nothing that a
+       run could check with ``test_mode`` at 1 and ``scan_en`` at 0. The scan
+       shift simulation runs the netlist in shift alone. This is a gap in the
+       benches. The mutant belongs to the draw before the clock mux was built
+       from an inverter and an AO22, and is not drawn since whole-2.
    * - top #3
      - ``ssa_framer.sv`` line 119 in lane 1, ``head_valid`` inverted in the cut
        condition
@@ -921,15 +985,6 @@ survives. The survivors below remain, each with the reason it was not killed.
        and after a close it waits for ``close_ack``, which the top toggles only
        as it resumes pushing. No port can therefore see this mutant at the
        top.
-   * - top #10
-     - ``ssa_link_layer.sv`` line 543 in lane 2, ``frame_dropped`` inverted
-       where an answer is pushed and popped in one cycle
-     - The mutant answers ``NAK`` to a good host frame that ends in the same
-       tx_clk cycle as the lane sends an earlier answer, which happens only
-       while answers wait behind a frame from the lane. A temporary monitor,
-       not part of the benches, counted no such cycle on lane 2 in any top
-       run, also with tiny host frames and a receive cap of 64 blocks. The
-       benches lack a stimulus that reaches it.
    * - top #25
      - ``ssa_phy_rx.sv`` line 19 in lane 1, the word held in reset reads as
        ``SOF`` instead of ``IDLE``
@@ -948,43 +1003,43 @@ survives. The survivors below remain, each with the reason it was not killed.
        apart, so the mutant can change only which lane a later command is
        given, and the interface leaves that choice free. The lane bench checks
        the number in every ``OPENED`` event.
-   * - top #94
-     - ``ssa_agent_rx.sv`` line 414 in agent 3, ``event_slot`` loaded in the
-       cycles without an event
-     - The slot is read only to tell whether a ``NAKED`` event names a void
-       frame, and the mutant takes it from the head word one cycle before
-       the event. It can differ only for a void frame's ``NAKED`` on lane 3
-       whose head word in the cycle before had other low bits, and no run
-       makes that difference visible. The benches lack that stimulus.
-   * - top #98
-     - ``ssa_link_layer.sv`` line 556 in lane 0, ``send_taken`` inverted in
-       the term that counts the lane's own primitives as progress
-     - The first top run caught it in close_collision, where lane 0 ended an
-       idle connection 633 ns after its last progress, against the 853 ns that
-       the run expects. That happens only when the lane's own ``RRDY`` is the
-       last progress before the timeout. The ``OPEN`` to a disabled lane, added
-       earlier in the same run, moves the timing so that the host's word is
-       last, and the mutant survives. The idle-timeout step needs a stimulus
-       that makes the lane's ``RRDY`` the last progress on purpose.
    * - top #107
-     - ``ssa_tag_table.sv`` line 272, the write-back register loaded in every
+     - ``ssa_tag_table.sv`` line 272, the write-back entry loaded in every
        cycle
-     - The write-back differs only when a lookup in the next cycle delays it
-       and the picked lane changes in that cycle. No run reaches it.
+     - The mutant's entry differs from the design's only in the cycles after
+       a lookup has loaded it, and the entry is written to the SRAM in the
+       next cycle unless a lookup takes the port then. The ingress makes lookups at least five
+       core cycles apart, because after a lookup it waits two cycles for the
+       decision and then takes two beats of the next frame. The entry is
+       therefore always written in the cycle after its load, with the value
+       that the lookup loaded, and no later lookup finds it waiting. No port
+       can see this mutant. The sign-off proof cuts the tag table from the
+       ingress, so it cannot use that spacing and leaves the mutant undecided.
    * - top #111
      - ``ssa_sync.sv`` line 15 in lane 3, the core side's acknowledge
        synchronizer of the transmit FIFO resets to 1
-     - After a core reset, the core side of that FIFO opens two core cycles
-       sooner. The tx side closes at once when the reset asserts, so no word
-       is lost or doubled, and only the cycle in which ``txq_ready`` rises
-       moves. The interface does not fix that cycle, and no port of the top
-       sees it.
+     - After a core reset, the core side of that FIFO opens sooner. A monitor
+       in a hand-mutated copy of the RTL saw ``txq_ready`` of lane 3 rise four
+       core cycles sooner in the pulse round of reset_core, while the agent
+       offered its first word from the first cycle after the release, and in
+       the same cycle in the clock-stopped round. The tx side closes at once
+       when the reset asserts, so no word is lost or doubled, and only the
+       cycle in which the first word is taken moves. The interface does not
+       fix that cycle, and no port of the top sees it.
    * - top #113
      - ``ssa_bank.sv`` line 100 in bank 3, the read round robin pointer moved
        on the wrong condition
-     - Reads at bank 3 are then granted by a fixed order. This shows only as
-       the timing of reads at one bank, and no reader starves under the
-       bench's load, so the runs cannot see it.
+     - Reads at bank 3 are then granted in a fixed order, lowest client first
+       and the DUT port last. Each port holds one request until it is granted,
+       so the order changes only the cycle in which a word is read, never its
+       data or the order of one client's reads. The words of a frame fall in
+       consecutive banks, so a lane reads bank 3 again within 16 words only
+       where a short frame ends and the next begins. A read at bank 3 can
+       therefore wait longer than under round robin only while several lanes
+       start short frames at once, and a transmit word or an egress beat then
+       leaves some core cycles later. The interface specification gives no
+       bound on that wait, so no port check can tell the two orders apart
+       without a requirement that it does not state.
 
 The project's scripts cover the targets that the sign-off command does not
 measure: a scan shift simulation through each chain, a four-state simulation

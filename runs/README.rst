@@ -167,3 +167,29 @@ says sign-off. Records explain the cause and the fix.
      - 
      - 
      - :doc:`r05_closure`
+   * - release-1
+     - 0a20cd0
+     - both levels, depth 26
+     - ``make signoff`` with ``--release`` from a clean checkout; SIGNOFF PASS
+       at ``ssa_lane`` and ``ssa_top``, every own check passed; release 1.0
+     - lane +106.5, top +59.4 (sign-off)
+     - 0
+     - lane +1.4, top +7.1 (sign-off)
+     - 0
+     - 0
+     - lane 3,797 um2, top 20,491 um2 of cells
+     - :doc:`r06_release`
+   * - release-2
+     - ad94c64
+     - both levels, depth 26
+     - ``make signoff`` with ``--release`` from a clean checkout, after the
+       lane's scan_clock run and the top bench's new steps; SIGNOFF PASS at
+       ``ssa_lane`` and ``ssa_top``, every own check passed; mutants lane 30 of
+       30 and 19 of 20, top 28 of 30 and 16 of 20; release 1.0
+     - lane +106.5, top +59.4 (sign-off)
+     - 0
+     - lane +1.4, top +7.1 (sign-off)
+     - 0
+     - 0
+     - lane 3,797 um2, top 20,491 um2 of cells
+     - :doc:`r07_release_2`
