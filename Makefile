@@ -15,6 +15,7 @@ include scripts/hold_classes.mk
 include scripts/path_classes.mk
 include scripts/picture.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # test command: function checks, reference model, flow at full size, early sign-off
 # The checks that need no layout run beside the flow, in at most TEST_JOBS

@@ -265,7 +265,15 @@ it may have been delivered, ending with a last word marked bad.
 ``sts_crc_errors`` counts only frames that reach ``EOF`` with a CRC mismatch. A frame's words arrive without gaps
 of other kinds, except a frame cut by a tx reset, which ends at the ``LINK_RESET``
 event without a last word. The top then drops it as a bad frame. A frame cut
-by an rx reset ends with a last word marked bad, before ``LINK_RESET``. Events in the receive FIFO:
+by an rx reset ends with a last word marked bad, before ``LINK_RESET``.
+
+When the full receive FIFO cuts a frame after some of its words went in, the
+lane writes the last word marked bad as soon as there is room, ahead of any
+later word or event. Its data field is undefined. A frame that arrives while
+that word still waits is dropped whole. A frame that a core reset cuts, or
+that arrives on a connection that a core reset closed, ends without a last
+word, because the core reset clears the receive FIFO and with it any part of
+the frame that was delivered. Events in the receive FIFO:
 
 =====  ================  ===============================================================
 Code   Event             Fields in ``data``
