@@ -16,6 +16,7 @@ include scripts/path_classes.mk
 include scripts/picture.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/eco_top.mk
 
 # test command: function checks, reference model, flow at full size, early sign-off
 # The checks that need no layout run beside the flow, in at most TEST_JOBS
@@ -104,16 +105,60 @@ slack: build/lane/final.odb build/top/final.odb
 	$(PYTHON) scripts/check_slack.py --level ssa_top --stage final --report build/top/reports/final.timing.txt \
 	  --hold-report build/top/reports/final.hold.txt
 
-# every level rebuilt and signed off, with the own checks; lane first, then the top
-# SIGNOFF_ARGS adds options to both runs, such as --record or --release.
+# every configuration rebuilt and signed off, with the own checks
+# Release 1.0's two levels and ECO 1's two levels run side by side where
+# their inputs allow. Each step pins its threads, and the steps that can run
+# together add up to the machine's 15 cores: the top's layout (8) beside the
+# lane's sign-off (4) and the ECO lane's layout and sign-off (3). The two top
+# sign-off runs take about 28 GB each, so they run one after the other.
+# SIGNOFF_ARGS adds options to every run, such as --record or --release.
 SIGNOFF_ARGS ?=
-.PHONY: signoff
+SIGNOFF_STEPS := signoff-flow-lane signoff-eco1-synth signoff-lane signoff-own-lane signoff-flow-top \
+  signoff-eco1-flow-lane signoff-eco1-lane signoff-own-eco1-lane signoff-top signoff-own-top \
+  signoff-eco1-flow-top signoff-eco1-top signoff-own-eco1-top
+.PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory flow-lane || status=1; \
-	$(SIGNOFF) run signoff/ssa_lane.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-lane || status=1; \
-	$(MAKE) --no-print-directory flow-top || status=1; \
-	$(SIGNOFF) run signoff/ssa_top.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-top || status=1; \
-	exit $$status
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_STEPS); status=$$?; \
+	echo "signoff: every configuration in $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+signoff-flow-lane:
+	$(MAKE) --no-print-directory flow-lane FLOW_THREADS=8
+
+signoff-eco1-synth:
+	$(MAKE) --no-print-directory eco1-lane-synth FLOW_THREADS=3
+
+signoff-lane: signoff-flow-lane
+	$(SIGNOFF) run signoff/ssa_lane.toml -j 4 $(SIGNOFF_ARGS)
+
+signoff-own-lane: signoff-lane
+	$(MAKE) --no-print-directory own-lane
+
+signoff-flow-top: signoff-flow-lane
+	$(MAKE) --no-print-directory flow-top FLOW_THREADS=8
+
+signoff-eco1-flow-lane: signoff-flow-lane signoff-eco1-synth
+	$(MAKE) --no-print-directory eco1-flow-lane FLOW_THREADS=3
+
+signoff-eco1-lane: signoff-eco1-flow-lane
+	$(SIGNOFF) run signoff/ssa_lane_eco1.toml -j 3 $(SIGNOFF_ARGS)
+
+signoff-own-eco1-lane: signoff-eco1-lane
+	$(MAKE) --no-print-directory own-lane OWN_LANE_DIR=$(ECO1_LANE_DIR) OWN_DIR=build/own-eco1 \
+	  OWN_LANE_DESIGN=designs/ssa_lane_eco1.json
+
+signoff-top: signoff-flow-top
+	$(SIGNOFF) run signoff/ssa_top.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-own-top: signoff-top
+	$(MAKE) --no-print-directory own-top
+
+signoff-eco1-flow-top: signoff-flow-top signoff-eco1-flow-lane
+	$(MAKE) --no-print-directory eco1-flow-top FLOW_THREADS=4
+
+signoff-eco1-top: signoff-eco1-flow-top signoff-eco1-lane signoff-top
+	$(SIGNOFF) run signoff/ssa_top_eco1.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-own-eco1-top: signoff-eco1-top
+	$(MAKE) --no-print-directory own-top OWN_LANE_DIR=$(ECO1_LANE_DIR) OWN_TOP_DIR=$(ECO1_TOP_DIR) OWN_DIR=build/own-eco1 \
+	  OWN_TOP_DESIGN=designs/ssa_top_eco1.json

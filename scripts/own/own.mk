@@ -1,11 +1,13 @@
 # Project's own sign-off checks
 # Include after tools/tools.mk, which names the tools.
 
-OWN_DIR := build/own
+OWN_DIR ?= build/own
 OWN_RUN = cd $(CURDIR) && LAYOUT_TOOL="$(LAYOUT_TOOL)" SIM_TOOL="$(SIM_TOOL)" PLATFORM_DIR="$(PLATFORM_DIR)" \
   $(PYTHON) scripts/own
 OWN_LANE_DIR ?= build/lane
 OWN_TOP_DIR ?= build/top
+OWN_LANE_DESIGN ?= designs/ssa_lane.json
+OWN_TOP_DESIGN ?= designs/ssa_top.json
 
 # latest DEF of a level
 own_latest_def = $(firstword $(wildcard $(foreach stage,final 5_route 4_cts 4_groute 3_place,$(1)/$(stage).def)) $(1)/final.def)
@@ -18,7 +20,7 @@ own-lane:
 	$(OWN_RUN)/cell_mix.py --level ssa_lane --def $(call own_latest_def,$(OWN_LANE_DIR)) \
 	  --floorplan-def $(OWN_LANE_DIR)/2_2_scan.def || status=1; \
 	$(OWN_RUN)/clock_tree.py --level ssa_lane --lane-dir $(OWN_LANE_DIR) --work-dir $(OWN_DIR)/clock_tree || status=1; \
-	$(OWN_RUN)/xstate_sim.py --level ssa_lane --work-dir $(OWN_DIR)/xstate || status=1; \
+	$(OWN_RUN)/xstate_sim.py --level ssa_lane --design $(OWN_LANE_DESIGN) --work-dir $(OWN_DIR)/xstate || status=1; \
 	$(OWN_RUN)/xstate_sim.py --level ssa_lane --netlist --lane-netlist $(OWN_LANE_DIR)/synth.v \
 	  --work-dir $(OWN_DIR)/xstate || status=1; \
 	$(OWN_RUN)/scan_shift.py --level ssa_lane --lane-dir $(OWN_LANE_DIR) --work-dir $(OWN_DIR)/scan_shift || status=1; \
@@ -36,7 +38,7 @@ own-top:
 	  --work-dir $(OWN_DIR)/clock_tree || status=1; \
 	$(OWN_RUN)/flat_timing.py --lane-dir $(OWN_LANE_DIR) --top-dir $(OWN_TOP_DIR) \
 	  --work-dir $(OWN_DIR)/flat_timing || status=1; \
-	$(OWN_RUN)/xstate_sim.py --level ssa_top --work-dir $(OWN_DIR)/xstate || status=1; \
+	$(OWN_RUN)/xstate_sim.py --level ssa_top --design $(OWN_TOP_DESIGN) --work-dir $(OWN_DIR)/xstate || status=1; \
 	$(OWN_RUN)/xstate_sim.py --level ssa_top --netlist --lane-netlist $(OWN_LANE_DIR)/synth.v \
 	  --top-netlist $(OWN_TOP_DIR)/synth.v --work-dir $(OWN_DIR)/xstate || status=1; \
 	$(OWN_RUN)/scan_shift.py --level ssa_top --lane-dir $(OWN_LANE_DIR) --top-dir $(OWN_TOP_DIR) \

@@ -36,7 +36,8 @@ def cell_models(work_dir):
 
 def file_list(arguments, work_dir):
     """Sources of the run and the lane paths that its checks name."""
-    design = json.loads(need_file(ROOT / "designs" / f"{arguments.level}.json", "design description").read_text())
+    design_file = ROOT / (arguments.design or f"designs/{arguments.level}.json")
+    design = json.loads(need_file(design_file, "design description").read_text())
     lines = []
     lanes = [f"u_lane{index}" for index in range(LANE_COUNT)]
     if arguments.netlist:
@@ -107,6 +108,7 @@ def main():
     parser.add_argument("--netlist", action="store_true", help="simulate the synthesized netlist instead of the RTL")
     parser.add_argument("--lane-netlist", default="build/lane/synth.v")
     parser.add_argument("--top-netlist", default="build/top/synth.v")
+    parser.add_argument("--design", help="design description whose RTL is simulated, from the project's root")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--work-dir", default="build/own/xstate")
     arguments = parser.parse_args()
