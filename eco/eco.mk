@@ -32,3 +32,74 @@ $(ECO1_LANE_DIR)/synth.v: $(ECO1_LANE_DIR)/synth.stamp
 
 .PHONY: eco1-lane-synth
 eco1-lane-synth: $(ECO1_LANE_DIR)/synth.v
+
+# layout ECO on release 1.0's routed lane, before fill
+# The stage writes the start's netlist, matches it against the patched
+# synthesis by function, and edits, places and routes only what changed.
+ECO1_START := build/lane/5_eco.odb
+ECO1_PREFIX := eco1_
+ECO_LIBERTY = $(foreach group,INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz \
+  AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib,\
+  --liberty $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))
+ECO1_MATCH = $(PYTHON) flow/functional_eco.py --top ssa_lane $(ECO_LIBERTY) --ignore-port 'scan_out*'
+
+$(ECO1_LANE_DIR)/eco.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/functional_eco.tcl flow/functional_eco.tcl \
+	  flow/functional_eco.py flow/write_netlist.tcl flow/eco.tcl $(LANE_SDC) $(LANE_SHIFT_SDC))
+
+$(ECO1_LANE_DIR)/5_eco.odb: $(ECO1_START) $(ECO1_LANE_DIR)/synth.v $(ECO1_LANE_DIR)/eco.stamp
+	$(call layout_step,flow/write_netlist.tcl,$(ECO1_LANE_DIR),$(LANE_SDC),\
+	  NETLIST_DATABASE=$(ECO1_START) NETLIST_FILE=$(ECO1_LANE_DIR)/eco_start.v,eco_start)
+	@echo "eco1: matching $(ECO1_LANE_DIR)/synth.v against $(ECO1_START)"
+	@mkdir -p $(ECO1_LANE_DIR)/reports
+	@$(ECO1_MATCH) --new $(ECO1_LANE_DIR)/synth.v --routed $(ECO1_LANE_DIR)/eco_start.v --prefix $(ECO1_PREFIX) \
+	  --inverter INVx1_ASAP7_75t_R --edits $(ECO1_LANE_DIR)/eco_edits.tcl --report $(ECO1_LANE_DIR)/reports/eco_match.txt \
+	  > $(ECO1_LANE_DIR)/logs/eco_match.log 2>&1; \
+	  status=$$?; grep '^eco:' $(ECO1_LANE_DIR)/logs/eco_match.log | tail -4; exit $$status
+	$(call layout_step,flow/ssa_lane/functional_eco.tcl,$(ECO1_LANE_DIR),$(LANE_SDC),\
+	  FLOW_SHIFT_SDC=$(LANE_SHIFT_SDC) ECO_START=$(ECO1_START) ECO_EDITS=$(ECO1_LANE_DIR)/eco_edits.tcl)
+
+# fill, final database and reports, with the release's scripts
+$(ECO1_LANE_DIR)/final.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/final.tcl flow/gds_merge.py $(LANE_SDC))
+
+$(ECO1_LANE_DIR)/final.odb: $(ECO1_LANE_DIR)/5_eco.odb $(ECO1_LANE_DIR)/final.stamp
+	$(call layout_step,flow/ssa_lane/final.tcl,$(ECO1_LANE_DIR),$(LANE_SDC))
+
+$(ECO1_LANE_DIR)/reports/final.clock_slew_tt.txt: $(ECO1_LANE_DIR)/final.odb flow/clock_slew.tcl
+	$(call layout_step,flow/clock_slew.tcl,$(ECO1_LANE_DIR),$(LANE_SDC),,clock_slew)
+
+$(ECO1_LANE_DIR)/final.gds: $(ECO1_LANE_DIR)/final.odb
+	$(call gds_merge,$(ECO1_LANE_DIR)/final.def,$@)
+
+# prove the final netlist equal to the patched synthesis at every register input
+$(ECO1_LANE_DIR)/reports/eco_proof.txt: $(ECO1_LANE_DIR)/final.odb
+	@echo "eco1: proving $(ECO1_LANE_DIR)/final.v against $(ECO1_LANE_DIR)/synth.v"
+	@$(ECO1_MATCH) --check --new $(ECO1_LANE_DIR)/synth.v --routed $(ECO1_LANE_DIR)/final.v \
+	  --report $(ECO1_LANE_DIR)/reports/eco_proof.txt > $(ECO1_LANE_DIR)/logs/eco_proof.log 2>&1; \
+	  status=$$?; grep '^eco:' $(ECO1_LANE_DIR)/logs/eco_proof.log | tail -2; \
+	  if [ $$status -eq 0 ]; then grep '^eco: PASS' $(ECO1_LANE_DIR)/logs/eco_proof.log > $@; fi; exit $$status
+
+# lane views for the top, each in a session of its own
+$(ECO1_LANE_DIR)/abstract.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/abstract.tcl $(LANE_SDC))
+
+$(ECO1_LANE_DIR)/ssa_lane.lef: $(ECO1_LANE_DIR)/final.odb $(ECO1_LANE_DIR)/abstract.stamp
+	$(call layout_step,flow/abstract.tcl,$(ECO1_LANE_DIR),$(LANE_SDC),DESIGN=ssa_lane VIEW_STAGE=final VIEW_CORNER=lef,abstract_lef)
+
+$(ECO1_LANE_DIR)/ssa_lane_%.lib: $(ECO1_LANE_DIR)/final.odb $(ECO1_LANE_DIR)/abstract.stamp
+	$(call layout_step,flow/abstract.tcl,$(ECO1_LANE_DIR),$(LANE_SDC),DESIGN=ssa_lane VIEW_STAGE=final VIEW_CORNER=$*,abstract_$*)
+
+ECO1_LANE_VIEWS := $(addprefix $(ECO1_LANE_DIR)/,ssa_lane.lef ssa_lane_slow.lib ssa_lane_typical.lib ssa_lane_fast.lib)
+
+# equivalence of the final netlist with the patched RTL, scan held off
+.PHONY: eco1-lane-eco eco1-lane-final eco1-lane-views eco1-lane-equiv eco1-flow-lane
+eco1-lane-eco: $(ECO1_LANE_DIR)/5_eco.odb
+eco1-lane-final: $(ECO1_LANE_DIR)/final.odb $(ECO1_LANE_DIR)/final.gds $(ECO1_LANE_DIR)/reports/final.clock_slew_tt.txt \
+  $(ECO1_LANE_DIR)/reports/eco_proof.txt
+eco1-lane-views: $(ECO1_LANE_VIEWS)
+eco1-lane-equiv: $(ECO1_LANE_DIR)/final.odb
+	$(EQUIV_RUN) --job tools/equiv_lane.yaml --design designs/ssa_lane_eco1.json \
+	  --netlist $(ECO1_LANE_DIR)/final.v --stages $(ECO1_LANE_DIR)/stages --work $(ECO1_DIR)/equiv/lane \
+	  --remove-port scan_out
+eco1-flow-lane: eco1-lane-final eco1-lane-views
