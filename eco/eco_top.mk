@@ -27,3 +27,13 @@ $(ECO1_TOP_DIR)/reports/final.clock_slew_tt.txt: $(ECO1_TOP_DIR)/final.odb $(ECO
 .PHONY: eco1-flow-top
 eco1-flow-top: $(addprefix $(ECO1_TOP_DIR)/,$(ECO1_TOP_COPIES)) $(ECO1_TOP_DIR)/reports/scan_chains.txt \
   $(ECO1_TOP_DIR)/final.gds $(ECO1_TOP_DIR)/reports/final.clock_slew_tt.txt
+
+# hand-off set of ECO 1, from the ECO's databases
+# The top was placed with release 1.0's lane LEF, which the ECO lane's must
+# equal.
+.PHONY: eco1-handoff
+eco1-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF_LANE_DIR=$(ECO1_LANE_DIR) HANDOFF_TOP_DIR=$(ECO1_TOP_DIR) \
+	  HANDOFF_DIR=build/handoff-eco1 HANDOFF_WORK=build/handoff-eco1-work \
+	  HANDOFF_PLACED_LANE_LEF=$(LANE_DIR)/ssa_lane.lef HANDOFF_TOP_FLOORPLAN=$(TOP_DIR)/2_1_floorplan.odb \
+	  HANDOFF_CHANGE="ECO 1 (eco/eco1) on release 1.0's routed lane, in a top that keeps release 1.0's layout"

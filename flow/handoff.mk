@@ -7,8 +7,10 @@
 # copied lane views, so that a level rebuilt meanwhile cannot mix into them.
 # Copies keep the time of their source, which the top's check below needs.
 
-HANDOFF_DIR := build/handoff
-HANDOFF_WORK := build/handoff-work
+HANDOFF_DIR ?= build/handoff
+HANDOFF_LANE_DIR ?= $(LANE_DIR)
+HANDOFF_TOP_DIR ?= $(TOP_DIR)
+HANDOFF_WORK ?= build/handoff-work
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_LANE := $(HANDOFF_DIR)/ssa_lane
 HANDOFF_TOP := $(HANDOFF_DIR)/ssa_top
@@ -27,8 +29,8 @@ handoff_files = \
   $(1)_shift.sdc:constraints:$(4)_shift.sdc \
   $(1).odb:final:$(2)/final.odb
 
-HANDOFF_LANE_FILES := $(call handoff_files,ssa_lane,$(LANE_DIR),$(LANE_DIR),constraints/ssa_lane)
-HANDOFF_TOP_FILES := $(call handoff_files,ssa_top,$(TOP_DIR),$(HANDOFF_WORK)/ssa_top,constraints/ssa_top)
+HANDOFF_LANE_FILES := $(call handoff_files,ssa_lane,$(HANDOFF_LANE_DIR),$(HANDOFF_LANE_DIR),constraints/ssa_lane)
+HANDOFF_TOP_FILES := $(call handoff_files,ssa_top,$(HANDOFF_TOP_DIR),$(HANDOFF_WORK)/ssa_top,constraints/ssa_top)
 handoff_paths = $(foreach entry,$(2),$(1)/$(firstword $(subst :, ,$(entry))))
 
 # manifest of one level's folder
@@ -45,6 +47,7 @@ define handoff_manifest
 	  echo "commit $$commit, tree $$tree"; \
 	  echo "database $(4)/final.odb written $$built"; \
 	  echo "manifest written $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
+	  $(if $(HANDOFF_CHANGE),echo "change $(HANDOFF_CHANGE)";) \
 	  $(5) \
 	  echo "# sha256, file, stage, source"; \
 	  for entry in $(3); do \
@@ -60,17 +63,17 @@ handoff: handoff-lane handoff-top handoff-check
 # lane folder
 handoff-lane: $(HANDOFF_LANE)/MANIFEST.txt
 
-$(HANDOFF_LANE)/ssa_lane.gds: $(LANE_DIR)/final.gds
+$(HANDOFF_LANE)/ssa_lane.gds: $(HANDOFF_LANE_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp -p $< $@
 
-$(HANDOFF_LANE)/ssa_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/ssa_lane_$(corner).lib): $(HANDOFF_LANE)/%: $(LANE_DIR)/%
+$(HANDOFF_LANE)/ssa_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/ssa_lane_$(corner).lib): $(HANDOFF_LANE)/%: $(HANDOFF_LANE_DIR)/%
 	@mkdir -p $(@D)
 	cp -p $< $@
 
-$(HANDOFF_LANE)/ssa_lane.spef $(HANDOFF_LANE)/ssa_lane.odb: $(LANE_DIR)/final.odb
+$(HANDOFF_LANE)/ssa_lane.spef $(HANDOFF_LANE)/ssa_lane.odb: $(HANDOFF_LANE_DIR)/final.odb
 	@mkdir -p $(@D)
-	cp -p $(LANE_DIR)/final$(suffix $@) $@
+	cp -p $(HANDOFF_LANE_DIR)/final$(suffix $@) $@
 
 $(HANDOFF_LANE)/ssa_lane_%.sdc: constraints/ssa_lane_%.sdc
 	@mkdir -p $(@D)
@@ -82,7 +85,7 @@ $(HANDOFF_LANE)/ssa_lane.v: $(HANDOFF_LANE)/ssa_lane.odb flow/handoff.tcl
 $(HANDOFF_LANE)/ssa_lane_pg.v: $(HANDOFF_LANE)/ssa_lane.v
 
 $(HANDOFF_LANE)/MANIFEST.txt: $(call handoff_paths,$(HANDOFF_LANE),$(HANDOFF_LANE_FILES))
-	$(call handoff_manifest,ssa_lane,$(HANDOFF_LANE),$(HANDOFF_LANE_FILES),$(LANE_DIR))
+	$(call handoff_manifest,ssa_lane,$(HANDOFF_LANE),$(HANDOFF_LANE_FILES),$(HANDOFF_LANE_DIR))
 
 # top folder
 handoff-top: $(HANDOFF_TOP)/MANIFEST.txt
@@ -94,14 +97,27 @@ HANDOFF_TOP_BLOCKS := BLOCK_LEFS=$(abspath $(HANDOFF_LANE)/ssa_lane.lef) \
   BLOCK_LIBS_TT=$(abspath $(HANDOFF_LANE)/ssa_lane_typical.lib) BLOCK_LIBS_FF=$(abspath $(HANDOFF_LANE)/ssa_lane_fast.lib)
 
 # The top must have been placed after the lane views were written, or it
-# was built from other lane views.
+# was built from other lane views. After an ECO inside the lane, whose views
+# are newer than the top by nature, the lane's LEF must equal the one that the
+# top was placed with (HANDOFF_PLACED_LANE_LEF).
+HANDOFF_PLACED_LANE_LEF ?=
+HANDOFF_TOP_FLOORPLAN ?= $(HANDOFF_TOP_DIR)/2_1_floorplan.odb
 $(HANDOFF_WORK)/ssa_top/lane_views.ok: $(HANDOFF_TOP_LANE_VIEWS) $(HANDOFF_TOP)/ssa_top.odb
 	@mkdir -p $(@D)
-	@for view in $(HANDOFF_TOP_LANE_VIEWS); do \
-	  if [ $$view -nt $(TOP_DIR)/2_1_floorplan.odb ]; then \
-	    echo "handoff: $$view is newer than the top's floorplan, so the top was built from other lane views"; exit 1; \
+	@if [ -n "$(HANDOFF_PLACED_LANE_LEF)" ]; then \
+	  if [ $(HANDOFF_PLACED_LANE_LEF) -nt $(HANDOFF_TOP_FLOORPLAN) ]; then \
+	    echo "handoff: $(HANDOFF_PLACED_LANE_LEF) is newer than the top's floorplan, so the top was not placed with it"; exit 1; \
 	  fi; \
-	done
+	  if ! cmp -s $(HANDOFF_LANE)/ssa_lane.lef $(HANDOFF_PLACED_LANE_LEF); then \
+	    echo "handoff: the lane's LEF differs from $(HANDOFF_PLACED_LANE_LEF), which the top was placed with"; exit 1; \
+	  fi; \
+	else \
+	  for view in $(HANDOFF_TOP_LANE_VIEWS); do \
+	    if [ $$view -nt $(HANDOFF_TOP_FLOORPLAN) ]; then \
+	      echo "handoff: $$view is newer than the top's floorplan, so the top was built from other lane views"; exit 1; \
+	    fi; \
+	  done; \
+	fi
 	@touch $@
 
 # The view script reads final.odb from its own folder, so the copied
@@ -117,7 +133,7 @@ $(HANDOFF_WORK)/ssa_top/ssa_top_%.lib: $(HANDOFF_WORK)/ssa_top/final.odb flow/ab
 	$(call layout_step,flow/abstract.tcl,$(HANDOFF_WORK)/ssa_top,$(TOP_SDC),$(HANDOFF_TOP_BLOCKS) DESIGN=ssa_top VIEW_STAGE=final VIEW_CORNER=$*,abstract_$*)
 	@echo "handoff: ssa_top_$*.lib took $$(( $$(date +%s) - $$(cat $@.start) )) s"
 
-$(HANDOFF_TOP)/ssa_top.gds: $(TOP_DIR)/final.gds
+$(HANDOFF_TOP)/ssa_top.gds: $(HANDOFF_TOP_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp -p $< $@
 
@@ -125,9 +141,9 @@ $(HANDOFF_TOP)/ssa_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/ss
 	@mkdir -p $(@D)
 	cp -p $< $@
 
-$(HANDOFF_TOP)/ssa_top.spef $(HANDOFF_TOP)/ssa_top.odb: $(TOP_DIR)/final.odb
+$(HANDOFF_TOP)/ssa_top.spef $(HANDOFF_TOP)/ssa_top.odb: $(HANDOFF_TOP_DIR)/final.odb
 	@mkdir -p $(@D)
-	cp -p $(TOP_DIR)/final$(suffix $@) $@
+	cp -p $(HANDOFF_TOP_DIR)/final$(suffix $@) $@
 
 $(HANDOFF_TOP)/ssa_top_%.sdc: constraints/ssa_top_%.sdc
 	@mkdir -p $(@D)
@@ -139,7 +155,7 @@ $(HANDOFF_TOP)/ssa_top.v: $(HANDOFF_WORK)/ssa_top/final.odb flow/handoff.tcl
 $(HANDOFF_TOP)/ssa_top_pg.v: $(HANDOFF_TOP)/ssa_top.v
 
 $(HANDOFF_TOP)/MANIFEST.txt: $(call handoff_paths,$(HANDOFF_TOP),$(HANDOFF_TOP_FILES)) $(HANDOFF_WORK)/ssa_top/lane_views.ok
-	$(call handoff_manifest,ssa_top,$(HANDOFF_TOP),$(HANDOFF_TOP_FILES),$(TOP_DIR),\
+	$(call handoff_manifest,ssa_top,$(HANDOFF_TOP),$(HANDOFF_TOP_FILES),$(HANDOFF_TOP_DIR),\
 	  for view in $(notdir $(HANDOFF_TOP_LANE_VIEWS)); do \
 	    echo "lane view read by the top: $$(sha256sum ../ssa_lane/$$view | cut -d' ' -f1)  ../ssa_lane/$$view"; done;)
 
