@@ -147,7 +147,7 @@ signoff-eco1-lane: signoff-eco1-flow-lane
 
 signoff-own-eco1-lane: signoff-eco1-lane
 	$(MAKE) --no-print-directory own-lane OWN_LANE_DIR=$(ECO1_LANE_DIR) OWN_DIR=build/own-eco1 \
-	  OWN_LANE_DESIGN=designs/ssa_lane_eco1.json
+	  OWN_LANE_DESIGN=designs/ssa_lane_eco1.json OWN_LANE_FLOORPLAN=$(LANE_DIR)/2_2_scan.def
 
 signoff-top: signoff-flow-top
 	$(SIGNOFF) run signoff/ssa_top.toml -j 8 $(SIGNOFF_ARGS)

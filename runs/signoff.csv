@@ -14,6 +14,21 @@ ssa_lane,setup_slack_ns,0.106528
 ssa_lane,synth_cells,14216
 ssa_lane,timed_endpoints,27614
 ssa_lane,wire_length_um,95460.3
+ssa_lane_eco1,bench_elastic_fast_receive_gbps,18.51
+ssa_lane_eco1,bench_elastic_slow_receive_gbps,18.5
+ssa_lane_eco1,cell_area_um2,3798.28
+ssa_lane_eco1,core_area_um2,5006.19
+ssa_lane_eco1,die_area_um2,5334.88
+ssa_lane_eco1,excepted_endpoints,986
+ssa_lane_eco1,exceptions,21
+ssa_lane_eco1,hold_slack_ns,0.009489
+ssa_lane_eco1,max_delays_ns,9.166
+ssa_lane_eco1,period_ns,0.83325
+ssa_lane_eco1,power_mw,3.32105
+ssa_lane_eco1,setup_slack_ns,0.105955
+ssa_lane_eco1,synth_cells,14309
+ssa_lane_eco1,timed_endpoints,27618
+ssa_lane_eco1,wire_length_um,98379.4
 ssa_top,bench_credit_egress_beats,2347
 ssa_top,bench_credit_frames,35
 ssa_top,bench_credit_frames_naked,0

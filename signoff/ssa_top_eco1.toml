@@ -116,8 +116,11 @@ from = ["u_dut_port.u_out_fifo.g_entry[*].word", "u_dut_port.u_in_fifo.g_entry[*
 reason = "FIFO storage is read only after the synchronized write pointer has passed the entry"
 
 # ECO 1 keeps the whole routed top of release 1.0
+# The start is the routed and repaired top before fill, since the sign-off
+# command takes a start equal to the final layout for no start at all. Fill is
+# then the only change, which leaves out base_layers.
 [frozen]
-start = "build/top/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+start = "build/top/5_eco.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "the ECO changes logic inside the lanes only and moves no lane pin, so the top keeps its netlist, placement, clock trees and wiring"

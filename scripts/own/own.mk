@@ -7,6 +7,7 @@ OWN_RUN = cd $(CURDIR) && LAYOUT_TOOL="$(LAYOUT_TOOL)" SIM_TOOL="$(SIM_TOOL)" PL
 OWN_LANE_DIR ?= build/lane
 OWN_TOP_DIR ?= build/top
 OWN_LANE_DESIGN ?= designs/ssa_lane.json
+OWN_LANE_FLOORPLAN ?= $(OWN_LANE_DIR)/2_2_scan.def
 OWN_TOP_DESIGN ?= designs/ssa_top.json
 
 # latest DEF of a level
@@ -18,7 +19,7 @@ own_latest_def = $(firstword $(wildcard $(foreach stage,final 5_route 4_cts 4_gr
 own-lane:
 	@status=0; \
 	$(OWN_RUN)/cell_mix.py --level ssa_lane --def $(call own_latest_def,$(OWN_LANE_DIR)) \
-	  --floorplan-def $(OWN_LANE_DIR)/2_2_scan.def || status=1; \
+	  --floorplan-def $(OWN_LANE_FLOORPLAN) || status=1; \
 	$(OWN_RUN)/clock_tree.py --level ssa_lane --lane-dir $(OWN_LANE_DIR) --work-dir $(OWN_DIR)/clock_tree || status=1; \
 	$(OWN_RUN)/xstate_sim.py --level ssa_lane --design $(OWN_LANE_DESIGN) --work-dir $(OWN_DIR)/xstate || status=1; \
 	$(OWN_RUN)/xstate_sim.py --level ssa_lane --netlist --lane-netlist $(OWN_LANE_DIR)/synth.v \
