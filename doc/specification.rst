@@ -785,13 +785,68 @@ lane, ``+test=reset_core +credit_fault``       ``credit: lane 0 frame 6 (131 wor
 top, ``+test=reset_core +credit_fault``        ``credit: lane 5 frame 1 (131 words, on credit) never left the lane``
 =============================================  =====================================================================
 
-The ``credit_overrun`` run also shows a weakness of the lane. When the full
-receive FIFO cuts a frame, the lane writes no last word for it, so the agent
-model joined the first word of frame 8 to the next frame and received one
-132-word frame marked good. The interface specification, section Word FIFO
+The ``credit_overrun`` run also shows a weakness of release 1.0's lane. When
+the full receive FIFO cuts a frame, the lane writes no last word for it, so the
+agent model joined the first word of frame 8 to the next frame and received
+one 132-word frame marked good. The interface specification, section Word FIFO
 words, says that such a frame ends with a last word marked bad. Credit keeps
-the FIFO from filling, so no sign-off run reaches this case, and the RTL was
-not changed.
+the FIFO from filling, so no sign-off run of release 1.0 reaches this case.
+ECO 1 mends it (see ECO 1 benches below).
+
+ECO 1 benches
+~~~~~~~~~~~~~
+
+ECO 1 mends the cut frame of the full receive FIFO (interface specification,
+section Word FIFO words). Its bench patch in ``eco/eco1`` changes both benches
+as below, and make applies it only to the ECO's copy of the sources, so
+release 1.0's benches stay as this section describes them elsewhere.
+
+- The lane run ``credit_overrun`` joins the sign-off set of the ECO lane. The
+  agent model stalls ``rxq`` four times, each stall placed against a ``SOF``:
+  in mid-frame, across the next ``SOF``, just before an ``EOF``, and past an
+  ``EOF`` while an event waits. Each round requires that the cut frame ends
+  with a last word marked bad, whatever its data, and is answered ``NAK``, that
+  a frame which arrives while that word waits is dropped whole and answered
+  ``NAK``, and that the next frame arrives whole, marked good and answered
+  ``ACK``. The lane sends short frames to the host throughout, so that events
+  keep coming.
+- The top run ``one_lane`` stops ``core_clk`` for 300 ns, 100 ns into a maximum
+  frame from host 0, so that lane 0's receive FIFO fills and cuts that frame.
+  The top must drop the cut frame, the lane must answer ``NAK``, and the host's
+  resend and every later frame must reach ``dut_out`` whole and in order. A
+  host that sends without credit against a held egress does not fill the FIFO
+  at the top, because the agent discards a frame without credit at the core
+  rate (a trial held the fill at 2 of 26 words for 3 us). The stopped clock
+  stands for a top that stops reading the receive FIFO, which the interface
+  specification does not describe otherwise.
+- The credit monitor gains one allowance, in force only for frames that start
+  while the host model's ``fifo_overrun`` option is set, which only these two
+  runs set. Such a frame on credit may be missing, or end with a last word
+  marked bad, only if the lane answers it ``NAK``. A frame cut or dropped but
+  answered ``ACK`` fails, and so does one that left whole and good but was
+  answered ``NAK``. Every other run keeps the strict rule.
+
+Each of the two runs fails on release 1.0's RTL with the ECO's benches:
+
+=============================================  =====================================================================
+Run on release 1.0's RTL                       First message
+=============================================  =====================================================================
+lane, ``+test=credit_overrun``                 ``credit: an event cut lane 0 frame 4 (131 words, on credit) after 29
+                                               words``
+top, ``+test=one_lane``                        the RTL's assertion ``agent rx: frame longer than 131 words``; with
+                                               assertions left out of the build, ``credit: lane 0 frame 18 (131
+                                               words, on credit) was cut short after 90 words``
+=============================================  =====================================================================
+
+Two weaknesses remain. A hand-made fault that takes ``last_owed`` out of the
+lane's drop condition survives both benches, since it differs only when a new
+frame's first word reaches the lane in the cycle in which room appears, which
+neither bench can place. A frame that the lane drops whole at a full receive
+FIFO uses up a credit without reaching the top, which therefore never grants
+that credit again, so after two such frames the host has no credit until the
+connection ends. This holds for release 1.0 too, and a trial that stopped
+``core_clk`` for 1 us ran into it, which is why ``one_lane`` stops it for 300
+ns.
 
 The top bench run ``credit`` is the directed credit run. Every host sends
 maximum frames on one connection for 2 us against a full-rate egress and then
