@@ -4,6 +4,7 @@ SYNTH_TOOL ?= gatesyn
 LAYOUT_TOOL ?= laypnr
 SIM_TOOL ?= poppy
 EQUIV_TOOL ?= eqcheck
+SAT_SOLVER ?= $(EQUIV_TOOL) sat
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 FLOW_THREADS ?= 8
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
