@@ -140,7 +140,7 @@ signoff-flow-top: signoff-flow-lane
 # The ECO lane names its start by its full path, so that this make does not
 # check the release lane's stages while the top's make is checking them.
 signoff-eco1-flow-lane: signoff-flow-lane signoff-eco1-synth
-	$(MAKE) --no-print-directory eco1-flow-lane eco1-lane-equiv FLOW_THREADS=3 ECO1_START=$(abspath $(LANE_DIR))/5_eco.odb
+	$(MAKE) --no-print-directory eco1-flow-lane eco1-lane-equiv eco1-proof-fault FLOW_THREADS=3 ECO1_START=$(abspath $(LANE_DIR))/5_eco.odb
 
 signoff-eco1-lane: signoff-eco1-flow-lane
 	$(SIGNOFF) run signoff/ssa_lane_eco1.toml -j 3 $(SIGNOFF_ARGS)

@@ -41,7 +41,7 @@ ECO1_PREFIX := eco1_
 ECO_LIBERTY = $(foreach group,INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz \
   AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib,\
   --liberty $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))
-ECO1_MATCH = $(PYTHON) flow/functional_eco.py --top ssa_lane $(ECO_LIBERTY) --ignore-port 'scan_out*'
+ECO1_MATCH = $(PYTHON) flow/functional_eco.py --sat "$(SAT_SOLVER)" --jobs $(FLOW_THREADS) --top ssa_lane $(ECO_LIBERTY) --ignore-port 'scan_out*'
 
 $(ECO1_LANE_DIR)/eco.stamp: flow-force
 	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/functional_eco.tcl flow/functional_eco.tcl \
@@ -79,6 +79,18 @@ $(ECO1_LANE_DIR)/reports/eco_proof.txt: $(ECO1_LANE_DIR)/final.odb
 	  --report $(ECO1_LANE_DIR)/reports/eco_proof.txt > $(ECO1_LANE_DIR)/logs/eco_proof.log 2>&1; \
 	  status=$$?; grep '^eco:' $(ECO1_LANE_DIR)/logs/eco_proof.log | tail -2; \
 	  if [ $$status -eq 0 ]; then grep '^eco: PASS' $(ECO1_LANE_DIR)/logs/eco_proof.log > $@; fi; exit $$status
+
+# the proof seen to fail: release 1.0's synthesis against the ECO's netlist
+# The ECO changed the function of 203 registers, so the proof must name one.
+.PHONY: eco1-proof-fault
+eco1-proof-fault: $(ECO1_LANE_DIR)/final.odb $(LANE_DIR)/synth.v
+	@mkdir -p $(ECO1_DIR)/proof-fault
+	@if $(ECO1_MATCH) --check --new $(LANE_DIR)/synth.v --routed $(ECO1_LANE_DIR)/final.v \
+	  --report $(ECO1_DIR)/proof-fault/eco_proof.txt > $(ECO1_DIR)/proof-fault/eco_proof.log 2>&1; then \
+	  echo "eco1: FAIL: the proof passed release 1.0's synthesis against the ECO's netlist"; exit 1; fi; \
+	  grep '^eco: FAIL: .* differs from ' $(ECO1_DIR)/proof-fault/eco_proof.log || \
+	  { echo "eco1: FAIL: the proof stopped without naming a difference"; exit 1; }; \
+	  echo "eco1: the proof failed on release 1.0's synthesis, as it must"
 
 # lane views for the top, each in a session of its own
 $(ECO1_LANE_DIR)/abstract.stamp: flow-force

@@ -8,9 +8,12 @@ import itertools
 import os
 import random
 import re
+import shlex
+import shutil
 import subprocess
 import sys
 from collections import Counter, defaultdict
+from concurrent.futures import ThreadPoolExecutor, as_completed
 
 STATEMENT_END = re.compile(r";\s*$")
 INSTANCE = re.compile(r"^(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)\s*;$", re.S)
@@ -116,7 +119,6 @@ class Cell:
         self.clock_pins = set()
         self.sequential = False
         self.kind = "gate"
-        self.truth = {}
 
     def settle(self):
         """Classify the cell as sequential, physical, tie, buffer, inverter or gate."""
@@ -135,17 +137,6 @@ class Cell:
             function = next(iter(self.functions.values()))
             table = [function.evaluate({self.inputs[0]: value}) for value in (0, 1)]
             self.kind = {(0, 1): "buffer", (1, 0): "inverter"}.get(tuple(table), "gate")
-
-
-    def rows(self, pin):
-        """Inputs of one output and its on-set as BLIF rows."""
-        if pin not in self.truth:
-            function = self.functions[pin]
-            inputs = [input_pin for input_pin in self.inputs if input_pin in function.pins()]
-            rows = "".join("".join(map(str, values)) + " 1\n" for values in itertools.product((0, 1), repeat=len(inputs))
-                           if function.evaluate(dict(zip(inputs, values))))
-            self.truth[pin] = (inputs, rows)
-        return self.truth[pin]
 
 
 class Cells(dict):
@@ -340,7 +331,7 @@ class Signatures:
             self.netlists[netlist.path] = (netlist, self.simulate(netlist, self.leaf, self.mask))
         return self.netlists[netlist.path][1]
 
-    def simulate(self, netlist, leaf, mask):
+    def simulate(self, netlist, leaf, mask, nets=None):
         memo = {}
         visiting = set()
 
@@ -371,11 +362,9 @@ class Signatures:
                       else leaf(("open", netlist.path, name, input_pin)) for input_pin in cell.inputs}
             return cell.functions[pin].evaluate(inputs, mask=mask)
 
-        limit = sys.getrecursionlimit()
-        sys.setrecursionlimit(max(limit, 200000))
-        result = {net: value(net) for net in set(netlist.drivers) | set(netlist.loads) | netlist.inputs}
-        sys.setrecursionlimit(limit)
-        return result
+        if nets is None:
+            nets = set(netlist.drivers) | set(netlist.loads) | netlist.inputs
+        return {net: value(net) for net in nets}
 
 
 def roots(netlist, cells, ignored_ports):
@@ -408,63 +397,6 @@ def leaf_key(netlist, cells, net):
     return None
 
 
-def write_blif(netlist, cells, root_nets, leaf_names):
-    """Combinational logic between the leaves and some root nets, as BLIF."""
-    names = {}
-    lines = []
-
-    def node(net):
-        if net in names:
-            return names[net]
-        key = leaf_key(netlist, cells, net)
-        if key is not None:
-            names[net] = leaf_names.setdefault(key, f"i{len(leaf_names)}")
-            return names[net]
-        names[net] = f"w{len(names)}"
-        name, pin = netlist.drivers[net]
-        master, pins = netlist.instances[name]
-        cell = cells[master]
-        if cell.kind == "tie":
-            lines.append(f".names {names[net]}\n" + ("1\n" if cell.constant[pin] else ""))
-            return names[net]
-        inputs, rows = cell.rows(pin)
-        sources = []
-        for input_pin in inputs:
-            if input_pin in pins:
-                sources.append(node(pins[input_pin]))
-            else:
-                sources.append(leaf_names.setdefault(("open", netlist.path, name, input_pin), f"i{len(leaf_names)}"))
-        lines.append(f".names {' '.join(sources)} {names[net]}\n{rows}")
-        return names[net]
-
-    # zero-padded output names keep their order where the prover sorts by name
-    outputs = []
-    for index, net in enumerate(root_nets):
-        source = node(net)
-        outputs.append(f"o{index:06d}")
-        lines.append(f".names {source} {outputs[-1]}\n1 1\n")
-    return lines, outputs
-
-
-def write_pair(new, other, cells, new_nets, other_nets, work, inverted=()):
-    """Logic of some nets of two netlists as BLIF files with the same inputs and outputs.
-
-    Outputs whose index is in inverted take the complement of the second netlist's net.
-    """
-    leaf_names = {}
-    new_lines, outputs = write_blif(new, cells, new_nets, leaf_names)
-    other_lines, _ = write_blif(other, cells, other_nets, leaf_names)
-    for index in inverted:
-        other_lines = [line.replace(" o%06d\n1 1\n" % index, " o%06d\n0 1\n" % index) for line in other_lines]
-    inputs = " ".join(leaf_names.values())
-    for label, lines in (("new", new_lines), ("eco", other_lines)):
-        with open(f"{work}.{label}.blif", "w") as handle:
-            handle.write(f".model roots\n.inputs {inputs}\n.outputs {' '.join(outputs)}\n")
-            handle.writelines(lines)
-            handle.write(".end\n")
-    return leaf_names, outputs
-
-
 def root_nets(netlist, root_list):
     nets = []
     for root, _ in root_list:
@@ -476,50 +408,229 @@ def root_nets(netlist, root_list):
     return nets
 
 
-def run_prover(abc, script, log_file):
-    result = subprocess.run([abc, "-c", script], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+class Miter:
+    """Cones of two netlists over shared leaves as CNF, with a variable for the difference of each pair of nets."""
+
+    def __init__(self, cells):
+        self.cells = cells
+        self.clauses = [[1]]
+        self.count = 1
+        self.leaves = {}
+
+    def variable(self):
+        self.count += 1
+        return self.count
+
+    def leaf(self, key):
+        if key not in self.leaves:
+            self.leaves[key] = self.variable()
+        return self.leaves[key]
+
+    def gate(self, kind, left, right):
+        output = self.variable()
+        if kind == "and":
+            self.clauses.extend([[-output, left], [-output, right], [output, -left, -right]])
+        elif kind == "or":
+            self.clauses.extend([[output, -left], [output, -right], [-output, left, right]])
+        else:
+            self.clauses.extend([[-output, left, right], [-output, -left, -right],
+                                 [output, -left, right], [output, left, -right]])
+        return output
+
+    def function(self, node, operand):
+        kind = node[0]
+        if kind == "pin":
+            return operand(node[1])
+        if kind == "const":
+            return 1 if node[1] else -1
+        if kind == "not":
+            return -self.function(node[1], operand)
+        return self.gate(kind, self.function(node[1], operand), self.function(node[2], operand))
+
+    def cone(self, netlist, memo, visiting, net):
+        if net in memo:
+            return memo[net]
+        key = leaf_key(netlist, self.cells, net)
+        if key is not None:
+            memo[net] = self.leaf(key)
+            return memo[net]
+        if net in visiting:
+            fail(f"{netlist.path}: combinational loop through {net}")
+        visiting.add(net)
+        name, pin = netlist.drivers[net]
+        master, pins = netlist.instances[name]
+        cell = self.cells[master]
+
+        def operand(input_pin):
+            if input_pin in pins:
+                return self.cone(netlist, memo, visiting, pins[input_pin])
+            return self.leaf(("open", netlist.path, name, input_pin))
+
+        if cell.kind == "tie":
+            memo[net] = 1 if cell.constant[pin] else -1
+        else:
+            memo[net] = self.function(cell.functions[pin].tree, operand)
+        visiting.discard(net)
+        return memo[net]
+
+
+def encode(new, other, cells, new_nets, other_nets, inverted=()):
+    """Miter of some nets of two netlists; at the indices in inverted it takes the second net's complement."""
+    miter = Miter(cells)
+    new_memo = {}
+    other_memo = {}
+    visiting = set()
+    differences = []
+    for index, (new_net, other_net) in enumerate(zip(new_nets, other_nets)):
+        left = miter.cone(new, new_memo, visiting, new_net)
+        right = miter.cone(other, other_memo, visiting, other_net)
+        differences.append(miter.gate("xor", left, -right if index in inverted else right))
+    return miter, differences
+
+
+def solve(solver, miter, asserted, stem):
+    """Model of the miter with one of the asserted differences set, or None where the solver proves that none can be."""
+    cnf = f"{stem}.cnf"
+    proof = f"{stem}.lrat"
+    log_file = f"{stem}.log"
+    with open(cnf, "w") as handle:
+        handle.write(f"p cnf {miter.count} {len(miter.clauses) + 1}\n")
+        handle.writelines(" ".join(map(str, clause)) + " 0\n" for clause in miter.clauses)
+        handle.write(" ".join(map(str, asserted)) + " 0\n")
+    if os.path.exists(proof):
+        os.remove(proof)
+    try:
+        result = subprocess.run(solver + [cnf, proof], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    except OSError as error:
+        fail(f"the solver did not start: {error}")
     with open(log_file, "w") as handle:
         handle.write(result.stdout)
-    return result.stdout
+    lines = result.stdout.splitlines()
+    status = [line[2:].strip() for line in lines if line.startswith("s ")]
 
-
-def unproved(new, other, cells, new_nets, other_nets, work, abc, inverted=()):
-    """Indices of the net pairs that a sweep of the two netlists' miter does not prove equal."""
-    _, outputs = write_pair(new, other, cells, new_nets, other_nets, work, inverted)
-    run_prover(abc, f"miter -m {work}.new.blif {work}.eco.blif; fraig -C 100000; write_blif {work}.miter.blif", f"{work}.miter.log")
-    try:
-        text = open(f"{work}.miter.blif").read()
-    except OSError:
-        fail(f"the sweep wrote no miter; see {work}.miter.log")
-    text = text.replace("\\\n", " ")
-    declared = re.search(r"^\.outputs\s+(.*)$", text, re.M)
-    if declared is None or len(declared.group(1).split()) != len(outputs):
-        fail(f"the swept miter does not have the {len(outputs)} outputs of the nets; see {work}.miter.log")
-    names = declared.group(1).split()
-    constant = set()
-    for block in re.split(r"^\.names\s+", text, flags=re.M)[1:]:
-        header, _, body = block.partition("\n")
-        words = header.split()
-        rows = body.split(".")[0]
-        if len(words) == 1 and "1" not in rows:
-            constant.add(words[0])
-    return [index for index, name in enumerate(names) if name not in constant]
-
-
-def prove(new, eco, cells, root_list, work, abc):
-    """Prove every root equal in two netlists; return None, or a counterexample by leaf key and the failed roots."""
-    leaf_names, _ = write_pair(new, eco, cells, [net for _, net in root_list], root_nets(eco, root_list), work)
-    stdout = run_prover(abc, f"cec {work}.new.blif {work}.eco.blif", f"{work}.cec.log")
-    if "Networks are equivalent" in stdout:
+    # check the proof file
+    if result.returncode == 20 and status == ["UNSATISFIABLE"]:
+        if not os.path.isfile(proof) or os.path.getsize(proof) == 0:
+            fail(f"the solver answered UNSAT but wrote no proof to {proof}; see {log_file}")
         return None
-    failed = re.search(r"Verification failed for at least \d+ outputs:\s*(.*)", stdout)
-    pattern = re.search(r"^INPUT:(.*?)OUTPUT:", stdout, re.M)
-    if "NOT EQUIVALENT" not in stdout or failed is None or pattern is None:
-        fail(f"the proof gave no verdict; see {work}.cec.log")
-    keys = {name: key for key, name in leaf_names.items()}
-    values = {keys[name]: int(bit, 16) for name, bit in re.findall(r"(\w+) = 1'h([01])", pattern.group(1))}
-    failed_roots = [root_list[int(name[1:])][0] for name in failed.group(1).split() if re.match(r"^o\d+$", name)]
-    return values, failed_roots
+
+    # read the model
+    if result.returncode == 10 and status == ["SATISFIABLE"]:
+        words = [word for line in lines if line.startswith("v ") for word in line.split()[1:]]
+        if not words or not all(re.fullmatch(r"-?\d+", word) for word in words):
+            fail(f"the solver's model is not readable; see {log_file}")
+        literals = [int(word) for word in words]
+        if literals[-1] != 0 or 0 in literals[:-1]:
+            fail(f"the solver's model is not readable; see {log_file}")
+        model = {abs(literal): literal > 0 for literal in literals[:-1]}
+        needed = set(miter.leaves.values()) | set(asserted)
+        if not needed <= set(model):
+            fail(f"the solver's model leaves {len(needed - set(model))} variables out; see {log_file}")
+        return model
+    fail(f"the solver gave no verdict (exit {result.returncode}); see {log_file}")
+
+
+def confirm(new, other, cells, new_nets, other_nets, inverted, miter, differences, model, active, seed):
+    """Leaf values of a model, and the pairs among active that it or patterns near it make differ in simulation.
+
+    The model's own pattern must make exactly the pairs differ that the model
+    marks, or the model is refused.
+    """
+    values = {key: int(model[variable]) for key, variable in miter.leaves.items()}
+
+    # flip about one leaf in eight, or in 32 in the upper half, away from the model in bit 0
+    width = 64
+    half = (1 << (width // 2)) - 1
+    generator = random.Random(seed)
+    patterns = {}
+    for key, value in values.items():
+        flips = generator.getrandbits(width) & generator.getrandbits(width) & generator.getrandbits(width)
+        flips &= (generator.getrandbits(width) & generator.getrandbits(width)) | half
+        patterns[key] = ((1 << width) - 1 if value else 0) ^ (flips & ~1)
+
+    # simulate the pairs' cones in both netlists
+    simulator = Signatures(cells, width)
+    new_values = simulator.simulate(new, patterns.get, simulator.mask, [new_nets[index] for index in active])
+    other_values = simulator.simulate(other, patterns.get, simulator.mask, [other_nets[index] for index in active])
+    separation = {index: new_values[new_nets[index]] ^ other_values[other_nets[index]] ^
+                  (simulator.mask if index in inverted else 0) for index in active}
+    found = [index for index in active if separation[index] & 1]
+    claimed = [index for index in active if model[differences[index]]]
+    if not found or found != claimed:
+        fail(f"the solver's model marks {len(claimed)} pairs as differing, and simulation of its leaf values {len(found)}")
+    return values, found + [index for index in active if separation[index] and not separation[index] & 1]
+
+
+def separate(solver, new, other, cells, new_nets, other_nets, inverted, names, stem, first_only):
+    """Pairs of one group that the solver's counterexamples separate, and the leaf values of the last one."""
+    miter, differences = encode(new, other, cells, new_nets, other_nets, inverted)
+    active = list(range(len(new_nets)))
+    differing = []
+    values = None
+    while active:
+        model = solve(solver, miter, [differences[position] for position in active], stem)
+        if model is None:
+            break
+        values, found = confirm(new, other, cells, new_nets, other_nets, inverted, miter, differences, model, active,
+                                f"{stem} {len(differing)}")
+        more = f" and {len(found) - 1} more" if len(found) > 1 else ""
+        log(f"solver: a counterexample separates {names[found[0]]}{more}")
+        differing.extend(found)
+        if first_only:
+            break
+        found = set(found)
+        active = [position for position in active if position not in found]
+    return differing, values
+
+
+def solve_groups(solver, jobs, size, new, other, cells, new_nets, other_nets, inverted, names, stem, first_only=False):
+    """Indices of the pairs that differ and the leaf values of a counterexample, solved in groups side by side."""
+    groups = [list(range(start, min(start + size, len(new_nets)))) for start in range(0, len(new_nets), size)]
+    differing = []
+    values = None
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = [pool.submit(separate, solver, new, other, cells, [new_nets[index] for index in group],
+                               [other_nets[index] for index in group],
+                               {position for position, index in enumerate(group) if index in inverted},
+                               [names[index] for index in group], f"{stem}_{number:03d}", first_only)
+                   for number, group in enumerate(groups)]
+        groups_of = dict(zip(futures, groups))
+        for future in as_completed(futures):
+            found, model_values = future.result()
+            differing.extend(groups_of[future][position] for position in found)
+            if found:
+                values = model_values
+                if first_only:
+                    pool.shutdown(wait=True, cancel_futures=True)
+                    break
+    log(f"solver: {len(new_nets)} pairs in {len(groups)} groups, {len(differing)} separated")
+    return sorted(differing), values
+
+
+def unproved(arguments, signatures, new, other, cells, new_nets, other_nets, names, stem, inverted=()):
+    """Indices of the net pairs that differ, first by signature and then by the solver's counterexamples."""
+    inverted = set(inverted)
+    new_values = signatures.of(new)
+    other_values = signatures.of(other)
+    differing = [index for index, (new_net, other_net) in enumerate(zip(new_nets, other_nets))
+                 if new_values[new_net] != other_values[other_net] ^ (signatures.mask if index in inverted else 0)]
+    alike = sorted(set(range(len(new_nets))) - set(differing))
+    log(f"{len(differing)} of {len(new_nets)} net pairs differ in simulation, {len(alike)} go to the solver")
+    found, _ = solve_groups(arguments.sat, arguments.jobs, arguments.group_size, new, other, cells,
+                            [new_nets[index] for index in alike], [other_nets[index] for index in alike],
+                            {position for position, index in enumerate(alike) if index in inverted},
+                            [names[index] for index in alike], stem)
+    return sorted(differing + [alike[position] for position in found])
+
+
+def prove(arguments, new, eco, cells, root_list, stem):
+    """Prove every root equal in two netlists; return None, or a counterexample by leaf key and the roots it fails."""
+    differing, values = solve_groups(arguments.sat, arguments.jobs, arguments.group_size, new, eco, cells,
+                                     [net for _, net in root_list], root_nets(eco, root_list), set(),
+                                     [root_name(root) for root, _ in root_list], stem, first_only=True)
+    if not differing:
+        return None
+    return values, [root_list[index][0] for index in differing]
 
 
 def tcl_word(text):
@@ -735,7 +846,12 @@ def run(arguments):
     log(f"read {sum(1 for name in cells if not name.endswith('*'))} cells from {len(arguments.liberty)} Liberty files")
     new = Netlist(arguments.new, arguments.top, cells)
     old = Netlist(arguments.routed, arguments.top, cells)
-    work = os.path.splitext(arguments.report)[0]
+
+    # clear the solver's files of an earlier run
+    proofs = os.path.splitext(arguments.report)[0] + ".sat"
+    shutil.rmtree(proofs, ignore_errors=True)
+    os.makedirs(proofs)
+
     new_roots = roots(new, cells, arguments.ignore_port)
     root_list = sorted(new_roots.items(), key=lambda item: root_name(item[0]))
 
@@ -749,16 +865,20 @@ def run(arguments):
         if missing:
             fail(f"{len(missing)} register inputs of {arguments.new} are missing, such as {root_name(missing[0])}")
         log(f"proving {len(root_list)} register inputs and output ports")
-        result = prove(new, old, cells, root_list, work, arguments.abc)
+        result = prove(arguments, new, old, cells, root_list, os.path.join(proofs, "proof"))
         if result is not None:
             fail(f"{arguments.routed} differs from {arguments.new} at {root_name(result[1][0])}, "
-                 f"see {work}.cec.log")
+                 f"see the logs in {proofs}")
         log(f"PASS: every register input and output port of {arguments.routed} has the function of {arguments.new}")
         return 0
 
     # find the roots whose function changed
+    signatures = Signatures(cells, arguments.patterns)
+    new_values = signatures.of(new)
+    old_values = signatures.of(old)
     present = [(root, net) for root, net in root_list if in_old(root)]
-    differing = unproved(new, old, cells, [net for _, net in present], root_nets(old, present), work, arguments.abc)
+    differing = unproved(arguments, signatures, new, old, cells, [net for _, net in present], root_nets(old, present),
+                         [root_name(root) for root, _ in present], os.path.join(proofs, "roots"))
     changed = sorted(set(root for root, _ in root_list if not in_old(root)) |
                      set(present[index][0] for index in differing), key=root_name)
     changed_registers = sorted({name for name, _ in changed if name is not None})
@@ -766,22 +886,20 @@ def run(arguments):
         f"on {len(changed_registers)} registers")
 
     # build the changed cones from routed nets of the same signature
-    # A routed net is taken only once a sweep proves it equal, or
+    # A routed net is taken only once the solver proves it equal, or
     # complementary, to the new net, so that a function that differs only in
     # rare patterns is built anew.
-    signatures = Signatures(cells, arguments.patterns)
-    new_values = signatures.of(new)
-    old_values = signatures.of(old)
     banned = set()
     for round_number in range(1, arguments.rounds + 1):
         edits, added, removed, dead_nets, neighbours, reused = plan_edits(
             arguments, cells, signatures, new, old, new_values, old_values, new_roots, changed, banned)
         pairs = sorted(reused.items())
         inverted = [index for index, (_, (_, invert)) in enumerate(pairs) if invert]
-        wrong = unproved(new, old, cells, [net for net, _ in pairs], [routed for _, (routed, _) in pairs],
-                         work, arguments.abc, inverted) if pairs else []
+        wrong = unproved(arguments, signatures, new, old, cells, [net for net, _ in pairs],
+                         [routed for _, (routed, _) in pairs], [net for net, _ in pairs],
+                         os.path.join(proofs, f"nets{round_number}"), inverted) if pairs else []
         log(f"round {round_number}: {len(added)} cells to add, {len(removed)} to remove, "
-            f"{len(pairs)} routed nets taken, {len(wrong)} of them not proved")
+            f"{len(pairs)} routed nets taken, {len(wrong)} of them not equal")
         if not wrong:
             break
         banned.update((pairs[index][0], pairs[index][1][0]) for index in wrong)
@@ -790,9 +908,9 @@ def run(arguments):
 
     # prove the edited netlist
     eco = old.edited(edits, cells, "eco")
-    result = prove(new, eco, cells, root_list, work, arguments.abc)
+    result = prove(arguments, new, eco, cells, root_list, os.path.join(proofs, "proof"))
     if result is not None:
-        fail(f"the edited netlist differs from {arguments.new} at {root_name(result[1][0])}, see {work}.cec.log")
+        fail(f"the edited netlist differs from {arguments.new} at {root_name(result[1][0])}, see the logs in {proofs}")
     log(f"every register input and output port of the edited netlist proved equal to {arguments.new}")
 
     # write the edits and the report
@@ -834,13 +952,22 @@ def main():
     parser.add_argument("--inverter", help="master of the inverter put on a net whose complement exists")
     parser.add_argument("--patterns", type=int, default=8192, help="random patterns of the signatures")
     parser.add_argument("--rounds", type=int, default=20, help="most rounds of counterexamples")
-    parser.add_argument("--abc", default="yosys-abc", help="ABC, which proves the roots equal")
+    parser.add_argument("--sat", required=True,
+                        help="SAT solver command, called as CMD F.cnf F.lrat; exit 20 with an LRAT proof is UNSAT, 10 is SAT")
+    parser.add_argument("--jobs", type=int, default=4, help="solver runs side by side")
+    parser.add_argument("--group-size", type=int, default=100, help="most net pairs in one solver run")
     parser.add_argument("--edits", help="Tcl edits to write")
     parser.add_argument("--report", required=True, help="report to write; its proof files go beside it")
     parser.add_argument("--check", action="store_true", help="only prove the routed netlist equal to the new one")
     arguments = parser.parse_args()
     if not arguments.check and not arguments.edits:
         parser.error("--edits is needed unless --check is given")
+    arguments.sat = shlex.split(arguments.sat)
+    if not arguments.sat:
+        parser.error("--sat names no command")
+
+    # deep cones recurse once per gate
+    sys.setrecursionlimit(200000)
     return run(arguments)
 
 
