@@ -59,3 +59,33 @@ ssa_top,setup_slack_ns,0.059372
 ssa_top,synth_cells,95905
 ssa_top,timed_endpoints,108646
 ssa_top,wire_length_um,1.26823e+06
+ssa_top_eco1,bench_credit_egress_beats,2347
+ssa_top_eco1,bench_credit_frames,35
+ssa_top_eco1,bench_credit_frames_naked,0
+ssa_top_eco1,bench_credit_frames_on_credit,35
+ssa_top_eco1,bench_credit_frames_without_credit,0
+ssa_top_eco1,bench_credit_withheld_egress_gbps,25.6
+ssa_top_eco1,bench_credit_withheld_ingress_gbps,25.6
+ssa_top_eco1,bench_credit_withheld_lane0_receive_gbps,2.82
+ssa_top_eco1,bench_credit_withheld_other_lanes_transmit_gbps,22.36
+ssa_top_eco1,bench_dut_egress_gbps,25.6
+ssa_top_eco1,bench_dut_ingress_gbps,25.6
+ssa_top_eco1,bench_header_closed_ns,52.1
+ssa_top_eco1,bench_header_open_ns,48.8
+ssa_top_eco1,bench_one_lane_egress_gbps,19.25
+ssa_top_eco1,bench_one_lane_ingress_gbps,0.41
+ssa_top_eco1,bench_two_lanes_egress_gbps,24.83
+ssa_top_eco1,bench_two_lanes_ingress_gbps,0.41
+ssa_top_eco1,cell_area_um2,20490.5
+ssa_top_eco1,core_area_um2,116054
+ssa_top_eco1,die_area_um2,117573
+ssa_top_eco1,excepted_endpoints,1599
+ssa_top_eco1,exceptions,22
+ssa_top_eco1,hold_slack_ns,0.007239
+ssa_top_eco1,max_delays_ns,9.166
+ssa_top_eco1,period_ns,0.83325
+ssa_top_eco1,power_mw,217.587
+ssa_top_eco1,setup_slack_ns,0.059261
+ssa_top_eco1,synth_cells,95905
+ssa_top_eco1,timed_endpoints,108646
+ssa_top_eco1,wire_length_um,1.26823e+06
