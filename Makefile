@@ -108,9 +108,13 @@ slack: build/lane/final.odb build/top/final.odb
 # every configuration rebuilt and signed off, with the own checks
 # Release 1.0's two levels and ECO 1's two levels run side by side where
 # their inputs allow. Each step pins its threads, and the steps that can run
-# together add up to the machine's 15 cores: the top's layout (8) beside the
-# lane's sign-off (4) and the ECO lane's layout and sign-off (3). The two top
-# sign-off runs take about 28 GB each, so they run one after the other.
+# together add up to at most the machine's 15 cores: the top's layout (8)
+# beside the lane's sign-off (4) and the ECO lane's layout and sign-off (3),
+# then the two top sign-off runs (4 each). A top sign-off run took 6,325 s at
+# 8 threads, most of it in one single-threaded constraint audit, so the two
+# run side by side; each starts once its lane's sign-off has ended, which
+# keeps the lanes' runs out of the top runs' memory. At 8 threads a top run
+# was seen to take about 28 GB, and at 4 it starts fewer tools at once.
 # SIGNOFF_ARGS adds options to every run, such as --record or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := signoff-flow-lane signoff-eco1-synth signoff-lane signoff-own-lane signoff-flow-top \
@@ -149,8 +153,8 @@ signoff-own-eco1-lane: signoff-eco1-lane
 	$(MAKE) --no-print-directory own-lane OWN_LANE_DIR=$(ECO1_LANE_DIR) OWN_DIR=build/own-eco1 \
 	  OWN_LANE_DESIGN=designs/ssa_lane_eco1.json OWN_LANE_FLOORPLAN=$(LANE_DIR)/2_2_scan.def
 
-signoff-top: signoff-flow-top
-	$(SIGNOFF) run signoff/ssa_top.toml -j 8 $(SIGNOFF_ARGS)
+signoff-top: signoff-flow-top signoff-lane
+	$(SIGNOFF) run signoff/ssa_top.toml -j 4 $(SIGNOFF_ARGS)
 
 signoff-own-top: signoff-top
 	$(MAKE) --no-print-directory own-top
@@ -158,8 +162,8 @@ signoff-own-top: signoff-top
 signoff-eco1-flow-top: signoff-flow-top signoff-eco1-flow-lane
 	$(MAKE) --no-print-directory eco1-flow-top FLOW_THREADS=4
 
-signoff-eco1-top: signoff-eco1-flow-top signoff-eco1-lane signoff-top
-	$(SIGNOFF) run signoff/ssa_top_eco1.toml -j 8 $(SIGNOFF_ARGS)
+signoff-eco1-top: signoff-eco1-flow-top signoff-eco1-lane
+	$(SIGNOFF) run signoff/ssa_top_eco1.toml -j 4 $(SIGNOFF_ARGS)
 
 signoff-own-eco1-top: signoff-eco1-top
 	$(MAKE) --no-print-directory own-top OWN_LANE_DIR=$(ECO1_LANE_DIR) OWN_TOP_DIR=$(ECO1_TOP_DIR) OWN_DIR=build/own-eco1 \
