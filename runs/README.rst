@@ -193,3 +193,66 @@ says sign-off. Records explain the cause and the fix.
      - 0
      - lane 3,797 um2, top 20,491 um2 of cells
      - :doc:`r07_release_2`
+   * - eco1-stage-1
+     - 369bc64
+     - ``ssa_lane``, ECO 1
+     - ``make eco1-flow-lane FLOW_THREADS=8`` on release 1.0's routed lane:
+       137 cells added, 127 removed, none moved, 14 added by repair, proof of
+       the final netlist passed
+     - +105.7 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - 3,798 um2 of cells
+     - :doc:`r08_eco1`
+   * - eco1-layout-lane
+     - 369bc64
+     - ``ssa_lane``, ECO 1
+     - sign-off with ``--only`` the layout and timing checks, before the bench
+       patch; all 22 passed
+     - +106.0 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 0
+     - 0
+     - 3,798 um2 of cells
+     - :doc:`r08_eco1`
+   * - eco1-layout-top
+     - 1054452
+     - ``ssa_top``, ECO 1
+     - sign-off with ``--only`` the layout and timing checks, stopped after
+       routing; frozen failed (a start equal to the final layout is refused),
+       power and ir failed for want of the ECO lane's report, the rest passed
+     - slack check passed (sign-off)
+     - 0
+     - slack check passed (sign-off)
+     - 0
+     - not reached
+     - 20,491 um2 of cells
+     - :doc:`r08_eco1`
+   * - eco1-lane-1
+     - 7404fb1
+     - ``ssa_lane``, ECO 1
+     - whole sign-off with ``--record``; SIGNOFF PASS, 28 checks; mutants 30 of
+       30 and 19 of 20; own checks passed
+     - +106.0 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 0
+     - 0
+     - 3,798 um2 of cells
+     - :doc:`r08_eco1`
+   * - eco1-top-1
+     - 3154a8b
+     - ``ssa_top``, ECO 1
+     - whole sign-off with ``--record`` on a rebuild from an empty
+       ``build/``; SIGNOFF PASS, 30 checks, 6,325 s; frozen: nothing added,
+       removed or moved; own checks passed
+     - +59.3 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 20,491 um2 of cells
+     - :doc:`r08_eco1`
