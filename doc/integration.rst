@@ -15,6 +15,38 @@ with the release bars (SIGNOFF PASS). ``make handoff`` wrote the hand-off set
 from its databases, and the manifests name the commit and the checksum of each
 file.
 
+Release 1.1
+-----------
+
+Release 1.1 (commit 9b98f02) is release 1.0 with ECO 1, a change of the lane's
+link layer made on release 1.0's routed lane: when the full receive FIFO cuts
+a frame, the lane now ends the part already delivered with a last word marked
+bad, as the interface specification (section Word FIFO words) asks. Its
+hand-off set comes from ``make eco1-handoff``, which runs ``make handoff`` on
+the ECO's databases and writes ``build/handoff-eco1/ssa_lane`` and
+``build/handoff-eco1/ssa_top`` with the same files as below. Each manifest
+carries a ``change`` line that names the ECO. Run eco1-release-1 signed off
+both ECO levels with the release bars at that commit and wrote the set.
+
+What changes for you against release 1.0:
+
+- The lane's ports, pins, LEF, outline and clock trees are release 1.0's; the
+  LEF has the same checksum. No top floorplan or routing needs to change.
+- The lane's GDS, database, netlists, SPEF and Liberty views are new. The
+  ECO added 151 cells (137 of its own, 13 hold buffers and a slew buffer),
+  removed 127 and moved none. The new flop ``u_link.last_owed`` sits in scan
+  chain 1, which is now 1,705 flops long; the other three chains keep their
+  length and order.
+- The top's database and LEF have release 1.0's checksums. Its GDS holds the
+  ECO lane, and its Liberty views are written again with the ECO lane's.
+- Timing at the lane's boundary moved by less than a picosecond in the
+  sign-off of the ECO top (setup at SS +59.3 ps against +59.4 ps, hold at FF
+  +10.4 ps in func and +7.2 ps in shift). The lane view check passed at SS,
+  TT and FF on the ECO lane.
+
+The figures below remain release-2's unless a figure of release 1.1 is given
+beside them; the release notes list release 1.1's.
+
 Hand-off views
 --------------
 

@@ -8,6 +8,84 @@ core clock. It is delivered as two hardened levels: the lane partition
 ``ssa_lane``, placed eight times, and the top ``ssa_top`` with the lanes and
 19 SRAMs.
 
+Release 1.1
+-----------
+
+Release 1.1 is commit ``9b98f02`` (9b98f0234a23453016e94b22432bd2728e63ce3d):
+release 1.0 with ECO 1. When the full receive FIFO cut a frame, release 1.0's
+lane wrote no last word for it, where the interface specification (section
+Word FIFO words) asks for a last word marked bad, so the top joined the part
+already delivered to the next frame. ECO 1 changes the lane's link layer on
+release 1.0's routed lane: one new flop, 137 new cells and 14 repair buffers,
+127 cells removed, none moved, 494 nets routed again. It keeps every other
+cell, the clock trees, the ports, the pins and the outline, and the top's
+layout whole. The ECO's record, with its stage, goals and runs, is
+``runs/r08_eco1.rst``.
+
+From a clean checkout of the release commit with an empty ``build/``,
+``make signoff SIGNOFF_ARGS=--release`` (run eco1-release-1, 9,376 s) rebuilt
+release 1.0's two levels from the RTL, made the ECO on the rebuilt lane and
+signed off all four configurations with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS ssa_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssa_lane_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ssa_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Nothing was open in ``signoff/pending``, and every figure lay within the
+``record`` bounds of ``runs/signoff.csv``; release 1.0's levels gave
+release-2's figures. Every own check of the four levels passed in the same
+run. The ECO's frozen checks passed: at the lane, nothing changed beyond the
+listed cells, and at the top nothing was added, removed or moved.
+
+=====================================  ===============================================
+Figure (eco1-release-1)                Release 1.0 / release 1.1
+=====================================  ===============================================
+Setup at SS, lane, sign-off            +106.5 / +106.0 ps
+Hold at FF, lane, sign-off             +8.4 / +9.5 ps (func), +1.4 / +9.5 ps (shift)
+Setup at SS, top, sign-off             +59.4 / +59.3 ps
+Hold at FF, top, sign-off              +10.4 / +10.4 ps (func), +7.1 / +7.2 ps (shift)
+Flat timing, own check                 func setup +47.8 / +47.8 ps, func hold at FF
+                                       +8.9 / +10.1 ps, shift hold at FF +2.2 / +2.3 ps
+Hold buffers, lane                     4.16% / 4.18% of the cell area
+Mutants caught, lane                   30 of 30 and 19 of 20 / the same
+=====================================  ===============================================
+
+``make eco1-handoff`` then wrote release 1.1's hand-off set from the ECO's
+databases in the same clean checkout, into ``build/handoff-eco1``, with the
+files of release 1.0's set. Both manifests name commit 9b98f02 with a clean
+tree and carry the line ``change ECO 1 (eco/eco1) on release 1.0's routed
+lane, in a top that keeps release 1.0's layout``. The lane's LEF and the top's
+database and LEF have release 1.0's checksums; the lane's database, netlists,
+SPEF and Liberty views and both GDS files are new:
+
+.. code-block:: text
+
+   926a8ae53d4df9e64c0d2cd2bfe9eefb81613fbae9575bd35f31df9ffbbbbe9c  ssa_lane.gds
+   10d3afb04c59205252daf35feb2a75fc4f04592a55109dcff1f532dc34f766bc  ssa_lane.lef
+   9226fe023a6f94c25dbf067048e3cb0ea3302b16b5ddcb90fc19a506523163d5  ssa_lane.odb
+   21dcfdfcb0cf1c18dcc23d7764105a82599f483349d4c6ddf0345ea76a91c3aa  ssa_top.gds
+   5410800955ed783174c8e645058b96cdbb7d82212bb09b4119214d5e097d792a  ssa_top.lef
+   2440128b3146775e17a12d432835b4cf19072adc2afe5efb87774a91bb253895  ssa_top.odb
+
+Not checked in release 1.1, beyond the list of release 1.0 below, whose item
+on the cut frame ECO 1 closes:
+
+- The top's bench reaches the ECO's case only by stopping ``core_clk`` for
+  300 ns while host 0 sends, because a host that sends without credit while
+  the DUT egress holds staging full does not fill the receive FIFO at the top
+  (Verification section of the specification, ECO 1 benches).
+- A frame that the lane drops whole at a full receive FIFO uses up a credit
+  that the top never grants again, in release 1.0 and 1.1 alike.
+- A hand-made fault that takes ``last_owed`` out of the lane's drop condition
+  survives both benches.
+- ``make signoff`` runs the two top sign-off runs side by side; in the
+  release run they came within 1.8 GB of the machine's memory, and a watch
+  outside the project stopped some of their tools for minutes until swap was
+  added (``runs/r09_release_1_1.rst``).
+
 Release 1.0
 -----------
 

@@ -256,3 +256,17 @@ says sign-off. Records explain the cause and the fix.
      - 0
      - 20,491 um2 of cells
      - :doc:`r08_eco1`
+   * - eco1-release-1
+     - 9b98f02
+     - all four configurations
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean clone with an
+       empty ``build/``, 9,376 s; SIGNOFF PASS at ``ssa_lane`` (28),
+       ``ssa_top`` (30), ``ssa_lane_eco1`` (29) and ``ssa_top_eco1`` (31);
+       own checks passed; ``make eco1-handoff`` wrote release 1.1's set
+     - +106.0 lane, +59.3 top (sign-off)
+     - 0
+     - +9.5 lane, +7.2 top (sign-off)
+     - 0
+     - 0
+     - lane 3,798 um2, top 20,491 um2 of cells
+     - :doc:`r09_release_1_1`
