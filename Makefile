@@ -113,8 +113,10 @@ slack: build/lane/final.odb build/top/final.odb
 # then the two top sign-off runs (4 each). A top sign-off run took 6,325 s at
 # 8 threads, most of it in one single-threaded constraint audit, so the two
 # run side by side; each starts once its lane's sign-off has ended, which
-# keeps the lanes' runs out of the top runs' memory. At 8 threads a top run
-# was seen to take about 28 GB, and at 4 it starts fewer tools at once.
+# keeps the lanes' runs out of the top runs' memory. Side by side at 4
+# threads each, the two top runs of eco1-release-1 left as little as 1.8 GB
+# of the machine's 47 GB free, so give the machine swap before this target
+# (record r09 in runs/).
 # SIGNOFF_ARGS adds options to every run, such as --record or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := signoff-flow-lane signoff-eco1-synth signoff-lane signoff-own-lane signoff-flow-top \
