@@ -141,4 +141,5 @@ CI
 
 ``.ci/run`` then ran alone on the machine, from a clean clone of commit
 9b98f02 with an empty ``build/``, an empty ``HOME`` and the system's
-``PATH``. Its time is recorded below once the run ends.
+``PATH``. It passed (exit 0, last line ``ci: done``) in 1,231 s. Only
+edits of documents went on beside it.
