@@ -124,6 +124,32 @@ receive FIFO's control and the link layer's drop logic were placed.
 .. image:: eco1_lane.png
    :width: 300
 
+Benches
+-------
+
+``eco/eco1/bench.patch`` gives the lane's ``credit_overrun`` run four stalls
+of the agent and makes it part of the ECO lane's bench set, and makes the
+top's ``one_lane`` run stop ``core_clk`` for 300 ns while host 0 sends
+(specification, section ECO 1 benches). The top run that was first asked for,
+a host that sends without credit while the DUT egress holds staging full,
+filled lane 0's receive FIFO to no more than 2 of its 26 words at the top,
+because the top keeps reading it, so it could not reach the cut frame; the
+stop of ``core_clk`` stands in for it. Each run was made on release 1.0's RTL
+with the ECO's benches and failed, with these first messages:
+
+=============================  ======================================================================
+Run on release 1.0's RTL       First message
+=============================  ======================================================================
+lane, ``credit_overrun``       ``credit: an event cut lane 0 frame 4 (131 words, on credit) after 29 words``
+top, ``one_lane``              the RTL's assertion ``agent rx: frame longer than 131 words``; without
+                               assertions, ``credit: lane 0 frame 18 (131 words, on credit) was cut
+                               short after 90 words``
+=============================  ======================================================================
+
+Both pass on the patched RTL in the ECO's sign-off runs (eco1-lane-1,
+eco1-top-1 and eco1-release-1). The credit monitor keeps its strict rule in
+every other run.
+
 Sign-off configurations
 -----------------------
 
