@@ -87,15 +87,16 @@ bench-depths:
 .PHONY: flow
 flow: flow-lane flow-top
 
-# constraints and taps of each placed level
+# constraints and taps of each placed level, at the grade that GRADE names
+GRADE_CONFIG := $(if $(GRADE_SUFFIX),_$(GRADE))
 .PHONY: early early-lane early-top
 early: early-lane early-top
 
-early-lane: build/lane/3_place.odb
-	$(SIGNOFF) run signoff/ssa_lane.toml --early build/lane/3_place.def --out $(SIGNOFF_OUT)/early-lane
+early-lane: $(LANE_DIR)/3_place.odb
+	$(SIGNOFF) run signoff/ssa_lane$(GRADE_CONFIG).toml --early $(LANE_DIR)/3_place.def --out $(SIGNOFF_OUT)/early-lane$(GRADE_SUFFIX)
 
-early-top: build/top/3_place.odb
-	$(SIGNOFF) run signoff/ssa_top.toml --early build/top/3_place.def --out $(SIGNOFF_OUT)/early-top
+early-top: $(TOP_DIR)/3_place.odb
+	$(SIGNOFF) run signoff/ssa_top$(GRADE_CONFIG).toml --early $(TOP_DIR)/3_place.def --out $(SIGNOFF_OUT)/early-top$(GRADE_SUFFIX)
 
 # worst slack of the last stage against the open items
 .PHONY: slack
@@ -170,3 +171,39 @@ signoff-eco1-top: signoff-eco1-flow-top signoff-eco1-lane
 signoff-own-eco1-top: signoff-eco1-top
 	$(MAKE) --no-print-directory own-top OWN_LANE_DIR=$(ECO1_LANE_DIR) OWN_TOP_DIR=$(ECO1_TOP_DIR) OWN_DIR=build/own-eco1 \
 	  OWN_TOP_DESIGN=designs/ssa_top_eco1.json
+
+# the 1,300 MHz grade: release 1.1's function with core_clk at 769.2 ps
+# Both levels build in folders of their own with the same scripts (GRADE in
+# flow/flow.mk), keep the 1,200 MHz grade's pins, and are signed off with
+# the own checks. The lane's layout runs at 8 threads, then the lane's
+# sign-off (4) beside the top's layout (8), then the top's sign-off (8)
+# alone, since the top's own checks read the lane's sign-off report.
+GRADE_1300 := $(MAKE) --no-print-directory GRADE=1300
+GRADE_1300_OWN := OWN_LANE_DIR=build/lane-1300 OWN_TOP_DIR=build/top-1300 OWN_DIR=build/own-1300 \
+  OWN_LANE_DESIGN=designs/ssa_lane_1300.json OWN_TOP_DESIGN=designs/ssa_top_1300.json \
+  OWN_SCHEDULE=doc/clock_schedule_1300.rst
+GRADE_1300_STEPS := signoff-1300-flow-lane signoff-1300-lane signoff-1300-own-lane signoff-1300-flow-top \
+  signoff-1300-top signoff-1300-own-top
+.PHONY: signoff-1300 $(GRADE_1300_STEPS)
+signoff-1300:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 2 $(GRADE_1300_STEPS); status=$$?; \
+	echo "signoff-1300: both levels of the grade in $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+signoff-1300-flow-lane:
+	$(GRADE_1300) flow-lane FLOW_THREADS=8
+
+signoff-1300-lane: signoff-1300-flow-lane
+	$(SIGNOFF) run signoff/ssa_lane_1300.toml -j 4 $(SIGNOFF_ARGS)
+
+signoff-1300-own-lane: signoff-1300-lane
+	$(GRADE_1300) own-lane $(GRADE_1300_OWN)
+
+signoff-1300-flow-top: signoff-1300-flow-lane
+	$(GRADE_1300) flow-top FLOW_THREADS=8
+
+signoff-1300-top: signoff-1300-flow-top signoff-1300-lane
+	$(SIGNOFF) run signoff/ssa_top_1300.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-1300-own-top: signoff-1300-top
+	$(GRADE_1300) own-top $(GRADE_1300_OWN)

@@ -2,10 +2,12 @@
 
 source /opt/signoff/sdc.tcl
 
+# speed grade: core_period, core_bound and core_budget
+source constraints/ssa_grade.tcl
+
 # core_clk
-# A quarter of the lane clocks' period, so that the timer finds a common
-# period for the paths between them.
-create_clock -name core_clk -period 833.25 [get_ports core_clk]
+# Its period is the speed grade's: see constraints/ssa_grade.tcl.
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -65,16 +67,16 @@ set_output_delay {*}[at_mean_arrival tx_clk] -min 0 $phy_outputs
 
 # core port towards the lane agent
 # The lane agent sits directly under the lane, so a core_clk cycle is split
-# at the south pins: the agent has 400 ps from its registers to a lane input
-# and from a lane output to its registers, which leaves the lane about
-# 400 ps on each side. The hold side allows 30 ps of skew between the agent's
-# registers and the lane's.
+# at the south pins: the agent has core_budget (400 ps at 1,200 MHz, 369 ps
+# at 1,300 MHz) from its registers to a lane input and from a lane output to
+# its registers, which leaves the lane about as much on each side. The hold
+# side allows 30 ps of skew between the agent's registers and the lane's.
 set core_inputs [get_ports {rxq_ready txq_data[*] txq_valid rx_credit_count[*]
   tx_complete_count[*] tx_pending_count[*] close_ack cfg_enable cfg_credit_timeout[*]}]
 set core_outputs [get_ports {rxq_data[*] rxq_valid txq_ready sts_crc_errors[*]}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 400 $core_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -max $core_budget $core_inputs
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $core_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max 400 $core_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -max $core_budget $core_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min -30 $core_outputs
 
 # scan chain ends
@@ -82,30 +84,42 @@ set_output_delay {*}[at_mean_arrival core_clk] -min -30 $core_outputs
 # get the core port budget. Nothing samples the chain outputs outside shift:
 # they are bounded like an asynchronous output, within one core cycle of the
 # last flop of each chain.
-set_input_delay {*}[at_mean_arrival core_clk] -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival core_clk] -max $core_budget [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in[*]}]
-set_max_delay 833 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_bound -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
+
+# chain inputs into chain heads on rx_clk and tx_clk
+# A chain that starts on a lane clock's register has a setup check from
+# scan_in through the scan input even with scan_en low. At 1,200 MHz the
+# timer finds the common period of core_clk and the lane clocks. A grade
+# without one (core_common_period 0) would take the nearest edges in reach,
+# a fraction of a core cycle apart, so it bounds these paths by one lane
+# clock period, as the top does for its chain inputs.
+if {!$core_common_period} {
+  # the chain heads on rx_clk and tx_clk, one lane clock period after scan_in
+  set_max_delay 3333 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+}
 
 # resets
 # Each reset asserts asynchronously at the synchronizers of its domain. The
 # bound keeps the assertion inside one cycle of the fastest clock, so every
 # synchronizer of a domain takes it on the same edge.
 set reset_inputs [get_ports {core_rst_n tx_rst_n rx_rst_n}]
-set_max_delay 833 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # tx_clk to core_clk: receive word FIFO and the CRC error count
 # The write pointer and the CRC error count cross as Gray codes, and the
 # FIFO storage is read only after its pointer has crossed. One core cycle
 # keeps the bits of each code, and the words behind it, within one sample.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clocks core_clk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
 
 # core_clk to tx_clk: transmit word FIFO, the three counts and close_ack
 # These change at most once a core cycle, so their Gray bits must land
 # within one core cycle of each other.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
 
 # rx_clk to tx_clk: elastic buffer

@@ -2,10 +2,12 @@
 
 source /opt/signoff/sdc.tcl
 
+# speed grade: core_period, core_bound and core_budget
+source constraints/ssa_grade.tcl
+
 # core_clk
-# A quarter of the lane clocks' period, so that the timer finds a common
-# period for the paths between them.
-create_clock -name core_clk -period 833.25 [get_ports core_clk]
+# Its period is the speed grade's: see constraints/ssa_grade.tcl.
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -89,10 +91,10 @@ set_output_delay -clock dut_clk -min 0 $dut_outputs
 # and rx_clk_k, which a false path would leave as an unbounded crossing.
 # Nothing samples the chain outputs outside shift: they are bounded like an
 # asynchronous output, within one core cycle of the last flop of each chain.
-set_input_delay {*}[at_mean_arrival core_clk] -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival core_clk] -max $core_budget [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in[*]}]
 set_max_delay 3333 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_max_delay 833 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_bound -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # resets
@@ -100,7 +102,7 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # bound keeps the assertion inside one cycle of the fastest clock, so every
 # synchronizer of a domain takes it on the same edge.
 set reset_inputs [get_ports {core_rst_n tx_rst_n rx_rst_n_* dut_rst_n}]
-set_max_delay 833 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # partition resets
@@ -108,25 +110,25 @@ set_false_path -hold -from $reset_inputs
 # inside, so their reset pins get the same bound as the top's ports.
 set partitions [get_cells -filter "ref_name == ssa_lane" *]
 set partition_resets [get_pins -of_objects $partitions -filter "direction == input && name =~ *_rst_n"]
-set_max_delay 833 -ignore_clock_latency -to $partition_resets
+set_max_delay $core_bound -ignore_clock_latency -to $partition_resets
 set_false_path -hold -to $partition_resets
 
 # core_clk to tx_clk: configuration into the partitions
 # cfg_enable and cfg_credit_timeout enter each partition's tx_clk
 # synchronizer. They change at most once a core cycle, so their bits must
 # land within one core cycle of each other.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
 
 # dut_clk to core_clk: ingress FIFO and the reset handshake
 # The write pointer crosses as a Gray code and the storage is read only after
 # it has crossed. One core cycle keeps the bits of the code, and the words
 # behind it, within one sample.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks dut_clk] -to [get_clocks core_clk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks dut_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks dut_clk] -to [get_clocks core_clk]
 
 # core_clk to dut_clk: egress FIFO and the reset handshake
 # The write pointer changes at most once a core cycle, so its Gray bits must
 # land within one core cycle of each other.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dut_clk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dut_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dut_clk]

@@ -6,6 +6,9 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 source $flow_dir/platform.tcl
 
+# speed grade: ssa_grade (MHz) and core_period (ps), as the constraints read them
+source $flow_dir/../constraints/ssa_grade.tcl
+
 # commands of the layout tool beyond OpenROAD's, such as keep_net_layers
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
@@ -227,4 +230,50 @@ proc report_vt_share {name} {
   close $summary
   puts [format "flow: %s cells RVT %d, LVT %d, SLVT %d (%.1f%%)" $name \
     [dict get $counts R] [dict get $counts L] [dict get $counts SL] $share]
+}
+
+# place every port's pin where another floorplan's DEF has it
+# A speed grade other than 1,200 MHz takes the 1,200 MHz grade's pins, so
+# that both grades drop into the same chip floorplan. Every port must find
+# its pin there, and every pin there a port.
+proc place_pins_from_def {def_file} {
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_dbu]} {
+    error "place_pins_from_def: $def_file has no units"
+  }
+  set first [string first "\nPINS " $text]
+  set last [string first "\nEND PINS" $text]
+  if {$first < 0 || $last < 0} {
+    error "place_pins_from_def: $def_file has no pins"
+  }
+  set pattern {- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+  set ports [lmap port [get_ports *] {get_name $port}]
+  set placed {}
+  foreach {- name layer x0 y0 x1 y1 x y} [regexp -all -inline -- $pattern [string range $text $first $last]] {
+    if {$name ni $ports} {
+      error "place_pins_from_def: $def_file places $name, which is no port here"
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {double($x) / $def_dbu}] [expr {double($y) / $def_dbu}]] \
+      -pin_size [list [expr {double($x1 - $x0) / $def_dbu}] [expr {double($y1 - $y0) / $def_dbu}]]
+    lappend placed $name
+  }
+  # place_pin fixes them; the 1,200 MHz grade's pins stand as placed
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      $bpin setPlacementStatus PLACED
+    }
+  }
+  set missing {}
+  foreach port $ports {
+    if {$port ni $placed} {
+      lappend missing $port
+    }
+  }
+  if {[llength $missing] || [llength $placed] != [llength $ports]} {
+    error "place_pins_from_def: $def_file places [llength $placed] of [llength $ports] ports; missing [lrange $missing 0 4]"
+  }
+  puts "flow: placed [llength $placed] pins as $def_file has them"
 }

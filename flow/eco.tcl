@@ -41,9 +41,12 @@ proc eco_scan_inputs {} {
       if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
         continue
       }
+      # A load that is a delay cell already counts as delayed, unless
+      # eco_scan_hold_every_input is set.
+      set every [expr {[info exists ::eco_scan_hold_every_input] && $::eco_scan_hold_every_input}]
       set loads {}
       foreach load [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$load isInputSignal] && ![string match HB* [[[$load getInst] getMaster] getName]]} {
+        if {[$load isInputSignal] && ($every || ![string match HB* [[[$load getInst] getMaster] getName]])} {
           lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
         }
       }

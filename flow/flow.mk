@@ -27,22 +27,39 @@ define gds_merge
 	  if [ $$status -ne 0 ]; then tail -20 $(dir $(2))logs/gds_merge.log; exit $$status; fi
 endef
 
+# speed grade
+# GRADE names it in MHz, and the constraints read it as SSA_GRADE. The
+# 1,200 MHz grade builds rtl/ in build/lane and build/top. Another grade
+# builds release 1.1's function, rtl/ with ECO 1's patch (the copy that
+# eco/eco.mk patches), in folders of its own, with the same scripts.
+GRADE ?= 1200
+export SSA_GRADE := $(GRADE)
+GRADE_SUFFIX := $(if $(filter 1200,$(GRADE)),,-$(GRADE))
+GRADE_TREE := $(if $(GRADE_SUFFIX),build/eco1/tree/)
+GRADE_SOURCES := $(if $(GRADE_SUFFIX),build/eco1/tree/patched)
+
+# Another grade takes the 1,200 MHz grade's pins from its floorplans, which
+# its floorplan stamps build first.
+GRADE_PINS_LANE := $(if $(GRADE_SUFFIX),build/lane/2_1_floorplan.def)
+GRADE_PINS_TOP := $(if $(GRADE_SUFFIX),build/top/2_1_floorplan.def)
+
 # lane sources
 # LANE_DEPTH picks another word FIFO depth in a folder of its own, through a
 # copy of the package.
 LANE_DEPTH ?=
-LANE_DIR := build/lane$(if $(LANE_DEPTH),-depth$(LANE_DEPTH))
+LANE_DIR := build/lane$(if $(LANE_DEPTH),-depth$(LANE_DEPTH))$(GRADE_SUFFIX)
 LANE_SDC := constraints/ssa_lane_func.sdc
 LANE_SHIFT_SDC := constraints/ssa_lane_shift.sdc
-LANE_PACKAGE := $(if $(LANE_DEPTH),$(LANE_DIR)/package/ssa_pkg.sv,rtl/common/ssa_pkg.sv)
-LANE_RTL = $(LANE_PACKAGE) $(sort $(filter-out rtl/common/ssa_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/lane/*.sv))
+LANE_PACKAGE := $(if $(LANE_DEPTH),$(LANE_DIR)/package/ssa_pkg.sv,$(GRADE_TREE)rtl/common/ssa_pkg.sv)
+LANE_RTL = $(LANE_PACKAGE) $(addprefix $(GRADE_TREE),\
+  $(sort $(filter-out rtl/common/ssa_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/lane/*.sv)))
 
-$(LANE_DIR)/package/ssa_pkg.sv: rtl/common/ssa_pkg.sv
+$(LANE_DIR)/package/ssa_pkg.sv: $(GRADE_TREE)rtl/common/ssa_pkg.sv
 	@mkdir -p $(@D)
 	sed -E 's/(parameter int WORD_FIFO_DEPTH = )[0-9]+/\1$(LANE_DEPTH)/' $< > $@
 
 # lane synthesis
-$(LANE_DIR)/synth.stamp: flow-force $(if $(LANE_DEPTH),$(LANE_PACKAGE))
+$(LANE_DIR)/synth.stamp: flow-force $(GRADE_SOURCES) $(if $(LANE_DEPTH),$(LANE_PACKAGE))
 	$(call content_stamp,$(LANE_RTL) tools/synth.tcl $(LANE_SDC))
 
 $(LANE_DIR)/synth.v: $(LANE_DIR)/synth.stamp
@@ -50,10 +67,11 @@ $(LANE_DIR)/synth.v: $(LANE_DIR)/synth.stamp
 
 # lane layout stages
 $(LANE_DIR)/floorplan.stamp: flow-force
-	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/floorplan.tcl $(LANE_SDC))
+	$(if $(GRADE_PINS_LANE),@$(MAKE) --no-print-directory lane-floorplan GRADE=1200 LANE_DEPTH=)
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/floorplan.tcl $(LANE_SDC) $(GRADE_PINS_LANE))
 
 $(LANE_DIR)/2_1_floorplan.odb: $(LANE_DIR)/synth.v $(LANE_DIR)/floorplan.stamp
-	$(call layout_step,flow/ssa_lane/floorplan.tcl,$(LANE_DIR),$(LANE_SDC))
+	$(call layout_step,flow/ssa_lane/floorplan.tcl,$(LANE_DIR),$(LANE_SDC),$(if $(GRADE_PINS_LANE),GRADE_PINS_DEF=$(GRADE_PINS_LANE)))
 
 $(LANE_DIR)/scan.stamp: flow-force
 	$(call content_stamp,$(FLOW_COMMON) flow/scan_swap.tcl)
@@ -136,15 +154,16 @@ lane-check: $(LANE_DIR)/3_place.odb
 
 # top sources
 # The lanes are hardened blocks, read by their views.
-TOP_DIR ?= build/top
+TOP_DIR ?= build/top$(GRADE_SUFFIX)
 TOP_SDC := constraints/ssa_top_func.sdc
-TOP_RTL = rtl/common/ssa_pkg.sv $(sort $(filter-out rtl/common/ssa_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)) rtl/lane/ssa_lane.sv
+TOP_RTL = $(addprefix $(GRADE_TREE),rtl/common/ssa_pkg.sv \
+  $(sort $(filter-out rtl/common/ssa_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)) rtl/lane/ssa_lane.sv)
 TOP_MACRO_VIEWS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 TOP_BLOCKS := BLOCK_LEFS=$(abspath $(LANE_DIR)/ssa_lane.lef) BLOCK_LIBS=$(abspath $(LANE_DIR)/ssa_lane_slow.lib) \
   BLOCK_LIBS_FF=$(abspath $(LANE_DIR)/ssa_lane_fast.lib) BLOCK_LIBS_TT=$(abspath $(LANE_DIR)/ssa_lane_typical.lib)
 
 # top synthesis
-$(TOP_DIR)/synth.stamp: flow-force
+$(TOP_DIR)/synth.stamp: flow-force $(GRADE_SOURCES)
 	$(call content_stamp,$(TOP_RTL) tools/synth.tcl $(TOP_SDC))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
@@ -152,10 +171,11 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 
 # top layout stages
 $(TOP_DIR)/floorplan.stamp: flow-force
-	$(call content_stamp,$(FLOW_COMMON) flow/ssa_top/setup.tcl flow/ssa_top/floorplan.tcl $(TOP_SDC))
+	$(if $(GRADE_PINS_TOP),@$(MAKE) --no-print-directory top-floorplan GRADE=1200)
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_top/setup.tcl flow/ssa_top/floorplan.tcl $(TOP_SDC) $(GRADE_PINS_TOP))
 
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/synth.v $(LANE_DIR)/ssa_lane.lef $(LANE_DIR)/ssa_lane_slow.lib $(TOP_DIR)/floorplan.stamp
-	$(call layout_step,flow/ssa_top/floorplan.tcl,$(TOP_DIR),$(TOP_SDC),$(TOP_BLOCKS))
+	$(call layout_step,flow/ssa_top/floorplan.tcl,$(TOP_DIR),$(TOP_SDC),$(TOP_BLOCKS) $(if $(GRADE_PINS_TOP),GRADE_PINS_DEF=$(GRADE_PINS_TOP)))
 
 $(TOP_DIR)/scan.stamp: flow-force
 	$(call content_stamp,$(FLOW_COMMON) flow/scan_swap.tcl)

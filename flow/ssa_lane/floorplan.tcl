@@ -31,6 +31,11 @@ set core_height [expr {$core_width * $aspect_ratio}]
 set grid_x 0.432
 set core_width [expr {ceil($core_width / $grid_x) * $grid_x}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+if {$ssa_grade != 1200} {
+  puts [format "flow: %d MHz grade keeps the 1,200 MHz core %.3f x %.3f um in place of %.3f x %.3f um" \
+    $ssa_grade {*}$grade_core $core_width $core_height]
+  lassign $grade_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "flow: lane cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
@@ -57,7 +62,12 @@ foreach port [get_ports *] {
 }
 set_io_pin_constraint -region top:* -pin_names $north
 set_io_pin_constraint -region bottom:* -pin_names $south
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
+# Another grade takes the 1,200 MHz grade's pins, which its make step names.
+if {$ssa_grade != 1200} {
+  place_pins_from_def $::env(GRADE_PINS_DEF)
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
+}
 
 # taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell

@@ -6,6 +6,9 @@ set design ssa_lane
 set core_utilization 0.68
 set aspect_ratio 2.0
 set core_margin 1.08
+# A grade other than 1,200 MHz keeps the 1,200 MHz grade's core, and with it
+# the outline and the pins, so that it drops into the same chip floorplan.
+set grade_core {50.112 99.900}
 
 # scan chains, stitched in bands of eight rows
 set scan_band 2.16
@@ -36,6 +39,11 @@ set eco_port_buffer BUFx4_ASAP7_75t_R
 # FF, where the flow had 10 ps: the budget counts from the routed tree's mean
 # scan_clk arrival, which the flow only estimates.
 set eco_scan_hold_cell HB1xp67_ASAP7_75t_R
+# At a grade other than 1,200 MHz it also goes ahead of a load that is a
+# delay cell already: sign-off of the 1,300 MHz lane found scan_in[1]
+# through its hold cell 10.2 ps short of hold in shift at FF, where the flow
+# saw no miss.
+set eco_scan_hold_every_input [expr {$ssa_grade != 1200}]
 
 # routing
 set signal_layers M2-M6

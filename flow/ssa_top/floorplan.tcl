@@ -69,6 +69,11 @@ foreach inst [$block getInsts] {
 }
 set core_height [expr {$area / $core_utilization / $core_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+if {$ssa_grade != 1200} {
+  puts [format "flow: %d MHz grade keeps the 1,200 MHz core height %.3f um in place of %.3f um" \
+    $ssa_grade $grade_core_height $core_height]
+  set core_height $grade_core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "flow: top area %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
@@ -165,7 +170,12 @@ foreach port [get_ports *] {
   }
 }
 set_io_pin_constraint -region bottom:[expr {$core_margin + 12}]-[expr {$die_width - $core_margin}] -pin_names $names
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
+# Another grade takes the 1,200 MHz grade's pins, which its make step names.
+if {$ssa_grade != 1200} {
+  place_pins_from_def $::env(GRADE_PINS_DEF)
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
+}
 
 # taps, with rows cut around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -214,6 +214,8 @@ def ports_left_out(sdc):
             continue
         for names in re.findall(r"\[get_ports\s+(\{[^}]*\}|\S+?)\]", statement):
             patterns.update(names.strip("{}").split())
+        # A delay value may be one of the grade's figures (constraints/ssa_grade.tcl).
+        statement = re.sub(r"^(set_max_delay|set_min_delay)\s+\$core_\w+", r"\1 0", statement)
         for variable in re.findall(r"\$(\w+)", statement):
             if variable not in port_sets:
                 raise CannotRun(f"{sdc}: ${variable} in an exception is no port set")

@@ -13,6 +13,8 @@ CORNERS = ["SS", "FF"]
 EXCEPTION = re.compile(r"^(set_max_delay|set_false_path)\b(.*)$")
 OBJECT = re.compile(r"-(from|to)\s+(\[get_(clocks|ports)\s+(\{[^}]*\}|\S+?)\]|\$(\w+))")
 PORT_SET = re.compile(r"^set\s+(\w+)\s+\[get_ports\s+(\{[^}]*\}|\S+?)\]$")
+GRADE_FILE = "constraints/ssa_grade.tcl"
+GRADE_CONDITION = re.compile(r"^if\s+\{!?\$core_\w+\}\s+\{$")
 
 
 def lane_clock(name, lane):
@@ -34,11 +36,16 @@ def lane_exceptions(sdc, lanes, path):
         elif line and not line.startswith("#"):
             statements.append(line)
     port_sets = {}
-    lines = []
+    # The grade's figures (constraints/ssa_grade.tcl), and the grade's
+    # conditions around exceptions, stay as they are in the copy.
+    lines = [f"source {GRADE_FILE}"]
     for statement in statements:
         found = PORT_SET.match(statement)
         if found:
             port_sets[found.group(1)] = found.group(2).strip("{}").split()
+            continue
+        if GRADE_CONDITION.match(statement) or statement == "}":
+            lines.append(statement)
             continue
         found = EXCEPTION.match(statement)
         if found is None:
@@ -66,7 +73,7 @@ def lane_exceptions(sdc, lanes, path):
                     targets.append(f"-through [get_pins {{{pins}}}]")
             lines.append(" ".join([found.group(1)] + options + targets))
     Path(path).write_text("\n".join(lines) + "\n")
-    return len(lines) // len(lanes)
+    return sum(1 for line in lines if EXCEPTION.match(line)) // len(lanes)
 
 
 def read_slacks(path):

@@ -9,6 +9,7 @@ OWN_TOP_DIR ?= build/top
 OWN_LANE_DESIGN ?= designs/ssa_lane.json
 OWN_LANE_FLOORPLAN ?= $(OWN_LANE_DIR)/2_2_scan.def
 OWN_TOP_DESIGN ?= designs/ssa_top.json
+OWN_SCHEDULE ?= doc/clock_schedule.rst
 
 # latest DEF of a level
 own_latest_def = $(firstword $(wildcard $(foreach stage,final 5_route 4_cts 4_groute 3_place,$(1)/$(stage).def)) $(1)/final.def)
@@ -33,9 +34,9 @@ own-top:
 	@status=0; \
 	$(OWN_RUN)/cell_mix.py --level ssa_top --def $(call own_latest_def,$(OWN_TOP_DIR)) \
 	  --floorplan-def $(OWN_TOP_DIR)/2_2_scan.def --lef $(OWN_LANE_DIR)/ssa_lane.lef || status=1; \
-	$(OWN_RUN)/clock_tree.py --level ssa_top --lane-dir $(OWN_LANE_DIR) --top-dir $(OWN_TOP_DIR) \
+	$(OWN_RUN)/clock_tree.py --level ssa_top --schedule $(OWN_SCHEDULE) --lane-dir $(OWN_LANE_DIR) --top-dir $(OWN_TOP_DIR) \
 	  --work-dir $(OWN_DIR)/clock_tree || status=1; \
-	$(OWN_RUN)/clock_tree.py --level ssa_top --corner FF --lane-dir $(OWN_LANE_DIR) --top-dir $(OWN_TOP_DIR) \
+	$(OWN_RUN)/clock_tree.py --level ssa_top --schedule $(OWN_SCHEDULE) --corner FF --lane-dir $(OWN_LANE_DIR) --top-dir $(OWN_TOP_DIR) \
 	  --work-dir $(OWN_DIR)/clock_tree || status=1; \
 	$(OWN_RUN)/flat_timing.py --lane-dir $(OWN_LANE_DIR) --top-dir $(OWN_TOP_DIR) \
 	  --work-dir $(OWN_DIR)/flat_timing || status=1; \

@@ -1,0 +1,106 @@
+{
+  "top": "ssa_lane",
+  "files": [
+    "build/eco1/tree/rtl/common/ssa_pkg.sv",
+    "build/eco1/tree/rtl/common/ssa_reset_sync.sv",
+    "build/eco1/tree/rtl/common/ssa_sync.sv",
+    "build/eco1/tree/rtl/common/ssa_clock_gate.sv",
+    "build/eco1/tree/rtl/common/ssa_clock_mux.sv",
+    "build/eco1/tree/rtl/common/ssa_reset_handshake.sv",
+    "build/eco1/tree/rtl/common/ssa_async_fifo.sv",
+    "build/eco1/tree/rtl/lane/ssa_phy_rx.sv",
+    "build/eco1/tree/rtl/lane/ssa_elastic_buffer.sv",
+    "build/eco1/tree/rtl/lane/ssa_rx_decode.sv",
+    "build/eco1/tree/rtl/lane/ssa_crc_check.sv",
+    "build/eco1/tree/rtl/lane/ssa_crc_gen.sv",
+    "build/eco1/tree/rtl/lane/ssa_link_layer.sv",
+    "build/eco1/tree/rtl/lane/ssa_framer.sv",
+    "build/eco1/tree/rtl/lane/ssa_phy_tx.sv",
+    "build/eco1/tree/rtl/lane/ssa_count_sync.sv",
+    "build/eco1/tree/rtl/lane/ssa_output_buffer.sv",
+    "build/eco1/tree/rtl/lane/ssa_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.7692,
+      "target_ns": 0.7692
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 3.333,
+      "target_ns": 3.333
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 3.333,
+      "target_ns": 3.333
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ssa_lane_tb",
+    "files": [
+      "build/eco1/tree/tb/ssa_tb_crc_pkg.sv",
+      "build/eco1/tree/tb/ssa_tb_pkg.sv",
+      "build/eco1/tree/tb/ssa_tb_host_link.sv",
+      "build/eco1/tree/tb/ssa_tb_lane_agent.sv",
+      "build/eco1/tree/tb/ssa_tb_credit_monitor.sv",
+      "build/eco1/tree/tb/ssa_lane_tb.sv"
+    ],
+    "inc": [],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=frames",
+      "+test=elastic_slow",
+      "+test=elastic_fast",
+      "+test=connection",
+      "+test=credit_timeout",
+      "+test=reset_core",
+      "+test=reset_tx",
+      "+test=reset_rx",
+      "+test=scan_clock",
+      "+test=credit_overrun"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ssa_reference.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/ssa_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

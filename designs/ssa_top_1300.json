@@ -1,0 +1,210 @@
+{
+  "top": "ssa_top",
+  "files": [
+    "build/eco1/tree/rtl/common/ssa_pkg.sv",
+    "build/eco1/tree/rtl/common/ssa_reset_sync.sv",
+    "build/eco1/tree/rtl/common/ssa_sync.sv",
+    "build/eco1/tree/rtl/common/ssa_clock_gate.sv",
+    "build/eco1/tree/rtl/common/ssa_clock_mux.sv",
+    "build/eco1/tree/rtl/common/ssa_reset_handshake.sv",
+    "build/eco1/tree/rtl/common/ssa_async_fifo.sv",
+    "build/eco1/tree/rtl/common/ssa_sram_256x64.sv",
+    "build/eco1/tree/rtl/common/ssa_sram_128x64.sv",
+    "build/eco1/tree/rtl/lane/ssa_phy_rx.sv",
+    "build/eco1/tree/rtl/lane/ssa_elastic_buffer.sv",
+    "build/eco1/tree/rtl/lane/ssa_rx_decode.sv",
+    "build/eco1/tree/rtl/lane/ssa_crc_check.sv",
+    "build/eco1/tree/rtl/lane/ssa_crc_gen.sv",
+    "build/eco1/tree/rtl/lane/ssa_link_layer.sv",
+    "build/eco1/tree/rtl/lane/ssa_framer.sv",
+    "build/eco1/tree/rtl/lane/ssa_phy_tx.sv",
+    "build/eco1/tree/rtl/lane/ssa_count_sync.sv",
+    "build/eco1/tree/rtl/lane/ssa_output_buffer.sv",
+    "build/eco1/tree/rtl/lane/ssa_lane.sv",
+    "build/eco1/tree/rtl/top/ssa_xbar_port.sv",
+    "build/eco1/tree/rtl/top/ssa_bank.sv",
+    "build/eco1/tree/rtl/top/ssa_xbar.sv",
+    "build/eco1/tree/rtl/top/ssa_block_pool.sv",
+    "build/eco1/tree/rtl/top/ssa_desc_queue.sv",
+    "build/eco1/tree/rtl/top/ssa_agent_read_ahead.sv",
+    "build/eco1/tree/rtl/top/ssa_agent_rx.sv",
+    "build/eco1/tree/rtl/top/ssa_agent_tx.sv",
+    "build/eco1/tree/rtl/top/ssa_lane_agent.sv",
+    "build/eco1/tree/rtl/top/ssa_lane_picker.sv",
+    "build/eco1/tree/rtl/top/ssa_tag_table.sv",
+    "build/eco1/tree/rtl/top/ssa_registers.sv",
+    "build/eco1/tree/rtl/top/ssa_ingress.sv",
+    "build/eco1/tree/rtl/top/ssa_egress.sv",
+    "build/eco1/tree/rtl/top/ssa_dut_port.sv",
+    "build/eco1/tree/rtl/top/ssa_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.7692,
+      "target_ns": 0.7692
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 3.333,
+      "target_ns": 3.333
+    },
+    {
+      "port": "rx_clk_0",
+      "period_ns": 3.333,
+      "target_ns": 3.333
+    },
+    {
+      "port": "rx_clk_1",
+      "period_ns": 3.333,
+      "target_ns": 3.333
+    },
+    {
+      "port": "rx_clk_2",
+      "period_ns": 3.333,
+      "target_ns": 3.333
+    },
+    {
+      "port": "rx_clk_3",
+      "period_ns": 3.333,
+      "target_ns": 3.333
+    },
+    {
+      "port": "rx_clk_4",
+      "period_ns": 3.333,
+      "target_ns": 3.333
+    },
+    {
+      "port": "rx_clk_5",
+      "period_ns": 3.333,
+      "target_ns": 3.333
+    },
+    {
+      "port": "rx_clk_6",
+      "period_ns": 3.333,
+      "target_ns": 3.333
+    },
+    {
+      "port": "rx_clk_7",
+      "period_ns": 3.333,
+      "target_ns": 3.333
+    },
+    {
+      "port": "dut_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "dut_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_4",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_5",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_6",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_7",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ssa_top_tb",
+    "files": [
+      "build/eco1/tree/tb/ssa_tb_crc_pkg.sv",
+      "build/eco1/tree/tb/ssa_tb_pkg.sv",
+      "build/eco1/tree/tb/ssa_tb_host_link.sv",
+      "build/eco1/tree/tb/ssa_tb_dut_stream.sv",
+      "build/eco1/tree/tb/ssa_tb_credit_monitor.sv",
+      "build/eco1/tree/tb/ssa_top_tb.sv"
+    ],
+    "inc": [],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=dut_gaps",
+      "+test=one_lane",
+      "+test=two_lanes",
+      "+test=credit_withheld",
+      "+test=close_collision",
+      "+test=nak_replay",
+      "+test=reset_core",
+      "+test=reset_tx",
+      "+test=reset_rx",
+      "+test=reset_dut",
+      "+test=credit"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ssa_reference.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "ssa_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/ssa_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
