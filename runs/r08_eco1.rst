@@ -178,6 +178,18 @@ Goal               Bound  Result
 ``nets_rerouted``  600    494
 =================  =====  ======
 
+The stage's log gives 360 nets routed again and the sign-off figure 494. The
+two count different things. The sign-off command compares the wiring of
+release 1.0's ``final.def`` with the ECO lane's, net by net, and counts the
+127 nets that left with the removed cells, 151 new nets, 197 nets whose pins
+changed and 19 nets whose pins stayed and whose wiring changed, which is 494
+(counted from the two DEFs that the frozen check of run eco1-release-1 read, whose figure was also 494). The
+stage counts only nets that exist after the ECO, and takes a net as routed
+again when its wire length or bounding box changed. That leaves out the 127
+removed nets, and 7 of the 367 changed nets kept both their length and their
+box. The 7 are inferred from the difference, since the stage does not list
+the nets that it counted.
+
 The top's ``[frozen]`` table starts from release 1.0's routed and repaired top
 before fill (``build/top/5_eco.def``) and keeps the ports, the netlist, the
 clock trees, the placement, the pins, the pin order, the outline and the
