@@ -26,11 +26,15 @@ TEST_JOBS ?= 3
 test: lock
 	$(MAKE) --no-print-directory -j $(TEST_JOBS) test-checks test-layout
 
-test-checks: function reference own-test hold-classes-test top-picture-test
+test-checks: function function-1300 reference own-test hold-classes-test top-picture-test
 
+# The 1,300 MHz grade goes as far as the top's placement and the early
+# sign-off of both levels.
 test-layout:
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory equiv early slack
+	$(MAKE) --no-print-directory GRADE=1300 flow-lane top-place
+	$(MAKE) --no-print-directory GRADE=1300 early
 
 .PHONY: lock
 lock:
@@ -50,6 +54,12 @@ function-lane:
 
 function-top:
 	$(SIGNOFF) run signoff/ssa_top.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) --out $(SIGNOFF_OUT)/function-top
+
+# design and bench of the 1,300 MHz grade, whose function and bench are ECO 1's
+.PHONY: function-1300
+function-1300: eco1-tree
+	$(SIGNOFF) run signoff/ssa_lane_1300.toml --only lock,design,bench -j $(FUNCTION_CORES) --out $(SIGNOFF_OUT)/function-lane-1300
+	$(SIGNOFF) run signoff/ssa_top_1300.toml --only lock,design,bench -j $(FUNCTION_CORES) --out $(SIGNOFF_OUT)/function-top-1300
 
 # reference model
 .PHONY: reference

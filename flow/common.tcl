@@ -66,6 +66,12 @@ proc read_constraints {} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
+
+  # tighten the configuration crossing into the partitions, where a level sets a margin
+  if {[info exists ::cfg_view_margin] && $::cfg_view_margin > 0} {
+    set_max_delay [expr {$::core_bound - $::cfg_view_margin}] -ignore_clock_latency \
+      -from [get_clocks core_clk] -to [get_clocks tx_clk]
+  }
   set_wire_estimates
   set_dont_use $dont_use_cells
 }

@@ -7,10 +7,11 @@
 FLOW_COMMON := flow/common.tcl flow/platform.tcl
 
 # stamp of the content of some files
+# Each make writes its own trial copy, so that two makes can stamp at once.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 .PHONY: flow-force

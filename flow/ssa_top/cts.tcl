@@ -365,7 +365,8 @@ foreach gate $gate_pins {
 
 # even out the taps against each other and against the partitions
 # Each partition's own tree takes lane_core_insertion from its pin, so the
-# top's registers aim at the partitions' mean pin arrival plus that. A tap
+# top's registers aim at the partitions' mean pin arrival plus that, and
+# plus partition_lead. A tap
 # that ends early gets buffers at its root, one a round.
 proc mean_arrival {pins} {
   set sum 0.0
@@ -386,7 +387,7 @@ dict for {net names} $tap_sinks {
 estimate_parasitics -placement
 set lane_arrival [mean_arrival [lmap lane $lanes {get_pins [$lane getName]/core_clk}]]
 set arrivals [dict map {net pins} $tap_samples {mean_arrival $pins}]
-set target [expr {max($lane_arrival + $lane_core_insertion, [tcl::mathfunc::max {*}[dict values $arrivals]])}]
+set target [expr {max($lane_arrival + $lane_core_insertion + $partition_lead, [tcl::mathfunc::max {*}[dict values $arrivals]])}]
 for {set round 0} {$round < $pad_rounds} {incr round} {
   estimate_parasitics -placement
   set arrivals [dict map {net pins} $tap_samples {mean_arrival $pins}]
@@ -420,7 +421,7 @@ set partition_pins [lmap lane $lanes {get_pins [$lane getName]/core_clk}]
 for {set round 0} {$round < $pad_rounds} {incr round} {
   estimate_parasitics -placement
   set lane_arrival [mean_arrival $partition_pins]
-  if {$lane_arrival + $lane_core_insertion >= $target - $pad_tolerance} {
+  if {$lane_arrival + $lane_core_insertion + $partition_lead >= $target - $pad_tolerance} {
     break
   }
   set buffer [insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins core_clk_lanes/A] \

@@ -58,6 +58,20 @@ set band_delay_buffer BUFx4_ASAP7_75t_L
 # The routed lane's registers have a mean core_clk arrival of 138 ps from
 # its pin at SS, without derates, since its clock mux became an AO22.
 set lane_core_insertion 138.0
+
+# partitions' registers ahead of the band's, ps
+# At a grade other than 1,200 MHz the lanes' outputs into the agents missed
+# setup by 4.8 ps at 769.2 ps on release 1.1's layout, while the agents'
+# paths into the lanes kept 40.9 ps.
+set partition_lead [expr {$ssa_grade == 1200 ? 0.0 : 20.0}]
+
+# flow-only bound of the configuration crossing into the partitions, ps less
+# The lane's timing view hides its tx_clk insertion behind the pin, which
+# the crossing's bound ignores: release 1.1's layout timed lane 0's path at
+# +233.5 ps through the view and +47.8 ps flat. At a grade other than
+# 1,200 MHz the flow times the crossing that much tighter, so that repair
+# sees it.
+set cfg_view_margin [expr {$ssa_grade == 1200 ? 0 : 190}]
 set pad_buffer BUFx4_ASAP7_75t_L
 set pad_rounds 8
 set pad_tolerance 15.0
@@ -78,11 +92,14 @@ set scan_row_stages 3
 # built offset spread from -31 to -48 ps over two builds. The clock schedule
 # record gives -90 and -45 ps. The descriptor SRAMs arrive with the registers,
 # because their write data has the least setup slack at SS.
-set sram_groups {
-  {banks u_xbar.g_bank*.u_bank.u_sram.u_macro -100.0}
-  {tag_table u_tag_table.u_sram.u_macro -40.0}
-  {descriptors u_*_queue.u_sram.u_macro 0.0}
-}
+# At a grade other than 1,200 MHz the tag table aims 35 ps earlier, since
+# its read into the one-cycle decision registers had 10.1 ps at 769.2 ps on
+# release 1.1's layout.
+set tag_table_aim [expr {$ssa_grade == 1200 ? -40.0 : -75.0}]
+set sram_groups [list \
+  {banks u_xbar.g_bank*.u_bank.u_sram.u_macro -100.0} \
+  [list tag_table u_tag_table.u_sram.u_macro $tag_table_aim] \
+  {descriptors u_*_queue.u_sram.u_macro 0.0}]
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_group_tolerance 10.0
 
