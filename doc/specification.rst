@@ -616,6 +616,84 @@ which covers the offset. Hold buffers may take at most 7% of the cell area at
 each level. The top's 19 SRAMs have 1,404 inputs that need 50 ps of hold, and
 the early banks are the main means of keeping their hold buffers few.
 
+1,300 MHz grade
+---------------
+
+The 1,300 MHz grade is release 1.1's function laid out again with
+``core_clk`` at 769.2 ps, in the 1,200 MHz grade's outline, pins and partition
+row, so that it drops into the same chip floorplan. Every other target stays
+as it is above. ``constraints/ssa_grade.tcl`` gives each grade's period, and
+from it the one-cycle bound of the crossings and asynchronous inputs and the
+partitions' core port budget. The period is 64.1 ps shorter, so every
+``core_clk`` path loses that much setup slack. The lane clocks and
+``dut_clk`` keep their periods, and so do the PHY and DUT port budgets.
+
+Budget
+~~~~~~
+
+The table takes the worst setup slack at SS of each class of paths in
+release 1.1's routed levels (run eco1-release-1, ``make path-classes-top``
+and ``make path-classes-lane`` with that run's sign-off parasitics, and the
+flat rows from its own flat timing check), and subtracts 64.1 ps. A class
+that then falls below 5% of the period (38.5 ps) gets a fix at its cause.
+
+==================================================  ===========  ==========  ============================================
+Class                                               Release 1.1  At 769.2    Fix
+==================================================  ===========  ==========  ============================================
+Flat, configuration into the partitions             +47.8 ps     -16.3 ps    repair at the top against the flat bound
+Flat, top register to register (block pool)         +52.3 ps     -11.8 ps    repair at placement, sizing and Vt
+Top, partition outputs into the lane agents         +59.3 ps     -4.8 ps     partitions' registers early, repair
+Top, tag-table decision                             +74.2 ps     +10.1 ps    tag table's offset from -45 to -80 ps
+Top, staging read through the crossbar              +98.3 ps     +34.2 ps    sizing and Vt
+Top, partition inputs from the lane agents          +105.0 ps    +40.9 ps    gives the partition outputs up to 20 ps
+Top, descriptor SRAM inputs                         +124.8 ps    +60.7 ps    none
+Top, staging bank inputs                            +142.2 ps    +78.1 ps    none
+Top, tag-table inputs                               +159.4 ps    +95.3 ps    gives the decision 35 ps
+Top, staging read into the bank's register          +173.4 ps    +109.3 ps   none
+Lane, core inputs (budget 400 to 369 ps)            +108.6 ps    +75.5 ps    none
+Lane, core outputs (budget 400 to 369 ps)           +112.7 ps    +79.6 ps    none
+Lane, ``core_clk`` register to register             +110.7 ps    +46.6 ps    none
+==================================================  ===========  ==========  ============================================
+
+The configuration registers (``credit_timeout``, ``lane_enable``) sit by the
+DUT port on the east edge, and their path to lane 0's ``tx_clk``
+synchronizer on the west edge crosses the die in 15 small buffers and about
+650 ps. Its bound is one core cycle, ``core_bound``. The top's layout times
+it through the lane's timing view, which hides the lane's ``tx_clk``
+insertion behind the partition pin, so the flow timed lane 0's path at
++233.5 ps against +47.8 ps flat and left it alone. At the grade the top's
+layout times the crossing into the partitions 190 ps tighter than the SDC,
+which makes repair size and rebuffer the long wire.
+
+The partition outputs are the lanes' ``txq_ready`` and ``rxq_data`` into the
+agents' skid and transmit registers, where ``txq_ready`` feeds the enable of
+the 72-bit transmit word register over a buffer tree. The agents' side of
+that path takes 402 ps from the lane's pin, more than its 400 ps share at
+1,200 MHz, while the lane's side keeps +79.6 ps against its budget. Moving the
+partitions' ``core_clk`` registers 20 ps ahead of the band's registers moves
+20 ps from the partition inputs, which have it, to the outputs. This lead
+stays inside the 120 ps skew limit and is no scheduled offset. Repair at
+placement then sees the rest.
+
+The tag table's read into the one-cycle decision registers gains what its
+clock leads by. An offset of -80 ps gives the decision +45 ps at 769.2 ps,
+leaves its inputs +60 ps of setup, and costs their 21 ps of hold at FF
+about 35 ps, which hold repair makes up with a few delay cells an input.
+The staging banks keep -90 ps.
+
+The crossbar's read path and the block pool's register paths have no clock
+to trade. They are closed by placement and repair, with SLVT cells within
+the 25% limit.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partitions' core port budget is 48% of the period (``core_budget``),
+369 ps for the agent's side of each port and about as much for the lane's,
+as 400 ps was at 1,200 MHz. The lane's hold budget at its core outputs stays
+-30 ps. The PHY port budgets of the lane follow the lane clocks and do not
+change.
+
 Power grid
 ----------
 
