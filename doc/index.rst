@@ -13,4 +13,5 @@ Sukkur-SSA is an eight-lane SAS-4 wide-port speed adapter in ASAP7 with a
    integration
    design_review
    clock_schedule
+   clock_schedule_1300
    release

@@ -31,11 +31,30 @@ proc eco_scan_inputs {} {
   if {![info exists ::eco_scan_hold_cell]} {
     return {}
   }
+  set every [expr {[info exists ::eco_scan_hold_every_input] && $::eco_scan_hold_every_input}]
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
       continue
     }
+
+    # delay the port's own loads where no port buffer follows it
+    # Hold repair can put a delay cell between the port and its buffer.
+    set port_loads {}
+    set buffered 0
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend port_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 1
+      }
+    }
+    if {$every && !$buffered && [llength $port_loads]} {
+      lappend found [list [$bterm getName] $port_loads]
+      continue
+    }
+
     foreach iterm [[$bterm getNet] getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
@@ -43,7 +62,6 @@ proc eco_scan_inputs {} {
       }
       # A load that is a delay cell already counts as delayed, unless
       # eco_scan_hold_every_input is set.
-      set every [expr {[info exists ::eco_scan_hold_every_input] && $::eco_scan_hold_every_input}]
       set loads {}
       foreach load [[[$inst findITerm Y] getNet] getITerms] {
         if {[$load isInputSignal] && ($every || ![string match HB* [[[$load getInst] getMaster] getName]])} {

@@ -96,6 +96,27 @@ foreach entry [lsort -real -index 0 $ranked] {
   lappend order {*}[lindex $entry 2]
 }
 
+# domain of a scan flop, and whether it is a synchronizer's first stage
+proc scan_domain {inst} {
+  global domain_of
+  set name [$inst getName]
+  expr {[dict exists $domain_of $name] ? [dict get $domain_of $name] : "unclocked"}
+}
+proc is_first_stage {name} {
+  global synchronizer_first_stages static_first_stages
+  foreach pattern $static_first_stages {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  foreach pattern $synchronizer_first_stages {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # cut the order into balanced chains
 set flop_count [llength $order]
 set chains {}
@@ -123,6 +144,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set moved [lindex $members $index]
     set members [lreplace $members $index $index]
     lappend members $moved
+  }
+
+  # put no synchronizer's first stage ahead of a lockup latch
+  # The latch would load its output beside the second stage. The first stage
+  # trades places with the nearest earlier flop of its domain. First stages
+  # of a static crossing may feed a latch.
+  for {set index 0} {$index < [llength $members] - 1} {incr index} {
+    set inst [lindex $members $index]
+    if {![is_first_stage [$inst getName]]
+        || [scan_domain $inst] eq [scan_domain [lindex $members [expr {$index + 1}]]]} {
+      continue
+    }
+    for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+      set candidate [lindex $members $other]
+      if {[scan_domain $candidate] ne [scan_domain $inst]} {
+        set other -1
+        break
+      }
+      if {![is_first_stage [$candidate getName]]} {
+        break
+      }
+    }
+    if {$other >= 0} {
+      set members [lreplace $members $other $other $inst]
+      set members [lreplace $members $index $index $candidate]
+      puts "flow: [$inst getName] moved ahead of [$candidate getName], away from a lockup latch"
+    }
   }
   lappend chains $members
 }

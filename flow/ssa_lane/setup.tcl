@@ -13,6 +13,9 @@ set grade_core {50.112 99.900}
 # scan chains, stitched in bands of eight rows
 set scan_band 2.16
 set synchronizer_first_stages {*first_stage*}
+# The configuration's first stages sample a static crossing, so a lockup
+# latch may follow them.
+set static_first_stages {*u_configuration.first_stage*}
 
 # clock tree, LVT buffers
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -42,7 +45,8 @@ set eco_scan_hold_cell HB1xp67_ASAP7_75t_R
 # At a grade other than 1,200 MHz it also goes ahead of a load that is a
 # delay cell already: sign-off of the 1,300 MHz lane found scan_in[1]
 # through its hold cell 10.2 ps short of hold in shift at FF, where the flow
-# saw no miss.
+# saw no miss, and goes straight behind the port where hold repair put a
+# delay cell ahead of the port buffer (scan_in[2], 0.8 ps short).
 set eco_scan_hold_every_input [expr {$ssa_grade != 1200}]
 
 # routing

@@ -26,6 +26,7 @@ set east_logic 40.0
 # scan chains, stitched in bands of eight rows
 set scan_band 2.16
 set synchronizer_first_stages {*first_stage*}
+set static_first_stages {}
 
 # clock trees, LVT buffers
 # The trunk runs on M6 and M7 with a buffer every trunk_step microns. The

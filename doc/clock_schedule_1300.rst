@@ -1,0 +1,47 @@
+Clock schedule, 1,300 MHz grade
+===============================
+
+The 1,300 MHz grade builds its ``core_clk`` tree with the same scripts and
+the same structure as the 1,200 MHz grade (see Clock schedule). Two settings
+differ, each called for by a path class of release 1.1 at 769.2 ps (the
+specification, section 1,300 MHz grade):
+
+* The tag table aims at -75 ps on placement estimates, in place of -40 ps,
+  because its read into the one-cycle decision registers kept only +10.1 ps.
+* The partitions' registers lead the band's registers by 20 ps on placement
+  estimates, because the lanes' outputs into the agents missed by 4.8 ps
+  while the agents' paths into the lanes kept +40.9 ps. This lead is part of
+  the 120 ps skew that every unscheduled register shares, not an offset
+  group.
+
+``make own-top`` with ``OWN_SCHEDULE=doc/clock_schedule_1300.rst`` (part of
+``make signoff-1300``) checks this record against the grade's routed top
+with the same bounds as the 1,200 MHz record: each group's mean arrival
+within 15 ps of its offset, every pin of a group within 25 ps, and each
+offset at most 150 ps.
+
+Offset groups
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Offset (ps)
+     - Count
+     - Paths served
+   * - Staging banks
+     - ``u_xbar.g_bank*.u_bank.u_sram.u_macro/clk``
+     - -100
+     - 16
+     - inputs from the bank's write registers; read data into the bank's
+       read register
+   * - Tag table
+     - ``u_tag_table.u_sram.u_macro/clk``
+     - -85
+     - 1
+     - inputs from the lookup and update registers; read data into the
+       one-cycle decision registers
+
+The descriptor SRAMs are no group and arrive with the registers.
