@@ -120,14 +120,11 @@ slack: build/lane/final.odb build/top/final.odb
 # Release 1.0's two levels and ECO 1's two levels run side by side where
 # their inputs allow. Each step pins its threads, and the steps that can run
 # together add up to at most the machine's 15 cores: the top's layout (8)
-# beside the lane's sign-off (4) and the ECO lane's layout and sign-off (3),
-# then the two top sign-off runs (4 each). A top sign-off run took 6,325 s at
-# 8 threads, most of it in one single-threaded constraint audit, so the two
-# run side by side; each starts once its lane's sign-off has ended, which
-# keeps the lanes' runs out of the top runs' memory. Side by side at 4
-# threads each, the two top runs of eco1-release-1 left as little as 1.8 GB
-# of the machine's 47 GB free, so give the machine swap before this target
-# (record r09 in runs/).
+# beside the lane's sign-off (4) and the ECO lane's layout and sign-off (3).
+# The two top sign-off runs go one after the other (4 threads each), since
+# side by side they used up to 45.5 GB of the machine's 47 GB and paged out
+# to swap (record r09 in runs/). Each starts once its lane's sign-off has
+# ended, which keeps the lanes' runs out of the top runs' memory.
 # SIGNOFF_ARGS adds options to every run, such as --record or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := signoff-flow-lane signoff-eco1-synth signoff-lane signoff-own-lane signoff-flow-top \
@@ -175,7 +172,7 @@ signoff-own-top: signoff-top
 signoff-eco1-flow-top: signoff-flow-top signoff-eco1-flow-lane
 	$(MAKE) --no-print-directory eco1-flow-top FLOW_THREADS=4
 
-signoff-eco1-top: signoff-eco1-flow-top signoff-eco1-lane
+signoff-eco1-top: signoff-eco1-flow-top signoff-eco1-lane signoff-top
 	$(SIGNOFF) run signoff/ssa_top_eco1.toml -j 4 $(SIGNOFF_ARGS)
 
 signoff-own-eco1-top: signoff-eco1-top
