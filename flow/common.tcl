@@ -76,6 +76,22 @@ proc read_constraints {} {
   set_dont_use $dont_use_cells
 }
 
+# run a script with scan_en held at 0 in the functional mode, where the level asks for it
+# Left free, scan_en changes which arcs of the kit's full adders the timer
+# takes: on the 1,300 MHz top a block-pool path read 71 ps faster than with
+# scan_en held at 0, as sign-off holds it, so setup repair left it.
+proc with_functional_scan_en {script} {
+  set held [expr {[info exists ::setup_scan_en_held] && $::setup_scan_en_held}]
+  if {$held} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  set result [uplevel 1 $script]
+  if {$held} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  return $result
+}
+
 # add the shift mode at some corners, beside the functional one
 # Hold repair then also sees the paths that only shift has: scan inputs,
 # hops between trees and ports into synchronizers on scan_clk.

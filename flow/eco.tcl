@@ -79,7 +79,7 @@ proc eco_scan_inputs {} {
 # violations left on a routed and extracted layout, in every scene
 proc eco_violations {} {
   dict create \
-    setup [expr {[worst_slack -max] < 0.0}] \
+    setup [with_functional_scan_en {expr {[worst_slack -max] < 0.0}}] \
     hold [expr {[worst_slack -min] < 0.0}] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
@@ -104,7 +104,7 @@ proc eco_repair {name setup_margin hold_margin hold_cells} {
   set_extraction_rules_file $platform_dir/rcx_patterns.rules
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
   set before [eco_violations]
-  set setup_before [worst_slack -max]
+  set setup_before [with_functional_scan_en {worst_slack -max}]
   set hold_before [worst_slack -min]
   set summary [open $report_dir/$name.txt w]
   puts $summary "before $before worst_setup $setup_before worst_hold $hold_before"
@@ -140,7 +140,7 @@ proc eco_repair {name setup_margin hold_margin hold_cells} {
   # new routes cost more setup slack than a port buffer is worth.
   if {[tcl::mathop::+ {*}[dict values [dict remove $before port_buffers]]]} {
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
+    with_functional_scan_en {repair_timing -setup -setup_margin $setup_margin}
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use $hold_cells
@@ -184,8 +184,8 @@ proc eco_repair {name setup_margin hold_margin hold_cells} {
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
   set after [eco_violations]
   puts $summary "changed $changed cells, rerouted [llength $touched] nets"
-  puts $summary "after $after worst_setup [worst_slack -max] worst_hold [worst_slack -min]"
+  puts $summary "after $after worst_setup [with_functional_scan_en {worst_slack -max}] worst_hold [worst_slack -min]"
   close $summary
-  puts "flow: $name after: $after, worst setup [worst_slack -max], worst hold [worst_slack -min]"
+  puts "flow: $name after: $after, worst setup [with_functional_scan_en {worst_slack -max}], worst hold [worst_slack -min]"
   return $changed
 }

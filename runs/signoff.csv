@@ -14,6 +14,21 @@ ssa_lane,setup_slack_ns,0.106528
 ssa_lane,synth_cells,14216
 ssa_lane,timed_endpoints,27614
 ssa_lane,wire_length_um,95460.3
+ssa_lane_1300,bench_elastic_fast_receive_gbps,18.51
+ssa_lane_1300,bench_elastic_slow_receive_gbps,18.5
+ssa_lane_1300,cell_area_um2,3815.85
+ssa_lane_1300,core_area_um2,5006.19
+ssa_lane_1300,die_area_um2,5334.88
+ssa_lane_1300,excepted_endpoints,990
+ssa_lane_1300,exceptions,22
+ssa_lane_1300,hold_slack_ns,0.008748
+ssa_lane_1300,max_delays_ns,9.102
+ssa_lane_1300,period_ns,0.7692
+ssa_lane_1300,power_mw,3.41338
+ssa_lane_1300,setup_slack_ns,0.060318
+ssa_lane_1300,synth_cells,14293
+ssa_lane_1300,timed_endpoints,27618
+ssa_lane_1300,wire_length_um,94752.6
 ssa_lane_eco1,bench_elastic_fast_receive_gbps,18.51
 ssa_lane_eco1,bench_elastic_slow_receive_gbps,18.5
 ssa_lane_eco1,cell_area_um2,3798.28

@@ -712,7 +712,7 @@ unset_case_analysis [get_ports scan_en]
 add_shift_scenes {SS FF}
 
 # repair setup, then hold at both corners in both modes
-repair_timing -setup -setup_margin $setup_margin
+with_functional_scan_en {repair_timing -setup -setup_margin $setup_margin}
 detailed_placement
 estimate_parasitics -placement
 unset_dont_use $hold_cells

@@ -13,7 +13,7 @@ add_shift_scenes {SS FF}
 global_route -congestion_report_file $report_dir/5_route.congestion.rpt
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+with_functional_scan_en {repair_timing -setup -setup_margin $setup_margin}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

@@ -119,6 +119,12 @@ set sram_pad_delay 25.0
 set setup_margin 20
 set hold_margin 10
 
+# setup repair with scan_en held at 0, at a grade other than 1,200 MHz
+# The 1,300 MHz top's first layout missed setup by 8.1 ps in its final
+# report and in flat timing on a path that setup repair, with scan_en free,
+# had timed at +50.4 ps.
+set setup_scan_en_held [expr {$ssa_grade != 1200}]
+
 # delay cells for hold repair
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
