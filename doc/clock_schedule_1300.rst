@@ -33,13 +33,13 @@ Offset groups
      - Paths served
    * - Staging banks
      - ``u_xbar.g_bank*.u_bank.u_sram.u_macro/clk``
-     - -100
+     - -85
      - 16
      - inputs from the bank's write registers; read data into the bank's
        read register
    * - Tag table
      - ``u_tag_table.u_sram.u_macro/clk``
-     - -85
+     - -70
      - 1
      - inputs from the lookup and update registers; read data into the
        one-cycle decision registers
