@@ -270,3 +270,27 @@ says sign-off. Records explain the cause and the fix.
      - 0
      - lane 3,798 um2, top 20,491 um2 of cells
      - :doc:`r09_release_1_1`
+   * - grade-lane-1
+     - 6bfa8a3
+     - ``ssa_lane`` at 1,300 MHz
+     - ``signoff run signoff/ssa_lane_1300.toml --record -j 4``: SIGNOFF PASS (27)
+     - +60.3 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - 0
+     - 3,816 um2 of cells
+     - :doc:`r10_grade_1300`
+   * - grade-top-1
+     - c53d118
+     - ``ssa_top`` at 1,300 MHz
+     - ``signoff run signoff/ssa_top_1300.toml --record -j 8``, 5,430 s:
+       SIGNOFF FAIL, 28 passed, ``levels`` failed (the lane's GDS was written
+       again after its run); own checks passed, flat setup +41.4
+     - +41.0 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 20,448 um2 of cells
+     - :doc:`r10_grade_1300`

@@ -74,6 +74,36 @@ ssa_top,setup_slack_ns,0.059372
 ssa_top,synth_cells,95905
 ssa_top,timed_endpoints,108646
 ssa_top,wire_length_um,1.26823e+06
+ssa_top_1300,bench_credit_egress_beats,2347
+ssa_top_1300,bench_credit_frames,35
+ssa_top_1300,bench_credit_frames_naked,0
+ssa_top_1300,bench_credit_frames_on_credit,35
+ssa_top_1300,bench_credit_frames_without_credit,0
+ssa_top_1300,bench_credit_withheld_egress_gbps,25.6
+ssa_top_1300,bench_credit_withheld_ingress_gbps,25.6
+ssa_top_1300,bench_credit_withheld_lane0_receive_gbps,2.82
+ssa_top_1300,bench_credit_withheld_other_lanes_transmit_gbps,22.36
+ssa_top_1300,bench_dut_egress_gbps,25.6
+ssa_top_1300,bench_dut_ingress_gbps,25.6
+ssa_top_1300,bench_header_closed_ns,48.7
+ssa_top_1300,bench_header_open_ns,45.4
+ssa_top_1300,bench_one_lane_egress_gbps,19.25
+ssa_top_1300,bench_one_lane_ingress_gbps,0.41
+ssa_top_1300,bench_two_lanes_egress_gbps,25.6
+ssa_top_1300,bench_two_lanes_ingress_gbps,0.41
+ssa_top_1300,cell_area_um2,20447.6
+ssa_top_1300,core_area_um2,116054
+ssa_top_1300,die_area_um2,117573
+ssa_top_1300,excepted_endpoints,1599
+ssa_top_1300,exceptions,22
+ssa_top_1300,hold_slack_ns,0.010032
+ssa_top_1300,max_delays_ns,9.102
+ssa_top_1300,period_ns,0.7692
+ssa_top_1300,power_mw,205.898
+ssa_top_1300,setup_slack_ns,0.041023
+ssa_top_1300,synth_cells,95296
+ssa_top_1300,timed_endpoints,108646
+ssa_top_1300,wire_length_um,1.25134e+06
 ssa_top_eco1,bench_credit_egress_beats,2347
 ssa_top_eco1,bench_credit_frames,35
 ssa_top_eco1,bench_credit_frames_naked,0
