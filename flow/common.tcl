@@ -299,3 +299,69 @@ proc place_pins_from_def {def_file} {
   }
   puts "flow: placed [llength $placed] pins as $def_file has them"
 }
+
+# output port buffers at their pins
+# Each output whose net has one cell pin, a buffer's output, has a port
+# buffer. place_output_buffers_at_pins moves each to the core site nearest
+# its pin, ahead of legalization; hold_output_buffers then reports how far
+# each stands from its pin and makes it FIRM, so that later placement steps
+# leave it there.
+proc output_port_buffers {} {
+  set buffers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers [list $inst $bterm]
+    }
+  }
+  return $buffers
+}
+
+proc pin_center {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc place_output_buffers_at_pins {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set buffers [output_port_buffers]
+  foreach entry $buffers {
+    lassign $entry inst bterm
+    lassign [pin_center $bterm] x y
+    set master [$inst getMaster]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth] / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y - [$master getHeight] / 2))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts "flow: moved [llength $buffers] output port buffers to their pins"
+}
+
+proc hold_output_buffers {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set farthest 0
+  set farthest_name ""
+  set buffers [output_port_buffers]
+  foreach entry $buffers {
+    lassign $entry inst bterm
+    lassign [pin_center $bterm] x y
+    set box [$inst getBBox]
+    set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+    set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+    set distance [expr {double($dx + $dy) / $dbu}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_name [$bterm getName]
+    }
+    $inst setPlacementStatus FIRM
+  }
+  puts [format "flow: %d output port buffers held, farthest %.2f um from its pin (%s)" \
+    [llength $buffers] $farthest $farthest_name]
+}

@@ -27,8 +27,14 @@ estimate_parasitics -placement
 
 # buffer ports and repair slew, load and fanout
 buffer_ports
+if {$port_buffers_at_pins} {
+  place_output_buffers_at_pins
+}
 repair_design
 detailed_placement
+if {$port_buffers_at_pins} {
+  hold_output_buffers
+}
 
 # repair setup with ideal clocks
 estimate_parasitics -placement

@@ -49,6 +49,17 @@ set eco_scan_hold_cell HB1xp67_ASAP7_75t_R
 # delay cell ahead of the port buffer (scan_in[2], 0.8 ps short).
 set eco_scan_hold_every_input [expr {$ssa_grade != 1200}]
 
+# output port buffers held at their pins
+# The timing views leave the wire between an output's port buffer and its
+# pin out of the clock-to-output arcs: their load axis starts at that wire's
+# capacitance, and the top reads the axis as its own load. Placement leaves a
+# port buffer anywhere on the line from its driver to its pin, which costs
+# the same wire, and in the 1,300 MHz lane phy_tx_data[38]'s buffer stood
+# 7 um from its pin, whose 1.44 fF made the view 5.2 ps fast at SS, beyond
+# the lane view check's 5 ps. At a grade other than 1,200 MHz each output's
+# port buffer is moved to its pin after buffering and held there.
+set port_buffers_at_pins [expr {$ssa_grade != 1200}]
+
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
