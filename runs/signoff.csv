@@ -99,7 +99,7 @@ ssa_top_1300,exceptions,22
 ssa_top_1300,hold_slack_ns,0.010032
 ssa_top_1300,max_delays_ns,9.102
 ssa_top_1300,period_ns,0.7692
-ssa_top_1300,power_mw,205.898
+ssa_top_1300,power_mw,233.97
 ssa_top_1300,setup_slack_ns,0.041023
 ssa_top_1300,synth_cells,95296
 ssa_top_1300,timed_endpoints,108646
