@@ -18,15 +18,20 @@ foreach netlist $::env(OWN_NETLISTS) {
 link_design -hier $::env(OWN_TOP)
 puts "own: linked $::env(OWN_TOP) at $::env(OWN_CORNER), [llength [get_cells -hierarchical *]] instances"
 
-# read the constraints, then the parasitics of each level under its instance
+# read the parasitics of each level under its instance, then the constraints
 # The port budgets count from the mean clock arrival at the registers only
-# once the tree is marked built, as in the routed flow.
-set ::clock_tree_built 1
-read_sdc $::env(OWN_SDC)
-set_propagated_clock [all_clocks]
+# once the tree is marked built, as in the routed flow. The constraints'
+# helper measures that arrival when the SDC is read and keeps the register
+# it chose as the budgets' reference, so the wires must be in by then, as in
+# the sign-off's own timing runs. Read the other way round, the 1,300 MHz
+# top's shift budgets took the tag table's clock pin from arrivals without
+# wires, which lay 87 ps ahead of the top's chain heads at FF.
 read_spef $::env(OWN_SPEF)
 foreach instance $::env(OWN_PARTITIONS) {
   read_spef -path $instance $::env(OWN_PARTITION_SPEF)
 }
 report_parasitic_annotation
+set ::clock_tree_built 1
+read_sdc $::env(OWN_SDC)
+set_propagated_clock [all_clocks]
 puts "own: read parasitics for $::env(OWN_TOP) and [llength $::env(OWN_PARTITIONS)] partitions"
