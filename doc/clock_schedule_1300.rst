@@ -45,3 +45,21 @@ Offset groups
        one-cycle decision registers
 
 The descriptor SRAMs are no group and arrive with the registers.
+
+Built offsets
+-------------
+
+Each group's mean arrival from the mean of the other ``core_clk`` sinks,
+measured flat at SS by the own clock check on each build of the grade's top.
+
+=====================================  ==============  ==========
+Build                                  Staging banks   Tag table
+=====================================  ==============  ==========
+grade-4 (record r10)                   -84.5 ps        -71.5 ps
+grade-release-1 and -2 (record r11)    -90.2 ps        -74.8 ps
+=====================================  ==============  ==========
+
+An earlier working-tree build of record r10 gave -70.8 ps at the tag
+table. Every build lies within 15 ps of the offsets above. The tag table's
+offset follows the feed that the tree script picks from a few trial nets,
+so it moves with the top's placement by a few picoseconds.

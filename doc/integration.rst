@@ -47,6 +47,52 @@ What changes for you against release 1.0:
 The figures below remain release-2's unless a figure of release 1.1 is given
 beside them; the release notes list release 1.1's.
 
+Release 2.0, the 1,300 MHz grade
+--------------------------------
+
+Release 2.0 is release 1.1's function with ``core_clk`` at 1,300 MHz
+(769.2 ps), laid out again in release 1.1's outline, pins and partition row,
+so that it drops into the same chip floorplan. ``make signoff-1300`` builds
+and signs it off, and ``make handoff GRADE=1300`` writes its hand-off set
+into ``build/handoff-1300/ssa_lane`` and ``build/handoff-1300/ssa_top``, with
+the files of the table below. Each manifest names the commit and carries the
+line ``speed grade 1300 MHz``. The figures in this section come from run
+grade-release-2 (record ``runs/r11_release_2_0.rst``).
+
+What changes for you against release 1.1:
+
+- ``core_clk`` runs at 769.2 ps. The lane clocks (3,333 ps), ``dut_clk``
+  (5,000 ps) and ``scan_clk`` keep their periods, and so do the PHY and DUT
+  port budgets and the ``scan_in`` budget. Since 769.2 ps and 3,333 ps have
+  no common period within a few cycles, the chip must keep treating
+  ``core_clk`` as asynchronous to the lane clocks, as it already does.
+- The resets and ``scan_out`` are bounded by one core cycle, 769 ps, in
+  place of 833 ps. The constraints take the period from
+  ``constraints/ssa_grade.tcl``; each handed-off SDC holds that file with
+  the grade fixed (``set ::SSA_GRADE 1300``), so that it times 769.2 ps
+  wherever it is read.
+- Pins, outlines and supply pins are release 1.1's. Both LEF views are
+  byte for byte release 1.0's (SHA-256 ``10d3afb0...`` for the lane,
+  ``54108009...`` for the top), so no top floorplan or routing needs to
+  change.
+- Every other view is new: both GDS files, databases, netlists, SPEF and
+  Liberty views. The lane's chains keep four chains of 1,704 to 1,705 flops,
+  the top's eight chains keep their ports.
+- ``core_clk`` insertion behind the port, flat at SS: 552.7 ps at most and
+  504.4 ps mean (release 1.0: 573.7 and 505.5 ps); at FF the registers'
+  mean is 316.0 ps. The chip's tree must deliver ``core_clk`` to both
+  adapters with equal delay, as before. The scheduled offsets are now
+  -85 ps for the 16 staging banks and -70 ps for the tag table
+  (``doc/clock_schedule_1300.rst``; -90.2 and -74.8 ps measured). Skew
+  apart from them is 76.2 ps. ``tx_clk`` reaches 291.7 ps and ``rx_clk``
+  157.5 ps, with 10.8 and 15.8 ps of skew.
+- Power at the workload rises with the clock, to 234.0 mW for the top with
+  its eight lanes (3.48 mW a lane), against 217.6 mW at 1,200 MHz; static IR
+  drop is 0.86% at the top and 0.31% in the lane. The drop analysis counts
+  the SRAMs at 4.33 and 2.17 mW, scaled by 1,300/1,200.
+- The lane's hold cells take 4.52% and the top's 1.59% of their cell area;
+  SLVT cells are 1.3% and 13.7% of the cells.
+
 Hand-off views
 --------------
 

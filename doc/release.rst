@@ -8,6 +8,50 @@ core clock. It is delivered as two hardened levels: the lane partition
 ``ssa_lane``, placed eight times, and the top ``ssa_top`` with the lanes and
 19 SRAMs.
 
+Release 2.0, the 1,300 MHz grade (not yet declared)
+---------------------------------------------------
+
+Release 2.0 is release 1.1's function with ``core_clk`` at 1,300 MHz
+(769.2 ps), laid out again in release 1.1's outline, pins and partition
+row. The specification's section 1,300 MHz grade gives its budget and
+fixes, ``runs/r10_grade_1300.rst`` its layouts and ``runs/r11_release_2_0.rst``
+its release runs.
+
+From a clean checkout of commit cfc9b34 with an empty ``build/``,
+``make signoff-1300 SIGNOFF_ARGS=--release`` (run grade-release-2, 6,017 s,
+29.9 GB peak) rebuilt both levels from the RTL and the ECO 1 patch and
+signed both off with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS ssa_lane_1300: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssa_top_1300: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lock was compared, nothing was open in ``signoff/pending`` and every
+figure lay within the ``record`` bounds of ``runs/signoff.csv``. Every own
+check passed in that run except the top's flat hold in shift at FF
+(-24.9 ps), which the flat check had judged against budgets whose reference
+register was chosen before the wires were read. With the check mended
+(commit 0393ec5), ``make own-top GRADE=1300`` on the same databases passed
+every item (+4.2 ps). ``make handoff GRADE=1300`` wrote the hand-off set into
+``build/handoff-1300`` from the run's databases; the manifests name commit
+cfc9b34, a clean tree and the grade, and both LEF views keep release 1.0's
+checksums:
+
+.. code-block:: text
+
+   88fc99e107251be8c490afcfd4051d17ca883a25a411f4b2f8955834e351f6c5  ssa_lane.gds
+   10d3afb04c59205252daf35feb2a75fc4f04592a55109dcff1f532dc34f766bc  ssa_lane.lef
+   04b3a9d1668a39213c4c31157afa0584537dbfa1a3a3e328a3c9a5a93bd67ab2  ssa_top.gds
+   5410800955ed783174c8e645058b96cdbb7d82212bb09b4119214d5e097d792a  ssa_top.lef
+
+Before the release is declared, ``make signoff-1300`` must pass whole at a
+commit that holds the flat check's fix, and ``make signoff`` must rebuild
+releases 1.0 and 1.1 with their record checks at a commit of the grade's
+work. The list under release 1.0 of what was not checked holds for the
+grade too, with the lane view check's worst arc at 4.4 ps of the 5 ps it
+allows.
+
 Release 1.1
 -----------
 

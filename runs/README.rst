@@ -294,3 +294,44 @@ says sign-off. Records explain the cause and the fix.
      - 0
      - 20,448 um2 of cells
      - :doc:`r10_grade_1300`
+   * - grade-release-0
+     - 3ca3f88
+     - both levels at 1,300 MHz
+     - ``make signoff-1300 SIGNOFF_ARGS=--release`` from a clean clone with no
+       lock beside it (``lock`` N/A); stopped after the lane's SIGNOFF PASS and
+       a failed lane view check (``phy_tx_data[38]`` 5.2 ps optimistic)
+     - lane only
+     - 0
+     - lane only
+     - 0
+     - 0
+     - lane 3,816 um2 of cells
+     - :doc:`r11_release_2_0`
+   * - grade-release-1
+     - 5e2b04a
+     - both levels at 1,300 MHz
+     - ``make signoff-1300 SIGNOFF_ARGS=--release`` from a clean clone, 5,991 s:
+       lane SIGNOFF PASS (28), own checks passed; top SIGNOFF FAIL on
+       ``record`` alone (power 233.97 mW against a recorded 205.9 mW)
+     - +64.5 lane, +45.2 top (sign-off)
+     - 0
+     - +8.2 lane, +10.4 top (sign-off)
+     - 0
+     - 0
+     - lane 3,826 um2, top 20,558 um2 of cells
+     - :doc:`r11_release_2_0`
+   * - grade-release-2
+     - cfc9b34
+     - both levels at 1,300 MHz
+     - ``make signoff-1300 SIGNOFF_ARGS=--release`` from a clean clone, 6,017 s,
+       29.9 GB peak: SIGNOFF PASS at ``ssa_lane_1300`` (28) and
+       ``ssa_top_1300`` (30); every own check passed except the flat shift hold at FF
+       (-24.9 ps), which passed at +4.2 ps at commit 0393ec5 on the same
+       databases; ``make handoff GRADE=1300`` wrote the set
+     - +64.5 lane, +45.2 top (sign-off)
+     - 0
+     - +8.2 lane, +10.4 top (sign-off)
+     - 0
+     - 0
+     - lane 3,826 um2, top 20,558 um2 of cells
+     - :doc:`r11_release_2_0`
