@@ -15,8 +15,6 @@ include scripts/hold_classes.mk
 include scripts/path_classes.mk
 include scripts/picture.mk
 include flow/handoff.mk
-include eco/eco.mk
-include eco/eco_top.mk
 
 # test command: function checks, reference model, flow at full size, early sign-off
 # The checks that need no layout run beside the flow, in at most TEST_JOBS
@@ -55,9 +53,9 @@ function-lane:
 function-top:
 	$(SIGNOFF) run signoff/ssa_top.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) --out $(SIGNOFF_OUT)/function-top
 
-# design and bench of the 1,300 MHz grade, whose function and bench are ECO 1's
+# design and bench of the 1,300 MHz grade
 .PHONY: function-1300
-function-1300: eco1-tree
+function-1300:
 	$(SIGNOFF) run signoff/ssa_lane_1300.toml --only lock,design,bench -j $(FUNCTION_CORES) --out $(SIGNOFF_OUT)/function-lane-1300
 	$(SIGNOFF) run signoff/ssa_top_1300.toml --only lock,design,bench -j $(FUNCTION_CORES) --out $(SIGNOFF_OUT)/function-top-1300
 
@@ -116,31 +114,21 @@ slack: build/lane/final.odb build/top/final.odb
 	$(PYTHON) scripts/check_slack.py --level ssa_top --stage final --report build/top/reports/final.timing.txt \
 	  --hold-report build/top/reports/final.hold.txt
 
-# every configuration rebuilt and signed off, with the own checks
-# Release 1.0's two levels and ECO 1's two levels run side by side where
-# their inputs allow. Each step pins its threads, and the steps that can run
-# together add up to at most the machine's 15 cores: the top's layout (8)
-# beside the lane's sign-off (4) and the ECO lane's layout and sign-off (3).
-# The two top sign-off runs go one after the other (4 threads each), since
-# side by side they used up to 45.5 GB of the machine's 47 GB and paged out
-# to swap (record r09 in runs/). Each starts once its lane's sign-off has
-# ended, which keeps the lanes' runs out of the top runs' memory.
+# both levels rebuilt and signed off, with the own checks
+# The lane's layout runs at 8 threads, then the lane's sign-off (4) beside
+# the top's layout (8), then the top's sign-off (8) alone, since the top's
+# own checks read the lane's sign-off report.
 # SIGNOFF_ARGS adds options to every run, such as --record or --release.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := signoff-flow-lane signoff-eco1-synth signoff-lane signoff-own-lane signoff-flow-top \
-  signoff-eco1-flow-lane signoff-eco1-lane signoff-own-eco1-lane signoff-top signoff-own-top \
-  signoff-eco1-flow-top signoff-eco1-top signoff-own-eco1-top
+SIGNOFF_STEPS := signoff-flow-lane signoff-lane signoff-own-lane signoff-flow-top signoff-top signoff-own-top
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_STEPS); status=$$?; \
-	echo "signoff: every configuration in $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+	$(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_STEPS); status=$$?; \
+	echo "signoff: both levels in $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 signoff-flow-lane:
 	$(MAKE) --no-print-directory flow-lane FLOW_THREADS=8
-
-signoff-eco1-synth:
-	$(MAKE) --no-print-directory eco1-lane-synth FLOW_THREADS=3
 
 signoff-lane: signoff-flow-lane
 	$(SIGNOFF) run signoff/ssa_lane.toml -j 4 $(SIGNOFF_ARGS)
@@ -151,33 +139,11 @@ signoff-own-lane: signoff-lane
 signoff-flow-top: signoff-flow-lane
 	$(MAKE) --no-print-directory flow-top FLOW_THREADS=8
 
-# The ECO lane names its start by its full path, so that this make does not
-# check the release lane's stages while the top's make is checking them.
-signoff-eco1-flow-lane: signoff-flow-lane signoff-eco1-synth
-	$(MAKE) --no-print-directory eco1-flow-lane eco1-lane-equiv eco1-proof-fault FLOW_THREADS=3 ECO1_START=$(abspath $(LANE_DIR))/5_eco.odb
-
-signoff-eco1-lane: signoff-eco1-flow-lane
-	$(SIGNOFF) run signoff/ssa_lane_eco1.toml -j 3 $(SIGNOFF_ARGS)
-
-signoff-own-eco1-lane: signoff-eco1-lane
-	$(MAKE) --no-print-directory own-lane OWN_LANE_DIR=$(ECO1_LANE_DIR) OWN_DIR=build/own-eco1 \
-	  OWN_LANE_DESIGN=designs/ssa_lane_eco1.json OWN_LANE_FLOORPLAN=$(LANE_DIR)/2_2_scan.def
-
 signoff-top: signoff-flow-top signoff-lane
-	$(SIGNOFF) run signoff/ssa_top.toml -j 4 $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/ssa_top.toml -j 8 $(SIGNOFF_ARGS)
 
 signoff-own-top: signoff-top
 	$(MAKE) --no-print-directory own-top
-
-signoff-eco1-flow-top: signoff-flow-top signoff-eco1-flow-lane
-	$(MAKE) --no-print-directory eco1-flow-top FLOW_THREADS=4
-
-signoff-eco1-top: signoff-eco1-flow-top signoff-eco1-lane signoff-top
-	$(SIGNOFF) run signoff/ssa_top_eco1.toml -j 4 $(SIGNOFF_ARGS)
-
-signoff-own-eco1-top: signoff-eco1-top
-	$(MAKE) --no-print-directory own-top OWN_LANE_DIR=$(ECO1_LANE_DIR) OWN_TOP_DIR=$(ECO1_TOP_DIR) OWN_DIR=build/own-eco1 \
-	  OWN_TOP_DESIGN=designs/ssa_top_eco1.json
 
 # the 1,300 MHz grade: release 1.1's function with core_clk at 769.2 ps
 # Both levels build in folders of their own with the same scripts (GRADE in

@@ -81,7 +81,8 @@
       "+test=reset_core",
       "+test=reset_tx",
       "+test=reset_rx",
-      "+test=scan_clock"
+      "+test=scan_clock",
+      "+test=credit_overrun"
     ]
   },
   "spec": "doc/specification.rst",

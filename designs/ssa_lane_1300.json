@@ -1,24 +1,24 @@
 {
   "top": "ssa_lane",
   "files": [
-    "build/eco1/tree/rtl/common/ssa_pkg.sv",
-    "build/eco1/tree/rtl/common/ssa_reset_sync.sv",
-    "build/eco1/tree/rtl/common/ssa_sync.sv",
-    "build/eco1/tree/rtl/common/ssa_clock_gate.sv",
-    "build/eco1/tree/rtl/common/ssa_clock_mux.sv",
-    "build/eco1/tree/rtl/common/ssa_reset_handshake.sv",
-    "build/eco1/tree/rtl/common/ssa_async_fifo.sv",
-    "build/eco1/tree/rtl/lane/ssa_phy_rx.sv",
-    "build/eco1/tree/rtl/lane/ssa_elastic_buffer.sv",
-    "build/eco1/tree/rtl/lane/ssa_rx_decode.sv",
-    "build/eco1/tree/rtl/lane/ssa_crc_check.sv",
-    "build/eco1/tree/rtl/lane/ssa_crc_gen.sv",
-    "build/eco1/tree/rtl/lane/ssa_link_layer.sv",
-    "build/eco1/tree/rtl/lane/ssa_framer.sv",
-    "build/eco1/tree/rtl/lane/ssa_phy_tx.sv",
-    "build/eco1/tree/rtl/lane/ssa_count_sync.sv",
-    "build/eco1/tree/rtl/lane/ssa_output_buffer.sv",
-    "build/eco1/tree/rtl/lane/ssa_lane.sv"
+    "rtl/common/ssa_pkg.sv",
+    "rtl/common/ssa_reset_sync.sv",
+    "rtl/common/ssa_sync.sv",
+    "rtl/common/ssa_clock_gate.sv",
+    "rtl/common/ssa_clock_mux.sv",
+    "rtl/common/ssa_reset_handshake.sv",
+    "rtl/common/ssa_async_fifo.sv",
+    "rtl/lane/ssa_phy_rx.sv",
+    "rtl/lane/ssa_elastic_buffer.sv",
+    "rtl/lane/ssa_rx_decode.sv",
+    "rtl/lane/ssa_crc_check.sv",
+    "rtl/lane/ssa_crc_gen.sv",
+    "rtl/lane/ssa_link_layer.sv",
+    "rtl/lane/ssa_framer.sv",
+    "rtl/lane/ssa_phy_tx.sv",
+    "rtl/lane/ssa_count_sync.sv",
+    "rtl/lane/ssa_output_buffer.sv",
+    "rtl/lane/ssa_lane.sv"
   ],
   "inc": [],
   "clocks": [
@@ -63,12 +63,12 @@
   "bench": {
     "top": "ssa_lane_tb",
     "files": [
-      "build/eco1/tree/tb/ssa_tb_crc_pkg.sv",
-      "build/eco1/tree/tb/ssa_tb_pkg.sv",
-      "build/eco1/tree/tb/ssa_tb_host_link.sv",
-      "build/eco1/tree/tb/ssa_tb_lane_agent.sv",
-      "build/eco1/tree/tb/ssa_tb_credit_monitor.sv",
-      "build/eco1/tree/tb/ssa_lane_tb.sv"
+      "tb/ssa_tb_crc_pkg.sv",
+      "tb/ssa_tb_pkg.sv",
+      "tb/ssa_tb_host_link.sv",
+      "tb/ssa_tb_lane_agent.sv",
+      "tb/ssa_tb_credit_monitor.sv",
+      "tb/ssa_lane_tb.sv"
     ],
     "inc": [],
     "timescale": "1ns/1ps",

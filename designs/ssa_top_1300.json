@@ -1,42 +1,42 @@
 {
   "top": "ssa_top",
   "files": [
-    "build/eco1/tree/rtl/common/ssa_pkg.sv",
-    "build/eco1/tree/rtl/common/ssa_reset_sync.sv",
-    "build/eco1/tree/rtl/common/ssa_sync.sv",
-    "build/eco1/tree/rtl/common/ssa_clock_gate.sv",
-    "build/eco1/tree/rtl/common/ssa_clock_mux.sv",
-    "build/eco1/tree/rtl/common/ssa_reset_handshake.sv",
-    "build/eco1/tree/rtl/common/ssa_async_fifo.sv",
-    "build/eco1/tree/rtl/common/ssa_sram_256x64.sv",
-    "build/eco1/tree/rtl/common/ssa_sram_128x64.sv",
-    "build/eco1/tree/rtl/lane/ssa_phy_rx.sv",
-    "build/eco1/tree/rtl/lane/ssa_elastic_buffer.sv",
-    "build/eco1/tree/rtl/lane/ssa_rx_decode.sv",
-    "build/eco1/tree/rtl/lane/ssa_crc_check.sv",
-    "build/eco1/tree/rtl/lane/ssa_crc_gen.sv",
-    "build/eco1/tree/rtl/lane/ssa_link_layer.sv",
-    "build/eco1/tree/rtl/lane/ssa_framer.sv",
-    "build/eco1/tree/rtl/lane/ssa_phy_tx.sv",
-    "build/eco1/tree/rtl/lane/ssa_count_sync.sv",
-    "build/eco1/tree/rtl/lane/ssa_output_buffer.sv",
-    "build/eco1/tree/rtl/lane/ssa_lane.sv",
-    "build/eco1/tree/rtl/top/ssa_xbar_port.sv",
-    "build/eco1/tree/rtl/top/ssa_bank.sv",
-    "build/eco1/tree/rtl/top/ssa_xbar.sv",
-    "build/eco1/tree/rtl/top/ssa_block_pool.sv",
-    "build/eco1/tree/rtl/top/ssa_desc_queue.sv",
-    "build/eco1/tree/rtl/top/ssa_agent_read_ahead.sv",
-    "build/eco1/tree/rtl/top/ssa_agent_rx.sv",
-    "build/eco1/tree/rtl/top/ssa_agent_tx.sv",
-    "build/eco1/tree/rtl/top/ssa_lane_agent.sv",
-    "build/eco1/tree/rtl/top/ssa_lane_picker.sv",
-    "build/eco1/tree/rtl/top/ssa_tag_table.sv",
-    "build/eco1/tree/rtl/top/ssa_registers.sv",
-    "build/eco1/tree/rtl/top/ssa_ingress.sv",
-    "build/eco1/tree/rtl/top/ssa_egress.sv",
-    "build/eco1/tree/rtl/top/ssa_dut_port.sv",
-    "build/eco1/tree/rtl/top/ssa_top.sv"
+    "rtl/common/ssa_pkg.sv",
+    "rtl/common/ssa_reset_sync.sv",
+    "rtl/common/ssa_sync.sv",
+    "rtl/common/ssa_clock_gate.sv",
+    "rtl/common/ssa_clock_mux.sv",
+    "rtl/common/ssa_reset_handshake.sv",
+    "rtl/common/ssa_async_fifo.sv",
+    "rtl/common/ssa_sram_256x64.sv",
+    "rtl/common/ssa_sram_128x64.sv",
+    "rtl/lane/ssa_phy_rx.sv",
+    "rtl/lane/ssa_elastic_buffer.sv",
+    "rtl/lane/ssa_rx_decode.sv",
+    "rtl/lane/ssa_crc_check.sv",
+    "rtl/lane/ssa_crc_gen.sv",
+    "rtl/lane/ssa_link_layer.sv",
+    "rtl/lane/ssa_framer.sv",
+    "rtl/lane/ssa_phy_tx.sv",
+    "rtl/lane/ssa_count_sync.sv",
+    "rtl/lane/ssa_output_buffer.sv",
+    "rtl/lane/ssa_lane.sv",
+    "rtl/top/ssa_xbar_port.sv",
+    "rtl/top/ssa_bank.sv",
+    "rtl/top/ssa_xbar.sv",
+    "rtl/top/ssa_block_pool.sv",
+    "rtl/top/ssa_desc_queue.sv",
+    "rtl/top/ssa_agent_read_ahead.sv",
+    "rtl/top/ssa_agent_rx.sv",
+    "rtl/top/ssa_agent_tx.sv",
+    "rtl/top/ssa_lane_agent.sv",
+    "rtl/top/ssa_lane_picker.sv",
+    "rtl/top/ssa_tag_table.sv",
+    "rtl/top/ssa_registers.sv",
+    "rtl/top/ssa_ingress.sv",
+    "rtl/top/ssa_egress.sv",
+    "rtl/top/ssa_dut_port.sv",
+    "rtl/top/ssa_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -161,12 +161,12 @@
   "bench": {
     "top": "ssa_top_tb",
     "files": [
-      "build/eco1/tree/tb/ssa_tb_crc_pkg.sv",
-      "build/eco1/tree/tb/ssa_tb_pkg.sv",
-      "build/eco1/tree/tb/ssa_tb_host_link.sv",
-      "build/eco1/tree/tb/ssa_tb_dut_stream.sv",
-      "build/eco1/tree/tb/ssa_tb_credit_monitor.sv",
-      "build/eco1/tree/tb/ssa_top_tb.sv"
+      "tb/ssa_tb_crc_pkg.sv",
+      "tb/ssa_tb_pkg.sv",
+      "tb/ssa_tb_host_link.sv",
+      "tb/ssa_tb_dut_stream.sv",
+      "tb/ssa_tb_credit_monitor.sv",
+      "tb/ssa_top_tb.sv"
     ],
     "inc": [],
     "timescale": "1ns/1ps",

@@ -1,4 +1,6 @@
 # ECO 1 on release 1.0: a frame cut by the full receive FIFO
+# Outside the build: rtl/ and tb/ hold ECO 1's patches, and these rules run
+# as written at commit 97bc898, whose Makefile includes this file.
 
 # The patches apply to a copy of the sources, so that release 1.0 still
 # builds from the tree as it stands.
@@ -115,3 +117,14 @@ eco1-lane-equiv: $(ECO1_LANE_DIR)/final.odb
 	  --netlist $(ECO1_LANE_DIR)/final.v --stages $(ECO1_LANE_DIR)/stages --work $(ECO1_DIR)/equiv/lane \
 	  --remove-port scan_out
 eco1-flow-lane: eco1-lane-final eco1-lane-views
+
+.PHONY: eco1-picture
+# ECO 1 on the lane, against the release it started from
+ECO1_PICTURE_START = $(LANE_DIR)/final.def
+ECO1_PICTURE_FINAL = $(ECO1_LANE_DIR)/final.def
+ECO1_PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+eco1-picture:
+	$(PICTURE_PYTHON) scripts/eco_picture.py --start $(ECO1_PICTURE_START) --final $(ECO1_PICTURE_FINAL) \
+	  --lef $(ECO1_PICTURE_LEFS) --title "ECO 1 on ssa_lane" --out runs/eco1_lane.png

@@ -1,4 +1,6 @@
 # ECO 1 at the top: release 1.0's routed top with the ECO lane's views
+# Outside the build: rtl/ and tb/ hold ECO 1's patches, and these rules run
+# as written at commit 97bc898, whose Makefile includes this file.
 
 # The ECO moves no lane pin, so the top's own layout is kept whole and its
 # final files are copies of the release's. Only the GDS is merged again, with

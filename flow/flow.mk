@@ -31,13 +31,10 @@ endef
 # speed grade
 # GRADE names it in MHz, and the constraints read it as SSA_GRADE. The
 # 1,200 MHz grade builds rtl/ in build/lane and build/top. Another grade
-# builds release 1.1's function, rtl/ with ECO 1's patch (the copy that
-# eco/eco.mk patches), in folders of its own, with the same scripts.
+# builds rtl/ in folders of its own, with the same scripts.
 GRADE ?= 1200
 export SSA_GRADE := $(GRADE)
 GRADE_SUFFIX := $(if $(filter 1200,$(GRADE)),,-$(GRADE))
-GRADE_TREE := $(if $(GRADE_SUFFIX),build/eco1/tree/)
-GRADE_SOURCES := $(if $(GRADE_SUFFIX),build/eco1/tree/patched)
 
 # Another grade takes the 1,200 MHz grade's pins from its floorplans, which
 # its floorplan stamps build first.
@@ -51,16 +48,16 @@ LANE_DEPTH ?=
 LANE_DIR := build/lane$(if $(LANE_DEPTH),-depth$(LANE_DEPTH))$(GRADE_SUFFIX)
 LANE_SDC := constraints/ssa_lane_func.sdc
 LANE_SHIFT_SDC := constraints/ssa_lane_shift.sdc
-LANE_PACKAGE := $(if $(LANE_DEPTH),$(LANE_DIR)/package/ssa_pkg.sv,$(GRADE_TREE)rtl/common/ssa_pkg.sv)
-LANE_RTL = $(LANE_PACKAGE) $(addprefix $(GRADE_TREE),\
-  $(sort $(filter-out rtl/common/ssa_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/lane/*.sv)))
+LANE_PACKAGE := $(if $(LANE_DEPTH),$(LANE_DIR)/package/ssa_pkg.sv,rtl/common/ssa_pkg.sv)
+LANE_RTL = $(LANE_PACKAGE) \
+  $(sort $(filter-out rtl/common/ssa_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/lane/*.sv))
 
-$(LANE_DIR)/package/ssa_pkg.sv: $(GRADE_TREE)rtl/common/ssa_pkg.sv
+$(LANE_DIR)/package/ssa_pkg.sv: rtl/common/ssa_pkg.sv
 	@mkdir -p $(@D)
 	sed -E 's/(parameter int WORD_FIFO_DEPTH = )[0-9]+/\1$(LANE_DEPTH)/' $< > $@
 
 # lane synthesis
-$(LANE_DIR)/synth.stamp: flow-force $(GRADE_SOURCES) $(if $(LANE_DEPTH),$(LANE_PACKAGE))
+$(LANE_DIR)/synth.stamp: flow-force $(if $(LANE_DEPTH),$(LANE_PACKAGE))
 	$(call content_stamp,$(LANE_RTL) tools/synth.tcl $(LANE_SDC))
 
 $(LANE_DIR)/synth.v: $(LANE_DIR)/synth.stamp
@@ -157,14 +154,14 @@ lane-check: $(LANE_DIR)/3_place.odb
 # The lanes are hardened blocks, read by their views.
 TOP_DIR ?= build/top$(GRADE_SUFFIX)
 TOP_SDC := constraints/ssa_top_func.sdc
-TOP_RTL = $(addprefix $(GRADE_TREE),rtl/common/ssa_pkg.sv \
-  $(sort $(filter-out rtl/common/ssa_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)) rtl/lane/ssa_lane.sv)
+TOP_RTL = rtl/common/ssa_pkg.sv \
+  $(sort $(filter-out rtl/common/ssa_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)) rtl/lane/ssa_lane.sv
 TOP_MACRO_VIEWS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 TOP_BLOCKS := BLOCK_LEFS=$(abspath $(LANE_DIR)/ssa_lane.lef) BLOCK_LIBS=$(abspath $(LANE_DIR)/ssa_lane_slow.lib) \
   BLOCK_LIBS_FF=$(abspath $(LANE_DIR)/ssa_lane_fast.lib) BLOCK_LIBS_TT=$(abspath $(LANE_DIR)/ssa_lane_typical.lib)
 
 # top synthesis
-$(TOP_DIR)/synth.stamp: flow-force $(GRADE_SOURCES)
+$(TOP_DIR)/synth.stamp: flow-force
 	$(call content_stamp,$(TOP_RTL) tools/synth.tcl $(TOP_SDC))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp

@@ -1,4 +1,4 @@
-# Layout pictures of the routed top and its ECOs
+# Layout pictures of the routed top
 # Include after flow/flow.mk, which names the levels' folders.
 
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -9,7 +9,7 @@ PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
   $(LANE_DIR)/ssa_lane.lef
 
-.PHONY: top-picture top-picture-test eco1-picture
+.PHONY: top-picture top-picture-test
 
 # The picture reads the routed DEF as it stands and rebuilds nothing.
 top-picture:
@@ -19,14 +19,3 @@ top-picture:
 top-picture-test:
 	PYTHON_EXE="$(PICTURE_PYTHON)" PLATFORM_DIR="$(PLATFORM_DIR)" $(PYTHON) -m pytest -q scripts/test_top_picture.py \
 	  scripts/test_eco_picture.py
-
-# ECO 1 on the lane, against the release it started from
-# The ECO's folder is named in eco/eco.mk, which is included after this file.
-ECO1_PICTURE_START = $(LANE_DIR)/final.def
-ECO1_PICTURE_FINAL = $(ECO1_LANE_DIR)/final.def
-ECO1_PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-
-eco1-picture:
-	$(PICTURE_PYTHON) scripts/eco_picture.py --start $(ECO1_PICTURE_START) --final $(ECO1_PICTURE_FINAL) \
-	  --lef $(ECO1_PICTURE_LEFS) --title "ECO 1 on ssa_lane" --out runs/eco1_lane.png

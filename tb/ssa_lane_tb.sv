@@ -615,13 +615,73 @@ module ssa_lane_tb;
     finish_run(1);
   endtask
 
-  // Fault run, outside the sign-off set: the agent grants credit as usual but stops popping the receive FIFO
-  // for longer than its depth, so the lane must drop words of a frame on credit and the credit monitor fires.
+  // Find the first frame cut by the full FIFO from the given serial on, and return the serial of the first frame
+  // after it that left whole and has its answer, or -1 while there is none.
+  function automatic int whole_after_cut(int first);
+    int serial = first;
+    while (serial <= credit_monitor.serial && !credit_monitor.history[serial].overrun_cut) serial++;
+    if (serial > credit_monitor.serial) return -1;
+    serial++;
+    while (serial <= credit_monitor.serial && credit_monitor.history[serial].passed) serial++;
+    if (serial > credit_monitor.serial || !credit_monitor.history[serial].whole_good ||
+        credit_monitor.history[serial].answer == NO_ANSWER)
+      return -1;
+    return serial;
+  endfunction
+
+  // Stall the agent from some time after a SOF for longer than the FIFO lasts. The cut frame must end with a last
+  // word marked bad and be answered NAK, every frame that arrives while that word waits must be dropped whole and
+  // answered NAK, and the next frame must arrive whole, good and ACKed.
+  task automatic overrun_round(string name, real offset, real length, int dropped);
+    int first;
+    int cut;
+    int whole;
+    note($sformatf("receive FIFO overrun, %s", name));
+    first = credit_monitor.serial;
+    while (credit_monitor.serial == first) @(posedge rx_clk);
+    first = credit_monitor.serial;
+    #(offset);
+    agent.stall = 1;
+    #(length);
+    agent.stall = 0;
+    `WAIT_FOR(whole_after_cut(first) >= 0, 4000.0, "a cut frame and a whole frame after it")
+    whole = whole_after_cut(first);
+    if (whole < 0) return;
+
+    // check the answers and the frames dropped whole
+    cut = first;
+    while (!credit_monitor.history[cut].overrun_cut) cut++;
+    note($sformatf("frame %0d cut by the full receive FIFO, %0d dropped whole, frame %0d whole", cut, whole - cut - 1,
+                   whole));
+    require(credit_monitor.history[cut].answer == ANSWER_NAK, $sformatf("frame %0d was cut but not answered NAK", cut));
+    for (int serial = cut + 1; serial < whole; serial++)
+      require(credit_monitor.history[serial].answer == ANSWER_NAK,
+              $sformatf("frame %0d was dropped but not answered NAK", serial));
+    require(dropped < 0 || whole - cut - 1 == dropped,
+            $sformatf("%0d frames dropped whole after the cut, expected %0d", whole - cut - 1, dropped));
+    require(credit_monitor.history[whole].answer == ANSWER_ACK,
+            $sformatf("frame %0d left whole but was not ACKed", whole));
+  endtask
+
+  // The agent grants credit as usual but stops popping the receive FIFO for longer than its depth lasts, so the
+  // full FIFO cuts frames on credit. Frames to the host keep events coming, each behind a short frame so that
+  // answers to the host wait little.
   task automatic run_credit_overrun();
     host_setup(1, 0);
-    agent.stall_period = 4000;
-    agent.stall_cycles = 4 * (ssa_pkg::WORD_FIFO_DEPTH + 40);
-    #4000.0;
+    host_knob[0].fifo_overrun = 1;
+    agent_payload_limit = 8;
+    agent_traffic = 1;
+    #1000.0;
+    overrun_round("stall in mid-frame", 50.0, 200.0, 0);
+    overrun_round("stall past the next SOF", 200.0, 350.0, 1);
+    overrun_round("stall from just before the EOF", 440.0, 200.0, -1);
+
+    // The host waits after each EOF, so that the stall ends with no frame on the way and the owed last word
+    // meets a waiting event.
+    host_knob[0].frame_gap_ns = 500.0;
+    overrun_round("stall past the EOF, host waiting", 200.0, 450.0, 0);
+    host_knob[0].frame_gap_ns = 0.0;
+    require(credit_monitor.frames_overrun_cut >= 4, "fewer than four frames cut by the full receive FIFO");
     finish_run(1);
   endtask
 

@@ -39,6 +39,11 @@ module ssa_tb_credit_monitor #(
     bit good;
     real end_time;
     longint end_edge;
+    bit may_overrun;
+    int answer;
+    bit overrun_cut;
+    bit passed;
+    bit whole_good;
   endclass
 
   // rx_clk edges seen, the receive path's own time
@@ -71,12 +76,29 @@ module ssa_tb_credit_monitor #(
   int frames_voided = 0;
   int frames_delivered = 0;
   int frames_skipped = 0;
+  int frames_overrun_cut = 0;
+  int frames_overrun_dropped = 0;
   longint words_delivered = 0;
+
+  // every frame by serial, and those that the lane has not answered yet, oldest first
+  credit_frame history[int];
+  credit_frame unanswered[$];
 
   // A frame on credit must leave whole, unless a reset voided it. The lane may drop a frame sent without
   // credit, and the top drops a bad frame.
-  function automatic bit strict(credit_frame frame);
+  function automatic bit held_whole(credit_frame frame);
     return frame.on_credit && !frame.voided && !frame.cut && (!AT_TOP || frame.good);
+  endfunction
+
+  // While the core side lets the receive FIFO fill, the lane may also drop or cut a frame on credit, which it
+  // must then answer NAK.
+  function automatic bit strict(credit_frame frame);
+    return held_whole(frame) && !(frame.may_overrun && frame.answer == ANSWER_NAK);
+  endfunction
+
+  // A frame whose answer is still to come may be passed while the FIFO can fill, and the answer is then checked.
+  function automatic bit answer_pending(credit_frame frame);
+    return frame.may_overrun && frame.answer == NO_ANSWER;
   endfunction
 
   function automatic string describe(credit_frame frame);
@@ -114,6 +136,7 @@ module ssa_tb_credit_monitor #(
   // Connections start with no credit, and a close voids what is left.
   function automatic void connection_start();
     if (!keep_credit) credit = 0;
+    unanswered.delete();
     close_sent = 0;
     close_received = 0;
   endfunction
@@ -128,6 +151,9 @@ module ssa_tb_credit_monitor #(
     receiving.serial = serial;
     receiving.on_credit = credit > 0;
     receiving.voided = receive_held();
+    receiving.may_overrun = host_knob[LANE].fifo_overrun;
+    history[serial] = receiving;
+    unanswered.push_back(receiving);
     if (receiving.voided) frames_voided++;
     if (credit > 0) begin
       credit--;
@@ -191,11 +217,29 @@ module ssa_tb_credit_monitor #(
     end
   end
 
+  // The lane answers frames in order. A frame that the full FIFO cut or dropped must be answered NAK, and one
+  // that left whole and good ACK.
+  function automatic void answer_seen(bit ack);
+    credit_frame frame;
+    if (unanswered.size() == 0) return;
+    frame = unanswered.pop_front();
+    frame.answer = ack ? ANSWER_ACK : ANSWER_NAK;
+    if (!frame.may_overrun) return;
+    if (ack && frame.overrun_cut)
+      fail($sformatf("credit: %s was cut by the full receive FIFO and answered ACK", describe(frame)));
+    if (ack && frame.passed)
+      fail($sformatf("credit: %s never left the lane and was answered ACK", describe(frame)));
+    if (!ack && frame.whole_good)
+      fail($sformatf("credit: %s left the lane whole and good and was answered NAK", describe(frame)));
+  endfunction
+
   // primitives from the lane
   always @(posedge tx_clk) begin
     if (armed && phy_tx_ctrl === CTRL_PRIMITIVE) begin
       case (phy_tx_data[7:0])
         P_RRDY: credit++;
+        P_ACK: answer_seen(1);
+        P_NAK: answer_seen(0);
         P_OPEN_ACCEPT: connection_start();
         P_CLOSE: begin
           close_sent = 1;
@@ -213,6 +257,7 @@ module ssa_tb_credit_monitor #(
   // path moves only on rx_clk edges, so a frame that ended before the clock stopped is still inside.
   localparam int RECEIVE_PATH_EDGES = 60;
   function automatic void void_frames(longint ended_before_edge);
+    unanswered.delete();
     if (keep_credit) return;
     credit = 0;
     close_sent = 0;
@@ -269,7 +314,7 @@ module ssa_tb_credit_monitor #(
       bit match = arrived[i].words.size() >= words.size();
       foreach (words[w]) if (match && !same_word(words[w], arrived[i].words[w], w)) match = 0;
       if (match) return i;
-      if (strict(arrived[i])) return -1;
+      if (strict(arrived[i]) && !answer_pending(arrived[i])) return -1;
     end
     return -1;
   endfunction
@@ -277,8 +322,12 @@ module ssa_tb_credit_monitor #(
   // skip to a frame, and report strict frames passed
   function automatic void take_frame(int index);
     for (int i = 0; i < index; i++) begin
-      if (strict(arrived[0]))
+      if (held_whole(arrived[0]) && arrived[0].may_overrun && arrived[0].answer != ANSWER_ACK) begin
+        arrived[0].passed = 1;
+        frames_overrun_dropped++;
+      end else if (strict(arrived[0])) begin
         fail($sformatf("credit: %s never left the lane", describe(arrived[0])));
+      end
       frames_skipped++;
       void'(arrived.pop_front());
     end
@@ -289,10 +338,30 @@ module ssa_tb_credit_monitor #(
   // host sent again, or the frame in progress has ended without its last word and the word starts another.
   logic [63:0] delivered[$];
 
+  // A frame that the full receive FIFO cut ends with a last word marked bad, whose data is undefined.
+  function automatic void overrun_cut_seen();
+    if (current.answer == ANSWER_ACK)
+      fail($sformatf("credit: %s was cut by the full receive FIFO and answered ACK", describe(current)));
+    current.overrun_cut = 1;
+    frames_overrun_cut++;
+    frames_delivered++;
+    words_delivered++;
+    current = null;
+    delivered.delete();
+  endfunction
+
   function automatic void deliver_word(logic [63:0] data, bit last, bit marked_good);
     logic [63:0] start[$];
     int index;
     bit placed = 0;
+
+    // Only the true last word of a frame that was bad on the link ends it whole.
+    if (current != null && current.may_overrun && last && !marked_good &&
+        !(current.ended && !current.good && position + 1 == current.words.size())) begin
+      overrun_cut_seen();
+      return;
+    end
+
     if (current != null && !(position < current.words.size() && same_word(data, current.words[position], position))) begin
       delivered.push_back(data);
       index = find_frame(delivered);
@@ -351,6 +420,11 @@ module ssa_tb_credit_monitor #(
     if (last) begin
       if (strict(current) && (!current.ended || position != current.words.size()))
         fail($sformatf("credit: %s was cut short after %0d words", describe(current), position));
+      if (current.ended && position == current.words.size() && marked_good) begin
+        current.whole_good = 1;
+        if (current.may_overrun && current.answer == ANSWER_NAK)
+          fail($sformatf("credit: %s left the lane whole and good and was answered NAK", describe(current)));
+      end
       if (current.on_credit && current.cut && !current.voided && marked_good)
         fail($sformatf("credit: %s ended early on the link but was marked good", describe(current)));
       frames_delivered++;
@@ -362,7 +436,7 @@ module ssa_tb_credit_monitor #(
   endfunction
 
   function automatic void deliver_event();
-    if (current != null && kept_whole(current))
+    if (current != null && (kept_whole(current) || current.may_overrun))
       fail($sformatf("credit: an event cut %s after %0d words", describe(current), position));
     if (current != null) frames_skipped++;
     current = null;
@@ -412,6 +486,11 @@ module ssa_tb_credit_monitor #(
   final begin
     int missing = 0;
     foreach (arrived[i]) if (strict(arrived[i]) && arrived[i].ended && arrived[i].end_time < $realtime - 5000.0) missing++;
+    foreach (unanswered[i])
+      if (unanswered[i].may_overrun && unanswered[i].ended && unanswered[i].end_time < $realtime - 5000.0) begin
+        $error("credit: %s was never answered", describe(unanswered[i]));
+        break;
+      end
     if ($test$plusargs("credit_summary") || missing > 0)
       $display("credit: lane %0d, %0d frames on credit and %0d without, %0d voided by resets, %0d delivered, %0d skipped",
                LANE, frames_on_credit, frames_without_credit, frames_voided, frames_delivered, frames_skipped);

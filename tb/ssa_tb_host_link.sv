@@ -36,6 +36,8 @@ module ssa_tb_host_link #(
   bit sending_counted;
   tb_frame sending;
   tb_frame unanswered[$];
+  tb_frame resend_queue[$];
+  tb_frame sending_expected;
   phy_word_t primitive_queue[$];
   int words_since_align;
   int frames_made;
@@ -90,7 +92,9 @@ module ssa_tb_host_link #(
     foreach (unanswered[i]) egress_void(unanswered[i]);
     unanswered.delete();
     if (sending != null) send_queue.push_front(sending);
+    if (sending_expected != null) egress_void(sending_expected);
     sending = null;
+    sending_expected = null;
     sending_bad_crc = 0;
     frame_on_wire.delete();
     sending_counted = 0;
@@ -249,7 +253,8 @@ module ssa_tb_host_link #(
     return host_knob[LANE].active && host_status[LANE].state == HOST_CONNECTED &&
            !host_status[LANE].done_sent && !done_queued && !host_status[LANE].done_received &&
            host_status[LANE].connection_initiator == host_knob[LANE].initiator &&
-           host_status[LANE].lane_credit > 0 && send_queue.size() > 0 && !host_knob[LANE].request_done &&
+           host_status[LANE].lane_credit > 0 && send_queue.size() + resend_queue.size() > 0 &&
+           !host_knob[LANE].request_done &&
            $realtime - host_status[LANE].last_eof_sent_time >= host_knob[LANE].frame_gap_ns &&
            (!host_knob[LANE].race_armed || race_frames > 0);
   endfunction
@@ -286,7 +291,8 @@ module ssa_tb_host_link #(
              (host_knob[LANE].frame_limit < 0 || frames_made < host_knob[LANE].frame_limit))
         send_queue.push_back(next_frame());
       host_status[LANE].frames_made = frames_made;
-      host_status[LANE].frames_queued = send_queue.size() + (sending != null) + unanswered.size();
+      host_status[LANE].frames_queued = send_queue.size() + resend_queue.size() + (sending != null) +
+                                        unanswered.size();
 
       // send OPEN again after 1 us without an answer, and give up after the third
       if (host_status[LANE].state == HOST_OPENING && $realtime - open_sent_time > 1000.0) begin
@@ -328,7 +334,8 @@ module ssa_tb_host_link #(
       end
 
       // open, answer DONE, close
-      if (host_status[LANE].state == HOST_IDLE && host_knob[LANE].active && send_queue.size() > 0 &&
+      if (host_status[LANE].state == HOST_IDLE && host_knob[LANE].active &&
+          send_queue.size() + resend_queue.size() > 0 &&
           !host_knob[LANE].stay_closed && !host_knob[LANE].request_done && $realtime >= reopen_time) begin
         primitive_queue.push_back(link_primitive(P_OPEN, 8'(host_knob[LANE].initiator)));
         opening_initiator = host_knob[LANE].initiator;
@@ -388,8 +395,13 @@ module ssa_tb_host_link #(
         word = link_primitive(($urandom % 2) ? P_RRDY : unknown_primitive(), 8'h0);
         if (word.data[7:0] == P_RRDY) word.ctrl = 8'h01 | 8'(2 << ($urandom % 7));
       end else if (may_start_frame()) begin
-        sending = send_queue.pop_front();
+        sending = resend_queue.size() > 0 ? resend_queue.pop_front() : send_queue.pop_front();
         sending.sof_time = $realtime;
+
+        // While the receive FIFO may cut frames, the first part of one can reach the core side before its EOF,
+        // so the frame is expected from its SOF.
+        if (host_knob[LANE].fifo_overrun)
+          sending_expected = egress_expect(LANE, sending, host_status[LANE].connection_initiator);
         if (race_frames > 0) race_frames--;
         host_status[LANE].lane_credit--;
         put_frame_on_wire(sending);
@@ -419,7 +431,9 @@ module ssa_tb_host_link #(
       // the lane answers a frame that it ends early before its EOF, so the frame counts as sent from there
       if (sending != null && !sending_counted && (wire_words == flaw_at + 1 ||
           (word.ctrl == CTRL_PRIMITIVE && word.data[7:0] == P_EOF))) begin
-        unanswered.push_back(egress_expect(LANE, sending, host_status[LANE].connection_initiator));
+        unanswered.push_back(sending_expected != null ? sending_expected :
+                             egress_expect(LANE, sending, host_status[LANE].connection_initiator));
+        sending_expected = null;
         host_status[LANE].frames_sent++;
         if (!sending.good) host_status[LANE].bad_frames_sent++;
         if (sending_bad_crc) host_status[LANE].crc_errors_sent++;
@@ -594,6 +608,9 @@ module ssa_tb_host_link #(
               else host_status[LANE].frames_naked++;
               if (code == P_NAK && expected.good && in_flight_at_reset(expected.sof_time)) begin
                 egress_void(expected);
+              end else if (code == P_NAK && expected.good && expected.may_overrun) begin
+                egress_overrun_naked(expected);
+                if (host_knob[LANE].resend_naked) resend_queue.push_back(expected.source);
               end else begin
                 if ((code == P_ACK) != expected.good)
                   fail($sformatf("host %0d: %s for a %s frame %s", LANE, code == P_ACK ? "ACK" : "NAK",

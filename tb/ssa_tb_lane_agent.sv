@@ -32,6 +32,7 @@ module ssa_tb_lane_agent (
   int retry_delay = 40;
   int stall_period;
   int stall_cycles;
+  bit stall;
 
   // link state seen through events
   bit connected;
@@ -351,7 +352,7 @@ module ssa_tb_lane_agent (
       end
       // a stall lets the receive FIFO fill, short of its depth
       rxq_ready <= ((ready_percent >= 100) || (($urandom % 100) < ready_percent)) &&
-                   !(stall_period > 0 && cycle % stall_period < stall_cycles);
+                   !(stall_period > 0 && cycle % stall_period < stall_cycles) && !stall;
     end
   end
 

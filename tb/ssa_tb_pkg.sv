@@ -40,6 +40,11 @@ package ssa_tb_pkg;
 
   localparam int MAX_PAYLOAD = 128;
 
+  // answers to a frame
+  localparam int NO_ANSWER = 0;
+  localparam int ANSWER_ACK = 1;
+  localparam int ANSWER_NAK = 2;
+
   // outputs are judged only once the first reset has acted
   bit armed;
 
@@ -63,6 +68,10 @@ package ssa_tb_pkg;
     int lane;
     real sof_time;
     real ack_time = -1.0e9;
+    bit may_overrun;
+    bit overrun_cut;
+    bit naked;
+    tb_frame source;
 
     function int tag();
       return int'(words[0][15:8]);
@@ -78,6 +87,14 @@ package ssa_tb_pkg;
     function bit prefix_of(tb_frame other);
       if (other.words.size() > words.size()) return 0;
       foreach (other.words[i]) if (words[i] !== other.words[i]) return 0;
+      return 1;
+    endfunction
+
+    // A frame that the full receive FIFO cut leaves as a first part whose last word, marked bad, has undefined
+    // data.
+    function bit overrun_part(tb_frame other);
+      if (other.words.size() < 2 || other.words.size() > words.size()) return 0;
+      for (int i = 0; i < other.words.size() - 1; i++) if (words[i] !== other.words[i]) return 0;
       return 1;
     endfunction
 
@@ -162,6 +179,8 @@ package ssa_tb_pkg;
     bit race_armed;
     int race_words_left;
     int race_frames;
+    bit fifo_overrun;
+    bit resend_naked;
   } host_knob_t;
 
   typedef struct {
@@ -358,6 +377,8 @@ package ssa_tb_pkg;
     expected.sof_time = sent.sof_time;
     expected.good = sent.good;
     expected.cut = sent.cut;
+    expected.may_overrun = host_knob[lane].fifo_overrun;
+    expected.source = sent;
     expected.lane = lane;
     expected.status = (sent.good || bad_frames_delivered) ? ST_PENDING : ST_FORBIDDEN;
     if (sent.cut) expected.status = bad_frames_delivered ? ST_MAYBE : ST_FORBIDDEN;
@@ -372,6 +393,9 @@ package ssa_tb_pkg;
   endfunction
 
   function automatic void egress_answered(tb_frame expected, bit acked);
+    if (acked && expected.overrun_cut)
+      fail($sformatf("lane %0d frame %s was cut by the full receive FIFO and then ACKed", expected.lane,
+                     expected.describe()));
     if (acked) expected.ack_time = $realtime;
     if (acked && expected.good && ack_may_be_lost(expected.sof_time)) begin
       expected.status = ST_MAYBE;
@@ -382,6 +406,15 @@ package ssa_tb_pkg;
         fail($sformatf("lane %0d frame %s was delivered and then NAKed", expected.lane, expected.describe()));
       if (!bad_frames_delivered) expected.status = ST_FORBIDDEN;
     end
+  endfunction
+
+  // A good frame NAKed while the core side lets the receive FIFO fill may be missing, or may have left as a
+  // first part ending with a last word marked bad, but never whole.
+  function automatic void egress_overrun_naked(tb_frame expected);
+    expected.naked = 1;
+    if (expected.delivered && !expected.overrun_cut)
+      fail($sformatf("lane %0d frame %s left the lane whole and was then NAKed", expected.lane, expected.describe()));
+    if (expected.status != ST_FORBIDDEN) expected.status = bad_frames_delivered ? ST_MAYBE : ST_FORBIDDEN;
   endfunction
 
   function automatic void egress_void(tb_frame expected);
@@ -410,6 +443,12 @@ package ssa_tb_pkg;
         index = i;
         break;
       end
+      if (egress_expected[lane][i].may_overrun && !received.good &&
+          egress_expected[lane][i].overrun_part(received)) begin
+        egress_expected[lane][i].overrun_cut = 1;
+        index = i;
+        break;
+      end
     end
     if (index < 0 && !received.good && recently_disturbed()) return;
     if (index < 0) begin
@@ -426,6 +465,8 @@ package ssa_tb_pkg;
     end
     if (egress_expected[lane][index].status == ST_FORBIDDEN && !bad_frames_delivered)
       fail($sformatf("lane %0d bad frame %s was delivered", lane, received.describe()));
+    if (egress_expected[lane][index].naked && !egress_expected[lane][index].overrun_cut)
+      fail($sformatf("lane %0d frame %s left the lane whole after its NAK", lane, received.describe()));
     egress_expected[lane][index].delivered = 1;
     for (int i = 0; i <= index; i++) void'(egress_expected[lane].pop_front());
   endfunction

@@ -698,6 +698,36 @@ module ssa_top_tb;
     finish_run(8'hFF, 1);
   endtask
 
+  // Stop core_clk while host 0 sends maximum frames on credit, so that lane 0's receive FIFO fills and cuts a
+  // frame. The top must drop the cut frame as bad, the lane must answer NAK, and the host's resend and every
+  // later frame must reach dut_out whole and in order. Frames that start once the clock runs again are held to
+  // the strict rule. The clock runs again before the cut frame's EOF, because a frame that the lane drops whole
+  // uses a credit that the top never sees, and two such frames leave the host without credit until the
+  // connection ends.
+  task automatic receive_overrun();
+    int first;
+    int naked = host_status[0].frames_naked;
+    int acked;
+    dut_knob.status_interval = 0;
+    wait (dut_model.status_waits.size() == 0);
+    host_knob[0].fifo_overrun = 1;
+    host_knob[0].resend_naked = 1;
+    first = g_credit[0].monitor.serial;
+    while (g_credit[0].monitor.serial == first) @(posedge rx_clk[0]);
+    #100.0;
+    note("core_clk stopped while host 0 sends");
+    core_run = 0;
+    #300.0;
+    core_run = 1;
+    host_knob[0].fifo_overrun = 0;
+    note("core_clk running again");
+    `WAIT_FOR(host_status[0].frames_naked > naked, 1000.0, "the NAK of the frame that the full receive FIFO cut")
+    acked = host_status[0].frames_acked;
+    `WAIT_FOR(host_status[0].frames_acked >= acked + 3, 3000.0, "host 0's resend and later frames")
+    note($sformatf("host 0: %0d frames NAKed and sent again", host_status[0].frames_naked - naked));
+    dut_knob.status_interval = 64;
+  endtask
+
   // the bound is one lane's line rate less the frame's SOF, CRC and EOF words and ALIGN, at 95%
   task automatic run_few_lanes(int active_mask, real bound);
     real egress;
@@ -709,6 +739,7 @@ module ssa_top_tb;
     #2000.0;
     rate_window(test, 5000.0, egress, ingress);
     require(egress >= bound, $sformatf("egress rate under %0.1f Gb/s", bound));
+    if (active_mask == 8'h01) receive_overrun();
     finish_run(8'hFF, 1);
   endtask
 
