@@ -28,7 +28,8 @@ Clock           Period     Domain
 ==============  =========  ==================================================
 
 The functional clocks are asynchronous to each other. The lane clocks run at
-300 MHz with the usual SAS tolerance, so the elastic buffer inserts and deletes
+300 MHz without spread-spectrum clocking, and each ``rx_clk_<k>`` may differ
+from ``tx_clk`` by up to 200 ppm, so the elastic buffer inserts and deletes
 idle words.
 
 Top ports
@@ -109,8 +110,8 @@ PHY words and primitives
 
 A PHY word is 64 data bits and 8 control bits. ``ctrl`` = 8'h00 marks a data
 word. ``ctrl`` = 8'h01 marks a primitive, whose code is in ``data[7:0]``. A word
-with any other control value is a coding error: the lane counts it as a bad
-word and ends any frame in progress as bad.
+with any other control value is a coding error, which ends a frame in progress
+as bad and is otherwise ignored.
 
 ======  ===============  ===============================================================
 Code    Primitive        Fields
@@ -129,7 +130,8 @@ Code    Primitive        Fields
 8'h0C   ``CLOSE``
 ======  ===============  ===============================================================
 
-Other codes are ignored and counted as bad words. The lane sends ``ALIGN``
+Other codes end a frame in progress as bad and are otherwise ignored. The
+lane sends ``ALIGN``
 once every 256 words and ``IDLE`` when it has nothing else to send. The
 elastic buffer deletes or inserts ``IDLE`` and ``ALIGN`` words outside frames
 to absorb the clock tolerance, so you must not rely on their count.
@@ -217,7 +219,9 @@ Special cases:
 - Lost primitives. Words that arrive at the PHY while the lane's receive path
   is held by a reset, up to 16 rx_clk cycles plus 40 ns after the reset ends,
   are lost. A host that gets no answer to an ``OPEN`` within 1 us sends it
-  again.
+  again. An ``OPEN`` that the lane sends during a reset or its lost window may
+  have its answer lost. The lane then sends ``OPEN`` again, and a host that
+  accepted the first must take the second as a new ``OPEN``.
 - Lost window after a receive or transmit reset. With both clocks running,
   you can find the exact end of the window from the clock pins, as the table
   below gives. Every word that the lane samples up to and including the last
@@ -359,7 +363,8 @@ Egress (``dut_out``) carries frames from the hosts and status replies. Word
 A frame packet is the frame's header and payload words (3 + ``length`` words,
 without CRC), in ceil((3 + ``length``)/2) beats. The unused half of a last
 beat is ignored on ingress and zero on egress. On ingress the adapter takes the
-tag from H0 and ignores ``initiator`` and ``lane``. On egress it writes the
+tag from H0 and ignores ``initiator`` and ``lane``. A frame from the emulator
+reaches the host with H0 as sent. On egress the adapter writes the
 connection's initiator and the lane number into H0.
 
 A configuration write is one beat with word 0 = {``value[31:0]``, 16'h0,
@@ -371,9 +376,11 @@ lanes' transmit occupancy in blocks, lane k in bits [8k+7:8k].
 A frame for a lane that holds ``TX_CAP`` blocks, or whose 16-slot transmit
 queue is full, waits at the ingress, and with it every later beat. You should
 therefore hold back frames for a lane whose occupancy in the last status reply
-leaves less than a maximum frame (5 blocks) below ``TX_CAP``. Other types of
-8'hC0 and above are dropped and counted. A frame for a tag that no host frame
-has set up is dropped and counted.
+leaves less than a maximum frame (5 blocks) below ``TX_CAP``. A packet of type
+8'h00, or of another type of 8'hC0 and above, is dropped with its one beat. A
+frame whose ``length`` is above 128 is dropped with the
+ceil((3 + ``length``)/2) beats that the field gives. Each is counted once. A
+frame for a tag that no host frame has set up is dropped and counted.
 
 Frames and replies leave on egress in the order in which the top takes them:
 round robin over lanes with complete receive frames, and a status reply as soon
@@ -391,13 +398,17 @@ Address   Name                Access  Reset         Function
 8'h03     ``RX_CAP``          RW      20            [6:0] receive blocks a lane may hold, 5 to 64
 8'h04     ``TX_CAP``          RW      20            [6:0] transmit blocks a lane may hold, 5 to 64
 8'h05     ``RETRY_DELAY``     RW      16            [7:0] units of 16 core cycles
-8'h06     ``DROPPED``         RO      0             [15:0] ingress frames and packets dropped
-8'h08+k   ``LANE_STATUS_k``   RO      0             [0] connected, [15:8] initiator, [23:16] CRC errors, [30:24] transmit occupancy
+8'h06     ``DROPPED``         RO      0             [15:0] ingress frames and packets dropped, modulo 65536
+8'h08+k   ``LANE_STATUS_k``   RO      0             [0] connected, [15:8] initiator, [23:16] frames with a bad CRC since
+                                                    the last tx reset, modulo 256, which rx and core resets do not clear,
+                                                    [30:24] transmit occupancy
 ========  ==================  ======  ============  =================================================
 
 A write to a read-only or unused address is ignored, and a read of an unused
-address returns 0. A value of ``RX_CAP`` or ``TX_CAP`` outside 5 to 64 is taken
-as the nearer bound.
+address returns 0. Bits outside a field read as 0, and writes ignore them
+except at ``RX_CAP`` and ``TX_CAP``. A value written to either of these is
+compared as a whole 32-bit word, and one outside 5 to 64 is stored and read
+back as the nearer bound.
 
 Where requests meet
 -------------------
@@ -446,14 +457,26 @@ no answer.
 Reset              Outcome
 =================  ===================================================================================
 ``core_rst_n``     All core state is cleared: staging contents are void, tag table entries invalid,
-                   registers at reset values. Each lane closes its connection and voids its credit.
+                   registers at reset values except the CRC error counts in ``LANE_STATUS_k``.
+                   Each lane ends its connection on the link with ``DONE`` and ``CLOSE``, as after
+                   a credit timeout, and voids its credit. Without the host's ``CLOSE`` the
+                   connection ends after two timeout periods without progress. A lane frame that
+                   has not reached its CRC word ends at once with an inverted CRC, so the host
+                   answers ``NAK``.
                    ``dut_in_ready`` and ``dut_out_valid`` are 0 until the core side is out of reset.
+                   After a core reset the ingress takes the next beat as the start of a packet, so
+                   you must assert ``core_rst_n`` only between packets on ``dut_in``, or assert
+                   ``dut_rst_n`` with it.
 ``tx_rst_n``       Every lane's link layer and framer restart. The top sees ``LINK_RESET`` on every
                    lane: all connections are lost, and unanswered transmit frames are sent again
-                   from staging. The three counts restart at 0 on both sides.
+                   from staging. The three counts restart at 0 on both sides. A lane frame on the
+                   link stops at the first tx_clk edge of the reset, without ``EOF``.
 ``rx_rst_n_<k>``   Lane k's input registers and elastic buffer restart. Lane k's connection is lost
                    (``LINK_RESET``), and its unanswered transmit frames are sent again. The receive
-                   and transmit word FIFOs stay open, since no logic behind them is reset.
+                   and transmit word FIFOs stay open, since no logic behind them is reset. A lane
+                   frame on the link goes on until the third tx_clk edge after the fifth rx_clk
+                   edge after the release. If it has not reached its CRC word by then, it ends
+                   there with an inverted CRC, so the host answers ``NAK``.
 ``dut_rst_n``      Both DUT FIFOs are cleared. An ingress frame in progress is dropped, and egress
                    beats in the FIFO are lost. Egress resumes with the next whole frame.
                    If the dropped frame's header has already gone to a lane by the fast path,
