@@ -269,6 +269,6 @@ to top-3).
        to initiator 1.
      - serious
      - An update while frames are pending keeps the tag's lane and takes the
-       new initiator and connection. The tag table does not do this yet.
+       new initiator and connection.
      - ``make model`` and the reference model's tag-reuse case, no bench run
        yet

@@ -260,7 +260,10 @@ A lane agent grants one receive credit, which the lane sends as one ``RRDY``,
 each time the receive pool reserves 5 blocks for it within its cap. A frame
 takes blocks as its words arrive and gives the unused reserved ones back at its
 end. Its blocks are freed as the egress reads them. At the default cap a lane
-therefore has at most four credits outstanding.
+therefore has at most four credits outstanding. A connected lane holds at most
+two unused credits. Hosts that keep connections open without sending can
+together hold the receive pool, and the other lanes then wait for those credits
+or for the credit timeout, which you set with ``CREDIT_TIMEOUT``.
 
 The rate that a lane reaches follows from this loop. A maximum frame takes 134
 link words (``SOF``, 131 data words, the CRC word and ``EOF``), which is 447 ns
@@ -1295,7 +1298,7 @@ rule is turned off, and ``make model`` checks that each one does.
        next frame of the tag goes to the old initiator.
      - An update while frames are pending keeps the lane and takes the new initiator and
        connection.
-     - not yet built, and no bench run covers it
+     - the reference model's tag-reuse case, no bench run
    * - 7
      - Frames 0 and 1 of one command are answered ``ACK``. ``ACKED`` of frame 0 waits in the receive
        FIFO and the ``ACK`` of frame 1 is on the link when a tx reset comes. The top sends both frames
@@ -1307,11 +1310,6 @@ rule is turned off, and ``make model`` checks that each one does.
      - Two initiators start commands on one tag at once, and the frames of one go to the other.
      - Tags are unique across the initiators of a wide port.
      - an assumption stated in the interface, not checked
-
-The tag table now keeps the lane and takes the new initiator and connection
-on a receive update while the tag has frames pending, which mends finding 6.
-The reference model follows the rule and has a case for it; no bench run
-reuses a tag across initiators yet.
 
 Finding 7 follows from the loss of the receive FIFO. The interface
 specification, section Reset of one domain alone, names only the frame whose

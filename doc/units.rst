@@ -223,8 +223,7 @@ Receive path in the agent
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The agent pops the receive FIFO into a 4-word skid buffer, grants one receive
-credit each time the receive pool grants it 5 blocks, holding at most two
-unused credits so that no lane ties up the shared pool, takes a block for every
+credit each time the receive pool grants it 5 blocks, takes a block for every
 32 words of a frame, writes the words through its crossbar write port, and on
 the last word either pushes a receive descriptor (good frame) or frees the
 blocks (bad frame). It releases the unused reserved blocks of a frame at its
