@@ -82,7 +82,9 @@
       "+test=reset_tx",
       "+test=reset_rx",
       "+test=scan_clock",
-      "+test=credit_overrun"
+      "+test=credit_overrun",
+      "+test=answer_before_done,open_after_close",
+      "+test=frame_after_core_reset,core_reset_opening"
     ]
   },
   "spec": "doc/specification.rst",

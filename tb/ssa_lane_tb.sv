@@ -842,6 +842,388 @@ module ssa_lane_tb;
     finish_run(0);
   endtask
 
+  // Directed link tests. Each one steps through a few cases across the timing window that it aims at, and stops
+  // at its first failing case so that a later test in the same run still reports.
+
+  // primitives on the link both ways, at the edges where the far end samples them
+  typedef struct {
+    real at;
+    bit from_lane;
+    logic [7:0] code;
+  } link_word_t;
+
+  link_word_t link_log[$];
+  bit link_log_on;
+  real close_ack_time = -1.0e9;
+
+  function automatic void link_note(bit from_lane, logic [7:0] code);
+    link_word_t word;
+    word.at = $realtime;
+    word.from_lane = from_lane;
+    word.code = code;
+    link_log.push_back(word);
+  endfunction
+
+  always @(posedge tx_clk)
+    if (link_log_on && phy_tx_ctrl === CTRL_PRIMITIVE && !(phy_tx_data[7:0] inside {P_IDLE, P_ALIGN}))
+      link_note(1, phy_tx_data[7:0]);
+
+  always @(posedge rx_clk)
+    if (link_log_on && phy_rx_ctrl === CTRL_PRIMITIVE && !(phy_rx_data[7:0] inside {P_IDLE, P_ALIGN}))
+      link_note(0, phy_rx_data[7:0]);
+
+  always @(posedge close_ack or negedge close_ack) close_ack_time = $realtime;
+
+  // the time of the first primitive of either code after a time, or -1
+  function automatic real link_find(bit from_lane, logic [7:0] code, logic [7:0] other_code, real after);
+    foreach (link_log[i])
+      if (link_log[i].from_lane == from_lane && link_log[i].at > after &&
+          (link_log[i].code == code || link_log[i].code == other_code))
+        return link_log[i].at;
+    return -1.0;
+  endfunction
+
+  function automatic logic [7:0] link_code_at(bit from_lane, real at);
+    foreach (link_log[i])
+      if (link_log[i].from_lane == from_lane && link_log[i].at == at) return link_log[i].code;
+    return P_IDLE;
+  endfunction
+
+  function automatic string primitive_name(logic [7:0] code);
+    case (code)
+      P_ACK: return "ACK";
+      P_NAK: return "NAK";
+      P_OPEN_ACCEPT: return "OPEN_ACCEPT";
+      P_OPEN_REJECT: return "OPEN_REJECT";
+      default: return $sformatf("primitive %h", code);
+    endcase
+  endfunction
+
+  `define WAIT_EDGE(clock, condition, timeout, what) \
+    begin \
+      real wait_end = $realtime + (timeout); \
+      while (!(condition) && $realtime < wait_end) @(negedge clock); \
+      if (!(condition)) fail($sformatf("timed out waiting for %s", what)); \
+    end
+
+  // let the host open a connection and send the frames that it holds, and no others
+  task automatic host_send(tb_frame frames[$]);
+    foreach (frames[i]) host.send_queue.push_back(frames[i]);
+    host_knob[0].frame_limit = host_status[0].frames_made;
+    host_knob[0].stay_closed = 0;
+    host_knob[0].active = 1;
+  endtask
+
+  // The host ends a connection with DONE right after its last frame. The lane must answer the frame before it
+  // sends DONE, over frames of 3 to 9 data words and DONE up to three words after the EOF.
+  task automatic run_answer_before_done();
+    int data_words[8] = '{3, 9, 5, 7, 4, 8, 6, 3};
+    int gaps[8] = '{0, 1, 2, 3, 0, 1, 2, 3};
+    note("answer_before_done: the last frame's answer goes out before the lane's DONE");
+    host_setup(0, 0);
+    for (int i = 0; i < 8; i++) begin
+      int errors = error_count;
+      real start = $realtime;
+      real eof;
+      real answer;
+      real done;
+      real close;
+      tb_frame frame = make_frame(random_frame_type(), 128 + i, 0, 0, data_words[i] - 3);
+
+      // queue DONE behind the frame once the frame is on the wire
+      host_send('{frame});
+      `WAIT_EDGE(rx_clk, host.sending == frame, 3000.0, "the host's frame")
+      host.follow_frame_with_done(gaps[i]);
+      `WAIT_FOR(host_status[0].state == HOST_IDLE, 3000.0, "the close after the host's DONE")
+
+      // compare the first answer after the EOF with the lane's DONE
+      eof = link_find(0, P_EOF, P_EOF, start);
+      answer = link_find(1, P_ACK, P_NAK, eof);
+      done = link_find(1, P_DONE, P_DONE, eof);
+      close = link_find(1, P_CLOSE, P_CLOSE, eof);
+      note($sformatf("case %0d: %0d data words, DONE %0d words after EOF; answer at +%0.1f ns, DONE at +%0.1f ns",
+                     i, data_words[i], gaps[i], answer - eof, done - eof));
+      if (answer < 0.0)
+        fail($sformatf("frame of %0d data words, DONE %0d words after its EOF: the lane never answered the frame",
+                       data_words[i], gaps[i]));
+      else if (done >= 0.0 && done < answer)
+        fail({$sformatf("frame of %0d data words, DONE %0d words after its EOF at %0.1f ns: ", data_words[i], gaps[i],
+                        eof),
+              $sformatf("the lane sent DONE at %0.1f ns and CLOSE at %0.1f ns before the frame's %s at %0.1f ns", done,
+                        close, primitive_name(link_code_at(1, answer)), answer)});
+      #200.0;
+      if (error_count != errors) break;
+    end
+    host_knob[0].active = 0;
+  endtask
+
+  // The host sends OPEN in the word right after the CLOSE that ends a connection. The lane must hold the OPEN
+  // until close_ack toggles and then accept it, however late after the lane's CLOSE the host sends its own.
+  // The host opens each connection itself, since the lane's DONE on a connection that it opened follows
+  // other rules.
+  task automatic run_open_after_close();
+    int delays[5] = '{0, 1, 2, 3, 5};
+    note("open_after_close: an OPEN right after the CLOSE exchange is held for close_ack, then accepted");
+    host_setup(0, 0);
+    host_knob[0].reopen_gap_ns = 0.0;
+    for (int i = 0; i < 5; i++) begin
+      int errors = error_count;
+      int count = host_status[0].frames_acked;
+      real start = $realtime;
+      real host_close_time;
+      real open;
+      real answer;
+
+      // carry one frame, then send DONE and hold the host's CLOSE
+      host_knob[0].no_close = 1;
+      host_send('{make_frame(random_frame_type(), 160 + i, 0, 0, 4)});
+      `WAIT_FOR(host_status[0].frames_acked != count, 3000.0, "the host's frame")
+      host_knob[0].request_done = 1;
+
+      // send CLOSE and OPEN back to back once the lane's CLOSE has arrived
+      `WAIT_EDGE(rx_clk, host.close_received, 3000.0, "the lane's CLOSE")
+      repeat (delays[i]) @(negedge rx_clk);
+      host.send_queue.push_back(make_frame(random_frame_type(), 170 + i, 0, 0, 4));
+      host.close_now();
+      host_knob[0].no_close = 0;
+      `WAIT_EDGE(rx_clk, link_find(0, P_CLOSE, P_CLOSE, start) >= 0.0, 100.0, "the host's CLOSE")
+      host_close_time = link_find(0, P_CLOSE, P_CLOSE, start);
+      `WAIT_FOR(link_find(1, P_OPEN_ACCEPT, P_OPEN_REJECT, host_close_time) >= 0.0, 3000.0,
+                "an answer to the host's OPEN")
+      open = link_find(0, P_OPEN, P_OPEN, host_close_time);
+      answer = link_find(1, P_OPEN_ACCEPT, P_OPEN_REJECT, open);
+      note($sformatf("case %0d: the host's CLOSE %0d words after the lane's; %s %0.1f ns after the OPEN", i, delays[i],
+                     primitive_name(link_code_at(1, answer)), answer - open));
+      if (open - host_close_time > 1.5 * tx_period)
+        fail($sformatf("the host's OPEN left %0.1f ns after its CLOSE, not in the next word", open - host_close_time));
+      if (link_code_at(1, answer) != P_OPEN_ACCEPT)
+        fail({$sformatf("OPEN in the word after the host's CLOSE at %0.1f ns, ", host_close_time),
+              $sformatf("%0d words after the lane's CLOSE: the enabled idle lane answered %s at %0.1f ns", delays[i],
+                        primitive_name(link_code_at(1, answer)), answer)});
+      else if (close_ack_time < open || answer < close_ack_time)
+        fail($sformatf("OPEN at %0.1f ns accepted at %0.1f ns, before close_ack toggled", open, answer));
+      else if (answer - close_ack_time > 24.0 * tx_period)
+        fail($sformatf("OPEN accepted %0.1f ns after close_ack toggled", answer - close_ack_time));
+
+      // carry the frame, then close
+      `WAIT_FOR(host_status[0].state == HOST_CONNECTED && host.send_queue.size() == 0 && host.unanswered.size() == 0,
+                3000.0, "the frame on the new connection")
+      host_close();
+      if (error_count != errors) break;
+    end
+    host_knob[0].active = 0;
+    host_knob[0].reopen_gap_ns = 300.0;
+  endtask
+
+  // time of the last request word pushed into the transmit FIFO
+  real request_push_time = -1.0e9;
+
+  always @(posedge core_clk)
+    if (txq_valid && txq_ready && txq_data[71:64] == 8'b10_000001) request_push_time = $realtime;
+
+  task automatic core_reset_pulse(real length);
+    core_rst_n = 0;
+    disturbed();
+    core_reset_seen();
+    #(length);
+    core_rst_n = 1;
+    reset_released();
+    link_reset_release_time = $realtime;
+  endtask
+
+  // A core reset ends while the link layer takes the last word of a host frame. The connection closes, and
+  // 400 ns later the host opens a new one with two frames of 43 data words, on credit granted after the reset.
+  // The frame in flight may be answered NAK, the new connection's frames must be ACKed and their credit granted
+  // again. The handshake ends a fixed time after the release, so the cases move the release, counted from the
+  // EOF, across the tx_clk cycle in which the last word arrives and one cycle either side of it.
+  task automatic run_frame_after_core_reset();
+    int data_words[6] = '{20, 120, 43, 64, 100, 20};
+    real releases[6] = '{23.4, 25.1, 26.6, 28.0, 29.5, 31.2};
+    real lengths[6] = '{12.0, 1.0, 30.0, 20.0, 30.0, 5.0};
+    note("frame_after_core_reset: frames after a core reset at a frame's last word are ACKed");
+    host_setup(0, 0);
+    host_knob[0].reopen_gap_ns = 400.0;
+    agent.check_connection_number = 0;
+    for (int i = 0; i < 6; i++) begin
+      int errors = error_count;
+      real start = $realtime;
+      real eof;
+      real reopen;
+      real answer;
+      tb_frame frames[$];
+      tb_frame frame = make_frame(random_frame_type(), 192 + i, 0, 0, data_words[i] - 3);
+
+      // Reckon the EOF from the SOF, one word a cycle, since the reset may begin before it. The frames are short
+      // enough that the host puts no ALIGN inside them.
+      host_send('{frame});
+      `WAIT_EDGE(rx_clk, link_find(0, P_SOF, P_SOF, start) >= 0.0, 3000.0, "the host's SOF")
+      eof = link_find(0, P_SOF, P_SOF, start) + (data_words[i] + 2) * tx_period;
+      #(eof + releases[i] - lengths[i] - $realtime);
+      core_reset_pulse(lengths[i]);
+      `WAIT_FOR(host_status[0].state == HOST_IDLE, 3000.0, "the close after the core reset")
+      note($sformatf("case %0d: %0d data words, core reset of %0.1f ns released %0.1f ns after the EOF", i,
+                     data_words[i], lengths[i], link_reset_release_time - link_find(0, P_EOF, P_EOF, start)));
+
+      // open a new connection for two frames
+      for (int f = 0; f < 2; f++) frames.push_back(make_frame(random_frame_type(), 200 + 2 * i + f, 0, 0, 40));
+      reopen = $realtime;
+      host_send(frames);
+      `WAIT_FOR(host.send_queue.size() == 0 && host.sending == null && host.unanswered.size() == 0, 4000.0,
+                "the answers to the new connection's frames")
+      reopen = link_find(0, P_OPEN, P_OPEN, reopen);
+      answer = reopen;
+      for (int f = 0; f < 2; f++) begin
+        answer = link_find(1, P_ACK, P_NAK, answer);
+        if (answer < 0.0) begin
+          fail($sformatf("frame %0d of the connection after the core reset had no answer", f + 1));
+          break;
+        end
+        if (link_code_at(1, answer) != P_ACK) begin
+          fail({$sformatf("core reset of %0.1f ns released %0.1f ns after the EOF of a frame of %0d data words: ",
+                          lengths[i], releases[i], data_words[i]),
+                $sformatf("frame %0d of the next connection (43 data words, on credit granted after the reset) ", f + 1),
+                $sformatf("answered NAK at %0.1f ns", answer)});
+          break;
+        end
+      end
+      `WAIT_FOR(host_status[0].lane_credit >= agent.credit_window, 1000.0, "the credit after the new frames")
+      host_close();
+      if (error_count != errors) break;
+    end
+    host_knob[0].active = 0;
+    host_knob[0].reopen_gap_ns = 300.0;
+  endtask
+
+  // An idle lane sends OPEN for a frame from the top, and the host accepts it 200 ns later. A core reset of 1 to
+  // 20 ns comes between the two, or begins just before the OPEN leaves. The accepted connection must end with
+  // the lane's DONE and CLOSE, or carry on; the host must never stay connected to an idle lane.
+  task automatic run_core_reset_opening();
+    // Each case gives the reset's start from the lane's OPEN and its length. A negative start counts back from
+    // the time at which the OPEN would leave, reckoned from the request word's push in the earlier cases. The
+    // OPEN leaves only if the reset begins less than about one tx_clk cycle ahead of it.
+    real starts[8] = '{3.0, 40.0, 110.0, 178.0, 196.0, -3.0, -2.0, -0.8};
+    real lengths[8] = '{1.0, 20.0, 8.0, 20.0, 1.0, 12.0, 20.0, 3.0};
+    real latency = -1.0;
+    note("core_reset_opening: a host that accepts the lane's OPEN across a core reset is closed or served");
+    host_setup(0, 0);
+    host_knob[0].ignore_opens = 1;
+    agent.check_connection_number = 0;
+    for (int i = 0; i < 8; i++) begin
+      int errors = error_count;
+      int closes = host_status[0].closes_completed;
+      real start = $realtime;
+      real open;
+      real reset_time = -1.0;
+      real accept;
+
+      void'(agent_frame(host_knob[0].initiator, 10));
+      if (starts[i] < 0.0) begin
+        // begin the reset a little before the OPEN would leave, from the latency seen so far
+        `WAIT_EDGE(core_clk, request_push_time > start, 3000.0, "the request word")
+        if (request_push_time + latency + starts[i] > $realtime) #(request_push_time + latency + starts[i] - $realtime);
+        reset_time = $realtime;
+        core_reset_pulse(lengths[i]);
+        while (link_find(1, P_OPEN, P_OPEN, start) < 0.0 && $realtime < reset_time + 100.0) @(negedge tx_clk);
+        open = link_find(1, P_OPEN, P_OPEN, start);
+        if (open < 0.0) begin
+          note($sformatf("case %0d: core reset of %0.1f ns, no OPEN left, nothing to accept", i, lengths[i]));
+          #500.0;
+          require(link_find(1, P_OPEN, P_OPEN, start) < 0.0, "the lane sent OPEN for a frame that a core reset voided");
+          continue;
+        end
+      end else begin
+        `WAIT_EDGE(tx_clk, link_find(1, P_OPEN, P_OPEN, start) >= 0.0, 3000.0, "the lane's OPEN")
+        open = link_find(1, P_OPEN, P_OPEN, start);
+        if (latency < 0.0) latency = open - request_push_time;
+        #(open + starts[i] - $realtime);
+        reset_time = $realtime;
+        core_reset_pulse(lengths[i]);
+      end
+
+      // accept 200 ns after the OPEN
+      #(open + 200.0 - $realtime);
+      @(negedge rx_clk);
+      host.accept_lane_open(host_status[0].last_open_initiator);
+      accept = $realtime;
+      note($sformatf("case %0d: core reset of %0.1f ns at %0.1f ns from the lane's OPEN, accepted at +%0.1f ns", i,
+                     lengths[i], reset_time - open, accept - open));
+      while (host_status[0].closes_completed == closes && host_status[0].state == HOST_CONNECTED &&
+             $realtime < accept + 1000.0)
+        #10.0;
+      if (host_status[0].state == HOST_CONNECTED) begin
+        string seen = "nothing";
+        if (link_find(1, P_DONE, P_CLOSE, accept) >= 0.0) seen = "DONE or CLOSE but did not end the connection";
+        else if (link_find(1, P_RRDY, P_RRDY, accept) >= 0.0) seen = "RRDY but no DONE";
+        fail({$sformatf("core reset of %0.1f ns at %0.1f ns from the lane's OPEN: ", lengths[i], reset_time - open),
+              $sformatf("after the host's OPEN_ACCEPT at %0.1f ns the lane sent %s in 1 us, ", accept, seen),
+              "and the host stays connected to an idle lane"});
+        break;
+      end
+      #200.0;
+      if (error_count != errors) break;
+    end
+    host_knob[0].ignore_opens = 0;
+  endtask
+
+  // restart every domain and the host between tests of one run
+  task automatic restart_link();
+    host_knob[0].link_hold = 1;
+    link_reset_count[0]++;
+    core_rst_n = 0;
+    tx_rst_n = 0;
+    rx_rst_n = 0;
+    disturbed();
+    core_reset_seen();
+    egress_untaken_void(0, 1);
+    #30.0;
+    core_rst_n = 1;
+    #2.1;
+    tx_rst_n = 1;
+    rx_rst_n = 1;
+    reset_released();
+    link_reset_release_time = $realtime;
+    link_release_time[0] = $realtime;
+    host_setup(0, 0);
+    host_knob[0].deaf_until = $realtime + 40.0;
+    #300.0;
+  endtask
+
+  // a comma-separated list of directed link tests, one after another
+  function automatic bit link_test(string name);
+    return name inside {"answer_before_done", "open_after_close", "frame_after_core_reset", "core_reset_opening"};
+  endfunction
+
+  function automatic string first_name(string names);
+    for (int i = 0; i < names.len(); i++)
+      if (names[i] == ",") return names.substr(0, i - 1);
+    return names;
+  endfunction
+
+  task automatic run_link_tests(string names);
+    string name = "";
+    bit first = 1;
+    link_log_on = 1;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i < names.len() && names[i] != ",") begin
+        name = {name, names.substr(i, i)};
+        continue;
+      end
+      if (!first) restart_link();
+      first = 0;
+      error_limit = error_count + 6;
+      case (name)
+        "answer_before_done": run_answer_before_done();
+        "open_after_close": run_open_after_close();
+        "frame_after_core_reset": run_frame_after_core_reset();
+        "core_reset_opening": run_core_reset_opening();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+      link_log.delete();
+      name = "";
+    end
+    finish_run(1);
+  endtask
+
   initial begin
     #(watchdog_ns);
     $display("ERROR at %0.3f ns: watchdog, the run did not finish", $realtime);
@@ -874,9 +1256,13 @@ module ssa_lane_tb;
       "scan_clock": run_scan_clock();
       "credit_overrun": run_credit_overrun();
       default: begin
-        fail($sformatf("unknown test %s", test));
-        $display("BENCH FAIL");
-        $finish;
+        if (link_test(first_name(test))) begin
+          run_link_tests(test);
+        end else begin
+          fail($sformatf("unknown test %s", test));
+          $display("BENCH FAIL");
+          $finish;
+        end
       end
     endcase
   end

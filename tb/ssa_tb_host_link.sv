@@ -152,6 +152,29 @@ module ssa_tb_host_link #(
     close_received = 0;
   endfunction
 
+  // Words that a directed test places on the link itself. Call these between rx_clk edges. The host keeps its
+  // own account of each word as it goes out.
+
+  // put DONE behind the frame now on the wire, after the given number of IDLE words
+  function automatic void follow_frame_with_done(int idle_words);
+    repeat (idle_words) frame_on_wire.push_back(link_primitive(P_IDLE, 8'h0));
+    frame_on_wire.push_back(link_primitive(P_DONE, 8'h0));
+    done_queued = 1;
+    host_knob[LANE].request_done = 0;
+  endfunction
+
+  // send CLOSE in the next word, in place of the host's own
+  function automatic void close_now();
+    primitive_queue.push_front(link_primitive(P_CLOSE, 8'h0));
+    close_queued = 1;
+  endfunction
+
+  // answer an OPEN from the lane that the host let wait
+  function automatic void accept_lane_open(int initiator);
+    primitive_queue.push_back(link_primitive(P_OPEN_ACCEPT, 8'h0));
+    connection_start(initiator, 1);
+  endfunction
+
   // Frames that the lane must end early as bad: a data word with another control value, a coding error or an
   // unknown primitive in place of a fill word, or more than 131 data words. The control bit of a coding error
   // moves on at each use, from bit 6.
