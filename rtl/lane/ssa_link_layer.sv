@@ -657,9 +657,8 @@ module ssa_link_layer
     end else begin
       if (frame_word_valid) begin
         stream_open <= frame_word[71:70] == KIND_DATA;
-        drop_frame <= frame_word[71:70] == KIND_DATA && frame_dropped;
-      end
-      if (core_was_reset && stream_open) begin
+        drop_frame <= frame_word[71:70] == KIND_DATA && (frame_dropped || core_was_reset);
+      end else if (core_was_reset && stream_open) begin
         drop_frame <= 1'b1;
       end
     end
