@@ -219,10 +219,12 @@ module ssa_link_layer
   // Open answers and collisions
   assign accept_open = enable && close_acked && !counts_void;
 
-  // A host OPEN waits for close_ack while the lane is enabled and idle
+  // A host OPEN waits for close_ack while the lane is enabled and idle. One
+  // that arrives as the connection ends waits a cycle, for the close to clear
+  // close_acked.
   assign open_asked = got_open || open_waiting;
   assign open_initiator = got_open ? primitive_initiator : waiting_initiator;
-  assign open_held = open_asked && state != CONNECTED && enable && !accept_open;
+  assign open_held = open_asked && (connection_ends || (state != CONNECTED && enable && !accept_open));
   assign open_answer = open_asked && !open_held;
   assign open_accepted = open_answer && state != CONNECTED && accept_open;
   assign open_on_link = open_sent || (send_taken && send_code == PRIM_OPEN);
