@@ -186,6 +186,8 @@ Normal operation:
    ``DONE``, or, on a connection that the lane opened, once no frame is
    unanswered and ``tx_pending_count`` is 0. In both cases it holds ``DONE``
    while ``tx_pending_count`` is nonzero, until the credit timeout expires.
+   ``DONE`` and ``CLOSE`` each wait until every frame received so far has been
+   answered.
    The lane sends ``DONE`` at most once on a connection, also when it answers
    an ``OPEN`` with ``OPEN_REJECT`` after its ``DONE``. After both ``DONE``
    the lane sends ``CLOSE``, and the connection ends when ``CLOSE`` has been

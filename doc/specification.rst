@@ -204,9 +204,9 @@ plain Gray count wrapped in binary would fail at depth 24, where 23 to 0 is
 Three counts cross from ``core_clk`` to ``tx_clk`` beside the FIFOs, as
 cyclic Gray codes: receive credit granted, transmit frames complete in staging,
 and transmit frames pending for the connected initiator. ``close_ack`` crosses
-with them. None of them waits behind frame words. The link layer holds ``DONE`` and ``CLOSE`` only while
+with them. None of them waits behind frame words. The link layer holds ``DONE`` and ``CLOSE`` while
 frames for the connected initiator are pending, and the credit timeout ends
-that hold.
+that hold. Both also wait for the answer of every frame received.
 
 Top units
 ---------

@@ -16,6 +16,7 @@ module ssa_crc_check
 
   output logic        word_valid,
   output logic [71:0] word,
+  output logic        frame_ending,
   output logic        frame_done,
   output logic        frame_good,
   output logic [7:0]  crc_errors
@@ -98,6 +99,11 @@ module ssa_crc_check
       end
     end
   end
+
+  // Flag a frame end on its way to frame_done
+  assign frame_ending = (frame_valid && frame_last) || frame_empty_end ||
+                        (stage1_valid && stage1_last) || stage1_empty_end ||
+                        (stage2_valid && stage2_last) || stage2_empty_end;
 
   // Judge the frame at its last word
   assign crc_match = stage2_crc_word == {32'd0, ~crc};

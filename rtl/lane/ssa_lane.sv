@@ -71,6 +71,8 @@ module ssa_lane
 
   logic checked_valid;
   logic [71:0] checked_word;
+  logic frame_open;
+  logic frame_ending;
   logic frame_done;
   logic frame_good;
   logic [7:0] crc_errors;
@@ -190,6 +192,7 @@ module ssa_lane
     .primitive_valid(primitive_valid),
     .primitive_code(primitive_code),
     .primitive_initiator(primitive_initiator),
+    .frame_open(frame_open),
     .frame_valid(decoded_valid),
     .frame_data(decoded_data),
     .frame_first(decoded_first),
@@ -211,6 +214,7 @@ module ssa_lane
     .frame_crc_word(decoded_crc_word),
     .word_valid(checked_valid),
     .word(checked_word),
+    .frame_ending(frame_ending),
     .frame_done(frame_done),
     .frame_good(frame_good),
     .crc_errors(crc_errors)
@@ -271,6 +275,8 @@ module ssa_lane
     .primitive_initiator(primitive_initiator),
     .frame_word_valid(checked_valid),
     .frame_word(checked_word),
+    .frame_open(frame_open),
+    .frame_ending(frame_ending),
     .frame_done(frame_done),
     .frame_good(frame_good),
     .rxq_write_valid(rx_write_valid),

@@ -22,6 +22,8 @@ module ssa_link_layer
 
   input  logic        frame_word_valid,
   input  logic [71:0] frame_word,
+  input  logic        frame_open,
+  input  logic        frame_ending,
   input  logic        frame_done,
   input  logic        frame_good,
 
@@ -115,6 +117,7 @@ module ssa_link_layer
   logic close_received;
   logic quiet_close;
   logic timed_out;
+  logic answer_owed;
   logic want_done;
   logic connection_ends;
   logic connection_void;
@@ -245,9 +248,11 @@ module ssa_link_layer
                     !done_sent && host_credit != 6'd0 && !in_flight && !event_answer && !refuse &&
                     !core_void;
 
-  // DONE is held while frames are pending, until the timeout
-  assign lane_finished = lane_opened && !in_flight && !request_held;
-  assign want_done = state == CONNECTED && !done_sent && !sending &&
+  // DONE is held while frames are pending, until the timeout. Every received
+  // frame is answered first.
+  assign answer_owed = frame_ending || frame_done;
+  assign lane_finished = lane_opened && !in_flight && !request_held && !frame_open;
+  assign want_done = state == CONNECTED && !done_sent && !sending && !answer_owed &&
                      (((done_received || lane_finished) && pending_seen == 5'd0) || timed_out || quiet_close);
   assign rrdy_allowed = state == CONNECTED && !done_received && !timed_out && !quiet_close;
   assign connection_ends = state == CONNECTED && close_sent &&
@@ -266,7 +271,8 @@ module ssa_link_layer
       send_code = PRIM_RRDY;
     end else if (want_done) begin
       send_code = PRIM_DONE;
-    end else if (state == CONNECTED && done_sent && (done_received || timed_out || quiet_close) && !close_sent) begin
+    end else if (state == CONNECTED && done_sent && (done_received || timed_out || quiet_close) && !close_sent &&
+                 !answer_owed) begin
       send_code = PRIM_CLOSE;
     end else if (state == OPENING && !open_sent && !core_void) begin
       send_code = PRIM_OPEN;

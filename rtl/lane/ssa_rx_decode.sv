@@ -12,6 +12,7 @@ module ssa_rx_decode
   output logic [7:0]  primitive_code,
   output logic [7:0]  primitive_initiator,
 
+  output logic        frame_open,
   output logic        frame_valid,
   output logic [63:0] frame_data,
   output logic        frame_first,
@@ -102,6 +103,8 @@ module ssa_rx_decode
       held_older <= held_newer;
     end
   end
+
+  assign frame_open = in_frame;
 
   // Frame words towards the CRC check
   always_ff @(posedge clk) begin
