@@ -185,9 +185,9 @@ Normal operation:
 4. Either side ends with ``DONE``. The lane sends ``DONE`` after the host's
    ``DONE``, or, on a connection that the lane opened, once no frame is
    unanswered and ``tx_pending_count`` is 0. In both cases it holds ``DONE``
-   while ``tx_pending_count`` is nonzero, until the credit timeout expires.
-   ``DONE`` and ``CLOSE`` each wait until every frame received so far has been
-   answered.
+   while ``tx_pending_count`` is nonzero or a frame for the initiator waits in
+   the lane, until the credit timeout expires. ``DONE`` and ``CLOSE`` each wait
+   until every frame received so far has been answered.
    The lane sends ``DONE`` at most once on a connection, also when it answers
    an ``OPEN`` with ``OPEN_REJECT`` after its ``DONE``. After both ``DONE``
    the lane sends ``CLOSE``, and the connection ends when ``CLOSE`` has been

@@ -118,6 +118,7 @@ module ssa_link_layer
   logic quiet_close;
   logic timed_out;
   logic answer_owed;
+  logic own_pending;
   logic want_done;
   logic connection_ends;
   logic connection_void;
@@ -248,12 +249,15 @@ module ssa_link_layer
                     !done_sent && host_credit != 6'd0 && !in_flight && !event_answer && !refuse &&
                     !core_void;
 
-  // DONE is held while frames are pending, until the timeout. Every received
-  // frame is answered first.
+  // DONE is held while frames are pending, until the timeout. The pending
+  // count lags the connection by its crossings, so the request and frame in
+  // the lane count too. Every received frame is answered first.
   assign answer_owed = frame_ending || frame_done;
+  assign own_pending = in_flight || (request_held && request_initiator == initiator);
   assign lane_finished = lane_opened && !in_flight && !request_held && !frame_open;
   assign want_done = state == CONNECTED && !done_sent && !sending && !answer_owed &&
-                     (((done_received || lane_finished) && pending_seen == 5'd0) || timed_out || quiet_close);
+                     (((done_received || lane_finished) && pending_seen == 5'd0 && !own_pending) ||
+                      timed_out || quiet_close);
   assign rrdy_allowed = state == CONNECTED && !done_received && !timed_out && !quiet_close;
   assign connection_ends = state == CONNECTED && close_sent &&
                            (close_received || (timer_expired && timed_out));
