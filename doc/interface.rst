@@ -449,6 +449,8 @@ Reset              Outcome
 =================  ===================================================================================
 ``core_rst_n``     All core state is cleared: staging contents are void, tag table entries invalid,
                    registers at reset values. Each lane closes its connection and voids its credit.
+                   An ``OPEN`` that a lane has already sent waits for its answer, and a connection
+                   that the host accepts on it is closed the same way.
                    ``dut_in_ready`` and ``dut_out_valid`` are 0 until the core side is out of reset.
 ``tx_rst_n``       Every lane's link layer and framer restart. The top sees ``LINK_RESET`` on every
                    lane: all connections are lost, and unanswered transmit frames are sent again

@@ -135,6 +135,7 @@ module ssa_link_layer
   logic open_waiting;
   logic [7:0] waiting_initiator;
   logic open_asked;
+  logic open_refused;
   logic open_held;
   logic open_answer;
   logic open_accepted;
@@ -184,7 +185,7 @@ module ssa_link_layer
   // handshake ends it, because the core side clears them at once and the old
   // base would turn the fall into a burst of RRDY.
   assign core_void = core_in_reset || core_closing;
-  assign connection_void = state == CONNECTED && quiet_close;
+  assign connection_void = state != IDLE && quiet_close;
 
   // Counts read as 0 from a reset until close_ack toggles
   assign counts_void = zero_counts || core_void;
@@ -234,6 +235,7 @@ module ssa_link_layer
   assign open_on_link = open_sent || (send_taken && send_code == PRIM_OPEN);
   assign collision = got_open && state == OPENING && open_on_link;
   assign reject = state == OPENING && open_sent && (got_reject || (timer_expired && timed_out));
+  assign open_refused = (reject || collision) && !connection_void;
 
   // Refuse only once the frame in flight is answered and reported, because
   // the top resends from its oldest unanswered frame on REFUSED. A frame
@@ -372,6 +374,7 @@ module ssa_link_layer
       end else if (state == IDLE && request_held && enable && accept_open) begin
         state <= OPENING;
         open_sent <= 1'b0;
+        quiet_close <= 1'b0;
         timed_out <= 1'b0;
       end else if (state == OPENING && open_sent && got_accept) begin
         state <= CONNECTED;
@@ -382,7 +385,6 @@ module ssa_link_layer
         done_received <= 1'b0;
         close_sent <= 1'b0;
         close_received <= 1'b0;
-        quiet_close <= 1'b0;
         timed_out <= 1'b0;
         host_credit <= '0;
       end else if (reject) begin
@@ -393,13 +395,15 @@ module ssa_link_layer
         host_credit <= '0;
       end
 
-      // a core reset closes the connection, already acknowledged
+      // A core reset closes the connection, already acknowledged. An OPEN
+      // already on the link stays open for its answer, because the host may
+      // accept it, and that connection is then closed the same way.
       if (core_void) begin
         quiet_close <= 1'b1;
       end
       if (core_was_reset) begin
         quiet_close <= 1'b1;
-        if (state == OPENING) begin
+        if (state == OPENING && !open_on_link) begin
           state <= IDLE;
         end
       end
@@ -455,7 +459,7 @@ module ssa_link_layer
       end
 
       // frames queued behind a refused or NAKed frame must not overtake its resend
-      if (refuse || reject || collision || naked) begin
+      if (refuse || open_refused || naked) begin
         request_held <= 1'b0;
         discard <= 1'b1;
       end
@@ -617,12 +621,12 @@ module ssa_link_layer
         end
       end
 
-      if (refuse || reject || collision) begin
+      if (refuse || open_refused) begin
         event_refusal <= 1'b1;
         refused <= refuse && state == CONNECTED;
         refusal_slot <= request_slot;
       end
-      if (open_accepted || (state == OPENING && open_sent && got_accept)) begin
+      if (open_accepted || (state == OPENING && open_sent && got_accept && !connection_void)) begin
         event_opened <= 1'b1;
         opened_fields <= {connection_number, open_accepted ? open_initiator : request_initiator};
       end
