@@ -187,7 +187,9 @@ Normal operation:
 4. Either side ends with ``DONE``. The lane sends ``DONE`` after the host's
    ``DONE``, or, on a connection that the lane opened, once no frame is
    unanswered and ``tx_pending_count`` is 0. In both cases it holds ``DONE``
-   while ``tx_pending_count`` is nonzero, until the credit timeout expires.
+   while ``tx_pending_count`` is nonzero or a frame for the initiator waits in
+   the lane, until the credit timeout expires. ``DONE`` and ``CLOSE`` each wait
+   until every frame received so far has been answered.
    The lane sends ``DONE`` at most once on a connection, also when it answers
    an ``OPEN`` with ``OPEN_REJECT`` after its ``DONE``. After both ``DONE``
    the lane sends ``CLOSE``, and the connection ends when ``CLOSE`` has been
@@ -460,9 +462,10 @@ Reset              Outcome
                    registers at reset values except the CRC error counts in ``LANE_STATUS_k``.
                    Each lane ends its connection on the link with ``DONE`` and ``CLOSE``, as after
                    a credit timeout, and voids its credit. Without the host's ``CLOSE`` the
-                   connection ends after two timeout periods without progress. A lane frame that
-                   has not reached its CRC word ends at once with an inverted CRC, so the host
-                   answers ``NAK``.
+                   connection ends after two timeout periods without progress. An ``OPEN`` that a
+                   lane has already sent waits for its answer, and a connection that the host
+                   accepts on it is ended the same way. A lane frame that has not reached its CRC
+                   word ends at once with an inverted CRC, so the host answers ``NAK``.
                    ``dut_in_ready`` and ``dut_out_valid`` are 0 until the core side is out of reset.
                    After a core reset the ingress takes the next beat as the start of a packet, so
                    you must assert ``core_rst_n`` only between packets on ``dut_in``, or assert

@@ -22,6 +22,8 @@ module ssa_link_layer
 
   input  logic        frame_word_valid,
   input  logic [71:0] frame_word,
+  input  logic        frame_open,
+  input  logic        frame_ending,
   input  logic        frame_done,
   input  logic        frame_good,
 
@@ -115,6 +117,8 @@ module ssa_link_layer
   logic close_received;
   logic quiet_close;
   logic timed_out;
+  logic answer_owed;
+  logic own_pending;
   logic want_done;
   logic connection_ends;
   logic connection_void;
@@ -131,6 +135,7 @@ module ssa_link_layer
   logic open_waiting;
   logic [7:0] waiting_initiator;
   logic open_asked;
+  logic open_refused;
   logic open_held;
   logic open_answer;
   logic open_accepted;
@@ -180,7 +185,7 @@ module ssa_link_layer
   // handshake ends it, because the core side clears them at once and the old
   // base would turn the fall into a burst of RRDY.
   assign core_void = core_in_reset || core_closing;
-  assign connection_void = state == CONNECTED && quiet_close;
+  assign connection_void = state != IDLE && quiet_close;
 
   // Counts read as 0 from a reset until close_ack toggles
   assign counts_void = zero_counts || core_void;
@@ -219,15 +224,18 @@ module ssa_link_layer
   // Open answers and collisions
   assign accept_open = enable && close_acked && !counts_void;
 
-  // A host OPEN waits for close_ack while the lane is enabled and idle
+  // A host OPEN waits for close_ack while the lane is enabled and idle. One
+  // that arrives as the connection ends waits a cycle, for the close to clear
+  // close_acked.
   assign open_asked = got_open || open_waiting;
   assign open_initiator = got_open ? primitive_initiator : waiting_initiator;
-  assign open_held = open_asked && state != CONNECTED && enable && !accept_open;
+  assign open_held = open_asked && (connection_ends || (state != CONNECTED && enable && !accept_open));
   assign open_answer = open_asked && !open_held;
   assign open_accepted = open_answer && state != CONNECTED && accept_open;
   assign open_on_link = open_sent || (send_taken && send_code == PRIM_OPEN);
   assign collision = got_open && state == OPENING && open_on_link;
   assign reject = state == OPENING && open_sent && (got_reject || (timer_expired && timed_out));
+  assign open_refused = (reject || collision) && !connection_void;
 
   // Refuse only once the frame in flight is answered and reported, because
   // the top resends from its oldest unanswered frame on REFUSED. A frame
@@ -243,10 +251,15 @@ module ssa_link_layer
                     !done_sent && host_credit != 6'd0 && !in_flight && !event_answer && !refuse &&
                     !core_void;
 
-  // DONE is held while frames are pending, until the timeout
-  assign lane_finished = lane_opened && !in_flight && !request_held;
-  assign want_done = state == CONNECTED && !done_sent && !sending &&
-                     (((done_received || lane_finished) && pending_seen == 5'd0) || timed_out || quiet_close);
+  // DONE is held while frames are pending, until the timeout. The pending
+  // count lags the connection by its crossings, so the request and frame in
+  // the lane count too. Every received frame is answered first.
+  assign answer_owed = frame_ending || frame_done;
+  assign own_pending = in_flight || (request_held && request_initiator == initiator);
+  assign lane_finished = lane_opened && !in_flight && !request_held && !frame_open;
+  assign want_done = state == CONNECTED && !done_sent && !sending && !answer_owed &&
+                     (((done_received || lane_finished) && pending_seen == 5'd0 && !own_pending) ||
+                      timed_out || quiet_close);
   assign rrdy_allowed = state == CONNECTED && !done_received && !timed_out && !quiet_close;
   assign connection_ends = state == CONNECTED && close_sent &&
                            (close_received || (timer_expired && timed_out));
@@ -264,7 +277,8 @@ module ssa_link_layer
       send_code = PRIM_RRDY;
     end else if (want_done) begin
       send_code = PRIM_DONE;
-    end else if (state == CONNECTED && done_sent && (done_received || timed_out || quiet_close) && !close_sent) begin
+    end else if (state == CONNECTED && done_sent && (done_received || timed_out || quiet_close) && !close_sent &&
+                 !answer_owed) begin
       send_code = PRIM_CLOSE;
     end else if (state == OPENING && !open_sent && !core_void) begin
       send_code = PRIM_OPEN;
@@ -360,6 +374,7 @@ module ssa_link_layer
       end else if (state == IDLE && request_held && enable && accept_open) begin
         state <= OPENING;
         open_sent <= 1'b0;
+        quiet_close <= 1'b0;
         timed_out <= 1'b0;
       end else if (state == OPENING && open_sent && got_accept) begin
         state <= CONNECTED;
@@ -370,7 +385,6 @@ module ssa_link_layer
         done_received <= 1'b0;
         close_sent <= 1'b0;
         close_received <= 1'b0;
-        quiet_close <= 1'b0;
         timed_out <= 1'b0;
         host_credit <= '0;
       end else if (reject) begin
@@ -381,13 +395,15 @@ module ssa_link_layer
         host_credit <= '0;
       end
 
-      // a core reset closes the connection, already acknowledged
+      // A core reset closes the connection, already acknowledged. An OPEN
+      // already on the link stays open for its answer, because the host may
+      // accept it, and that connection is then closed the same way.
       if (core_void) begin
         quiet_close <= 1'b1;
       end
       if (core_was_reset) begin
         quiet_close <= 1'b1;
-        if (state == OPENING) begin
+        if (state == OPENING && !open_on_link) begin
           state <= IDLE;
         end
       end
@@ -443,7 +459,7 @@ module ssa_link_layer
       end
 
       // frames queued behind a refused or NAKed frame must not overtake its resend
-      if (refuse || reject || collision || naked) begin
+      if (refuse || open_refused || naked) begin
         request_held <= 1'b0;
         discard <= 1'b1;
       end
@@ -605,12 +621,12 @@ module ssa_link_layer
         end
       end
 
-      if (refuse || reject || collision) begin
+      if (refuse || open_refused) begin
         event_refusal <= 1'b1;
         refused <= refuse && state == CONNECTED;
         refusal_slot <= request_slot;
       end
-      if (open_accepted || (state == OPENING && open_sent && got_accept)) begin
+      if (open_accepted || (state == OPENING && open_sent && got_accept && !connection_void)) begin
         event_opened <= 1'b1;
         opened_fields <= {connection_number, open_accepted ? open_initiator : request_initiator};
       end
@@ -657,9 +673,8 @@ module ssa_link_layer
     end else begin
       if (frame_word_valid) begin
         stream_open <= frame_word[71:70] == KIND_DATA;
-        drop_frame <= frame_word[71:70] == KIND_DATA && frame_dropped;
-      end
-      if (core_was_reset && stream_open) begin
+        drop_frame <= frame_word[71:70] == KIND_DATA && (frame_dropped || core_was_reset);
+      end else if (core_was_reset && stream_open) begin
         drop_frame <= 1'b1;
       end
     end
