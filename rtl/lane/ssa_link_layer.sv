@@ -76,6 +76,7 @@ module ssa_link_layer
   logic core_void;
   logic counts_void;
   logic credit_due;
+  logic rrdy_sent;
   logic request_ready;
   logic [4:0] pending_seen;
 
@@ -165,6 +166,13 @@ module ssa_link_layer
   logic frame_write;
   logic last_owed;
   logic last_owed_write;
+
+  // host frames that never reach the receive FIFO
+  logic [3:0] rrdy_unspent;
+  logic frame_begins;
+  logic frame_lost;
+  logic lost_on_credit;
+  logic credit_again;
 
   // Decode received primitives
   assign got_rrdy = primitive_valid && primitive_code == PRIM_RRDY;
@@ -482,6 +490,8 @@ module ssa_link_layer
   assign frame_cut = sending && (core_void || core_was_reset || rx_was_reset);
 
   // Receive credit and the close acknowledgement
+  assign rrdy_sent = send_taken && answer_count == 5'd0 && !open_answer_pending && send_code == PRIM_RRDY;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       credits_sent <= '0;
@@ -489,9 +499,7 @@ module ssa_link_layer
       close_acked <= 1'b0;
       zero_counts <= 1'b1;
     end else begin
-      if (send_taken && answer_count == 5'd0 && !open_answer_pending && send_code == PRIM_RRDY) begin
-        credits_sent <= credits_sent + 6'd1;
-      end
+      credits_sent <= credits_sent + 6'(rrdy_sent) - 6'(credit_again);
       if (close_ack_toggled) begin
         close_ack_seen <= close_ack;
         close_acked <= 1'b1;
@@ -510,6 +518,29 @@ module ssa_link_layer
       if (rx_was_reset) begin
         close_acked <= 1'b0;
         zero_counts <= 1'b1;
+      end
+    end
+  end
+
+  // The top charges a frame to its credit at the frame's first word in the
+  // receive FIFO, so a frame of which no word goes in keeps its credit there.
+  // Send that RRDY again at the frame's end. A frame is on credit while the
+  // RRDY sent on this connection outnumber the frames begun before it. Fewer
+  // than 16 are unspent, since the top reserves 5 of at most 64 blocks for each.
+  assign frame_begins = frame_word_valid ? !stream_open : frame_done;
+  assign frame_lost = frame_begins && rrdy_unspent != 4'd0 && (!frame_word_valid || frame_dropped);
+  assign credit_again = frame_done && (frame_lost || (frame_word_valid && lost_on_credit)) && !core_void && !connection_void;
+
+  always_ff @(posedge clk) begin
+    if (reset || state != CONNECTED) begin
+      rrdy_unspent <= '0;
+      lost_on_credit <= 1'b0;
+    end else begin
+      rrdy_unspent <= rrdy_unspent + 4'(rrdy_sent) - 4'(frame_begins && rrdy_unspent != 4'd0);
+      if (frame_done) begin
+        lost_on_credit <= 1'b0;
+      end else if (frame_lost) begin
+        lost_on_credit <= 1'b1;
       end
     end
   end
