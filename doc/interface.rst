@@ -176,7 +176,10 @@ Normal operation:
 2. While connected, the lane sends one ``RRDY`` for each receive credit
    granted by the top. The host sends a frame only against an unused
    ``RRDY``. The lane answers every received frame with ``ACK`` (good CRC,
-   length and type) or ``NAK``, in order.
+   length and type) or ``NAK``, in order. A frame on credit of which no word
+   reaches the receive FIFO, because it ended before its third data word or
+   was dropped whole (Word FIFO words), is never charged by the top, so the
+   lane sends its ``RRDY`` again after the frame's end.
 3. The host sends frames to the lane against ``RRDY`` the same way. The lane
    keeps at most one frame unanswered. It may take the next request word
    while a frame is unanswered, but starts no frame before that answer, and it

@@ -260,7 +260,9 @@ A lane agent grants one receive credit, which the lane sends as one ``RRDY``,
 each time the receive pool reserves 5 blocks for it within its cap. A frame
 takes blocks as its words arrive and gives the unused reserved ones back at its
 end. Its blocks are freed as the egress reads them. At the default cap a lane
-therefore has at most four credits outstanding.
+therefore has at most four credits outstanding. A frame of which no word
+reaches the agent leaves its credit's blocks reserved, and the lane sends that
+credit's ``RRDY`` again.
 
 The rate that a lane reaches follows from this loop. A maximum frame takes 134
 link words (``SOF``, 131 data words, the CRC word and ``EOF``), which is 447 ns
