@@ -921,12 +921,9 @@ top, ``+test=one_lane``                        the RTL's assertion ``agent rx: f
 Two weaknesses remain. A hand-made fault that takes ``last_owed`` out of the
 lane's drop condition survives both benches, since it differs only when a new
 frame's first word reaches the lane in the cycle in which room appears, which
-neither bench can place. A frame that the lane drops whole at a full receive
-FIFO uses up a credit without reaching the top, which therefore never grants
-that credit again, so after two such frames the host has no credit until the
-connection ends. This holds for release 1.0 too, and a trial that stopped
-``core_clk`` for 1 us ran into it, which is why ``one_lane`` stops it for 300
-ns.
+neither bench can place. ``one_lane`` starts ``core_clk`` again before the cut
+frame's ``EOF``, so no top run drops a frame whole at a full receive FIFO, and
+no run requires that the lane sends the ``RRDY`` of a frame dropped whole again.
 
 The top bench run ``credit`` is the directed credit run. Every host sends
 maximum frames on one connection for 2 us against a full-rate egress and then
