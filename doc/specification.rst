@@ -260,10 +260,12 @@ A lane agent grants one receive credit, which the lane sends as one ``RRDY``,
 each time the receive pool reserves 5 blocks for it within its cap. A frame
 takes blocks as its words arrive and gives the unused reserved ones back at its
 end. Its blocks are freed as the egress reads them. At the default cap a lane
-therefore has at most four credits outstanding. A connected lane holds at most
-two unused credits. Hosts that keep connections open without sending can
-together hold the receive pool, and the other lanes then wait for those credits
-or for the credit timeout, which you set with ``CREDIT_TIMEOUT``.
+therefore has at most four credits outstanding. A frame of which no word
+reaches the agent leaves its credit's blocks reserved, and the lane sends that
+credit's ``RRDY`` again. A connected lane holds at most two unused credits.
+Hosts that keep connections open without sending can together hold the
+receive pool, and the other lanes then wait for those credits or for the
+credit timeout, which you set with ``CREDIT_TIMEOUT``.
 
 The rate that a lane reaches follows from this loop. A maximum frame takes 134
 link words (``SOF``, 131 data words, the CRC word and ``EOF``), which is 447 ns
@@ -922,12 +924,9 @@ top, ``+test=one_lane``                        the RTL's assertion ``agent rx: f
 Two weaknesses remain. A hand-made fault that takes ``last_owed`` out of the
 lane's drop condition survives both benches, since it differs only when a new
 frame's first word reaches the lane in the cycle in which room appears, which
-neither bench can place. A frame that the lane drops whole at a full receive
-FIFO uses up a credit without reaching the top, which therefore never grants
-that credit again, so after two such frames the host has no credit until the
-connection ends. This holds for release 1.0 too, and a trial that stopped
-``core_clk`` for 1 us ran into it, which is why ``one_lane`` stops it for 300
-ns.
+neither bench can place. ``one_lane`` starts ``core_clk`` again before the cut
+frame's ``EOF``, so no top run drops a frame whole at a full receive FIFO, and
+no run requires that the lane sends the ``RRDY`` of a frame dropped whole again.
 
 The top bench run ``credit`` is the directed credit run. Every host sends
 maximum frames on one connection for 2 us against a full-rate egress and then
