@@ -258,10 +258,14 @@ module ssa_agent_tx
     end
   end
 
-  // descriptor read requests, acknowledgements first
+  // Descriptor read requests, acknowledgements first. The next frame is read
+  // only once the started frame's first word has left the read-ahead, so
+  // that a first word at the head always belongs to the frame that
+  // start_pending waits for.
   assign ack_request = ack_state == ACK_IDLE && ack_count != 5'd0;
   assign send_request = send_state == SEND_IDLE && !send_busy && next_slot != txd_write_pointer
-                        && !rewind_pending && !link_hold && retry_timer == 12'd0 && !refused_wait;
+                        && !rewind_pending && !link_hold && retry_timer == 12'd0 && !refused_wait
+                        && !(head_valid && head_first);
   assign scan_request = lane_connected && !link_hold && !run_broken && !scan_busy && run_end != txd_write_pointer;
 
   assign desc_free = !txd_read_valid || txd_read_ready;
@@ -771,6 +775,47 @@ module ssa_agent_tx
     else $error("agent tx: header bus words not one a cycle");
   assert property (@(posedge clk) disable iff (reset) fast_accept |-> hdr_slot == next_slot[3:0])
     else $error("agent tx: header bus request for slot %0d, next slot %0d", hdr_slot, next_slot[3:0]);
+
+  // Framing of the words that the lane takes. A flush or a link reset can cut
+  // a frame, and the restart word that follows either ends the cut frame.
+  // Only the checks read these flops, so synthesis drops them.
+  logic       txq_in_frame;
+  logic [7:0] txq_frame_words;
+  logic       txq_request;
+  logic       txq_restart;
+  logic       txq_last;
+
+  assign txq_request = txq_data[71:70] == KIND_EVENT && txq_data[69:64] == REQUEST_FRAME;
+  assign txq_restart = txq_data[71:70] == KIND_EVENT && txq_data[69:64] == REQUEST_RESTART;
+  assign txq_last = txq_data[71:70] == KIND_LAST;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      txq_in_frame <= 1'b0;
+      txq_frame_words <= '0;
+    end
+    else if (txq_valid && txq_ready) begin
+      if (txq_request) begin
+        txq_in_frame <= 1'b1;
+        txq_frame_words <= '0;
+      end
+      else if (txq_restart || txq_last) begin
+        txq_in_frame <= 1'b0;
+      end
+      else begin
+        txq_frame_words <= txq_frame_words + 8'd1;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset) txq_valid && txq_ready && txq_request |-> !txq_in_frame)
+    else $error("agent tx: request word inside a frame of %0d words", txq_frame_words);
+  assert property (@(posedge clk) disable iff (reset) txq_valid && txq_ready && !txq_request && !txq_restart
+                   |-> txq_in_frame)
+    else $error("agent tx: frame word outside a frame");
+  assert property (@(posedge clk) disable iff (reset) txq_valid && txq_ready && txq_last && txq_in_frame
+                   |-> txq_frame_words >= 8'd2 && txq_frame_words <= 8'(MAX_FRAME_WORDS - 1))
+    else $error("agent tx: frame of %0d words", txq_frame_words + 8'd1);
 
   // event and pointer rules
   assert property (@(posedge clk) disable iff (reset) ack_event || (rewind_event && !link_event)
