@@ -751,10 +751,13 @@ module ssa_agent_tx
 
   // Header latency: the agent owns one edge. A header-bus word is in the
   // output register at the next edge and in txq at the edge after, unless
-  // the lane's FIFO was full, which the latency rule excludes.
+  // the lane's FIFO was full, which the latency rule excludes. A link reset
+  // or a flush at that edge drops the word with the rest of the register,
+  // and the frame is sent again from staging.
   property header_word_next_edge;
     @(posedge clk) disable iff (reset)
-      header_take && (!out_valid || txq_ready) |=> txq_valid && txq_data == $past(header_txq_word);
+      header_take && (!out_valid || txq_ready) && !link_start && !flush
+      |=> txq_valid && txq_data == $past(header_txq_word);
   endproperty
 
   property header_bus_taken;

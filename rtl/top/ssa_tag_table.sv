@@ -509,8 +509,11 @@ module ssa_tag_table
         else $error("tag table: update of tag %0d under a lane write-back of an earlier lookup", update_tag_q);
       assert (!(done_valid_q && pending[done_tag_q] == 5'd0 && !increment[done_tag_q]))
         else $error("tag table: done for tag %0d with no frame pending", done_tag_q);
+      // A tag's pending frames fill at most its lane's queue at a lookup,
+      // because the ingress looks up the next frame only once the one
+      // before it is queued.
       if (s1_valid && s1_tag_valid) begin
-        assert (pending[s1_tag] < 5'(QUEUE_SLOTS))
+        assert (pending[s1_tag] <= 5'(QUEUE_SLOTS))
           else $error("tag table: more than %0d frames pending for tag %0d", QUEUE_SLOTS, s1_tag);
       end
     end
