@@ -193,7 +193,9 @@ Normal operation:
 
 To send a frame while idle, the lane opens a connection itself with
 ``OPEN(I)`` for the frame's initiator, and sends the frame after
-``OPEN_ACCEPT``.
+``OPEN_ACCEPT``. A disabled lane does so too, so the frames already queued
+on it leave as they would from an enabled lane, and the ingress never waits
+for a lane only because it is disabled.
 
 Special cases:
 

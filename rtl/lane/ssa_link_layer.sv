@@ -216,7 +216,9 @@ module ssa_link_layer
   end
   assign txq_head_pop = take_head;
 
-  // Open answers and collisions
+  // Open answers and collisions. A disabled lane rejects the host's OPEN but
+  // still opens for the frames queued on it, because their tag stays on this
+  // lane until they have left.
   assign accept_open = enable && close_acked && !counts_void;
 
   // A host OPEN waits for close_ack while the lane is enabled and idle
@@ -235,8 +237,7 @@ module ssa_link_layer
   assign end_refusal = connection_ends && request_held && !in_flight;
   assign refuse = end_refusal ||
                   (request_held && !event_refusal && !in_flight && !event_answer &&
-                   ((state == CONNECTED && request_initiator != initiator) ||
-                    (state == IDLE && !enable)));
+                   state == CONNECTED && request_initiator != initiator);
 
   // Frame start: connected to the request's initiator with host credit
   assign frame_go = request_held && state == CONNECTED && request_initiator == initiator &&
@@ -357,7 +358,7 @@ module ssa_link_layer
           state <= IDLE;
           open_sent <= 1'b0;
         end
-      end else if (state == IDLE && request_held && enable && accept_open) begin
+      end else if (state == IDLE && request_held && close_acked && !counts_void) begin
         state <= OPENING;
         open_sent <= 1'b0;
         timed_out <= 1'b0;
