@@ -14,6 +14,7 @@ module ssa_async_fifo #(
   output logic [$clog2(2 * DEPTH)-1:0]   write_level,
   output logic                           write_hold,
   output logic                           write_far_reset,
+  output logic                           write_far_request,
 
   input  logic                           read_clk,
   input  logic                           read_reset,
@@ -22,7 +23,8 @@ module ssa_async_fifo #(
   output logic [WIDTH-1:0]               read_data,
   output logic [$clog2(2 * DEPTH)-1:0]   read_level,
   output logic                           read_hold,
-  output logic                           read_far_reset
+  output logic                           read_far_reset,
+  output logic                           read_far_request
 );
 
   localparam int STATES = 2 * DEPTH;
@@ -104,11 +106,13 @@ module ssa_async_fifo #(
     .hold_a(write_hold),
     .closed_a(write_closed),
     .far_reset_a(write_far_reset),
+    .far_request_a(write_far_request),
     .clk_b(read_clk),
     .reset_b(read_reset),
     .hold_b(read_hold),
     .closed_b(read_closed),
-    .far_reset_b(read_far_reset)
+    .far_reset_b(read_far_reset),
+    .far_request_b(read_far_request)
   );
 
   // Write pointer, with the next code ready ahead

@@ -6,19 +6,19 @@ module ssa_reset_handshake (
   output logic hold_a,
   output logic closed_a,
   output logic far_reset_a,
+  output logic far_request_a,
   input  logic clk_b,
   input  logic reset_b,
   output logic hold_b,
   output logic closed_b,
-  output logic far_reset_b
+  output logic far_reset_b,
+  output logic far_request_b
 );
 
   logic request_a;
   logic request_b;
   logic pending_a;
   logic pending_b;
-  logic far_request_a;
-  logic far_request_b;
   logic far_request_a_delayed;
   logic far_request_b_delayed;
   logic acknowledge_a;
@@ -33,17 +33,22 @@ module ssa_reset_handshake (
   assign request_a = reset_a | pending_a;
   assign request_b = reset_b | pending_b;
 
-  // Bring each request into the far domain
-  ssa_reset_sync u_far_request_a (
+  // Bring each request into the far domain through two stages of its clock,
+  // on assertion too, so that a far reset closes a running side only at its
+  // edges. The stages have no reset, so they follow the far side through
+  // this side's own reset.
+  ssa_sync u_far_request_a (
     .clk(clk_a),
-    .reset_n(~request_b),
-    .reset(far_request_a)
+    .reset(1'b0),
+    .data_in(request_b),
+    .data_out(far_request_a)
   );
 
-  ssa_reset_sync u_far_request_b (
+  ssa_sync u_far_request_b (
     .clk(clk_b),
-    .reset_n(~request_a),
-    .reset(far_request_b)
+    .reset(1'b0),
+    .data_in(request_a),
+    .data_out(far_request_b)
   );
 
   // Acknowledge once the side has been reset on an edge
@@ -121,7 +126,10 @@ module ssa_reset_handshake (
   end
 
   // A side stays closed while the far side still acknowledges, so it opens
-  // only after the far side has opened.
+  // only after the far side has opened. The resetting side's registers
+  // change only after its request has asserted, and they cross through as
+  // many stages, so a running side closes no later than the edge at which
+  // the first of those changes reaches it.
   assign hold_a = reset_a | (pending_a & ~timer_a[4]);
   assign hold_b = reset_b | (pending_b & ~timer_b[4]);
   assign closed_a = reset_a | pending_a | ack_seen_a | far_request_a;

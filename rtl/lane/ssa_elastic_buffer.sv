@@ -63,6 +63,7 @@ module ssa_elastic_buffer
     .write_level(write_level),
     .write_hold(write_hold),
     .write_far_reset(),
+    .write_far_request(),
     .read_clk(read_clk),
     .read_reset(read_reset),
     .read_valid(head_valid),
@@ -70,7 +71,8 @@ module ssa_elastic_buffer
     .read_data(head_word),
     .read_level(read_level),
     .read_hold(read_hold),
-    .read_far_reset(write_side_reset)
+    .read_far_reset(write_side_reset),
+    .read_far_request()
   );
 
   // Delete a fill word outside frames when the buffer runs full

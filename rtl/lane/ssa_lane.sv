@@ -51,6 +51,8 @@ module ssa_lane
   logic tx_fifo_read_hold;
   logic rx_fifo_core_reset;
   logic tx_fifo_core_reset;
+  logic rx_fifo_core_request;
+  logic tx_fifo_core_request;
   logic rx_was_reset;
   logic core_was_reset;
   logic core_reset_in_tx;
@@ -147,12 +149,9 @@ module ssa_lane
     .reset(core_reset)
   );
 
-  // The link layer sees a core reset begin without waiting for the handshake
-  ssa_reset_sync u_core_reset_in_tx (
-    .clk(tx_root),
-    .reset_n(core_rst_n),
-    .reset(core_reset_in_tx)
-  );
+  // The link layer sees a core reset at the edge at which the word FIFOs
+  // close their tx sides, without waiting for the handshake to end
+  assign core_reset_in_tx = rx_fifo_core_request | tx_fifo_core_request;
 
   // Each domain's logic waits until the far sides have closed
   assign rx_logic_reset = elastic_write_hold;
@@ -229,6 +228,7 @@ module ssa_lane
     .write_level(),
     .write_hold(rx_fifo_write_hold),
     .write_far_reset(rx_fifo_core_reset),
+    .write_far_request(rx_fifo_core_request),
     .read_clk(core_root),
     .read_reset(core_reset),
     .read_valid(rx_head_valid),
@@ -236,7 +236,8 @@ module ssa_lane
     .read_data(rx_head_word),
     .read_level(),
     .read_hold(rx_fifo_read_hold),
-    .read_far_reset()
+    .read_far_reset(),
+    .read_far_request()
   );
 
   // rxq_ready only moves this buffer, because the agent's budget leaves no
@@ -326,6 +327,7 @@ module ssa_lane
     .write_level(),
     .write_hold(tx_fifo_write_hold),
     .write_far_reset(),
+    .write_far_request(),
     .read_clk(tx_root),
     .read_reset(tx_reset),
     .read_valid(tx_head_valid),
@@ -333,7 +335,8 @@ module ssa_lane
     .read_data(tx_head_word),
     .read_level(tx_level),
     .read_hold(tx_fifo_read_hold),
-    .read_far_reset(tx_fifo_core_reset)
+    .read_far_reset(tx_fifo_core_reset),
+    .read_far_request(tx_fifo_core_request)
   );
 
   ssa_framer u_framer (

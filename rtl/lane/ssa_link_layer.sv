@@ -176,9 +176,10 @@ module ssa_link_layer
   assign got_done = primitive_valid && primitive_code == PRIM_DONE;
   assign got_close = primitive_valid && primitive_code == PRIM_CLOSE;
 
-  // A core reset voids the counts from its first edge, long before the
-  // handshake ends it, because the core side clears them at once and the old
-  // base would turn the fall into a burst of RRDY.
+  // A core reset voids the counts from the edge at which its synchronized
+  // request arrives, long before the handshake ends it. The cleared counts
+  // cross no sooner, and the old base would turn their fall into a burst of
+  // RRDY.
   assign core_void = core_in_reset || core_closing;
   assign connection_void = state == CONNECTED && quiet_close;
 

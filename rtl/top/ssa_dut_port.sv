@@ -106,7 +106,8 @@ module ssa_dut_port
   logic                            reply_ready;
 
   // Each FIFO closes its DUT side at once on dut_rst_n and, through its
-  // handshake, on core_rst_n, so the port handshakes need no further gating.
+  // handshake, at the second dut_clk edge after core_rst_n, so the port
+  // handshakes need no further gating.
   ssa_async_fifo #(
     .WIDTH (128),
     .DEPTH (DUT_FIFO_DEPTH)
@@ -120,6 +121,7 @@ module ssa_dut_port
     .write_level     (),
     .write_hold      (),
     .write_far_reset (),
+    .write_far_request (),
     .read_clk        (core_clk),
     .read_reset      (core_reset),
     .read_valid      (in_valid),
@@ -127,7 +129,8 @@ module ssa_dut_port
     .read_data       (in_data),
     .read_level      (),
     .read_hold       (),
-    .read_far_reset  (in_far_reset)
+    .read_far_reset  (in_far_reset),
+    .read_far_request ()
   );
 
   ssa_async_fifo #(
@@ -143,6 +146,7 @@ module ssa_dut_port
     .write_level     (),
     .write_hold      (),
     .write_far_reset (out_far_reset),
+    .write_far_request (),
     .read_clk        (dut_clk),
     .read_reset      (dut_reset),
     .read_valid      (dut_out_valid),
@@ -150,7 +154,8 @@ module ssa_dut_port
     .read_data       (dut_out_data),
     .read_level      (),
     .read_hold       (),
-    .read_far_reset  ()
+    .read_far_reset  (),
+    .read_far_request ()
   );
 
   ssa_ingress u_ingress (
