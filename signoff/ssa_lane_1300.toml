@@ -112,10 +112,11 @@ reason = "outside reset pin into its reset synchronizer"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.stages", "u_core_reset_in_tx.stages"]
-reason = "outside reset pin into its reset synchronizers in core_clk and tx_clk"
+to = ["u_core_reset.stages"]
+reason = "outside reset pin into its reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core_reset.stages[1]", "u_rx_reset.stages[1]", "u_tx_reset.stages[1]", "u_elastic.u_fifo.u_handshake.acknowledge_a", "u_elastic.u_fifo.u_handshake.acknowledge_b", "u_elastic.u_fifo.u_handshake.pending_a", "u_elastic.u_fifo.u_handshake.pending_b", "u_rx_fifo.u_handshake.acknowledge_a", "u_rx_fifo.u_handshake.acknowledge_b", "u_rx_fifo.u_handshake.pending_a", "u_rx_fifo.u_handshake.pending_b", "u_tx_fifo.u_handshake.acknowledge_a", "u_tx_fifo.u_handshake.acknowledge_b", "u_tx_fifo.u_handshake.pending_a", "u_tx_fifo.u_handshake.pending_b"]
-reason = "four-phase reset handshake of each dual-clock FIFO; each request and acknowledge enters the far domain through a reset synchronizer"
+to = ["*u_handshake.u_far_request_*.first_stage", "*u_handshake.u_ack_seen_*.first_stage"]
+reason = "four-phase reset handshake of each dual-clock FIFO; a request (the side's reset or its pending flag) and an acknowledge each enter the far domain through two stages of that domain's clock, on assertion as on release, so a reset of one side closes the other side's port only at that side's own edges"

@@ -85,9 +85,10 @@ to = ["u_core_reset_sync.stages"]
 reason = "outside reset pin into its reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core_reset_sync.stages[1]", "u_dut_reset_sync.stages[1]", "u_dut_port.u_in_fifo.u_handshake.acknowledge_a", "u_dut_port.u_in_fifo.u_handshake.acknowledge_b", "u_dut_port.u_in_fifo.u_handshake.pending_a", "u_dut_port.u_in_fifo.u_handshake.pending_b", "u_dut_port.u_out_fifo.u_handshake.acknowledge_a", "u_dut_port.u_out_fifo.u_handshake.acknowledge_b", "u_dut_port.u_out_fifo.u_handshake.pending_a", "u_dut_port.u_out_fifo.u_handshake.pending_b"]
-reason = "four-phase reset handshake of each DUT FIFO; each request and acknowledge enters the far domain through a reset synchronizer"
+to = ["*u_handshake.u_far_request_*.first_stage", "*u_handshake.u_ack_seen_*.first_stage"]
+reason = "four-phase reset handshake of each DUT FIFO; a request (the side's reset or its pending flag) and an acknowledge each enter the far domain through two stages of that domain's clock, on assertion as on release, so a reset of one side closes the other side's port only at that side's own edges"
 
 [[crossing]]
 scheme = "other"
