@@ -125,8 +125,11 @@ to top-3).
      - After ``core_rst_n`` alone the DUT side learns of it 5 to 10 ns later,
        and ``dut_in_ready`` accepts one or two beats that are then cleared.
      - moderate
-     - Each port handshake is gated by all resets behind it.
-     - reset_core, no beat accepted after the reset asserts
+     - A reset behind a port closes it at the second edge of the port's clock
+       (row S1), and the interface specification counts a beat taken at or
+       before that edge as lost with the reset.
+     - reset_core, no port change between ``dut_clk`` edges and
+       ``dut_in_ready`` at 0 from the second edge after the reset asserts
    * - R12
      - One request port per client with one request outstanding gives 0.5
        accesses a cycle, and the DUT port needs 0.67 (0.33 each way).
@@ -205,8 +208,8 @@ to top-3).
        asynchronously while the port's own clock runs.
      - serious
      - The foreign reset is synchronized on both edges before it gates a port,
-       and the resetting side is held until the far side's ports close, with a
-       16-cycle timeout.
+       and the resetting side is held in reset until the far side's ports
+       close, with a 16-cycle timeout.
      - reset_core, reset_tx, reset_rx and reset_dut, and the lane's reset
        runs
    * - S2

@@ -358,13 +358,13 @@ so neither side accepts a transfer until both are released. After a reset
 ends, the first access in the first cycle is served normally.
 
 You may also assert any reset alone, for any width down to one cycle, with its
-clock running or stopped, while the other domains run. No port accepts or
-offers a transfer while the logic behind it is in reset. What each reset alone
-does is given in the interface specification, section Reset of one domain
-alone. A core reset looks to each lane like a lost connection, a ``tx_rst_n``
-or ``rx_rst_n_<k>`` looks to the top like a lost connection on the lanes
-concerned, whose frames are then sent again from staging, and a
-``dut_rst_n`` clears the DUT FIFOs.
+clock running or stopped, while the other domains run. A port closes at once
+on its own domain's reset, and at the second edge of its clock after a reset
+behind it asserts. What each reset alone does is given in the interface
+specification, section Reset of one domain alone. A core reset looks to each
+lane like a lost connection, a ``tx_rst_n`` or ``rx_rst_n_<k>`` looks to the
+top like a lost connection on the lanes concerned, whose frames are then sent
+again from staging, and a ``dut_rst_n`` clears the DUT FIFOs.
 
 Power
 -----

@@ -432,22 +432,24 @@ that lane's transmit FIFO by edge 8, with the connection open or closed.
 Reset of one domain alone
 -------------------------
 
-Each reset is active low and asynchronous at its pin. No port accepts or
-offers a transfer while the logic behind it is in reset, even with that
-domain's clock stopped. A domain's own reset closes that domain's own ports at
-once, without a clock edge. The PHY ports have no handshake: the lane sends
-``IDLE`` from the first tx_clk edge of a tx reset. A one-cycle pulse acts in full. A reset of a domain
-that still runs is taken there on a clock edge, after two synchronizing stages,
-and the resetting domain holds its own logic out of reset until the running
-side has closed its ports, or for 16 of its own clock cycles if that side gives
-no answer.
+Each reset is active low and asynchronous at its pin. A domain's own reset
+closes that domain's own ports at once, without a clock edge, even with its
+clock stopped. The PHY ports have no handshake: the lane sends ``IDLE`` from
+the first tx_clk edge of a tx reset. A one-cycle pulse acts in full. A reset of
+another domain reaches a port of a domain that still runs after two
+synchronizing stages, so the port's valid and ready change only at edges of its
+own clock, and the port closes at the second edge after the reset asserts. A
+word that the port takes at or before that edge is lost with the reset, and a
+word that it offers then was written before the reset. A port opens again only
+once the logic on both of its sides is out of reset.
 
 =================  ===================================================================================
 Reset              Outcome
 =================  ===================================================================================
 ``core_rst_n``     All core state is cleared: staging contents are void, tag table entries invalid,
                    registers at reset values. Each lane closes its connection and voids its credit.
-                   ``dut_in_ready`` and ``dut_out_valid`` are 0 until the core side is out of reset.
+                   ``dut_in_ready`` and ``dut_out_valid`` fall at the second ``dut_clk`` edge after the
+                   assertion and stay 0 until the core side is out of reset.
 ``tx_rst_n``       Every lane's link layer and framer restart. The top sees ``LINK_RESET`` on every
                    lane: all connections are lost, and unanswered transmit frames are sent again
                    from staging. The three counts restart at 0 on both sides.
@@ -461,8 +463,9 @@ Reset              Outcome
                    the top drops the frame at the host's ``NAK``.
 =================  ===================================================================================
 
-A reset ends at the release of its pin. After a reset ends, the first access in
-the first cycle is served normally: a beat or word offered then is taken as
+A reset ends at the release of its pin or, at a port that it closes on a clock
+edge, at that edge, whichever comes later. After a reset ends, the first access
+in the first cycle is served normally: a beat or word offered then is taken as
 soon as the logic behind the port is out of reset, and an ``OPEN`` is answered
 as in the link protocol.
 

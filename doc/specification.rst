@@ -162,10 +162,11 @@ A reset of one domain alone is contained by three rules at each crossing.
    asserts, even with the clock stopped.
 2. A reset of another domain behind the port is brought into the port's
    domain through two synchronizing stages, both when it asserts and when it
-   releases, so valid and ready do not change asynchronously in a running
-   domain. The resetting domain holds its logic out of reset until the running
-   side has closed its ports, or for 16 of its clock cycles if no answer
-   comes.
+   releases, so valid and ready change only at edges of a running domain's
+   clock (interface specification, Reset of one domain alone). The resetting
+   domain's side of each crossing is reset at once, and the lane holds the
+   resetting domain's logic in reset until the running side has closed its
+   ports, or for 16 of its clock cycles if no answer comes.
 3. Each dual-clock FIFO resets both of its sides through a four-phase
    handshake (``ssa_reset_handshake``). A pulse of any width, one cycle
    included, therefore reaches both sides. Neither side accepts until both are released, and both then flag
@@ -971,7 +972,8 @@ Reset runs
 
 Each reset is tested alone in mid-traffic, once as a one-cycle pulse and once
 with its own clock stopped, and each run offers an access in the first cycle
-after the release. The table gives the runs and the access.
+after the reset ends at that port (interface specification, Reset of one
+domain alone). The table gives the runs and the access.
 
 ==============  ==================  ===========================================================================
 Reset           Runs                First access
@@ -989,11 +991,13 @@ Reset           Runs                First access
 ==============  ==================  ===========================================================================
 
 Each run fails if its access is missing. In every run, a port check fails
-when ``rxq_valid``, ``txq_ready``, ``dut_in_ready`` or ``dut_out_valid`` is 1
-while a reset behind its port is asserted, or before the second edge of that
-domain's clock after the release. The check runs at each edge of the port's
-clock, so it also holds with a clock stopped. Every ``phy_tx`` port must send
-``IDLE`` from the first tx_clk edge of a tx reset. Each of these checks was
+when ``rxq_valid``, ``txq_ready``, ``dut_in_ready`` or ``dut_out_valid``
+changes between edges of its own clock other than at its own domain's reset,
+or is 1 from the second edge of its clock after a reset behind its port
+asserts until the second edge of that domain's clock after the release. The
+level check runs at each edge of the port's clock, so it also holds with a
+clock stopped. Every ``phy_tx`` port must send ``IDLE`` from the first tx_clk
+edge of a tx reset. Each of these checks was
 seen to fail once, with its window stretched, its probe moved by one edge or
 its access taken out.
 

@@ -37,16 +37,17 @@ Module                      Ports
 ``ssa_sync``                ``clk``, ``reset``, ``data_in[WIDTH-1:0]`` to ``data_out``
 ``ssa_clock_gate``          ``clk``, ``enable``, ``scan_en`` to ``gated_clk``
 ``ssa_clock_mux``           ``clk``, ``scan_clk``, ``test_mode`` to ``clk_out``
-``ssa_reset_handshake``     ``clk_a``, ``reset_a`` to ``hold_a``, ``closed_a``, ``far_reset_a``, and the same
-                            for side b
+``ssa_reset_handshake``     ``clk_a``, ``reset_a`` to ``hold_a``, ``closed_a``, ``far_reset_a``,
+                            ``far_request_a``, and the same for side b
 ``ssa_async_fifo``          ``scan_en``; each side (``write_``, ``read_``) has ``clk``, ``reset``, ``valid``,
-                            ``ready``, ``data``, ``level``, ``hold`` and ``far_reset``
+                            ``ready``, ``data``, ``level``, ``hold``, ``far_reset`` and ``far_request``
 ==========================  ================================================================================
 
 ``hold`` keeps a domain's own logic in reset until the far side has closed its
-ports, for 16 cycles at most. ``far_reset`` pulses for one cycle when the far
-side was reset. A FIFO's read data comes from a head register, so it holds
-``DEPTH`` + 1 words.
+ports, for 16 cycles at most. ``far_request`` is the far side's reset request
+after two synchronizing stages, and ``closed`` includes it. ``far_reset``
+pulses for one cycle when the far side was reset. A FIFO's read data comes from
+a head register, so it holds ``DEPTH`` + 1 words.
 
 Lane units
 ----------
