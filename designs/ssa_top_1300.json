@@ -182,7 +182,13 @@
       "+test=reset_tx",
       "+test=reset_rx",
       "+test=reset_dut",
-      "+test=credit"
+      "+test=credit",
+      "+test=bad_frame_credit",
+      "+test=lane_open_done",
+      "+test=short_frame_runs",
+      "+test=disabled_lane_queue",
+      "+test=legal_assertions",
+      "+test=core_reset_port"
     ]
   },
   "spec": "doc/specification.rst",

@@ -765,6 +765,19 @@ reset_rx             ``rx_rst_n_<k>`` alone, likewise
 reset_dut            ``dut_rst_n`` alone, likewise, also with ``dut_clk`` stopped
 credit               all eight hosts send maximum frames into a full-rate and then a 20%
                      egress, every frame must come on credit and none may be NAKed
+bad_frame_credit     with ``RX_CAP`` at 5, bad host frames that end before their third
+                     data word, each followed by a new ``RRDY`` and a good frame
+lane_open_done       the host sends ``DONE`` right after accepting the lane's ``OPEN`` and
+                     its first ``RRDY`` later, and the frame must go out before the lane's
+                     ``DONE``
+short_frame_runs     runs of 4 to 14 DUT frames of 3 or 4 words on two connected lanes,
+                     every frame whole with its CRC
+disabled_lane_queue  a disabled lane holds a tag's frames, and the write that enables it
+                     and a register read must be taken behind 8 more maximum frames
+legal_assertions     17 and 40 frames for one tag on a lane without credit, and DUT
+                     frames whose header meets the agent's ``LINK_RESET``
+core_reset_port      ``core_rst_n`` while the DUT port is open both ways, which must
+                     close at the second ``dut_clk`` edge and never between edges
 ===================  ====================================================================
 
 The lane bench drives one lane from a host model on the PHY side and an agent
@@ -991,7 +1004,10 @@ Reset           Runs                First access
 Each run fails if its access is missing. In every run, a port check fails
 when ``rxq_valid``, ``txq_ready``, ``dut_in_ready`` or ``dut_out_valid`` is 1
 while a reset behind its port is asserted, or before the second edge of that
-domain's clock after the release. The check runs at each edge of the port's
+domain's clock after the release. A core reset reaches the running ``dut_clk``
+domain through two synchronizing stages, so the DUT port is judged closed
+from the second ``dut_clk`` edge after the assertion, and a DUT packet or beat
+that moves before that edge counts as lost. The check runs at each edge of the port's
 clock, so it also holds with a clock stopped. Every ``phy_tx`` port must send
 ``IDLE`` from the first tx_clk edge of a tx reset. Each of these checks was
 seen to fail once, with its window stretched, its probe moved by one edge or

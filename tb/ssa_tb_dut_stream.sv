@@ -57,6 +57,13 @@ module ssa_tb_dut_stream (
   logic [127:0] prev_out_data;
   bit prev_reset;
 
+  // A core reset reaches the running dut_clk domain through two synchronizing stages, and a packet or beat that
+  // moves before both have passed is lost with the reset.
+  int edges_after_core_reset = 99;
+  bit core_reset_window;
+
+  always @(negedge core_rst_n) edges_after_core_reset = 0;
+
   function automatic int frame_blocks(tb_frame frame);
     return (frame.words.size() + 31) / 32;
   endfunction
@@ -189,13 +196,14 @@ module ssa_tb_dut_stream (
 
   // an ingress packet has been taken whole
   function automatic void packet_sent();
+    bit lost = core_reset_window;
     if (current_is_status) begin
       status_wait_t wait_entry;
       wait_entry.address = current_control.address;
       wait_entry.value = current_control.expect_value;
       wait_entry.mask = current_control.expect_mask;
       wait_entry.time_sent = $realtime;
-      wait_entry.maybe = 0;
+      wait_entry.maybe = lost;
       status_waits.push_back(wait_entry);
       for (int lane = 0; lane < 8; lane++) wait_entry.snapshot[lane] = sent_blocks[lane];
       status_waits[status_waits.size() - 1] = wait_entry;
@@ -207,6 +215,7 @@ module ssa_tb_dut_stream (
         if ($test$plusargs("trace")) note($sformatf("DUT model has sent %s", current_frame.describe()));
         last_ingress_frame_time = $realtime;
         ingress_expect(current_frame);
+        if (lost) current_frame.status = ST_MAYBE;
         sent_blocks[current_lane] += frame_blocks(current_frame);
         recent.push_back('{frame: current_frame, last_beat: ingress_beats});
         if (recent.size() > FIFO_BEATS) void'(recent.pop_front());
@@ -297,13 +306,14 @@ module ssa_tb_dut_stream (
     bit reset_active;
     moved_in = dut_in_valid && dut_in_ready;
     moved_out = dut_out_valid && dut_out_ready;
-    reset_active = !core_rst_n || !dut_rst_n;
+    core_reset_window = edges_after_core_reset < 2;
+    reset_active = !core_rst_n || !dut_rst_n || edges_after_core_reset < 3;
 
     // port rules
     if (armed) begin
       if ($isunknown({dut_in_ready, dut_out_valid}))
         fail("dut_in_ready or dut_out_valid is unknown");
-      if (reset_active && (dut_in_ready || dut_out_valid))
+      if ((!dut_rst_n || (!core_rst_n && edges_after_core_reset >= 2)) && (dut_in_ready || dut_out_valid))
         fail($sformatf("DUT port open in reset: dut_in_ready %b dut_out_valid %b", dut_in_ready, dut_out_valid));
       if (prev_out_valid && !prev_out_ready && !reset_active && !prev_reset &&
           (!dut_out_valid || dut_out_data !== prev_out_data))
@@ -320,7 +330,7 @@ module ssa_tb_dut_stream (
       dut_in_valid <= 1'b0;
       dut_out_ready <= 1'b0;
     end else begin
-      if (armed && moved_out) egress_beat(dut_out_data);
+      if (armed && moved_out && !core_reset_window) egress_beat(dut_out_data);
 
       if (armed && moved_in) begin
         ingress_beats++;
@@ -353,6 +363,7 @@ module ssa_tb_dut_stream (
       dut_in_data <= (holding && beats.size() > 0) ? beats[0] : {4{$urandom}};
       dut_out_ready <= (dut_knob.ready_percent >= 100) || (($urandom % 100) < dut_knob.ready_percent);
     end
+    if (edges_after_core_reset < 99) edges_after_core_reset++;
   end
 
   initial begin

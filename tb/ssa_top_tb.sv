@@ -201,31 +201,38 @@ module ssa_top_tb;
     );
   end
 
-  // the DUT port closes at once when a reset behind it asserts
-  always @(negedge core_rst_n or negedge dut_rst_n) begin
+  // the DUT port closes at once when its own reset asserts
+  always @(negedge dut_rst_n) begin
     #0.05;
     if (armed && (dut_in_ready !== 1'b0 || dut_out_valid !== 1'b0))
-      fail($sformatf("DUT port still open just after a reset asserted: dut_in_ready %b dut_out_valid %b",
+      fail($sformatf("DUT port still open just after a DUT reset asserted: dut_in_ready %b dut_out_valid %b",
                      dut_in_ready, dut_out_valid));
   end
 
   // The DUT port stays closed from a core or DUT reset until at least the second edge of that domain's clock
-  // after the release, since the reset passes two synchronizing stages there.
+  // after the release, since the reset passes two synchronizing stages there. A core reset reaches the running
+  // dut_clk domain through two stages too, so the port may stay open until the second dut_clk edge after it.
   int core_edges_after_release = 99;
   int dut_edges_after_release = 99;
+  int dut_edges_after_core_reset = 99;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) core_edges_after_release = 0;
     else if (core_edges_after_release < 99) core_edges_after_release++;
   end
 
+  always @(negedge core_rst_n) dut_edges_after_core_reset = 0;
+
   always @(posedge dut_clk) begin
-    if (armed && (!core_rst_n || !dut_rst_n || core_edges_after_release < 2 || dut_edges_after_release < 2) &&
+    bit core_closed;
+    core_closed = (!core_rst_n || core_edges_after_release < 2) && dut_edges_after_core_reset >= 2;
+    if (armed && (core_closed || !dut_rst_n || dut_edges_after_release < 2) &&
         (dut_in_ready !== 1'b0 || dut_out_valid !== 1'b0))
       fail($sformatf("DUT port open %0d core_clk and %0d dut_clk edges after a reset: dut_in_ready %b dut_out_valid %b",
                      core_edges_after_release, dut_edges_after_release, dut_in_ready, dut_out_valid));
     if (!dut_rst_n) dut_edges_after_release = 0;
     else if (dut_edges_after_release < 99) dut_edges_after_release++;
+    if (dut_edges_after_core_reset < 99) dut_edges_after_core_reset++;
   end
 
   // every phy_tx is IDLE from the first tx_clk edge of a tx reset until its synchronizer releases
@@ -1338,6 +1345,335 @@ module ssa_top_tb;
     finish_run(kind == "dut" ? 8'hFF : 8'h00, 1);
   endtask
 
+  // End the run at its first error where the design does not recover by itself, so that a stuck port or
+  // lane does not run on to the watchdog.
+  task automatic stop_on_error();
+    if (error_count == 0) return;
+    $display("BENCH FAIL after %0d errors", error_count);
+    $finish;
+    forever #100.0;
+  endtask
+
+  // A bad host frame that the lane ends before its third data word, or drops whole, must give its receive credit
+  // back. With RX_CAP at 5 the host holds one credit, so every bad frame must be followed by a new RRDY, and a
+  // good frame on that RRDY must be ACKed and delivered.
+  task automatic run_bad_frame_credit();
+    localparam int SHAPES = 7;
+    string names[SHAPES] = '{"one data word", "coding error in H0", "coding error in H1", "coding error in H2",
+                             "undefined primitive after H0", "undefined primitive after H0, long frame",
+                             "coding error in H0, long frame"};
+    int flaws[SHAPES] = '{0, 1, 1, 1, 3, 3, 1};
+    int flaw_words[SHAPES] = '{0, 0, 1, 2, 1, 1, 0};
+    logic [7:0] controls[SHAPES] = '{8'h00, 8'h02, 8'h80, 8'hFF, 8'h01, 8'h01, 8'h41};
+    int payloads[SHAPES] = '{0, 0, 40, 128, 0, 128, 128};
+    hosts_setup(8'h00, 0);
+    dut_defaults();
+    dut_knob.respond = 0;
+    dut_knob.status_interval = 0;
+    write_register(8'h03, 32'd5);
+    host_knob[0].connection_limit_ns = 0.0;
+    connect_host(0, 8'h40, 40);
+
+    for (int shape = 0; shape < SHAPES; shape++) begin
+      tb_frame frame;
+      int naked = host_status[0].frames_naked;
+      int acked = host_status[0].frames_acked;
+      real answer_time;
+      note($sformatf("bad frame on host 0's one credit: %s", names[shape]));
+      `WAIT_FOR(host_status[0].lane_credit == 1, 2000.0, "host 0's one credit")
+
+      // the frame with one data word has no H0 for the egress to rewrite
+      frame = make_frame(random_frame_type(), 40, 0, 0, payloads[shape]);
+      frame.good = 0;
+      frame.cut = 1;
+      frame.flaw = flaws[shape];
+      frame.flaw_word = flaw_words[shape];
+      frame.flaw_ctrl = controls[shape];
+      if (shape == 0) begin
+        frame.words.delete();
+        egress_rewrites_header = 0;
+      end
+      g_host[0].host.send_queue.push_back(frame);
+      `WAIT_FOR(host_status[0].frames_naked > naked, 2000.0, $sformatf("the NAK of the %s frame", names[shape]))
+      egress_rewrites_header = 1;
+      answer_time = $realtime;
+
+      // the credit comes back once the bad frame is over
+      `WAIT_FOR(host_status[0].lane_credit == 1, 1000.0,
+                $sformatf("lane 0's RRDY after the %s frame", names[shape]))
+      stop_on_error();
+      $display("RRDY %0.1f ns after the NAK of the %s frame", host_status[0].last_lane_rrdy_time - answer_time,
+               names[shape]);
+
+      g_host[0].host.send_queue.push_back(make_frame(random_frame_type(), 40, 0, 0, 2 + 21 * shape));
+      `WAIT_FOR(host_status[0].frames_acked > acked, 2000.0, "the ACK of the good frame after the bad one")
+      `WAIT_FOR(egress_outstanding() == 0, 2000.0, "the good frame after the bad one on dut_out")
+      stop_on_error();
+    end
+    host_knob[0].active = 0;
+    finish_run(8'h01, 1);
+  endtask
+
+  // On a connection that the lane opens for a DUT frame, the host sends DONE right after its OPEN_ACCEPT and its
+  // first RRDY later. The lane must hold its DONE while the frame is pending and send the frame on that RRDY, on
+  // the same connection. Each round moves the host's DONE and RRDY.
+  task automatic run_lane_open_done();
+    hosts_setup(8'h00, 0);
+    dut_defaults();
+    dut_knob.respond = 0;
+    dut_knob.status_interval = 0;
+    connect_host(0, 8'h40, 50);
+    close_all();
+
+    for (int round = 0; round < 6; round++) begin
+      int done_words = round % 4;
+      real rrdy_delay = 20.0 + 40.0 * round;
+      int lane = -1;
+      int opens[8];
+      int dones[8];
+      int received[8];
+      real accept_time;
+      real wait_end;
+      note($sformatf("lane's OPEN, host's DONE %0d words and first RRDY %0.0f ns after its OPEN_ACCEPT", done_words,
+                     rrdy_delay));
+      for (int k = 0; k < 8; k++) begin
+        host_knob[k].rrdy_window = 0;
+        opens[k] = host_status[k].opens_from_lane;
+        dones[k] = host_status[k].dones_from_lane;
+        received[k] = host_status[k].frames_received;
+      end
+      void'(queue_response(50, 8 + 24 * round));
+
+      // find the connection that the lane opened
+      wait_end = $realtime + 2000.0;
+      while (lane < 0 && $realtime < wait_end) begin
+        #0.2;
+        for (int k = 0; k < 8; k++)
+          if (host_status[k].state == HOST_CONNECTED && host_status[k].lane_opened) lane = k;
+      end
+      if (lane < 0) begin
+        fail("no lane opened a connection for the DUT frame");
+        stop_on_error();
+      end
+      accept_time = host_status[lane].last_accept_time;
+
+      #(done_words * tx_period);
+      host_knob[lane].request_done = 1;
+      while ($realtime < accept_time + rrdy_delay) #0.2;
+      host_knob[lane].rrdy_window = 4;
+
+      // the frame comes before the lane's DONE
+      `WAIT_FOR(host_status[lane].frames_received != received[lane] ||
+                host_status[lane].dones_from_lane != dones[lane], 3000.0, "the frame or the lane's DONE")
+      if (host_status[lane].frames_received == received[lane])
+        fail($sformatf("lane %0d sent DONE %0.1f ns after the host's OPEN_ACCEPT with its frame pending", lane,
+                       host_status[lane].last_done_time - accept_time));
+      stop_on_error();
+      `WAIT_FOR(host_status[lane].state == HOST_IDLE, 3000.0, $sformatf("lane %0d's connection to end", lane))
+      wait_delivered(2000.0, "the DUT frame");
+      require(host_status[lane].opens_from_lane == opens[lane] + 1,
+              $sformatf("lane %0d opened %0d times for one frame", lane, host_status[lane].opens_from_lane - opens[lane]));
+      stop_on_error();
+      #200.0;
+    end
+    for (int k = 0; k < 8; k++) host_knob[k].rrdy_window = 4;
+    finish_run(8'h00, 1);
+  endtask
+
+  // Two lanes, each connected to its tag's initiator with host credit, take runs of 4 to 14 DUT frames of 3 or
+  // 4 words back to back, for one tag or for the two in turn, and each run is delivered before the next. Every
+  // frame from a lane must be whole with its CRC, which the hosts check.
+  task automatic run_short_frame_runs();
+    int lengths[10] = '{4, 8, 12, 14, 12, 13, 14, 10, 12, 14};
+    hosts_setup(8'h00, 0);
+    dut_defaults();
+    dut_knob.respond = 0;
+    dut_knob.status_interval = 0;
+    for (int k = 0; k < 2; k++) begin
+      host_knob[k].connection_limit_ns = 0.0;
+      connect_host(k, 8'h40 + k, 60 + k);
+    end
+
+    for (int run = 0; run < 10; run++) begin
+      note($sformatf("run of %0d short frames, %s", lengths[run], run % 2 ? "both tags in turn" : "one tag"));
+      for (int i = 0; i < lengths[run]; i++)
+        void'(queue_response(run % 2 ? 60 + i % 2 : 60 + run / 2 % 2, $urandom % 2));
+      wait_delivered(3000.0, "a run of short frames");
+      #(($urandom % 4) * 40.0);
+      stop_on_error();
+    end
+    finish_run(8'h00, 1);
+  endtask
+
+  // Lane 0 holds a tag's connection without host credit, and is disabled while a DUT frame for the tag waits
+  // there. The credit timeout ends the connection, and the emulator sends 8 maximum frames for the tag, enables
+  // the lane again and reads a register. The port must go on taking packets. The bound lets nine maximum frames
+  // leave at one lane's line rate (448 ns each) twice over, which is longer than the port needs to take them
+  // (330 ns each). The frames may be delivered, in order, or be missing.
+  task automatic run_disabled_lane_queue();
+    real bound = 2.0 * 9 * 448.0;
+    real start;
+    int replies;
+    hosts_setup(8'h00, 0);
+    dut_defaults();
+    dut_knob.respond = 0;
+    dut_knob.status_interval = 0;
+    write_register(8'h02, 32'd30);
+    host_knob[0].connection_limit_ns = 0.0;
+    host_knob[0].rrdy_window = 0;
+    connect_host(0, 8'h40, 70);
+    host_knob[0].timeout_expected = 1;
+    host_knob[0].stay_closed = 1;
+
+    note("lane 0 disabled with a frame waiting for credit");
+    write_register(8'h01, 32'hFE);
+    void'(queue_response(70, MAX_PAYLOAD));
+    wait_sent();
+    `WAIT_FOR(host_status[0].state == HOST_IDLE, 6000.0, "the credit timeout to end lane 0's connection")
+    host_knob[0].rrdy_window = 4;
+    host_knob[0].timeout_expected = 0;
+    host_knob[0].stay_closed = 0;
+    host_knob[0].active = 0;
+    #300.0;
+
+    note("8 maximum frames for the tag, the enabling write and a read");
+    start = $realtime;
+    replies = status_replies;
+    for (int i = 0; i < 8; i++) void'(queue_response(70, MAX_PAYLOAD));
+    lane_enabled[0] = 1;
+    enable_change_time[0] = $realtime;
+    send_config(8'h01, 32'hFF);
+    send_status(8'h01, 32'hFF, 32'hFF);
+    while (status_replies == replies && $realtime - start < bound) #10.0;
+    if (status_replies == replies)
+      fail($sformatf("no reply in %0.0f ns: the port stopped behind the frames queued on disabled lane 0", bound));
+    else
+      $display("register reply %0.1f ns after the first of the 8 frames", $realtime - start);
+    stop_on_error();
+
+    for (int i = 0; i < ingress_expected[70].size(); i++) ingress_expected[70][i].status = ST_MAYBE;
+    dropped_slack = 9;
+    finish_run(8'h00, 1);
+  endtask
+
+  // Legal input that the design's own assertions must accept. Lane 0 holds a tag's connection without host
+  // credit, with TX_CAP at 64, and the emulator sends 17 frames of 8 to 20 words for the tag, and 40 on a second
+  // connection, so that a lookup sees all 16 queue slots in use while the next frame waits at the ingress. Every
+  // frame must arrive in order once the host gives credit.
+  task automatic run_legal_assertions();
+    int counts[2] = '{17, 40};
+    hosts_setup(8'h00, 0);
+    dut_defaults();
+    dut_knob.respond = 0;
+    dut_knob.status_interval = 0;
+    dut_knob.tx_cap = 64;
+    write_register(8'h04, 32'd64);
+    host_knob[0].connection_limit_ns = 0.0;
+
+    // each round on a new connection, which starts without credit
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("%0d frames for a tag on a lane without host credit", counts[round]));
+      host_knob[0].rrdy_window = 0;
+      connect_host(0, 8'h40, 80);
+      for (int i = 0; i < counts[round]; i++) void'(queue_response(80, 5 + $urandom % 13));
+      #1500.0;
+      host_knob[0].rrdy_window = 4;
+      wait_delivered(6000.0, "the frames for the tag");
+      stop_on_error();
+      close_all();
+    end
+    write_register(8'h04, 32'd20);
+    dut_knob.tx_cap = 20;
+    headers_at_link_reset();
+    finish_run(8'h00, 1);
+  endtask
+
+  // A tx reset of 1 to 25 tx_clk cycles, then a short DUT frame for a tag whose connection has ended, so that its
+  // header takes the fast path to an idle lane about when the agent takes LINK_RESET, 40 ns after the release. The
+  // frame is offered 20, 25 or 30 ns after the release, and three reset lengths in a row move the release against
+  // dut_clk by a third of a cycle each, so that on some round a header word is taken in the cycle of LINK_RESET.
+  // Every frame must then be sent again from staging and delivered.
+  task automatic headers_at_link_reset();
+    int lengths[9] = '{1, 2, 3, 11, 12, 13, 23, 24, 25};
+    host_knob[0].rrdy_window = 4;
+    connect_host(0, 8'h40, 90);
+    close_all();
+    for (int round = 0; round < 9; round++) begin
+      real offset = 20.0 + 5.0 * (round / 3);
+      note($sformatf("tx reset of %0d cycles, DUT frame %0.0f ns after its release", lengths[round], offset));
+      @(posedge tx_clk);
+      #0.1;
+      tx_rst_n = 0;
+      tx_reset_asserted();
+      repeat (lengths[round]) @(posedge tx_clk);
+      #0.1;
+      tx_rst_n = 1;
+      tx_reset_released();
+      #(offset - 5.0);
+      void'(queue_response(90, $urandom % 2));
+      wait_delivered(3000.0, "the frame sent as the lane's link reset is taken");
+      stop_on_error();
+      #300.0;
+    end
+  endtask
+
+  // A core reset that falls 1 to 3.5 ns after a dut_clk edge, while the DUT port is open both ways, must reach
+  // the running dut_clk domain through two synchronizing stages. dut_in_ready and dut_out_valid then change only
+  // at dut_clk edges, and fall at the second edge after the assertion.
+  bit port_watch;
+  real dut_edge_time;
+
+  always @(posedge dut_clk) dut_edge_time = $realtime;
+
+  always @(dut_in_ready or dut_out_valid)
+    if (port_watch && $realtime != dut_edge_time)
+      fail($sformatf("dut_in_ready %b and dut_out_valid %b changed %0.3f ns after a dut_clk edge", dut_in_ready,
+                     dut_out_valid, $realtime - dut_edge_time));
+
+  task automatic run_core_reset_port();
+    real offsets[5] = '{1.0, 2.2, 3.5, 1.6, 3.0};
+    real widths[5] = '{2.0, 30.0, 11.0, 5.5, 24.0};
+    hosts_setup(8'h00, 0);
+    dut_defaults();
+    dut_knob.status_interval = 0;
+
+    for (int trial = 0; trial < 5; trial++) begin
+      note($sformatf("core reset %0.1f ns after a dut_clk edge, %0.1f ns long", offsets[trial], widths[trial]));
+      dut_knob.ready_percent = 0;
+      send_status(8'h01, 32'hFF, 32'hFF);
+      `WAIT_FOR(dut_out_valid === 1'b1 && dut_in_ready === 1'b1 && control_queue.size() == 0, 2000.0,
+                "a status reply held on dut_out with dut_in open")
+      #100.0;
+      port_watch = 1;
+      @(posedge dut_clk);
+      #(offsets[trial]);
+      core_rst_n = 0;
+      core_reset_asserted();
+      fork
+        begin
+          #(widths[trial]);
+          core_rst_n = 1;
+          reset_released();
+        end
+      join_none
+      @(posedge dut_clk);
+      #0.1;
+      require(dut_in_ready === 1'b1 && dut_out_valid === 1'b1,
+              "the DUT port closed by the first dut_clk edge after the core reset, ahead of its second stage");
+      @(posedge dut_clk);
+      #0.1;
+      require(dut_in_ready === 1'b0 && dut_out_valid === 1'b0,
+              "the DUT port still open after the second dut_clk edge after the core reset");
+      #(widths[trial] + 20.0);
+      dut_knob.ready_percent = 100;
+      `WAIT_FOR(dut_in_ready === 1'b1, 2000.0, "dut_in_ready after the core reset")
+      read_register(8'h00, 32'h5353_4108, 32'hFFFF_FFFF);
+      port_watch = 0;
+      stop_on_error();
+    end
+    finish_run(8'h00, 1);
+  endtask
+
   // watchdog
   initial begin
     #(watchdog_ns);
@@ -1371,6 +1707,12 @@ module ssa_top_tb;
       "reset_rx": run_reset("rx");
       "reset_dut": run_reset("dut");
       "credit": run_credit();
+      "bad_frame_credit": run_bad_frame_credit();
+      "lane_open_done": run_lane_open_done();
+      "short_frame_runs": run_short_frame_runs();
+      "disabled_lane_queue": run_disabled_lane_queue();
+      "legal_assertions": run_legal_assertions();
+      "core_reset_port": run_core_reset_port();
       default: begin
         fail($sformatf("unknown test %s", test));
         $display("BENCH FAIL");
