@@ -615,11 +615,16 @@ module ssa_lane_tb;
     finish_run(1);
   endtask
 
-  // Find the first frame cut by the full FIFO from the given serial on, and return the serial of the first frame
-  // after it that left whole and has its answer, or -1 while there is none.
-  function automatic int whole_after_cut(int first);
+  // frame cut or dropped whole by the full FIFO
+  function automatic bit overrun_hit(int serial);
+    return credit_monitor.history[serial].overrun_cut || credit_monitor.history[serial].passed;
+  endfunction
+
+  // Find the first frame from the given serial on that the full FIFO cut or dropped whole, and return the serial
+  // of the first frame after it that left whole and has its answer, or -1 while there is none.
+  function automatic int whole_after_overrun(int first);
     int serial = first;
-    while (serial <= credit_monitor.serial && !credit_monitor.history[serial].overrun_cut) serial++;
+    while (serial <= credit_monitor.serial && !overrun_hit(serial)) serial++;
     if (serial > credit_monitor.serial) return -1;
     serial++;
     while (serial <= credit_monitor.serial && credit_monitor.history[serial].passed) serial++;
@@ -629,13 +634,20 @@ module ssa_lane_tb;
     return serial;
   endfunction
 
-  // Stall the agent from some time after a SOF for longer than the FIFO lasts. The cut frame must end with a last
-  // word marked bad and be answered NAK, every frame that arrives while that word waits must be dropped whole and
-  // answered NAK, and the next frame must arrive whole, good and ACKed.
+  // frames dropped whole on a full receive FIFO, and behind the owed last word of a cut frame
+  int dropped_on_full;
+  int dropped_behind_cut;
+
+  // Stall the agent from some time after a SOF for longer than the FIFO lasts. A frame cut by the full FIFO must
+  // end with a last word marked bad and be answered NAK, every frame dropped whole must be answered NAK, and the
+  // next frame must arrive whole, good and ACKed. The host then holds new frames until every frame is answered
+  // and taken, and must get back its whole credit window, the RRDY of each frame dropped whole included.
   task automatic overrun_round(string name, real offset, real length, int dropped);
     int first;
-    int cut;
+    int hit;
     int whole;
+    int count = 0;
+    real start;
     note($sformatf("receive FIFO overrun, %s", name));
     first = credit_monitor.serial;
     while (credit_monitor.serial == first) @(posedge rx_clk);
@@ -644,37 +656,72 @@ module ssa_lane_tb;
     agent.stall = 1;
     #(length);
     agent.stall = 0;
-    `WAIT_FOR(whole_after_cut(first) >= 0, 4000.0, "a cut frame and a whole frame after it")
-    whole = whole_after_cut(first);
+    `WAIT_FOR(whole_after_overrun(first) >= 0, 4000.0, "a frame cut or dropped and a whole frame after it")
+    whole = whole_after_overrun(first);
     if (whole < 0) return;
 
     // check the answers and the frames dropped whole
-    cut = first;
-    while (!credit_monitor.history[cut].overrun_cut) cut++;
-    note($sformatf("frame %0d cut by the full receive FIFO, %0d dropped whole, frame %0d whole", cut, whole - cut - 1,
-                   whole));
-    require(credit_monitor.history[cut].answer == ANSWER_NAK, $sformatf("frame %0d was cut but not answered NAK", cut));
-    for (int serial = cut + 1; serial < whole; serial++)
+    hit = first;
+    while (!overrun_hit(hit)) hit++;
+    for (int serial = hit; serial < whole; serial++) begin
+      if (credit_monitor.history[serial].passed) count++;
       require(credit_monitor.history[serial].answer == ANSWER_NAK,
-              $sformatf("frame %0d was dropped but not answered NAK", serial));
-    require(dropped < 0 || whole - cut - 1 == dropped,
-            $sformatf("%0d frames dropped whole after the cut, expected %0d", whole - cut - 1, dropped));
+              $sformatf("frame %0d was %s but not answered NAK", serial,
+                        credit_monitor.history[serial].passed ? "dropped whole" : "cut"));
+    end
+    if (credit_monitor.history[hit].passed) begin
+      dropped_on_full++;
+      note($sformatf("frame %0d started on the full receive FIFO, %0d dropped whole, frame %0d whole", hit, count,
+                     whole));
+    end else begin
+      dropped_behind_cut += count;
+      note($sformatf("frame %0d cut by the full receive FIFO, %0d dropped whole, frame %0d whole", hit, count,
+                     whole));
+    end
+    require(dropped < 0 || count == dropped, $sformatf("%0d frames dropped whole, expected %0d", count, dropped));
     require(credit_monitor.history[whole].answer == ANSWER_ACK,
             $sformatf("frame %0d left whole but was not ACKed", whole));
+
+    // hold new frames and wait for the whole window
+    host_knob[0].frame_limit = host_status[0].frames_made;
+    `WAIT_FOR(host_status[0].frames_queued == 0, 4000.0, "the answers to the host's frames")
+    start = $realtime;
+    while (host_status[0].lane_credit < agent.credit_window && $realtime < start + 1000.0) #10.0;
+    if (host_status[0].lane_credit != agent.credit_window)
+      fail($sformatf("%s: with every frame answered and taken the host holds %0d RRDY of the agent's %0d",
+                     name, host_status[0].lane_credit, agent.credit_window));
+    host_knob[0].frame_limit = -1;
   endtask
 
-  // The agent grants credit as usual but stops popping the receive FIFO for longer than its depth lasts, so the
-  // full FIFO cuts frames on credit. Frames to the host keep events coming, each behind a short frame so that
-  // answers to the host wait little.
+  // The agent grants a window of two frames but stops popping the receive FIFO for longer than its depth lasts,
+  // so the full FIFO cuts frames on credit and drops later ones whole. Frames to the host keep events coming,
+  // each behind a short frame so that answers to the host wait little.
   task automatic run_credit_overrun();
+    int connections;
+    agent.credit_window = 2;
     host_setup(1, 0);
     host_knob[0].fifo_overrun = 1;
     agent_payload_limit = 8;
     agent_traffic = 1;
     #1000.0;
+    connections = host_status[0].connections;
     overrun_round("stall in mid-frame", 50.0, 200.0, 0);
-    overrun_round("stall past the next SOF", 200.0, 350.0, 1);
+
+    // Each frame dropped whole keeps its credit at the agent, so with a window of two a lane that does not send
+    // its RRDY again leaves the host short from the first of these rounds on.
+    for (int round = 1; round <= 3; round++)
+      overrun_round($sformatf("stall past the next SOF, round %0d", round), 200.0, 350.0, 1);
     overrun_round("stall from just before the EOF", 440.0, 200.0, -1);
+
+    // Move the stall's start a word at a time until the FIFO is full exactly when a frame starts behind one
+    // that left whole. Stop the frames to the host first, since their events would shift the place.
+    agent_traffic = 0;
+    `WAIT_FOR(agent.tx_frames.size() == 0 && host_status[0].frames_answered == host_status[0].frames_received,
+              3000.0, "the frames to the host")
+    for (int step = 0; step < 12 && dropped_on_full == 0; step++)
+      overrun_round($sformatf("stall from %0d ns after the SOF", 382 + 3 * step), 382.0 + 3.0 * step, 300.0, -1);
+    require(dropped_on_full > 0, "no frame started on a full receive FIFO");
+    agent_traffic = 1;
 
     // The host waits after each EOF, so that the stall ends with no frame on the way and the owed last word
     // meets a waiting event.
@@ -682,6 +729,8 @@ module ssa_lane_tb;
     overrun_round("stall past the EOF, host waiting", 200.0, 450.0, 0);
     host_knob[0].frame_gap_ns = 0.0;
     require(credit_monitor.frames_overrun_cut >= 4, "fewer than four frames cut by the full receive FIFO");
+    require(dropped_behind_cut >= 3, "fewer than three frames dropped behind an owed last word");
+    require(host_status[0].connections == connections, "the connection ended during the overrun rounds");
     finish_run(1);
   endtask
 
