@@ -1092,10 +1092,9 @@ The survivors below remain, each with the reason it was not killed.
        ``close_sent``. The lane sends ``CLOSE`` only after ``DONE``, and
        ``done_sent`` and ``close_sent`` are cleared together, at reset and when
        a connection opens, so ``close_sent`` is never 1 while ``done_sent`` is
-       0. The other terms of ``refuse`` need another initiator or the state
-       ``IDLE``. ``frame_go`` therefore never sees ``refuse`` at 1, and the
-       mutant changes no signal. The sign-off proof did not settle it in its
-       time.
+       0. The other term of ``refuse`` needs another initiator. ``frame_go``
+       therefore never sees ``refuse`` at 1, and the mutant changes no signal.
+       The sign-off proof did not settle it in its time.
    * - lane #14
      - ``ssa_clock_mux.sv`` line 10, ``scan_clk`` stuck at 0 on the clock of
        one elastic buffer entry
