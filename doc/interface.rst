@@ -438,10 +438,11 @@ clock stopped. The PHY ports have no handshake: the lane sends ``IDLE`` from
 the first tx_clk edge of a tx reset. A one-cycle pulse acts in full. A reset of
 another domain reaches a port of a domain that still runs after two
 synchronizing stages, so the port's valid and ready change only at edges of its
-own clock, and the port closes at the second edge after the reset asserts. A
-word that the port takes at or before that edge is lost with the reset, and a
-word that it offers then was written before the reset. A port opens again only
-once the logic on both of its sides is out of reset.
+own clock, and the port closes at the second edge after the reset asserts
+(``rxq`` once the lane has given the up to two words that its output buffer
+holds). A word that the port takes at or before that edge is lost with the
+reset, and a word that it offers then was written before the reset. A port
+opens again only once the logic on both of its sides is out of reset.
 
 =================  ===================================================================================
 Reset              Outcome

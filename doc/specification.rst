@@ -994,7 +994,8 @@ Each run fails if its access is missing. In every run, a port check fails
 when ``rxq_valid``, ``txq_ready``, ``dut_in_ready`` or ``dut_out_valid``
 changes between edges of its own clock other than at its own domain's reset,
 or is 1 from the second edge of its clock after a reset behind its port
-asserts until the second edge of that domain's clock after the release. The
+asserts (for ``rxq_valid``, once the lane's output buffer is empty) until the
+second edge of that domain's clock after the release. The
 level check runs at each edge of the port's clock, so it also holds with a
 clock stopped. Every ``phy_tx`` port must send ``IDLE`` from the first tx_clk
 edge of a tx reset. Each of these checks was
