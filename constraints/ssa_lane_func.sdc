@@ -45,12 +45,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2.0 [all_outputs]
 
 # PHY receive port
-# The top times these at its own pins (0.2 to 1.5 ns after rx_clk_<k>). The
-# top adds at most 50 ps of buffer and wire on the way down, so 1550 ps is
-# the latest arrival here. For the earliest, the top's part of the rx_clk
-# tree (at most 100 ps) and the lane's own tree (about 210 ps) make the lane's
-# registers see the clock later than the top's pin, and 10 ps of wire is
-# the least that the top adds: 200 + 10 - 100 - 210 = -100 ps.
+# The top times these at its own pins (0.2 to 1.5 ns after rx_clk_<k>). Its
+# buffer and wire add at most 50 ps on the way down, so 1550 ps is the latest
+# arrival here before the top's hold cells. Those hold the inputs past the
+# scan_clk insertion in shift and delay them in both modes, so the top times
+# the whole path through this block's views. For the earliest, the top's part
+# of the rx_clk tree (at most 100 ps) and the lane's own tree (about 210 ps)
+# make the lane's registers see the clock later than the top's pin, and 10 ps
+# of wire is the least that the top adds: 200 + 10 - 100 - 210 = -100 ps.
 set phy_inputs [get_ports {phy_rx_data[*] phy_rx_ctrl[*]}]
 set_input_delay {*}[at_mean_arrival rx_clk] -max 1550 $phy_inputs
 set_input_delay {*}[at_mean_arrival rx_clk] -min -100 $phy_inputs

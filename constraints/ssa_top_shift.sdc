@@ -1,7 +1,5 @@
 # Top, scan shift
 
-source /opt/signoff/sdc.tcl
-
 # scan_clk
 # The clock muxes at the roots of every domain select it, in the lanes too,
 # so every scanned register shifts on it.
@@ -37,22 +35,23 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2.0 [all_outputs]
 
 # scan chains
-# The tester drives and samples the chains with a third of the shift cycle
-# on each side.
-set_input_delay {*}[at_mean_arrival scan_clk] -max 3300 [get_ports {scan_in[*]}]
-set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}[at_mean_arrival scan_clk] -max 3300 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {scan_out[*]}]
+# The tester drives and samples the chains at the pins, with a third of the
+# shift cycle on each side. Counted from the port, an input's hold takes the
+# whole scan_clk insertion, which hold repair makes up with delay cells.
+set_input_delay -clock scan_clk -max 3300 [get_ports {scan_in[*]}]
+set_input_delay -clock scan_clk -min 0 [get_ports {scan_in[*]}]
+set_output_delay -clock scan_clk -max 3300 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min 0 [get_ports {scan_out[*]}]
 
 # functional ports
 # In shift every register runs on scan_clk, so the functional ports are timed
 # against it too, with the scan ports' budget.
 set functional_inputs [get_ports {phy*_rx_data[*] phy*_rx_ctrl[*] dut_in_data[*] dut_in_valid dut_out_ready}]
 set functional_outputs [get_ports {phy*_tx_data[*] phy*_tx_ctrl[*] dut_in_ready dut_out_data[*] dut_out_valid}]
-set_input_delay {*}[at_mean_arrival scan_clk] -max 3300 $functional_inputs
-set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $functional_inputs
-set_output_delay {*}[at_mean_arrival scan_clk] -max 3300 $functional_outputs
-set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $functional_outputs
+set_input_delay -clock scan_clk -max 3300 $functional_inputs
+set_input_delay -clock scan_clk -min 0 $functional_inputs
+set_output_delay -clock scan_clk -max 3300 $functional_outputs
+set_output_delay -clock scan_clk -min 0 $functional_outputs
 
 # resets
 # A reset asserts asynchronously at the synchronizers. The bound keeps the

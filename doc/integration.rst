@@ -311,17 +311,22 @@ Top ports                                Clock         Input delay (ns)    Outpu
 every port in shift                      ``scan_clk``  0 min, 3.3 max      0 min, 3.3 max
 =======================================  ============  ==================  ==================
 
-The ``scan_in`` budget counts from the mean ``core_clk`` arrival at the
-registers instead. The resets are bounded by ``set_max_delay`` of 833 ps from
-their ports, ``scan_in`` by one ``tx_clk`` period of 3,333 ps, and
-``scan_out`` by 833 ps from its last flop. Each exception has its reason in
-the constraints.
+The functional ``scan_in`` budget counts from the mean ``core_clk`` arrival
+at the registers instead. In shift, ``scan_in`` counts from ``scan_clk`` at
+its port like every other port, and the top's hold cells delay each input
+past the ``scan_clk`` insertion of the registers that it reaches. The resets
+are bounded by ``set_max_delay`` of 833 ps from their ports, ``scan_in`` by
+one ``tx_clk`` period of 3,333 ps, and ``scan_out`` by 833 ps from its last
+flop. Each exception has its reason in the constraints.
 
 The lane's own budgets count from the mean clock arrival at its registers.
 Its PHY inputs take -0.1 ns min and 1.55 ns max against ``rx_clk``, its PHY
 outputs 0 ns min and 2.03 ns max against ``tx_clk``, its core-side ports
 0 to 0.4 ns against ``core_clk`` (outputs -0.03 to 0.4 ns), and every port
-0 to 3.3 ns in shift, with the same driver and load.
+0 to 3.3 ns in shift, with the same driver and load. The top's hold cells
+delay its inputs on the way down, so the lane's PHY and chain inputs arrive
+later than the lane's budgets give. Those paths are timed whole only at the
+top, through the lane views, and by the flat timing.
 
 Scan
 ----
