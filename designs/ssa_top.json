@@ -178,17 +178,11 @@
       "+test=credit_withheld",
       "+test=close_collision",
       "+test=nak_replay",
-      "+test=reset_core",
-      "+test=reset_tx",
-      "+test=reset_rx",
-      "+test=reset_dut",
       "+test=credit",
-      "+test=bad_frame_credit",
-      "+test=lane_open_done",
-      "+test=short_frame_runs",
-      "+test=disabled_lane_queue",
-      "+test=legal_assertions",
-      "+test=core_reset_port"
+      "+test=reset_core,bad_frame_credit",
+      "+test=reset_tx,lane_open_done",
+      "+test=reset_rx,short_frame_runs,disabled_lane_queue",
+      "+test=reset_dut,legal_assertions,core_reset_port"
     ]
   },
   "spec": "doc/specification.rst",

@@ -747,10 +747,15 @@ Verification
 
 The top bench and the lane bench are written from this document and the
 interface specification, and check themselves against a reference model. The
-top bench selects its run with ``+test=NAME``.
+top bench selects its test with ``+test=NAME``, or takes a comma-separated list
+of tests and runs each in turn from a fresh power-on reset, with one verdict
+for the whole run. The sign-off set runs each reset test first in a list, with
+bad_frame_credit after reset_core, lane_open_done after reset_tx,
+short_frame_runs and disabled_lane_queue after reset_rx, and legal_assertions
+and core_reset_port after reset_dut, and runs every other test alone.
 
 ===================  ====================================================================
-Top bench run        What it does
+Top bench test       What it does
 ===================  ====================================================================
 workload             all eight lanes at line rate and the DUT port at full rate, prints
                      the throughput figures and gives the activity for power; host 7

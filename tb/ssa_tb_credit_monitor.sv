@@ -483,14 +483,51 @@ module ssa_tb_credit_monitor #(
   end
 
   // Every strict frame that ended well before the run did must have left by then.
-  final begin
+  function automatic int frames_never_left();
     int missing = 0;
     foreach (arrived[i]) if (strict(arrived[i]) && arrived[i].ended && arrived[i].end_time < $realtime - 5000.0) missing++;
+    return missing;
+  endfunction
+
+  function automatic int first_never_answered();
     foreach (unanswered[i])
-      if (unanswered[i].may_overrun && unanswered[i].ended && unanswered[i].end_time < $realtime - 5000.0) begin
-        $error("credit: %s was never answered", describe(unanswered[i]));
-        break;
-      end
+      if (unanswered[i].may_overrun && unanswered[i].ended && unanswered[i].end_time < $realtime - 5000.0) return i;
+    return -1;
+  endfunction
+
+  // judge the frames of the test that has ended, and forget them for the next test of a run
+  function automatic void restart();
+    int missing = frames_never_left();
+    int index = first_never_answered();
+    if (index >= 0) fail($sformatf("credit: %s was never answered", describe(unanswered[index])));
+    if (missing > 0) fail($sformatf("credit: lane %0d, %0d frames on credit never left", LANE, missing));
+    credit = 0;
+    close_sent = 0;
+    close_received = 0;
+    receiving = null;
+    arrived.delete();
+    current = null;
+    position = 0;
+    serial = 0;
+    frames_on_credit = 0;
+    frames_without_credit = 0;
+    frames_voided = 0;
+    frames_delivered = 0;
+    frames_skipped = 0;
+    frames_overrun_cut = 0;
+    frames_overrun_dropped = 0;
+    words_delivered = 0;
+    history.delete();
+    unanswered.delete();
+    delivered.delete();
+    hold_until = -1.0e9;
+    held_edges = 0;
+  endfunction
+
+  final begin
+    int missing = frames_never_left();
+    int index = first_never_answered();
+    if (index >= 0) $error("credit: %s was never answered", describe(unanswered[index]));
     if ($test$plusargs("credit_summary") || missing > 0)
       $display("credit: lane %0d, %0d frames on credit and %0d without, %0d voided by resets, %0d delivered, %0d skipped",
                LANE, frames_on_credit, frames_without_credit, frames_voided, frames_delivered, frames_skipped);

@@ -366,6 +366,34 @@ module ssa_tb_dut_stream (
     if (edges_after_core_reset < 99) edges_after_core_reset++;
   end
 
+  // drop every packet, response and pending reply, for the next test of a run
+  function automatic void restart();
+    beats.delete();
+    current_control = null;
+    current_frame = null;
+    current_lane = 0;
+    current_is_status = 0;
+    holding = 0;
+    beat_index = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      responses[lane].delete();
+      sent_blocks[lane] = 0;
+      reported_occupancy[lane] = 0;
+      occupancy_snapshot[lane] = 0;
+    end
+    next_lane = 0;
+    backlog = 0;
+    beats_since_status = 0;
+    status_waits.delete();
+    egress_words.delete();
+    egress_total_words = 0;
+    egress_total_beats = 0;
+    egress_beat_count = 0;
+    egress_lane = 0;
+    egress_in_packet = 0;
+    recent.delete();
+  endfunction
+
   initial begin
     dut_in_valid = 1'b0;
     dut_in_data = '0;

@@ -723,6 +723,49 @@ module ssa_tb_host_link #(
     end
   end
 
+  // forget every frame and connection, for the next test of a run
+  function automatic void restart();
+    send_queue.delete();
+    frame_on_wire.delete();
+    flaw_at = 0;
+    wire_words = 0;
+    sending_counted = 0;
+    sending = null;
+    unanswered.delete();
+    resend_queue.delete();
+    sending_expected = null;
+    primitive_queue.delete();
+    words_since_align = 0;
+    frames_made = 0;
+    opening_initiator = 0;
+    reopen_time = 0.0;
+    done_queued = 0;
+    close_queued = 0;
+    close_sent = 0;
+    close_received = 0;
+    both_done_time = 0.0;
+    answer_queue.delete();
+    received_words.delete();
+    in_frame = 0;
+    words_since_lane_align = 0;
+    held = 0;
+    resets_seen_tx = link_reset_count[LANE];
+    resets_seen_rx = link_reset_count[LANE];
+    open_sent_time = 0.0;
+    open_tries = 0;
+    answer_may_repeat = 0;
+    sending_bad_crc = 0;
+    probe_rx_edges = -1;
+    probe_tx_edges = 0;
+    probe_rx_after_tx = 0;
+    probe_edge = -1;
+    probe_pending = 0;
+    stray_open_pending = 0;
+    race_frames = 0;
+    flaws_made = 0;
+    host_status[LANE] = '{default: 0};
+  endfunction
+
   initial begin
     trace = $test$plusargs("trace");
     phy_rx_ctrl = CTRL_PRIMITIVE;

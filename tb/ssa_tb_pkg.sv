@@ -611,6 +611,48 @@ package ssa_tb_pkg;
     return count;
   endfunction
 
+  // Clear the scoreboards, settings and reset history for the next test of a run. The error count runs on, and
+  // so do frame serials, so that a frame left over from the last test matches nothing in the next.
+  function automatic void bench_clear();
+    armed = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      host_defaults(lane, 0);
+      host_status[lane] = '{default: 0};
+      link_reset_count[lane] = 0;
+      lane_enabled[lane] = 1;
+      enable_change_time[lane] = 0.0;
+      link_release_time[lane] = -1.0e9;
+      ingress_lane_words[lane] = 0;
+      egress_expected[lane].delete();
+    end
+    last_ingress_frame_time = 0.0;
+    dut_defaults();
+    control_queue.delete();
+    dropped_expected = 0;
+    dropped_slack = 0;
+    status_replies = 0;
+    reply_value = '{default: 'x};
+    reply_occupancy = 'x;
+    disturb_epoch = 0;
+    disturb_time = -1.0e9;
+    reset_release_time = -1.0e9;
+    tx_reset_time = -1.0e9;
+    link_reset_release_time = -1.0e9;
+    resets_active = 0;
+    egress_beats = 0;
+    ingress_beats = 0;
+    egress_frame_words = 0;
+    egress_rewrites_header = 1;
+    bad_frames_delivered = 0;
+    for (int tag = 0; tag < 256; tag++) begin
+      ingress_expected[tag].delete();
+      last_acked[tag] = null;
+      last_acked_epoch[tag] = 0;
+    end
+    tags_forget();
+    void_candidates.delete();
+  endfunction
+
   // every frame that must arrive has arrived
   function automatic void final_check();
     for (int lane = 0; lane < 8; lane++)

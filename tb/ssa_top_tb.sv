@@ -256,6 +256,7 @@ module ssa_top_tb;
     end
 
   string test;
+  real test_start_ns;
   real watchdog_ns = 60000.0;
   int credit_per_lane = 4;
   int expected_retry_delay = 16;
@@ -411,9 +412,6 @@ module ssa_top_tb;
       $display("%s: %0d words to the DUT, %0d beats in, %0d beats out, %0d void frames NAKed", test,
                egress_frame_words, ingress_beats, egress_beats, void_frames);
     end
-    if (error_count == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL after %0d errors", error_count);
-    $finish;
   endtask
 
   // resets in mid-traffic
@@ -1674,27 +1672,47 @@ module ssa_top_tb;
     finish_run(8'h00, 1);
   endtask
 
-  // watchdog
+  // watchdog, restarted by each test
   initial begin
-    #(watchdog_ns);
+    real deadline = watchdog_ns;
+    while ($realtime < deadline) begin
+      #(deadline - $realtime);
+      deadline = test_start_ns + watchdog_ns;
+    end
     $display("ERROR at %0.3f ns: watchdog, the run did not finish", $realtime);
     $display("BENCH FAIL");
     $finish;
   end
 
-  initial begin
-    real period;
-    if (!$value$plusargs("test=%s", test)) test = "workload";
-    if ($value$plusargs("period_ns=%f", period)) core_period = period;
-    $display("test %s, core_clk period %0.3f ns", test, core_period);
-    if (!crc32_self_test()) fail("the bench's CRC-32 gives wrong known answers");
-    tags_forget();
-    egress_rewrites_header = 1;
-    bad_frames_delivered = 0;
-    hosts_setup(8'h00, 0);
-    dut_defaults();
-    power_on_reset();
-    case (test)
+  // Each test of a run starts from fresh bench models, scoreboards and settings, with the clocks running, and
+  // then from the power-on reset.
+  event fresh_start;
+
+  for (genvar k = 0; k < 8; k++) begin : g_fresh
+    always @(fresh_start) begin
+      g_host[k].host.restart();
+      g_credit[k].monitor.restart();
+    end
+  end
+
+  always @(fresh_start) dut_model.restart();
+
+  task automatic bench_restart();
+    bench_clear();
+    for (int k = 0; k < 8; k++) begin
+      host_knob[k].link_hold = 1;
+      rx_run[k] = 1;
+    end
+    core_run = 1;
+    tx_run = 1;
+    dut_run = 1;
+    port_watch = 0;
+    -> fresh_start;
+    #10.0;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "workload": run_workload();
       "dut_gaps": run_dut_gaps();
       "one_lane": run_few_lanes(8'h01, 17.8);
@@ -1713,12 +1731,58 @@ module ssa_top_tb;
       "disabled_lane_queue": run_disabled_lane_queue();
       "legal_assertions": run_legal_assertions();
       "core_reset_port": run_core_reset_port();
-      default: begin
-        fail($sformatf("unknown test %s", test));
-        $display("BENCH FAIL");
-        $finish;
-      end
     endcase
+  endtask
+
+  function automatic bit known_test(string name);
+    return name inside {"workload", "dut_gaps", "one_lane", "two_lanes", "credit_withheld", "close_collision",
+                        "nak_replay", "reset_core", "reset_tx", "reset_rx", "reset_dut", "credit", "bad_frame_credit",
+                        "lane_open_done", "short_frame_runs", "disabled_lane_queue", "legal_assertions",
+                        "core_reset_port"};
+  endfunction
+
+  // +test takes one test or a comma-separated list, run in turn
+  initial begin
+    real period;
+    string list;
+    string tests[$];
+    string name = "";
+    if (!$value$plusargs("test=%s", list)) list = "workload";
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    $display("test %s, core_clk period %0.3f ns", list, core_period);
+    if (!crc32_self_test()) fail("the bench's CRC-32 gives wrong known answers");
+
+    // split the list and refuse it whole if a name is unknown
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i < list.len() && list[i] != ",") begin
+        name = {name, list.substr(i, i)};
+      end else begin
+        tests.push_back(name);
+        name = "";
+      end
+    end
+    foreach (tests[i]) if (!known_test(tests[i])) fail($sformatf("unknown test %s", tests[i]));
+    if (error_count > 0) begin
+      $display("BENCH FAIL");
+      $finish;
+    end else begin
+      foreach (tests[i]) begin
+        test = tests[i];
+        if (i > 0) bench_restart();
+        test_start_ns = $realtime;
+        note($sformatf("test %s starts", test));
+        tags_forget();
+        egress_rewrites_header = 1;
+        bad_frames_delivered = 0;
+        hosts_setup(8'h00, 0);
+        dut_defaults();
+        power_on_reset();
+        run_test(test);
+      end
+      if (error_count == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL after %0d errors", error_count);
+      $finish;
+    end
   end
 
 endmodule
