@@ -163,13 +163,26 @@ module ssa_lane_tb;
     .dut_out_ready(1'b0)
   );
 
-  // the core ports close at once when a reset behind them asserts
-  always @(negedge core_rst_n or negedge tx_rst_n) begin
+  // the core ports close at once when a core reset asserts
+  always @(negedge core_rst_n) begin
     #0.05;
     if (armed && (rxq_valid !== 1'b0 || txq_ready !== 1'b0))
-      fail($sformatf("core port still open just after a reset asserted: rxq_valid %b txq_ready %b", rxq_valid,
+      fail($sformatf("core port still open just after a core reset asserted: rxq_valid %b txq_ready %b", rxq_valid,
                      txq_ready));
   end
+
+  // rxq_valid and txq_ready move only at core_clk edges, or with a core reset
+  real core_edge_time = -1.0;
+  real core_reset_time = -1.0;
+
+  always @(posedge core_clk) core_edge_time = $realtime;
+
+  always @(negedge core_rst_n) core_reset_time = $realtime;
+
+  always @(rxq_valid or txq_ready)
+    if (armed && $realtime != core_edge_time && $realtime != core_reset_time)
+      fail($sformatf("rxq_valid %b and txq_ready %b changed %0.3f ns after a core_clk edge", rxq_valid, txq_ready,
+                     $realtime - core_edge_time));
 
   // phy_tx is IDLE from the first tx_clk edge of a tx reset until its synchronizer releases
   int tx_edges_after_release = 99;
@@ -183,17 +196,46 @@ module ssa_lane_tb;
     phy_idle_due = !tx_rst_n || tx_edges_after_release <= 2;
   end
 
-  // The core ports stay closed from a core or tx reset until at least the second edge of that domain's clock
-  // after the release, since the reset passes two synchronizing stages there.
+  // The core ports stay closed from a core reset until the second core_clk edge after its release. A tx reset
+  // reaches them through two core_clk stages, so they close at the second core_clk edge after it asserts and stay
+  // closed until the second core_clk edge after the release. A pulse acts in full, so a release ahead of the close
+  // is counted from the close. The output buffer still gives rxq the two words that it holds at the close, one at
+  // each later edge with rxq_ready high, so rxq_valid never rises after the close and is 0 once rxq_ready has been
+  // high at two edges (from the fourth edge after the assertion with rxq_ready held high).
   int core_edges_after_release = 99;
+  int core_edges_after_tx_reset = 99;
+  int core_edges_after_tx_release = 99;
+  int rxq_ready_edges;
+  bit last_rxq_valid;
+
+  always @(negedge tx_rst_n) begin
+    core_edges_after_tx_reset = 0;
+    rxq_ready_edges = 0;
+  end
+
+  always @(posedge tx_rst_n) core_edges_after_tx_release = 0;
 
   always @(posedge core_clk) begin
-    if (armed && (!core_rst_n || !tx_rst_n || core_edges_after_release < 2 || tx_edges_after_release < 2) &&
-        (rxq_valid !== 1'b0 || txq_ready !== 1'b0))
-      fail($sformatf("core port open %0d core_clk and %0d tx_clk edges after a reset: rxq_valid %b txq_ready %b",
-                     core_edges_after_release, tx_edges_after_release, rxq_valid, txq_ready));
+    bit core_window;
+    bit tx_window;
+    bit rxq_open_allowed;
+    core_window = !core_rst_n || core_edges_after_release < 2;
+    tx_window = core_edges_after_tx_reset >= 2 && (!tx_rst_n || core_edges_after_tx_release < 2);
+    rxq_open_allowed = (core_edges_after_tx_reset == 2 || last_rxq_valid) && rxq_ready_edges < 2;
+    if (armed && (core_window || tx_window) && txq_ready !== 1'b0)
+      fail($sformatf("txq_ready open %0d core_clk edges after a core release, %0d after a tx reset, %0d after its %s",
+                     core_edges_after_release, core_edges_after_tx_reset, core_edges_after_tx_release, "release"));
+    if (armed && (core_window || (tx_window && !rxq_open_allowed)) && rxq_valid !== 1'b0)
+      fail($sformatf("rxq_valid open %0d core_clk edges after a core release, %0d after a tx reset, %0d after its %s",
+                     core_edges_after_release, core_edges_after_tx_reset, core_edges_after_tx_release,
+                     $sformatf("release, %0d edges with rxq_ready since the close", rxq_ready_edges)));
+    last_rxq_valid = rxq_valid === 1'b1;
+
     if (!core_rst_n) core_edges_after_release = 0;
     else if (core_edges_after_release < 99) core_edges_after_release++;
+    if (tx_window && rxq_ready === 1'b1) rxq_ready_edges++;
+    if (core_edges_after_tx_reset >= 2 && tx_rst_n && core_edges_after_tx_release < 99) core_edges_after_tx_release++;
+    if (core_edges_after_tx_reset < 99) core_edges_after_tx_reset++;
   end
 
   `define WAIT_FOR(condition, timeout, what) \
@@ -806,6 +848,9 @@ module ssa_lane_tb;
             #0.1;
             agent_payload_limit = MAX_PAYLOAD;
           end else if (round == 1) begin
+            // stall rxq first, so that the output buffer holds two words when the port closes
+            agent.stall = 1;
+            #60.0;
             tx_run = 0;
             #4.0;
           end else begin
@@ -822,8 +867,13 @@ module ssa_lane_tb;
           egress_untaken_void(0, 1);
           host_knob[0].link_hold = 1;
           link_reset_count[0]++;
-          if (round == 1) #30.0;
-          else @(posedge tx_clk);
+          if (round == 1) begin
+            #10.0;
+            agent.stall = 0;
+            #20.0;
+          end else begin
+            @(posedge tx_clk);
+          end
           #0.1;
           tx_rst_n = 1;
           reset_released();

@@ -233,8 +233,8 @@ module ssa_tb_lane_agent (
     cycle++;
 
     // port rules
-    if (armed && (!core_rst_n || !tx_rst_n) && (rxq_valid || txq_ready))
-      fail($sformatf("lane port open in reset: rxq_valid %b txq_ready %b", rxq_valid, txq_ready));
+    if (armed && !core_rst_n && (rxq_valid || txq_ready))
+      fail($sformatf("lane port open in a core reset: rxq_valid %b txq_ready %b", rxq_valid, txq_ready));
     if (armed && core_rst_n && $isunknown({rxq_valid, txq_ready})) fail("rxq_valid or txq_ready unknown");
     // a port may close for as long as a reset handshake with a stopped clock lasts
     if (!core_rst_n || !tx_rst_n || reset_between_edges) reset_cycle = cycle;
