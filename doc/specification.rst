@@ -804,7 +804,8 @@ credit_timeout       the timeout on an idle connection, a frame longer than the 
                      a frame waiting for credit, an ``OPEN`` without answer and a host
                      that never sends ``CLOSE``
 reset_core           ``core_rst_n`` alone in mid-traffic, also with the clock stopped
-reset_tx             ``tx_rst_n`` alone, likewise, also with ``core_clk`` stopped
+reset_tx             ``tx_rst_n`` alone, likewise, also with ``core_clk`` stopped, and
+                     with ``rxq`` stalled so that the output buffer is full at the close
 reset_rx             ``rx_rst_n`` alone, likewise
 scan_clock           frames both ways for 10 us in functional mode, with ``scan_clk``
                      running at 10 ns from before the power-on reset
