@@ -57,7 +57,6 @@ input_ns = [0.0, 0.369]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
 
-# every port in shift, counted from scan_clk at its port
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -65,7 +64,6 @@ input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
-against = "pin"
 
 # lockup latches of the scan chains
 [[allow]]
