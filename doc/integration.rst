@@ -314,7 +314,12 @@ every port in shift                      ``scan_clk``  0 min, 3.3 max      0 min
 The functional ``scan_in`` budget counts from the mean ``core_clk`` arrival
 at the registers instead. In shift, ``scan_in`` counts from ``scan_clk`` at
 its port like every other port, and the top's hold cells delay each input
-past the ``scan_clk`` insertion of the registers that it reaches. The resets
+past the ``scan_clk`` insertion of the registers that it reaches. The
+sign-off command's limits count the shift budgets from the mean ``scan_clk``
+arrival at the registers, so its shift timing reads a copy of the shift
+constraints with that reference. The port reference is the stricter one for
+an input's hold and an output's setup, the mean reference for an output's
+hold, and the layout meets both. The resets
 are bounded by ``set_max_delay`` of 833 ps from their ports, ``scan_in`` by
 one ``tx_clk`` period of 3,333 ps, and ``scan_out`` by 833 ps from its last
 flop. Each exception has its reason in the constraints.

@@ -21,7 +21,7 @@ sdc = ["constraints/ssa_top_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ssa_top_shift.sdc"]
+sdc = ["constraints/ssa_top_shift_registers.sdc"]
 
 # macros
 [[macro]]

@@ -22,7 +22,7 @@ vars = { SSA_GRADE = "1300" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ssa_top_shift.sdc"]
+sdc = ["constraints/ssa_top_shift_registers.sdc"]
 vars = { SSA_GRADE = "1300" }
 
 # macros
