@@ -8,7 +8,7 @@ set aspect_ratio 2.0
 set core_margin 1.08
 # A grade other than 1,200 MHz keeps the 1,200 MHz grade's core, and with it
 # the outline and the pins, so that it drops into the same chip floorplan.
-set grade_core {50.112 99.900}
+set grade_core {50.112 100.170}
 
 # scan chains, stitched in bands of eight rows
 set scan_band 2.16
