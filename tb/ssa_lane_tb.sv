@@ -1054,6 +1054,51 @@ module ssa_lane_tb;
       if (error_count != errors) break;
     end
     host_knob[0].active = 0;
+    answer_before_lane_done();
+  endtask
+
+  // The lane opens for a frame of its own, and the host follows its ACK of that frame at once with a frame of 12
+  // to 43 data words. tx_pending_count falls only after the ACK, while the host's frame arrives, so the lane has
+  // nothing of its own left from the word after that frame's EOF. It must still answer the frame before DONE.
+  task automatic answer_before_lane_done();
+    int data_words[4] = '{12, 20, 30, 43};
+    for (int i = 0; i < 4; i++) begin
+      int errors = error_count;
+      real start = $realtime;
+      real ack;
+      real eof;
+      real answer;
+      real done;
+      tb_frame frame = make_frame(random_frame_type(), 136 + i, 0, 0, data_words[i] - 3);
+
+      // hold the ACK for the lane's frame, then send it with the host's frame behind it
+      host_knob[0].hold_answers = 1;
+      void'(agent_frame(host_knob[0].initiator, 4));
+      `WAIT_EDGE(rx_clk, host_status[0].state == HOST_CONNECTED && host.answer_queue.size() > 0, 3000.0,
+                 "the lane's frame")
+      host_send('{frame});
+      host_knob[0].hold_answers = 0;
+      `WAIT_FOR(host_status[0].state == HOST_IDLE, 3000.0, "the close of the lane's connection")
+      host_knob[0].active = 0;
+
+      ack = link_find(0, P_ACK, P_ACK, start);
+      eof = link_find(0, P_EOF, P_EOF, ack);
+      answer = link_find(1, P_ACK, P_NAK, eof);
+      done = link_find(1, P_DONE, P_DONE, start);
+      note($sformatf("lane-opened case %0d: %0d data words, SOF %0.1f ns after the ACK; answer at +%0.1f ns, %s",
+                     i, data_words[i], link_find(0, P_SOF, P_SOF, ack) - ack, answer - eof,
+                     $sformatf("DONE at +%0.1f ns after the EOF", done - eof)));
+      if (answer < 0.0)
+        fail($sformatf("host frame of %0d data words on a lane-opened connection was never answered",
+                       data_words[i]));
+      else if (done < answer)
+        fail({$sformatf("host frame of %0d data words right after the ACK at %0.1f ns, EOF at %0.1f ns: ",
+                        data_words[i], ack, eof),
+              $sformatf("the lane sent DONE at %0.1f ns before the frame's %s at %0.1f ns", done,
+                        primitive_name(link_code_at(1, answer)), answer)});
+      #200.0;
+      if (error_count != errors) break;
+    end
   endtask
 
   // The host sends OPEN in the word right after the CLOSE that ends a connection. The lane must hold the OPEN
