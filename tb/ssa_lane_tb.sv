@@ -1309,6 +1309,96 @@ module ssa_lane_tb;
     host_knob[0].ignore_opens = 0;
   endtask
 
+  // The host's OPEN reaches the lane in the word in which the lane, about to open for a frame of its own, sends
+  // ALIGN instead of its OPEN. With its own OPEN not yet on the link, the lane must take the host's OPEN as an
+  // idle lane does: accept it and send its frame on that connection, with no OPEN of its own. The word comes from
+  // a lane-opened and a host-opened connection first, since the lane sends ALIGN every 256 words, and the cases
+  // move the lane's request and the host's OPEN by a tx_clk cycle either side of it.
+  task automatic run_open_at_align();
+    int request_shift[5] = '{0, 0, 1, -1, 0};
+    int open_shift[5] = '{0, 1, 0, 0, -1};
+    real release_time;
+    real open_latency;
+    real accept_latency;
+    real start;
+    int initiator;
+    note("open_at_align: a host OPEN in the lane's ALIGN word ahead of its own OPEN is accepted");
+    host_setup(0, 0);
+    initiator = host_knob[0].initiator;
+
+    // the lane's OPEN, from the release of tx_complete_count
+    agent.hold_complete = 1;
+    start = $realtime;
+    void'(agent_frame(initiator, 4));
+    #100.0;
+    @(negedge core_clk);
+    agent.hold_complete = 0;
+    release_time = $realtime;
+    `WAIT_FOR(link_find(1, P_OPEN, P_OPEN, start) >= 0.0, 1000.0, "the lane's OPEN")
+    open_latency = link_find(1, P_OPEN, P_OPEN, start) - release_time;
+    `WAIT_FOR(host_status[0].state == HOST_IDLE && agent.tx_frames.size() == 0, 3000.0, "the lane's connection")
+    #300.0;
+
+    // the lane's OPEN_ACCEPT, from the host's OPEN
+    start = $realtime;
+    host_send('{make_frame(random_frame_type(), 144, 0, 0, 4)});
+    `WAIT_FOR(host_status[0].state == HOST_CONNECTED, 1000.0, "the host's connection")
+    accept_latency = link_find(1, P_OPEN_ACCEPT, P_OPEN_ACCEPT, start) - link_find(0, P_OPEN, P_OPEN, start);
+    `WAIT_FOR(host.send_queue.size() == 0 && host.sending == null && host.unanswered.size() == 0, 2000.0,
+              "the host's frame")
+    host_close();
+    host_knob[0].active = 0;
+    note($sformatf("the lane's OPEN %0.1f ns after the release, its OPEN_ACCEPT %0.1f ns after the host's OPEN",
+                   open_latency, accept_latency));
+
+    for (int i = 0; i < 5; i++) begin
+      int errors = error_count;
+      int opens = host_status[0].opens_from_lane;
+      real align_time;
+      real release_at;
+      real open_at;
+      bit released;
+      bit opened;
+
+      // the next lane ALIGN at least 150 ns ahead, in the time base of the link log
+      align_time = host_status[0].last_lane_align_time;
+      while (align_time < $realtime + 150.0) align_time += 256 * tx_period;
+      release_at = align_time - open_latency + request_shift[i] * tx_period;
+      open_at = align_time + tx_period - accept_latency + open_shift[i] * tx_period;
+
+      // The request waits for its tx_complete_count. The host's OPEN leaves at the rx_clk edge after host_send,
+      // and the link log takes it one edge later.
+      agent.hold_complete = 1;
+      released = 0;
+      opened = 0;
+      start = $realtime;
+      void'(agent_frame(initiator, 4));
+      while (!released || !opened) begin
+        @(negedge core_clk);
+        if (!released && $realtime + core_period / 2.0 >= release_at) begin
+          agent.hold_complete = 0;
+          released = 1;
+        end
+        if (!opened && $realtime + 2.0 * tx_period >= open_at) begin
+          @(negedge rx_clk);
+          host_send('{make_frame(random_frame_type(), 145 + i, 0, 0, 4)});
+          opened = 1;
+        end
+      end
+
+      `WAIT_FOR(host_status[0].state == HOST_CONNECTED && agent.tx_frames.size() == 0 &&
+                host.send_queue.size() == 0 && host.sending == null && host.unanswered.size() == 0, 3000.0,
+                "both frames")
+      note($sformatf("case %0d: lane ALIGN at %0.1f ns, host OPEN at %0.1f ns, %s at %0.1f ns, %0d OPEN from the lane",
+                     i, align_time, link_find(0, P_OPEN, P_OPEN, start),
+                     primitive_name(link_code_at(1, link_find(1, P_OPEN_ACCEPT, P_OPEN_REJECT, start))),
+                     link_find(1, P_OPEN_ACCEPT, P_OPEN_REJECT, start), host_status[0].opens_from_lane - opens));
+      host_close();
+      host_knob[0].active = 0;
+      if (error_count != errors) break;
+    end
+  endtask
+
   // restart every domain and the host between tests of one run
   task automatic restart_link();
     host_knob[0].link_hold = 1;
@@ -1334,7 +1424,8 @@ module ssa_lane_tb;
 
   // a comma-separated list of directed link tests, one after another
   function automatic bit link_test(string name);
-    return name inside {"answer_before_done", "open_after_close", "frame_after_core_reset", "core_reset_opening"};
+    return name inside {"answer_before_done", "open_after_close", "frame_after_core_reset", "core_reset_opening",
+                        "open_at_align"};
   endfunction
 
   function automatic string first_name(string names);
@@ -1360,6 +1451,7 @@ module ssa_lane_tb;
         "open_after_close": run_open_after_close();
         "frame_after_core_reset": run_frame_after_core_reset();
         "core_reset_opening": run_core_reset_opening();
+        "open_at_align": run_open_at_align();
         default: fail($sformatf("unknown test %s", name));
       endcase
       link_log.delete();
