@@ -1038,8 +1038,11 @@ steps. Release-2 drew them at the release commit ad94c64, with the benches of
 that commit, on which every bench run of both levels passes. The steps added
 for the top mutants below give the twelve top runs 12 us more of simulated
 time, 267 us in all. The runs took 60 s together in release-2's bench
-check, which ran beside the run's other checks, against the 40 s budget, so
-the bench is over the budget on a loaded machine.
+check, which ran beside the run's other checks, and 51 s in mut-top-3's,
+against the 40 s budget, so the bench is over the budget on a loaded machine.
+Runs mut-lane-4 and mut-top-3 drew their mutants at commit 5ee4001, from the
+RTL repaired for release 1.1, and mut-lane-5 at commit f6dfa79, with the lane
+tests added for the survivors of mut-lane-4.
 
 =====  ===========  =========  =============  ==============
 Level  Run          Commit     All modules    Control logic
@@ -1053,11 +1056,17 @@ Top    mut-top-1    4889087    26 of 30       14 of 20
 Top    mut-top-2    e6689ec    27 of 30       14 of 20
 Top    release-1    0a20cd0    27 of 30       14 of 20
 Top    release-2    ad94c64    28 of 30       16 of 20
+Lane   mut-lane-4   5ee4001    29 of 30       19 of 20
+Lane   mut-lane-5   f6dfa79    30 of 30       20 of 20
+Top    mut-top-3    5ee4001    27 of 30       16 of 20
 =====  ===========  =========  =============  ==============
 
 Run whole-2 drew its mutants from the RTL with the clock mux built from an
-inverter and an AO22, so its lane draw differs from the first runs above. Its
-one lane survivor, #8, holds ``test_mode`` at 1 on the ``B2`` pin of the
+inverter and an AO22, so its lane draw differs from the first runs above,
+whose survivor lane #14 held ``scan_clk`` at 0 on the clock of one elastic
+buffer entry. That acts only with ``test_mode`` at 1 and ``scan_en`` at 0, a
+mode that this document does not define and no run uses. The one lane
+survivor of whole-2, #8, holds ``test_mode`` at 1 on the ``B2`` pin of the
 ``tx_clk`` mux. In functional mode that ORs ``scan_clk`` into ``tx_clk``,
 which no port could see while every lane run held ``scan_clk`` at 0. The lane
 run scan_clock now keeps ``scan_clk`` running at 10 ns beside frames in
@@ -1066,9 +1075,9 @@ functional mode, and #8 fails it at 262 ns, where the host counts more unused
 the scan_clock run caught #8, and all nine lane runs passed in gate-level
 simulation on the synthesized and routed netlists.
 
-Release-2's lane draw holds one survivor, control mutant #90, which the
-runs before did not report. The table of survivors below gives the reason why
-no port can see it.
+Release-2's lane draw held one survivor, control mutant #90, ``refuse`` stuck
+at 0 where ``frame_go`` reads it. The sign-off proof shows it equivalent from
+mut-lane-4 on.
 
 Three survivors of the first runs were killed by new checks. Lane #16 and top
 #27 fail the lost-window probes after a tx and an rx reset. Top #114 makes the
@@ -1101,7 +1110,30 @@ mut-top-2, as the sign-off mutant did.
   the void frame once. Under the mutant the top takes the ``NAK`` of the void
   frame for a real one and sends the frame again.
 
-The survivors below remain, each with the reason it was not killed.
+Two lane survivors of mut-lane-4 were killed by new stimulus in the link
+test runs, and mut-lane-5 caught both. Each was first seen to fail its run
+against a hand-mutated copy of the RTL.
+
+- Lane #103, ``frame_valid && frame_last`` stuck at 0 in ``frame_ending``
+  (``ssa_crc_check.sv`` line 104), lets the link layer send ``DONE`` in the
+  cycle after a host frame's last word enters the CRC check. The test
+  answer_before_done now ends with four connections that the lane opens, on
+  which the host follows its ``ACK`` of the lane's frame at once with a frame
+  of 12 to 43 data words, so ``tx_pending_count`` falls while that frame
+  arrives. Under the mutant the lane sends ``DONE`` 13.3 ns ahead of the
+  frame's ``ACK``.
+- Lane #24, ``core_was_reset`` inverted where the link layer sends an unsent
+  ``OPEN`` back to ``IDLE`` (``ssa_link_layer.sv`` line 414), makes the link
+  layer leave ``OPENING`` in every cycle without ``core_was_reset`` in which
+  its ``OPEN`` does not go out. The new test open_at_align, in the run of
+  answer_before_done, measures the lane's ``OPEN`` and ``OPEN_ACCEPT``
+  latencies and places the host's ``OPEN`` on the word in which an ``ALIGN``
+  holds back the lane's first ``OPEN``, and a tx_clk cycle either side. Under
+  the mutant the lane answers ``OPEN_ACCEPT`` from ``IDLE`` and then sends its
+  own ``OPEN`` to the connected host.
+
+The survivors below remain in the last draws, each with the reason it was not
+killed.
 
 .. list-table::
    :header-rows: 1
@@ -1110,29 +1142,6 @@ The survivors below remain, each with the reason it was not killed.
    * - Mutant
      - Site
      - Reason
-   * - lane #90
-     - ``ssa_link_layer.sv`` line 241, ``refuse`` stuck at 0 where
-       ``frame_go`` reads it
-     - ``frame_go`` also needs the state ``CONNECTED``, the request's
-       initiator equal to the connection's, and ``done_sent`` at 0. With those,
-       ``refuse`` can be 1 only through ``end_refusal``, which needs
-       ``close_sent``. The lane sends ``CLOSE`` only after ``DONE``, and
-       ``done_sent`` and ``close_sent`` are cleared together, at reset and when
-       a connection opens, so ``close_sent`` is never 1 while ``done_sent`` is
-       0. The other term of ``refuse`` needs another initiator. ``frame_go``
-       therefore never sees ``refuse`` at 1, and the mutant changes no signal.
-       The sign-off proof did not settle it in its time.
-   * - lane #14
-     - ``ssa_clock_mux.sv`` line 10, ``scan_clk`` stuck at 0 on the clock of
-       one elastic buffer entry
-     - It acts only with ``test_mode`` at 1, so the scan_clock run, which
-       toggles ``scan_clk`` in functional mode, cannot see it. This document
-       gives the lane's function in functional mode and in shift (both
-       ``test_mode`` and ``scan_en`` at 1) alone, and states nothing that a
-       run could check with ``test_mode`` at 1 and ``scan_en`` at 0. The scan
-       shift simulation runs the netlist in shift alone. This is a gap in the
-       benches. The mutant belongs to the draw before the clock mux was built
-       from an inverter and an AO22, and is not drawn since whole-2.
    * - top #3
      - ``ssa_framer.sv`` line 119 in lane 1, ``head_valid`` inverted in the cut
        condition
@@ -1144,7 +1153,20 @@ The survivors below remain, each with the reason it was not killed.
        and after a close it waits for ``close_ack``, which the top toggles only
        as it resumes pushing. No port can therefore see this mutant at the
        top.
-   * - top #25
+   * - top #4
+     - ``ssa_link_layer.sv`` line 243 in lane 6, ``state != CONNECTED`` stuck
+       at 1 in ``open_held``
+     - The mutant holds an ``OPEN`` that the host sends on its own connection
+       while ``accept_open`` is 0, where the design answers ``OPEN_REJECT`` at
+       once. On a connection ``close_acked`` is 1 and ``zero_counts`` 0, so
+       with the lane enabled ``accept_open`` is 0 only in a core reset, from
+       its synchronized request until its handshake ends. The mutant then
+       answers ``OPEN_REJECT`` if the connection still stands and
+       ``OPEN_ACCEPT`` if it has ended meanwhile. The interface answers an
+       ``OPEN`` on a connection with ``OPEN_REJECT`` and lets an ``OPEN`` that
+       arrives before a reset has been acknowledged wait until it is, so both
+       answers are legal and no port check can tell them apart.
+   * - top #26
      - ``ssa_phy_rx.sv`` line 19 in lane 1, the word held in reset reads as
        ``SOF`` instead of ``IDLE``
      - The word is dropped, because the elastic buffer stays closed for
@@ -1155,14 +1177,28 @@ The survivors below remain, each with the reason it was not killed.
        at 200 ppm fast, until the buffer is full, and a primitive arrives in a
        cycle where it is full. Lane 1 runs slow in the top bench.
    * - top #90
-     - ``ssa_link_layer.sv`` line 284 in lane 3, ``connection_number`` without
+     - ``ssa_link_layer.sv`` line 310 in lane 3, ``connection_number`` without
        its reset
-     - Connection numbers go on from their old value after a tx or rx reset.
-       At the top they reach only the tag table, where they tell connections
-       apart, so the mutant can change only which lane a later command is
-       given, and the interface leaves that choice free. The lane bench checks
-       the number in every ``OPENED`` event.
-   * - top #107
+     - Connection numbers go on from their old value after a tx reset, while
+       ``rx_was_reset`` still clears them after an rx reset. At the top they
+       reach only the tag table, where they tell connections apart, so the
+       mutant can change only which lane a later command is given, and the
+       interface leaves that choice free. The lane bench checks the number in
+       every ``OPENED`` event.
+   * - top #100
+     - ``ssa_link_layer.sv`` line 497 in lane 6, ``discard`` set to 1 instead
+       of 0 at ``rx_was_reset``
+     - The same edge sets ``discard_void``, and ``discard`` is read only where
+       ``discard_void`` is 0, to decide whether a request word taken from the
+       transmit FIFO is held. Every assignment that clears ``discard_void``
+       also writes ``discard``, to 1 at the end of the void discard and to 0
+       at a core reset, and the link layer's reset clears it in both designs.
+       The two flags therefore differ only while ``discard_void`` is 1, where
+       nothing reads them, and the mutant changes no output. A k-induction
+       proof of the link layer with a shadow of the mutant's ``discard``
+       (Protocol and reference models, Mutant proof) shows that invariant.
+       The sign-off proof of the whole top did not settle it in its time.
+   * - top #108
      - ``ssa_tag_table.sv`` line 272, the write-back entry loaded in every
        cycle
      - The mutant's entry differs from the design's only in the cycles after
@@ -1174,17 +1210,6 @@ The survivors below remain, each with the reason it was not killed.
        that the lookup loaded, and no later lookup finds it waiting. No port
        can see this mutant. The sign-off proof cuts the tag table from the
        ingress, so it cannot use that spacing and leaves the mutant undecided.
-   * - top #111
-     - ``ssa_sync.sv`` line 15 in lane 3, the core side's acknowledge
-       synchronizer of the transmit FIFO resets to 1
-     - After a core reset, the core side of that FIFO opens sooner. A monitor
-       in a hand-mutated copy of the RTL saw ``txq_ready`` of lane 3 rise four
-       core cycles sooner in the pulse round of reset_core, while the agent
-       offered its first word from the first cycle after the release, and in
-       the same cycle in the clock-stopped round. The tx side closes at once
-       when the reset asserts, so no word is lost or doubled, and only the
-       cycle in which the first word is taken moves. The interface does not
-       fix that cycle, and no port of the top sees it.
    * - top #113
      - ``ssa_bank.sv`` line 100 in bank 3, the read round robin pointer moved
        on the wrong condition
