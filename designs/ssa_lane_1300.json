@@ -83,7 +83,7 @@
       "+test=reset_rx",
       "+test=scan_clock",
       "+test=credit_overrun",
-      "+test=answer_before_done,open_after_close",
+      "+test=answer_before_done,open_after_close,open_at_align",
       "+test=frame_after_core_reset,core_reset_opening"
     ]
   },
