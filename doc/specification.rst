@@ -792,29 +792,47 @@ core_reset_port      ``core_rst_n`` while the DUT port is open both ways, which 
 ===================  ====================================================================
 
 The lane bench drives one lane from a host model on the PHY side and an agent
-model on the core side, and selects its run the same way.
+model on the core side, and selects its run the same way. Only its directed
+link tests can be listed in one run, and the bench resets every domain and the
+host model between them.
 
-===================  ====================================================================
-Lane bench run       What it does
-===================  ====================================================================
-frames               frames both ways for 11 us, with bad CRCs, coding errors, ``NAK``
-                     answers, void frames and receive FIFO stalls near its depth
-elastic_slow         line rate with ``rx_clk`` 200 ppm slower than ``tx_clk``, prints the
-                     receive rate
-elastic_fast         the same at 200 ppm faster
-connection           open, reject, collision, refusal and discard, ``DONE`` held while
-                     frames are pending, an ``OPEN`` during the close acknowledgement,
-                     and more than 32 connections
-credit_timeout       the timeout on an idle connection, a frame longer than the timeout,
-                     a frame waiting for credit, an ``OPEN`` without answer and a host
-                     that never sends ``CLOSE``
-reset_core           ``core_rst_n`` alone in mid-traffic, also with the clock stopped
-reset_tx             ``tx_rst_n`` alone, likewise, also with ``core_clk`` stopped, and
-                     with ``rxq`` stalled so that the output buffer is full at the close
-reset_rx             ``rx_rst_n`` alone, likewise
-scan_clock           frames both ways for 10 us in functional mode, with ``scan_clk``
-                     running at 10 ns from before the power-on reset
-===================  ====================================================================
+===================================================  ============================================================
+Lane bench run                                       What it does
+===================================================  ============================================================
+frames                                               frames both ways for 11 us, with bad CRCs, coding errors,
+                                                     ``NAK`` answers, void frames and receive FIFO stalls near
+                                                     its depth
+elastic_slow                                         line rate with ``rx_clk`` 200 ppm slower than ``tx_clk``,
+                                                     prints the receive rate
+elastic_fast                                         the same at 200 ppm faster
+connection                                           open, reject, collision, refusal and discard, ``DONE`` held
+                                                     while frames are pending, an ``OPEN`` during the close
+                                                     acknowledgement, and more than 32 connections
+credit_timeout                                       the timeout on an idle connection, a frame longer than the
+                                                     timeout, a frame waiting for credit, an ``OPEN`` without
+                                                     answer and a host that never sends ``CLOSE``
+reset_core                                           ``core_rst_n`` alone in mid-traffic, also with the clock
+                                                     stopped
+reset_tx                                             ``tx_rst_n`` alone, likewise, also with ``core_clk``
+                                                     stopped, and with ``rxq`` stalled so that the output buffer
+                                                     is full at the close
+reset_rx                                             ``rx_rst_n`` alone, likewise
+scan_clock                                           frames both ways for 10 us in functional mode, with
+                                                     ``scan_clk`` running at 10 ns from before the power-on reset
+credit_overrun                                       two credits granted and ``rxq`` stalled past the receive
+                                                     FIFO's depth in rounds, so that the full FIFO cuts frames on
+                                                     credit and drops later ones whole (ECO 1 benches)
+answer_before_done, open_after_close, open_at_align  the host's last frame answered before the lane's ``DONE``,
+                                                     also on connections that the lane opens, an ``OPEN`` sent
+                                                     right after the ``CLOSE`` exchange held until ``close_ack``
+                                                     and then accepted, and a host ``OPEN`` accepted in the word
+                                                     in which an ``ALIGN`` holds back the lane's own ``OPEN``
+frame_after_core_reset, core_reset_opening           a core reset that ends at a host frame's last word, after
+                                                     which the next connection's frames must be answered ``ACK``
+                                                     and their credit granted again, and a core reset while the
+                                                     lane's ``OPEN`` awaits its answer, after which a host that
+                                                     accepts must be closed with ``DONE`` and ``CLOSE`` or served
+===================================================  ============================================================
 
 The header latency is an SVA assertion in the RTL and is active in all runs.
 The reset runs use one-cycle pulses and check the outcome given in the
@@ -869,15 +887,15 @@ Bad frame (top)    missing                                   the top drops a fra
                                                              type
 =================  ========================================  ================================================
 
-The check was seen to fail on bad input. The lane runs below used the bench
-binary of the sign-off run credit-lane-2, for example
-``build/credit-lane-2/bench/obj/bench +verilator+seed+1
+The check was seen to fail on bad input, on release 1.0's RTL. The lane runs
+below used the bench binary of the earlier sign-off run credit-lane-2, for
+example ``build/credit-lane-2/bench/obj/bench +verilator+seed+1
 +test=credit_overrun +period_ns=0.8333``, and the top run that of
-credit-top-3. In ``credit_overrun``, which is not in the sign-off set, the lane's agent model
-grants credit as usual but stops popping ``rxq`` for 40 lane cycles more than
-the FIFO's depth. The ``+credit_fault`` plusarg makes the monitor keep its
-credit through resets and closes, so that frames which a reset voided are held
-to the strict rule.
+credit-top-3. In that bench's ``credit_overrun`` the lane's agent model granted
+credit as usual but stopped popping ``rxq`` for 40 lane cycles more than the
+FIFO's depth. The ``+credit_fault`` plusarg makes the monitor keep its credit
+through resets and closes, so that frames which a reset voided are held to the
+strict rule.
 
 =============================================  =====================================================================
 Fault run                                      First message from the monitor
@@ -888,31 +906,32 @@ lane, ``+test=reset_core +credit_fault``       ``credit: lane 0 frame 6 (131 wor
 top, ``+test=reset_core +credit_fault``        ``credit: lane 5 frame 1 (131 words, on credit) never left the lane``
 =============================================  =====================================================================
 
-The ``credit_overrun`` run also shows a weakness of release 1.0's lane. When
-the full receive FIFO cuts a frame, the lane writes no last word for it, so the
-agent model joined the first word of frame 8 to the next frame and received
-one 132-word frame marked good. The interface specification, section Word FIFO
-words, says that such a frame ends with a last word marked bad. Credit keeps
-the FIFO from filling, so no sign-off run of release 1.0 reaches this case.
-ECO 1 mends it (see ECO 1 benches below).
+Release 1.0's lane wrote no last word for a frame that the full receive FIFO
+cut, so in the first of these runs the agent model joined the first word of
+frame 8 to the next frame and received one 132-word frame marked good.
 
 ECO 1 benches
 ~~~~~~~~~~~~~
 
-ECO 1 mends the cut frame of the full receive FIFO (interface specification,
-section Word FIFO words). Its bench patch in ``eco/eco1`` changes both benches
-as below, and make applies it only to the ECO's copy of the sources, so
-release 1.0's benches stay as this section describes them elsewhere.
+ECO 1 makes the full receive FIFO end a cut frame with a last word marked bad
+(interface specification, section Word FIFO words). The checks below hold the
+lane and the top to that rule while the receive FIFO is full.
 
-- The lane run ``credit_overrun`` joins the sign-off set of the ECO lane. The
-  agent model stalls ``rxq`` four times, each stall placed against a ``SOF``:
-  in mid-frame, across the next ``SOF``, just before an ``EOF``, and past an
-  ``EOF`` while an event waits. Each round requires that the cut frame ends
-  with a last word marked bad, whatever its data, and is answered ``NAK``, that
-  a frame which arrives while that word waits is dropped whole and answered
-  ``NAK``, and that the next frame arrives whole, marked good and answered
-  ``ACK``. The lane sends short frames to the host throughout, so that events
-  keep coming.
+- The lane run ``credit_overrun`` grants two credits and stops popping ``rxq``
+  for longer than the receive FIFO lasts, from a set time after a ``SOF``:
+  once in mid-frame, three times across the next ``SOF``, once from just
+  before an ``EOF``, in a sweep that moves the stall's start by 3 ns until a
+  frame starts on the full FIFO behind a whole one, and once past an ``EOF``
+  while the host waits, so that the owed last word meets a waiting event. Each
+  round requires that the cut frame ends with a last word marked bad, whatever
+  its data, that it and every frame dropped whole are answered ``NAK``, and
+  that the next frame arrives whole, marked good and answered ``ACK``. The
+  host then holds new frames until every frame is answered and taken, and
+  must hold both ``RRDY`` of the window again, so the lane must send the
+  ``RRDY`` of each frame dropped whole again. The run needs at least four cut
+  frames, three frames dropped behind an owed last word and one dropped on the
+  full FIFO, all on one connection. Outside the sweep the lane sends short
+  frames to the host throughout, so that events keep coming.
 - The top run ``one_lane`` stops ``core_clk`` for 300 ns, 100 ns into a maximum
   frame from host 0, so that lane 0's receive FIFO fills and cuts that frame.
   The top must drop the cut frame, the lane must answer ``NAK``, and the host's
@@ -922,14 +941,15 @@ release 1.0's benches stay as this section describes them elsewhere.
   rate (a trial held the fill at 2 of 26 words for 3 us). The stopped clock
   stands for a top that stops reading the receive FIFO, which the interface
   specification does not describe otherwise.
-- The credit monitor gains one allowance, in force only for frames that start
+- The credit monitor has one allowance, in force only for frames that start
   while the host model's ``fifo_overrun`` option is set, which only these two
   runs set. Such a frame on credit may be missing, or end with a last word
   marked bad, only if the lane answers it ``NAK``. A frame cut or dropped but
   answered ``ACK`` fails, and so does one that left whole and good but was
   answered ``NAK``. Every other run keeps the strict rule.
 
-Each of the two runs fails on release 1.0's RTL with the ECO's benches:
+Each of the two runs failed on release 1.0's RTL with the benches of ECO 1's
+patch:
 
 =============================================  =====================================================================
 Run on release 1.0's RTL                       First message
@@ -945,8 +965,7 @@ Two weaknesses remain. A hand-made fault that takes ``last_owed`` out of the
 lane's drop condition survives both benches, since it differs only when a new
 frame's first word reaches the lane in the cycle in which room appears, which
 neither bench can place. ``one_lane`` starts ``core_clk`` again before the cut
-frame's ``EOF``, so no top run drops a frame whole at a full receive FIFO, and
-no run requires that the lane sends the ``RRDY`` of a frame dropped whole again.
+frame's ``EOF``, so no top run drops a frame whole at a full receive FIFO.
 
 The top bench run ``credit`` is the directed credit run. Every host sends
 maximum frames on one connection for 2 us against a full-rate egress and then
