@@ -1,19 +1,19 @@
 name,figure,value
 ssa_lane,bench_elastic_fast_receive_gbps,18.51
 ssa_lane,bench_elastic_slow_receive_gbps,18.5
-ssa_lane,cell_area_um2,3796.56
-ssa_lane,core_area_um2,5006.19
-ssa_lane,die_area_um2,5334.88
-ssa_lane,excepted_endpoints,986
+ssa_lane,cell_area_um2,3772.66
+ssa_lane,core_area_um2,5019.72
+ssa_lane,die_area_um2,5348.99
+ssa_lane,excepted_endpoints,960
 ssa_lane,exceptions,21
-ssa_lane,hold_slack_ns,0.001371
+ssa_lane,hold_slack_ns,0.001923
 ssa_lane,max_delays_ns,9.166
 ssa_lane,period_ns,0.83325
-ssa_lane,power_mw,3.31711
-ssa_lane,setup_slack_ns,0.106528
-ssa_lane,synth_cells,14216
-ssa_lane,timed_endpoints,27614
-ssa_lane,wire_length_um,95460.3
+ssa_lane,power_mw,3.31986
+ssa_lane,setup_slack_ns,0.098789
+ssa_lane,synth_cells,14415
+ssa_lane,timed_endpoints,27644
+ssa_lane,wire_length_um,96866.1
 ssa_lane_1300,bench_elastic_fast_receive_gbps,18.51
 ssa_lane_1300,bench_elastic_slow_receive_gbps,18.5
 ssa_lane_1300,cell_area_um2,3815.85

@@ -706,9 +706,8 @@ module ssa_top_tb;
   // Stop core_clk while host 0 sends maximum frames on credit, so that lane 0's receive FIFO fills and cuts a
   // frame. The top must drop the cut frame as bad, the lane must answer NAK, and the host's resend and every
   // later frame must reach dut_out whole and in order. Frames that start once the clock runs again are held to
-  // the strict rule. The clock runs again before the cut frame's EOF, because a frame that the lane drops whole
-  // uses a credit that the top never sees, and two such frames leave the host without credit until the
-  // connection ends.
+  // the strict rule. The clock runs again before the cut frame's EOF, so no frame is dropped whole here; the lane
+  // run credit_overrun covers those.
   task automatic receive_overrun();
     int first;
     int naked = host_status[0].frames_naked;
