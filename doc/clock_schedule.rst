@@ -43,11 +43,12 @@ arrival. The staging banks are fed from the trunk or the H-tree's root, the
 tag table and the descriptor SRAMs from nets of the H-tree.
 
 The flow aims the banks at -100 ps and the tag table at -40 ps on placement
-estimates. Routed and measured flat without derates, the banks come out 5 to
-10 ps later and the tag table, whose feed runs farthest, 10 to 15 ps earlier.
-The tag table's built offset also moves between builds (-31 and -48 ps at CTS
-in two builds), because its feed is chosen from a few trial nets. The table
-gives the routed offsets, with the tag table at the middle of what was seen.
+estimates. Routed and measured flat without derates, the banks come out up
+to 10 ps later and the tag table, whose feed runs farthest, 10 to 20 ps
+earlier. The tag table's built offset also moves between builds (-31 and
+-48 ps at CTS in two builds, -41.1 and -63.6 ps routed in release-2 and
+repair-1), because its feed is chosen from a few trial nets. The table gives
+the routed offsets of run repair-1.
 
 tx_clk runs from its port at the middle of the north edge over a binary tree
 in the north strip, two partitions' pins on each leaf buffer. Each
@@ -84,16 +85,16 @@ parasitics (``make path-classes-top``). Hold is after hold repair.
      - +31.9 inputs, +92.9 read
    * - Tag table
      - ``u_tag_table.u_sram.u_macro/clk``
-     - -45
+     - -60
      - 1
      - inputs from the lookup and update registers; read data into the
        one-cycle decision registers
      - +159.4 inputs, +74.2 decision
      - +21.3 inputs, +168.8 decision
 
-In release-2, as in whole-2, the own clock check measured the banks at
--91.2 ps and the tag table at -41.1 ps from the mean of the other ``core_clk``
-sinks. The descriptor SRAMs (``u_rx_queue`` and ``u_tx_queue``) are no group
+In repair-1 the own clock check measured the banks at -96.8 ps and the tag
+table at -63.6 ps from the mean of the other ``core_clk`` sinks, against
+-91.2 and -41.1 ps in release-2. The descriptor SRAMs (``u_rx_queue`` and ``u_tx_queue``) are no group
 and arrive with the registers (-1.4 ps at CTS). Their inputs have +124.8 ps
 of setup at SS, the least of any SRAM input, and their read data +431.8 ps.
 

@@ -8,7 +8,7 @@ set core_margin 1.08
 # A grade other than 1,200 MHz keeps the 1,200 MHz grade's core height; the
 # width follows the partition row. The outline, the partition row and the
 # pins then stay those of the 1,200 MHz grade.
-set grade_core_height 267.840
+set grade_core_height 268.110
 set channel 2.16
 set north_strip 8.1
 set channel_max 10
