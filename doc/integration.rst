@@ -15,6 +15,33 @@ with the release bars (SIGNOFF PASS). ``make handoff`` wrote the hand-off set
 from its databases, and the manifests name the commit and the checksum of each
 file.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function with eleven defects repaired, laid out
+again from the RTL at both levels (run repair-1, record
+``runs/r12_release_1_2.rst``). It is not yet declared, and its hand-off set
+has not been written.
+
+What changes for you against release 1.1:
+
+- The lane is one row taller: its die is 52.272 x 102.330 um, and the top's
+  die 435.456 x 270.270 um. The lane's pins moved; the section Pin map gives
+  them. Both LEF views, and every other view, are new.
+- A reset of one domain reaches a port of a running domain through two
+  synchronizing stages. ``dut_in_ready`` and ``dut_out_valid`` fall at the
+  second ``dut_clk`` edge after ``core_rst_n`` asserts, never between edges,
+  and a beat that the port takes up to then is lost with the reset
+  (interface specification, Reset of one domain alone).
+- In shift, every port's budget counts from ``scan_clk`` at its port. The
+  top's hold cells delay each input past the ``scan_clk`` insertion, 4.01% of
+  the top's cell area in hold cells in all (1.55% in release 1.0).
+- ``core_clk`` insertion behind the port, flat at SS: 568.9 ps at most and
+  508.7 ps mean, with 93.1 ps of skew apart from the scheduled offsets. The
+  staging banks arrive at -96.8 ps and the tag table at -63.6 ps
+  (``doc/clock_schedule.rst``). ``tx_clk`` reaches 298.3 ps and ``rx_clk``
+  142.6 ps, with 17.5 and 13.1 ps of skew.
+
 Release 1.1
 -----------
 
