@@ -8,6 +8,66 @@ core clock. It is delivered as two hardened levels: the lane partition
 ``ssa_lane``, placed eight times, and the top ``ssa_top`` with the lanes and
 19 SRAMs.
 
+Release 1.2 (not yet declared)
+------------------------------
+
+Release 1.2 is release 1.1's function with its known defects repaired, laid
+out again at both levels from the RTL. Record ``runs/r12_release_1_2.rst``
+gives each defect, its repair and the bench test that fails on release 1.1.
+At the ports:
+
+- The lane answers every received frame before its ``DONE`` and ``CLOSE``,
+  holds ``DONE`` on a connection that it opened until its frame has gone,
+  takes an ``OPEN`` in the word after the ``CLOSE`` exchange once
+  ``close_ack`` toggles, and ends with ``DONE`` and ``CLOSE`` a connection
+  that the host accepts on an ``OPEN`` sent before a core reset.
+- A host frame of which no word reaches the receive FIFO gets its ``RRDY``
+  again, and the first frame after a core reset is taken.
+- No lane sends an empty frame after runs of short DUT frames, and a disabled
+  lane sends the frames queued on it, so it never holds the DUT port.
+- A reset of one domain closes a running domain's ports at the second edge of
+  that domain's clock, never between edges.
+- The top's shift budgets count from ``scan_clk`` at its port.
+
+Run repair-1 built both levels from commit ced96f9 and signed them off with
+``--record``: the lane under ``make signoff SIGNOFF_ARGS=--record``, the top by
+``signoff run signoff/ssa_top.toml -j 8 --record`` on the same build at
+commit 49b9020, whose top sign-off times shift with the budgets counted from
+the mean register arrival, as its locked limits give:
+
+.. code-block:: text
+
+   SIGNOFF PASS ssa_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ssa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every own check of both levels passed on the same build (``make own-lane``,
+and ``make own-top`` once the clock schedule record held the tag table's
+routed offset).
+
+=====================================  ===============================================
+Figure (repair-1)                      Result
+=====================================  ===============================================
+Setup at SS, sign-off                  lane +98.8 ps, top +43.5 ps
+Hold at FF, sign-off                   lane +8.4 ps (func), +1.9 ps (shift); top
+                                       +10.3 ps in both modes
+Flat timing, own check                 func setup +46.6 ps on ``core_clk``, hold at FF
+                                       +8.1 ps in both modes
+core_clk insertion and skew, flat      568.9 ps (limit 650), 93.1 ps (limit 120)
+Clock schedule offsets, flat           banks -96.8 ps, tag table -63.6 ps
+Hold buffers                           lane 3.34%, top 4.01% of the cell area
+IR drop and power                      lane 0.32%, 3.32 mW; top 0.74%, 217.8 mW
+Size                                   297,040 logic instances and 19 SRAMs
+Mutants caught                         lane 29 of 30 and 19 of 20, top 27 of 30 and
+                                       16 of 20
+=====================================  ===============================================
+
+Not yet done for the release: ``make signoff SIGNOFF_ARGS=--release`` from a
+clean clone, and the hand-off set. The lane's benches gained tests after the
+run (mutant runs mut-lane-4 and mut-lane-5 in the specification's Mutant
+runs), so the lane's sign-off run did not judge the benches as they stand.
+The list under release 1.0 of what was not checked holds, except its item on
+the cut frame, which ECO 1 closed.
+
 Release 2.0, the 1,300 MHz grade (not yet declared)
 ---------------------------------------------------
 
@@ -45,10 +105,9 @@ checksums:
    04b3a9d1668a39213c4c31157afa0584537dbfa1a3a3e328a3c9a5a93bd67ab2  ssa_top.gds
    5410800955ed783174c8e645058b96cdbb7d82212bb09b4119214d5e097d792a  ssa_top.lef
 
-Before the release is declared, ``make signoff-1300`` must pass whole at a
-commit that holds the flat check's fix, and ``make signoff`` must rebuild
-releases 1.0 and 1.1 with their record checks at a commit of the grade's
-work. The list under release 1.0 of what was not checked holds for the
+Release 2.0 is deferred until the grade is laid out and signed off again
+with release 1.2's function, which repairs defects that the grade's layout
+still holds. The list under release 1.0 of what was not checked holds for the
 grade too, with the lane view check's worst arc at 4.4 ps of the 5 ps it
 allows.
 

@@ -173,17 +173,17 @@ valid bit and a pending count (0 to 16) in flops.
 
 Lookup (from the ingress):
 
-==========================  =====  =============================================================
-Signal                      Dir    Function
-==========================  =====  =============================================================
-``lookup_valid``            in     look up ``lookup_tag``; always taken, at least two cycles apart
-``lookup_tag[7:0]``         in
-``decision_valid``          out    two cycles after ``lookup_valid``
-``decision_drop``           out    the tag is not valid
-``decision_lane[2:0]``      out
-``decision_initiator[7:0]`` out
-``decision_open``           out    the lane is not connected to the initiator now
-==========================  =====  =============================================================
+============================  =====  =============================================================
+Signal                        Dir    Function
+============================  =====  =============================================================
+``lookup_valid``              in     look up ``lookup_tag``; always taken, at least two cycles apart
+``lookup_tag[7:0]``           in
+``decision_valid``            out    two cycles after ``lookup_valid``
+``decision_drop``             out    the tag is not valid
+``decision_lane[2:0]``        out
+``decision_initiator[7:0]``   out
+``decision_open``             out    the lane is not connected to the initiator now
+============================  =====  =============================================================
 
 The decision register holds the result of the SRAM read, the compare of the
 entry's lane and connection number with that lane's state, and the picker's

@@ -335,3 +335,30 @@ says sign-off. Records explain the cause and the fix.
      - 0
      - lane 3,826 um2, top 20,558 um2 of cells
      - :doc:`r11_release_2_0`
+   * - repair-1 lane
+     - ced96f9
+     - ``ssa_lane``, release 1.2
+     - ``make signoff SIGNOFF_ARGS=--record`` (lane steps; make stopped before
+       the top's step): SIGNOFF PASS (27, ``record`` written), own checks
+       passed
+     - +98.8 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0
+     - 0
+     - die 52.27 x 102.33 um, 3,773 um2 of cells
+     - :doc:`r12_release_1_2`
+   * - repair-1 top
+     - 49b9020
+     - ``ssa_top``, release 1.2
+     - ``signoff run signoff/ssa_top.toml -j 8 --record`` on repair-1's build,
+       with the shift budgets from the mean register arrival, 6,474 s: SIGNOFF
+       PASS (29, ``record`` written); own checks passed once the clock
+       schedule record held the tag table at -60 ps
+     - +43.5 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 21,197 um2 of cells
+     - :doc:`r12_release_1_2`

@@ -61,19 +61,19 @@ ssa_top,bench_one_lane_egress_gbps,19.25
 ssa_top,bench_one_lane_ingress_gbps,0.41
 ssa_top,bench_two_lanes_egress_gbps,24.83
 ssa_top,bench_two_lanes_ingress_gbps,0.41
-ssa_top,cell_area_um2,20490.5
-ssa_top,core_area_um2,116054
-ssa_top,die_area_um2,117573
-ssa_top,excepted_endpoints,1599
+ssa_top,cell_area_um2,21197.4
+ssa_top,core_area_um2,116171
+ssa_top,die_area_um2,117691
+ssa_top,excepted_endpoints,1587
 ssa_top,exceptions,22
-ssa_top,hold_slack_ns,0.007117
+ssa_top,hold_slack_ns,0.010346
 ssa_top,max_delays_ns,9.166
 ssa_top,period_ns,0.83325
-ssa_top,power_mw,217.555
-ssa_top,setup_slack_ns,0.059372
-ssa_top,synth_cells,95905
-ssa_top,timed_endpoints,108646
-ssa_top,wire_length_um,1.26823e+06
+ssa_top,power_mw,217.847
+ssa_top,setup_slack_ns,0.043504
+ssa_top,synth_cells,95532
+ssa_top,timed_endpoints,108654
+ssa_top,wire_length_um,1.31188e+06
 ssa_top_1300,bench_credit_egress_beats,2347
 ssa_top_1300,bench_credit_frames,35
 ssa_top_1300,bench_credit_frames_naked,0
