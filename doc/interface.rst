@@ -471,8 +471,9 @@ Reset              Outcome
                    a credit timeout, and voids its credit. Without the host's ``CLOSE`` the
                    connection ends after two timeout periods without progress. An ``OPEN`` that a
                    lane has already sent waits for its answer, and a connection that the host
-                   accepts on it is ended the same way. A lane frame that has not reached its CRC
-                   word ends at once with an inverted CRC, so the host answers ``NAK``.
+                   accepts on it is ended the same way. The reset reaches each link layer after
+                   two tx_clk stages, and a lane frame that has not reached its CRC word then ends
+                   with an inverted CRC, so the host answers ``NAK``.
                    ``dut_in_ready`` and ``dut_out_valid`` fall at the second ``dut_clk`` edge after the
                    assertion and stay 0 until the core side is out of reset.
                    After a core reset the ingress takes the next beat as the start of a packet, so
