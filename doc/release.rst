@@ -57,14 +57,17 @@ Clock schedule offsets, flat           banks -96.8 ps, tag table -63.6 ps
 Hold buffers                           lane 3.34%, top 4.01% of the cell area
 IR drop and power                      lane 0.32%, 3.32 mW; top 0.74%, 217.8 mW
 Size                                   297,040 logic instances and 19 SRAMs
-Mutants caught                         lane 29 of 30 and 19 of 20, top 27 of 30 and
+Mutants caught                         lane 30 of 30 and 20 of 20, top 27 of 30 and
                                        16 of 20
 =====================================  ===============================================
 
+The lane's benches gained tests after that run, and ``signoff run
+signoff/ssa_lane.toml -j 8`` at commit 16228a3 on the same build then gave
+``SIGNOFF PASS ssa_lane: 28 passed``, with its ``record`` check within the
+bounds just written and 30 of 30 and 20 of 20 mutants caught.
+
 Not yet done for the release: ``make signoff SIGNOFF_ARGS=--release`` from a
-clean clone, and the hand-off set. The lane's benches gained tests after the
-run (mutant runs mut-lane-4 and mut-lane-5 in the specification's Mutant
-runs), so the lane's sign-off run did not judge the benches as they stand.
+clean clone, and the hand-off set.
 The list under release 1.0 of what was not checked holds, except its item on
 the cut frame, which ECO 1 closed.
 

@@ -362,3 +362,16 @@ says sign-off. Records explain the cause and the fix.
      - 0
      - 21,197 um2 of cells
      - :doc:`r12_release_1_2`
+   * - repair-1 lane again
+     - 16228a3
+     - ``ssa_lane``, release 1.2
+     - ``signoff run signoff/ssa_lane.toml -j 8`` on repair-1's build with the
+       last bench tests, 358 s: SIGNOFF PASS (28, ``record`` within bounds),
+       mutants 30 of 30 and 20 of 20
+     - +98.8 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0
+     - 0
+     - 3,773 um2 of cells
+     - :doc:`r12_release_1_2`

@@ -102,6 +102,12 @@ lane's and top's own checks, a mutant run and a clean-clone CI run beside it).
    PASS  sdc          31 of 31 items passed, 6459 s
    SIGNOFF PASS ssa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+The lane's benches then gained tests for two surviving mutants, and
+``signoff run signoff/ssa_lane.toml -j 8`` at commit 16228a3 on the same
+build gave SIGNOFF PASS with 28 checks in 358 s, its ``record`` check
+within the bounds that repair-1 wrote, and 30 of 30 and 20 of 20 mutants
+caught.
+
 The first ``make own-top`` failed one item, the tag table's offset at
 -63.6 ps against the recorded -45 ps (the flow had measured -44.8 ps at CTS).
 The record now holds -60 ps, and the check passed every item on the same
@@ -118,7 +124,7 @@ Flat hold at FF, func and shift        +10.1, +2.3 ps        +8.1, +8.1 ps
 Hold cells, lane and top               4.18%, 1.55%          3.34%, 4.01%
 Power at the workload, lane and top    3.32, 217.6 mW        3.32, 217.8 mW
 Static IR drop, lane and top           0.32%, 0.85%          0.32%, 0.74%
-Mutants caught, lane                   30/30, 19/20          29/30, 19/20
+Mutants caught, lane                   30/30, 19/20          30/30, 20/20
 Mutants caught, top                    28/30, 16/20          27/30, 16/20
 Placed logic instances                 291,899               297,040
 =====================================  ====================  ====================
@@ -129,9 +135,8 @@ repair-1's sign-off counts it the same way, and its flat check from the port.
 Not checked, or open
 --------------------
 
-- No ``--release`` run: the lane and the top ran as two commands, and the
-  lane's benches gained tests after its run (mut-lane-4 and mut-lane-5 in
-  the specification's Mutant runs caught 30 of 30 and 20 of 20).
+- No ``--release`` run: the lane and the top ran as separate commands on one
+  build.
 - The hand-off set of release 1.2 was not written.
 - The lane view check's worst arc was 4.0 ps optimistic, of the 5 ps it
   allows.
