@@ -77,7 +77,12 @@ refuse another reference in a file that is not locked, so the top's shift
 sign-off reads a copy of the shift constraints with that reference
 (``constraints/ssa_top_shift_registers.sdc``). The port reference is stricter
 for an input's hold and an output's setup, and the mean reference for an
-output's hold. The own flat timing check reads the port reference.
+output's hold. The own flat timing check reads the port reference. On
+repair-1's build, the sign-off's slack check with the port-referenced shift
+constraints in place of that copy (``signoff run --only slack`` on a copy of
+``signoff/ssa_top.toml`` in ``build/``, not committed) passed 42 of 42 items,
+with hold in shift of +31.8, +18.3 and +10.3 ps at SS, TT and FF and output
+hold of +322.7 ps at FF.
 
 Run repair-1
 ------------
