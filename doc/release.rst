@@ -11,7 +11,7 @@ core clock. It is delivered as two hardened levels: the lane partition
 Release 1.2 (not yet declared)
 ------------------------------
 
-Release 1.2 is release 1.1's function with its known defects repaired, laid
+Release 1.2 is release 1.1's function with eleven defects repaired, laid
 out again at both levels from the RTL. Record ``runs/r12_release_1_2.rst``
 gives each defect, its repair and the bench test that fails on release 1.1.
 At the ports:
