@@ -194,9 +194,9 @@ than the top's own timing on those paths.
 
 The kit gives one set of extraction rules, with no corner of its own, so one
 SPEF serves SS, TT and FF, and the corners differ only in their cell
-libraries. The SDC files source the sign-off command's helper
-(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, so you need that helper,
-or a procedure of the same name, to read them.
+libraries. The SDC files other than the top's shift constraints source the
+sign-off command's helper (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``,
+so you need that helper, or a procedure of the same name, to read them.
 
 A top timed with the lane's Liberty leaves out the paths inside the lanes. The
 project's flat timing reads both levels' netlists and each lane's SPEF under
