@@ -232,17 +232,21 @@ Special cases:
 - Lost window after a receive or transmit reset. With both clocks running,
   you can find the exact end of the window from the clock pins, as the table
   below gives. Every word that the lane samples up to and including the last
-  lost edge is lost, and words sampled after it are taken. With both clocks
-  at the same frequency, the window of an rx reset ends at the eleventh or a
-  later rx_clk edge.
+  lost edge is lost, and words sampled after it are taken. Edge S is the
+  fifth edge of the reset's own clock after the release or, if later, the
+  third edge of that clock after the third edge of the other clock after the
+  assertion. The later one applies only to a pulse shorter than three
+  cycles of the other clock less two of its own, so at most about one cycle
+  when both clocks run at the same frequency. With both clocks at the same
+  frequency, the window of an rx reset ends at the eleventh or a later rx_clk
+  edge.
 
   ==============  ===================================================  ====================
   Reset           Edge R                                               Last lost rx_clk edge
   ==============  ===================================================  ====================
   ``rx_rst_n``    first rx_clk edge after the third tx_clk edge that   R + 3
-                  follows the fifth rx_clk edge after the release
-  ``tx_rst_n``    second rx_clk edge after the fifth tx_clk edge       R + 2
-                  after the release
+                  follows rx_clk edge S
+  ``tx_rst_n``    second rx_clk edge after tx_clk edge S               R + 2
   ==============  ===================================================  ====================
 
 - End of a connection with a frame in the lane. A frame that the lane has sent
@@ -486,9 +490,9 @@ Reset              Outcome
 ``rx_rst_n_<k>``   Lane k's input registers and elastic buffer restart. Lane k's connection is lost
                    (``LINK_RESET``), and its unanswered transmit frames are sent again. The receive
                    and transmit word FIFOs stay open, since no logic behind them is reset. A lane
-                   frame on the link goes on until the third tx_clk edge after the fifth rx_clk
-                   edge after the release. If it has not reached its CRC word by then, it ends
-                   there with an inverted CRC, so the host answers ``NAK``.
+                   frame on the link goes on until the third tx_clk edge after rx_clk edge S, as
+                   given for the lost window in the link protocol. If it has not reached its CRC
+                   word by then, it ends there with an inverted CRC, so the host answers ``NAK``.
 ``dut_rst_n``      Both DUT FIFOs are cleared. An ingress frame in progress is dropped, and egress
                    beats in the FIFO are lost. Egress resumes with the next whole frame.
                    If the dropped frame's header has already gone to a lane by the fast path,
