@@ -8,8 +8,8 @@ core clock. It is delivered as two hardened levels: the lane partition
 ``ssa_lane``, placed eight times, and the top ``ssa_top`` with the lanes and
 19 SRAMs.
 
-Release 1.2 (not yet declared)
-------------------------------
+Release 1.2
+-----------
 
 Release 1.2 is release 1.1's function with eleven defects repaired, laid
 out again at both levels from the RTL. Record ``runs/r12_release_1_2.rst``
@@ -66,8 +66,19 @@ signoff/ssa_lane.toml -j 8`` at commit 16228a3 on the same build then gave
 ``SIGNOFF PASS ssa_lane: 28 passed``, with its ``record`` check within the
 bounds just written and 30 of 30 and 20 of 20 mutants caught.
 
-Not yet done for the release: ``make signoff SIGNOFF_ARGS=--release`` from a
-clean clone, and the hand-off set.
+Release 1.2 is commit ``d7a8b24``. From a clean clone of it with an empty
+``build/``, an empty ``HOME`` and the system's ``PATH``, ``make signoff
+SIGNOFF_ARGS=--release`` (run repair-release-1, 6,128 s) rebuilt both levels
+with repair-1's layout figures and signed both off with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS ssa_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lock was compared, nothing was open in ``signoff/pending``, every figure
+lay within the ``record`` bounds of ``runs/signoff.csv``, and every own check
+of both levels passed in the same run. The hand-off set has not been written.
 The list under release 1.0 of what was not checked holds, except its item on
 the cut frame, which ECO 1 closed.
 

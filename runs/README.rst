@@ -375,3 +375,16 @@ says sign-off. Records explain the cause and the fix.
      - 0
      - 3,773 um2 of cells
      - :doc:`r12_release_1_2`
+   * - repair-release-1
+     - d7a8b24
+     - both levels, release 1.2
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean clone, 6,128 s:
+       SIGNOFF PASS at ``ssa_lane`` (28) and ``ssa_top`` (30), own checks
+       passed
+     - +98.8 lane, +43.5 top (sign-off)
+     - 0
+     - +1.9 lane, +10.3 top (sign-off)
+     - 0
+     - 0
+     - lane 3,773 um2, top 21,197 um2 of cells
+     - :doc:`r12_release_1_2`

@@ -137,11 +137,25 @@ Placed logic instances                 291,899               297,040
 Release 1.1's top shift hold counted from the mean register arrival;
 repair-1's sign-off counts it the same way, and its flat check from the port.
 
+Release run repair-release-1
+----------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean clone of commit d7a8b24,
+with an empty ``build/``, an empty ``HOME`` and the system's ``PATH``, rebuilt
+both levels (the flow's final slack and hold cells equalled repair-1's:
+``core_clk`` +117.8 ps and 1,987 hold cells in the lane, +46.6 ps and 10,473
+in the top) and gave, in 6,128 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS ssa_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check of both levels passed in the same run.
+
 Not checked, or open
 --------------------
 
-- No ``--release`` run: the lane and the top ran as separate commands on one
-  build.
 - The hand-off set of release 1.2 was not written.
 - The lane view check's worst arc was 4.0 ps optimistic, of the 5 ps it
   allows.
