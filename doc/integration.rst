@@ -21,7 +21,8 @@ Release 1.2
 Release 1.2 is release 1.1's function with eleven defects repaired, laid out
 again from the RTL at both levels (run repair-1, record
 ``runs/r12_release_1_2.rst``), declared at commit d7a8b24 (run
-repair-release-1). Its hand-off set has not been written.
+repair-release-1), whose databases ``make handoff`` wrote into the hand-off
+set.
 
 What changes for you against release 1.1:
 

@@ -78,7 +78,22 @@ with repair-1's layout figures and signed both off with the release bars:
 
 The lock was compared, nothing was open in ``signoff/pending``, every figure
 lay within the ``record`` bounds of ``runs/signoff.csv``, and every own check
-of both levels passed in the same run. The hand-off set has not been written.
+of both levels passed in the same run.
+
+``make handoff`` then wrote the hand-off set into ``build/handoff`` from the
+run's databases in the same clean clone. The manifests name commit d7a8b24
+with a clean tree and the speed grade of 1,200 MHz, and both LEF views are
+new:
+
+.. code-block:: text
+
+   bf0be58e5a8fa05e8474faecc154df49cbcdeb45dde0980e873093e964d07447  ssa_lane.gds
+   c18018b7203d259936c9266ff6d4b2c53d0ade38281fd9a067f7cff0d5bb60b5  ssa_lane.lef
+   2a4761e69ddd62f78b211daeaa40b9603afc986b8e10fe504432956b43721434  ssa_lane.odb
+   ca564508a486b79218445e2e745b25b4c10ceb8e085ae4b6c1d47684738d5587  ssa_top.gds
+   c9bb60797d3473e6e40116d13f228a16abc381a7c2fca85338d45410b5a3b95f  ssa_top.lef
+   e292ef82bb0bea49852e37ce4e79abf4330688d4ce909cad68f6016260326a04  ssa_top.odb
+
 The list under release 1.0 of what was not checked holds, except its item on
 the cut frame, which ECO 1 closed.
 

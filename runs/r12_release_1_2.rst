@@ -151,12 +151,13 @@ in the top) and gave, in 6,128 s:
    SIGNOFF PASS ssa_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS ssa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Every own check of both levels passed in the same run.
+Every own check of both levels passed in the same run, and ``make handoff``
+then wrote the hand-off set from the run's databases (lane LEF
+``c18018b7...``, top LEF ``c9bb6079...``).
 
 Not checked, or open
 --------------------
 
-- The hand-off set of release 1.2 was not written.
 - The lane view check's worst arc was 4.0 ps optimistic, of the 5 ps it
   allows.
 - The lane's PHY and chain inputs reach its pins later than the lane's own
