@@ -84,6 +84,8 @@ module ssa_link_layer
 
   // host credit and our frame in flight
   logic [5:0] host_credit;
+  logic credit_given;
+  logic credit_used;
   logic in_flight;
   logic [3:0] flight_slot;
   logic sending;
@@ -256,6 +258,10 @@ module ssa_link_layer
                   (request_held && !event_refusal && !in_flight && !event_answer &&
                    state == CONNECTED && request_initiator != initiator);
 
+  // host credit given and used
+  assign credit_given = state == CONNECTED && got_rrdy;
+  assign credit_used = frame_started && host_credit != 6'd0;
+
   // Frame start: connected to the request's initiator with host credit
   assign frame_go = request_held && state == CONNECTED && request_initiator == initiator &&
                     !done_sent && host_credit != 6'd0 && !in_flight && !event_answer && !refuse &&
@@ -339,9 +345,10 @@ module ssa_link_layer
       end
 
       // host credit
-      if (state == CONNECTED && got_rrdy && host_credit != 6'h3F) begin
+      // An RRDY and a frame start in the same cycle leave the count as it is.
+      if (credit_given && !credit_used && host_credit != 6'h3F) begin
         host_credit <= host_credit + 6'd1;
-      end else if (frame_started && host_credit != 6'd0) begin
+      end else if (credit_used && !credit_given) begin
         host_credit <= host_credit - 6'd1;
       end
 
