@@ -84,7 +84,7 @@
       "+test=scan_clock",
       "+test=credit_overrun",
       "+test=answer_before_done,open_after_close,open_at_align",
-      "+test=frame_after_core_reset,core_reset_opening"
+      "+test=frame_after_core_reset,core_reset_opening,rrdy_at_frame_start"
     ]
   },
   "spec": "doc/specification.rst",

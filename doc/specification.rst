@@ -832,6 +832,12 @@ frame_after_core_reset, core_reset_opening           a core reset that ends at a
                                                      and their credit granted again, and a core reset while the
                                                      lane's ``OPEN`` awaits its answer, after which a host that
                                                      accepts must be closed with ``DONE`` and ``CLOSE`` or served
+rrdy_at_frame_start                                  the host's credit used up with three frames of 4 to 20 data
+                                                     words waiting, then exactly two ``RRDY`` with 0 to 13 words
+                                                     between them, so that one case decodes the second in the
+                                                     cycle of the lane's frame start. Two frames must go, and the
+                                                     third only after a further ``RRDY``. It runs after
+                                                     core_reset_opening in the same run
 ===================================================  ============================================================
 
 The header latency is an SVA assertion in the RTL and is active in all runs.

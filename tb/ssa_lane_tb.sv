@@ -982,6 +982,14 @@ module ssa_lane_tb;
     return -1.0;
   endfunction
 
+  // the number of primitives of a code after a time
+  function automatic int link_count(bit from_lane, logic [7:0] code, real after);
+    int count = 0;
+    foreach (link_log[i])
+      if (link_log[i].from_lane == from_lane && link_log[i].at > after && link_log[i].code == code) count++;
+    return count;
+  endfunction
+
   function automatic logic [7:0] link_code_at(bit from_lane, real at);
     foreach (link_log[i])
       if (link_log[i].from_lane == from_lane && link_log[i].at == at) return link_log[i].code;
@@ -1399,6 +1407,100 @@ module ssa_lane_tb;
     end
   endtask
 
+  // Send one RRDY in the next free word through the host's credit window, and close the window again once it is
+  // out. Call between rx_clk edges. The window is set from the host's unused count, so a SOF that the host hears
+  // meanwhile still lets exactly one RRDY go.
+  task automatic host_rrdy();
+    real sent = host_status[0].last_rrdy_sent_time;
+    host_knob[0].rrdy_window = host_status[0].host_credit + 1;
+    `WAIT_EDGE(rx_clk, host_status[0].last_rrdy_sent_time != sent, 200.0, "the host's RRDY")
+    host_knob[0].rrdy_window = 0;
+  endtask
+
+  // The host's connection has used up its credit and three frames of 4 to 20 data words wait on the lane. The
+  // host then sends exactly two RRDY with 0 to 13 words between them, which moves the second from before the
+  // lane's first SOF to after it, so that one case decodes it in the tx_clk cycle in which the lane starts its
+  // first frame. The lane must send two frames, and the third only after a further RRDY.
+  task automatic run_rrdy_at_frame_start();
+    int second_words[3] = '{4, 12, 7};
+    int third_words[3] = '{9, 20, 4};
+    int initiator;
+    note("rrdy_at_frame_start: two RRDY from the host let exactly two frames go");
+    host_setup(0, 0);
+    initiator = host_knob[0].initiator;
+
+    // Open with two RRDY and use them up. Queue the frames only once both RRDY have reached the lane, because a
+    // frame start in the cycle of the second would already be the case under test.
+    host_knob[0].rrdy_window = 2;
+    host_open(initiator);
+    `WAIT_FOR(host_status[0].host_credit == 2 && host.send_queue.size() == 0 && host.sending == null &&
+              host.unanswered.size() == 0, 3000.0, "the host's first two RRDY and its frame")
+    host_knob[0].rrdy_window = 0;
+    #100.0;
+    void'(agent_frame(initiator, 1));
+    void'(agent_frame(initiator, 17));
+    `WAIT_FOR(agent.tx_frames.size() == 0 && host_status[0].host_credit == 0, 3000.0, "the frames on the first credit")
+
+    for (int gap = 0; gap <= 13; gap++) begin
+      int errors = error_count;
+      real start = $realtime;
+      real first;
+      real second;
+      real third;
+      real sof;
+      int sent;
+      string side;
+
+      // queue three frames without credit, which must wait
+      require(host_status[0].host_credit == 0, $sformatf("the host holds %0d unused RRDY before case %0d",
+                                                         host_status[0].host_credit, gap));
+      void'(agent_frame(initiator, 17));
+      void'(agent_frame(initiator, second_words[gap % 3] - 3));
+      void'(agent_frame(initiator, third_words[gap % 3] - 3));
+      #300.0;
+      if (link_count(1, P_SOF, start) != 0) begin
+        fail($sformatf("case %0d: the lane sent a frame with no RRDY from the host", gap));
+        break;
+      end
+
+      // The first frame is long enough that no ACK can hold back the second RRDY.
+      @(negedge rx_clk);
+      host_rrdy();
+      repeat (gap) @(negedge rx_clk);
+      host_rrdy();
+      `WAIT_FOR(agent.tx_frames.size() <= 1, 2000.0, "two frames on two RRDY")
+      #300.0;
+      first = link_find(0, P_RRDY, P_RRDY, start);
+      second = link_find(0, P_RRDY, P_RRDY, first);
+      sof = link_find(1, P_SOF, P_SOF, start);
+      sent = link_count(1, P_SOF, start);
+      side = sof > second ? "before" : "after";
+      note($sformatf("case %0d: %0d words between the two RRDY, the second %0.1f ns %s the first SOF, %0d frames sent",
+                     gap, gap, sof > second ? sof - second : second - sof, side, sent));
+      require(second - first > (gap + 0.5) * tx_period && second - first < (gap + 1.5) * tx_period,
+              $sformatf("the second RRDY left %0.1f ns after the first, not %0d words later", second - first, gap + 1));
+      if (sent != 2) begin
+        fail({$sformatf("two RRDY from the host at %0.1f ns and %0.1f ns, %0d words between them, ", first, second,
+                        gap),
+              $sformatf("with no credit before: the lane sent %0d frames for them, SOF at %0.1f ns", sent, sof)});
+        break;
+      end
+
+      // a further RRDY for the third frame
+      @(negedge rx_clk);
+      host_rrdy();
+      `WAIT_FOR(agent.tx_frames.size() == 0, 2000.0, "the third frame on a further RRDY")
+      third = link_find(0, P_RRDY, P_RRDY, second);
+      sof = link_find(1, P_SOF, P_SOF, link_find(1, P_SOF, P_SOF, sof));
+      require(sof > third, $sformatf("case %0d: the third frame started at %0.1f ns, before its RRDY at %0.1f ns", gap,
+                                     sof, third));
+      if (error_count != errors) break;
+    end
+    host_close();
+    host_knob[0].rrdy_window = 4;
+    host_knob[0].active = 0;
+  endtask
+
   // restart every domain and the host between tests of one run
   task automatic restart_link();
     host_knob[0].link_hold = 1;
@@ -1425,7 +1527,7 @@ module ssa_lane_tb;
   // a comma-separated list of directed link tests, one after another
   function automatic bit link_test(string name);
     return name inside {"answer_before_done", "open_after_close", "frame_after_core_reset", "core_reset_opening",
-                        "open_at_align"};
+                        "open_at_align", "rrdy_at_frame_start"};
   endfunction
 
   function automatic string first_name(string names);
@@ -1452,6 +1554,7 @@ module ssa_lane_tb;
         "frame_after_core_reset": run_frame_after_core_reset();
         "core_reset_opening": run_core_reset_opening();
         "open_at_align": run_open_at_align();
+        "rrdy_at_frame_start": run_rrdy_at_frame_start();
         default: fail($sformatf("unknown test %s", name));
       endcase
       link_log.delete();
