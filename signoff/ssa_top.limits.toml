@@ -100,3 +100,12 @@ min = 24.3
 figure = "die_area_um2"
 min = 115100
 max = 119800
+
+# every port in scan shift, timed against scan_clk at its port, as the
+# integration notes give the shift budgets
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+against = "pin"

@@ -21,7 +21,7 @@ sdc = ["constraints/ssa_top_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ssa_top_shift_registers.sdc"]
+sdc = ["constraints/ssa_top_shift.sdc"]
 
 # macros
 [[macro]]
@@ -44,7 +44,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# drivers and loads of every port, and the budgets that the specification leaves open,
+# drivers and loads in func, and the budgets that the specification leaves open,
 # counted from the mean clock arrival at the registers
 [[timing.port]]
 name = "*"
@@ -53,11 +53,11 @@ input_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
 
+# drivers and loads in shift, whose budgets the specification times from
+# scan_clk at its port
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.3]
-output_ns = [0.0, 3.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
 
