@@ -54,11 +54,12 @@ set eco_scan_hold_every_input [expr {$ssa_grade != 1200}]
 # pin out of the clock-to-output arcs: their load axis starts at that wire's
 # capacitance, and the top reads the axis as its own load. Placement leaves a
 # port buffer anywhere on the line from its driver to its pin, which costs
-# the same wire, and in the 1,300 MHz lane phy_tx_data[38]'s buffer stood
-# 7 um from its pin, whose 1.44 fF made the view 5.2 ps fast at SS, beyond
-# the lane view check's 5 ps. At a grade other than 1,200 MHz each output's
-# port buffer is moved to its pin after buffering and held there.
-set port_buffers_at_pins [expr {$ssa_grade != 1200}]
+# the same wire. In the 1,300 MHz lane phy_tx_data[38]'s buffer stood 7 um
+# from its pin and made the view 5.2 ps fast at SS, and in the 1,200 MHz lane
+# rxq_data[38]'s stood 6.7 um away as a delay cell after hold repair, 8.9 ps
+# fast, both beyond the lane view check's 5 ps. Each output's port buffer is
+# therefore moved to its pin after buffering and held there.
+set port_buffers_at_pins 1
 
 # routing
 set signal_layers M2-M6
