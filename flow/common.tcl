@@ -305,7 +305,9 @@ proc place_pins_from_def {def_file} {
 # buffer. place_output_buffers_at_pins moves each to the core site nearest
 # its pin, ahead of legalization; hold_output_buffers then reports how far
 # each stands from its pin and makes it FIRM, so that later placement steps
-# leave it there.
+# leave it there. It also marks the net from each buffer to its pin
+# dont-touch, because hold repair otherwise puts its delay cell there and
+# that cell, away from the pin, drives the wire that the views leave out.
 proc output_port_buffers {} {
   set buffers {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -361,6 +363,7 @@ proc hold_output_buffers {} {
       set farthest_name [$bterm getName]
     }
     $inst setPlacementStatus FIRM
+    [$bterm getNet] setDoNotTouch 1
   }
   puts [format "flow: %d output port buffers held, farthest %.2f um from its pin (%s)" \
     [llength $buffers] $farthest $farthest_name]
