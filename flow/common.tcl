@@ -255,9 +255,9 @@ proc report_vt_share {name} {
 }
 
 # place every port's pin where another floorplan's DEF has it
-# A speed grade other than 1,200 MHz takes the 1,200 MHz grade's pins, so
-# that both grades drop into the same chip floorplan. Every port must find
-# its pin there, and every pin there a port.
+# The 1,200 MHz grade takes release 1.2's pins, and another speed grade the
+# 1,200 MHz grade's, so that every layout drops into the same chip
+# floorplan. Every port must find its pin there, and every pin there a port.
 proc place_pins_from_def {def_file} {
   set channel [open $def_file]
   set text [read $channel]
@@ -282,7 +282,7 @@ proc place_pins_from_def {def_file} {
       -pin_size [list [expr {double($x1 - $x0) / $def_dbu}] [expr {double($y1 - $y0) / $def_dbu}]]
     lappend placed $name
   }
-  # place_pin fixes them; the 1,200 MHz grade's pins stand as placed
+  # place_pin fixes them; they stand as placed, as place_pins leaves its own
   foreach bterm [[ord::get_db_block] getBTerms] {
     foreach bpin [$bterm getBPins] {
       $bpin setPlacementStatus PLACED

@@ -66,7 +66,7 @@ $(LANE_DIR)/synth.v: $(LANE_DIR)/synth.stamp
 # lane layout stages
 $(LANE_DIR)/floorplan.stamp: flow-force
 	$(if $(GRADE_PINS_LANE),@$(MAKE) --no-print-directory lane-floorplan GRADE=1200 LANE_DEPTH=)
-	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/floorplan.tcl $(LANE_SDC) $(GRADE_PINS_LANE))
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/floorplan.tcl flow/ssa_lane/pins.def $(LANE_SDC) $(GRADE_PINS_LANE))
 
 $(LANE_DIR)/2_1_floorplan.odb: $(LANE_DIR)/synth.v $(LANE_DIR)/floorplan.stamp
 	$(call layout_step,flow/ssa_lane/floorplan.tcl,$(LANE_DIR),$(LANE_SDC),$(if $(GRADE_PINS_LANE),GRADE_PINS_DEF=$(GRADE_PINS_LANE)))
@@ -170,7 +170,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 # top layout stages
 $(TOP_DIR)/floorplan.stamp: flow-force
 	$(if $(GRADE_PINS_TOP),@$(MAKE) --no-print-directory top-floorplan GRADE=1200)
-	$(call content_stamp,$(FLOW_COMMON) flow/ssa_top/setup.tcl flow/ssa_top/floorplan.tcl $(TOP_SDC) $(GRADE_PINS_TOP))
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_top/setup.tcl flow/ssa_top/floorplan.tcl flow/ssa_top/pins.def $(TOP_SDC) $(GRADE_PINS_TOP))
 
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/synth.v $(LANE_DIR)/ssa_lane.lef $(LANE_DIR)/ssa_lane_slow.lib $(TOP_DIR)/floorplan.stamp
 	$(call layout_step,flow/ssa_top/floorplan.tcl,$(TOP_DIR),$(TOP_SDC),$(TOP_BLOCKS) $(if $(GRADE_PINS_TOP),GRADE_PINS_DEF=$(GRADE_PINS_TOP)))

@@ -170,9 +170,15 @@ foreach port [get_ports *] {
   }
 }
 set_io_pin_constraint -region bottom:[expr {$core_margin + 12}]-[expr {$die_width - $core_margin}] -pin_names $names
-# Another grade takes the 1,200 MHz grade's pins, which its make step names.
+# The pins stand where release 1.2 placed them (pins.def), so that a new
+# layout keeps the chip's connections; without that file they are placed
+# anew within the edges above. Another grade takes the 1,200 MHz grade's
+# pins, which its make step names.
+set pins_def [file dirname [info script]]/pins.def
 if {$ssa_grade != 1200} {
   place_pins_from_def $::env(GRADE_PINS_DEF)
+} elseif {[file exists $pins_def]} {
+  place_pins_from_def $pins_def
 } else {
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
 }
