@@ -108,10 +108,17 @@ $(LANE_DIR)/eco.stamp: flow-force
 $(LANE_DIR)/5_eco.odb: $(LANE_DIR)/5_route.odb $(LANE_DIR)/eco.stamp
 	$(call layout_step,flow/ssa_lane/eco.tcl,$(LANE_DIR),$(LANE_SDC),FLOW_SHIFT_SDC=$(LANE_SHIFT_SDC))
 
+# hold ECO at FF alone, whose shift budgets count from the FF mean as sign-off's do
+$(LANE_DIR)/eco_fast.stamp: flow-force
+	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/eco_fast.tcl flow/eco.tcl $(LANE_SDC) $(LANE_SHIFT_SDC))
+
+$(LANE_DIR)/5_eco_fast.odb: $(LANE_DIR)/5_eco.odb $(LANE_DIR)/eco_fast.stamp
+	$(call layout_step,flow/ssa_lane/eco_fast.tcl,$(LANE_DIR),$(LANE_SDC),FLOW_SHIFT_SDC=$(LANE_SHIFT_SDC))
+
 $(LANE_DIR)/final.stamp: flow-force
 	$(call content_stamp,$(FLOW_COMMON) flow/ssa_lane/setup.tcl flow/ssa_lane/final.tcl flow/gds_merge.py $(LANE_SDC))
 
-$(LANE_DIR)/final.odb: $(LANE_DIR)/5_eco.odb $(LANE_DIR)/final.stamp
+$(LANE_DIR)/final.odb: $(LANE_DIR)/5_eco_fast.odb $(LANE_DIR)/final.stamp
 	$(call layout_step,flow/ssa_lane/final.tcl,$(LANE_DIR),$(LANE_SDC))
 
 # worst clock-pin slew of each tree at TT

@@ -4,7 +4,7 @@ source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/setup.tcl
 
 set ::clock_tree_built 1
-open_stage 5_eco {SS FF}
+open_stage 5_eco_fast {SS FF}
 
 # fill the rows and connect every supply pin
 filler_placement $fill_cells

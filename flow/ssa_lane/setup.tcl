@@ -42,12 +42,19 @@ set eco_port_buffer BUFx4_ASAP7_75t_R
 # FF, where the flow had 10 ps: the budget counts from the routed tree's mean
 # scan_clk arrival, which the flow only estimates.
 set eco_scan_hold_cell HB1xp67_ASAP7_75t_R
-# At a grade other than 1,200 MHz it also goes ahead of a load that is a
-# delay cell already: sign-off of the 1,300 MHz lane found scan_in[1]
-# through its hold cell 10.2 ps short of hold in shift at FF, where the flow
-# saw no miss, and goes straight behind the port where hold repair put a
-# delay cell ahead of the port buffer (scan_in[2], 0.8 ps short).
-set eco_scan_hold_every_input [expr {$ssa_grade != 1200}]
+# It also goes ahead of a load that is a delay cell already: sign-off of
+# the 1,300 MHz lane found scan_in[1] through its hold cell 10.2 ps short of
+# hold in shift at FF, and of the 1,200 MHz lane on release 1.2's pins
+# 16.6 ps short, where the flow saw no miss. It goes straight behind the port
+# where hold repair put a delay cell ahead of the port buffer (scan_in[2],
+# 0.8 ps short in the 1,300 MHz lane, 15.1 ps in the 1,200 MHz lane).
+set eco_scan_hold_every_input 1
+
+# hold margin of the ECO at FF alone, ps
+# Sign-off times each corner alone, and this pass does too, on the same
+# extraction rules. The margin covers what the two extractions differ by.
+set eco_fast_hold_margin 3
+set eco_shift_input_hold 25
 
 # output port buffers held at their pins
 # The timing views leave the wire between an output's port buffer and its
