@@ -43,12 +43,13 @@ arrival. The staging banks are fed from the trunk or the H-tree's root, the
 tag table and the descriptor SRAMs from nets of the H-tree.
 
 The flow aims the banks at -100 ps and the tag table at -40 ps on placement
-estimates. Routed and measured flat without derates, the banks come out up
-to 10 ps later and the tag table, whose feed runs farthest, 10 to 20 ps
-earlier. The tag table's built offset also moves between builds (-31 and
--48 ps at CTS in two builds, -41.1 and -63.6 ps routed in release-2 and
-repair-1), because its feed is chosen from a few trial nets. The table gives
-the routed offsets of run repair-1.
+estimates. Routed and measured flat without derates, the banks come out
+within about 10 ps of their aim and the tag table, whose feed runs farthest,
+10 to 25 ps earlier. Both built offsets move between builds (banks -91.2 to
+-107.7 ps, tag table -41.1 to -70.9 ps, routed in release-2, repair-1 and the
+layouts of release 1.3), because the feeds are chosen from a few trial nets.
+The table gives the banks' aim and the tag table's routed offset of run
+repair-1.
 
 tx_clk runs from its port at the middle of the north edge over a binary tree
 in the north strip, two partitions' pins on each leaf buffer. Each
@@ -77,7 +78,7 @@ parasitics (``make path-classes-top``). Hold is after hold repair.
      - Hold FF (ps)
    * - Staging banks
      - ``u_xbar.g_bank*.u_bank.u_sram.u_macro/clk``
-     - -90
+     - -100
      - 16
      - inputs from the bank's write registers; read data into the bank's
        read register
@@ -92,9 +93,10 @@ parasitics (``make path-classes-top``). Hold is after hold repair.
      - +159.4 inputs, +74.2 decision
      - +21.3 inputs, +168.8 decision
 
-In repair-1 the own clock check measured the banks at -96.8 ps and the tag
-table at -63.6 ps from the mean of the other ``core_clk`` sinks, against
--91.2 and -41.1 ps in release-2. The descriptor SRAMs (``u_rx_queue`` and ``u_tx_queue``) are no group
+In run credit-5 (release 1.3) the own clock check measured the banks at
+-107.7 ps and the tag table at -65.5 ps from the mean of the other
+``core_clk`` sinks, against -96.8 and -63.6 ps in repair-1 and -91.2 and
+-41.1 ps in release-2. The descriptor SRAMs (``u_rx_queue`` and ``u_tx_queue``) are no group
 and arrive with the registers (-1.4 ps at CTS). Their inputs have +124.8 ps
 of setup at SS, the least of any SRAM input, and their read data +431.8 ps.
 

@@ -91,7 +91,7 @@ set scan_row_stages 3
 # set on placement estimates. Routed, the banks came out about 5 to 10 ps
 # later and the tag table's long feed 10 to 15 ps earlier, and the tag table's
 # built offset spread from -31 to -48 ps over two builds. The clock schedule
-# record gives -90 and -45 ps. The descriptor SRAMs arrive with the registers,
+# record gives -100 and -60 ps. The descriptor SRAMs arrive with the registers,
 # because their write data has the least setup slack at SS.
 # At a grade other than 1,200 MHz the tag table aims 35 ps earlier, since
 # its read into the one-cycle decision registers had 10.1 ps at 769.2 ps on
