@@ -1,19 +1,19 @@
 name,figure,value
 ssa_lane,bench_elastic_fast_receive_gbps,18.51
 ssa_lane,bench_elastic_slow_receive_gbps,18.5
-ssa_lane,cell_area_um2,3772.66
+ssa_lane,cell_area_um2,3842.94
 ssa_lane,core_area_um2,5019.72
 ssa_lane,die_area_um2,5348.99
 ssa_lane,excepted_endpoints,960
 ssa_lane,exceptions,21
-ssa_lane,hold_slack_ns,0.001923
+ssa_lane,hold_slack_ns,0.010344
 ssa_lane,max_delays_ns,9.166
 ssa_lane,period_ns,0.83325
-ssa_lane,power_mw,3.31986
-ssa_lane,setup_slack_ns,0.098789
-ssa_lane,synth_cells,14415
+ssa_lane,power_mw,3.37225
+ssa_lane,setup_slack_ns,0.009171
+ssa_lane,synth_cells,14362
 ssa_lane,timed_endpoints,27644
-ssa_lane,wire_length_um,96866.1
+ssa_lane,wire_length_um,95829.4
 ssa_lane_1300,bench_elastic_fast_receive_gbps,18.51
 ssa_lane_1300,bench_elastic_slow_receive_gbps,18.5
 ssa_lane_1300,cell_area_um2,3815.85
@@ -61,19 +61,19 @@ ssa_top,bench_one_lane_egress_gbps,19.25
 ssa_top,bench_one_lane_ingress_gbps,0.41
 ssa_top,bench_two_lanes_egress_gbps,24.83
 ssa_top,bench_two_lanes_ingress_gbps,0.41
-ssa_top,cell_area_um2,21197.4
+ssa_top,cell_area_um2,21120.2
 ssa_top,core_area_um2,116171
 ssa_top,die_area_um2,117691
 ssa_top,excepted_endpoints,1587
 ssa_top,exceptions,22
-ssa_top,hold_slack_ns,0.010346
+ssa_top,hold_slack_ns,0.001022
 ssa_top,max_delays_ns,9.166
 ssa_top,period_ns,0.83325
-ssa_top,power_mw,217.847
-ssa_top,setup_slack_ns,0.043504
+ssa_top,power_mw,217.803
+ssa_top,setup_slack_ns,0.036672
 ssa_top,synth_cells,95532
 ssa_top,timed_endpoints,108654
-ssa_top,wire_length_um,1.31188e+06
+ssa_top,wire_length_um,1.31032e+06
 ssa_top_1300,bench_credit_egress_beats,2347
 ssa_top_1300,bench_credit_frames,35
 ssa_top_1300,bench_credit_frames_naked,0
