@@ -15,6 +15,30 @@ with the release bars (SIGNOFF PASS). ``make handoff`` wrote the hand-off set
 from its databases, and the manifests name the commit and the checksum of each
 file.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the lane's count of host credit mended, laid
+out again from the RTL at both levels (run credit-5, record
+``runs/r13_release_1_3.rst``). When the host's ``RRDY`` met a frame start in
+the same cycle, release 1.2's lane could send one frame more than the host
+had room for.
+
+What changes for you against release 1.2:
+
+- Outlines, pins and supply pins are release 1.2's: both floorplans place
+  every signal pin where release 1.2 has it. The section Pin map holds. Every
+  view is new, the LEF views too, since the cells and wires under them moved.
+- The top's sign-off now times every port in shift from ``scan_clk`` at its
+  port, as the section Port budgets gives.
+- ``core_clk`` insertion behind the port, flat at SS: 549.6 ps at most and
+  516.9 ps mean, with 79.0 ps of skew apart from the scheduled offsets. The
+  staging banks arrive at -107.7 ps and the tag table at -65.5 ps
+  (``doc/clock_schedule.rst``, which now gives the banks at -100 ps).
+  ``tx_clk`` reaches 282.2 ps and ``rx_clk`` 155.7 ps, with 12.7 and 12.2 ps
+  of skew.
+- Hold cells are 4.92% of the lane's cell area and 4.44% of the top's.
+
 Release 1.2
 -----------
 
@@ -343,14 +367,10 @@ The functional ``scan_in`` budget counts from the mean ``core_clk`` arrival
 at the registers instead. In shift, ``scan_in`` counts from ``scan_clk`` at
 its port like every other port, and the top's hold cells delay each input
 past the ``scan_clk`` insertion of the registers that it reaches. The
-sign-off command's limits count the shift budgets from the mean ``scan_clk``
-arrival at the registers, so its shift timing reads a copy of the shift
-constraints with that reference. The port reference is the stricter one for
-an input's hold and an output's setup, the mean reference for an output's
-hold, and the layout meets both. The resets
-are bounded by ``set_max_delay`` of 833 ps from their ports, ``scan_in`` by
-one ``tx_clk`` period of 3,333 ps, and ``scan_out`` by 833 ps from its last
-flop. Each exception has its reason in the constraints.
+top's sign-off times shift with this port reference. The resets are bounded
+by ``set_max_delay`` of 833 ps from their ports, ``scan_in`` by one
+``tx_clk`` period of 3,333 ps, and ``scan_out`` by 833 ps from its last flop.
+Each exception has its reason in the constraints.
 
 The lane's own budgets count from the mean clock arrival at its registers.
 Its PHY inputs take -0.1 ns min and 1.55 ns max against ``rx_clk``, its PHY

@@ -8,6 +8,53 @@ core clock. It is delivered as two hardened levels: the lane partition
 ``ssa_lane``, placed eight times, and the top ``ssa_top`` with the lanes and
 19 SRAMs.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the lane's count of host credit mended, laid
+out again at both levels from the RTL on release 1.2's outlines and pins.
+Record ``runs/r13_release_1_3.rst`` gives the cause, the layouts and the
+runs. At the ports:
+
+- When the host's ``RRDY`` is decoded in the tx_clk cycle in which the lane
+  starts a frame, the lane keeps the count of host credit as it was. Release
+  1.2 counted the ``RRDY`` and lost the frame's use of the credit, so it could
+  send a frame that the host had no room for (interface specification, Link
+  protocol, steps 2 and 3).
+- The top's sign-off times every port in shift from ``scan_clk`` at its
+  port, as the integration notes give the budgets.
+
+Run credit-5 built both levels from commit 584ec4f and signed them off under
+``make signoff SIGNOFF_ARGS=--record`` in 4,377 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS ssa_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ssa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every own check of both levels passed on the same build.
+
+=====================================  ===============================================
+Figure (credit-5)                      Result
+=====================================  ===============================================
+Setup at SS, sign-off                  lane +9.2 ps, top +36.7 ps
+Hold at FF, sign-off                   lane +10.3 ps, top +1.0 ps, in both modes
+Shift hold of the top, sign-off        +22.8, +10.8, +1.0 ps at SS, TT, FF, every
+                                       port timed from ``scan_clk`` at its pin
+Flat timing, own check                 func setup +38.6 ps on ``core_clk``, hold at FF
+                                       +7.7 ps in both modes
+core_clk insertion and skew, flat      549.6 ps (limit 650), 79.0 ps (limit 120)
+Clock schedule offsets, flat           banks -107.7 ps, tag table -65.5 ps
+Hold buffers                           lane 4.92%, top 4.44% of the cell area
+IR drop and power                      lane 0.31%, 3.37 mW; top 0.81%, 217.8 mW
+Size                                   304,271 logic instances and 19 SRAMs
+Mutants caught                         lane 30 of 30 and 20 of 20, top 27 of 30 and
+                                       17 of 20
+=====================================  ===============================================
+
+Release 1.3 is not declared yet: its release run from a clean clone of
+commit 59093ad has not finished.
+
 Release 1.2
 -----------
 

@@ -388,3 +388,58 @@ says sign-off. Records explain the cause and the fix.
      - 0
      - lane 3,773 um2, top 21,197 um2 of cells
      - :doc:`r12_release_1_2`
+   * - credit-1
+     - 2c7a900
+     - both levels, release 1.3
+     - ``make flow``; lane sign-off slack, clocks and electrical passed; own lane view check failed (``rxq_data[38]`` 8.9 ps fast at SS)
+     - +16.5 lane (sign-off), +34.1 top
+     - 0
+     - +9.4 lane (sign-off)
+     - 0
+     - 0
+     - lane 3,895 um2 of cells
+     - :doc:`r13_release_1_3`
+   * - credit-2
+     - aba3746
+     - both levels, release 1.3
+     - ``make flow``; own lane view check failed (``rxq_data[13]`` 6.2 ps fast at SS)
+     - +101.1 lane, +50.5 top
+     - 0
+     - +9.9 lane, +10.4 top
+     - 0
+     - 0
+     - lane 3,836 um2 of cells
+     - :doc:`r13_release_1_3`
+   * - credit-3
+     - 2706f19
+     - both levels, release 1.3
+     - ``make flow`` and own checks passed; ``make signoff SIGNOFF_ARGS=--record`` gave SIGNOFF PASS at ``ssa_lane`` (27), top's run stopped as the pins had moved
+     - +47.1 lane (sign-off), +44.1 top
+     - 0
+     - +9.5 lane (sign-off)
+     - 0
+     - 0
+     - lane 3,836 um2 of cells
+     - :doc:`r13_release_1_3`
+   * - credit-4
+     - fb23ab1
+     - both levels, release 1.3, release 1.2's pins
+     - ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF FAIL at ``ssa_lane``, shift hold at FF (``scan_in[1]`` -16.6 ps)
+     - +48.0 lane, +60.8 top
+     - 0
+     - -22.0 lane (sign-off, SS)
+     - 0
+     - 0
+     - lane 3,823 um2 of cells
+     - :doc:`r13_release_1_3`
+   * - credit-5
+     - 584ec4f
+     - both levels, release 1.3
+     - ``make signoff SIGNOFF_ARGS=--record``, 4,377 s: SIGNOFF PASS at ``ssa_lane`` (27) and ``ssa_top`` (29), own checks passed
+     - +9.2 lane, +36.7 top (sign-off)
+     - 0
+     - +10.3 lane, +1.0 top (sign-off)
+     - 0
+     - 0
+     - lane 3,843 um2, top 21,120 um2 of cells
+     - :doc:`r13_release_1_3`
