@@ -20,15 +20,18 @@ Release 1.3
 
 Release 1.3 is release 1.2 with the lane's count of host credit mended, laid
 out again from the RTL at both levels (run credit-5, record
-``runs/r13_release_1_3.rst``). When the host's ``RRDY`` met a frame start in
+``runs/r13_release_1_3.rst``), declared at commit 59093ad (run
+credit-release-1), whose databases ``make handoff`` wrote into the hand-off
+set. When the host's ``RRDY`` met a frame start in
 the same cycle, release 1.2's lane could send one frame more than the host
 had room for.
 
 What changes for you against release 1.2:
 
 - Outlines, pins and supply pins are release 1.2's: both floorplans place
-  every signal pin where release 1.2 has it. The section Pin map holds. Every
-  view is new, the LEF views too, since the cells and wires under them moved.
+  every signal pin where release 1.2 has it. The section Pin map holds. Both
+  LEF views keep release 1.2's checksums; the databases, netlists, parasitics,
+  Liberty views and GDS files are new.
 - The top's sign-off now times every port in shift from ``scan_clk`` at its
   port, as the section Port budgets gives.
 - ``core_clk`` insertion behind the port, flat at SS: 549.6 ps at most and

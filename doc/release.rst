@@ -52,8 +52,35 @@ Mutants caught                         lane 30 of 30 and 20 of 20, top 27 of 30 
                                        17 of 20
 =====================================  ===============================================
 
-Release 1.3 is not declared yet: its release run from a clean clone of
-commit 59093ad has not finished.
+Release 1.3 is commit ``59093ad`` (59093aded3acb14b65ae63cd875ab0f98dc7f942).
+From a clean clone of it with an empty ``build/``, an empty ``HOME`` and the
+system's ``PATH``, ``make signoff SIGNOFF_ARGS=--release`` (run
+credit-release-1, 4,734 s) rebuilt both levels with credit-5's layout figures
+and signed both off with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS ssa_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lock was compared, nothing was open in ``signoff/pending``, every figure
+lay within the ``record`` bounds of ``runs/signoff.csv`` (32 of 32 at the
+top), and every own check of both levels passed in the same run.
+
+``make handoff`` then wrote the hand-off set into ``build/handoff`` from the
+run's databases in the same clean clone. The manifests name commit 59093ad
+with a clean tree and the speed grade of 1,200 MHz. Both LEF views keep
+release 1.2's checksums, since outlines, pins and supply pins are release
+1.2's:
+
+.. code-block:: text
+
+   b33257033ba4b144617035b25ed72f2ea4ee298a96ecfa4716b1252a70e77cce  ssa_lane.gds
+   c18018b7203d259936c9266ff6d4b2c53d0ade38281fd9a067f7cff0d5bb60b5  ssa_lane.lef
+   1fce97c87027a48b528a5f959b9bed428ef4341e152bf7b3a141d37b1412aa17  ssa_lane.odb
+   99a68d5160f6bd5ef5cbba5bc2c45d3f26a06d5ebe941bbea02df1d8457fd4c6  ssa_top.gds
+   c9bb60797d3473e6e40116d13f228a16abc381a7c2fca85338d45410b5a3b95f  ssa_top.lef
+   932e37e7223760feb6b9211c71e8db1f5aa7534fc397305af44c41b3c1e2ebb9  ssa_top.odb
 
 Release 1.2
 -----------

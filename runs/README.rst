@@ -443,3 +443,16 @@ says sign-off. Records explain the cause and the fix.
      - 0
      - lane 3,843 um2, top 21,120 um2 of cells
      - :doc:`r13_release_1_3`
+   * - credit-release-1
+     - 59093ad
+     - both levels, release 1.3
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean clone, 4,734 s:
+       SIGNOFF PASS at ``ssa_lane`` (28) and ``ssa_top`` (30), own checks
+       passed
+     - +9.2 lane, +36.7 top (sign-off)
+     - 0
+     - +10.3 lane, +1.0 top (sign-off)
+     - 0
+     - 0
+     - lane 3,843 um2, top 21,120 um2 of cells
+     - :doc:`r13_release_1_3`
